@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and worked from the
+requirements and the plan alone. Each finding came with a failing case and was checked against the
+plan and the kit's files before the plan was changed. A second review of the revised plan found four
+more cases. Bench runs are named as in the testbench (``workload``, ``latency``, ``half_rate``,
+``mixed_rates``, ``rate_switch``, ``core_reset``, ``phy0_reset``, ``phy1_reset``, ``errors``,
+``collisions``, ``card_read``, ``stall_abort``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With bare bytes in the lane FIFOs and window accounting in the core, a two-window
+       full-duplex write either sends packet 17 without a grant, or holds window 2 in the core and
+       takes 9 to 10 word clocks from grant to first symbol.
+     - high
+     - FIFO entries carry a K flag and packet-start and window-start tags. The link side holds at
+       a window start until a grant is latched, keeps one pending grant and owns the window count,
+       which is mirrored to the core.
+     - run ``latency`` (two windows, full duplex), goal ``grant_latency_clocks``, pipeline model
+   * - R2
+     - The 64-bit single-port descriptor SRAM needs two writes per 128-bit beat, so an
+       8-descriptor prefetch holds RREADY low over half the time and stalls the other slot's data.
+     - medium
+     - A staging FIFO takes whole fill bursts at one beat per clock (AR only when the burst fits)
+       and drains one word per clock. A three-way arbiter serves the fill path first.
+     - run ``workload`` with both slots prefetching, asserting no RREADY gap on data beats
+   * - R3
+     - A 256-beat AXI burst on one single-port bank holds the link side for 240 ns against the
+       51 ns that a depth-8 FIFO holds at full rate, so the TX FIFOs underrun or the RX FIFOs overflow.
+     - high
+     - The two banks are interleaved by bit 0 of the word address. The AXI side has priority and
+       the link side waits at most one clock.
+     - run ``workload`` with 256-beat bursts, at depth 16 and in the depth-8 build
+   * - R4
+     - The kit's 256x64 model ORs a write into the old word. A rewritten buffer returns mixed
+       data.
+     - medium
+     - Own models of both SRAMs behind their wrappers, the kit's kept out of every file list.
+     - run ``collisions`` (two patterns written to one word, the second read back)
+   * - R5
+     - A PHY 0 reset mid-window cleared the link but not ADMA 0, the buffer or the AXI master's
+       view, so the slot hung and a START in the first cycle after release met a busy engine.
+     - high
+     - A link reset aborts the whole slot. The AXI master drops its read data and ends its open
+       writes with WSTRB zero, and START and CMD get SLVERR until the slot is ready.
+     - runs ``phy0_reset`` and ``phy1_reset``, each with a START in the first cycle after release
+   * - R6
+     - The pipelined reset reached the east flops cycles after assertion, so the port handshakes
+       stayed live, and the registers left reset 20 to 40 cycles before the link layers.
+     - high
+     - Port handshake outputs are gated by the reset pin, and the reset pipeline has equal depth in
+       every region. The NoC router port is reset with ``core_rst_n``. The later rule that
+       ``cfg_req_ready`` waits for the links was withdrawn (S2).
+     - run ``core_reset``, requests on the assertion edge and in the first cycle after release
+   * - R7
+     - Non-inverting gates fall up to 10 ps slower than they rise at SS, so a mux built from them
+       fails the 3.2 ns pulse test on every low phase, before any switch.
+     - high
+     - Both muxes are built from matched NAND2 stages with equal loads, fixed in their wrappers.
+       The distortion is stated per corner.
+     - netlist switch test at each corner
+   * - R8
+     - In scan shift the PHY ports were timed against the PHY clocks (-2.6 ns) and the east ports
+       had no delays.
+     - medium
+     - Every functional port is timed against ``scan_clk`` in ``scan_shift``. The PHY clocks clock
+       only the mux leg flops, and the select crossing is bounded.
+     - early and full sign-off in ``scan_shift``
+   * - R9
+     - At depth 24 the pointer wrap from 47 to 0 changes three Gray bits at once, and the writer
+       can overwrite unread data.
+     - medium
+     - Depth 8, 16 or 32 only, checked at elaboration.
+     - elaboration check seen to fail at depth 24, depth-8 bench build
+   * - R10
+     - The cell area was under-counted (10,074 um2 against 7,400), so the drawn strip would start
+       at 64%.
+     - high
+     - The estimate was restated (14,153 um2 with the macros, 366 x 73 um at 53%), and the outline
+       is set from synthesis before freeze.
+     - utilization check on the placed design
+   * - R11
+     - A 12 um channel less its halos leaves 8 um, under the 14 um below which rows get no taps,
+       yet the plan put about 1,000 cells there.
+     - medium
+     - 10 um routing-only channels under a placement blockage. Each bank's registers and hold
+       buffers sit in the band south of its pair.
+     - floorplan check (keep-outs, taps), early sign-off on the placed design
+   * - R12
+     - With ``scan_en`` held at 1 in the flow, the registers behind clock gates went untimed and
+       their shift hops got no hold repair, while sign-off times them.
+     - medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only the sign-off mode
+       constraints set them (see S1).
+     - hold in ``scan_shift`` at FF, scan shift simulation through every chain
+   * - R13
+     - Counting only data-packet bytes, 16 packets of 516 bytes with a delimiter clock at each end
+       give 309.7 MB/s, so the throughput goal failed by construction.
+     - high
+     - ``slot_mbps`` counts every symbol in a window as one byte of line rate, and the bench fails
+       on any idle symbol inside a window. Payload rate is printed for information.
+     - run ``workload``, goal ``slot_mbps``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - decision
+     - covered by
+   * - S1
+     - The ``scan_shift`` constraints set ``scan_en`` to 1, so every ICG's test enable is 1 and the
+       timer passes no edge through it. The shift paths of all gated registers go unchecked, and a
+       hold miss on chain 6 would sign off clean.
+     - high
+     - The ``scan_shift`` constraints set case 1 on the scan flops' SE pins and leave the ICG test
+       enables free. The run fails if any scan flop has no ``scan_clk``.
+     - sign-off in ``scan_shift`` at FF, with the check that every scan flop is clocked, scan shift
+       simulation of chains 6 and 7
+   * - S2
+     - ``cfg_req_ready`` waited for both link layers. With PHY 1 held in reset or unclocked, a core
+       reset left the configuration port hung for both slots.
+     - high
+     - ``cfg_req_ready`` depends only on the core reset. A slot whose link is not ready answers CMD
+       and START with SLVERR.
+     - runs ``core_reset`` (requests after release with ``phy1_rst_n`` held low) and
+       ``phy1_reset``
+   * - S3
+     - A window was staged before its whole payload was in the buffer. A 3 us AXI stall then
+       emptied the TX FIFOs inside the window, against the rule that a window has no idle symbol.
+     - high
+     - A window-start entry is staged, and FCREQ sent, only when the window's whole payload is in
+       the buffer.
+     - run ``stall_abort``, long-stall case
+   * - S4
+     - Commands and data shared one FIFO path. When the card stopped granting, the stop command
+       sat behind the held window, and nothing could discard the staged window or a pending grant.
+     - high
+     - Commands have their own Gray-pointer FIFO (``u_cmd_fifo``, 16 entries), served while a
+       window waits for its grant. The abort handshake drops the staged window and any pending
+       grant.
+     - runs ``collisions`` (command while a window waits) and ``stall_abort`` (card stops
+       granting, abort, stop command)

@@ -1,0 +1,791 @@
+Bergamot-SDHC interface
+=======================
+
+The block has a configuration port and an AXI4 master port on its east edge, one PHY port per
+slot on its west edge, and a test port. Software programs a slot through registers reached by
+configuration packets, the ADMA engines move descriptors and data over AXI, and each slot talks to
+its card over two lanes of 8b/10b symbols. Port timing budgets are listed with the targets in
+``plan.rst``.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 1.066 GHz, shared with the NoC
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously. It also resets both link domains.
+   * - ``phyN_clk_full``
+     - in
+     - 1
+     - PHY N word clock at 156 MHz (1.56 Gb/s), N = 0, 1
+   * - ``phyN_clk_half``
+     - in
+     - 1
+     - PHY N word clock at 78 MHz (0.78 Gb/s)
+   * - ``phyN_rst_n``
+     - in
+     - 1
+     - link N reset, active low, asserted asynchronously
+
+Configuration port (core clock)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``cfg_req_valid``
+     - in
+     - 1
+     - request flit valid
+   * - ``cfg_req_ready``
+     - out
+     - 1
+     - request flit accepted. Low while ``core_rst_n`` is low.
+   * - ``cfg_req_data``
+     - in
+     - 32
+     - request flit
+   * - ``cfg_req_last``
+     - in
+     - 1
+     - last flit of the request
+   * - ``cfg_rsp_valid``
+     - out
+     - 1
+     - response flit valid. Low while ``core_rst_n`` is low.
+   * - ``cfg_rsp_ready``
+     - in
+     - 1
+     - response flit taken
+   * - ``cfg_rsp_data``
+     - out
+     - 32
+     - response flit
+   * - ``cfg_rsp_last``
+     - out
+     - 1
+     - last flit of the response
+   * - ``cfg_irq``
+     - out
+     - 2
+     - level interrupt of slot 0 (bit 0) and slot 1 (bit 1)
+
+AXI4 master (core clock)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``m_axi_awid``, ``m_axi_arid``
+     - out
+     - 4
+     - bit 0 slot, bit 1 set for a descriptor fetch, bits 3 and 2 zero
+   * - ``m_axi_awaddr``, ``m_axi_araddr``
+     - out
+     - 64
+     - byte address, 16-byte aligned
+   * - ``m_axi_awlen``, ``m_axi_arlen``
+     - out
+     - 8
+     - beats minus one, at most 255
+   * - ``m_axi_awsize``, ``m_axi_arsize``
+     - out
+     - 3
+     - always 3'b100 (16 bytes)
+   * - ``m_axi_awburst``, ``m_axi_arburst``
+     - out
+     - 2
+     - always 2'b01 (INCR)
+   * - ``m_axi_awcache``, ``m_axi_arcache``
+     - out
+     - 4
+     - always 4'b0011
+   * - ``m_axi_awprot``, ``m_axi_arprot``
+     - out
+     - 3
+     - always 3'b000
+   * - ``m_axi_awvalid``, ``m_axi_arvalid``
+     - out
+     - 1
+     - low while ``core_rst_n`` is low
+   * - ``m_axi_awready``, ``m_axi_arready``
+     - in
+     - 1
+     -
+   * - ``m_axi_wdata``
+     - out
+     - 128
+     -
+   * - ``m_axi_wstrb``
+     - out
+     - 16
+     - all ones, or all zeros for the beats of a slot whose link went into reset
+   * - ``m_axi_wlast``
+     - out
+     - 1
+     -
+   * - ``m_axi_wvalid``
+     - out
+     - 1
+     - low while ``core_rst_n`` is low
+   * - ``m_axi_wready``
+     - in
+     - 1
+     -
+   * - ``m_axi_bid``, ``m_axi_rid``
+     - in
+     - 4
+     -
+   * - ``m_axi_bresp``, ``m_axi_rresp``
+     - in
+     - 2
+     - SLVERR or DECERR is an error of the slot in the ID
+   * - ``m_axi_bvalid``
+     - in
+     - 1
+     -
+   * - ``m_axi_bready``
+     - out
+     - 1
+     - low while ``core_rst_n`` is low
+   * - ``m_axi_rdata``
+     - in
+     - 128
+     -
+   * - ``m_axi_rlast``
+     - in
+     - 1
+     -
+   * - ``m_axi_rvalid``
+     - in
+     - 1
+     -
+   * - ``m_axi_rready``
+     - out
+     - 1
+     - low while ``core_rst_n`` is low
+
+PHY N (link clock N)
+~~~~~~~~~~~~~~~~~~~~
+
+Every PHY port is timed to the word clock that the slot's rate selects, at the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``phyN_rx_sym0``
+     - in
+     - 10
+     - lane 0 received symbol
+   * - ``phyN_rx_sym1``
+     - in
+     - 10
+     - lane 1 received symbol
+   * - ``phyN_tx_sym0``
+     - out
+     - 10
+     - lane 0 transmitted symbol, registered
+   * - ``phyN_tx_sym1``
+     - out
+     - 10
+     - lane 1 transmitted symbol, registered
+   * - ``phyN_lane_dir``
+     - out
+     - 2
+     - bit L set while the host drives lane L, registered
+   * - ``phyN_rate_full``
+     - out
+     - 1
+     - 1 for 1.56 Gb/s, 0 for 0.78 Gb/s, registered from the synchronized rate select
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 66
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``scan_clk``
+     - in
+     - 1
+     - shift clock, 100 MHz
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable and clock-gate test enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     - selects ``scan_clk`` in every clock's test mux and bypasses the reset synchronizers, 0 in
+       functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - chain inputs, chains 0 to 5 core, 6 slot 0 link, 7 slot 1 link
+   * - ``scan_out``
+     - out
+     - 8
+     - chain outputs, 0 in the RTL, connected when the chains are stitched
+
+Configuration packets
+---------------------
+
+A read request is one flit and a write request two. Each request is answered on the response
+channel. Requests are served one at a time and in order. The next request's header is not accepted
+before the last flit of the previous response has been taken. The latency from request to response
+is not specified, and a testbench must not rely on it.
+
+.. list-table:: Request header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:30]
+     - opcode: 2'b01 read, 2'b10 write
+   * - [29:24]
+     - tag, echoed in the response
+   * - [23:12]
+     - must be 0
+   * - [11:2]
+     - word address (byte address bits 11 to 2)
+   * - [1:0]
+     - ignored
+
+A write's second flit carries the data and has ``cfg_req_last`` 1.
+
+.. list-table:: Response header flit
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:30]
+     - opcode of the request
+   * - [29:24]
+     - tag of the request
+   * - [23:2]
+     - 0
+   * - [1:0]
+     - status: 2'b00 OKAY, 2'b10 SLVERR, 2'b11 DECERR (no register at this address)
+
+A read response always has a second flit with the read data (0 on any error) and ``cfg_rsp_last``
+1. Every other response is the header alone with ``cfg_rsp_last`` 1. A request that is malformed
+is consumed up to and including its flit with ``cfg_req_last`` 1, has no effect, and is answered as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - status
+     - response
+   * - opcode 2'b00 or 2'b11
+     - SLVERR
+     - header alone
+   * - bits [23:12] not 0
+     - SLVERR
+     - as for its opcode
+   * - write header with ``cfg_req_last`` 1 (no data)
+     - SLVERR
+     - header alone
+   * - write with more than one data flit
+     - SLVERR
+     - header alone
+   * - read header with ``cfg_req_last`` 0
+     - SLVERR
+     - header and a data flit of 0
+   * - well-formed, no register at the address
+     - DECERR
+     - as for its opcode
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses. Slot N's registers start at 0x100 + 0x100 x N.
+Unused bits read 0. A write to a read-only register has no effect and is answered OKAY. A read of
+a write-only register returns 0 and OKAY. Any address not listed is answered DECERR.
+
+.. list-table:: Block registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5D4C0001
+     -
+   * - 0x004
+     - CAPS
+     - RO
+     - 0x0000_0210 at depth 16
+     - [7:0] ``LANE_FIFO_DEPTH``, [11:8] number of slots (2)
+   * - 0x008
+     - IRQ
+     - RO
+     - 0
+     - [1:0] the ``cfg_irq`` lines
+
+.. list-table:: Slot registers (offset from the slot base)
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - CTRL
+     - RW
+     - 0x2
+     - [0] ENABLE, [1] RATE_FULL, [2] FULL_DUPLEX, [3] ABORT
+   * - 0x04
+     - STATUS
+     - RO
+     -
+     - [0] LINK_READY, [1] BUSY, [2] RATE_IS_FULL, [3] HOST_OWNS_LANES, [4] ABORTING,
+       [11:8] TX_WINDOWS
+   * - 0x08
+     - INT_STATUS
+     - W1C
+     - 0
+     - [0] XFER_DONE, [1] CMD_DONE, [2] ERROR, [3] ABORTED, [4] LINK_RESET
+   * - 0x0C
+     - INT_ENABLE
+     - RW
+     - 0
+     - same bits as INT_STATUS
+   * - 0x10
+     - ERR_STATUS
+     - W1C
+     - 0
+     - [0] CRC16, [1] CRC7, [2] BAD_SYMBOL, [3] UNEXPECTED, [4] AXI_RESP, [5] DESC,
+       [6] RX_OVERFLOW
+   * - 0x14
+     - DESC_ADDR_LO
+     - RW
+     - 0
+     - [31:4] descriptor chain address bits 31 to 4, [3:0] read 0
+   * - 0x18
+     - DESC_ADDR_HI
+     - RW
+     - 0
+     - descriptor chain address bits 63 to 32
+   * - 0x1C
+     - START
+     - WO
+     -
+     - [0] 1 starts the ADMA at DESC_ADDR
+   * - 0x20
+     - CMD_ARG
+     - RW
+     - 0
+     - argument of a direct command
+   * - 0x24
+     - CMD
+     - WO
+     -
+     - [5:0] index, [6] RESP_EXPECTED. A write issues a direct command without data.
+   * - 0x28
+     - RESP_STATUS
+     - RO
+     - 0
+     - status word of the last response
+   * - 0x2C
+     - RESP_INDEX
+     - RO
+     - 0
+     - [5:0] index of the last response
+   * - 0x30
+     - XFER_BLOCKS
+     - RO
+     - 0
+     - blocks completed in the current or last transfer
+
+Fields
+~~~~~~
+
+- ENABLE turns the slot on. While it is 0 the slot's link logic and data buffer are clock-gated,
+  and START and CMD are refused.
+- RATE_FULL selects the 156 MHz word clock when 1 and the 78 MHz one when 0. RATE_IS_FULL shows
+  which leg of the glitch-free mux is on, and ``phyN_rate_full`` follows the select once it has
+  crossed into the link domain.
+- FULL_DUPLEX selects full duplex when 1 and half duplex when 0.
+- ABORT is written 1 to stop a busy slot and reads 1 until the abort has completed, when
+  INT_STATUS.ABORTED is set. Written while the slot is not busy it has no effect and reads 0.
+- BUSY is 1 while the ADMA runs a chain or a direct command is in progress. ABORTING is 1 from an
+  abort request until the slot is idle again.
+- HOST_OWNS_LANES is 1 while the host owns the lanes in half duplex, and 1 in full duplex.
+- TX_WINDOWS counts, modulo 16 and in binary, the windows that the link has started sending since
+  the link reset.
+- ``cfg_irq[N]`` is the OR of slot N's INT_STATUS bits that are enabled in INT_ENABLE.
+- Writing 1 to a W1C bit clears it, and writing 0 has no effect. ERR_STATUS bits do not raise an
+  interrupt by themselves. Each error that sets one also sets INT_STATUS.ERROR.
+
+Access rules
+~~~~~~~~~~~~
+
+- A write to START or CMD is answered SLVERR and has no effect while LINK_READY is 0, ENABLE is 0,
+  BUSY is 1 or ABORTING is 1. This holds whatever the written data. A START with bit 0 equal to 0
+  that is accepted starts nothing.
+- A write to CTRL while BUSY is 1 that changes RATE_FULL or FULL_DUPLEX, or that clears ENABLE
+  while BUSY or ABORTING is 1, is answered SLVERR and leaves CTRL unchanged, ABORT included.
+- RATE_FULL and FULL_DUPLEX must be changed with the slot idle and both of its PHY clocks running.
+  The link may see its clock stop for a few cycles during the switch.
+- A direct command sends CMD_ARG with the index and RESP_EXPECTED given. With RESP_EXPECTED it
+  ends when the response arrives, and without it when the command packet has been sent.
+
+Link framing
+------------
+
+Symbols
+~~~~~~~
+
+Each lane uses the standard 8b/10b code with its own running disparity, which starts at RD- after
+the link reset and is kept across direction switches. ``phyN_tx_symL[0]`` is the bit sent first,
+and the ten bits are sent in the usual order a b c d e i f g h j, so ``tx_sym[9:0]`` is
+{j, h, g, f, i, e, d, c, b, a}. The receive ports use the same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - code
+     - use
+   * - IDL
+     - K28.5
+     - sent on every lane the host drives when it has nothing to send, never inside a packet or a
+       window
+   * - SOP
+     - K27.7
+     - start of packet
+   * - EOP
+     - K29.7
+     - end of packet
+   * - FCREQ
+     - K28.1
+     - the sender has a window staged and holds no grant
+   * - FCRDY
+     - K28.3
+     - the receiver grants one window
+   * - DIRSW
+     - K28.6
+     - half duplex: the sender hands the lanes to the other side
+
+The receiver recognizes control symbols at either running disparity, so a lane that was turned
+around resynchronizes on its first symbol. Inside a packet a data symbol must be a valid code with
+the right disparity. Any other symbol there breaks the packet and sets ERR_STATUS.BAD_SYMBOL.
+Outside a packet, symbols other than SOP, FCREQ, FCRDY and DIRSW are ignored.
+
+Lanes and duplex
+~~~~~~~~~~~~~~~~
+
+In full duplex lane 0 carries host to card and lane 1 card to host, and ``phyN_lane_dir`` is 2'b01.
+The host sends IDL on lane 1's transmitter.
+
+In half duplex both lanes carry one direction. Byte k of a packet (header, payload and CRC counted
+from 0) goes on lane k mod 2, and SOP, EOP, FCREQ, FCRDY and DIRSW go on both lanes in the same
+word clock. Every packet has an even length. The host owns the lanes after a link reset
+(``phyN_lane_dir`` 2'b11).
+
+- The host hands the lanes over by sending DIRSW as the last symbol it drives. ``phyN_lane_dir`` is
+  2'b00 from the next word clock. The host ignores its receive pins until the lanes have been
+  turned around for one full word clock, so the card may drive from the second word clock after
+  the host's DIRSW at the host's pins.
+- The card hands the lanes back with DIRSW. Symbols received after that DIRSW are ignored, and the
+  host may transmit from the word clock after it has decoded it.
+
+Packets
+~~~~~~~
+
+A packet is SOP, four header bytes, the payload, two CRC-16 bytes and EOP.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type (header byte 0)
+     - direction
+     - header bytes 1 to 3
+     - payload
+   * - 0x01 CMD
+     - host to card
+     - byte 1: [0] DATA_FOLLOWS, [1] WRITE (host to card). Bytes 2 and 3: block count, big-endian.
+     - 6 bytes: {2'b01, index}, argument bits 31 to 0 in four bytes from the top, {CRC7, 1'b1}
+   * - 0x02 RES
+     - card to host
+     - 0
+     - 6 bytes: {2'b00, index}, status bits 31 to 0 in four bytes from the top, {CRC7, 1'b1}
+   * - 0x03 DATA
+     - either
+     - byte 1: [0] LAST_IN_WINDOW. Bytes 2 and 3: block number within the transfer, from 0,
+       big-endian.
+     - 512 bytes in memory order, lowest address first
+
+The CRC7 has the polynomial x^7 + x^3 + 1 with initial value 0 and covers the first five payload
+bytes, most significant bit first. This is the SD bus command format of "Hardware and Software
+Implementation and Performance Evaluation of an SDIO Interface" (chapter 2, figure 2-2).
+
+The packet CRC-16 has the polynomial x^16 + x^12 + x^5 + 1 with initial value 0x0000, covers the
+header and the payload most significant bit first, and is sent high byte first. Note that it is not
+the USB data CRC-16 (x^16 + x^15 + x^2 + 1) of "Research and Design of a USB Device Interface"
+(section 2.1.7).
+
+Windows and flow control
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window is the next min(16, remaining) blocks of a transfer, one DATA packet per block, and at
+most 8 KB. The receiver of the data grants one window at a time with FCRDY. The packets of a
+window are sent back to back. The EOP of one packet is followed in the next word clock by the SOP
+of the next, and no IDL or other symbol appears between the window's first SOP and its last EOP.
+The last packet of a window has LAST_IN_WINDOW set.
+
+- Host write. The host sends CMD with WRITE, DATA_FOLLOWS and the block count, and the card answers
+  RES. The card then grants each window with FCRDY. The host stages a window only when the whole
+  window's payload is in the slot's data buffer, and sends FCREQ while a staged window holds no
+  grant.
+- Host read. The host sends CMD with DATA_FOLLOWS and without WRITE, and the card answers RES. The
+  host sends FCRDY for each window when its data buffer is empty, and the card then sends the
+  window.
+- Command without data. The host sends CMD, and the card answers RES when RESP_EXPECTED was set.
+
+At most one command is in flight. A command that expects a response is followed by the next
+command only after that response has arrived.
+
+The host holds at most one pending grant. The card may grant the next window once it has seen the
+SOP of the window it granted before. An FCRDY that arrives while a grant is pending sets
+ERR_STATUS.UNEXPECTED and is dropped. The host drops its pending grant whenever it sends a command
+packet, since the card's transfer state ends with every command.
+
+In full duplex with the window staged and nothing else waiting to be sent, the first SOP of the
+window is at ``phyN_tx_sym0`` at most 8 word clocks after the word clock in which FCRDY is at
+``phyN_rx_sym1`` (6 by design).
+
+Host sending rule
+~~~~~~~~~~~~~~~~~
+
+Outside a packet, and in half duplex only while it owns the lanes, the host sends in this order of
+priority:
+
+1. a command packet from the command FIFO,
+2. FCRDY, when the core side asks for a read window,
+3. a staged window, when it holds a grant,
+4. FCREQ, once for each staged window without a grant in full duplex, and once in every turn that
+   holds a staged window without a grant in half duplex.
+
+A command is never sent inside a window, and it goes ahead of a window that waits for its grant.
+In half duplex, when the host has sent at least one symbol other than IDL since it took the lanes
+and has nothing more to send, it sends DIRSW. If it has sent nothing, it keeps the lanes and sends
+IDL.
+
+The host expects the card, when it owns the lanes, to send the response it owes, the read window it
+has been granted and any grant it is ready to give, and then to hand the lanes back with DIRSW as
+soon as it owes no response and no granted read window. A card that keeps the lanes while it owes
+nothing can hold the link for good.
+
+Abort on the link
+~~~~~~~~~~~~~~~~~
+
+An abort (CTRL.ABORT, or an error while busy) stops the slot as follows.
+
+1. The core side asks the link side to abort.
+2. The link side drops the pending grant, any FCRDY not yet sent, the staged windows and any
+   command not yet started, and discards TX and command FIFO entries until both are empty. A packet
+   in progress is ended at once with EOP, and the card sees it as broken by its CRC. An FCRDY that
+   arrives during the handshake is dropped. The link side then acknowledges.
+3. The core side waits for the acknowledge and for any outstanding command response, clears its
+   state and the data buffer, and releases the request.
+4. ABORTING returns to 0 and INT_STATUS.ABORTED is set.
+
+If the card never sends the outstanding response, only a reset of the slot's link ends the abort.
+
+From the abort until the next response, received DATA packets are dropped without an error. The
+card learns of the abort only from the broken packet or from the next command, so software must
+then send a command (normally a stop command) and wait for its response before the next START.
+
+Descriptors
+-----------
+
+A descriptor is 16 bytes, little-endian, word 0 in bytes 0 to 7 and word 1 in bytes 8 to 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - meaning
+   * - VALID
+     - word 0 [0]
+     - must be 1
+   * - END
+     - word 0 [1]
+     - last descriptor of its chain or set
+   * - ACT
+     - word 0 [5:3]
+     - 3'b001 CMD, 3'b010 TRAN, 3'b111 INTEGRATED
+
+.. list-table::
+   :header-rows: 1
+
+   * - descriptor
+     - word 0
+     - word 1
+   * - INTEGRATED
+     - common fields. END marks the last one of the chain.
+     - address of a command descriptor set, 16-byte aligned
+   * - CMD
+     - [13:8] index, [14] RESP_EXPECTED, [15] WRITE (host to card), [31:16] block count (0 for
+       none)
+     - [31:0] argument
+   * - TRAN
+     - [63:32] length in bytes, a non-zero multiple of 16
+     - data address, 16-byte aligned
+
+DESC_ADDR points at the first INTEGRATED descriptor. A command descriptor set is one CMD
+descriptor followed by its TRAN descriptors, and its last descriptor has END set. The TRAN lengths
+of a set add up to 512 times the block count. For each set the ADMA sends the command, waits for
+its response when RESP_EXPECTED is set, and then moves the data. INT_STATUS.CMD_DONE is set for
+every response received, and INT_STATUS.XFER_DONE after the last set of the chain.
+
+These are descriptor errors. Each sets ERR_STATUS.DESC and INT_STATUS.ERROR, and the slot aborts.
+
+- VALID 0, or an ACT other than the three above.
+- A set that does not start with CMD, or a TRAN in a set whose block count is 0.
+- A misaligned address or length, or TRAN lengths that do not add up to the block count.
+
+AXI behaviour
+-------------
+
+- Every burst is INCR of 16-byte beats, at most 256 beats, and does not cross a 4 KB boundary.
+- The master keeps at most one burst outstanding for each source (a slot's descriptor fetch, data
+  read and data write) and direction, and sends W beats in the order of their AW.
+- A read burst is issued only when its destination can take every beat, so ``m_axi_rready`` stays
+  high out of reset and ``m_axi_bready`` likewise.
+- A response of SLVERR or DECERR on any of a slot's bursts sets ERR_STATUS.AXI_RESP and
+  INT_STATUS.ERROR, and the slot aborts.
+- When a slot's link goes into reset, the master drops that slot's returning read data and
+  completes its open write bursts with ``m_axi_wstrb`` zero.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - condition
+     - ERR_STATUS
+     - action
+   * - CRC-16 error in a received packet
+     - CRC16
+     - packet dropped, ERROR, abort if busy
+   * - CRC7 error in a response
+     - CRC7
+     - response dropped, ERROR, abort if busy
+   * - bad symbol inside a received packet
+     - BAD_SYMBOL
+     - packet dropped, ERROR, abort if busy
+   * - unexpected packet, second pending grant
+     - UNEXPECTED
+     - dropped, ERROR, abort if busy
+   * - AXI SLVERR or DECERR
+     - AXI_RESP
+     - ERROR, abort
+   * - descriptor error
+     - DESC
+     - ERROR, abort
+   * - RX lane FIFO full on a write
+     - RX_OVERFLOW
+     - symbol lost, ERROR, abort if busy
+
+Resets
+------
+
+- While ``core_rst_n`` is low, ``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids,
+  ``m_axi_rready`` and ``m_axi_bready`` are low from the moment it is asserted, and both links are
+  in reset. After release all registers hold their reset values. ``cfg_req_ready`` rises once the
+  core reset has passed its synchronizer and pipeline, whatever the state of the links. START and
+  CMD are answered SLVERR until the slot's LINK_READY is 1. The NoC router port must be reset
+  together with ``core_rst_n``.
+- While ``phyN_rst_n`` is low, link N and the core side of slot N are in reset, and LINK_READY is 0.
+  A busy slot ends with INT_STATUS.ABORTED, and its AXI traffic ends as described above. The slot's
+  registers keep their values, and the configuration port and the other slot keep working. When the
+  link is ready again, LINK_READY is 1 and INT_STATUS.LINK_RESET is set. After a link reset the host
+  owns the lanes in half duplex and each running disparity is RD-.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - requests on one resource
+     - outcome
+   * - W1C write and a hardware set of the same INT_STATUS or ERR_STATUS bit in one clock
+     - the set wins and the bit stays 1
+   * - fill path and both ADMA engines on the descriptor SRAM
+     - the fill path first, then the two engines in turn
+   * - descriptor fill beats and data beats on the R channel
+     - both are taken as they arrive, and ``m_axi_rready`` does not drop for either
+   * - AXI side and link side on one data buffer bank
+     - the AXI side first, and the link side waits at most one clock
+   * - both slots and all sources on the AXI master
+     - order free, one burst per source and direction outstanding
+   * - a card grant around a direction switch
+     - a grant that the card sends before its DIRSW is pending when the host takes the lanes, and
+       the host may start the window in that turn
+   * - a command while a window waits for its grant
+     - the command goes first, and the window keeps waiting
+   * - a grant that arrives after an abort
+     - dropped during the handshake. One that arrives later is dropped when the next command is
+       sent.
+   * - FCRDY requested by the core side and an abort
+     - the FCRDY is not sent
+   * - CTRL write while BUSY
+     - SLVERR and no change if it changes RATE_FULL or FULL_DUPLEX or clears ENABLE, otherwise
+       accepted
+   * - START or CMD while LINK_READY is 0
+     - SLVERR, no effect
+   * - START or CMD while BUSY or ABORTING
+     - SLVERR, no effect
+   * - configuration request while ``core_rst_n`` is low
+     - not accepted
+   * - access in the first clock after a reset
+     - a configuration request is accepted once ``cfg_req_ready`` is 1. START and CMD wait for
+       LINK_READY.
