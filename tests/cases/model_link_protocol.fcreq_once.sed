@@ -1,0 +1,1 @@
+/FCREQ again in every turn/d
