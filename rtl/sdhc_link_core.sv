@@ -86,8 +86,9 @@ module sdhc_link_core (
     RX_FINISH
   } rx_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ABORT_IDLE,
+    ABORT_COMMAND,
     ABORT_REQUEST,
     ABORT_RELEASE,
     ABORT_HOLD
@@ -139,9 +140,24 @@ module sdhc_link_core (
     end
   endfunction
 
-  // ABORT HANDSHAKE
-  abort_state_t abort_state;
+  // COMMAND ACCEPT
   logic         aborting;   // registered, clears every engine of the slot
+  tx_state_t    tx_state;
+  rx_state_t    rx_state;
+  logic         response_wait;
+  logic         write_phase;
+  logic         command_accept;
+  logic         data_phase;
+
+  assign data_phase     = cmd_data & (cmd_blocks != 16'd0);
+  assign cmd_ready      = !aborting & (tx_state == TX_IDLE) & (rx_state == RX_IDLE) & !response_wait;
+  assign command_accept = cmd_valid & cmd_ready;
+
+  // ABORT HANDSHAKE
+  // A command already taken goes out whole before the link is asked to abort,
+  // because the core could not tell otherwise whether the card will answer it.
+  // The request stays up until an awaited response has arrived.
+  abort_state_t abort_state;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -155,12 +171,17 @@ module sdhc_link_core (
       unique case (abort_state)
         ABORT_IDLE: begin
           if (abort) begin
+            abort_state <= ABORT_COMMAND;
+          end
+        end
+        ABORT_COMMAND: begin
+          if ((tx_state != TX_COMMAND) & !cmd_wr_en & cmd_wr_empty) begin
             abort_req   <= 1'b1;
             abort_state <= ABORT_REQUEST;
           end
         end
         ABORT_REQUEST: begin
-          if (abort_ack) begin
+          if (abort_ack & !response_wait) begin
             abort_req   <= 1'b0;
             abort_state <= ABORT_RELEASE;
           end
@@ -179,18 +200,6 @@ module sdhc_link_core (
       endcase
     end
   end
-
-  // COMMAND ACCEPT
-  tx_state_t    tx_state;
-  rx_state_t    rx_state;
-  logic         response_wait;
-  logic         write_phase;
-  logic         command_accept;
-  logic         data_phase;
-
-  assign data_phase     = cmd_data & (cmd_blocks != 16'd0);
-  assign cmd_ready      = !aborting & (tx_state == TX_IDLE) & (rx_state == RX_IDLE) & !response_wait;
-  assign command_accept = cmd_valid & cmd_ready;
 
   // TX BUILDER STATE
   phase_t         phase;
@@ -243,8 +252,10 @@ module sdhc_link_core (
   logic           transfer_last;
   logic           write_done;
   logic           write_block;
+  logic           tx_stop;
 
-  assign emit_active      = !aborting & ((tx_state == TX_COMMAND) | (tx_state == TX_DATA));
+  assign tx_stop          = aborting & (tx_state != TX_COMMAND);
+  assign emit_active      = !tx_stop & ((tx_state == TX_COMMAND) | (tx_state == TX_DATA));
   assign command_writable = !cmd_full & !cmd_wr_en;
   assign lane_writable    = ~tx_full & ~tx_wr_en;
   assign block_last       = (window_left == 5'd1);
@@ -349,7 +360,7 @@ module sdhc_link_core (
 
   // PACKET SEQUENCE
   always_ff @(posedge clk) begin
-    if (rst | aborting) begin
+    if (rst | tx_stop) begin
       tx_state          <= TX_IDLE;
       phase             <= PHASE_SOP;
       packet_is_command <= 1'b1;
@@ -614,11 +625,7 @@ module sdhc_link_core (
     merge_drain_next     = merge_drain;
     lane_item            = merge_lane ? stage_item1 : stage_item0;
 
-    if (aborting) begin
-      stage_consume        = stage_valid;
-      merge_in_packet_next = 1'b0;
-      merge_drain_next     = 2'b00;
-    end else if (merge_hold) begin
+    if (merge_hold) begin
       stage_consume = 2'b00;
     end else if (full_duplex) begin
       if (stage_valid[1]) begin
@@ -755,8 +762,10 @@ module sdhc_link_core (
   assign merge_hold       = push_valid & (assembly_count[3:1] == 3'b111);
   assign buf_push         = push_valid;
 
+  // The parser keeps running during an abort to see the outstanding
+  // response, but nothing is written into the buffer.
   always_ff @(posedge clk) begin
-    if (rst | aborting) begin
+    if (rst) begin
       parse_active     <= 1'b0;
       parse_count      <= 10'd0;
       parse_bad        <= 1'b0;
@@ -860,6 +869,13 @@ module sdhc_link_core (
         parse_lane_error <= merge_error;
         eop_seen         <= 1'b1;
       end
+
+      if (aborting) begin
+        data_accept    <= 1'b0;
+        payload_rx     <= 1'b0;
+        assembly_count <= 4'd0;
+        push_valid     <= 1'b0;
+      end
     end
   end
 
@@ -881,9 +897,11 @@ module sdhc_link_core (
   logic judge_res;
   logic judge_data;
   logic judge_unexpected;
+  logic judge_dropped;
+  logic dropping;
 
   always_ff @(posedge clk) begin
-    if (rst | aborting) begin
+    if (rst) begin
       judge <= 1'b0;
     end else begin
       judge <= eop_seen;
@@ -893,6 +911,7 @@ module sdhc_link_core (
   assign judge_res        = eop_res & eop_length_res & eop_header_res & response_wait & !eop_error;
   assign judge_data       = eop_data & eop_length_data & eop_data_accept & !eop_error;
   assign judge_unexpected = !judge_res & !judge_data;
+  assign judge_dropped    = dropping & eop_data & !judge_data;
   assign block_good       = judge & !eop_bad & judge_data & eop_crc16_ok;
 
   // RESPONSES AND ERRORS
@@ -918,7 +937,7 @@ module sdhc_link_core (
       err_bad_symbol  <= err_bad_symbol_toggle ^ toggle_seen[0];
       err_rx_overflow <= err_rx_overflow_toggle ^ toggle_seen[2];
       // A packet with a bad symbol was already reported by the link
-      if (judge & !eop_bad & !aborting) begin
+      if (judge & !eop_bad & !aborting & !judge_dropped) begin
         if (judge_unexpected) begin
           err_unexpected <= 1'b1;
         end else if (!eop_crc16_ok) begin
@@ -936,12 +955,25 @@ module sdhc_link_core (
 
   // RESPONSE WAIT
   always_ff @(posedge clk) begin
-    if (rst | aborting) begin
+    if (rst) begin
       response_wait <= 1'b0;
     end else if (command_accept) begin
       response_wait <= cmd_resp;
     end else if (judge & eop_res) begin
       response_wait <= 1'b0;
+    end
+  end
+
+  // DATA AFTER AN ABORT
+  // The rest of a read window can still arrive after an abort, so data
+  // packets are dropped without an error until the card's next response.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dropping <= 1'b0;
+    end else if (abort & (abort_state == ABORT_IDLE)) begin
+      dropping <= 1'b1;
+    end else if (judge & eop_res) begin
+      dropping <= 1'b0;
     end
   end
 

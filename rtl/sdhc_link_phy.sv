@@ -453,6 +453,8 @@ module sdhc_link_phy (
   logic       fcrdy_send;
   logic       fcreq_send;
   logic       dirsw_send;
+  logic       command_sent;
+  logic       lanes_taken;
   logic       symbol_sent;
   logic       tx_in_packet_next;
   logic [1:0] symbol_k;
@@ -466,6 +468,7 @@ module sdhc_link_phy (
   assign grant_available    = grant_pending | detect_fcrdy;
   assign grant_request_edge = rx_grant_req ^ grant_req_seen;
   assign drive              = full_duplex ? 2'b01 : {2{owns}};
+  assign lanes_taken        = detect_dirsw & !owns;
 
   always_comb begin
     framer_state_next = framer_state;
@@ -478,6 +481,7 @@ module sdhc_link_phy (
     fcrdy_send        = 1'b0;
     fcreq_send        = 1'b0;
     dirsw_send        = 1'b0;
+    command_sent      = 1'b0;
     symbol_sent       = 1'b0;
 
     if (abort_req) begin
@@ -525,6 +529,7 @@ module sdhc_link_phy (
             if (cmd_rd_data[18]) begin
               tx_in_packet_next = 1'b0;
               framer_state_next = FRAMER_IDLE;
+              command_sent      = 1'b1;
             end
           end
         end
@@ -598,7 +603,7 @@ module sdhc_link_phy (
       end else if (dirsw_send) begin
         owns             <= 1'b0;
         sent_since_owned <= 1'b0;
-      end else if (detect_dirsw & !owns) begin
+      end else if (lanes_taken) begin
         owns             <= 1'b1;
         sent_since_owned <= 1'b0;
       end else if (symbol_sent) begin
@@ -606,7 +611,9 @@ module sdhc_link_phy (
       end
 
       // Pending grant, at most one
-      if (abort_req) begin
+      // The card ends its transfer with every command, so a grant still held
+      // when a command has gone out is stale and is dropped.
+      if (abort_req | command_sent) begin
         grant_pending <= 1'b0;
       end else if (grant_pending) begin
         if (grant_take) begin
@@ -625,7 +632,9 @@ module sdhc_link_phy (
       end
 
       // FC messages owed
-      if (abort_req | grant_take) begin
+      // In half duplex FCREQ is sent again in every turn, because the card may
+      // hand the lanes back without a grant.
+      if (abort_req | grant_take | lanes_taken) begin
         fcreq_sent <= 1'b0;
       end else if (fcreq_send) begin
         fcreq_sent <= 1'b1;

@@ -376,6 +376,15 @@ module tb_link_core;
     end
   end
 
+  // Command entries the link had taken when abort_req rose
+  int cmd_seen_at_request = -1;
+  bit abort_req_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (abort_req && !abort_req_seen) cmd_seen_at_request = cmd_seen.size();
+    abort_req_seen <= abort_req;
+  end
+
   // WATCHDOG
   initial begin
     #20ms;
@@ -640,6 +649,130 @@ module tb_link_core;
     clocks(5);
     if (!cmd_ready) fail("not ready after the abort");
     if (abort_req) fail("abort_req still high");
+
+    // ABORT WITH A RESPONSE OUTSTANDING
+    // The late response of the aborted command must not pass for the stop
+    // command's response.
+    $display("test: abort waits for the response");
+    begin
+      int rsp_before;
+      int done_before;
+      int unexpected_before;
+      bit stop_sent;
+      rsp_before = rsp_count;
+      done_before = abort_done_count;
+      unexpected_before = unexpected_count;
+      stop_sent = 1'b0;
+      cmd_seen.delete();
+      send_command(6'd18, 32'h6000, 1'b1, 1'b1, 1'b0, 16'd4);
+      wait (cmd_seen.size() == 14 || $time > 10ms);
+      clocks(20);
+      abort <= 1'b1;
+      clocks(400);
+      if (abort_done_count != done_before) begin
+        fail("abort completed with a response outstanding");
+        clocks(5);
+        abort <= 1'b0;
+        clocks(5);
+        send_command(6'd12, 32'h0, 1'b1, 1'b0, 1'b0, 16'd0);
+        stop_sent = 1'b1;
+        clocks(200);
+      end
+      response_packet(6'd18, 32'h900, 1'b0, 1'b0, bytes);
+      send_packet(bytes);
+      clocks(400);
+      if (!stop_sent) begin
+        if (abort_done_count != done_before + 1) fail("abort did not complete after the response");
+        if (rsp_count != rsp_before) fail("response of the aborted command reported");
+        clocks(5);
+        abort <= 1'b0;
+        clocks(5);
+        send_command(6'd12, 32'h0, 1'b1, 1'b0, 1'b0, 16'd0);
+        clocks(200);
+      end
+      response_packet(6'd12, 32'h0, 1'b0, 1'b0, bytes);
+      send_packet(bytes);
+      clocks(400);
+      if (rsp_index != 6'd12) fail($sformatf("response index %0d after the stop command, expected 12", rsp_index));
+      if (unexpected_count != unexpected_before) fail("unexpected packet around the abort");
+      if (!cmd_ready) fail("not ready after the stop command");
+    end
+
+    // ABORT WHILE A COMMAND IS BUILT
+    // The command leaves whole before the link is asked to abort, so its
+    // response is awaited.
+    $display("test: abort during a command");
+    begin
+      int done_before;
+      done_before = abort_done_count;
+      cmd_seen.delete();
+      send_command(6'd13, 32'h00770000, 1'b1, 1'b0, 1'b0, 16'd0);
+      abort <= 1'b1;
+      wait (abort_req || $time > 11ms);
+      clocks(2);
+      if (cmd_seen_at_request != 14) begin
+        fail($sformatf("abort requested with %0d of 14 command entries sent", cmd_seen_at_request));
+      end
+      clocks(400);
+      check_command('{8'h4D, 8'h00, 8'h77, 8'h00, 8'h00}, 8'h00, 16'd0);
+      if (abort_done_count != done_before) fail("abort completed before the queued command's response");
+      response_packet(6'd13, 32'h0, 1'b0, 1'b0, bytes);
+      send_packet(bytes);
+      wait (abort_done_count == done_before + 1 || $time > 12ms);
+      if (abort_done_count != done_before + 1) fail("abort did not complete after the response");
+      clocks(5);
+      abort <= 1'b0;
+      clocks(5);
+      if (!cmd_ready) fail("not ready after the abort during a command");
+    end
+
+    // DATA DROPPED AFTER AN ABORT IN A READ WINDOW
+    // The rest of the window, cut short by the stop command, arrives after
+    // the abort and is dropped without an error up to the next response.
+    $display("test: data dropped after an abort");
+    begin
+      int unexpected_before;
+      int crc16_before;
+      int pushed_before;
+      int done_before;
+      logic [7:0] cut [$];
+      done_before = abort_done_count;
+      write_mode = 1'b0;
+      rx_store.delete();
+      grant_count = 0;
+      send_command(6'd18, 32'h7000, 1'b1, 1'b1, 1'b0, 16'd2);
+      clocks(100);
+      response_packet(6'd18, 32'h900, 1'b0, 1'b0, bytes);
+      send_packet(bytes);
+      wait (grant_count == 1 || $time > 13ms);
+      data_packet(0, 1'b0, 23, 1'b0, bytes);
+      send_packet(bytes);
+      wait (rx_store.size() == 32 || $time > 14ms);
+      clocks(50);
+      unexpected_before = unexpected_count;
+      crc16_before = crc16_count;
+      pushed_before = rx_store.size();
+      abort <= 1'b1;
+      wait (abort_done_count == done_before + 1 || $time > 15ms);
+      clocks(5);
+      abort <= 1'b0;
+      clocks(5);
+      send_command(6'd12, 32'h0, 1'b1, 1'b0, 1'b0, 16'd0);
+      data_packet(1, 1'b1, 23, 1'b0, cut);
+      cut = cut[0:99];
+      send_packet(cut);
+      response_packet(6'd12, 32'h0, 1'b0, 1'b0, bytes);
+      send_packet(bytes);
+      clocks(2000);
+      if (unexpected_count != unexpected_before) fail("data after an abort flagged as unexpected");
+      if (crc16_count != crc16_before) fail("data after an abort flagged as a CRC error");
+      if (rx_store.size() != pushed_before) fail("data after an abort written to the buffer");
+      if (rsp_index != 6'd12) fail("stop command's response not taken after dropped data");
+      data_packet(0, 1'b1, 5, 1'b0, bytes);
+      send_packet(bytes);
+      clocks(8000);
+      if (unexpected_count != unexpected_before + 1) fail("data after the response not flagged");
+    end
 
     if (errors == 0) begin
       $display("PASS tb_link_core");

@@ -401,6 +401,36 @@ module tb_link_phy;
     repeat (count) @(posedge link_clk);
   endtask
 
+  // Full-duplex command packet of SOP, body bytes and a closing EOP
+  task automatic queue_command(input int length);
+    cmd_queue.push_back({1'b0, 9'h000, 1'b1, SOP});
+    for (int index = 0; index < length; index++) cmd_queue.push_back({1'b0, 9'h000, 1'b0, 8'(index + 8'hC0)});
+    cmd_queue.push_back({1'b1, 9'h000, 1'b1, EOP});
+  endtask
+
+  function automatic logic [3:0] gray_next(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary = {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
+    binary = binary + 4'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic int count_sent(input int lane, input logic [7:0] value, input int from);
+    int count = 0;
+    foreach (sent[lane][index]) begin
+      if (sent[lane][index].cycle >= from && sent[lane][index].k && sent[lane][index].value == value) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic wait_takeback(output int at);
+    at = -1;
+    for (int index = 0; index < 40 && at < 0; index++) begin
+      @(negedge link_clk);
+      if (lane_dir == 2'b11) at = cycle;
+    end
+  endtask
+
   task automatic wait_sent(input int lane, input bit k, input logic [7:0] value, input int limit, output int at);
     at = -1;
     for (int wait_cycles = 0; wait_cycles < limit; wait_cycles++) begin
@@ -412,6 +442,20 @@ module tb_link_phy;
         end
       end
       if (at >= 0) break;
+    end
+  endtask
+
+  task automatic wait_sent_from(input int lane, input logic [7:0] value, input int from, input int limit,
+                                output int at);
+    at = -1;
+    for (int wait_cycles = 0; wait_cycles < limit && at < 0; wait_cycles++) begin
+      @(posedge link_clk);
+      foreach (sent[lane][index]) begin
+        if (sent[lane][index].cycle >= from && sent[lane][index].k && sent[lane][index].value == value) begin
+          at = sent[lane][index].cycle;
+          break;
+        end
+      end
     end
   endtask
 
@@ -443,6 +487,8 @@ module tb_link_phy;
   seen_t items [$];
   seen_t lane1_items [$];
   int takeback;
+  int turn_start;
+  logic [3:0] windows_before;
   logic [7:0] expected_bytes [$];
 
   initial begin
@@ -637,6 +683,53 @@ module tb_link_phy;
     link_clocks(3);
     if (abort_ack) fail("abort_ack not lowered");
 
+    // A COMMAND DROPS THE PENDING GRANT
+    // A grant held from before the command, and one that arrives while the
+    // command is on the wire, must not start the next window.
+    $display("test: command drops the pending grant");
+    for (int arrival = 0; arrival < 2; arrival++) begin
+      sent[0].delete();
+      windows_before = tx_window_gray;
+      if (arrival == 0) begin
+        card_send(2'b10, 1'b1, FCRDY);
+        link_clocks(10);
+        queue_command(10);
+      end else begin
+        queue_command(12);
+        wait_sent(0, 1'b1, SOP, 40, at);
+        card_send(2'b10, 1'b1, FCRDY);
+      end
+      wait_sent(0, 1'b1, EOP, 60, at);
+      stage_window(1, 20, 51 + arrival, 1'b0);
+      wait_sent(0, 1'b1, FCREQ, 100, at);
+      if (at < 0) fail($sformatf("no FCREQ for a window staged after a command (grant case %0d)", arrival));
+      link_clocks(20);
+      if (count_sent(0, SOP, 0) != 1 || tx_window_gray != windows_before) begin
+        fail($sformatf("window started on a grant held over a command (grant case %0d)", arrival));
+      end
+      card_send(2'b10, 1'b1, FCRDY);
+      link_clocks(60);
+      if (count_sent(0, SOP, 0) != 2) fail($sformatf("window not sent on a fresh grant (grant case %0d)", arrival));
+      if (tx_window_gray != gray_next(windows_before)) fail("window count did not advance by one");
+    end
+
+    // ABORT DROPS AN FCRDY NOT YET SENT
+    // The FCRDY waits behind a long command, and the abort comes first.
+    $display("test: abort drops an unsent FCRDY");
+    sent[0].delete();
+    queue_command(150);
+    wait_sent(0, 1'b1, SOP, 40, at);
+    rx_grant_req = !rx_grant_req;
+    link_clocks(20);
+    cmd_queue.delete();
+    abort_req = 1'b1;
+    link_clocks(40);
+    if (!abort_ack) fail("abort_ack not raised with a command in the FIFO");
+    abort_req = 1'b0;
+    link_clocks(60);
+    if (count_sent(0, FCRDY, 0) != 0) fail("FCRDY requested before the abort was sent after it");
+    if (count_sent(0, EOP, 0) != 1) fail("the command in progress was not closed with one EOP");
+
     // HALF DUPLEX
     $display("test: half duplex");
     full_duplex = 1'b0;
@@ -705,6 +798,33 @@ module tb_link_phy;
       end
     end
     if (sent[0][sent[0].size() - 1].value != DIRSW) fail("lanes not handed back after the window");
+
+    // FCREQ IN EVERY TURN
+    // The card hands the lanes back twice without a grant, then grants.
+    $display("test: FCREQ in every turn");
+    stage_window(1, 20, 71, 1'b1);
+    link_clocks(20);
+    for (int turn = 0; turn < 3; turn++) begin
+      if (turn == 2) card_send(2'b11, 1'b1, FCRDY);
+      card_send(2'b11, 1'b1, DIRSW);
+      wait_takeback(turn_start);
+      if (turn_start < 0) begin
+        fail($sformatf("host did not take the lanes back in turn %0d", turn));
+        break;
+      end
+      wait_sent_from(0, DIRSW, turn_start, 60, at);
+      if (turn < 2 && count_sent(0, FCREQ, turn_start) != 1) begin
+        fail($sformatf("%0d FCREQ in turn %0d of a window without a grant, expected 1",
+                       count_sent(0, FCREQ, turn_start), turn));
+      end
+      if (at < 0) begin
+        fail($sformatf("host kept the lanes in turn %0d", turn));
+        break;
+      end
+      if (turn < 2 && count_sent(0, SOP, turn_start) != 0) fail("window sent without a grant");
+      if (turn == 2 && count_sent(0, SOP, turn_start) != 1) fail("window not sent in the granted turn");
+      link_clocks(2);
+    end
 
     $display("vectors of the standard checked: %0d", vectors_checked);
     if (errors == 0) begin
