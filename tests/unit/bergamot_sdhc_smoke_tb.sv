@@ -198,6 +198,8 @@ module bergamot_sdhc_smoke_tb;
     check("lane direction after reset", 32'(phy0_lane_dir), 32'h3);
 
     // DIRECT COMMAND, THEN ABORT
+    // The card never answers, so the abort waits for the response until a
+    // link reset ends it.
     expect_write(12'h124, 32'h48, 2'b10);
     expect_write(12'h100, 32'h3, 2'b00);
     expect_write(12'h200, 32'h3, 2'b00);
@@ -214,6 +216,16 @@ module bergamot_sdhc_smoke_tb;
     expect_write(12'h124, 32'h48, 2'b10);
     expect_write(12'h100, 32'h2, 2'b10);
     expect_write(12'h100, 32'hB, 2'b00);
+    repeat (400) @(negedge core_clk);
+    checks++;
+    if (dut.u_slot0.u_link_core.abort_state != 2) begin
+      errors++;
+      $display("FAIL abort not waiting for the response");
+    end
+    phy0_rst_n = 1'b0;
+    repeat (20) @(negedge core_clk);
+    phy0_rst_n = 1'b1;
+    wait_status(12'h104, 32'h1, 32'h1, 20);
     wait_status(12'h104, 32'h12, 32'h0, 40);
     expect_read(12'h108, 32'h8, 32'h8);
     check("slot 0 interrupt", 32'(cfg_irq), 32'h1);
