@@ -1,0 +1,21 @@
+PNR ?= laypnr
+PNR_THREADS ?= 8
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+define pnr_stage
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	$(PNR_RUN) -log $(LOG_DIR)/$(basename $(@F)).log flow/$(1).tcl
+endef
+
+$(PNR_DIR)/1_floorplan.odb:
+	$(call pnr_stage,floorplan)
+$(PNR_DIR)/2_pdn.odb:
+	$(call pnr_stage,pdn)
+$(PNR_DIR)/3_tapcell.odb:
+	$(call pnr_stage,tapcell)
+$(PNR_DIR)/4_scan_swap.odb:
+	$(call pnr_stage,scan_swap)
+$(PNR_DIR)/5_global_place.odb:
+	$(call pnr_stage,global_place)
+$(PNR_DIR)/6_detail_place.odb:
+	$(call pnr_stage,detail_place)
