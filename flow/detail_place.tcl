@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] domains.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+load_stage $results/5_global_place.odb
+read_constraints
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -clock -layer M5
+
+# REPAIR
+estimate_parasitics -placement
+set ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master -> level] && [lsearch -exact $ties $master] < 0} {
+    lappend ties $master
+    repair_tie_fanout -separation 0.5 $master/[expr {$level eq "HI" ? "H" : "L"}]
+  }
+}
+repair_design
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/placement.rpt
+check_macros
+check_supplies 0
+
+# SCAN ENABLE TREE
+set block [ord::get_db_block]
+set widest 0
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [output_net $inst]
+      }
+    }
+  }
+  set widest [expr {max($widest, $loads)}]
+}
+puts "scan_en tree: widest net drives $widest pins"
+if {$widest > 64} {
+  error "scan_en has no buffer tree (a net drives $widest pins)"
+}
+
+# TIMING
+estimate_parasitics -placement
+set fh [open $reports/timing_summary.rpt w]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  foreach {delay label} {max setup min hold} {
+    set slack none
+    foreach path [find_timing_paths -path_delay $delay -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1] {
+      if {$slack eq "none" || [$path slack] < $slack} {
+        set slack [$path slack]
+      }
+    }
+    if {$slack ne "none"} {
+      set slack [sta::format_time $slack 1]
+    }
+    puts $fh "$clock $label $slack"
+    puts "worst $label slack on $clock: $slack"
+  }
+}
+close $fh
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 1 -digits 1 > $reports/hold.rpt
+report_tns
+report_wns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/drv.rpt
+report_design_area
+report_power > $reports/power.rpt
+
+# IR DROP
+# At the slow corner's supply, fed at the grid's feed points, with the SRAMs
+# at their budgeted 3.5 and 2 mW and the logic at its estimated power.
+foreach inst [$block getInsts] {
+  switch -- [[$inst getMaster] getName] {
+    fakeram_256x64 {set_pdnsim_inst_power -inst [$inst getName] -power 0.0035}
+    fakeram7_128x64 {set_pdnsim_inst_power -inst [$inst getName] -power 0.0020}
+  }
+}
+set supply 0.63
+foreach net {VDD VSS} {
+  set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+  set sources [open $results/sources_$net.csv w]
+  set fh [open $results/feeds_$net.csv]
+  foreach line [split [string trim [read $fh]] "\n"] {
+    puts $sources "$line,2.0,$volts"
+  }
+  close $fh
+  close $sources
+  analyze_power_grid -net $net -vsrc $results/sources_$net.csv -voltage_file $reports/ir_$net.csv
+}
+
+write_def $results/6_detail_place.def
+save_stage 6_detail_place
+
+# CONGESTION
+# A global route on the saved placement, for its overflow only.
+global_route -verbose -allow_congestion -congestion_report_file $reports/congestion.rpt

@@ -1,0 +1,100 @@
+set design bergamot_sdhc
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+file mkdir $results $reports
+
+# LIBRARIES
+proc read_libraries {} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DHL* DLL*}
+}
+
+proc read_physical {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+}
+
+proc load_stage {odb} {
+  read_libraries
+  read_db $odb
+}
+
+# CONSTRAINTS
+# The flow stops on a constraint that matches nothing, so a renamed port or
+# register cannot drop out of timing without notice.
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc $::env(SDC_FILE) }
+  puts $messages
+  set unmatched {}
+  foreach line [split $messages "\n"] {
+    if {[regexp {not found|does nothing|matches nothing|no objects|is empty} $line]} {
+      lappend unmatched $line
+    }
+  }
+  if {[llength $unmatched] > 0} {
+    error "constraints match nothing in [llength $unmatched] places:\n[join $unmatched \n]"
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+proc check_constraints {} {
+  with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops }
+  puts $gaps
+  if {[regexp {[Ww]arning} $gaps]} {
+    error "constraints leave gaps (see above)"
+  }
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+}
+
+# Object queries below accept flat names (u_slot0.u_link_phy.x) and kept
+# hierarchy (u_slot0/u_link_phy/x) alike.
+proc path_regexp {path} {
+  return "^[string map {. {[./]} * {[^./]*}} $path](\[./\\\\\]|$)"
+}
+
+proc insts_under {paths} {
+  set found {}
+  set patterns {}
+  foreach path $paths {
+    lappend patterns [path_regexp $path]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[regexp $pattern $name]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc is_register {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+
+proc is_macro {inst} {
+  return [string equal [[$inst getMaster] getType] BLOCK]
+}
+
+proc vt_suffix {master_name} {
+  regexp {(_ASAP7_75t_[A-Z]+)$} $master_name -> suffix
+  return $suffix
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}

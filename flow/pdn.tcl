@@ -1,0 +1,106 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage $results/1_floorplan.odb
+
+# SUPPLIES
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# FEED POINTS
+# The block is fed at points 50 um apart along the middle of the strip, rails
+# alternating, centred on the core and at least 10 um inside it. M9 straps come
+# in pairs every 20 um, VDD on the first point and VSS 10 um on, so every point
+# lands on its rail.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set feed_pitch 50.0
+set feeds [expr {int(($core_width - 20.0) / $feed_pitch) + 1}]
+set first_feed [expr {($core_width - $feed_pitch * ($feeds - 1)) / 2.0}]
+set strap_pitch 20.0
+set strap_width 2.0
+set strap_spacing 8.0
+foreach net {VDD VSS} {
+  set points($net) {}
+}
+for {set index 0} {$index < $feeds} {incr index} {
+  set net [expr {$index % 2 ? "VSS" : "VDD"}]
+  lappend points($net) [list [expr {$core_x + $first_feed + $index * $feed_pitch}] $middle]
+}
+set sources [open $reports/power_sources.toml w]
+foreach net {VDD VSS} {
+  set fh [open $results/feeds_$net.csv w]
+  set entries {}
+  foreach point $points($net) {
+    puts $fh [format "%.3f,%.3f" {*}$point]
+    lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+  }
+  close $fh
+  puts $sources "sources.$net = \[[join $entries {, }]\]"
+}
+close $sources
+
+# CORE GRID
+# Sized for a static drop under 3% per rail with 30 mW in the SRAMs and up
+# to 20 mW of logic, fed only at the points above.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.12 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0
+# The offset places the centre of a VSS strap, with VDD one spacing and
+# width further east.
+set strap_offset [expr {fmod($first_feed - $strap_width - $strap_spacing + 2 * $strap_pitch, $strap_pitch)}]
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+  -offset [expr {fmod($strap_offset + 5.0, $strap_pitch)}]
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts at the default pitch break the cut spacing rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cuts at the default pitch break the GDS's wire rules.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The SRAMs' supply pins are M4 bars across their width, met by the M5 straps.
+define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# Every feed point must land on an M9 strap of its own rail.
+foreach net {VDD VSS} {
+  foreach point $points($net) {
+    set x [expr {round([lindex $point 0] * $dbu)}]
+    set y [expr {round([lindex $point 1] * $dbu)}]
+    set landed 0
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box xMin] <= $x && $x <= [$box xMax]
+            && [$box yMin] <= $y && $y <= [$box yMax]} {
+          set landed 1
+        }
+      }
+    }
+    if {!$landed} {
+      error "feed point $point is on no M9 strap of $net"
+    }
+  }
+}
+
+# The kit gives M8 and M9 no resistance: take M7's sheet value.
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $reports/grid_$net.rpt
+}
+
+save_stage 2_pdn
