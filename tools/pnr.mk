@@ -19,3 +19,15 @@ $(PNR_DIR)/5_global_place.odb:
 	$(call pnr_stage,global_place)
 $(PNR_DIR)/6_detail_place.odb:
 	$(call pnr_stage,detail_place)
+
+# Placed netlist for the equivalence check, with the taps listed as cells
+# without a function.
+$(PNR_DIR)/6_detail_place.v: $(PNR_DIR)/6_detail_place.odb
+	@echo 'read_db $<' > $(PNR_DIR)/write_netlist.tcl
+	@echo 'write_verilog $@' >> $(PNR_DIR)/write_netlist.tcl
+	$(PNR_RUN) -log $(LOG_DIR)/write_netlist.log $(PNR_DIR)/write_netlist.tcl
+
+.PHONY: equiv-placed
+equiv-placed: $(PNR_DIR)/6_detail_place.v
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$< EQUIV_DIR=$(BUILD)/equiv/placed \
+	  EQUIV_IGNORED=TAPCELL_ASAP7_75t_R
