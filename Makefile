@@ -35,7 +35,8 @@ export REPORTS_DIR := $(PNR_DIR)/reports
 export LOG_DIR := $(PNR_DIR)/logs
 PYTHON ?= python3
 
-.PHONY: all synth floorplan place ci ci-flow picture check-floorplan check-floorplan-cases clean FORCE
+.PHONY: all synth floorplan place ci ci-flow picture check-floorplan check-floorplan-cases clean FORCE \
+  ci-function ci-early check-scan-timing check-scan-timing-cases
 all: place
 FORCE:
 
@@ -82,8 +83,38 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/6_detail_place.odb
 ci-flow: $(PNR_DIR)/5_global_place.odb check-floorplan-cases
 
-# Other includes add their own checks as prerequisites of ci.
-ci: ci-flow
+# CONTINUOUS INTEGRATION
+# The README's test command. Sign-off's function checks run first, then the
+# flow through detailed placement with the floorplan, scan-timing and
+# equivalence checks on the placed design, then sign-off's early run on it.
+SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_OUT := $(BUILD)/signoff
+
+ci: ci-function ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function
+
+ci-early: $(PNR_DIR)/6_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/ci_early
+
+# SCAN TIMING CHECK
+# Shift paths must be timed in the scan_shift sign-off mode, so the check runs
+# in the open timer that sign-off uses, on the placed design.
+SCAN_TIMING = openroad -no_init -no_splash -threads 4 -exit scripts/check_scan_timing.tcl
+check-scan-timing: $(PNR_DIR)/6_detail_place.def
+	@mkdir -p $(REPORTS_DIR)
+	@SCAN_DEF=$< SCAN_SDC=constraints/scan_shift.sdc $(SCAN_TIMING) > $(REPORTS_DIR)/scan_timing.log 2>&1; \
+	  status=$$?; grep check_scan_timing $(REPORTS_DIR)/scan_timing.log; exit $$status
+
+# The case that holds scan_en at 1 on the port must leave gated shift paths untimed.
+check-scan-timing-cases: $(PNR_DIR)/6_detail_place.def
+	@mkdir -p $(REPORTS_DIR)
+	@SCAN_DEF=$< SCAN_SDC=tests/cases/scan_shift_scan_en_on_port.sdc $(SCAN_TIMING) > $(REPORTS_DIR)/scan_timing_case.log 2>&1; \
+	  status=$$?; grep check_scan_timing $(REPORTS_DIR)/scan_timing_case.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL check_scan_timing: .* untimed in shift" $(REPORTS_DIR)/scan_timing_case.log; \
+	  then echo "untimed shift paths found as expected"; else echo "the bad scan_shift case was not refused"; exit 1; fi
 
 # PICTURE
 picture: $(PNR_DIR)/placed.png

@@ -11,8 +11,12 @@ source $constraints_dir/clocks_phy.sdc
 # are bypassed.
 set_case_analysis 1 [get_ports test_mode]
 
-# Shift: the scan flops take their scan input and the clock gates are held open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift: the scan flops take their scan input. The case is set on their SE pins
+# and not on scan_en, because a clock gate whose test enable is held at 1 passes
+# no edge in the timer and would leave every gated register untimed in shift.
+# The gates' test enables stay free, so their clocks propagate.
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "direction == input && lib_pin_name == SE"]
 
 # ENVIRONMENT
 source $constraints_dir/environment.sdc

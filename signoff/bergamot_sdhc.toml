@@ -1,0 +1,36 @@
+include = "signoff/bergamot_sdhc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/bergamot_sdhc.synth.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func_full"
+sdc = ["constraints/func_full.sdc"]
+
+[[mode]]
+name = "func_half"
+sdc = ["constraints/func_half.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
