@@ -119,7 +119,9 @@ equiv-fault: $(SYNTH_NETLIST)
 # EARLY TIMING
 # Ideal clocks and no wires, at the slow corner, in each sign-off mode.
 STA_SYNTH_DIR := $(BUILD)/sta_synth
-STA_MODES := func_full func_half scan_shift
+# Shift is timed on the placed design only: its case analysis sits on the
+# scan flops' SE pins, which the synthesized netlist does not have yet.
+STA_MODES := func_full func_half
 
 define sta_synth_script
 foreach lib {$(shell cat $(SYNTH_DIR)/libs.txt)} { read_liberty $$lib }
