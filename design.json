@@ -48,7 +48,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -73,6 +73,9 @@
     "top": "bergamot_sdhc_tb",
     "files": [
       "tb/bergamot_sdhc_tb_pkg.sv",
+      "tb/bergamot_sdhc_tb_models.sv",
+      "tb/bergamot_sdhc_tb_if.sv",
+      "tb/bergamot_sdhc_tb_bench.sv",
       "tb/bergamot_sdhc_axi_mem.sv",
       "tb/bergamot_sdhc_card.sv",
       "tb/bergamot_sdhc_tb.sv"
