@@ -153,8 +153,9 @@ Second review
      - Commands and data shared one FIFO path. When the card stopped granting, the stop command
        sat behind the held window, and nothing could discard the staged window or a pending grant.
      - high
-     - Commands have their own Gray-pointer FIFO (``u_cmd_fifo``, 16 entries), served while a
-       window waits for its grant. The abort handshake drops the staged window and any pending
-       grant.
+     - Commands have their own builder and Gray-pointer FIFO (``u_cmd_fifo``, 16 entries), served
+       while a window waits for its grant. CMD is accepted during a data phase when
+       STATUS.CMD_OPEN is 1, so software can send the stop command while the window is held and
+       then abort. The abort handshake drops the staged window and any pending grant.
      - runs ``collisions`` (command while a window waits) and ``stall_abort`` (card stops
-       granting, abort, stop command)
+       granting, stop command, abort), link core unit testbench

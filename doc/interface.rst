@@ -380,7 +380,7 @@ a write-only register returns 0 and OKAY. Any address not listed is answered DEC
      - RO
      -
      - [0] LINK_READY, [1] BUSY, [2] RATE_IS_FULL, [3] HOST_OWNS_LANES, [4] ABORTING,
-       [11:8] TX_WINDOWS
+       [5] CMD_OPEN, [11:8] TX_WINDOWS
    * - 0x08
      - INT_STATUS
      - W1C
@@ -421,7 +421,8 @@ a write-only register returns 0 and OKAY. Any address not listed is answered DEC
      - CMD
      - WO
      -
-     - [5:0] index, [6] RESP_EXPECTED. A write issues a direct command without data.
+     - [5:0] index, [6] RESP_EXPECTED. A write issues a direct command without data, also
+       during a data phase (see CMD_OPEN).
    * - 0x28
      - RESP_STATUS
      - RO
@@ -452,6 +453,9 @@ Fields
 - BUSY is 1 while the ADMA runs a chain or a direct command is in progress. ABORTING is 1 from an
   abort request until the slot is idle again.
 - HOST_OWNS_LANES is 1 while the host owns the lanes in half duplex, and 1 in full duplex.
+- CMD_OPEN is 1 when a write to CMD would be accepted now. That is the case while the slot is
+  idle and ready, and while the ADMA is in the data phase of a set with no other command or
+  response outstanding. The bit is 0 for a few clocks after an accepted CMD write.
 - TX_WINDOWS counts, modulo 16 and in binary, the windows that the link has started sending since
   the link reset.
 - ``cfg_irq[N]`` is the OR of slot N's INT_STATUS bits that are enabled in INT_ENABLE.
@@ -461,15 +465,20 @@ Fields
 Access rules
 ~~~~~~~~~~~~
 
-- A write to START or CMD is answered SLVERR and has no effect while LINK_READY is 0, ENABLE is 0,
-  BUSY is 1 or ABORTING is 1. This holds whatever the written data. A START with bit 0 equal to 0
-  that is accepted starts nothing.
+- A write to START is answered SLVERR and has no effect while LINK_READY is 0, ENABLE is 0, BUSY
+  is 1 or ABORTING is 1. A write to CMD is answered SLVERR and has no effect while CMD_OPEN is 0.
+  This holds whatever the written data. A START with bit 0 equal to 0 that is accepted starts
+  nothing.
 - A write to CTRL while BUSY is 1 that changes RATE_FULL or FULL_DUPLEX, or that clears ENABLE
   while BUSY or ABORTING is 1, is answered SLVERR and leaves CTRL unchanged, ABORT included.
 - RATE_FULL and FULL_DUPLEX must be changed with the slot idle and both of its PHY clocks running.
   The link may see its clock stop for a few cycles during the switch.
 - A direct command sends CMD_ARG with the index and RESP_EXPECTED given. With RESP_EXPECTED it
   ends when the response arrives, and without it when the command packet has been sent.
+- A direct command written during a data phase (normally a stop command) goes out through the
+  command FIFO, ahead of a window that waits for its grant, and its response sets RESP_STATUS,
+  RESP_INDEX and CMD_DONE as usual. The data phase is not changed by it, so software then writes
+  CTRL.ABORT to end the transfer. The set does not end before the direct command has ended.
 
 Link framing
 ------------
@@ -771,7 +780,8 @@ Requests that meet
      - a grant that the card sends before its DIRSW is pending when the host takes the lanes, and
        the host may start the window in that turn
    * - a command while a window waits for its grant
-     - the command goes first, and the window keeps waiting
+     - the command goes first, and the window keeps waiting. The command is either the next
+       one of the chain or a CMD write accepted during the data phase (CMD_OPEN 1).
    * - a grant that arrives after an abort
      - dropped during the handshake. One that arrives later is dropped when the next command is
        sent.
@@ -782,8 +792,10 @@ Requests that meet
        accepted
    * - START or CMD while LINK_READY is 0
      - SLVERR, no effect
-   * - START or CMD while BUSY or ABORTING
+   * - START while BUSY or ABORTING, or CMD while CMD_OPEN is 0
      - SLVERR, no effect
+   * - CMD during a data phase with CMD_OPEN 1
+     - accepted, and the command is sent while the data phase continues
    * - configuration request while ``core_rst_n`` is low
      - not accepted
    * - access in the first clock after a reset

@@ -135,6 +135,7 @@ module bergamot_sdhc #(
   logic [1:0][3:0]   tx_window_gray;
   logic [1:0]        busy;
   logic [1:0]        aborting;
+  logic [1:0]        cmd_open;
   logic [1:0]        evt_xfer_done;
   logic [1:0]        evt_cmd_done;
   logic [1:0]        evt_error;
@@ -164,6 +165,7 @@ module bergamot_sdhc #(
     .tx_window_gray   (tx_window_gray),
     .busy             (busy),
     .aborting         (aborting),
+    .cmd_open         (cmd_open),
     .evt_xfer_done    (evt_xfer_done),
     .evt_cmd_done     (evt_cmd_done),
     .evt_error        (evt_error),
@@ -367,6 +369,7 @@ module bergamot_sdhc #(
     .tx_window_gray   (tx_window_gray[0]),
     .busy             (busy[0]),
     .aborting         (aborting[0]),
+    .cmd_open         (cmd_open[0]),
     .evt_xfer_done    (evt_xfer_done[0]),
     .evt_cmd_done     (evt_cmd_done[0]),
     .evt_error        (evt_error[0]),
@@ -442,6 +445,7 @@ module bergamot_sdhc #(
     .tx_window_gray   (tx_window_gray[1]),
     .busy             (busy[1]),
     .aborting         (aborting[1]),
+    .cmd_open         (cmd_open[1]),
     .evt_xfer_done    (evt_xfer_done[1]),
     .evt_cmd_done     (evt_cmd_done[1]),
     .evt_error        (evt_error[1]),

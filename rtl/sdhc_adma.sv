@@ -13,6 +13,7 @@ module sdhc_adma (
   input  logic         abort_req,
   output logic         busy,
   output logic         aborting,
+  output logic         cmd_open,
   output logic         evt_xfer_done,
   output logic         evt_cmd_done,
   output logic         evt_error,
@@ -151,6 +152,8 @@ module sdhc_adma (
   logic        rsp_seen;
   logic        xfer_seen;
   logic        abort_done_seen;
+  logic        set_data;
+  logic        direct_busy;              // direct command sent during a data phase, not yet done
 
   // RING AND PREFETCH
   logic [5:0]  rd_ptr;                   // descriptors consumed since the last ring clear
@@ -230,7 +233,7 @@ module sdhc_adma (
   // a new burst waits io_settle clocks after the previous one is done before the room check is used.
   always_ff @(posedge clk) begin
     count_q <= buf_count;
-    if (cmd_write) begin
+    if (write_to_card) begin
       fits <= ({1'b0, count_q} + {2'b00, burst}) <= 11'd512;
     end else begin
       fits <= count_q >= {1'b0, burst};
@@ -269,6 +272,8 @@ module sdhc_adma (
       rsp_seen        <= 1'b0;
       xfer_seen       <= 1'b0;
       chain_end       <= 1'b0;
+      set_data        <= 1'b0;
+      direct_busy     <= 1'b0;
     end else begin
       desc_rd_req   <= 1'b0;
       desc_clear    <= 1'b0;
@@ -317,6 +322,26 @@ module sdhc_adma (
         abort_done_seen <= 1'b1;
       end
 
+      // A direct command during a data phase uses the command port, which the chain leaves free
+      // until the set ends. The registers pass one only while cmd_open is seen.
+      if (dcmd_valid & (state != S_IDLE) & !aborting & !abort_start) begin
+        cmd_index   <= dcmd_index;
+        cmd_arg     <= dcmd_arg;
+        cmd_resp    <= dcmd_resp;
+        cmd_data    <= 1'b0;
+        cmd_write   <= 1'b0;
+        cmd_blocks  <= '0;
+        cmd_valid   <= 1'b1;
+        direct_busy <= 1'b1;
+      end
+      if (direct_busy & cmd_valid & cmd_ready) begin
+        cmd_valid   <= 1'b0;
+        direct_busy <= cmd_resp;
+      end
+      if (direct_busy & !cmd_valid & rsp_valid) begin
+        direct_busy <= 1'b0;
+      end
+
       // prefetch issue
       if (pf_ok & pf_on & ~df_valid & ~df_out & (settle == 2'd0) & ~abort_start) begin
         df_valid <= 1'b1;
@@ -331,6 +356,7 @@ module sdhc_adma (
         abort_done_seen <= 1'b0;
         pf_on           <= 1'b0;
         cmd_valid       <= 1'b0;
+        direct_busy     <= 1'b0;
         df_valid        <= 1'b0;
         dr_valid        <= 1'b0;
         dw_valid        <= 1'b0;
@@ -374,7 +400,7 @@ module sdhc_adma (
           end
 
           S_DESC_WAIT: begin
-            if ((settle == 2'd0) & (desc_written != rd_ptr)) begin
+            if ((settle == 2'd0) & (desc_written != rd_ptr) & !(direct_busy & (expect_kind == EXPECT_CMD))) begin
               desc_rd_req   <= 1'b1;
               desc_rd_index <= rd_ptr[4:0];
               state         <= S_DESC_READ;
@@ -426,6 +452,7 @@ module sdhc_adma (
                   cmd_arg       <= desc[95:64];
                   cmd_valid     <= 1'b1;
                   write_to_card <= desc[15];
+                  set_data      <= desc_blocks != 16'd0;
                   buf_clear     <= 1'b1;
                   total_words   <= {desc_blocks, 5'd0};
                   sum_words     <= '0;
@@ -486,8 +513,8 @@ module sdhc_adma (
 
           S_MOVE_WAIT: begin
             if (fits & ~dr_out & ~dw_out & (io_settle == 3'd0)) begin
-              dr_valid   <= cmd_write;
-              dw_valid   <= ~cmd_write;
+              dr_valid   <= write_to_card;
+              dw_valid   <= ~write_to_card;
               move_addr  <= tran_addr;
               move_beats <= burst;
               state      <= S_MOVE_ISSUE;
@@ -515,7 +542,7 @@ module sdhc_adma (
 
           S_SET_END: begin
             pf_on <= 1'b0;
-            if (~dr_out & ~dw_out & (xfer_seen | ~cmd_data)) begin
+            if (~dr_out & ~dw_out & (xfer_seen | ~set_data) & !direct_busy) begin
               if (chain_end) begin
                 state <= S_FINISH;
               end else begin
@@ -528,7 +555,7 @@ module sdhc_adma (
           end
 
           S_FINISH: begin
-            if (~df_valid & ~df_out) begin
+            if (~df_valid & ~df_out & !direct_busy) begin
               evt_xfer_done <= 1'b1;
               state         <= S_IDLE;
             end
@@ -569,6 +596,20 @@ module sdhc_adma (
   end
 
   assign busy = state != S_IDLE;
+
+  // CMD is open while the set's data moves and no other command or response is outstanding
+  always_comb begin
+    unique case (state)
+      S_DESC_WAIT, S_DESC_READ, S_DESC_CHECK, S_DESC_ACT, S_MOVE_CALC, S_MOVE_MIN, S_MOVE_FIT,
+      S_MOVE_WAIT, S_MOVE_ISSUE, S_MOVE_NEXT, S_SET_END: begin
+        cmd_open = (expect_kind == EXPECT_TRAN) & set_data & !xfer_seen & !cmd_valid & !direct_busy
+                 & !aborting & !abort_start;
+      end
+      default: begin
+        cmd_open = 1'b0;
+      end
+    endcase
+  end
 
   // EVENTS TOWARD THE REGISTERS
   always_ff @(posedge clk) begin

@@ -145,13 +145,19 @@ module sdhc_link_core (
   tx_state_t    tx_state;
   rx_state_t    rx_state;
   logic         response_wait;
-  logic         write_phase;
+  logic         command_busy;
   logic         command_accept;
+  logic         launch_accept;
   logic         data_phase;
+  logic         link_idle;
 
+  // A command without data is also taken while a transfer runs, because the
+  // command packet has its own builder and FIFO.
   assign data_phase     = cmd_data & (cmd_blocks != 16'd0);
-  assign cmd_ready      = !aborting & (tx_state == TX_IDLE) & (rx_state == RX_IDLE) & !response_wait;
+  assign link_idle      = (tx_state == TX_IDLE) & (rx_state == RX_IDLE);
+  assign cmd_ready      = !aborting & !command_busy & !response_wait & (link_idle | !cmd_data);
   assign command_accept = cmd_valid & cmd_ready;
+  assign launch_accept  = command_accept & link_idle;
 
   // ABORT HANDSHAKE
   // A command already taken goes out whole before the link is asked to abort,
@@ -175,7 +181,7 @@ module sdhc_link_core (
           end
         end
         ABORT_COMMAND: begin
-          if ((tx_state != TX_COMMAND) & !cmd_wr_en & cmd_wr_empty) begin
+          if (!command_busy & !cmd_wr_en & cmd_wr_empty) begin
             abort_req   <= 1'b1;
             abort_state <= ABORT_REQUEST;
           end
@@ -201,19 +207,134 @@ module sdhc_link_core (
     end
   end
 
+  // COMMAND PACKETS
+  // Commands have their own builder, so one can be sent while the data
+  // builder is held inside a window that waits for its grant. Half duplex
+  // pairs two bytes per entry.
+  phase_t       command_phase;
+  logic [3:0]   command_count;
+  logic         command_lane;
+  logic [71:0]  command_shift;
+  logic [15:0]  command_crc16;
+  logic [6:0]   command_crc7;
+  logic [7:0]   pair_value;
+  logic         command_emit;
+  logic         command_k;
+  logic [7:0]   command_value;
+  logic         command_writable;
+
+  assign command_writable = !cmd_full & !cmd_wr_en;
+
+  always_comb begin
+    unique case (command_phase)
+      PHASE_SOP: begin
+        command_k     = 1'b1;
+        command_value = SYMBOL_SOP;
+      end
+      PHASE_BODY: begin
+        command_k     = 1'b0;
+        command_value = (command_count == 4'd9) ? {command_crc7, 1'b1} : command_shift[71:64];
+      end
+      PHASE_CRC: begin
+        command_k     = 1'b0;
+        command_value = command_crc16[15:8];
+      end
+      default: begin
+        command_k     = 1'b1;
+        command_value = SYMBOL_EOP;
+      end
+    endcase
+
+    if (full_duplex | command_phase == PHASE_SOP | command_phase == PHASE_EOP) begin
+      command_emit = command_busy & command_writable;
+    end else begin
+      command_emit = command_busy & (!command_lane | command_writable);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_busy  <= 1'b0;
+      command_phase <= PHASE_SOP;
+      command_count <= 4'd0;
+      command_lane  <= 1'b0;
+      command_shift <= '0;
+      command_crc16 <= 16'h0000;
+      command_crc7  <= 7'h00;
+    end else if (command_accept) begin
+      command_busy  <= 1'b1;
+      command_phase <= PHASE_SOP;
+      command_shift <= {TYPE_CMD, 6'b000000, cmd_write, cmd_data, cmd_blocks, 2'b01, cmd_index, cmd_arg};
+    end else if (command_emit) begin
+      unique case (command_phase)
+        PHASE_SOP: begin
+          command_phase <= PHASE_BODY;
+          command_count <= 4'd0;
+          command_lane  <= 1'b0;
+          command_crc16 <= 16'h0000;
+          command_crc7  <= 7'h00;
+        end
+        PHASE_BODY: begin
+          command_count <= command_count + 4'd1;
+          command_lane  <= !command_lane;
+          command_shift <= {command_shift[63:0], 8'h00};
+          command_crc16 <= crc16_byte(command_crc16, command_value);
+          // The CRC7 covers the first five token bytes
+          if (command_count >= 4'd4 & command_count <= 4'd8) begin
+            command_crc7 <= crc7_byte(command_crc7, command_value);
+          end
+          if (command_count == 4'd9) begin
+            command_phase <= PHASE_CRC;
+          end
+        end
+        PHASE_CRC: begin
+          command_crc16 <= {command_crc16[7:0], 8'h00};
+          command_lane  <= !command_lane;
+          if (command_lane) begin
+            command_phase <= PHASE_EOP;
+          end
+        end
+        default: begin
+          command_busy  <= 1'b0;
+          command_phase <= PHASE_SOP;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_wr_en   <= 1'b0;
+      cmd_wr_data <= '0;
+      pair_value  <= 8'h00;
+    end else begin
+      cmd_wr_en <= 1'b0;
+      if (command_emit) begin
+        if (full_duplex) begin
+          cmd_wr_en   <= 1'b1;
+          cmd_wr_data <= {command_phase == PHASE_EOP, 9'h000, command_k, command_value};
+        end else if (command_phase == PHASE_SOP | command_phase == PHASE_EOP) begin
+          cmd_wr_en   <= 1'b1;
+          cmd_wr_data <= {command_phase == PHASE_EOP, command_k, command_value, command_k, command_value};
+        end else if (!command_lane) begin
+          pair_value  <= command_value;
+        end else begin
+          cmd_wr_en   <= 1'b1;
+          cmd_wr_data <= {1'b0, 1'b0, command_value, 1'b0, pair_value};
+        end
+      end
+    end
+  end
+
   // TX BUILDER STATE
   phase_t         phase;
-  logic           packet_is_command;
   logic [9:0]     body_count;
   logic           body_last;
   logic           in_payload;
-  logic           in_token;
   logic           lane_select;
   logic           crc_second;
-  logic [71:0]    header_shift;
+  logic [31:0]    header_shift;
   logic [15:0]    tx_crc16;
-  logic [6:0]     tx_crc7;
-  logic [7:0]     pair_value;
   logic [15:0]    block_index;
   logic [15:0]    blocks_left;
   logic           block_index_carry;
@@ -241,12 +362,10 @@ module sdhc_link_core (
   // was written in the previous clock is not offered the next symbol.
   logic           emit_active;
   logic           emit;
-  logic           symbol_k;
   logic [7:0]     symbol_value;
   logic [7:0]     body_value;
   logic           byte_available;
   logic           target_ready;
-  logic           command_writable;
   logic [1:0]     lane_writable;
   logic           block_last;
   logic           transfer_last;
@@ -254,53 +373,40 @@ module sdhc_link_core (
   logic           write_block;
   logic           tx_stop;
 
-  assign tx_stop          = aborting & (tx_state != TX_COMMAND);
-  assign emit_active      = !tx_stop & ((tx_state == TX_COMMAND) | (tx_state == TX_DATA));
-  assign command_writable = !cmd_full & !cmd_wr_en;
+  assign tx_stop          = aborting;
+  assign emit_active      = !tx_stop & (tx_state == TX_DATA);
   assign lane_writable    = ~tx_full & ~tx_wr_en;
   assign block_last       = (window_left == 5'd1);
   assign transfer_last    = (blocks_left == 16'd1);
-  assign write_block      = emit & !packet_is_command & (phase == PHASE_EOP);
+  assign write_block      = emit & (phase == PHASE_EOP);
   assign write_done       = (tx_state == TX_DRAIN) & !aborting & windows_match & (tx_wr_en == 2'b00)
                           & tx_wr_empty[0] & (full_duplex | tx_wr_empty[1]);
 
   always_comb begin
-    if (packet_is_command & body_last) begin
-      body_value = {tx_crc7, 1'b1};
-    end else if (in_payload) begin
+    if (in_payload) begin
       body_value = data_shift[7:0];
     end else begin
-      body_value = header_shift[71:64];
+      body_value = header_shift[31:24];
     end
 
     unique case (phase)
       PHASE_SOP: begin
-        symbol_k     = 1'b1;
         symbol_value = SYMBOL_SOP;
       end
       PHASE_BODY: begin
-        symbol_k     = 1'b0;
         symbol_value = body_value;
       end
       PHASE_CRC: begin
-        symbol_k     = 1'b0;
         symbol_value = tx_crc16[15:8];
       end
       default: begin
-        symbol_k     = 1'b1;
         symbol_value = SYMBOL_EOP;
       end
     endcase
 
     byte_available = !(phase == PHASE_BODY & in_payload & data_bytes == 5'd0);
 
-    if (packet_is_command) begin
-      if (full_duplex | phase == PHASE_SOP | phase == PHASE_EOP) begin
-        target_ready = command_writable;
-      end else begin
-        target_ready = !lane_select | command_writable;
-      end
-    end else if (full_duplex) begin
+    if (full_duplex) begin
       target_ready = lane_writable[0];
     end else if (phase == PHASE_SOP | phase == PHASE_EOP) begin
       target_ready = &lane_writable;
@@ -315,29 +421,11 @@ module sdhc_link_core (
   always_ff @(posedge clk) begin
     if (rst) begin
       tx_wr_en    <= 2'b00;
-      cmd_wr_en   <= 1'b0;
       tx_wr_data0 <= '0;
       tx_wr_data1 <= '0;
-      cmd_wr_data <= '0;
-      pair_value  <= 8'h00;
     end else begin
-      tx_wr_en  <= 2'b00;
-      cmd_wr_en <= 1'b0;
-      if (emit & packet_is_command) begin
-        if (full_duplex) begin
-          cmd_wr_en   <= 1'b1;
-          cmd_wr_data <= {phase == PHASE_EOP, 9'h000, symbol_k, symbol_value};
-        end else if (phase == PHASE_SOP | phase == PHASE_EOP) begin
-          cmd_wr_en   <= 1'b1;
-          cmd_wr_data <= {phase == PHASE_EOP, symbol_k, symbol_value, symbol_k, symbol_value};
-        end else if (!lane_select) begin
-          pair_value  <= symbol_value;
-        end else begin
-          cmd_wr_en   <= 1'b1;
-          cmd_wr_data <= {1'b0, 1'b0, symbol_value, 1'b0, pair_value};
-        end
-      end
-      if (emit & !packet_is_command) begin
+      tx_wr_en <= 2'b00;
+      if (emit) begin
         if (phase == PHASE_SOP) begin
           tx_wr_en    <= full_duplex ? 2'b01 : 2'b11;
           tx_wr_data0 <= {window_first, 1'b1, 1'b1, SYMBOL_SOP};
@@ -363,16 +451,12 @@ module sdhc_link_core (
     if (rst | tx_stop) begin
       tx_state          <= TX_IDLE;
       phase             <= PHASE_SOP;
-      packet_is_command <= 1'b1;
       body_count        <= 10'd0;
       body_last         <= 1'b0;
       in_payload        <= 1'b0;
-      in_token          <= 1'b0;
       lane_select       <= 1'b0;
       crc_second        <= 1'b0;
       tx_crc16          <= 16'h0000;
-      tx_crc7           <= 7'h00;
-      write_phase       <= 1'b0;
       window_first      <= 1'b0;
       stage_settled     <= 1'b0;
       block_index_carry  <= 1'b0;
@@ -396,16 +480,17 @@ module sdhc_link_core (
         blocks_left[15:8] <= blocks_left[15:8] - 8'd1;
       end
 
-      if (command_accept) begin
-        tx_state          <= TX_COMMAND;
-        phase             <= PHASE_SOP;
-        packet_is_command <= 1'b1;
-        header_shift      <= {TYPE_CMD, 6'b000000, cmd_write, cmd_data, cmd_blocks, 2'b01, cmd_index, cmd_arg};
-        write_phase       <= data_phase & cmd_write;
-        block_index       <= 16'd0;
-        blocks_left       <= cmd_blocks;
-        windows_staged    <= 4'd0;
-        window_base       <= windows_started;
+      // A write stages its first window once its command packet is built
+      if (launch_accept & data_phase & cmd_write) begin
+        tx_state       <= TX_COMMAND;
+        phase          <= PHASE_SOP;
+        block_index    <= 16'd0;
+        blocks_left    <= cmd_blocks;
+        windows_staged <= 4'd0;
+        window_base    <= windows_started;
+      end
+      if (tx_state == TX_COMMAND & !command_busy) begin
+        tx_state <= TX_STAGE;
       end
 
       // Window staging waits until the whole window is in the buffer
@@ -414,7 +499,6 @@ module sdhc_link_core (
         if (stage_settled & buf_count >= window_words) begin
           tx_state          <= TX_DATA;
           phase             <= PHASE_SOP;
-          packet_is_command <= 1'b0;
           window_first      <= 1'b1;
           window_left       <= (blocks_left[15:4] != 12'd0) ? 5'd16 : blocks_left[4:0];
           windows_staged    <= windows_staged + 4'd1;
@@ -424,8 +508,7 @@ module sdhc_link_core (
 
       // All entries read by the link and the last window started
       if (write_done) begin
-        tx_state    <= TX_IDLE;
-        write_phase <= 1'b0;
+        tx_state <= TX_IDLE;
       end
 
       if (emit) begin
@@ -435,31 +518,19 @@ module sdhc_link_core (
             body_count  <= 10'd0;
             body_last   <= 1'b0;
             lane_select <= 1'b0;
-            tx_crc16    <= 16'h0000;
-            tx_crc7     <= 7'h00;
-            if (!packet_is_command) begin
-              header_shift <= {TYPE_DATA, 7'b0000000, block_last, block_index, 40'h0};
-              window_first <= 1'b0;
-            end
+            tx_crc16     <= 16'h0000;
+            header_shift <= {TYPE_DATA, 7'b0000000, block_last, block_index};
+            window_first <= 1'b0;
           end
           PHASE_BODY: begin
             body_count   <= body_count + 10'd1;
             lane_select  <= !lane_select;
             tx_crc16     <= crc16_byte(tx_crc16, body_value);
-            header_shift <= {header_shift[63:0], 8'h00};
-            if (in_token) begin
-              tx_crc7 <= crc7_byte(tx_crc7, body_value);
-            end
-            if (packet_is_command & body_count == 10'd3) begin
-              in_token <= 1'b1;
-            end
-            if (body_count == 10'd8) begin
-              in_token <= 1'b0;
-            end
-            if (!packet_is_command & body_count == 10'd3) begin
+            header_shift <= {header_shift[23:0], 8'h00};
+            if (body_count == 10'd3) begin
               in_payload <= 1'b1;
             end
-            body_last <= packet_is_command ? (body_count == 10'd8) : (body_count == 10'd514);
+            body_last <= (body_count == 10'd514);
             if (body_last) begin
               phase      <= PHASE_CRC;
               in_payload <= 1'b0;
@@ -475,20 +546,16 @@ module sdhc_link_core (
             end
           end
           default: begin
-            phase <= PHASE_SOP;
-            if (packet_is_command) begin
-              tx_state <= write_phase ? TX_STAGE : TX_IDLE;
-            end else begin
-              block_index[7:0]   <= block_index[7:0] + 8'd1;
-              block_index_carry  <= (block_index[7:0] == 8'hFF);
-              blocks_left[7:0]   <= blocks_left[7:0] - 8'd1;
-              blocks_left_borrow <= (blocks_left[7:0] == 8'h00);
-              window_left <= window_left - 5'd1;
-              if (transfer_last) begin
-                tx_state <= TX_DRAIN;
-              end else if (block_last) begin
-                tx_state <= TX_STAGE;
-              end
+            phase              <= PHASE_SOP;
+            block_index[7:0]   <= block_index[7:0] + 8'd1;
+            block_index_carry  <= (block_index[7:0] == 8'hFF);
+            blocks_left[7:0]   <= blocks_left[7:0] - 8'd1;
+            blocks_left_borrow <= (blocks_left[7:0] == 8'h00);
+            window_left        <= window_left - 5'd1;
+            if (transfer_last) begin
+              tx_state <= TX_DRAIN;
+            end else if (block_last) begin
+              tx_state <= TX_STAGE;
             end
           end
         endcase
@@ -1008,7 +1075,7 @@ module sdhc_link_core (
         rx_blocks_left[15:8] <= rx_blocks_left[15:8] - 8'd1;
       end
 
-      if (command_accept & data_phase & !cmd_write) begin
+      if (launch_accept & data_phase & !cmd_write) begin
         rx_state       <= RX_WAIT_COMMAND;
         rx_block_index <= 16'd0;
         rx_blocks_left <= cmd_blocks;
@@ -1016,7 +1083,7 @@ module sdhc_link_core (
 
       unique case (rx_state)
         RX_WAIT_COMMAND: begin
-          if (tx_state == TX_IDLE & !cmd_wr_en & cmd_wr_empty & !response_wait) begin
+          if (!command_busy & !cmd_wr_en & cmd_wr_empty & !response_wait) begin
             rx_state <= RX_WAIT_EMPTY;
           end
         end
@@ -1068,7 +1135,7 @@ module sdhc_link_core (
     end else begin
       xfer_done         <= write_done | read_done;
       xfer_blocks_carry <= 1'b0;
-      if (command_accept & data_phase) begin
+      if (launch_accept & data_phase) begin
         xfer_blocks <= 16'd0;
       end else begin
         if (xfer_blocks_carry) begin

@@ -25,6 +25,7 @@ module sdhc_regs #(
   // ADMA status and events
   input  logic [1:0]        busy,
   input  logic [1:0]        aborting,
+  input  logic [1:0]        cmd_open,
   input  logic [1:0]        evt_xfer_done,
   input  logic [1:0]        evt_cmd_done,
   input  logic [1:0]        evt_error,
@@ -181,6 +182,7 @@ module sdhc_regs #(
   logic [1:0][15:0]  xfer_blocks_q;
   logic [1:0]        busy_q;
   logic [1:0]        aborting_q;
+  logic [1:0]        cmd_open_q;
   logic [1:0]        xfer_done_q;
   logic [1:0]        cmd_done_q;
   logic [1:0]        error_q;
@@ -195,6 +197,7 @@ module sdhc_regs #(
       link_ready_d2 <= '0;
       busy_q <= '0;
       aborting_q <= '0;
+      cmd_open_q <= '0;
       xfer_done_q <= '0;
       cmd_done_q <= '0;
       error_q <= '0;
@@ -205,6 +208,7 @@ module sdhc_regs #(
       link_ready_d2 <= link_ready_q;
       busy_q <= busy;
       aborting_q <= aborting;
+      cmd_open_q <= cmd_open;
       xfer_done_q <= evt_xfer_done;
       cmd_done_q <= evt_cmd_done;
       error_q <= evt_error;
@@ -268,6 +272,7 @@ module sdhc_regs #(
 
   logic [1:0]        ctrl_conflict;
   logic [1:0]        launch_blocked;
+  logic [1:0]        cmd_accepted;
   logic [1:0]        slot_slverr;
   logic [1:0]        we_ctrl;
   logic [1:0]        we_int_status;
@@ -286,8 +291,12 @@ module sdhc_regs #(
       ctrl_conflict[s] = (engaged[s] & ((wdata[1] != rate_full_q[s]) | (wdata[2] != full_duplex_q[s])))
                        | ((engaged[s] | aborting_q[s]) & enable_q[s] & !wdata[0]);
       launch_blocked[s] = !link_ready_q[s] | !enable_q[s] | engaged[s] | aborting_q[s];
+      // The launch guard also covers a CMD written in a data phase until cmd_open has dropped here.
+      cmd_accepted[s] = !launch_blocked[s]
+                      | (link_ready_q[s] & enable_q[s] & !aborting_q[s] & cmd_open_q[s] & (launch_guard[s] == 2'd0));
       slot_slverr[s] = write_q & ((slot_sel[s][R_CTRL] & ctrl_conflict[s])
-                                | ((slot_sel[s][R_START] | slot_sel[s][R_CMD]) & launch_blocked[s]));
+                                | (slot_sel[s][R_START] & launch_blocked[s])
+                                | (slot_sel[s][R_CMD] & !cmd_accepted[s]));
       we_ctrl[s] = state == S_ACCESS && write_q && slot_sel[s][R_CTRL] && !ctrl_conflict[s];
       we_int_status[s] = state == S_ACCESS && write_q && slot_sel[s][R_INT_STATUS];
       we_int_enable[s] = state == S_ACCESS && write_q && slot_sel[s][R_INT_ENABLE];
@@ -296,7 +305,7 @@ module sdhc_regs #(
       we_desc_hi[s] = state == S_ACCESS && write_q && slot_sel[s][R_DESC_HI];
       we_start[s] = state == S_ACCESS && write_q && slot_sel[s][R_START] && !launch_blocked[s];
       we_cmd_arg[s] = state == S_ACCESS && write_q && slot_sel[s][R_CMD_ARG];
-      we_cmd[s] = state == S_ACCESS && write_q && slot_sel[s][R_CMD] && !launch_blocked[s];
+      we_cmd[s] = state == S_ACCESS && write_q && slot_sel[s][R_CMD] && cmd_accepted[s];
     end
   end
 
@@ -424,7 +433,8 @@ module sdhc_regs #(
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       slot_value[s][R_CTRL] = {28'd0, abort_pending[s], full_duplex_q[s], rate_full_q[s], enable_q[s]};
-      slot_value[s][R_STATUS] = {20'd0, tx_windows_q[s], 3'd0, aborting_q[s], host_owns_q[s], rate_is_full_q[s], busy_q[s], link_ready_q[s]};
+      slot_value[s][R_STATUS] = {20'd0, tx_windows_q[s], 2'd0, cmd_accepted[s], aborting_q[s], host_owns_q[s], rate_is_full_q[s],
+                                 busy_q[s], link_ready_q[s]};
       slot_value[s][R_INT_STATUS] = {27'd0, int_status[s]};
       slot_value[s][R_INT_ENABLE] = {27'd0, int_enable[s]};
       slot_value[s][R_ERR_STATUS] = {25'd0, err_status[s]};

@@ -16,6 +16,7 @@ module sdhc_adma_tb;
   logic         abort_req = 1'b0;
   logic         busy;
   logic         aborting;
+  logic         cmd_open;
   logic         evt_xfer_done;
   logic         evt_cmd_done;
   logic         evt_error;
@@ -135,7 +136,7 @@ module sdhc_adma_tb;
   sdhc_adma u_dut (
     .clk (clk), .rst (rst), .start (start), .desc_addr (desc_addr), .dcmd_valid (dcmd_valid),
     .dcmd_index (dcmd_index), .dcmd_arg (dcmd_arg), .dcmd_resp (dcmd_resp), .abort_req (abort_req),
-    .busy (busy), .aborting (aborting), .evt_xfer_done (evt_xfer_done), .evt_cmd_done (evt_cmd_done),
+    .busy (busy), .aborting (aborting), .cmd_open (cmd_open), .evt_xfer_done (evt_xfer_done), .evt_cmd_done (evt_cmd_done),
     .evt_error (evt_error), .evt_aborted (evt_aborted), .err_set (err_set), .resp_index (resp_index),
     .resp_status (resp_status), .blocks_done (blocks_done),
     .cmd_valid (cmd_valid), .cmd_ready (cmd_ready), .cmd_index (cmd_index), .cmd_arg (cmd_arg),

@@ -23,6 +23,7 @@ module sdhc_regs_tb;
   logic [1:0][31:0]  resp_status = '0;
   logic [1:0]        busy = '0;
   logic [1:0]        aborting = '0;
+  logic [1:0]        cmd_open = '0;
   logic [1:0]        evt_xfer_done = '0;
   logic [1:0]        evt_cmd_done = '0;
   logic [1:0]        evt_error = '0;

@@ -152,8 +152,9 @@ module tb_link_core;
   logic [10:0] rx_queue [2][$];
   int          windows = 0;
   int          abort_delay = 0;
+  bit          tx_hold = 1'b0;       // the link holds a staged window, as without a grant
 
-  assign link_tx_rd  = ~link_tx_empty & {2{!link_rst}};
+  assign link_tx_rd  = ~link_tx_empty & {2{!link_rst}} & {2{!tx_hold | abort_req}};
   assign link_cmd_rd = !link_cmd_empty & !link_rst;
 
   always @(posedge link_clk) begin
@@ -772,6 +773,63 @@ module tb_link_core;
       send_packet(bytes);
       clocks(8000);
       if (unexpected_count != unexpected_before + 1) fail("data after the response not flagged");
+    end
+
+    // COMMAND WHILE A WINDOW WAITS FOR ITS GRANT
+    // The stop command goes out through the command FIFO and is answered,
+    // and the transfer stays open until the abort.
+    $display("test: command while a window waits");
+    begin
+      int rsp_before;
+      int done_before;
+      int abort_before;
+      int waited;
+      full_duplex = 1'b1;
+      write_mode = 1'b1;
+      tx_store.delete();
+      for (int word = 0; word < 64; word++) supply({4{32'(word * 32'h01030507)}});
+      write_blocks_left = 2;
+      tx_hold = 1'b1;
+      rsp_before = rsp_count;
+      done_before = done_count;
+      abort_before = abort_done_count;
+      send_command(6'd25, 32'h8000, 1'b1, 1'b1, 1'b1, 16'd2);
+      clocks(200);
+      response_packet(6'd25, 32'h900, 1'b0, 1'b0, bytes);
+      send_packet(bytes);
+      wait (tx_full[0] || $time > 16ms);
+      clocks(50);
+      cmd_seen.delete();
+      cmd_data   <= 1'b0;
+      cmd_write  <= 1'b0;
+      cmd_blocks <= 16'd0;
+      waited = 0;
+      while (!cmd_ready && waited < 2000) begin
+        clocks(1);
+        waited++;
+      end
+      if (!cmd_ready) begin
+        fail("no command taken while the window waits for its grant");
+      end else begin
+        send_command(6'd12, 32'h0, 1'b1, 1'b0, 1'b0, 16'd0);
+        clocks(200);
+        check_command('{8'h4C, 8'h00, 8'h00, 8'h00, 8'h00}, 8'h00, 16'd0);
+        response_packet(6'd12, 32'h00000B00, 1'b0, 1'b0, bytes);
+        send_packet(bytes);
+        clocks(400);
+        if (rsp_count != rsp_before + 2 || rsp_index != 6'd12 || rsp_status != 32'h00000B00) begin
+          fail("stop command's response not reported during the transfer");
+        end
+      end
+      if (done_count != done_before) fail("transfer ended by the stop command");
+      abort <= 1'b1;
+      wait (abort_done_count == abort_before + 1 || $time > 17ms);
+      if (abort_done_count != abort_before + 1) fail("abort after the stop command did not complete");
+      clocks(5);
+      abort <= 1'b0;
+      tx_hold = 1'b0;
+      clocks(5);
+      if (!cmd_ready) fail("not ready after the abort that followed the stop command");
     end
 
     if (errors == 0) begin
