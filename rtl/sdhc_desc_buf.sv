@@ -32,6 +32,7 @@ module sdhc_desc_buf (
   logic         stage_push;
   logic         stage_pop;
   logic [3:0]   stage_count_next;
+  logic [3:0]   stage_count_pushed;
 
   logic         head_slot;
   logic         head_live;
@@ -46,6 +47,11 @@ module sdhc_desc_buf (
   assign fill_write       = head_live & ~read_lock;
   assign stage_pop        = dead_pop | (fill_write & stage_half);
   assign stage_count_next = stage_count + {3'b000, stage_push} - {3'b000, stage_pop};
+
+  // The free count leaves out this cycle's pop, which rests on the SRAM
+  // arbiter and is too deep for one core clock on top of the subtraction.
+  // It then reads one entry low for one cycle, which only delays a fetch.
+  assign stage_count_pushed = stage_count + {3'b000, stage_push};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -69,8 +75,8 @@ module sdhc_desc_buf (
         stage_half <= 1'b1;
       end
       stage_count  <= stage_count_next;
-      fill_ready   <= stage_count_next != 4'(STAGE_DEPTH);
-      staging_free <= 4'(STAGE_DEPTH) - stage_count_next;
+      fill_ready   <= stage_count_pushed != 4'(STAGE_DEPTH);
+      staging_free <= 4'(STAGE_DEPTH) - stage_count_pushed;
       for (int e = 0; e < STAGE_DEPTH; e++) begin
         if (stage_push & (stage_wr_ptr == 3'(e))) begin
           stage_live[e] <= ~slot_clear[fill_slot];
