@@ -36,7 +36,7 @@ export LOG_DIR := $(PNR_DIR)/logs
 PYTHON ?= python3
 
 .PHONY: all synth floorplan place ci ci-flow picture check-floorplan check-floorplan-cases clean FORCE \
-  ci-function ci-early check-scan-timing check-scan-timing-cases
+  ci-function ci-early check-scan-timing check-scan-timing-cases readme-picture
 all: place
 FORCE:
 
@@ -120,6 +120,13 @@ check-scan-timing-cases: $(PNR_DIR)/6_detail_place.def
 picture: $(PNR_DIR)/placed.png
 $(PNR_DIR)/placed.png: $(PNR_DIR)/6_detail_place.def scripts/placed_picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/placed_picture.tcl
+
+# The README's small picture is committed; this target makes it anew.
+README_PICTURE := doc/img/bergamot_sdhc_placed.png
+# It is the full picture scaled down by ImageMagick (Debian package imagemagick).
+readme-picture: $(PNR_DIR)/placed.png
+	@mkdir -p $(dir $(README_PICTURE))
+	/usr/bin/convert $< -resize 1400x -colors 64 $(README_PICTURE)
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the flow or of a check that decided something. Slack is
+at the SS corner with 5% derates and the specification's uncertainties. Before
+the clock tree, clocks are ideal and wires are estimated from placement, so the
+figures are estimates. The SRAM timing rests on typical-only views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - core_clk WNS (ps)
+     - core_clk TNS (ps)
+     - worst hold (ps)
+     - overflow
+     - DRC
+     - core area (um2)
+     - cells
+   * - S1
+     - 7f62dcd
+     - synthesis at depths 8, 16, 32
+     - -188 (ideal, no wires)
+     - not read
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - 37,617 / 40,429 / 45,542
+   * - P1
+     - e0a3458
+     - detailed placement
+     - +15.7
+     - 0
+     - -5.8 (PHY RX inputs)
+     - 0
+     - not run
+     - 24,640
+     - 43,624
+   * - C1
+     - 79df26e
+     - scan_shift timing on P1's placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,700 of 11,206 scan inputs untimed, then 0
+   * - P2
+     - 19daa2d
+     - detailed placement
+     - -15.4
+     - -15.4
+     - -5.7 (PHY RX inputs)
+     - 0
+     - not run
+     - 24,830
+     - 44,872 with taps
+   * - P3
+     - 62f2018
+     - detailed placement
+     - +57.3
+     - 0
+     - -5.4 (PHY RX inputs)
+     - 0
+     - not run
+     - 24,640
+     - 44,193 and 1,906 taps
+
+No run has built a clock tree or routed yet, so no DRC count, extracted timing,
+fast-corner hold or sign-off figure exists. Records of the runs that decided
+something are in this folder.
