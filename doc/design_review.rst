@@ -4,9 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and worked from the
 requirements and the plan alone. Each finding came with a failing case and was checked against the
 plan and the kit's files before the plan was changed. A second review of the revised plan found four
-more cases. Bench runs are named as in the testbench (``workload``, ``latency``, ``half_rate``,
-``mixed_rates``, ``rate_switch``, ``core_reset``, ``phy0_reset``, ``phy1_reset``, ``errors``,
-``collisions``, ``card_read``, ``stall_abort``).
+more cases. Bench runs are named as in the testbench (``workload``, ``latency``, ``halfrate``,
+``rates``, ``corerst``, ``phy0rst``, ``phy1rst``, ``errors``, ``collide``, ``reads``, ``abort``,
+``regs``, ``unknowns``).
 
 First review
 ------------
@@ -48,14 +48,16 @@ First review
        data.
      - medium
      - Own models of both SRAMs behind their wrappers, the kit's kept out of every file list.
-     - run ``collisions`` (two patterns written to one word, the second read back)
+     - run ``workload``, in which every buffer word is rewritten by later transfers and the data
+       read back is compared
    * - R5
      - A PHY 0 reset mid-window cleared the link but not ADMA 0, the buffer or the AXI master's
        view, so the slot hung and a START in the first cycle after release met a busy engine.
      - high
      - A link reset aborts the whole slot. The AXI master drops its read data and ends its open
        writes with WSTRB zero, and START and CMD get SLVERR until the slot is ready.
-     - runs ``phy0_reset`` and ``phy1_reset``, each with a START in the first cycle after release
+     - runs ``phy0rst`` and ``phy1rst``, each with a START in the first cycle after LINK_READY is
+       seen
    * - R6
      - The pipelined reset reached the east flops cycles after assertion, so the port handshakes
        stayed live, and the registers left reset 20 to 40 cycles before the link layers.
@@ -63,7 +65,7 @@ First review
      - Port handshake outputs are gated by the reset pin, and the reset pipeline has equal depth in
        every region. The NoC router port is reset with ``core_rst_n``. The later rule that
        ``cfg_req_ready`` waits for the links was withdrawn (S2).
-     - run ``core_reset``, requests on the assertion edge and in the first cycle after release
+     - run ``corerst``, requests on the assertion edge and in the first cycle after release
    * - R7
      - Non-inverting gates fall up to 10 ps slower than they rise at SS, so a mux built from them
        fails the 3.2 ns pulse test on every low phase, before any switch.
@@ -131,24 +133,25 @@ Second review
        hold miss on chain 6 would sign off clean.
      - high
      - The ``scan_shift`` constraints set case 1 on the scan flops' SE pins and leave the ICG test
-       enables free. The run fails if any scan flop has no ``scan_clk``.
-     - sign-off in ``scan_shift`` at FF, with the check that every scan flop is clocked, scan shift
-       simulation of chains 6 and 7
+       enables free. The scan timing check (``scripts/check_scan_timing.tcl``) fails if any scan
+       input is untimed in shift.
+     - run C1 (1,700 of 11,206 scan inputs untimed with the case on the port, none with it on the
+       SE pins), the check on every placement (11,318 of 11,318 timed in P3) and its failing case
    * - S2
      - ``cfg_req_ready`` waited for both link layers. With PHY 1 held in reset or unclocked, a core
        reset left the configuration port hung for both slots.
      - high
      - ``cfg_req_ready`` depends only on the core reset. A slot whose link is not ready answers CMD
        and START with SLVERR.
-     - runs ``core_reset`` (requests after release with ``phy1_rst_n`` held low) and
-       ``phy1_reset``
+     - run ``corerst`` with ``phy1_rst_n`` held low through the release, a case still to be added
+       to the testbench, and run ``phy1rst``
    * - S3
      - A window was staged before its whole payload was in the buffer. A 3 us AXI stall then
        emptied the TX FIFOs inside the window, against the rule that a window has no idle symbol.
      - high
      - A window-start entry is staged, and FCREQ sent, only when the window's whole payload is in
        the buffer.
-     - run ``stall_abort``, long-stall case
+     - run ``abort``, long AXI read stalls while slot 1 builds its windows
    * - S4
      - Commands and data shared one FIFO path. When the card stopped granting, the stop command
        sat behind the held window, and nothing could discard the staged window or a pending grant.
@@ -156,6 +159,7 @@ Second review
      - Commands have their own builder and Gray-pointer FIFO (``u_cmd_fifo``, 16 entries), served
        while a window waits for its grant. CMD is accepted during a data phase when
        STATUS.CMD_OPEN is 1, so software can send the stop command while the window is held and
-       then abort. The abort handshake drops the staged window and any pending grant.
-     - runs ``collisions`` (command while a window waits) and ``stall_abort`` (card stops
-       granting, stop command, abort), link core unit testbench
+       then abort. A command that the link core has taken is sent whole before the abort request,
+       and the abort handshake drops the staged window and any pending grant.
+     - run ``abort`` (card stops granting, stop command in the data phase, abort), run ``regs``
+       (CMD_OPEN and CMD in a data phase), link core unit testbench

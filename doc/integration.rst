@@ -2,8 +2,9 @@ Integration notes
 =================
 
 Bergamot-SDHC is a hard block for the strip between the image pipeline (north) and the video codec
-(south). It is 366 x 73 um as first estimated (the final outline is fixed at RTL freeze), with no
-pins on its long edges. These notes list what the SoC must provide and what it gets.
+(south). At the current placement (run P3) the die is 356.40 x 71.55 um around a
+351.00 x 70.20 um core, and the outline is fixed at RTL freeze. There are no pins on the long
+edges. These notes list what the SoC must provide and what it gets.
 
 Clocks
 ------
@@ -50,8 +51,53 @@ sequence is needed. Each may be asserted alone.
   finished (reads drained and dropped, writes completed with ``m_axi_wstrb`` zero), and the other
   slot and the configuration port keep working.
 
-Rate and duplex changes
------------------------
+Software sequences
+------------------
+
+Every register write below is answered OKAY when it takes effect. A SLVERR answer means that the
+write had no effect, and the access rules in ``interface.rst`` give the reasons.
+
+Start a transfer
+~~~~~~~~~~~~~~~~
+
+1. After a core reset, wait until STATUS.LINK_READY is 1. Write CTRL with ENABLE, RATE_FULL and
+   FULL_DUPLEX, and INT_ENABLE with the interrupts wanted.
+2. Build the chain in memory: INTEGRATED descriptors, each pointing at a command descriptor set.
+   The ADMA may read ahead past a set's last descriptor up to the end of its 4 KB page, so that
+   memory must answer reads without an error.
+3. Write DESC_ADDR_LO and DESC_ADDR_HI, then START with bit 0 set. START is refused while the
+   slot is busy, aborting, disabled or not ready.
+4. Wait for ``cfg_irq``. CMD_DONE is set for every response, and RESP_STATUS and RESP_INDEX hold
+   the last one. XFER_DONE ends the chain. ERROR with the cause in ERR_STATUS is followed by
+   ABORTED. Clear the bits by writing 1 to them.
+
+Send a stop command during a data phase
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Wait until STATUS.CMD_OPEN is 1.
+2. Write CMD_ARG, then CMD with the stop command's index and RESP_EXPECTED. If the write is
+   answered SLVERR, CMD_OPEN has dropped in between, so read STATUS and start again.
+3. Wait for CMD_DONE and read RESP_STATUS and RESP_INDEX. The data phase goes on meanwhile.
+4. Abort the transfer as below. The card has answered the stop command, so no further command is
+   needed before the next START.
+
+Abort a transfer
+~~~~~~~~~~~~~~~~
+
+1. Write CTRL with ABORT set and ENABLE, RATE_FULL and FULL_DUPLEX unchanged. A write that also
+   changes one of them is refused and starts no abort.
+2. Wait for ABORTED. CTRL.ABORT reads 1 and STATUS.ABORTING is 1 until then. The abort waits for
+   the response to a command already sent, and part of the data of an aborted transfer may already
+   be in memory or on the card.
+3. Unless a stop command was answered before the abort, send one with CMD (RESP_EXPECTED set)
+   and wait for CMD_DONE before the next START.
+4. Clear INT_STATUS and ERR_STATUS.
+
+The block has no response timeout. If ABORTED does not come because the card does not answer,
+reset the slot's link and recover it as below.
+
+Change rate or duplex
+~~~~~~~~~~~~~~~~~~~~~
 
 A slot's rate is changed with the slot idle and both of its PHY clocks running.
 
@@ -62,6 +108,16 @@ A slot's rate is changed with the slot idle and both of its PHY clocks running.
 During the switch the slot's link clock may stop for a few cycles. Changing the card's own rate or
 duplex mode is a matter of SD commands, sent before or after as the card requires. FULL_DUPLEX is
 changed the same way, with the slot idle.
+
+Recover a slot after a link reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Assert and release ``phyN_rst_n``. While the link is down, STATUS.LINK_READY is 0, START and CMD
+   are refused, and a busy slot ends with ABORTED. The other slot is not affected.
+2. Wait for INT_STATUS.LINK_RESET, then clear it and ABORTED. CTRL and the other registers have
+   kept their values, and the link restarts with the host owning the lanes in half duplex.
+3. Bring the card back to the state that the next transfer needs with direct commands. As after
+   an abort, the card must have answered a command before the next START.
 
 Pins
 ----
@@ -91,9 +147,11 @@ Power
 
 The block has VDD and VSS only. Its supply pins are the M9 straps of its mesh. The SoC feeds them
 from bump sites every 50 um along the strip, alternating between VDD and VSS, at mid-height of the
-block. The sign-off drop check uses these points as its sources, with the coordinates listed in the
-sign-off configuration. The block's static drop is held to 3% per rail from those points, which
-is the block's own share. The SoC's drop down to the bumps comes on top of it.
+block. With the current outline there are seven points, at x = 28.2 um and every 50 um after it and
+y = 36.18 um from the die's lower left corner, starting with VDD. The grid step writes these points
+out as the sources of the drop check. The grid is sized for 50 mW, about 79 mA per rail at 0.63 V.
+The block's static drop is held to 3% per rail from those points, which is the block's own share.
+The SoC's drop down to the bumps comes on top of it.
 
 Test
 ----
@@ -102,8 +160,9 @@ Test
   clock of the block then comes from ``scan_clk`` through its test mux, and the reset synchronizers
   are bypassed. The resets then act directly.
 - There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 5 are in the core
-  domain, chain 6 in slot 0's link domain and chain 7 in slot 1's. Chain lengths are recorded in
-  runs/ at the stitch step.
+  domain, with 1,713 flops each at the current placement, and chains 6 and 7 in the link domains of
+  slot 0 and slot 1, with 520 each. Each chain inverts at every flop. The reset synchronizers, the
+  glitch-free mux flops and the synchronizers (278 flops) are not on the chains.
 - In functional use ``test_mode`` and ``scan_en`` must be held at 0. ``scan_en`` is also the test
   enable of every clock gate.
 - In ``scan_shift`` every port is timed against ``scan_clk``, with 4.0 ns of the 10 ns period for

@@ -144,7 +144,8 @@ AXI4 master (core clock)
    * - ``m_axi_wstrb``
      - out
      - 16
-     - all ones, or all zeros for the beats of a slot whose link went into reset
+     - all ones, except on beats that a slot's buffer did not supply because the slot's link went
+       into reset, which are all zeros
    * - ``m_axi_wlast``
      - out
      - 1
@@ -227,6 +228,12 @@ Every PHY port is timed to the word clock that the slot's rate selects, at the p
      - out
      - 1
      - 1 for 1.56 Gb/s, 0 for 0.78 Gb/s, registered from the synchronized rate select
+
+While link N is in reset, both transmit ports show K28.5 in its RD- form (``10'h17C``),
+``phyN_lane_dir`` is 2'b11 and ``phyN_rate_full`` is 1. In the first word clock after the release
+both lanes show K28.5 in its RD+ form (``10'h283``), and the encoder then continues from RD-, so
+the running disparity on the line is unbroken. ``phyN_lane_dir`` then follows CTRL.FULL_DUPLEX
+and ``phyN_rate_full`` the synchronized CTRL.RATE_FULL.
 
 Test
 ~~~~
@@ -449,15 +456,22 @@ Fields
   crossed into the link domain.
 - FULL_DUPLEX selects full duplex when 1 and half duplex when 0.
 - ABORT is written 1 to stop a busy slot and reads 1 until the abort has completed, when
-  INT_STATUS.ABORTED is set. Written while the slot is not busy it has no effect and reads 0.
-- BUSY is 1 while the ADMA runs a chain or a direct command is in progress. ABORTING is 1 from an
-  abort request until the slot is idle again.
+  INT_STATUS.ABORTED is set. Written while the slot is not busy it has no effect and reads 0. The
+  write must leave the other CTRL fields unchanged (see Access rules).
+- BUSY is 1 while the ADMA runs a chain, while a direct command is in progress and during an
+  abort. ABORTING is 1 from an abort request until the slot is idle again.
 - HOST_OWNS_LANES is 1 while the host owns the lanes in half duplex, and 1 in full duplex.
 - CMD_OPEN is 1 when a write to CMD would be accepted now. That is the case while the slot is
-  idle and ready, and while the ADMA is in the data phase of a set with no other command or
-  response outstanding. The bit is 0 for a few clocks after an accepted CMD write.
+  enabled, ready, not busy and not aborting, and while the ADMA is in the data phase of a set with
+  no other command or response outstanding. The data phase runs from the set's response (or from
+  the command, without RESP_EXPECTED) until the link has moved the set's last block. After an
+  accepted CMD write CMD_OPEN is 0 until the direct command has ended.
 - TX_WINDOWS counts, modulo 16 and in binary, the windows that the link has started sending since
   the link reset.
+- RESP_STATUS and RESP_INDEX are loaded with every response that sets CMD_DONE.
+- XFER_BLOCKS counts, in a write, the blocks whose packets have been written into the TX lane
+  FIFOs, and in a read, the blocks received with a good CRC-16. It restarts at 0 with each
+  command that has data.
 - ``cfg_irq[N]`` is the OR of slot N's INT_STATUS bits that are enabled in INT_ENABLE.
 - Writing 1 to a W1C bit clears it, and writing 0 has no effect. ERR_STATUS bits do not raise an
   interrupt by themselves. Each error that sets one also sets INT_STATUS.ERROR.
@@ -468,17 +482,23 @@ Access rules
 - A write to START is answered SLVERR and has no effect while LINK_READY is 0, ENABLE is 0, BUSY
   is 1 or ABORTING is 1. A write to CMD is answered SLVERR and has no effect while CMD_OPEN is 0.
   This holds whatever the written data. A START with bit 0 equal to 0 that is accepted starts
-  nothing.
+  nothing. The register file treats the slot as busy from the clock after an accepted START (bit 0
+  set) or CMD, before BUSY has reached it, so no request can slip in between.
 - A write to CTRL while BUSY is 1 that changes RATE_FULL or FULL_DUPLEX, or that clears ENABLE
   while BUSY or ABORTING is 1, is answered SLVERR and leaves CTRL unchanged, ABORT included.
+  ENABLE may not be cleared during an abort because the link's clock gate would stop the abort
+  handshake.
 - RATE_FULL and FULL_DUPLEX must be changed with the slot idle and both of its PHY clocks running.
   The link may see its clock stop for a few cycles during the switch.
 - A direct command sends CMD_ARG with the index and RESP_EXPECTED given. With RESP_EXPECTED it
-  ends when the response arrives, and without it when the command packet has been sent.
+  ends when the response arrives, which sets CMD_DONE. Without it, it ends when the link core has
+  taken it for sending, and CMD_DONE is not set. BUSY falls when the command ends.
 - A direct command written during a data phase (normally a stop command) goes out through the
   command FIFO, ahead of a window that waits for its grant, and its response sets RESP_STATUS,
   RESP_INDEX and CMD_DONE as usual. The data phase is not changed by it, so software then writes
-  CTRL.ABORT to end the transfer. The set does not end before the direct command has ended.
+  CTRL.ABORT to end the transfer. Software must wait for CMD_DONE before it writes CTRL.ABORT,
+  because a response that arrives during an abort is not reported. The set does not end before
+  the direct command has ended.
 
 Link framing
 ------------
@@ -517,10 +537,35 @@ and the ten bits are sent in the usual order a b c d e i f g h j, so ``tx_sym[9:
      - K28.6
      - half duplex: the sender hands the lanes to the other side
 
-The receiver recognizes control symbols at either running disparity, so a lane that was turned
-around resynchronizes on its first symbol. Inside a packet a data symbol must be a valid code with
-the right disparity. Any other symbol there breaks the packet and sets ERR_STATUS.BAD_SYMBOL.
-Outside a packet, symbols other than SOP, FCREQ, FCRDY and DIRSW are ignored.
+The receiver keeps a running disparity per lane and takes it from every symbol it decodes, so a
+lane that was turned around resynchronizes on its first symbol. Control symbols are recognized at
+either running disparity, and a wrong disparity counts only on a data symbol inside a packet.
+
+.. list-table:: Receive rules
+   :header-rows: 1
+   :widths: 30 70
+
+   * - symbol received
+     - effect
+   * - inside a packet, data symbol with a valid code and the right disparity
+     - packet byte
+   * - inside a packet, valid EOP
+     - ends the packet, whatever came before it
+   * - inside a packet, any other symbol (SOP and the other control symbols included, an invalid
+       code, a data symbol with the wrong disparity)
+     - bad symbol. ERR_STATUS.BAD_SYMBOL and INT_STATUS.ERROR are set, the packet runs on to its
+       EOP and is then dropped with no further error.
+   * - outside a packet, SOP
+     - starts a packet
+   * - outside a packet, FCRDY
+     - a grant, taken from lane 1 in full duplex and from lane 0 in half duplex
+   * - outside a packet, DIRSW in half duplex
+     - the card hands the lanes back, taken from lane 0
+   * - outside a packet, anything else (data symbols, invalid codes, EOP, IDL, FCREQ, DIRSW in full
+       duplex, FCRDY and DIRSW on the other lane)
+     - ignored
+
+In full duplex the host listens on lane 1 only.
 
 Lanes and duplex
 ~~~~~~~~~~~~~~~~
@@ -539,6 +584,11 @@ word clock. Every packet has an even length. The host owns the lanes after a lin
   the host's DIRSW at the host's pins.
 - The card hands the lanes back with DIRSW. Symbols received after that DIRSW are ignored, and the
   host may transmit from the word clock after it has decoded it.
+- A lane that the host does not drive keeps its transmit running disparity for the host's next
+  turn.
+- A received packet whose EOPs are not in the same place on both lanes, as with an odd byte
+  count, sets ERR_STATUS.UNEXPECTED. The lane that is behind is read up to its EOP and the packet
+  is dropped.
 
 Packets
 ~~~~~~~
@@ -589,8 +639,9 @@ The last packet of a window has LAST_IN_WINDOW set.
   window's payload is in the slot's data buffer, and sends FCREQ while a staged window holds no
   grant.
 - Host read. The host sends CMD with DATA_FOLLOWS and without WRITE, and the card answers RES. The
-  host sends FCRDY for each window when its data buffer is empty, and the card then sends the
-  window.
+  host sends FCRDY for the first window once the command packet has been sent, the response has
+  arrived (when RESP_EXPECTED is set) and its data buffer is empty, and for each later window when
+  the buffer is empty again. The card then sends the window.
 - Command without data. The host sends CMD, and the card answers RES when RESP_EXPECTED was set.
 
 At most one command is in flight. A command that expects a response is followed by the next
@@ -599,7 +650,9 @@ command only after that response has arrived.
 The host holds at most one pending grant. The card may grant the next window once it has seen the
 SOP of the window it granted before. An FCRDY that arrives while a grant is pending sets
 ERR_STATUS.UNEXPECTED and is dropped. The host drops its pending grant whenever it sends a command
-packet, since the card's transfer state ends with every command.
+packet, since the card's transfer state ends with every command. The grant is dropped in the word
+clock in which the framer reads the command's last entry, and a grant that arrives in that clock is
+dropped too.
 
 In full duplex with the window staged and nothing else waiting to be sent, the first SOP of the
 window is at ``phyN_tx_sym0`` at most 8 word clocks after the word clock in which FCRDY is at
@@ -622,30 +675,86 @@ In half duplex, when the host has sent at least one symbol other than IDL since 
 and has nothing more to send, it sends DIRSW. If it has sent nothing, it keeps the lanes and sends
 IDL.
 
+The framer sends IDL in the word clock in which it starts a command packet or a window from idle.
+One IDL therefore precedes every command packet and every window, and two windows sent back to
+back are separated by exactly one IDL. No IDL is sent inside a packet or a window. FCRDY, FCREQ and
+DIRSW are single symbols sent between packets, without that idle clock. In full duplex they go on
+lane 0, and lane 1 carries IDL throughout. The grant latency of 6 word clocks includes the idle
+clock.
+
 The host expects the card, when it owns the lanes, to send the response it owes, the read window it
 has been granted and any grant it is ready to give, and then to hand the lanes back with DIRSW as
 soon as it owes no response and no granted read window. A card that keeps the lanes while it owes
 nothing can hold the link for good.
 
+Lane FIFO entries
+~~~~~~~~~~~~~~~~~
+
+The core and link sides of a slot exchange symbols through the lane FIFOs and the command FIFO.
+Their entries are seen only by the link units' testbenches. A lane entry has 11 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - bits
+     - TX entry
+     - RX entry
+     - meaning
+   * - [10]
+     - window tag
+     - 0
+     - on an SOP, the first packet of a window, at which the framer waits for a grant. On an EOP,
+       the last packet of a window, after which the framer returns to idle.
+   * - [9]
+     - 1 on SOP
+     - 1 on SOP
+     - packet start
+   * - [8]
+     - K flag
+     - K flag
+     - 1 for SOP and EOP, and for a bad symbol in an RX entry
+   * - [7:0]
+     - 0xFB, byte or 0xFD
+     - 0xFB, byte, 0xFD, or 0x00 for a bad symbol
+     - symbol value
+
+In half duplex the SOP and EOP entries are written to both lanes with the same tags, and the link
+side reads the tags of lane 0. The core side writes each FIFO at most every other core clock. The
+command FIFO entry has 19 bits, {last, K1, D1[7:0], K0, D0[7:0]}, with ``last`` set on the EOP
+entry. In full duplex each entry carries one symbol in the lane 0 field, and in half duplex the two
+lanes' symbols of one word clock.
+
 Abort on the link
 ~~~~~~~~~~~~~~~~~
 
-An abort (CTRL.ABORT, or an error while busy) stops the slot as follows.
+An abort starts with a write of CTRL.ABORT or with an error while the slot is busy. BUSY and
+ABORTING are 1 until it has completed.
 
-1. The core side asks the link side to abort.
-2. The link side drops the pending grant, any FCRDY not yet sent, the staged windows and any
-   command not yet started, and discards TX and command FIFO entries until both are empty. A packet
-   in progress is ended at once with EOP, and the card sees it as broken by its CRC. An FCRDY that
-   arrives during the handshake is dropped. The link side then acknowledges.
-3. The core side waits for the acknowledge and for any outstanding command response, clears its
-   state and the data buffer, and releases the request.
-4. ABORTING returns to 0 and INT_STATUS.ABORTED is set.
+1. The ADMA stops issuing bursts and descriptor fetches and drops a command that it has not yet
+   handed to the link core.
+2. A command that the link core has already taken is sent whole, because the host could not
+   otherwise tell whether the card will answer it. The core side then asks the link side to abort.
+3. The link side discards every entry of the TX lane FIFOs and the command FIFO, ends a packet in
+   progress at once with EOP (the card sees it as broken by its CRC), and drops the pending grant
+   and any FCRDY or FCREQ not yet sent. An FCRDY that arrives while the request is up is dropped.
+   The link side acknowledges once all three FIFOs are empty and the framer is idle.
+4. The core side waits for the acknowledge and for the response of a command that expects one. A
+   response that arrives during the abort ends the wait but is not reported. It sets no CMD_DONE
+   and no error, and RESP_STATUS and RESP_INDEX keep their values. The core side then releases the
+   request, and the link side drops its acknowledge.
+5. The ADMA waits for its open AXI bursts and descriptor fetches to complete, and clears its
+   descriptor ring and the data buffer.
+6. BUSY and ABORTING return to 0, CTRL.ABORT reads 0 and INT_STATUS.ABORTED is set.
 
-If the card never sends the outstanding response, only a reset of the slot's link ends the abort.
+The block has no response timeout. If the card never sends an outstanding response, the slot
+stays in the abort until ``phyN_rst_n`` resets its link, which ends it with INT_STATUS.ABORTED.
 
-From the abort until the next response, received DATA packets are dropped without an error. The
-card learns of the abort only from the broken packet or from the next command, so software must
-then send a command (normally a stop command) and wait for its response before the next START.
+From the abort until the next response packet, received DATA packets are dropped without an error.
+The card learns of the abort only from the broken packet or from the next command, and grants
+that it sent before then may still be on their way. Before the next START, software must therefore
+send a command (normally a stop command) and wait for its CMD_DONE. A stop command sent during the
+data phase and answered before the abort meets this rule.
 
 Descriptors
 -----------
@@ -694,21 +803,37 @@ every response received, and INT_STATUS.XFER_DONE after the last set of the chai
 These are descriptor errors. Each sets ERR_STATUS.DESC and INT_STATUS.ERROR, and the slot aborts.
 
 - VALID 0, or an ACT other than the three above.
-- A set that does not start with CMD, or a TRAN in a set whose block count is 0.
+- A set that does not start with CMD, or a TRAN in a set whose block count is 0. A CMD descriptor
+  must have END set exactly when its block count is 0.
 - A misaligned address or length, or TRAN lengths that do not add up to the block count.
+
+The ADMA fetches INTEGRATED descriptors one per burst and a set's descriptors up to eight per
+burst, and holds up to 32 fetched descriptors that it has not yet used. Within a set it may
+therefore read past the set's last descriptor, up to the end of the 4 KB page that holds it. It
+reads into the next page only once it has used every descriptor fetched and needs another. Memory
+must answer OKAY to these reads, because an error response on any descriptor fetch aborts the
+chain.
 
 AXI behaviour
 -------------
 
-- Every burst is INCR of 16-byte beats, at most 256 beats, and does not cross a 4 KB boundary.
+- Every burst is INCR of 16-byte beats, at most 256 beats, and does not cross a 4 KB boundary. A
+  data burst also ends at the end of its TRAN and at the end of the set's current window (each
+  8 KB of the set's data). A descriptor fetch has 1 to 8 beats, one descriptor per beat.
 - The master keeps at most one burst outstanding for each source (a slot's descriptor fetch, data
-  read and data write) and direction, and sends W beats in the order of their AW.
+  read and data write) and direction, and sends W beats in the order of their AW. W beats may be
+  sent before the AW handshake of their burst.
 - A read burst is issued only when its destination can take every beat, so ``m_axi_rready`` stays
-  high out of reset and ``m_axi_bready`` likewise.
+  high out of reset and ``m_axi_bready`` likewise. A data read (toward the card) is issued only
+  when the slot's buffer has room for the whole burst, and a data write (toward memory) only when
+  the buffer holds the whole burst. A slot's next data burst waits 7 clocks after the previous one
+  has completed.
 - A response of SLVERR or DECERR on any of a slot's bursts sets ERR_STATUS.AXI_RESP and
   INT_STATUS.ERROR, and the slot aborts.
-- When a slot's link goes into reset, the master drops that slot's returning read data and
-  completes its open write bursts with ``m_axi_wstrb`` zero.
+- When a slot's link goes into reset, the master cancels that slot's requests that have not yet
+  reached the AR or AW channel. Bursts already issued complete on the bus. Their read data and
+  write responses are dropped and raise no error, and each write burst sends its full beat count,
+  with ``m_axi_wstrb`` zero on the beats that the reset buffer did not supply.
 
 Errors
 ------
@@ -729,9 +854,20 @@ Errors
    * - bad symbol inside a received packet
      - BAD_SYMBOL
      - packet dropped, ERROR, abort if busy
-   * - unexpected packet, second pending grant
+   * - DATA packet when no read window is open, or with a wrong block number, LAST_IN_WINDOW or
+       length (518 bytes)
      - UNEXPECTED
      - dropped, ERROR, abort if busy
+   * - RES packet with no response outstanding, with header bytes 1 to 3 not zero, or with a
+       length other than 12 bytes
+     - UNEXPECTED
+     - dropped, ERROR, abort if busy
+   * - packet of another type, or half-duplex lanes out of step
+     - UNEXPECTED
+     - dropped, ERROR, abort if busy
+   * - FCRDY while a grant is pending
+     - UNEXPECTED
+     - grant dropped, ERROR, abort if busy
    * - AXI SLVERR or DECERR
      - AXI_RESP
      - ERROR, abort
@@ -741,6 +877,13 @@ Errors
    * - RX lane FIFO full on a write
      - RX_OVERFLOW
      - symbol lost, ERROR, abort if busy
+
+A received packet is checked at its EOP. A packet that held a bad symbol raises BAD_SYMBOL only.
+Otherwise the checks for UNEXPECTED come first, then the CRC-16, then for a response the CRC7
+together with the end bit. A DATA packet with a CRC-16 error is not counted in XFER_BLOCKS. During
+an abort a received packet raises no UNEXPECTED, CRC16 or CRC7 error. Any RES packet ends the wait
+for an outstanding response, also one that fails its checks, and only a response that passes them
+sets CMD_DONE.
 
 Resets
 ------
@@ -752,10 +895,14 @@ Resets
   CMD are answered SLVERR until the slot's LINK_READY is 1. The NoC router port must be reset
   together with ``core_rst_n``.
 - While ``phyN_rst_n`` is low, link N and the core side of slot N are in reset, and LINK_READY is 0.
-  A busy slot ends with INT_STATUS.ABORTED, and its AXI traffic ends as described above. The slot's
-  registers keep their values, and the configuration port and the other slot keep working. When the
-  link is ready again, LINK_READY is 1 and INT_STATUS.LINK_RESET is set. After a link reset the host
-  owns the lanes in half duplex and each running disparity is RD-.
+  A slot that was busy ends with INT_STATUS.ABORTED, set when LINK_READY falls, and its AXI traffic
+  ends as described above. The slot's registers keep their values, RESP_STATUS and RESP_INDEX
+  included, and the configuration port and the other slot keep working. XFER_BLOCKS follows the
+  link core and reads 0. When the link is ready again, LINK_READY is 1 and INT_STATUS.LINK_RESET
+  is set. After a link reset the host owns the lanes in half duplex, TX_WINDOWS is 0 and each
+  running disparity is RD-. The PHY ports during and after the reset are given with the PHY ports.
+- LINK_RESET is set only when a link returns after it has been ready once since the core reset.
+  The first link-up after a core reset does not set it.
 
 Requests that meet
 ------------------
@@ -782,18 +929,38 @@ Requests that meet
    * - a command while a window waits for its grant
      - the command goes first, and the window keeps waiting. The command is either the next
        one of the chain or a CMD write accepted during the data phase (CMD_OPEN 1).
+   * - a new grant in the clock in which the framer takes the pending one
+     - the new grant becomes the pending grant
+   * - a second grant while one is pending
+     - UNEXPECTED, the second grant dropped
+   * - a grant and the last entry of a command packet in one clock
+     - the grant is dropped, as is a grant pending before
    * - a grant that arrives after an abort
      - dropped during the handshake. One that arrives later is dropped when the next command is
        sent.
    * - FCRDY requested by the core side and an abort
      - the FCRDY is not sent
+   * - an abort and a command that the link core has taken
+     - the command is sent whole before the link side is asked to abort
+   * - an abort and a chain command not yet taken by the link core
+     - the command is dropped and never sent
+   * - an abort and an outstanding response
+     - the abort waits for the response, which is not reported
+   * - DATA packets received after an abort, before the next response
+     - dropped without an error
+   * - a received symbol and a full RX lane FIFO
+     - the symbol is lost, RX_OVERFLOW
    * - CTRL write while BUSY
      - SLVERR and no change if it changes RATE_FULL or FULL_DUPLEX or clears ENABLE, otherwise
-       accepted
+       accepted. A write that sets ABORT with such a change starts no abort.
+   * - CTRL write clearing ENABLE while ABORTING
+     - SLVERR, no change
    * - START or CMD while LINK_READY is 0
      - SLVERR, no effect
    * - START while BUSY or ABORTING, or CMD while CMD_OPEN is 0
      - SLVERR, no effect
+   * - START or CMD right after an accepted START or CMD
+     - treated as if BUSY were already 1
    * - CMD during a data phase with CMD_OPEN 1
      - accepted, and the command is sent while the data phase continues
    * - configuration request while ``core_rst_n`` is low

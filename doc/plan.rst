@@ -23,13 +23,17 @@ descriptor chain.
 - Writing to the card, the AXI master reads memory into the slot's data buffer at one 128-bit beat
   per core clock. When a whole window (up to sixteen 512-byte blocks) is in the buffer, the core
   side of the link builds its data packets (header, payload, CRC-16) and writes them byte by byte
-  into the TX lane FIFOs, the first entry tagged as a window start. The link side holds at that
-  entry until the card grants the window, then sends it.
+  into the TX lane FIFOs, at most one entry per FIFO every other core clock. The window's first
+  SOP entry carries a window-start tag and its last EOP entry a window-end tag. The link side holds
+  at the first entry until the card grants the window, sends the window, and returns to idle at
+  the tagged EOP.
 - Reading from the card, the link side decodes the received symbols, passes packet bytes through
   the RX lane FIFOs, and the core side checks each packet and writes its payload into the data
   buffer, from which the AXI master writes it to memory.
-- Commands are wrapped with their CRC7 into command packets, which go through their own command
-  FIFO, and the card's response packets are parsed on the core side.
+- Commands are wrapped with their CRC7 into command packets by a builder of their own and pass
+  through the command FIFO, and the card's response packets are parsed on the core side. A command
+  without data is also taken during a data phase, when nothing else is being built and no response
+  is awaited. A command with data is taken only while the link is idle.
 
 Units
 -----
@@ -73,7 +77,7 @@ One module per file. Everything runs on the core clock except the link-side unit
    * - ``sdhc_link_core``
      - 2
      - core
-     - packet build and parse, CRC-16 and CRC7, command tunneling, response parsing, window
+     - packet build and parse, CRC-16 and CRC7, command builder, response parsing, window
        accounting, abort handshake
    * - ``sdhc_link_phy``
      - 2
@@ -93,7 +97,9 @@ One module per file. Everything runs on the core clock except the link-side unit
 
 Kit cells appear only inside the wrappers. The FIFO follows the asynchronous FIFO of "Research and
 Design of a USB Device Interface" (chapter 3, figures 3-12 to 3-15). Its pointers are binary with
-an extra wrap bit and cross in Gray code, each through two synchronizer flops.
+an extra wrap bit and cross in Gray code, each through two synchronizer flops. The full and empty
+flags are registered from the next pointers, which errs on the safe side, and read data comes
+straight from the flop array. A write while full or a read while empty is ignored.
 
 Clocks
 ------
@@ -126,22 +132,24 @@ All five sources are asynchronous to each other. The two PHY clocks of a slot co
 dividers, and the PHY's parallel interface is timed to whichever one matches its rate.
 
 Each slot's ``sdhc_clock_mux_gf`` is the two-leg glitch-free mux. The select (``CTRL.RATE_FULL``)
-comes from a core register. Each leg passes it through two flops on its own source clock, the
-second on the falling edge, and a leg may turn on only after the other leg's enable has dropped.
-The output is a NAND2 of the two legs' NAND2 gates, all kit cells of one size with equal loads and
-fixed against resizing. The leg flops have no reset. Once the select is defined they settle within
-two cycles of each source clock, and the link domain's own reset is held until its clock has run
-for two cycles (see Resets). The full-rate leg's enable comes back to the core through a
-synchronizer as ``STATUS.RATE_IS_FULL``.
+comes from a core register. Each leg passes it through two flops on its own source clock, the second
+on the falling edge, and a leg may turn on only after the other leg's enable has dropped. The output
+is a NAND2 of the two legs' NAND2 gates, all ``NAND2x1_ASAP7_75t_R`` with equal loads and fixed
+against resizing. The leg flops are kit cells, ``DFFHQNx1`` for the first stage and ``DFFLQNx1`` for
+the falling-edge second stage, and have no reset. Once the select is defined they settle within two
+cycles of each source clock, and the link domain's own reset is held until its clock has run for two
+cycles (see Resets). The full-rate leg's enable comes back to the core through a synchronizer as
+``STATUS.RATE_IS_FULL``.
 
 The switch test allows no pulse under 3.2 ns at the mux output, and the full-rate half period is
-3.205 ns. The mux may therefore distort the duty cycle by at most 5 ps at any corner. Non-inverting kit
-gates fall up to 10 ps slower than they rise at SS, which is why both muxes are built from matched
-NAND2 stages. The distortion at each corner is measured by the netlist switch test (see runs/).
+3.205 ns. The mux may therefore distort the duty cycle by at most 5 ps at any corner. Non-inverting
+kit gates fall up to 10 ps slower than they rise at SS, which is why both muxes are built from
+matched NAND2 stages. The distortion at each corner is measured by the netlist switch test (see
+runs/).
 
 ``sdhc_clock_mux_test`` follows every functional clock and selects ``scan_clk`` when ``test_mode``
-is 1. It is built the same way from NAND2 cells, and shift does not depend on the state of a
-glitch-free mux.
+is 1. It is built the same way from NAND2 cells, with an inverter on ``test_mode``, which is static
+in each mode. Shift does not depend on the state of a glitch-free mux.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +186,14 @@ through ``sdhc_reset_sync`` (two flops) in its own domain. Behind it the reset i
 core reset passes two more register stages, with one copy for the west half (link-core and buffer
 zones) and one for the east half (NoC zone), so both ends leave reset in the same clock. A link
 reset has one stage after its synchronizer. Its asynchronous input is ``phyN_rst_n AND core_rst_n``.
-``test_mode`` bypasses every reset synchronizer. Flops use synchronous reset because ASAP7 has no
-scan flop with an asynchronous reset.
+When ``test_mode`` is 1 each synchronizer passes its pin straight through. Flops use synchronous
+reset because ASAP7 has no scan flop with an asynchronous reset.
+
+The core side of a slot is reset by the core reset of its region OR the link's reset flag brought
+into the core domain through an ``sdhc_sync``, with no register after the OR, so the reset depth
+stays equal in every region. Each clock gate is held open while its own domain is in reset, so
+the registers behind it see their synchronous reset. The link gate is enabled by the synchronized
+ENABLE OR the link reset, and the buffer gate by a register of ENABLE OR the slot reset.
 
 Because the release of a link reset waits for the link clock, a link domain sees at least two
 clocks of reset after the glitch-free mux has settled.
@@ -200,11 +214,14 @@ clocks of reset after the glitch-free mux has settled.
    * - ``phyN_rst_n``
      - Link domain N is reset, and slot N's core side (link core, core side of its FIFOs, ADMA N,
        data buffer N pointers) is held in reset until the link's ready flag has crossed back. A busy
-       ADMA ends with ``INT_STATUS.ABORTED``. The AXI master keeps its own per-slot counts, drops
-       the slot's returning read data and completes its open write bursts with ``WSTRB`` zero.
+       ADMA ends with ``INT_STATUS.ABORTED``, which the register file sets because the ADMA is
+       held in reset. The AXI master keeps its own per-slot counts, cancels the slot's requests
+       that are not yet on the bus, drops the slot's returning read data and completes its open
+       write bursts, with ``WSTRB`` zero on the beats that the buffer did not supply.
        ``STATUS.LINK_READY`` is 0, START and CMD are answered SLVERR, and
-       ``INT_STATUS.LINK_RESET`` is set when the link is ready again. The slot's registers keep
-       their values. The other slot runs on undisturbed.
+       ``INT_STATUS.LINK_RESET`` is set when the link is ready again, except at the first link-up
+       after a core reset. The slot's registers keep their values. The other slot runs on
+       undisturbed.
 
 Memories
 --------
@@ -231,14 +248,17 @@ Memories
 Both macros are single-port, with typical-only Liberty (218 ps clock to output, 50 ps setup and
 hold), so paths to and from them carry the 10% derate and the figures that rest on them are
 estimates. The kit ships no model for ``fakeram7_128x64``, and its ``fakeram_256x64`` model ORs a
-write into the old word. We therefore keep our own models of both (a write replaces the word, read
-data follows the clock edge with ``ce_in`` 1) in ``models/`` and keep the kit's out of all file
-lists. SRAM outputs are registered before any logic.
+write into the old word. We therefore keep our own models of both in ``models/`` and keep the
+kit's out of all file lists. In our models a write replaces the word and returns the old word on
+``rd_out``, and the output holds while ``ce_in`` is 0. SRAM outputs are registered in the wrappers
+before any logic, and the wrapper's output register loads only in the clock after a read.
 
 A data buffer word address (0 to 511) selects bank 0 or 1 by its bit 0 and the row by bits 8 to 1.
 The AXI side has priority. Because consecutive words alternate banks, the link side waits at most
-one clock. A 256-beat AXI burst into one bank would otherwise hold the link side for 240 ns, against
-51 ns of reserve in a depth-8 FIFO at full rate.
+one clock. The AXI side's and the link side's ring pointers are on the same bank exactly when the
+buffer count is even. AXI pushes reach the buffer through a register slice beside the banks, which
+delays the count by one clock. A 256-beat AXI burst into one bank would otherwise hold the link side
+for 240 ns, against 51 ns of reserve in a depth-8 FIFO at full rate.
 
 Link budgets
 ------------
@@ -281,6 +301,10 @@ contention and delays the start. A grant that the framer takes in the clock in w
 register holds it is not also kept as pending. A new grant arriving in the clock in which the
 pending one is taken becomes the pending grant.
 
+The framer sends IDL in clock 3, while it takes the grant, so every window and every command packet
+started from idle is preceded by one IDL, and back-to-back windows are separated by one. The idle
+clock lies inside the six.
+
 Throughput
 ~~~~~~~~~~
 
@@ -291,9 +315,9 @@ framing and CRC included. In half duplex at 156 MHz both lanes carry one directi
 rate halves both.
 
 For information, a full window in half duplex takes 16 x 261 = 4,176 word clocks (SOP and EOP one
-clock each, 518 header, payload and CRC bytes in 259 clocks), which carries 8 KB of payload at
-306 MB/s. The flow-control exchange and the direction switches between windows lower the payload
-rate further. The workload run reports both.
+clock each, 518 header, payload and CRC bytes in 259 clocks) after its IDL, which carries 8 KB of
+payload at 306 MB/s. The flow-control exchange and the direction switches between windows lower the
+payload rate further. The workload run reports both.
 
 Both slots together need 0.62 GB/s of the AXI port's 17.1 GB/s (16 bytes at 1.066 GHz). A data
 buffer access moves 16 bytes and the link side needs at most 2 bytes per word clock, so the link
@@ -303,19 +327,44 @@ Lane FIFO depth
 ~~~~~~~~~~~~~~~
 
 ``LANE_FIFO_DEPTH`` is 8, 16 or 32. Gray pointers need a power of two, and any other value stops
-elaboration. We plan 16 and set the final value after the first synthesis to come nearest
-50,000 placed cells. The eight lane FIFOs hold 8 x depth x 11 bits. Each step of depth moves the
-cell count by roughly the storage flops and their read multiplexers, about 1,400 cells from 8 to 16
-and 2,800 from 16 to 32.
+elaboration. The eight lane FIFOs hold 8 x depth x 11 bits. We set the depth to 16, the value that
+comes nearest 50,000 placed cells, from a synthesis at each depth (run S1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - cells
+     - flops
+     - area with macros (um2)
+   * - 8
+     - 37,617
+     - 10,780
+     - 11,653
+   * - 16
+     - 40,429
+     - 11,484
+     - 12,067
+   * - 32
+     - 45,542
+     - 12,828
+     - 12,808
+
+Each step of depth adds the storage flops, their read multiplexers and a pointer bit, 2,812 cells
+from 8 to 16 and 5,113 from 16 to 32. The first placement at depth 16 had 43,624 cells (run P1).
+The clock trees, hold buffers and repair add 8 to 15% on this kit, which puts depth 16 at about
+47,000 to 50,000 placed cells, depth 8 at about 45,000 and depth 32 at 53,000 to 56,000.
 
 Throughput must hold at depth 8. The TX reader takes one entry per word clock, and the core side
-writes up to one per core clock. The refill loop is the read pointer through two core flops (at
-most three core clocks, 2.8 ns), the core side's buffer read and FIFO write (budgeted at ten core
-clocks, 9.4 ns) and the write pointer through two word-clock flops (at most three word clocks,
-19.2 ns), about 31 ns in all. Eight entries last 51 ns at 156 MHz, and the FIFO does not run dry
-inside a window while the window's payload is in the buffer. The RX FIFOs are read faster than they
-are written, and a read window is granted only with 8 KB free in the buffer. A second simulation
-target builds the testbench at depth 8.
+writes at most one entry every other core clock, about 533 M entries per second against the reader's
+156 M. The refill loop is the read pointer through two core flops (at most three core clocks, 2.8
+ns), the core side's buffer read and FIFO write (budgeted at ten core clocks, 9.4 ns) and the write
+pointer through two word-clock flops (at most three word clocks, 19.2 ns), about 31 ns in all. Eight
+entries last 51 ns at 156 MHz, and the FIFO does not run dry inside a window while the window's
+payload is in the buffer. Should it run dry, the framer would send IDL inside the window, and the
+testbench fails on any such symbol. The RX FIFOs are read faster than they are written, and a read
+window is granted only with 8 KB free in the buffer. A second simulation target builds the testbench
+at depth 8.
 
 Floorplan
 ---------
@@ -323,14 +372,19 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline comes from the cell estimate and is restated from synthesis before RTL freeze.
+The floorplan step sizes the core from the synthesized netlist, with the area that the scan swap
+adds, at 53% starting utilization and 5:1.
 
-- 12,000 scan flops at 0.3645 um2 give 4,374 um2, and 38,000 other cells at about 0.10 um2 give
-  3,800 um2. The nine macros take 5,979 um2. The total is 14,153 um2.
-- At the starting utilization of 53% the core is 26,704 um2, which at 5:1 is 366 x 73 um.
-- The estimate counts all 50,000 placed cells, tree and repair buffers included, so the synthesized
-  netlist at the floorplan will sit a little under 53%. Taps, the clock trees, repair and hold
-  buffers then add 8 to 15 points.
+- The netlist placed in run P3 has 41,029 cells at depth 16, 11,596 of them registers. At the
+  floorplan its cells take 6,289 um2, swapping 11,318 flops to scan flops adds 825 um2 and the
+  nine macros take 5,979 um2, 13,093 um2 in all.
+- The core is 351.00 x 70.20 um (260 rows), 24,640 um2, at 53.14%. The row count is chosen so
+  that the north edge of the core lies on the M4 track pitch on which the SRAM pins sit, and the
+  south margin takes up the difference. With margins of 2.7 um east and west the die is
+  356.40 x 71.55 um.
+- Detailed placement in run P3 holds 44,193 cells and 1,906 taps (1,060 tap cells and 846
+  endcaps) before the clock trees. The trees, hold buffers and repair are expected to add 8 to
+  15%.
 
 Zones
 ~~~~~
@@ -344,27 +398,30 @@ zones follow the data flow.
    :widths: 12 14 74
 
    * - zone
-     - x (um)
+     - x from the core's west edge (um)
      - contents
    * - link
      - 0 to 50
      - slot 0 link domain in the north half and slot 1 in the south half, each in its own placement
-       region. The clock muxes are placed within 10 um of their clock pins.
+       region
    * - packet
      - 50 to 100
      - each slot's ``sdhc_link_core`` and the core side of its FIFOs, slot 0 north, slot 1 south
    * - buffers
-     - 100 to 286
+     - 100 to 285.8
      - four macro pairs flush with the north edge (slot 0 bank 0, slot 0 bank 1, slot 1 bank 0,
        slot 1 bank 1), and the south band below them
    * - NoC
-     - 286 to 366
-     - descriptor SRAM flush north, both ADMA engines, the AXI master and the registers
+     - 285.8 to 351
+     - descriptor SRAM flush north from 289.8 to 306.5, both ADMA engines, the AXI master and the
+       registers
 
-Each macro pair is an MY macro and an R0 macro with their pin edges facing across a 10 um channel
-that carries routing only (placement blockage), and the pairs are 4 um apart. A pair is therefore
-2 x 16.72 + 10 = 43.44 um wide and the four take 185.8 um. The macros are 42 um tall, which leaves
-a 31 um band to the south. That band holds each bank's address and data registers and the SRAM hold
+Each macro pair is the bank's ``_lo`` macro in MY on the west and its ``_hi`` macro in R0 on the
+east, with their pin edges facing across a 10 um channel that carries routing only (placement
+blockage), and the pairs are 4 um apart. A pair is therefore 2 x 16.72 + 10 = 43.44 um wide and
+the four take 185.8 um. The descriptor SRAM is placed in MY, 4 um east of the last pair and flush
+north, so its pins face east toward the engines. The macros are 42 um tall, which leaves a 28.2 um
+band to the south. That band holds each bank's address and data registers and the SRAM hold
 buffers under its pair, the 128-bit buses with their pipeline registers, and the core clock trunk.
 The SRAM inputs need 50 ps of hold at all corners, and we budget about 1,000 cells of registers and
 hold buffers under each pair. Macro halos are 2 um, and each row that holds cells has a tap within
@@ -376,6 +433,11 @@ ten control nets to keep the 64 read-data bits short.
 
 The longest core paths run from a slot 0 bank to the AXI registers, about 270 um (roughly 150 ps at
 SS). They get register slices in the south band, placed in RTL from placed timing.
+
+Each slot's glitch-free mux and test mux are placed in a region of 3.5 x 5 um at the west edge of
+the core, centred between the slot's two PHY clock pins. The core clock's test mux has a region of
+the same size at the east edge beside ``core_clk``. The NAND2 stages of all muxes are fixed
+against resizing and buffering.
 
 Pins
 ~~~~
@@ -396,8 +458,9 @@ Pins
      - PHY 1
      - 46
 
-The east edge is 73 um long. With its pins alternating between M4 and M6 it holds about 283 pins
-per layer, one per 0.26 um, which is every fifth M4 track and every fourth M6 track. The core clock
+The pins are spread over the 70.2 um height of the core. With its pins alternating between M4 and
+M6 the east edge holds about 283 pins per layer, one per 0.25 um, which is about every fifth M4
+track and every fourth M6 track. The core clock
 pin is at mid-height of the east edge. Each slot's two PHY clock pins sit next to its mux.
 
 Clock trees
@@ -421,7 +484,7 @@ Clock trees
      - under 80 ps
 
 Both targets hold at SS and FF, over flops, clock gates and SRAM clock pins. The core tree has to
-span the whole 366 um strip within its insertion cap, which is why the trunk runs in the south band
+span the whole 351 um core within its insertion cap, which is why the trunk runs in the south band
 with no cells competing for its tracks. Clock gates (``ICGx1``, test enable from ``scan_en``) stop
 each slot's link logic and its buffer's SRAM clocks while ``CTRL.ENABLE`` is 0 and the slot is out
 of reset. Measured insertion and skew are recorded in runs/.
@@ -429,46 +492,88 @@ of reset. Measured insertion and skew are recorded in runs/.
 Power grid
 ----------
 
-The grid has VDD and VSS only. M1 and M2 follow the rows. M5 (vertical) and M6 (horizontal) straps
-feed the rows and cross the macros' M4 supply pins. M8 (horizontal) and M9 (vertical) carry the
-block's mesh and its supply pins. Signals stay on M2 to M7. The SoC feeds the block from bump sites
-on its M9 straps, which we model as sign-off sources every 50 um along the strip at mid-height,
-alternating between the rails. Each rail is thus fed at 100 um intervals.
+The grid has VDD and VSS only. The SoC feeds the block from bump sites on its M9 straps, which we
+model as sign-off sources every 50 um along the mid-line of the core, alternating between the rails,
+centred on the core and at least 10 um inside it. The 351 um core has seven such points, four on
+VDD and three on VSS, at x = 28.2 um and every 50 um after it, y = 36.18 um, so each rail is fed at
+100 um intervals. The M9 straps are placed so that
+every feed point lands on a strap of its own rail, and the grid step fails otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - layer
+     - direction
+     - straps of each rail
+     - use
+   * - M9
+     - vertical
+     - two 2 um straps 5 um apart in every 20 um, the VDD pair 10 um from the VSS pair
+     - the block's supply pins, the feed points
+   * - M8
+     - horizontal
+     - 2 um every 5 um
+     - mesh under M9
+   * - M7, M6
+     - vertical, horizontal
+     - 0.544 um every 5.4 um
+     - spreading to the lower straps
+   * - M5
+     - vertical
+     - 0.216 um every 5.4 um
+     - feeds the rows and crosses the SRAMs' M4 supply pins
+   * - M1, M2
+     - horizontal
+     - rails on every row
+     - cell supply
+
+Signals stay on M2 to M7. The via cuts between M6 and M7 are at a 0.078 um pitch, because the
+default pitch breaks the cut spacing rule, and those between M8 and M9 at 0.114 um, because the
+default breaks the GDS's wire rules. The macros keep a 2 um halo, and their M4 supply bars connect
+to the M5 straps that cross them. At 5.4 um, at least three M5 straps of each rail cross each
+16.72 um macro.
 
 The static drop may be at most 3% of the supply on each rail, 18.9 mV at 0.63 V. We size the grid
 as follows.
 
 - Power. The eight 256x64 macros take 3.5 mW each and the 128x64 takes 2 mW, 30 mW in all. We
-  estimate the logic at 10 mW. About 10,000 core-domain flops and clock gates at about 1 fF each
-  with their share of the tree give 4.2 mW at 1.066 GHz, 50,000 cells at about 1.2 fF and 10%
-  activity give 2.5 mW, the link domains add under 0.5 mW and leakage at SS with at most 25% SLVT
-  is 1 to 2 mW. The sum, 40 mW, is 63.5 mA per rail at 0.63 V. The workload run replaces the logic
-  estimate.
-- Densest slice. In the buffer zone the macros put 28 mW on 186 um, and with the logic the load is
-  about 0.28 mA per um of strip, so each feed point there serves about 28 mA.
-- Top mesh. The kit's RC setup gives no resistance for M8 and M9. We take M6's 0.38 ohm per
-  square, which overstates the drop on the thicker layers. A resistive sheet model of the strip with
-  the macro and logic currents above and point feeds at mid-height gives 12.2 mV at the north edge
-  near x = 182 um when each rail takes 46% of M8 and of M9. We use straps 4.0 um wide at an 8.64 um
-  pitch per rail on both layers.
-- Straps. M5 straps 0.12 um wide and M6 straps 0.288 um wide, each at 5.4 um per rail, put at least
-  three straps of each rail across each 16.72 um macro. With stacked vias at each of the 544
-  M5/M8 crossings per rail and four cuts per via level, the stack from M8 to M5 drops about 0.8 mV.
-  A 256x64 macro draws 5.6 mA through about 160 M5/M4 crossings, about 0.4 mV.
-- Rows. The M1 and M2 rails together have 28 ohm per um. At four times the average logic current
-  density they drop under 0.1 mV between straps 5.4 um apart, and the stack from M2 to M5 adds about
-  0.2 mV.
+  size the logic at 20 mW, well above what the flow's analysis reports at default activity. The
+  sum, 50 mW, is about 79 mA per rail at 0.63 V.
+- Feed points. A VSS point serves up to a third of its rail, about 26 mA, and a VDD point less.
+- First cut. A hand estimate of the drop as 26 mA spreads out from one feed point through the top
+  mesh gives about 21 mV, above the budget.
+- Analysis. The placement flow's analysis of the grid as built gives the figures below. The kit
+  gives M8 and M9 no resistance, and the analysis takes M7's sheet value for both.
 
-That is about 13.6 mV of the 18.9 mV budget, leaving about 5 mV for the logic estimate and the top
-metal resistance. The drop at the grid step and at sign-off is recorded in runs/ (to be measured
-after placement). If the margin goes, the first remedy is more feed points per bump site, which the
-SoC team must agree to.
+.. list-table::
+   :header-rows: 1
+
+   * - logic power
+     - VDD drop
+     - VSS drop
+     - source
+   * - 2.2 mW (default activity)
+     - 1.79%
+     - 1.88%
+     - run P3
+   * - 20 mW
+     - 2.14%
+     - 2.42%
+     - placement flow
+
+All four figures are estimates at 0.63 V from the placement flow, with typical-only SRAM views,
+and the hand estimate and the analysis disagree. The sign-off drop check on the routed design
+decides. If the margin goes, the first remedy is more feed points per bump site, which the SoC
+team must agree to.
 
 Scan
 ----
 
-All functional flops are swapped to ``SDFH*`` scan flops after the floorplan and stitched by
-placement into eight chains. Shift runs at 100 MHz from ``scan_clk`` through the test muxes. No
+All functional flops except those listed below are swapped to ``SDFH*`` scan flops before global
+placement. A ``DFFHQ`` flop gets an inverter after its scan flop, because the kit's scan flops have
+QN only. After global placement the flops are stitched into eight chains in placed order, and each
+chain inverts at every flop. Shift runs at 100 MHz from ``scan_clk`` through the test muxes. No
 chain mixes clock domains, so no lockup latches are needed.
 
 .. list-table::
@@ -476,28 +581,35 @@ chain mixes clock domains, so no lockup latches are needed.
 
    * - chain
      - domain
+     - flops (run P3)
    * - 0 to 5
-     - core, balanced
+     - core, in six slabs from east to west, each snaking through its slab in 2.7 um bands
+     - 1,713 each
    * - 6
      - slot 0 link domain
+     - 520
    * - 7
      - slot 1 link domain
+     - 520
 
-Two groups of flops stay off the chains.
+That is 11,318 scan flops. 278 flops stay off the chains.
 
-- The reset synchronizer flops (``u_core_rst``, ``u_slot0/u_link_rst``, ``u_slot1/u_link_rst``).
+- The six reset synchronizer flops (``u_core_rst``, ``u_slot0/u_link_rst``, ``u_slot1/u_link_rst``).
   They are asserted asynchronously, which no ASAP7 scan flop supports, and ``test_mode`` bypasses
   them.
-- The glitch-free mux leg flops (``u_slot0/u_clk_mux``, ``u_slot1/u_clk_mux``). They are clocked
-  by the PHY source clocks ahead of the test mux, and the second flop of each leg runs on the
-  falling edge.
+- The eight glitch-free mux leg flops (``u_slot0/u_clk_mux``, ``u_slot1/u_clk_mux``). They are
+  clocked by the PHY source clocks ahead of the test mux, and the second flop of each leg runs on
+  the falling edge.
+- The 264 flops of the ``sdhc_sync`` instances, the lane FIFO pointer synchronizers included. They
+  stay off the chains so that no scan multiplexer sits in a synchronizing path.
 
 The flow's own constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths get hold
 repair and the registers behind clock gates stay timed. Only the sign-off ``scan_shift`` constraints
 fix them. There the scan enable is set to 1 on the scan flops' SE pins, not on the ``scan_en``
 port, because an ICG with its test enable held at 1 passes no clock edge in the timer and the
-registers behind it would drop out of the shift timing. The run fails if any scan flop is left
-without ``scan_clk``. Chain lengths are recorded at the stitch step in runs/.
+registers behind it would drop out of the shift timing. The scan timing check fails if any scan
+input is untimed in shift, and it times all 11,318 in run P3 (run C1 shows it failing on the
+constraint held on the port).
 
 Protocol model checks
 ---------------------
@@ -524,29 +636,32 @@ consumed exactly once, that no window starts without a grant, that the window co
 windows started and that the grant-to-SOP latency without contention stays within 8 clocks. It
 explores 701 states.
 
-The models found four faults in the first set of rules, and we changed the rules as follows.
+Four rules of the link come from faults that the models found in a simpler set of rules.
 
-- In half duplex, a host that sent FCREQ once per staged window deadlocks when the card hands the
-  lanes back without a grant. The host then owns the lanes with nothing left to send and keeps
-  them. The host now sends FCREQ once in every turn in which it holds a staged window without a
-  grant, and the card must hand the lanes back as soon as it owes no response and no granted read
-  window.
+- In half duplex, a host that sends FCREQ once per staged window deadlocks when the card hands the
+  lanes back without a grant, because the host then owns the lanes with nothing left to send and
+  keeps them. The host therefore sends FCREQ once in every turn in which it holds a staged window
+  without a grant, and the card must hand the lanes back as soon as it owes no response and no
+  granted read window.
 - A grant that the card sent before it saw an abort can reach the host after the abort handshake
-  has dropped the pending grant. Held over, it starts the next write transfer's first window before
-  the card has granted it. The host now drops its pending grant whenever it sends a command packet.
-  After an abort, software must send a command (normally a stop command) and wait for its response
-  before the next START.
-- An FCRDY that the core had asked for just before an abort went out after the stop command and
-  reached a card with no read transfer. The abort handshake now also drops an FCRDY not yet sent.
+  has dropped the pending grant. Held over, it would start the next write transfer's first window
+  before the card has granted it. The host therefore drops its pending grant whenever it sends a
+  command packet, and after an abort software must have a command answered (normally a stop
+  command) before the next START.
+- An FCRDY that the core asked for just before an abort could go out after the stop command and
+  reach a card with no read transfer. The abort handshake therefore also drops an FCRDY not yet
+  sent.
 - After an abort, the rest of a read window still on the way reaches a host that expects none. The
-  host now drops data packets without an error from the abort until the next response.
+  host therefore drops data packets without an error from the abort until the next response.
 
 We also decided these points, and the models check them.
 
 - The abort completes only when no command response is outstanding, so at most one command is in
   flight and a late response cannot be taken for the stop command's.
-- The abort discards a queued command that has not started. The models pass either way, and
-  discarding keeps the aborted transfer off the lanes entirely.
+- A command that the link core has already taken is sent whole before the link side is asked to
+  abort, because the host could not otherwise tell whether the card will answer it. A chain
+  command that the link core has not taken is dropped. The models pass whether a queued command is
+  sent or discarded.
 - Dropping an FCRDY that arrives during the abort handshake is not needed once commands clear the
   pending grant, and we keep it.
 - With a card that follows the grant rule, a new grant does not arrive in the clock in which the
@@ -567,20 +682,20 @@ Each counterexample is a case of a bench run.
      - run
      - pass condition
    * - half-duplex write, the card hands the lanes back without a grant on its first turns
-     - ``collisions``
+     - ``collide``
      - FCREQ in every host turn, the window sent once granted
    * - write aborted between CMD and RES, the card grants after the abort, stop command, next
        write
-     - ``stall_abort``
+     - ``abort``
      - the next write's first window waits for a fresh grant
    * - read with an FCRDY requested just before an abort, stop command
-     - ``stall_abort``
+     - ``abort``
      - no FCRDY after the stop command
    * - abort inside a read window, stop command cuts the window
-     - ``stall_abort``
+     - ``abort``
      - rest of the window dropped, UNEXPECTED not set
    * - abort with a command response outstanding, stop command
-     - ``stall_abort``
+     - ``abort``
      - RESP_INDEX shows the stop command's index
    * - card sends a second FCRDY before the first window's SOP
      - ``errors``
