@@ -34,3 +34,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# POWER
+# The SoC's bump sites on the block's M9 straps, every 50 um along the strip,
+# rails alternating. The flow writes these points from the outline into
+# build/pnr/reports/power_sources.toml and stops if one misses a strap of its
+# rail; these lines follow the outline of run P3.
+[power]
+sources.VDD = [["M9", 28.2, 36.18], ["M9", 128.2, 36.18], ["M9", 228.2, 36.18], ["M9", 328.2, 36.18]]
+sources.VSS = [["M9", 78.2, 36.18], ["M9", 178.2, 36.18], ["M9", 278.2, 36.18]]
