@@ -176,6 +176,7 @@ module bergamot_sdhc_axi_mem (
       burst.response = mem.response_for(sampled_awaddr, burst.beats, 1);
       writes.push_back(burst);
       mem.write_bursts++;
+      mem.slot_write_bursts[sampled_awid[0]]++;
       if (burst.beats > mem.longest_write)
         mem.longest_write = burst.beats;
     end

@@ -322,6 +322,28 @@ package bergamot_sdhc_tb_bench;
       tb_error($sformatf("slot %0d: STATUS bit %0d never became %0d (%s)", slot, index, value, what));
     endtask
 
+    task poll_int(int slot, int index, realtime timeout, string what);
+      logic [31:0] data;
+      realtime stop = $realtime + timeout;
+      while ($realtime < stop) begin
+        reg_read(slot_reg(slot, REG_INT_STATUS), data);
+        if (data[index])
+          return;
+        wait_cycles(4);
+      end
+      tb_error($sformatf("slot %0d: INT_STATUS bit %0d never set (%s)", slot, index, what));
+    endtask
+
+    task wait_fcreq(int slot, int seen, string what);
+      int waited = 0;
+      while (cards[slot].fcreq_count == seen && waited < 4000) begin
+        wait_cycles(16);
+        waited++;
+      end
+      if (cards[slot].fcreq_count == seen)
+        tb_error($sformatf("%s: no FCREQ for the staged window", what));
+    endtask
+
     task wait_pins(int slot, logic [1:0] direction, bit rate_full, realtime timeout);
       realtime stop = $realtime + timeout;
       while ($realtime < stop) begin
@@ -334,6 +356,23 @@ package bergamot_sdhc_tb_bench;
       tb_error($sformatf("slot %0d: lane_dir %b rate_full %b, expected %b and %b", slot,
                          slot ? vif.phy1_lane_dir : vif.phy0_lane_dir, slot ? vif.phy1_rate_full : vif.phy0_rate_full,
                          direction, rate_full));
+    endtask
+
+    // A disabled slot's link clock is gated, so its registered PHY outputs hold still
+    task check_held_pins(int slot, string what);
+      logic [22:0] first = slot ? {vif.phy1_tx_sym0, vif.phy1_tx_sym1, vif.phy1_lane_dir, vif.phy1_rate_full} :
+                                  {vif.phy0_tx_sym0, vif.phy0_tx_sym1, vif.phy0_lane_dir, vif.phy0_rate_full};
+      repeat (400) begin
+        logic [22:0] now;
+        @(negedge vif.core_clk);
+        now = slot ? {vif.phy1_tx_sym0, vif.phy1_tx_sym1, vif.phy1_lane_dir, vif.phy1_rate_full} :
+                     {vif.phy0_tx_sym0, vif.phy0_tx_sym1, vif.phy0_lane_dir, vif.phy0_rate_full};
+        if (now !== first) begin
+          tb_error($sformatf("slot %0d %s: PHY outputs change while the slot is disabled (%h, then %h)", slot, what,
+                             first, now));
+          return;
+        end
+      end
     endtask
 
     // Only while the slot is idle
@@ -778,6 +817,30 @@ package bergamot_sdhc_tb_bench;
       end
     endtask
 
+    // The command goes out ahead of the window that waits for its grant, and the data phase goes on.
+    task data_phase_command(int slot, logic [5:0] index, logic [31:0] argument);
+      int first = cards[slot].commands.size();
+      int packets = cards[slot].data_packets;
+      reg_write(slot_reg(slot, REG_INT_STATUS), 32'h1 << INT_CMD_DONE);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h22, 32'h32, "STATUS while the window waits");
+      reg_write(slot_reg(slot, REG_CMD_ARG), argument);
+      reg_write(slot_reg(slot, REG_CMD), {25'd0, 1'b1, index});
+      poll_int(slot, INT_CMD_DONE, 20000.0, $sformatf("CMD%0d in the data phase", index));
+      if (cards[slot].commands.size() != first + 1)
+        tb_error($sformatf("slot %0d: %0d commands reached the card for one CMD write in the data phase", slot,
+                           cards[slot].commands.size() - first));
+      else if (cards[slot].commands[first].index != index || cards[slot].commands[first].argument != argument ||
+               cards[slot].commands[first].flags != 0 || cards[slot].commands[first].blocks != 0)
+        tb_error($sformatf("slot %0d: command in the data phase arrived as CMD%0d arg %h flags %h blocks %0d", slot,
+                           cards[slot].commands[first].index, cards[slot].commands[first].argument,
+                           cards[slot].commands[first].flags, cards[slot].commands[first].blocks));
+      reg_expect(slot_reg(slot, REG_RESP_INDEX), {26'd0, index}, 32'h3F, "response index in the data phase");
+      reg_expect(slot_reg(slot, REG_RESP_STATUS), card_status(index, argument), '1, "response status in the data phase");
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h22, 32'h32, "STATUS after the command in the data phase");
+      if (cards[slot].data_packets != packets)
+        tb_error($sformatf("slot %0d: data went out without a grant around the command", slot));
+    endtask
+
     task setup_run(realtime limit);
       watchdog_ns = limit;
       start_reset();
@@ -838,6 +901,9 @@ package bergamot_sdhc_tb_bench;
     task test_latency();
       int highest = 0;
       int samples = 0;
+      int windows [2];
+      int grants [2];
+      int measured [2];
 
       setup_run(300000.0);
       configure_slot(0, 1, 1);
@@ -854,18 +920,36 @@ package bergamot_sdhc_tb_bench;
         run_one(1, 1, 17);
       join
 
-      foreach (cards[0].latencies[i]) begin
-        tb_note($sformatf("slot 0 window %0d: grant to first SOP %0d word clocks", i, cards[0].latencies[i]));
-        highest = cards[0].latencies[i] > highest ? cards[0].latencies[i] : highest;
-        samples++;
+      // The second window's grant arrives while the first is on the wire
+      tb_note("grant again at the first SOP of each window");
+      for (int slot = 0; slot < 2; slot++) begin
+        cards[slot].grant_policy = 3;
+        windows[slot] = cards[slot].windows.size();
+        grants[slot] = cards[slot].grants_sent;
+        measured[slot] = cards[slot].latencies.size();
       end
-      foreach (cards[1].latencies[i]) begin
-        tb_note($sformatf("slot 1 window %0d: grant to first SOP %0d word clocks", i, cards[1].latencies[i]));
-        highest = cards[1].latencies[i] > highest ? cards[1].latencies[i] : highest;
-        samples++;
+      fork
+        run_one(0, 1, 17);
+        run_one(1, 1, 17);
+      join
+      for (int slot = 0; slot < 2; slot++) begin
+        if (cards[slot].windows.size() - windows[slot] != 2 || cards[slot].grants_sent - grants[slot] != 2)
+          tb_error($sformatf("latency: slot %0d sent %0d windows on %0d grants, expected 2 and 2", slot,
+                             cards[slot].windows.size() - windows[slot], cards[slot].grants_sent - grants[slot]));
+        if (cards[slot].latencies.size() - measured[slot] != 2)
+          tb_error($sformatf("latency: slot %0d measured %0d of its 2 windows", slot,
+                             cards[slot].latencies.size() - measured[slot]));
       end
-      if (samples < 4)
-        tb_error($sformatf("latency: %0d grants measured, expected 4", samples));
+
+      for (int slot = 0; slot < 2; slot++) begin
+        foreach (cards[slot].latencies[i]) begin
+          tb_note($sformatf("slot %0d window %0d: grant to first SOP %0d word clocks", slot, i, cards[slot].latencies[i]));
+          highest = cards[slot].latencies[i] > highest ? cards[slot].latencies[i] : highest;
+          samples++;
+        end
+      end
+      if (samples < 8)
+        tb_error($sformatf("latency: %0d grants measured, expected 8", samples));
       $display("FIGURE grant_latency_clocks %0d", highest);
       if (highest > 8)
         tb_error($sformatf("latency: %0d word clocks from grant to data, limit 8", highest));
@@ -1020,7 +1104,7 @@ package bergamot_sdhc_tb_bench;
         reg_expect(slot_reg(slot, REG_RESP_INDEX), 0, 32'h3F, "RESP_INDEX after core reset");
         reg_expect(slot_reg(slot, REG_XFER_BLOCKS), 0, 32'hFFFF, "XFER_BLOCKS after core reset");
         poll_status(slot, ST_LINK_READY, 1, 5000.0, "link after core reset", ok);
-        reg_expect(slot_reg(slot, REG_STATUS), 32'h0D, 32'h1F, "STATUS after core reset");
+        reg_expect(slot_reg(slot, REG_STATUS), 32'h0D, 32'h3F, "STATUS after core reset");
       end
       if (vif.cfg_irq !== 2'b00)
         tb_error("core reset: cfg_irq high after reset");
@@ -1174,6 +1258,16 @@ package bergamot_sdhc_tb_bench;
           logic [63:0] chain;
           logic [31:0] data;
 
+          // The first chain after reset stops before its command, so the abort finds no packet to close
+          tb_note("descriptor error before the first command");
+          sets = {make_transfer(0, 0, 1)};
+          arm_card(sets[0]);
+          start_chain(0, write_chain(0, sets, DEFECT_CHAIN_INVALID));
+          expect_failure(0, ERR_DESC, "descriptor error first");
+          if (cards[0].commands.size() != 0)
+            tb_error("descriptor error first: a command reached the card");
+          recover(0);
+
           tb_note("CRC-16 error in read data");
           cards[0].abort_expected = 1;
           cards[0].inject_data_crc16_block = 1;
@@ -1230,25 +1324,23 @@ package bergamot_sdhc_tb_bench;
             tb_error($sformatf("unexpected response: ERR_STATUS %h", data));
           recover(0);
 
-          tb_note("second grant while one is pending");
+          // The window is not staged yet, so the first grant stays pending
+          tb_note("second grant before the first window starts");
+          cards[0].grant_policy = 1;
           cards[0].inject_double_grant = 1;
-          cards[0].abort_expected = 1;
           begin
-            logic [31:0] int_status;
-            bit ok;
-            sets = {make_transfer(0, 1, 2)};
-            arm_card(sets[0]);
+            transfer item = make_transfer(0, 1, 2, SEGMENTS_ONE);
+            int packets = cards[0].data_packets;
+            memory.stall_read_address = item.addresses[0] + 64'd512;
+            memory.stall_read_cycles = 3000;
+            sets = {item};
+            arm_card(item);
             start_chain(0, write_chain(0, sets));
-            wait_irq(0, 100000.0, ok);
-            reg_read(slot_reg(0, REG_INT_STATUS), int_status);
-            reg_read(slot_reg(0, REG_ERR_STATUS), data);
-            if (!data[ERR_UNEXPECTED])
-              tb_error($sformatf("double grant: ERR_STATUS %h without UNEXPECTED", data));
-            if (!ok || !(int_status[INT_XFER_DONE] || int_status[INT_ERROR]))
-              tb_error($sformatf("double grant: INT_STATUS %h", int_status));
-            if (int_status[INT_XFER_DONE] && cards[0].mismatches != 0)
-              tb_error("double grant: data wrong");
-            tb_note($sformatf("double grant: INT_STATUS %h ERR_STATUS %h", int_status, data));
+            expect_failure(0, ERR_UNEXPECTED, "double grant");
+            reg_expect(slot_reg(0, REG_INT_STATUS), 32'h8, 32'h9, "double grant");
+            wait_ns(3000.0);
+            if (cards[0].data_packets != packets)
+              tb_error($sformatf("double grant: %0d data packets released", cards[0].data_packets - packets));
           end
           recover(0);
 
@@ -1264,6 +1356,17 @@ package bergamot_sdhc_tb_bench;
           int defects [$] = '{DEFECT_CHAIN_INVALID, DEFECT_CHAIN_ACT, DEFECT_NO_COMMAND, DEFECT_ZERO_BLOCKS,
                               DEFECT_TRAN_ADDRESS, DEFECT_TRAN_LENGTH, DEFECT_TRAN_SUM, DEFECT_SET_ADDRESS,
                               DEFECT_TRAN_INVALID};
+
+          foreach (defects[i]) begin
+            tb_note($sformatf("descriptor defect %0d", defects[i]));
+            cards[1].abort_expected = 1;
+            item = make_transfer(1, 1, 2);
+            sets = {item};
+            arm_card(item);
+            start_chain(1, write_chain(1, sets, defects[i]));
+            expect_failure(1, ERR_DESC, $sformatf("descriptor defect %0d", defects[i]));
+            recover(1);
+          end
 
           tb_note("SLVERR on a data read");
           cards[1].abort_expected = 1;
@@ -1298,17 +1401,6 @@ package bergamot_sdhc_tb_bench;
           expect_failure(1, ERR_AXI_RESP, "descriptor SLVERR");
           memory.error_ranges = {};
           recover(1);
-
-          foreach (defects[i]) begin
-            tb_note($sformatf("descriptor defect %0d", defects[i]));
-            cards[1].abort_expected = 1;
-            item = make_transfer(1, 1, 2);
-            sets = {item};
-            arm_card(item);
-            start_chain(1, write_chain(1, sets, defects[i]));
-            expect_failure(1, ERR_DESC, $sformatf("descriptor defect %0d", defects[i]));
-            recover(1);
-          end
 
           tb_note("slot 1 after its errors");
           run_one(1, 0, 2);
@@ -1476,6 +1568,19 @@ package bergamot_sdhc_tb_bench;
       tb_note("grant as the first symbol after DIRSW");
       card_timing(0, 0, 1);
       run_one(0, 1, 2);
+
+      // The host asks again in every turn until the card grants
+      tb_note("lanes handed back without a grant on the card's first turns");
+      begin
+        int requests = cards[0].fcreq_count;
+        int turns = cards[0].host_dirsw_count;
+        cards[0].withhold_fcreqs = 2;
+        run_one(0, 1, 2);
+        if (cards[0].withhold_fcreqs != 0 || cards[0].fcreq_count - requests != 3)
+          tb_error($sformatf("collide: %0d FCREQ for one window, expected 3", cards[0].fcreq_count - requests));
+        tb_note($sformatf("collide: %0d FCREQ in %0d host turns", cards[0].fcreq_count - requests,
+                          cards[0].host_dirsw_count - turns));
+      end
     endtask
 
     task test_reads();
@@ -1506,35 +1611,24 @@ package bergamot_sdhc_tb_bench;
       card_timing(1, 1, 0);
 
       fork
-        // Stop command and abort while the window waits for a grant
         begin
           transfer sets [$];
+          transfer item;
           logic [31:0] data;
           bit ok;
-          int waited = 0;
           int packets;
-          bit stop_seen = 0;
+          int first;
+          int responses_before;
+          int bursts;
 
+          tb_note("stop command while the window waits for a grant that never comes");
           cards[0].grant_policy = 2;
-          sets.push_back(make_transfer(0, 1, 2));
-          sets.push_back(make_command(0, 6'd12));
+          sets = {make_transfer(0, 1, 2)};
           arm_card(sets[0]);
           start_chain(0, write_chain(0, sets));
-          while (cards[0].fcreq_count == 0 && waited < 4000) begin
-            wait_cycles(16);
-            waited++;
-          end
-          if (cards[0].fcreq_count == 0)
-            tb_error("abort: no FCREQ for the staged window");
-          reg_write(slot_reg(0, REG_CMD), 32'h4D, RSP_SLVERR);
-          wait_ns(8000.0);
-          foreach (cards[0].commands[i])
-            if (cards[0].commands[i].index == 6'd12)
-              stop_seen = 1;
-          if (!stop_seen)
-            tb_error("abort: the stop command did not go out while the window waited for its grant");
+          wait_fcreq(0, 0, "abort");
           packets = cards[0].data_packets;
-
+          data_phase_command(0, 6'd12, 32'h0000_0C12);
           reg_write(slot_reg(0, REG_CTRL), ctrl_value[0] | 32'h8);
           reg_read(slot_reg(0, REG_CTRL), data);
           tb_note($sformatf("abort: CTRL reads %h right after the request", data));
@@ -1545,10 +1639,9 @@ package bergamot_sdhc_tb_bench;
           poll_status(0, ST_ABORTING, 0, 20000.0, "abort", ok);
           poll_status(0, ST_BUSY, 0, 20000.0, "abort", ok);
           reg_expect(slot_reg(0, REG_CTRL), ctrl_value[0], 32'hF, "CTRL after the abort");
+          reg_expect(slot_reg(0, REG_STATUS), 32'h21, 32'h33, "STATUS after the abort");
 
-          // A late grant releases nothing
-          cards[0].clear_transfer();
-          cards[0].clear_streams();
+          // A late grant releases nothing, and the next write's command drops it
           cards[0].send_grant_now();
           wait_ns(4000.0);
           if (cards[0].data_packets != packets)
@@ -1556,12 +1649,96 @@ package bergamot_sdhc_tb_bench;
           clear_interrupts(0);
           cards[0].grant_policy = 0;
           run_one(0, 1, 2);
+
+          tb_note("abort with the data command's response outstanding");
+          card_timing(0, 1, 0);
+          cards[0].response_delay_min = 400;
+          cards[0].response_delay_max = 400;
+          item = make_transfer(0, 1, 2);
+          arm_card(item);
+          first = cards[0].commands.size();
+          packets = cards[0].data_packets;
+          responses_before = cards[0].responses_out;
+          start_chain(0, write_chain(0, {item}));
+          while (cards[0].commands.size() == first)
+            wait_cycles(4);
+          reg_write(slot_reg(0, REG_CTRL), ctrl_value[0] | 32'h8);
+          reg_expect(slot_reg(0, REG_STATUS), 32'h10, 32'h30, "STATUS while the abort waits for the response");
+          reg_write(slot_reg(0, REG_CMD), 32'h4C, RSP_SLVERR);
+          reg_write(slot_reg(0, REG_START), 32'h1, RSP_SLVERR);
+          if (cards[0].responses_out != responses_before)
+            tb_error("abort: the response came back before the checks while aborting");
+          wait_irq(0, 50000.0, ok);
+          if (cards[0].responses_out == responses_before)
+            tb_error("abort: ABORTED before the outstanding response was sent");
+          reg_read(slot_reg(0, REG_INT_STATUS), data);
+          if (!ok || !data[INT_ABORTED] || data[INT_XFER_DONE])
+            tb_error($sformatf("abort with a response outstanding: INT_STATUS %h", data));
+          poll_status(0, ST_ABORTING, 0, 20000.0, "abort with a response outstanding", ok);
+
+          // The card granted after its response; it grants once more after the abort
+          cards[0].send_grant_now();
+          wait_ns(2000.0);
+          clear_interrupts(0);
+          cards[0].response_delay_min = 2;
+          cards[0].response_delay_max = 12;
+          direct_command(0, 6'd12, 32'h0000_1C12, 1);
+          reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after the stop command");
+          if (cards[0].data_packets != packets)
+            tb_error("abort: data went out on a grant from before the stop command");
+
+          // The next write's first window waits for a fresh grant
+          cards[0].grant_policy = 2;
+          item = make_transfer(0, 1, 2);
+          arm_card(item);
+          first = cards[0].commands.size();
+          start_chain(0, write_chain(0, {item}));
+          wait_fcreq(0, cards[0].fcreq_count, "write after the abort");
+          wait_ns(3000.0);
+          if (cards[0].data_packets != packets)
+            tb_error("abort: the next write's window went out before its grant");
+          cards[0].send_grant_now();
+          wait_irq(0, 100000.0, ok);
+          reg_read(slot_reg(0, REG_INT_STATUS), data);
+          finish_chain(0, {item}, first, data);
+
+          tb_note("abort inside a read window");
+          card_timing(0, 0, 0);
+          item = make_transfer(0, 0, 16, SEGMENTS_ONE);
+          arm_card(item);
+          packets = cards[0].read_packets_out;
+          start_chain(0, write_chain(0, {item}));
+          while (cards[0].read_packets_out < packets + 3)
+            wait_cycles(8);
+          reg_write(slot_reg(0, REG_CTRL), ctrl_value[0] | 32'h8);
+          wait_irq(0, 50000.0, ok);
+          reg_read(slot_reg(0, REG_INT_STATUS), data);
+          if (!ok || !data[INT_ABORTED] || data[INT_XFER_DONE])
+            tb_error($sformatf("abort in a read window: INT_STATUS %h", data));
+          poll_status(0, ST_ABORTING, 0, 20000.0, "abort in a read window", ok);
+          bursts = memory.slot_write_bursts[0];
+          wait_ns(2000.0);
+          if (!cards[0].sending_read && cards[0].transmit_queue.size() == 0)
+            tb_error("abort: the read window ended before the stop command");
+          clear_interrupts(0);
+          direct_command(0, 6'd12, 32'h0000_2C12, 1);
+          if (cards[0].read_windows_cut != 1)
+            tb_error("abort: the stop command did not cut the read window");
+          reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after the cut read window");
+          if (memory.slot_write_bursts[0] != bursts)
+            tb_error("abort: data of the cut window reached memory");
+          check_partial_read(item);
+          run_one(0, 0, 2);
         end
 
         // Long memory stalls while slot 1 builds its windows
         begin
           transfer item;
           transfer sets [$];
+          logic [31:0] data;
+          int grants;
+          bit ok;
+
           item = make_transfer(1, 1, 3, SEGMENTS_ONE);
           memory.stall_read_address = item.addresses[0] + 64'd512;
           memory.stall_read_cycles = 10000;
@@ -1572,6 +1749,33 @@ package bergamot_sdhc_tb_bench;
           memory.stall_read_cycles = 10000;
           sets = {item};
           run_chain(1, sets);
+
+          // The card keeps the lanes after its response, so the FCRDY waits in the host
+          tb_note("abort with an FCRDY not yet sent");
+          cards[1].return_hold_extra = 800;
+          item = make_transfer(1, 0, 2);
+          arm_card(item);
+          grants = cards[1].host_grant_count;
+          reg_write(slot_reg(1, REG_INT_STATUS), 32'h1 << INT_CMD_DONE);
+          start_chain(1, write_chain(1, {item}));
+          poll_int(1, INT_CMD_DONE, 20000.0, "read command");
+          wait_ns(200.0);
+          reg_write(slot_reg(1, REG_CTRL), ctrl_value[1] | 32'h8);
+          wait_irq(1, 50000.0, ok);
+          reg_read(slot_reg(1, REG_INT_STATUS), data);
+          if (!ok || !data[INT_ABORTED] || data[INT_XFER_DONE])
+            tb_error($sformatf("abort with an FCRDY waiting: INT_STATUS %h", data));
+          if (cards[1].owner != card_model::OWN_CARD)
+            tb_error("abort: the card gave the lanes back before the abort had ended");
+          cards[1].return_hold_extra = 0;
+          poll_status(1, ST_ABORTING, 0, 20000.0, "abort with an FCRDY waiting", ok);
+          clear_interrupts(1);
+          direct_command(1, 6'd12, 32'h0000_3C12, 1);
+          wait_ns(3000.0);
+          if (cards[1].host_grant_count != grants)
+            tb_error($sformatf("abort: %0d FCRDY sent after the abort", cards[1].host_grant_count - grants));
+          reg_expect(slot_reg(1, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after the dropped FCRDY");
+          run_one(1, 0, 2);
         end
       join
     endtask
@@ -1592,7 +1796,7 @@ package bergamot_sdhc_tb_bench;
       reg_expect(REG_IRQ, 0, 32'h3, "IRQ");
       for (int slot = 0; slot < 2; slot++) begin
         reg_expect(slot_reg(slot, REG_CTRL), 32'h2, 32'hF, "CTRL reset");
-        reg_expect(slot_reg(slot, REG_STATUS), 32'h0D, 32'hF1F, "STATUS reset");
+        reg_expect(slot_reg(slot, REG_STATUS), 32'h0D, 32'hF3F, "STATUS reset");
         reg_expect(slot_reg(slot, REG_INT_STATUS), 0, 32'h1F, "INT_STATUS reset");
         reg_expect(slot_reg(slot, REG_INT_ENABLE), 32'h0D, 32'h1F, "INT_ENABLE as set");
         reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS reset");
@@ -1721,6 +1925,11 @@ package bergamot_sdhc_tb_bench;
       reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
 
       // Disabled slot refuses commands
+      fork
+        check_held_pins(0, "after reset");
+        check_held_pins(1, "after reset");
+      join
+      reg_expect(slot_reg(0, REG_STATUS), 32'h01, 32'h33, "STATUS of a disabled slot");
       reg_write(slot_reg(0, REG_CMD), 32'h4D, RSP_SLVERR);
       reg_write(slot_reg(0, REG_START), 32'h1, RSP_SLVERR);
       wait_ns(500.0);
@@ -1735,7 +1944,7 @@ package bergamot_sdhc_tb_bench;
       configure_slot(1, 1, 1);
       card_timing(0, 0, 0);
       card_timing(1, 0, 0);
-      reg_expect(slot_reg(0, REG_STATUS), 32'h0D, 32'h1F, "STATUS half duplex idle");
+      reg_expect(slot_reg(0, REG_STATUS), 32'h2D, 32'h3F, "STATUS half duplex idle");
       direct_command(0, 6'd13, 32'h1234_0000, 1);
       direct_command(1, 6'd13, 32'h0000_BEEF, 1);
       direct_command(0, 6'd0, 32'h0, 0);
@@ -1761,29 +1970,90 @@ package bergamot_sdhc_tb_bench;
       reg_expect(REG_IRQ, 0, 32'h3, "IRQ register after W1C");
       reg_write(slot_reg(1, REG_INT_ENABLE), 32'h0D);
 
-      // Busy slot refuses rate, duplex, START and CMD changes
+      // Busy slot refuses rate, duplex and START, and takes CMD only in the data phase with nothing outstanding
       begin
         transfer sets [$];
         logic [31:0] ctrl_before;
-        cards[0].grant_policy = 2;
+        int commands_before = cards[0].commands.size();
+        int responses_before = cards[0].responses_out;
+        int fcreq_before = cards[0].fcreq_count;
+        int waited = 0;
+
+        card_timing(0, 2, 0);
+        cards[0].response_delay_min = 400;
+        cards[0].response_delay_max = 400;
         sets.push_back(make_transfer(0, 1, 1));
         arm_card(sets[0]);
         start_chain(0, write_chain(0, sets));
-        wait_ns(2000.0);
-        reg_expect(slot_reg(0, REG_STATUS), 32'h2, 32'h2, "BUSY during a transfer");
+        while (cards[0].commands.size() == commands_before && waited < 4000) begin
+          wait_cycles(4);
+          waited++;
+        end
+        reg_write(slot_reg(0, REG_CMD), 32'h4D, RSP_SLVERR);
+        reg_expect(slot_reg(0, REG_STATUS), 32'h02, 32'h22, "STATUS with the data command's response outstanding");
+        if (cards[0].responses_out != responses_before)
+          tb_error("regs: the response came back before the CMD write was checked");
+
+        wait_fcreq(0, fcreq_before, "regs");
+        reg_expect(slot_reg(0, REG_STATUS), 32'h22, 32'h32, "BUSY and CMD_OPEN while the window waits");
         reg_read(slot_reg(0, REG_CTRL), ctrl_before);
         reg_write(slot_reg(0, REG_CTRL), ctrl_before ^ 32'h2, RSP_SLVERR);
         reg_write(slot_reg(0, REG_CTRL), ctrl_before ^ 32'h4, RSP_SLVERR);
-        reg_expect(slot_reg(0, REG_CTRL), ctrl_before, 32'h7, "CTRL after refused changes");
+        reg_write(slot_reg(0, REG_CTRL), ctrl_before & ~32'h1, RSP_SLVERR);
+        reg_expect(slot_reg(0, REG_CTRL), ctrl_before, 32'hF, "CTRL after refused changes");
         reg_write(slot_reg(0, REG_START), 32'h1, RSP_SLVERR);
-        reg_write(slot_reg(0, REG_CMD), 32'h4D, RSP_SLVERR);
+
+        // The card ends its write with the command, while the host keeps asking for the window
         cards[0].abort_expected = 1;
+        reg_write(slot_reg(0, REG_INT_STATUS), 32'h1 << INT_CMD_DONE);
+        reg_write(slot_reg(0, REG_CMD_ARG), 32'h5A5A_0013);
+        responses_before = cards[0].responses_out;
+        reg_write(slot_reg(0, REG_CMD), {25'd0, 1'b1, 6'd13});
+        reg_write(slot_reg(0, REG_CMD), {25'd0, 1'b1, 6'd13}, RSP_SLVERR);
+        reg_expect(slot_reg(0, REG_STATUS), 32'h02, 32'h22, "STATUS with the direct response outstanding");
+        if (cards[0].responses_out != responses_before)
+          tb_error("regs: the direct response came back before the second CMD write was checked");
+        poll_int(0, INT_CMD_DONE, 20000.0, "CMD13 in the data phase");
+        reg_expect(slot_reg(0, REG_RESP_INDEX), 32'd13, 32'h3F, "RESP_INDEX in the data phase");
+        reg_expect(slot_reg(0, REG_RESP_STATUS), card_status(6'd13, 32'h5A5A_0013), '1, "RESP_STATUS in the data phase");
+        if (cards[0].commands.size() != commands_before + 2 || cards[0].commands[commands_before + 1].index != 6'd13)
+          tb_error($sformatf("regs: %0d commands reached the card, expected CMD25 and one CMD13",
+                             cards[0].commands.size() - commands_before));
+        reg_expect(slot_reg(0, REG_STATUS), 32'h22, 32'h32, "STATUS after the direct response");
+
+        // Without RESP_EXPECTED the command ends once taken, and the next is written until it is accepted
+        reg_write(slot_reg(0, REG_INT_STATUS), 32'h1 << INT_CMD_DONE);
+        reg_write(slot_reg(0, REG_CMD_ARG), 32'h5A5A_1013);
+        reg_write(slot_reg(0, REG_CMD), {25'd0, 1'b0, 6'd0});
+        req_gap_percent = 0;
+        waited = 0;
+        status = RSP_SLVERR;
+        while (status != RSP_OKAY && waited < 400) begin
+          access(1, slot_reg(0, REG_CMD), {25'd0, 1'b1, 6'd13}, data, status);
+          waited++;
+        end
+        req_gap_percent = 15;
+        tb_note($sformatf("regs: CMD13 accepted on write %0d after CMD0", waited));
+        poll_int(0, INT_CMD_DONE, 20000.0, "CMD13 right after CMD0");
+        reg_expect(slot_reg(0, REG_RESP_INDEX), 32'd13, 32'h3F, "RESP_INDEX after CMD0 and CMD13");
+        reg_expect(slot_reg(0, REG_RESP_STATUS), card_status(6'd13, 32'h5A5A_1013), '1, "RESP_STATUS after CMD0 and CMD13");
+        reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after CMD0 and CMD13");
+        if (cards[0].commands.size() != commands_before + 4 || cards[0].commands[commands_before + 2].index != 6'd0 ||
+            cards[0].commands[commands_before + 3].index != 6'd13)
+          tb_error($sformatf("regs: %0d commands reached the card, expected CMD25, CMD13, CMD0 and CMD13",
+                             cards[0].commands.size() - commands_before));
+        poll_status(0, ST_CMD_OPEN, 1, 20000.0, "CMD13 in the data phase", ok);
+        if (cards[0].data_packets != 0)
+          tb_error("regs: data went out without a grant");
+
         reg_write(slot_reg(0, REG_CTRL), ctrl_before | 32'h8);
         wait_irq(0, 50000.0, ok);
-        reg_expect(slot_reg(0, REG_INT_STATUS), 32'h8, 32'h8, "ABORTED");
+        reg_expect(slot_reg(0, REG_INT_STATUS), 32'h8, 32'h9, "ABORTED");
         reg_write(slot_reg(0, REG_START), 32'h0);
         recover(0);
         cards[0].grant_policy = 0;
+        cards[0].response_delay_min = 2;
+        cards[0].response_delay_max = 12;
       end
 
       // Window count mirrored in STATUS

@@ -23,11 +23,14 @@ package bergamot_sdhc_tb_models;
     typedef struct packed {
       lane_symbol_t lane0;
       lane_symbol_t lane1;
-      logic [1:0]   mark;
+      logic [2:0]   mark;
     } word_t;
 
-    localparam logic [1:0] MARK_NONE  = 2'd0;
-    localparam logic [1:0] MARK_GRANT = 2'd1;
+    localparam logic [2:0] MARK_NONE  = 3'd0;
+    localparam logic [2:0] MARK_GRANT = 3'd1;
+    localparam logic [2:0] MARK_TIMED = 3'd2;  // grant that answers a request, for the latency
+    localparam logic [2:0] MARK_READ  = 3'd3;
+    localparam logic [2:0] MARK_RES   = 3'd4;
 
     typedef enum int {OWN_HOST, OWN_CARD, OWN_RETURNING} owner_t;
 
@@ -46,6 +49,11 @@ package bergamot_sdhc_tb_models;
     } response_t;
 
     typedef struct {
+      longint cycle;
+      bit     timed;
+    } grant_t;
+
+    typedef struct {
       int     blocks;
       longint clocks;
       int     symbols;
@@ -56,7 +64,8 @@ package bergamot_sdhc_tb_models;
 
     // SETTINGS
     bit     full_duplex = 0;
-    int     grant_policy = 0;         // 0 on FCREQ, 1 eager, 2 withheld
+    int     grant_policy = 0;         // 0 on FCREQ, 1 eager, 2 withheld, 3 on FCREQ and again at each window's SOP
+    int     withhold_fcreqs = 0;      // FCREQs left unanswered before policy 0 grants
     int     grant_delay_min = 1;
     int     grant_delay_max = 6;
     int     response_delay_min = 2;
@@ -65,6 +74,7 @@ package bergamot_sdhc_tb_models;
     int     read_delay_max = 8;
     int     turnaround_extra_max = 3; // half duplex: clocks beyond the earliest allowed start
     int     return_hold_max = 3;      // half duplex: clocks before handing the lanes back
+    int     return_hold_extra = 0;
     bit     check_dir = 1;
     bit     host_enabled = 0;      // the host's link runs only while its slot is enabled
     bit     trace = 0;
@@ -114,10 +124,11 @@ package bergamot_sdhc_tb_models;
     int           credits = 0;
     bit           grant_pending = 0;
     longint       grant_due = 0;
-    longint       grant_cycle = -1;
     bit           grant_after_request = 0;
-    bit           latency_armed = 0;
-    bit           grant_stamp = 0;
+    grant_t       grants_out [$];
+    longint       window_end_cycle = -1;
+    bit           fcreq_every_turn = 0;
+    bit           turn_fcreq = 0;
 
     bit           read_active = 0;
     int           read_total = 0;
@@ -126,6 +137,7 @@ package bergamot_sdhc_tb_models;
     byte unsigned read_stream [$];
     bit           read_pending = 0;
     longint       read_due = 0;
+    bit           sending_read = 0;
 
     response_t    responses [$];
     word_t        transmit_queue [$];
@@ -135,10 +147,14 @@ package bergamot_sdhc_tb_models;
     window_t  windows [$];
     int       latencies [$];
     int       fcreq_count = 0;
+    int       grants_sent = 0;
     int       host_grant_count = 0;
     int       data_packets = 0;
     int       broken_packets = 0;
     int       responses_sent = 0;
+    int       responses_out = 0;
+    int       read_windows_cut = 0;
+    int       read_packets_out = 0;
     int       write_transfers = 0;
     int       read_windows_sent = 0;
     int       host_dirsw_count = 0;
@@ -194,22 +210,53 @@ package bergamot_sdhc_tb_models;
     function void clear_transfer();
       write_active = 0;
       credits = 0;
+      grants_out = {};
       read_active = 0;
       read_pending = 0;
       grant_pending = 0;
       in_window = 0;
       expect_sop = 0;
       responses = {};
-      latency_armed = 0;
+      fcreq_every_turn = 0;
     endfunction
 
-    function void send_grant_now();
+    function void send_grant_now(bit timed = 0);
       word_t word = control_word(K_FCRDY);
       if (trace)
         $display("[%0t] %s: FCRDY queued", $time, name());
-      word.mark = MARK_GRANT;
+      word.mark = timed ? MARK_TIMED : MARK_GRANT;
       transmit_queue.push_back(word);
       credits++;
+      grants_sent++;
+      fcreq_every_turn = 0;
+    endfunction
+
+    // A second grant that the host must drop, so it carries no credit
+    function void send_extra_grant();
+      word_t word = control_word(K_FCRDY);
+      transmit_queue.push_back(word);
+      grants_sent++;
+    endfunction
+
+    // The rest of a read window after the packet on the wire
+    function void cut_read_window();
+      word_t kept [$];
+      bit keep = sending_read;
+      bit cut = 0;
+      foreach (transmit_queue[i]) begin
+        if (transmit_queue[i].mark != MARK_READ) begin
+          kept.push_back(transmit_queue[i]);
+        end else if (keep) begin
+          kept.push_back(transmit_queue[i]);
+          if (transmit_queue[i].lane1.k && transmit_queue[i].lane1.value == K_EOP)
+            keep = 0;
+        end else begin
+          cut = 1;
+        end
+      end
+      transmit_queue = kept;
+      if (cut)
+        read_windows_cut++;
     endfunction
 
     function void send_unexpected_data();
@@ -259,14 +306,17 @@ package bergamot_sdhc_tb_models;
     endfunction
 
     // A bad symbol is a neutral 10-bit pattern that no code uses, so the disparity stays in step.
-    function void queue_packet(byte unsigned body [$], int bad_index);
+    function void queue_packet(byte unsigned body [$], int bad_index, logic [2:0] mark = MARK_NONE);
       word_t word;
-      transmit_queue.push_back(control_word(K_SOP));
+      word = control_word(K_SOP);
+      word.mark = mark;
+      transmit_queue.push_back(word);
       if (full_duplex) begin
         foreach (body[i]) begin
           word = '0;
           word.lane0 = control_symbol(K_IDL);
           word.lane1 = data_symbol(body[i]);
+          word.mark = mark;
           if (i == bad_index) begin
             word.lane1.raw = 1;
             word.lane1.code = 10'b0000011111;
@@ -280,6 +330,7 @@ package bergamot_sdhc_tb_models;
           word = '0;
           word.lane0 = data_symbol(body[i]);
           word.lane1 = data_symbol(body[i + 1]);
+          word.mark = mark;
           if (i == bad_index || i + 1 == bad_index) begin
             word.lane0.raw = 1;
             word.lane0.code = 10'b0000011111;
@@ -287,7 +338,9 @@ package bergamot_sdhc_tb_models;
           transmit_queue.push_back(word);
         end
       end
-      transmit_queue.push_back(control_word(K_EOP));
+      word = control_word(K_EOP);
+      word.mark = mark;
+      transmit_queue.push_back(word);
     endfunction
 
     function void queue_response(response_t response);
@@ -311,7 +364,7 @@ package bergamot_sdhc_tb_models;
         bad_index = 6;
         inject_res_bad_symbol = 0;
       end
-      queue_packet(body, bad_index);
+      queue_packet(body, bad_index, MARK_RES);
       responses_sent++;
       if (trace)
         $display("[%0t] %s: RES%0d queued", $time, name(), response.index);
@@ -337,7 +390,7 @@ package bergamot_sdhc_tb_models;
           bad_index = 100;
           inject_data_bad_symbol_block = -1;
         end
-        queue_packet(body, bad_index);
+        queue_packet(body, bad_index, MARK_READ);
       end
       read_queued += blocks;
       read_windows_sent++;
@@ -363,6 +416,7 @@ package bergamot_sdhc_tb_models;
       packet = {};
       credits = 0;
       transmit_queue = {};
+      sending_read = 0;
       clear_transfer();
     endfunction
 
@@ -378,6 +432,7 @@ package bergamot_sdhc_tb_models;
       window.payload_mbps = (window.nanoseconds > 0.0) ?
           real'(window_size * BLOCK_BYTES) * 1000.0 / window.nanoseconds : 0.0;
       windows.push_back(window);
+      window_end_cycle = cycle;
       in_window = 0;
       expect_sop = 0;
     endfunction
@@ -418,9 +473,16 @@ package bergamot_sdhc_tb_models;
         $display("[%0t] %s: CMD%0d arg %h flags %h blocks %0d", $time, name(), command.index, command.argument,
                  command.flags, command.blocks);
 
+      if (responses.size() != 0)
+        fail($sformatf("CMD%0d while the response to CMD%0d is owed", command.index, responses[0].index));
+
+      // Every command ends the card's transfer, with its grants and the rest of a read window
+      if (data_follows && (write_active || read_active) && !abort_expected)
+        fail("data command while a transfer is open");
+      cut_read_window();
+      clear_transfer();
+
       if (data_follows && write) begin
-        if (write_active && !abort_expected)
-          fail("write command while a write is open");
         write_active = 1;
         write_total = command.blocks;
         write_done = 0;
@@ -428,8 +490,10 @@ package bergamot_sdhc_tb_models;
         expect_sop = 0;
         if (write_stream.size() < write_total * BLOCK_BYTES)
           fail($sformatf("write of %0d blocks, bench holds %0d bytes", write_total, write_stream.size()));
-        write_expected = write_stream[0 : write_total * BLOCK_BYTES - 1];
-        write_stream = write_stream[write_total * BLOCK_BYTES : $];
+        // Popped rather than sliced, because one simulator returns the last element for a slice starting at the size
+        write_expected = {};
+        while (write_expected.size() < write_total * BLOCK_BYTES && write_stream.size() != 0)
+          write_expected.push_back(write_stream.pop_front());
       end
       if (data_follows && !write) begin
         read_active = 1;
@@ -437,8 +501,9 @@ package bergamot_sdhc_tb_models;
         read_queued = 0;
         if (read_stream.size() < read_total * BLOCK_BYTES)
           fail($sformatf("read of %0d blocks, bench holds %0d bytes", read_total, read_stream.size()));
-        read_data = read_stream[0 : read_total * BLOCK_BYTES - 1];
-        read_stream = read_stream[read_total * BLOCK_BYTES : $];
+        read_data = {};
+        while (read_data.size() < read_total * BLOCK_BYTES && read_stream.size() != 0)
+          read_data.push_back(read_stream.pop_front());
       end
       if (respond[command.index] || data_follows) begin
         response.index = command.index;
@@ -464,6 +529,13 @@ package bergamot_sdhc_tb_models;
         if (credits <= 0 && !abort_expected)
           fail("window sent without a grant");
         credits--;
+        if (grants_out.size() != 0) begin
+          grant_t grant = grants_out.pop_front();
+          longint from = grant.cycle > window_end_cycle ? grant.cycle : window_end_cycle;
+          // A grant held through the previous window counts from that window's last EOP
+          if (grant.timed && full_duplex)
+            latencies.push_back(int'(packet_sop_cycle - from));
+        end
         in_window = 1;
         window_size = write_total - write_done;
         if (window_size > WINDOW_BLOCKS)
@@ -471,9 +543,6 @@ package bergamot_sdhc_tb_models;
         window_count = 0;
         window_sop_cycle = packet_sop_cycle;
         window_sop_time = packet_sop_time;
-        if (latency_armed && full_duplex)
-          latencies.push_back(int'(packet_sop_cycle - grant_cycle));
-        latency_armed = 0;
       end
       if (packet.size() != BLOCK_BYTES + 6) begin
         fail($sformatf("data packet of %0d bytes", packet.size()));
@@ -576,14 +645,27 @@ package bergamot_sdhc_tb_models;
           packet_bad = 0;
           packet_sop_cycle = cycle;
           packet_sop_time = $realtime;
+          if (grant_policy == 3 && write_active && !in_window && !expect_sop && credits > 0 &&
+              write_total - write_done > WINDOW_BLOCKS && !grant_pending) begin
+            grant_pending = 1;
+            grant_due = cycle;
+            grant_after_request = 1;
+          end
           expect_sop = 0;
         end
         K_FCREQ: begin
           fcreq_count++;
+          turn_fcreq = 1;
           if (!write_active && !abort_expected)
             fail("FCREQ with no write open");
-          if (write_active && grant_policy != 2 && !grant_pending) begin
+          if (grant_policy == 3 && credits > 0)
+            fail("FCREQ while the host holds a grant");
+          if (write_active && withhold_fcreqs > 0) begin
+            withhold_fcreqs--;
+            fcreq_every_turn = 1;
+          end else if (write_active && grant_policy != 2 && !grant_pending) begin
             credits = 0;
+            grants_out = {};
             grant_pending = 1;
             grant_due = cycle + rng.range(grant_delay_min, grant_delay_max);
             grant_after_request = 1;
@@ -604,10 +686,13 @@ package bergamot_sdhc_tb_models;
           if (full_duplex) begin
             fail("DIRSW in full duplex");
           end else begin
+            if (fcreq_every_turn && !turn_fcreq && write_active)
+              fail("host turn without FCREQ while its window waits for a grant");
+            turn_fcreq = 0;
             owner = OWN_CARD;
             host_dirsw_cycle = cycle;
             own_from = cycle + 2 + rng.range(0, turnaround_extra_max);
-            hold_until = own_from + rng.range(0, return_hold_max);
+            hold_until = own_from + rng.range(0, return_hold_max) + return_hold_extra;
             sent_since_own = 0;
           end
         end
@@ -749,14 +834,12 @@ package bergamot_sdhc_tb_models;
         end
       end
       if (grant_pending && cycle >= grant_due && responses.size() == 0) begin
-        send_grant_now();
+        send_grant_now(grant_after_request);
         if (inject_double_grant) begin
-          send_grant_now();
+          send_extra_grant();
           inject_double_grant = 0;
         end
         grant_pending = 0;
-        grant_stamp = 1;
-        latency_armed = grant_after_request;
       end
       if (read_pending && cycle >= read_due) begin
         queue_read_window();
@@ -794,10 +877,19 @@ package bergamot_sdhc_tb_models;
           card_dirsw_cycle = cycle;
         end
       end
-      if (have && word.mark == MARK_GRANT && grant_stamp) begin
-        grant_cycle = cycle;
-        grant_stamp = 0;
+      if (have && (word.mark == MARK_GRANT || word.mark == MARK_TIMED)) begin
+        grant_t grant;
+        grant.cycle = cycle;
+        grant.timed = word.mark == MARK_TIMED;
+        grants_out.push_back(grant);
       end
+      if (have && word.mark == MARK_READ) begin
+        sending_read = !(word.lane1.k && word.lane1.value == K_EOP);
+        if (!sending_read)
+          read_packets_out++;
+      end
+      if (have && word.mark == MARK_RES && word.lane1.k && word.lane1.value == K_EOP)
+        responses_out++;
       rx0 = encode_lane(0, word.lane0);
       rx1 = encode_lane(1, word.lane1);
     endfunction
@@ -860,6 +952,7 @@ package bergamot_sdhc_tb_models;
     // RESULTS
     int read_bursts = 0;
     int write_bursts = 0;
+    int slot_write_bursts [2];
     int descriptor_bursts = 0;
     int longest_read = 0;
     int longest_write = 0;

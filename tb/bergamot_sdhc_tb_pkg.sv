@@ -48,6 +48,7 @@ package bergamot_sdhc_tb_pkg;
   localparam int ST_RATE_FULL  = 2;
   localparam int ST_HOST_OWNS  = 3;
   localparam int ST_ABORTING   = 4;
+  localparam int ST_CMD_OPEN   = 5;
 
   localparam int INT_XFER_DONE  = 0;
   localparam int INT_CMD_DONE   = 1;
