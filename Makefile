@@ -88,7 +88,7 @@ ci-flow: $(PNR_DIR)/5_global_place.odb check-floorplan-cases
 # flow through detailed placement with the floorplan, scan-timing and
 # equivalence checks on the placed design, then sign-off's early run on it.
 SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_OUT := $(BUILD)/signoff
 
 ci: ci-function ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early
