@@ -77,7 +77,9 @@ Send a stop command during a data phase
 1. Wait until STATUS.CMD_OPEN is 1.
 2. Write CMD_ARG, then CMD with the stop command's index and RESP_EXPECTED. If the write is
    answered SLVERR, CMD_OPEN has dropped in between, so read STATUS and start again.
-3. Wait for CMD_DONE and read RESP_STATUS and RESP_INDEX. The data phase goes on meanwhile.
+3. Wait for CMD_DONE and read RESP_STATUS and RESP_INDEX. The data phase goes on meanwhile. If
+   ERR_STATUS.TIMEOUT and ERROR are set instead, the card did not answer, CMD_OPEN is 1 again and
+   the command may be sent once more.
 4. Abort the transfer as below. The card has answered the stop command, so no further command is
    needed before the next START.
 
@@ -93,8 +95,9 @@ Abort a transfer
    and wait for CMD_DONE before the next START.
 4. Clear INT_STATUS and ERR_STATUS.
 
-The block has no response timeout. If ABORTED does not come because the card does not answer,
-reset the slot's link and recover it as below.
+If the card does not answer the command that the abort waits for, the response timeout ends the
+wait after about 61 us with ERR_STATUS.TIMEOUT and ERROR, and ABORTED follows. No link reset is
+needed.
 
 Change rate or duplex
 ~~~~~~~~~~~~~~~~~~~~~

@@ -403,7 +403,7 @@ a write-only register returns 0 and OKAY. Any address not listed is answered DEC
      - W1C
      - 0
      - [0] CRC16, [1] CRC7, [2] BAD_SYMBOL, [3] UNEXPECTED, [4] AXI_RESP, [5] DESC,
-       [6] RX_OVERFLOW
+       [6] RX_OVERFLOW, [7] TIMEOUT
    * - 0x14
      - DESC_ADDR_LO
      - RW
@@ -491,14 +491,15 @@ Access rules
 - RATE_FULL and FULL_DUPLEX must be changed with the slot idle and both of its PHY clocks running.
   The link may see its clock stop for a few cycles during the switch.
 - A direct command sends CMD_ARG with the index and RESP_EXPECTED given. With RESP_EXPECTED it
-  ends when the response arrives, which sets CMD_DONE. Without it, it ends when the link core has
-  taken it for sending, and CMD_DONE is not set. BUSY falls when the command ends.
+  ends when the response arrives, which sets CMD_DONE, or when the response timeout expires (see
+  Errors). Without it, it ends when the link core has taken it for sending, and CMD_DONE is not
+  set. BUSY falls when the command ends.
 - A direct command written during a data phase (normally a stop command) goes out through the
   command FIFO, ahead of a window that waits for its grant, and its response sets RESP_STATUS,
   RESP_INDEX and CMD_DONE as usual. The data phase is not changed by it, so software then writes
-  CTRL.ABORT to end the transfer. Software must wait for CMD_DONE before it writes CTRL.ABORT,
-  because a response that arrives during an abort is not reported. The set does not end before
-  the direct command has ended.
+  CTRL.ABORT to end the transfer. Software must wait for CMD_DONE or ERR_STATUS.TIMEOUT before it
+  writes CTRL.ABORT, because a response that arrives during an abort is not reported. The set does
+  not end before the direct command has ended.
 
 Link framing
 ------------
@@ -741,14 +742,15 @@ ABORTING are 1 until it has completed.
    The link side acknowledges once all three FIFOs are empty and the framer is idle.
 4. The core side waits for the acknowledge and for the response of a command that expects one. A
    response that arrives during the abort ends the wait but is not reported. It sets no CMD_DONE
-   and no error, and RESP_STATUS and RESP_INDEX keep their values. The core side then releases the
-   request, and the link side drops its acknowledge.
+   and no error, and RESP_STATUS and RESP_INDEX keep their values. If the card stays silent, the
+   response timeout ends the wait instead and sets ERR_STATUS.TIMEOUT and INT_STATUS.ERROR. The
+   core side then releases the request, and the link side drops its acknowledge.
 5. The ADMA waits for its open AXI bursts and descriptor fetches to complete, and clears its
    descriptor ring and the data buffer.
 6. BUSY and ABORTING return to 0, CTRL.ABORT reads 0 and INT_STATUS.ABORTED is set.
 
-The block has no response timeout. If the card never sends an outstanding response, the slot
-stays in the abort until ``phyN_rst_n`` resets its link, which ends it with INT_STATUS.ABORTED.
+A card that never sends an outstanding response therefore delays the abort by the response
+timeout at most, and the slot needs no link reset to leave it.
 
 From the abort until the next response packet, received DATA packets are dropped without an error.
 The card learns of the abort only from the broken packet or from the next command, and grants
@@ -877,6 +879,9 @@ Errors
    * - RX lane FIFO full on a write
      - RX_OVERFLOW
      - symbol lost, ERROR, abort if busy
+   * - no response within the response timeout
+     - TIMEOUT
+     - wait ended, ERROR, abort for a chain command
 
 A received packet is checked at its EOP. A packet that held a bad symbol raises BAD_SYMBOL only.
 Otherwise the checks for UNEXPECTED come first, then the CRC-16, then for a response the CRC7
@@ -884,6 +889,24 @@ together with the end bit. A DATA packet with a CRC-16 error is not counted in X
 an abort a received packet raises no UNEXPECTED, CRC16 or CRC7 error. Any RES packet ends the wait
 for an outstanding response, also one that fails its checks, and only a response that passes them
 sets CMD_DONE.
+
+The response timeout starts when the link core takes a command with RESP_EXPECTED, from the chain
+or from CMD, and the timer counts only while that response is awaited. If no RES packet has ended
+the wait 65,536 core clocks later (61.4 us at 1.066 GHz), the wait ends and ERR_STATUS.TIMEOUT and
+INT_STATUS.ERROR are set. CMD_DONE is not set, and RESP_STATUS and RESP_INDEX keep their values.
+What follows depends on the command.
+
+- A chain command's timeout is an error like a CRC error. The ADMA stops and aborts the slot, and
+  INT_STATUS.ABORTED is set when the abort has completed.
+- A direct command written while the slot was idle ends, so BUSY falls and no abort follows.
+- A direct command written during a data phase ends, CMD_OPEN returns to 1 and the data phase
+  goes on unchanged.
+- During an abort, the timeout ends the abort's wait for the response, and the abort then
+  completes with ABORTED.
+
+The timer is reset with the slot. A response that arrives after its timeout finds no response
+outstanding and is treated as any other such RES packet, so it sets UNEXPECTED unless it arrives
+during an abort.
 
 Resets
 ------
@@ -945,7 +968,10 @@ Requests that meet
    * - an abort and a chain command not yet taken by the link core
      - the command is dropped and never sent
    * - an abort and an outstanding response
-     - the abort waits for the response, which is not reported
+     - the abort waits for the response, which is not reported, or for the response timeout,
+       which sets TIMEOUT and ERROR
+   * - a RES packet and the expiry of the response timeout in the same clock
+     - the packet ends the wait and is judged as usual, and TIMEOUT is not set
    * - DATA packets received after an abort, before the next response
      - dropped without an error
    * - a received symbol and a full RX lane FIFO

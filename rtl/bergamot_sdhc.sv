@@ -140,7 +140,7 @@ module bergamot_sdhc #(
   logic [1:0]        evt_cmd_done;
   logic [1:0]        evt_error;
   logic [1:0]        evt_aborted;
-  logic [1:0][6:0]   err_set;
+  logic [1:0][7:0]   err_set;
   logic [1:0][5:0]   resp_index;
   logic [1:0][31:0]  resp_status;
   logic [1:0][15:0]  blocks_done;

@@ -18,7 +18,7 @@ module sdhc_adma (
   output logic         evt_cmd_done,
   output logic         evt_error,
   output logic         evt_aborted,
-  output logic [6:0]   err_set,
+  output logic [7:0]   err_set,
   output logic [5:0]   resp_index,
   output logic [31:0]  resp_status,
   output logic [15:0]  blocks_done,
@@ -40,6 +40,7 @@ module sdhc_adma (
   input  logic         err_unexpected,
   input  logic         err_bad_symbol,
   input  logic         err_rx_overflow,
+  input  logic         err_timeout,
   // verilator lint_off SYMRSVDWORD
   output logic         abort,
   // verilator lint_on SYMRSVDWORD
@@ -133,12 +134,17 @@ module sdhc_adma (
   // ERROR SOURCES
   logic       desc_error;
   logic       axi_error;
-  logic [6:0] err_now;
+  logic [7:0] err_now;
+  logic       err_abort;
+  logic       direct_wait;
   logic       abort_start;
 
+  // A direct command that times out only ends, while a chain command that times out aborts the slot
   assign axi_error   = df_error | dr_error | dw_error;
-  assign err_now     = {err_rx_overflow, desc_error, axi_error, err_unexpected, err_bad_symbol, err_crc7, err_crc16};
-  assign abort_start = (state != S_IDLE) & (state != S_ABORT) & ((err_now != 7'd0) | abort_req);
+  assign err_now     = {err_timeout, err_rx_overflow, desc_error, axi_error, err_unexpected, err_bad_symbol,
+                        err_crc7, err_crc16};
+  assign err_abort   = (err_now[6:0] != 7'd0) | (err_timeout & !direct_wait);
+  assign abort_start = (state != S_IDLE) & (state != S_ABORT) & (err_abort | abort_req);
 
   // CHAIN AND SET STATE
   logic [59:0] chain_next;               // next integrated descriptor, 16-byte units
@@ -154,6 +160,8 @@ module sdhc_adma (
   logic        abort_done_seen;
   logic        set_data;
   logic        direct_busy;              // direct command sent during a data phase, not yet done
+
+  assign direct_wait = direct_busy | (state == S_DCMD_RSP);
 
   // RING AND PREFETCH
   logic [5:0]  rd_ptr;                   // descriptors consumed since the last ring clear
@@ -338,7 +346,7 @@ module sdhc_adma (
         cmd_valid   <= 1'b0;
         direct_busy <= cmd_resp;
       end
-      if (direct_busy & !cmd_valid & rsp_valid) begin
+      if (direct_busy & !cmd_valid & (rsp_valid | err_timeout)) begin
         direct_busy <= 1'b0;
       end
 
@@ -582,7 +590,7 @@ module sdhc_adma (
           end
 
           S_DCMD_RSP: begin
-            if (rsp_seen) begin
+            if (rsp_seen | err_timeout) begin
               state <= S_IDLE;
             end
           end
@@ -622,7 +630,7 @@ module sdhc_adma (
       blocks_done  <= '0;
     end else begin
       evt_cmd_done <= rsp_valid;
-      evt_error    <= err_now != 7'd0;
+      evt_error    <= err_now != 8'd0;
       err_set      <= err_now;
       blocks_done  <= xfer_blocks;
       if (rsp_valid) begin

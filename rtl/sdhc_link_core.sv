@@ -21,6 +21,7 @@ module sdhc_link_core (
   output logic         err_unexpected,
   output logic         err_bad_symbol,
   output logic         err_rx_overflow,
+  output logic         err_timeout,
   input  logic         abort,
   output logic         abort_done,
   output logic         buf_pop,
@@ -162,7 +163,7 @@ module sdhc_link_core (
   // ABORT HANDSHAKE
   // A command already taken goes out whole before the link is asked to abort,
   // because the core could not tell otherwise whether the card will answer it.
-  // The request stays up until an awaited response has arrived.
+  // The request stays up until an awaited response has arrived or timed out.
   abort_state_t abort_state;
 
   always_ff @(posedge clk) begin
@@ -1020,14 +1021,51 @@ module sdhc_link_core (
     end
   end
 
+  // RESPONSE TIMER
+  // The 16-bit count is split into two bytes with a registered carry and a
+  // registered top-byte compare, so no stage holds a long carry chain. The
+  // wait ends in the 65,536th clock after the command was taken.
+  logic [7:0] timer_low;
+  logic [7:0] timer_high;
+  logic       timer_carry;
+  logic       timer_high_full;
+  logic       response_end;
+  logic       response_expired;
+  logic       response_read;     // the awaited response opens a read
+
+  assign response_end     = judge & eop_res;
+  assign response_expired = response_wait & timer_high_full & (timer_low == 8'hFF) & !response_end;
+
+  always_ff @(posedge clk) begin
+    if (rst | command_accept) begin
+      timer_low       <= 8'd0;
+      timer_high      <= 8'd0;
+      timer_carry     <= 1'b0;
+      timer_high_full <= 1'b0;
+    end else if (response_wait) begin
+      timer_low       <= timer_low + 8'd1;
+      timer_carry     <= (timer_low == 8'hFF);
+      timer_high_full <= (timer_high == 8'hFF);
+      if (timer_carry) begin
+        timer_high <= timer_high + 8'd1;
+      end
+    end
+  end
+
   // RESPONSE WAIT
   always_ff @(posedge clk) begin
     if (rst) begin
       response_wait <= 1'b0;
-    end else if (command_accept) begin
-      response_wait <= cmd_resp;
-    end else if (judge & eop_res) begin
-      response_wait <= 1'b0;
+      response_read <= 1'b0;
+      err_timeout   <= 1'b0;
+    end else begin
+      err_timeout <= response_expired;
+      if (command_accept) begin
+        response_wait <= cmd_resp;
+        response_read <= launch_accept & data_phase & !cmd_write;
+      end else if (response_end | response_expired) begin
+        response_wait <= 1'b0;
+      end
     end
   end
 
@@ -1039,7 +1077,7 @@ module sdhc_link_core (
       dropping <= 1'b0;
     end else if (abort & (abort_state == ABORT_IDLE)) begin
       dropping <= 1'b1;
-    end else if (judge & eop_res) begin
+    end else if (response_end) begin
       dropping <= 1'b0;
     end
   end
@@ -1082,8 +1120,12 @@ module sdhc_link_core (
       end
 
       unique case (rx_state)
+        // A read whose response timed out grants no window, because the
+        // engine aborts on the timeout a few clocks later.
         RX_WAIT_COMMAND: begin
-          if (!command_busy & !cmd_wr_en & cmd_wr_empty & !response_wait) begin
+          if (response_expired & response_read) begin
+            rx_state <= RX_IDLE;
+          end else if (!command_busy & !cmd_wr_en & cmd_wr_empty & !response_wait) begin
             rx_state <= RX_WAIT_EMPTY;
           end
         end

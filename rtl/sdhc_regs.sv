@@ -30,7 +30,7 @@ module sdhc_regs #(
   input  logic [1:0]        evt_cmd_done,
   input  logic [1:0]        evt_error,
   input  logic [1:0]        evt_aborted,
-  input  logic [1:0][6:0]   err_set,       // ERR_STATUS bit order
+  input  logic [1:0][7:0]   err_set,       // ERR_STATUS bit order
   input  logic [1:0][5:0]   resp_index,    // valid with evt_cmd_done
   input  logic [1:0][31:0]  resp_status,
   input  logic [1:0][15:0]  blocks_done,
@@ -187,7 +187,7 @@ module sdhc_regs #(
   logic [1:0]        cmd_done_q;
   logic [1:0]        error_q;
   logic [1:0]        aborted_q;
-  logic [1:0][6:0]   err_bits_q;
+  logic [1:0][7:0]   err_bits_q;
   logic [1:0][5:0]   rsp_index_q;
   logic [1:0][31:0]  rsp_status_q;
 
@@ -263,7 +263,7 @@ module sdhc_regs #(
   logic [1:0]        abort_pending;
   logic [1:0][4:0]   int_status;
   logic [1:0][4:0]   int_enable;
-  logic [1:0][6:0]   err_status;
+  logic [1:0][7:0]   err_status;
   logic [1:0][31:4]  desc_lo;
   logic [1:0][31:0]  desc_hi;
   logic [1:0][31:0]  cmd_arg;
@@ -350,7 +350,7 @@ module sdhc_regs #(
   // Hardware sets win over a W1C in the same cycle.
   logic [1:0][4:0] int_set;
   logic [1:0][4:0] int_clear;
-  logic [1:0][6:0] err_clear;
+  logic [1:0][7:0] err_clear;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -360,7 +360,7 @@ module sdhc_regs #(
       int_set[s][3] = aborted_q[s] | (link_drop[s] & busy_q[s]);
       int_set[s][4] = link_return[s];
       int_clear[s] = we_int_status[s] ? wdata[4:0] : 5'd0;
-      err_clear[s] = we_err_status[s] ? wdata[6:0] : 7'd0;
+      err_clear[s] = we_err_status[s] ? wdata[7:0] : 8'd0;
     end
   end
 
@@ -437,7 +437,7 @@ module sdhc_regs #(
                                  busy_q[s], link_ready_q[s]};
       slot_value[s][R_INT_STATUS] = {27'd0, int_status[s]};
       slot_value[s][R_INT_ENABLE] = {27'd0, int_enable[s]};
-      slot_value[s][R_ERR_STATUS] = {25'd0, err_status[s]};
+      slot_value[s][R_ERR_STATUS] = {24'd0, err_status[s]};
       slot_value[s][R_DESC_LO] = {desc_lo[s], 4'd0};
       slot_value[s][R_DESC_HI] = desc_hi[s];
       slot_value[s][R_START] = 32'd0;

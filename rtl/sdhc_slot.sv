@@ -43,7 +43,7 @@ module sdhc_slot #(
   output logic         evt_cmd_done,
   output logic         evt_error,
   output logic         evt_aborted,
-  output logic [6:0]   err_set,
+  output logic [7:0]   err_set,
   output logic [5:0]   resp_index,
   output logic [31:0]  resp_status,
   output logic [15:0]  blocks_done,
@@ -428,6 +428,7 @@ module sdhc_slot #(
   logic         err_unexpected;
   logic         err_bad_symbol;
   logic         err_rx_overflow;
+  logic         err_timeout;
   logic         adma_abort;
   logic         abort_done;
 
@@ -462,6 +463,7 @@ module sdhc_slot #(
     .err_unexpected         (err_unexpected),
     .err_bad_symbol         (err_bad_symbol),
     .err_rx_overflow        (err_rx_overflow),
+    .err_timeout            (err_timeout),
     .abort                  (adma_abort),
     .abort_done             (abort_done),
     .buf_pop                (lnk_pop),
@@ -578,6 +580,7 @@ module sdhc_slot #(
     .err_unexpected  (err_unexpected),
     .err_bad_symbol  (err_bad_symbol),
     .err_rx_overflow (err_rx_overflow),
+    .err_timeout     (err_timeout),
     .abort           (adma_abort),
     .abort_done      (abort_done),
     .df_valid        (df_valid),

@@ -21,7 +21,7 @@ module sdhc_adma_tb;
   logic         evt_cmd_done;
   logic         evt_error;
   logic         evt_aborted;
-  logic [6:0]   err_set;
+  logic [7:0]   err_set;
   logic [5:0]   resp_index;
   logic [31:0]  resp_status;
   logic [15:0]  blocks_done;
@@ -42,6 +42,7 @@ module sdhc_adma_tb;
   logic [15:0]  xfer_blocks = '0;
   logic         link_abort;
   logic         abort_done = 1'b0;
+  logic         link_timeout = 1'b0;
 
   // AXI AND STORE SIDE
   logic         df_valid;
@@ -143,7 +144,7 @@ module sdhc_adma_tb;
     .cmd_resp (cmd_resp), .cmd_data (cmd_data), .cmd_write (cmd_write), .cmd_blocks (cmd_blocks),
     .rsp_valid (rsp_valid), .rsp_index (rsp_index), .rsp_status (rsp_status), .xfer_done (xfer_done),
     .xfer_blocks (xfer_blocks), .err_crc16 (1'b0), .err_crc7 (1'b0), .err_unexpected (1'b0),
-    .err_bad_symbol (1'b0), .err_rx_overflow (1'b0), .abort (link_abort), .abort_done (abort_done),
+    .err_bad_symbol (1'b0), .err_rx_overflow (1'b0), .err_timeout (link_timeout), .abort (link_abort), .abort_done (abort_done),
     .df_valid (df_valid), .df_ready (df_ready), .df_addr (df_addr), .df_beats (df_beats),
     .df_done (df_done), .df_error (df_error), .desc_clear (desc_clear), .desc_written (desc_written),
     .desc_rd_req (desc_rd_req), .desc_rd_index (desc_rd_index), .desc_rd_valid (desc_rd_valid),
@@ -269,9 +270,11 @@ module sdhc_adma_tb;
   logic [31:0] last_arg;
   logic [15:0] last_blocks;
   logic        last_write;
+  bit          silent = 1'b0;            // the card answers no command, so each response times out
 
   always @(posedge clk) begin
     rsp_valid  <= 1'b0;
+    link_timeout <= 1'b0;
     xfer_done  <= 1'b0;
     abort_done <= 1'b0;
     link_pop   <= 1'b0;
@@ -309,7 +312,10 @@ module sdhc_adma_tb;
         end
         L_RSP: begin
           ldelay--;
-          if (ldelay == 0) begin
+          if (ldelay == 0 && silent) begin
+            link_timeout <= 1'b1;
+            lstate = L_IDLE;
+          end else if (ldelay == 0) begin
             rsp_valid  <= 1'b1;
             rsp_index  <= last_index;
             rsp_status <= last_arg ^ 32'h0000_0900;
@@ -374,7 +380,7 @@ module sdhc_adma_tb;
   int n_cmd_done = 0;
   int n_error = 0;
   int n_aborted = 0;
-  logic [6:0] err_seen = '0;
+  logic [7:0] err_seen = '0;
   always @(posedge clk) begin
     if (!rst) begin
       n_xfer_done += int'(evt_xfer_done);
@@ -542,7 +548,7 @@ module sdhc_adma_tb;
     err_seen = '0;
     run_chain(64'h0008_0000, 5000);
     expect_events("invalid command descriptor", 0, 0, 1, 1);
-    if (err_seen != 7'b010_0000) begin
+    if (err_seen != 8'b0010_0000) begin
       $display("ERROR tb: error bits %b, expected DESC", err_seen);
       errors++;
     end
@@ -555,7 +561,7 @@ module sdhc_adma_tb;
     err_seen = '0;
     run_chain(64'h0009_0000, 5000);
     expect_events("short TRAN lengths", 0, 0, 1, 1);
-    if (err_seen != 7'b010_0000) begin
+    if (err_seen != 8'b0010_0000) begin
       $display("ERROR tb: error bits %b, expected DESC", err_seen);
       errors++;
     end
@@ -607,7 +613,7 @@ module sdhc_adma_tb;
     err_seen = '0;
     run_chain(64'h000C_0000, 5000);
     expect_events("AXI error response", 0, 0, 1, 1);
-    if (err_seen != 7'b001_0000) begin
+    if (err_seen != 8'b0001_0000) begin
       $display("ERROR tb: error bits %b, expected AXI_RESP", err_seen);
       errors++;
     end
@@ -628,6 +634,43 @@ module sdhc_adma_tb;
       $display("ERROR tb: direct command index %0d blocks %0d", resp_index, last_blocks);
       errors++;
     end
+
+    // Response timeouts. A direct command only ends, while a chain command aborts the slot.
+    $display("INFO  direct command timeout");
+    silent = 1'b1;
+    err_seen = '0;
+    @(negedge clk);
+    dcmd_valid = 1'b1;
+    dcmd_index = 6'd8;
+    dcmd_arg   = 32'h0000_01AA;
+    dcmd_resp  = 1'b1;
+    @(negedge clk);
+    dcmd_valid = 1'b0;
+    for (int t = 0; t < 200 && busy; t++) @(negedge clk);
+    repeat (3) @(negedge clk);
+    if (busy || aborting) begin
+      $display("ERROR tb: engine busy after a direct command timed out");
+      errors++;
+    end
+    expect_events("direct command timeout", 0, 0, 1, 0);
+    if (err_seen != 8'b1000_0000 || resp_index != 6'd13) begin
+      $display("ERROR tb: error bits %b and response index %0d after a direct timeout", err_seen, resp_index);
+      errors++;
+    end
+
+    $display("INFO  chain command timeout");
+    put(64'h000D_0000, d_integrated(64'h000D_1000, 1'b1));
+    put(64'h000D_1000, d_cmd(6'd18, 1'b1, 1'b0, 16'd1, 32'h0, 1'b0));
+    put(64'h000D_1010, d_tran(64'h0011_0000, 32'h200, 1'b1));
+    err_seen = '0;
+    abort_count = 0;
+    run_chain(64'h000D_0000, 5000);
+    expect_events("chain command timeout", 0, 0, 1, 1);
+    if (err_seen != 8'b1000_0000 || abort_count != 1) begin
+      $display("ERROR tb: error bits %b and %0d link aborts after a chain timeout", err_seen, abort_count);
+      errors++;
+    end
+    silent = 1'b0;
 
     errors += u_mem.errors;
     if (errors == 0) begin

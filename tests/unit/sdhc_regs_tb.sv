@@ -28,7 +28,7 @@ module sdhc_regs_tb;
   logic [1:0]        evt_cmd_done = '0;
   logic [1:0]        evt_error = '0;
   logic [1:0]        evt_aborted = '0;
-  logic [1:0][6:0]   err_set = '0;
+  logic [1:0][7:0]   err_set = '0;
 
   logic [1:0]        ctrl_enable;
   logic [1:0]        ctrl_rate_full;
@@ -165,13 +165,13 @@ module sdhc_regs_tb;
     join
   endtask
 
-  task automatic collide_err(input int s, input logic [6:0] mask, input logic [6:0] set);
+  task automatic collide_err(input int s, input logic [7:0] mask, input logic [7:0] set);
     logic [31:0] flit;
     logic        last;
     fork
       begin
         send_flit(header(2'b10, 6'd9, slot(s, ERR_STATUS)), 1'b0);
-        send_flit({25'd0, mask}, 1'b1);
+        send_flit({24'd0, mask}, 1'b1);
         get_flit(flit, last);
       end
       begin
@@ -390,14 +390,14 @@ module sdhc_regs_tb;
     expect_read(slot(0, INT_STATUS), 32'h1);
     do_write(slot(0, INT_STATUS), 32'h1, 2'b00);
 
-    err_set[1] = 7'h41;
+    err_set[1] = 8'hC1;
     @(negedge clk);
     err_set[1] = '0;
     repeat (3) @(negedge clk);
-    expect_read(slot(1, ERR_STATUS), 32'h41);
-    collide_err(1, 7'h41, 7'h01);
-    expect_read(slot(1, ERR_STATUS), 32'h01);
-    do_write(slot(1, ERR_STATUS), 32'h01, 2'b00);
+    expect_read(slot(1, ERR_STATUS), 32'hC1);
+    collide_err(1, 8'hC1, 8'h81);
+    expect_read(slot(1, ERR_STATUS), 32'h81);
+    do_write(slot(1, ERR_STATUS), 32'h81, 2'b00);
     expect_read(slot(1, ERR_STATUS), 32'h00);
 
     // INTERRUPT LINES

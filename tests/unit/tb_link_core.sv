@@ -1,4 +1,4 @@
-// Link core testbench: command and response packets, CRCs, write and read windows, errors and abort.
+// Link core testbench: command and response packets, CRCs, write and read windows, errors, abort and response timeout.
 module tb_link_core;
 
   localparam logic [7:0] SOP = 8'hFB;
@@ -33,6 +33,7 @@ module tb_link_core;
   logic         err_unexpected;
   logic         err_bad_symbol;
   logic         err_rx_overflow;
+  logic         err_timeout;
   logic         abort = 1'b0;
   logic         abort_done;
   logic         buf_pop;
@@ -69,7 +70,7 @@ module tb_link_core;
     .rsp_valid (rsp_valid), .rsp_index (rsp_index), .rsp_status (rsp_status),
     .xfer_done (xfer_done), .xfer_blocks (xfer_blocks),
     .err_crc16 (err_crc16), .err_crc7 (err_crc7), .err_unexpected (err_unexpected),
-    .err_bad_symbol (err_bad_symbol), .err_rx_overflow (err_rx_overflow),
+    .err_bad_symbol (err_bad_symbol), .err_rx_overflow (err_rx_overflow), .err_timeout (err_timeout),
     .abort (abort), .abort_done (abort_done),
     .buf_pop (buf_pop), .buf_pop_gnt (buf_pop_gnt), .buf_rdata (buf_rdata), .buf_rvalid (buf_rvalid),
     .buf_push (buf_push), .buf_push_gnt (buf_push_gnt), .buf_wdata (buf_wdata), .buf_count (buf_count),
@@ -338,6 +339,7 @@ module tb_link_core;
   int overflow_count = 0;
   int done_count = 0;
   int abort_done_count = 0;
+  int timeout_count = 0;
   int grant_count = 0;
   bit grant_seen = 1'b0;
   int grant_while_full = 0;
@@ -351,6 +353,7 @@ module tb_link_core;
     overflow_count   += int'(err_rx_overflow);
     done_count       += int'(xfer_done);
     abort_done_count += int'(abort_done);
+    timeout_count    += int'(err_timeout);
     if (rx_grant_req != grant_seen) begin
       grant_count++;
       if (rx_held != 0) grant_while_full++;
@@ -384,6 +387,17 @@ module tb_link_core;
   always @(posedge clk) begin
     if (abort_req && !abort_req_seen) cmd_seen_at_request = cmd_seen.size();
     abort_req_seen <= abort_req;
+  end
+
+  // Clock of the last command accept and of the last timeout pulse
+  longint cycle = 0;
+  longint accept_cycle = 0;
+  longint timeout_cycle = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cmd_valid && cmd_ready) accept_cycle = cycle;
+    if (err_timeout) timeout_cycle = cycle;
   end
 
   // WATCHDOG
@@ -830,6 +844,86 @@ module tb_link_core;
       tx_hold = 1'b0;
       clocks(5);
       if (!cmd_ready) fail("not ready after the abort that followed the stop command");
+    end
+
+    // RESPONSE TIMEOUT
+    // The wait ends 65,536 clocks after the accept, and the pulse is seen
+    // in the clock after that. A late response is then unexpected.
+    $display("test: response timeout");
+    begin
+      int rsp_before;
+      int unexpected_before;
+      int done_before;
+      logic [5:0]  index_before;
+      logic [31:0] status_before;
+      full_duplex = 1'b1;
+      rsp_before = rsp_count;
+      unexpected_before = unexpected_count;
+      index_before = rsp_index;
+      status_before = rsp_status;
+      timeout_count = 0;
+      send_command(6'd8, 32'h000001AA, 1'b1, 1'b0, 1'b0, 16'd0);
+      clocks(65000);
+      if (timeout_count != 0 || cmd_ready) fail("response wait ended before the timeout");
+      clocks(1000);
+      if (timeout_count != 1) begin
+        fail($sformatf("%0d timeout pulses for a silent card, expected 1", timeout_count));
+      end else if (timeout_cycle - accept_cycle != 65537) begin
+        fail($sformatf("timeout seen %0d clocks after the accept, expected 65537", timeout_cycle - accept_cycle));
+      end
+      if (!cmd_ready) fail("not ready after the timeout");
+      if (rsp_count != rsp_before || rsp_index != index_before || rsp_status != status_before) begin
+        fail("response outputs changed by the timeout");
+      end
+      response_packet(6'd8, 32'h000001AA, 1'b0, 1'b0, bytes);
+      send_packet(bytes);
+      clocks(400);
+      if (unexpected_count != unexpected_before + 1) fail("response after its timeout not flagged");
+      if (rsp_count != rsp_before) fail("response after its timeout reported");
+
+      // A response just in time ends the wait, and the next command gets a whole timer again
+      send_command(6'd55, 32'h0, 1'b1, 1'b0, 1'b0, 16'd0);
+      clocks(64500);
+      response_packet(6'd55, 32'h00000120, 1'b0, 1'b0, bytes);
+      send_packet(bytes);
+      clocks(600);
+      if (rsp_count != rsp_before + 1 || rsp_index != 6'd55) fail("response before the timeout not reported");
+      send_command(6'd2, 32'h0, 1'b1, 1'b0, 1'b0, 16'd0);
+      clocks(65000);
+      if (timeout_count != 1) fail("timer not restarted by the next command");
+      clocks(1000);
+      if (timeout_count != 2) fail("second silent command not timed out");
+
+      // A command without a response starts no timer
+      send_command(6'd4, 32'h0, 1'b0, 1'b0, 1'b0, 16'd0);
+      clocks(70000);
+      if (timeout_count != 2) fail("timeout after a command without a response");
+      if (!cmd_ready) fail("not ready after a command without a response");
+
+      // A read whose response timed out grants no window
+      write_mode = 1'b0;
+      rx_held = 0;
+      grant_count = 0;
+      send_command(6'd18, 32'hA000, 1'b1, 1'b1, 1'b0, 16'd2);
+      clocks(66000);
+      if (timeout_count != 3) fail("silent read command not timed out");
+      if (grant_count != 0) fail("window granted after the response timed out");
+      if (!cmd_ready) fail("not ready after the read command timed out");
+
+      // An abort that waits for a silent card completes once the timer expires
+      done_before = abort_done_count;
+      send_command(6'd18, 32'h9000, 1'b1, 1'b1, 1'b0, 16'd2);
+      clocks(100);
+      abort <= 1'b1;
+      clocks(60000);
+      if (abort_done_count != done_before) fail("abort completed with a response outstanding");
+      wait (abort_done_count == done_before + 1 || accept_cycle + 70000 < cycle);
+      if (abort_done_count != done_before + 1) fail("abort not completed by the timeout");
+      if (timeout_count != 4) fail("timeout during the abort not reported");
+      clocks(5);
+      abort <= 1'b0;
+      clocks(5);
+      if (!cmd_ready) fail("not ready after the abort ended by the timeout");
     end
 
     if (errors == 0) begin
