@@ -101,8 +101,6 @@ package, for `make model`) and ImageMagick (Debian package, for
   written.
 - Hold at FF, and hold repair on the PHY RX inputs and SRAM inputs, come with
   the tree.
-- A card that never answers a command leaves an abort waiting until a link
-  reset: there is no response timeout.
 - 320 outputs carry no slew limit in the constraints; `m_axi_wdata[113]`
   reached 443 ps at placement.
 - RTL freeze is not declared.
