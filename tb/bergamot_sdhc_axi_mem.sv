@@ -148,6 +148,7 @@ module bergamot_sdhc_axi_mem (
       burst.beats = int'(sampled_arlen) + 1;
       burst.response = mem.response_for(sampled_araddr, burst.beats, 0);
       reads.push_back(burst);
+      mem.slot_read_bursts[sampled_arid[0]]++;
       if (sampled_arid[1])
         mem.descriptor_bursts++;
       else

@@ -153,14 +153,21 @@ module bergamot_sdhc_tb;
     forever #6.41 phy0_clk_half = ~phy0_clk_half;
   end
 
+  // An unused slot's PHY may leave both of its clocks stopped low
   initial begin
     #2.459;
-    forever #3.205 phy1_clk_full = ~phy1_clk_full;
+    forever begin
+      #3.205;
+      phy1_clk_full = tif.phy1_clocks_stopped ? 1'b0 : ~phy1_clk_full;
+    end
   end
 
   initial begin
     #0.871;
-    forever #6.41 phy1_clk_half = ~phy1_clk_half;
+    forever begin
+      #6.41;
+      phy1_clk_half = tif.phy1_clocks_stopped ? 1'b0 : ~phy1_clk_half;
+    end
   end
 
   initial begin

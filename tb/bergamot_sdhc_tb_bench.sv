@@ -38,6 +38,7 @@ package bergamot_sdhc_tb_bench;
     bit          in_request = 0;
     int          requests_done = 0;
     int          responses_done = 0;
+    longint      last_accept_cycle = 0;
 
     function void check_gated(string when);
       if (vif.cfg_req_ready !== 1'b0 || vif.cfg_rsp_valid !== 1'b0 || vif.m_axi_awvalid !== 1'b0 || vif.m_axi_wvalid !== 1'b0 ||
@@ -122,6 +123,11 @@ package bergamot_sdhc_tb_bench;
         @(negedge vif.core_clk);
     endtask
 
+    task wait_until_cycle(longint cycle);
+      while (core_cycle < cycle)
+        @(negedge vif.core_clk);
+    endtask
+
     task send_flit(logic [31:0] data, bit last);
       bit accepted = 0;
       int waited = 0;
@@ -134,6 +140,8 @@ package bergamot_sdhc_tb_bench;
         #0.05;
         accepted = vif.cfg_req_ready === 1'b1 && vif.core_rst_n === 1'b1;
         @(negedge vif.core_clk);
+        if (accepted)
+          last_accept_cycle = core_cycle;
         waited++;
         if (waited > 200000) begin
           tb_error("cfg: request flit never accepted");
@@ -218,6 +226,7 @@ package bergamot_sdhc_tb_bench;
     logic [31:0] cfg_result_data [int];
     logic [1:0]  cfg_result_status [int];
     int          cfg_result_polls [int];
+    longint      cfg_result_accept [int];
 
     task access_job(cfg_job_t job, output logic [31:0] data, output logic [1:0] status);
       int ticket = cfg_issued;
@@ -262,6 +271,7 @@ package bergamot_sdhc_tb_bench;
         cfg_result_data[cfg_done] = data;
         cfg_result_status[cfg_done] = status;
         cfg_result_polls[cfg_done] = polls;
+        cfg_result_accept[cfg_done] = last_accept_cycle;
         cfg_done++;
         cfg_busy = 0;
       end
@@ -291,6 +301,21 @@ package bergamot_sdhc_tb_bench;
       if (status !== expected)
         tb_error($sformatf("cfg: write of %h to %h answered %s, expected %s", value, address, status_name(status),
                            status_name(expected)));
+    endtask
+
+    // Returns the cycle in which the request's last flit was taken
+    task reg_write_timed(logic [11:0] address, logic [31:0] value, output longint accepted);
+      cfg_job_t job;
+      logic [31:0] data;
+      logic [1:0] status;
+      int ticket = cfg_issued;
+      job.kind = 1;
+      job.address = address;
+      job.value = value;
+      access_job(job, data, status);
+      accepted = cfg_result_accept[ticket];
+      if (status !== RSP_OKAY)
+        tb_error($sformatf("cfg: write of %h to %h answered %s, expected OKAY", value, address, status_name(status)));
     endtask
 
     task reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, string what);
@@ -715,7 +740,7 @@ package bergamot_sdhc_tb_bench;
         tb_error($sformatf("slot %0d: INT_STATUS %h after the chain", slot, int_status));
       if (!int_status[INT_CMD_DONE])
         tb_error($sformatf("slot %0d: CMD_DONE not set after the chain's responses", slot));
-      reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'h7F, $sformatf("slot %0d after the chain", slot));
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, $sformatf("slot %0d after the chain", slot));
       reg_read(slot_reg(slot, REG_STATUS), data);
       if (data[ST_BUSY] || data[ST_ABORTING] || !data[ST_LINK_READY])
         tb_error($sformatf("slot %0d: STATUS %h after XFER_DONE", slot, data));
@@ -789,7 +814,7 @@ package bergamot_sdhc_tb_bench;
       cards[slot].clear_streams();
       clear_interrupts(slot);
       reg_expect(slot_reg(slot, REG_INT_STATUS), 0, 32'h1F, "INT_STATUS after W1C");
-      reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after W1C");
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS after W1C");
       cards[slot].abort_expected = 0;
     endtask
 
@@ -1015,15 +1040,142 @@ package bergamot_sdhc_tb_bench;
       run_one(1, 1, 1);
     endtask
 
+    // The request held at the pins through the pulse goes in on the first cycle that cfg_req_ready allows.
+    task core_reset_pulse(logic [5:0] tag, output int waited);
+      logic [31:0] flit;
+      logic [31:0] data;
+      bit last;
+
+      lock_cfg();
+      #0.123;
+      vif.core_rst_n = 0;
+      cards[0].host_enabled = 0;
+      cards[1].host_enabled = 0;
+      vif.cfg_req_valid = 1;
+      vif.cfg_req_data = {2'b01, tag, 12'h000, REG_ID[11:2], 2'b00};
+      vif.cfg_req_last = 1;
+      wait_ns(60.0);
+      #0.311;
+      vif.core_rst_n = 1;
+
+      waited = 0;
+      forever begin
+        #0.05;
+        last = vif.cfg_req_ready === 1'b1;
+        @(negedge vif.core_clk);
+        if (last)
+          break;
+        waited++;
+        if (waited > 20000) begin
+          tb_error("core reset: cfg_req_ready never returned");
+          break;
+        end
+      end
+      vif.cfg_req_valid = 0;
+      tb_note($sformatf("core reset: request taken %0d cycles after release", waited));
+      get_flit(flit, last);
+      check_response_header(flit, 2'b01, tag);
+      if (flit[1:0] != RSP_OKAY || last)
+        tb_error($sformatf("core reset: first response header %h last %0d", flit, last));
+      get_flit(data, last);
+      if (data != ID_VALUE)
+        tb_error($sformatf("core reset: ID reads %h after reset", data));
+      next_tag = tag + 1;
+      unlock_cfg();
+    endtask
+
+    // Slot 1 unused through a core reset, its link held in reset or its word clocks stopped
+    task unused_slot_core_reset(bit clocks_stopped, int ready_cycles);
+      string what = clocks_stopped ? "PHY 1 clocks stopped" : "phy1_rst_n held low";
+      transfer item;
+      logic [63:0] chain;
+      logic [31:0] data;
+      int waited;
+      int commands;
+      int bursts;
+      bit ok;
+
+      tb_note($sformatf("core reset with %s", what));
+      if (clocks_stopped)
+        vif.phy1_clocks_stopped = 1;
+      else
+        vif.phy1_rst_n = 0;
+      wait_ns(100.0);
+      core_reset_pulse(clocks_stopped ? 6'd50 : 6'd45, waited);
+      if (waited != ready_cycles)
+        tb_error($sformatf("%s: cfg_req_ready rose %0d cycles after the core reset, %0d with both links running", what,
+                           waited, ready_cycles));
+      cards[0].clear_streams();
+      cards[1].clear_streams();
+      cards[1].clear_transfer();
+      enable_interrupts(0);
+      enable_interrupts(1);
+      configure_slot(0, 0, 1);
+      commands = cards[1].commands.size();
+      bursts = memory.slot_read_bursts[1];
+
+      fork
+        begin
+          transfer sets [$];
+          sets.push_back(make_transfer(0, 1, 3));
+          sets.push_back(make_transfer(0, 0, 2));
+          run_chain(0, sets);
+        end
+
+        // Enabled, so that only the link refuses START and CMD
+        begin
+          item = make_transfer(1, 0, 1);
+          chain = write_chain(1, {item});
+          reg_write(slot_reg(1, REG_CTRL), ctrl_word(1, 1, 1));
+          reg_write(slot_reg(1, REG_DESC_LO), chain[31:0]);
+          reg_write(slot_reg(1, REG_DESC_HI), chain[63:32]);
+          reg_write(slot_reg(1, REG_CMD_ARG), 32'h0000_1D13);
+          repeat (3) begin
+            reg_expect(slot_reg(1, REG_STATUS), 32'h00, 32'h33, $sformatf("%s: slot 1 STATUS", what));
+            reg_write(slot_reg(1, REG_CMD), {25'd0, 1'b1, 6'd13}, RSP_SLVERR);
+            reg_write(slot_reg(1, REG_START), 32'h1, RSP_SLVERR);
+            wait_ns(1500.0);
+          end
+          reg_expect(slot_reg(1, REG_STATUS), 32'h00, 32'h33, $sformatf("%s: slot 1 STATUS after START and CMD", what));
+          reg_expect(slot_reg(1, REG_INT_STATUS), 0, 32'h1F, $sformatf("%s: slot 1 INT_STATUS", what));
+          reg_expect(slot_reg(1, REG_ERR_STATUS), 0, 32'hFF, $sformatf("%s: slot 1 ERR_STATUS", what));
+          reg_expect(slot_reg(1, REG_RESP_INDEX), 0, 32'h3F, $sformatf("%s: slot 1 RESP_INDEX", what));
+          reg_expect(slot_reg(1, REG_XFER_BLOCKS), 0, 32'hFFFF, $sformatf("%s: slot 1 XFER_BLOCKS", what));
+        end
+      join
+      if (memory.slot_read_bursts[1] != bursts)
+        tb_error($sformatf("%s: slot 1 read memory after refused STARTs", what));
+
+      // PHY 1 back, with no LINK_RESET at the first link-up after a core reset
+      tb_note($sformatf("%s: PHY 1 restored", what));
+      if (clocks_stopped)
+        vif.phy1_clocks_stopped = 0;
+      else
+        vif.phy1_rst_n = 1;
+      poll_status(1, ST_LINK_READY, 1, 5000.0, $sformatf("%s, restored", what), ok);
+      wait_ns(1500.0);
+      reg_expect(slot_reg(1, REG_STATUS), 32'h21, 32'h33, $sformatf("%s: slot 1 STATUS once restored", what));
+      reg_expect(slot_reg(1, REG_INT_STATUS), 0, 32'h1F, $sformatf("%s: slot 1 INT_STATUS once restored", what));
+      if (cards[1].commands.size() != commands || memory.slot_read_bursts[1] != bursts)
+        tb_error($sformatf("%s: a refused CMD or START took effect once the link was ready", what));
+      clear_interrupts(1);
+      configure_slot(1, 1, 1);
+      direct_command(1, 6'd13, 32'h0000_2D13, 1);
+      begin
+        transfer sets [$];
+        sets.push_back(make_transfer(1, 0, 2));
+        sets.push_back(make_transfer(1, 1, 2));
+        run_chain(1, sets);
+      end
+    endtask
+
     task test_core_reset();
       transfer write_set;
       transfer read_set;
       transfer sets [$];
       logic [63:0] chain;
-      logic [31:0] flit;
-      logic [31:0] data;
-      bit last;
       int waited = 0;
+      int ready_cycles;
       bit ok;
 
       setup_run(400000.0);
@@ -1054,49 +1206,14 @@ package bergamot_sdhc_tb_bench;
       wait_ns(300.0);
 
       // Assert reset with a request on the same edge
-      lock_cfg();
-      #0.123;
-      vif.core_rst_n = 0;
-      cards[0].host_enabled = 0;
-      cards[1].host_enabled = 0;
-      vif.cfg_req_valid = 1;
-      vif.cfg_req_data = {2'b01, 6'd41, 12'h000, REG_ID[11:2], 2'b00};
-      vif.cfg_req_last = 1;
-      wait_ns(60.0);
-      #0.311;
-      vif.core_rst_n = 1;
-
-      // The held request goes in on the first cycle that vif.cfg_req_ready allows
-      waited = 0;
-      forever begin
-        #0.05;
-        last = vif.cfg_req_ready === 1'b1;
-        @(negedge vif.core_clk);
-        if (last)
-          break;
-        waited++;
-        if (waited > 20000) begin
-          tb_error("core reset: cfg_req_ready never returned");
-          break;
-        end
-      end
-      vif.cfg_req_valid = 0;
-      tb_note($sformatf("core reset: request taken %0d cycles after release", waited));
-      get_flit(flit, last);
-      check_response_header(flit, 2'b01, 6'd41);
-      if (flit[1:0] != RSP_OKAY || last)
-        tb_error($sformatf("core reset: first response header %h last %0d", flit, last));
-      get_flit(data, last);
-      if (data != ID_VALUE)
-        tb_error($sformatf("core reset: ID reads %h after reset", data));
-      unlock_cfg();
+      core_reset_pulse(6'd41, ready_cycles);
 
       // Every register back to its reset value
       for (int slot = 0; slot < 2; slot++) begin
         reg_expect(slot_reg(slot, REG_CTRL), 32'h2, 32'hF, "CTRL after core reset");
         reg_expect(slot_reg(slot, REG_INT_STATUS), 0, 32'h1F, "INT_STATUS after core reset");
         reg_expect(slot_reg(slot, REG_INT_ENABLE), 0, 32'h1F, "INT_ENABLE after core reset");
-        reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after core reset");
+        reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS after core reset");
         reg_expect(slot_reg(slot, REG_DESC_LO), 0, '1, "DESC_ADDR_LO after core reset");
         reg_expect(slot_reg(slot, REG_DESC_HI), 0, '1, "DESC_ADDR_HI after core reset");
         reg_expect(slot_reg(slot, REG_CMD_ARG), 0, '1, "CMD_ARG after core reset");
@@ -1132,6 +1249,9 @@ package bergamot_sdhc_tb_bench;
           run_chain(1, more);
         end
       join
+
+      unused_slot_core_reset(0, ready_cycles);
+      unused_slot_core_reset(1, ready_cycles);
     endtask
 
     task test_link_reset(int slot);
@@ -1407,6 +1527,249 @@ package bergamot_sdhc_tb_bench;
           run_one(1, 1, 2);
         end
       join
+
+      fork
+        begin
+          silent_card_timeout(0);
+          stop_command_timeout(0);
+        end
+        begin
+          late_response_timeout(1);
+          chain_command_timeout(1);
+        end
+      join
+    endtask
+
+    // RESPONSE TIMEOUT
+    // The timer starts when the core side takes the command, a few clocks after the CMD write is
+    // accepted. The bench counts from the write and allows TIMEOUT_TAKE_CLOCKS for the rest.
+    task check_before_timeout(int slot, longint written, logic [31:0] status, string what);
+      wait_until_cycle(written + RESPONSE_TIMEOUT_CLOCKS - 256);
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, $sformatf("%s, before the timeout", what));
+      reg_expect(slot_reg(slot, REG_INT_STATUS), 0, 32'h1F, $sformatf("%s, before the timeout", what));
+      reg_expect(slot_reg(slot, REG_STATUS), status, 32'h33, $sformatf("%s, before the timeout", what));
+    endtask
+
+    // ERROR is enabled and nothing else is pending, so the interrupt line times the timeout to the clock
+    task await_timeout(int slot, longint written, string what);
+      logic [31:0] errors;
+      longint late;
+      while (sampled_irq[slot] !== 1'b1 && core_cycle < written + RESPONSE_TIMEOUT_CLOCKS + 1500)
+        @(negedge vif.core_clk);
+      late = core_cycle - written - RESPONSE_TIMEOUT_CLOCKS;
+      reg_read(slot_reg(slot, REG_ERR_STATUS), errors);
+      if (sampled_irq[slot] !== 1'b1 || !errors[ERR_TIMEOUT])
+        tb_error($sformatf("slot %0d %s: no TIMEOUT within %0d clocks of the command (ERR_STATUS %h)", slot, what,
+                           RESPONSE_TIMEOUT_CLOCKS + 1500, errors));
+      else if (late < 0 || late > TIMEOUT_TAKE_CLOCKS)
+        tb_error($sformatf("slot %0d %s: interrupt %0d clocks after the command, expected %0d to %0d", slot, what,
+                           core_cycle - written, RESPONSE_TIMEOUT_CLOCKS, RESPONSE_TIMEOUT_CLOCKS + TIMEOUT_TAKE_CLOCKS));
+      else
+        tb_note($sformatf("slot %0d %s: interrupt %0d clocks after the command", slot, what, core_cycle - written));
+    endtask
+
+    task silent_card_timeout(int slot);
+      string what = "direct command to a silent card";
+      longint written;
+      int commands;
+      int responses;
+      bit ok;
+
+      tb_note(what);
+      direct_command(slot, 6'd13, 32'h0000_7713, 1);
+      cards[slot].respond[6'd8] = 0;
+      commands = cards[slot].commands.size();
+      responses = cards[slot].responses_sent;
+      reg_write(slot_reg(slot, REG_CMD_ARG), 32'h0000_01AA);
+      reg_write_timed(slot_reg(slot, REG_CMD), {25'd0, 1'b1, 6'd8}, written);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h03, 32'h33, $sformatf("%s, waiting", what));
+      check_before_timeout(slot, written, 32'h03, what);
+      await_timeout(slot, written, what);
+      poll_status(slot, ST_BUSY, 0, 2000.0, what, ok);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h21, 32'h33, $sformatf("%s, after the timeout", what));
+      reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h04, 32'h1F, $sformatf("%s, after the timeout", what));
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, after the timeout", what));
+      reg_expect(slot_reg(slot, REG_RESP_INDEX), 32'd13, 32'h3F, $sformatf("%s, RESP_INDEX kept", what));
+      reg_expect(slot_reg(slot, REG_RESP_STATUS), card_status(6'd13, 32'h0000_7713), '1,
+                 $sformatf("%s, RESP_STATUS kept", what));
+      if (sampled_irq[slot] !== 1'b1)
+        tb_error($sformatf("slot %0d %s: cfg_irq low with ERROR enabled", slot, what));
+      if (cards[slot].commands.size() != commands + 1 || cards[slot].commands[commands].index != 6'd8)
+        tb_error($sformatf("slot %0d %s: %0d commands reached the card, expected CMD8", slot, what,
+                           cards[slot].commands.size() - commands));
+      if (cards[slot].responses_sent != responses)
+        tb_error($sformatf("slot %0d %s: the card answered", slot, what));
+
+      reg_write(slot_reg(slot, REG_ERR_STATUS), 32'h1 << ERR_TIMEOUT);
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, $sformatf("%s, TIMEOUT after W1C", what));
+      reg_write(slot_reg(slot, REG_INT_STATUS), 32'h1 << INT_ERROR);
+      cards[slot].respond[6'd8] = 1;
+      direct_command(slot, 6'd8, 32'h0000_02AA, 1);
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, $sformatf("%s, then an answered command", what));
+    endtask
+
+    // The abort waits for the stop command's response until the timeout ends the wait
+    task stop_command_timeout(int slot);
+      string what = "abort with the stop command unanswered";
+      transfer item;
+      longint written;
+      int first;
+      int packets;
+      int requests;
+      bit ok;
+
+      tb_note(what);
+      cards[slot].grant_policy = 2;
+      cards[slot].respond[6'd12] = 0;
+      item = make_transfer(slot, 1, 2);
+      arm_card(item);
+      first = cards[slot].commands.size();
+      packets = cards[slot].data_packets;
+      requests = cards[slot].fcreq_count;
+      start_chain(slot, write_chain(slot, {item}));
+      wait_fcreq(slot, requests, what);
+      reg_write(slot_reg(slot, REG_INT_STATUS), 32'h1 << INT_CMD_DONE);
+      cards[slot].abort_expected = 1;
+      reg_write(slot_reg(slot, REG_CMD_ARG), 32'h0000_4C12);
+      reg_write_timed(slot_reg(slot, REG_CMD), {25'd0, 1'b1, 6'd12}, written);
+      while (cards[slot].commands.size() < first + 2 && core_cycle < written + 20000)
+        wait_cycles(8);
+      reg_write(slot_reg(slot, REG_CTRL), ctrl_value[slot] | 32'h8);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h13, 32'h33, $sformatf("%s, waiting", what));
+      check_before_timeout(slot, written, 32'h13, what);
+      reg_expect(slot_reg(slot, REG_CTRL), ctrl_value[slot] | 32'h8, 32'hF, $sformatf("%s, ABORT before the timeout", what));
+      await_timeout(slot, written, what);
+      poll_int(slot, INT_ABORTED, 5000.0, what);
+      poll_status(slot, ST_BUSY, 0, 5000.0, what, ok);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h21, 32'h33, $sformatf("%s, after the abort", what));
+      reg_expect(slot_reg(slot, REG_CTRL), ctrl_value[slot], 32'hF, $sformatf("%s, CTRL after the abort", what));
+      reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h0C, 32'h0F, $sformatf("%s, after the abort", what));
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, after the abort", what));
+      reg_expect(slot_reg(slot, REG_RESP_INDEX), {26'd0, item.index}, 32'h3F, $sformatf("%s, RESP_INDEX kept", what));
+      reg_expect(slot_reg(slot, REG_RESP_STATUS), card_status(item.index, item.argument), '1,
+                 $sformatf("%s, RESP_STATUS kept", what));
+      if (cards[slot].commands.size() != first + 2 || cards[slot].commands[first + 1].index != 6'd12)
+        tb_error($sformatf("slot %0d %s: %0d commands reached the card, expected CMD25 and CMD12", slot, what,
+                           cards[slot].commands.size() - first));
+      if (cards[slot].data_packets != packets)
+        tb_error($sformatf("slot %0d %s: data went out without a grant", slot, what));
+
+      recover(slot);
+      cards[slot].respond[6'd12] = 1;
+      cards[slot].grant_policy = 1;
+      direct_command(slot, 6'd12, 32'h0000_5C12, 1);
+      run_one(slot, 1, 2);
+    endtask
+
+    // A chain command's timeout is an error, and the slot aborts
+    task chain_command_timeout(int slot);
+      string what = "read command never answered";
+      transfer item;
+      logic [31:0] resp_index;
+      logic [31:0] resp_status;
+      logic [31:0] errors;
+      logic [63:0] chain;
+      longint started;
+      int first;
+      int grants;
+      bit ok;
+
+      tb_note(what);
+      reg_read(slot_reg(slot, REG_RESP_INDEX), resp_index);
+      reg_read(slot_reg(slot, REG_RESP_STATUS), resp_status);
+      cards[slot].mute = 1;
+      cards[slot].abort_expected = 1;
+      item = make_transfer(slot, 0, 2);
+      arm_card(item);
+      first = cards[slot].commands.size();
+      grants = cards[slot].host_grant_count;
+      chain = write_chain(slot, {item});
+      reg_write(slot_reg(slot, REG_DESC_LO), chain[31:0]);
+      reg_write(slot_reg(slot, REG_DESC_HI), chain[63:32]);
+      reg_write_timed(slot_reg(slot, REG_START), 32'h1, started);
+      while (cards[slot].commands.size() == first && core_cycle < started + 20000)
+        wait_cycles(8);
+      check_before_timeout(slot, started, 32'h03, what);
+      wait_irq(slot, 70000.0, ok);
+      reg_read(slot_reg(slot, REG_ERR_STATUS), errors);
+      if (!ok || core_cycle < started + RESPONSE_TIMEOUT_CLOCKS || !errors[ERR_TIMEOUT])
+        tb_error($sformatf("slot %0d %s: interrupt %0d clocks after START, ERR_STATUS %h", slot, what,
+                           core_cycle - started, errors));
+      poll_int(slot, INT_ABORTED, 5000.0, what);
+      poll_status(slot, ST_BUSY, 0, 5000.0, what, ok);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h21, 32'h33, $sformatf("%s, after the abort", what));
+      reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h0C, 32'h0F, $sformatf("%s, after the abort", what));
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, after the abort", what));
+      reg_expect(slot_reg(slot, REG_RESP_INDEX), resp_index, 32'h3F, $sformatf("%s, RESP_INDEX kept", what));
+      reg_expect(slot_reg(slot, REG_RESP_STATUS), resp_status, '1, $sformatf("%s, RESP_STATUS kept", what));
+      if (cards[slot].commands.size() != first + 1 || cards[slot].host_grant_count != grants)
+        tb_error($sformatf("slot %0d %s: %0d commands and %0d FCRDY reached the card, expected CMD18 alone", slot,
+                           what, cards[slot].commands.size() - first, cards[slot].host_grant_count - grants));
+
+      cards[slot].mute = 0;
+      recover(slot);
+      direct_command(slot, 6'd12, 32'h0000_8C12, 1);
+      run_one(slot, 1, 2);
+    endtask
+
+    // The data phase goes on after the timeout, and the response that comes after it is UNEXPECTED
+    task late_response_timeout(int slot);
+      string what = "command in the data phase answered late";
+      transfer item;
+      longint written;
+      int responses;
+      int requests;
+      int first;
+      bit ok;
+
+      tb_note(what);
+      cards[slot].grant_policy = 2;
+      item = make_transfer(slot, 1, 2);
+      arm_card(item);
+      first = cards[slot].commands.size();
+      requests = cards[slot].fcreq_count;
+      start_chain(slot, write_chain(slot, {item}));
+      wait_fcreq(slot, requests, what);
+      reg_write(slot_reg(slot, REG_INT_STATUS), 32'h1 << INT_CMD_DONE);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h23, 32'h33, $sformatf("%s, window waiting", what));
+
+      // The card ends its write with the command, and answers 12,000 word clocks (77 us) later
+      cards[slot].abort_expected = 1;
+      cards[slot].response_delay_min = 12000;
+      cards[slot].response_delay_max = 12000;
+      responses = cards[slot].responses_out;
+      reg_write(slot_reg(slot, REG_CMD_ARG), 32'h0000_6D13);
+      reg_write_timed(slot_reg(slot, REG_CMD), {25'd0, 1'b1, 6'd13}, written);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h03, 32'h33, $sformatf("%s, waiting", what));
+      check_before_timeout(slot, written, 32'h03, what);
+      await_timeout(slot, written, what);
+      reg_expect(slot_reg(slot, REG_STATUS), 32'h23, 32'h33, $sformatf("%s, data phase after the timeout", what));
+      reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h04, 32'h1F, $sformatf("%s, after the timeout", what));
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, after the timeout", what));
+      reg_expect(slot_reg(slot, REG_RESP_INDEX), {26'd0, item.index}, 32'h3F, $sformatf("%s, RESP_INDEX kept", what));
+      if (cards[slot].responses_out != responses)
+        tb_error($sformatf("slot %0d %s: the response came before the timeout", slot, what));
+
+      // The late response is UNEXPECTED, and the busy slot aborts
+      while (cards[slot].responses_out == responses && core_cycle < written + RESPONSE_TIMEOUT_CLOCKS + 30000)
+        wait_cycles(16);
+      if (cards[slot].responses_out == responses)
+        tb_error($sformatf("slot %0d %s: the card never answered", slot, what));
+      poll_int(slot, INT_ABORTED, 10000.0, what);
+      poll_status(slot, ST_BUSY, 0, 10000.0, what, ok);
+      reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h0C, 32'h0F, $sformatf("%s, after the late response", what));
+      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h88, 32'hFF, $sformatf("%s, after the late response", what));
+      reg_expect(slot_reg(slot, REG_RESP_INDEX), {26'd0, item.index}, 32'h3F,
+                 $sformatf("%s, RESP_INDEX after the late response", what));
+      reg_expect(slot_reg(slot, REG_RESP_STATUS), card_status(item.index, item.argument), '1,
+                 $sformatf("%s, RESP_STATUS after the late response", what));
+
+      cards[slot].response_delay_min = 2;
+      cards[slot].response_delay_max = 12;
+      recover(slot);
+      cards[slot].grant_policy = 1;
+      direct_command(slot, 6'd12, 32'h0000_7C12, 1);
+      run_one(slot, 1, 2);
     endtask
 
     // W1C against a hardware set: a clear that lands with or after the set must leave an edge on vif.cfg_irq.
@@ -1683,7 +2046,7 @@ package bergamot_sdhc_tb_bench;
           cards[0].response_delay_min = 2;
           cards[0].response_delay_max = 12;
           direct_command(0, 6'd12, 32'h0000_1C12, 1);
-          reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after the stop command");
+          reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS after the stop command");
           if (cards[0].data_packets != packets)
             tb_error("abort: data went out on a grant from before the stop command");
 
@@ -1724,7 +2087,7 @@ package bergamot_sdhc_tb_bench;
           direct_command(0, 6'd12, 32'h0000_2C12, 1);
           if (cards[0].read_windows_cut != 1)
             tb_error("abort: the stop command did not cut the read window");
-          reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after the cut read window");
+          reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS after the cut read window");
           if (memory.slot_write_bursts[0] != bursts)
             tb_error("abort: data of the cut window reached memory");
           check_partial_read(item);
@@ -1774,7 +2137,7 @@ package bergamot_sdhc_tb_bench;
           wait_ns(3000.0);
           if (cards[1].host_grant_count != grants)
             tb_error($sformatf("abort: %0d FCRDY sent after the abort", cards[1].host_grant_count - grants));
-          reg_expect(slot_reg(1, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after the dropped FCRDY");
+          reg_expect(slot_reg(1, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS after the dropped FCRDY");
           run_one(1, 0, 2);
         end
       join
@@ -1799,7 +2162,7 @@ package bergamot_sdhc_tb_bench;
         reg_expect(slot_reg(slot, REG_STATUS), 32'h0D, 32'hF3F, "STATUS reset");
         reg_expect(slot_reg(slot, REG_INT_STATUS), 0, 32'h1F, "INT_STATUS reset");
         reg_expect(slot_reg(slot, REG_INT_ENABLE), 32'h0D, 32'h1F, "INT_ENABLE as set");
-        reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS reset");
+        reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS reset");
         reg_expect(slot_reg(slot, REG_DESC_LO), 0, '1, "DESC_ADDR_LO reset");
         reg_expect(slot_reg(slot, REG_DESC_HI), 0, '1, "DESC_ADDR_HI reset");
         reg_expect(slot_reg(slot, REG_START), 0, '1, "START reads 0");
@@ -1919,7 +2282,7 @@ package bergamot_sdhc_tb_bench;
         access(1, slot_reg(slot, REG_XFER_BLOCKS), 32'hFFFF_FFFF, data, status);
         reg_expect(slot_reg(slot, REG_XFER_BLOCKS), 0, 32'hFFFF, "XFER_BLOCKS after a write");
         access(1, slot_reg(slot, REG_ERR_STATUS), 32'hFFFF_FFFF, data, status);
-        reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after W1C of zeros");
+        reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS after W1C of zeros");
       end
       access(1, REG_ID, 32'h0, data, status);
       reg_expect(REG_ID, ID_VALUE, '1, "ID after a write");
@@ -2037,7 +2400,7 @@ package bergamot_sdhc_tb_bench;
         poll_int(0, INT_CMD_DONE, 20000.0, "CMD13 right after CMD0");
         reg_expect(slot_reg(0, REG_RESP_INDEX), 32'd13, 32'h3F, "RESP_INDEX after CMD0 and CMD13");
         reg_expect(slot_reg(0, REG_RESP_STATUS), card_status(6'd13, 32'h5A5A_1013), '1, "RESP_STATUS after CMD0 and CMD13");
-        reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'h7F, "ERR_STATUS after CMD0 and CMD13");
+        reg_expect(slot_reg(0, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS after CMD0 and CMD13");
         if (cards[0].commands.size() != commands_before + 4 || cards[0].commands[commands_before + 2].index != 6'd0 ||
             cards[0].commands[commands_before + 3].index != 6'd13)
           tb_error($sformatf("regs: %0d commands reached the card, expected CMD25, CMD13, CMD0 and CMD13",

@@ -13,6 +13,7 @@ interface bergamot_sdhc_tb_if;
   logic [31:0] cfg_req_data = 0;
   logic        cfg_req_last = 0;
   logic        cfg_rsp_ready = 0;
+  logic        phy1_clocks_stopped = 0;  // both PHY 1 word clocks held low
 
   // SAMPLED OUTPUTS
   logic        cfg_req_ready;

@@ -80,6 +80,7 @@ package bergamot_sdhc_tb_models;
     bit     trace = 0;
     bit     abort_expected = 0;
     bit     respond [64];
+    bit     mute = 0;              // answers no command, data commands included
 
     // Injection requests, each used once
     bit     inject_res_crc7 = 0;
@@ -505,7 +506,7 @@ package bergamot_sdhc_tb_models;
         while (read_data.size() < read_total * BLOCK_BYTES && read_stream.size() != 0)
           read_data.push_back(read_stream.pop_front());
       end
-      if (respond[command.index] || data_follows) begin
+      if (!mute && (respond[command.index] || data_follows)) begin
         response.index = command.index;
         response.status = card_status(command.index, command.argument);
         response.due = cycle + rng.range(response_delay_min, response_delay_max);
@@ -953,6 +954,7 @@ package bergamot_sdhc_tb_models;
     int read_bursts = 0;
     int write_bursts = 0;
     int slot_write_bursts [2];
+    int slot_read_bursts [2];
     int descriptor_bursts = 0;
     int longest_read = 0;
     int longest_write = 0;

@@ -63,6 +63,10 @@ package bergamot_sdhc_tb_pkg;
   localparam int ERR_AXI_RESP    = 4;
   localparam int ERR_DESC        = 5;
   localparam int ERR_RX_OVERFLOW = 6;
+  localparam int ERR_TIMEOUT     = 7;
+
+  localparam int RESPONSE_TIMEOUT_CLOCKS = 65536;
+  localparam int TIMEOUT_TAKE_CLOCKS = 64;      // CMD write to the core side's timer start, and the interrupt
 
   localparam logic [1:0] RSP_OKAY   = 2'b00;
   localparam logic [1:0] RSP_SLVERR = 2'b10;
