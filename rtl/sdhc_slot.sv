@@ -148,12 +148,15 @@ module sdhc_slot #(
   logic slot_rst_west;
   logic slot_rst_east;
 
+  // The synchronizer takes the reset synchronizer's own output, which asserts
+  // without a clock. The pipelined link_rst keeps its old value while the word
+  // clocks are stopped, so a core reset would read a dead link as ready.
   sdhc_sync #(
     .RESET_VALUE (1'b1)
   ) u_sync_link_down (
     .clk (clk),
     .rst (rst_west),
-    .d   (link_rst),
+    .d   (!link_rst_n_sync),
     .q   (link_down)
   );
 
