@@ -142,9 +142,12 @@ Second review
        reset left the configuration port hung for both slots.
      - high
      - ``cfg_req_ready`` depends only on the core reset. A slot whose link is not ready answers CMD
-       and START with SLVERR.
-     - run ``corerst`` with ``phy1_rst_n`` held low through the release, a case still to be added
-       to the testbench, and run ``phy1rst``
+       and START with SLVERR. The core side takes the link's ready flag from the reset
+       synchronizer's own output, which asserts without a clock, so an unclocked link reads as not
+       ready.
+     - run ``corerst``, once with ``phy1_rst_n`` held low and once with both PHY 1 word clocks
+       stopped (this variant failed on the first RTL, whose flag came from a register that needs
+       the clock), and run ``phy1rst``
    * - S3
      - A window was staged before its whole payload was in the buffer. A 3 us AXI stall then
        emptied the TX FIFOs inside the window, against the rule that a window has no idle symbol.

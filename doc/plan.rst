@@ -213,7 +213,9 @@ clocks of reset after the glitch-free mux has settled.
        router port must be reset with ``core_rst_n``, since open AXI bursts are lost.
    * - ``phyN_rst_n``
      - Link domain N is reset, and slot N's core side (link core, core side of its FIFOs, ADMA N,
-       data buffer N pointers) is held in reset until the link's ready flag has crossed back. A busy
+       data buffer N pointers) is held in reset until the link's ready flag has crossed back. The
+       flag is taken from the reset synchronizer's output, so a link whose word clocks are stopped
+       stays not ready after a core reset. A busy
        ADMA ends with ``INT_STATUS.ABORTED``, which the register file sets because the ADMA is
        held in reset. The AXI master keeps its own per-slot counts, cancels the slot's requests
        that are not yet on the bus, drops the slot's returning read data and completes its open
