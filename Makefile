@@ -2,6 +2,7 @@ BUILD ?= build
 DESIGN := bergamot_sdhc
 
 # KIT
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_TAGS ?= R L SL
 VT_NAMES ?= RVT LVT SLVT
@@ -36,7 +37,7 @@ export LOG_DIR := $(PNR_DIR)/logs
 PYTHON ?= python3
 
 .PHONY: all synth floorplan place ci ci-flow picture check-floorplan check-floorplan-cases clean FORCE \
-  ci-function ci-early check-scan-timing check-scan-timing-cases readme-picture
+  ci-function ci-early check-scan-timing check-scan-timing-cases readme-picture unit
 all: place
 FORCE:
 
@@ -98,6 +99,11 @@ ci-function:
 
 ci-early: $(PNR_DIR)/6_detail_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/ci_early
+
+# UNIT TESTBENCHES
+unit:
+	sh tests/unit/run_unit_link.sh
+	sh tests/unit/run_unit_core.sh
 
 # SCAN TIMING CHECK
 # Shift paths must be timed in the scan_shift sign-off mode, so the check runs

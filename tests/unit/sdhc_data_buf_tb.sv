@@ -79,22 +79,23 @@ module sdhc_data_buf_tb;
   end
 
   always @(posedge clk) begin
-    if (lnk_rvalid) begin
+    if (lnk_rvalid && !rst) begin
       check($sformatf("link read %0d", link_returned), lnk_rdata, pattern(link_seed, link_returned));
       link_returned <= link_returned + 1;
     end
-    if (axi_rvalid) begin
+    if (axi_rvalid && !rst) begin
       check($sformatf("axi read %0d", axi_returned), axi_rdata, pattern(axi_seed, axi_returned));
       axi_returned <= axi_returned + 1;
     end
   end
 
-  // AXI pops are logged to check the fixed read latency.
+  // AXI pops are logged to check the fixed read latency. The outputs start
+  // random, so the check waits for reset to act.
   logic [3:0] pop_history = '0;
 
   always @(posedge clk) begin
     pop_history <= {pop_history[2:0], axi_pop && !write_to_card};
-    if (axi_rvalid !== pop_history[1]) begin
+    if (!rst && axi_rvalid !== pop_history[1]) begin
       errors++;
       $display("FAIL axi read latency at %0t", $time);
     end

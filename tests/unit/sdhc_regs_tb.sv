@@ -60,8 +60,10 @@ module sdhc_regs_tb;
   int dcmd_count[2] = '{0, 0};
   int abort_count[2] = '{0, 0};
 
+  // Pulses count only once reset has acted, since the outputs start random.
   always @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
+      if (rst) continue;
       if (start[s]) start_count[s]++;
       if (dcmd_valid[s]) dcmd_count[s]++;
       if (abort_req[s]) abort_count[s]++;
