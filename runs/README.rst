@@ -70,6 +70,27 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 24,640
      - 44,193 and 1,906 taps
 
+   * - P4
+     - 9184e67 and the timeout change
+     - detailed placement
+     - +43.7
+     - 0
+     - -5.8 (PHY RX inputs)
+     - 0
+     - not run
+     - 24,830
+     - not counted
+   * - P5
+     - b958143
+     - detailed placement
+     - +34.2
+     - 0
+     - -5.5 (PHY RX inputs)
+     - 0
+     - not run
+     - 24,830
+     - 44,715 and 1,914 taps
+
 No run has built a clock tree or routed yet, so no DRC count, extracted timing,
 fast-corner hold or sign-off figure exists. Records of the runs that decided
 something are in this folder.

@@ -8,9 +8,9 @@ of 8b/10b symbols per slot. Each slot's link runs on a 156 MHz or 78 MHz PHY
 word clock chosen by a glitch-free clock mux. The block holds nine SRAM macros:
 an 8 KB buffer per slot and a shared descriptor store.
 
-![Placed layout, run P3](doc/img/bergamot_sdhc_placed.png)
+![Placed layout, run P5](doc/img/bergamot_sdhc_placed.png)
 
-*The placed design of run P3 (commit 62f2018): link domains fenced at the west
+*The placed design of run P5 (commit b958143): link domains fenced at the west
 end, the eight buffer SRAMs as four face-to-face pairs, the descriptor SRAM and
 the NoC logic at the east end. The picture is made by `make readme-picture`.*
 
@@ -26,22 +26,23 @@ figure that rests on the SRAMs' typical-only views is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock setup | 0.938 ns (1.066 GHz), slack >= 0 | +57.3 ps at placement, ideal clocks | P3, 62f2018 |
-| word clock setup | 6.41 ns and 12.82 ns | +83.8 ps (full rate), +531.9 ps (half rate) | P3, 62f2018 |
-| hold, SS and FF | >= 0 | -5.4 ps at SS on the PHY RX inputs before repair; FF not timed | P3, 62f2018 |
-| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps), also at depth 8 | bench workload, f91e77f |
-| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks), also at depth 8 | bench latency, f91e77f |
-| placed cells | about 50,000 | 44,193 and 1,906 taps, before the tree and hold repair | P3, 62f2018 |
+| core clock setup | 0.938 ns (1.066 GHz), slack >= 0 | +34.2 ps at placement, ideal clocks | P5, b958143 |
+| word clock setup | 6.41 ns and 12.82 ns | +131.0 ps (full rate), +561.3 ps (half rate) | P5, b958143 |
+| hold, SS and FF | >= 0 | -5.5 ps at SS on the PHY RX inputs before repair; FF not timed | P5, b958143 |
+| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps), also at depth 8 | bench workload, b958143 |
+| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks), also at depth 8 | bench latency, b958143 |
+| placed cells | about 50,000 | 44,715 and 1,914 taps, before the tree and hold repair | P5, b958143 |
 | lane FIFO depth | 8, 16 or 32 | 16 | S1, 7f62dcd |
-| outline and starting utilization | 5:1, 53% | core 351.00 x 70.20 um, 53.14% | P3, 62f2018 |
-| SLVT share | <= 25% of cells | 2.3% | P3, 62f2018 |
-| static IR drop | <= 3% per rail | 1.79% VDD, 1.88% VSS (flow estimate, default activity) | P3, 62f2018 |
+| outline and starting utilization | 5:1, 53% | core 352.35 x 70.47 um, 52.83% | P5, b958143 |
+| SLVT share | <= 25% of cells | 2.9% | P5, b958143 |
+| static IR drop | <= 3% per rail | 1.82% VDD, 1.91% VSS (flow estimate, default activity) | P5, b958143 |
 | core insertion and skew | < 350 ps, < 80 ps | no tree yet | open |
 | word clock insertion and skew | < 420 ps, < 80 ps | no tree yet | open |
 | mux switch test, no pulse under 3.2 ns | netlist with routed delays | RTL unit bench with kit cells at zero delay: 40 switches, none under 3.2 ns; netlist test not run | open |
-| shift paths timed in scan_shift | every scan input | 11,318 of 11,318 | P3, 62f2018 |
-| equivalence, placed netlist to RTL | proved | equivalent | P3, 62f2018 |
-| sign-off | SIGNOFF PASS in all modes and corners | early run passes (lock, placement, sdc, constrained, exceptions); full run not possible before routing | P3, 62f2018 |
+| shift paths timed in scan_shift | every scan input | 11,364 of 11,364 | P5, b958143 |
+| equivalence, placed netlist to RTL | proved | equivalent | P5, b958143 |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 93%, 90% | sign-off mutants, b958143 |
+| sign-off | SIGNOFF PASS in all modes and corners | early run passes (lock, placement, sdc, constrained, exceptions); lock, design, bench and mutants pass; full run not possible before routing | P5, b958143 |
 
 The runs are recorded in [runs/](runs/README.rst).
 
