@@ -36,12 +36,13 @@ timer, P5 the netlist with both changes (synthesis: 41,018 cells, 11,642 flops,
      - +195.7 / +14.5
      - +223.1 / +16.2
 
-The core clock lost 23 ps from P3 to P5 without a new path of its own: the worst
-endpoints are again among the ADMA state and address registers, the link core's
-command shift register and the AXI write data outputs, which move by a few tens
-of picoseconds between placements of nearly equal netlists. All stay above the
--47 ps that the trial placement allows, but the margin left for the clock tree's
-skew is small, so the tree stage starts with these paths.
+The core clock lost 23 ps from P3 to P5. The forty worst core endpoints in P5,
+read from a timing report of its placed design with the flow constraints, are
+all in slot 0's ADMA: the descriptor fetch request (``df_valid`` at +34.1 ps,
+``df_beats`` and ``df_addr`` from +42 ps) and the 64-bit chain address
+(``chain_next`` from +42.6 ps). Neither RTL change touched those registers. All
+stay above the -47 ps that the trial placement allows, but the margin left for
+the clock tree's skew is small, so the tree stage starts with these paths.
 
 P5 core 352.35 x 70.47 um, 52.83% at the floorplan, 44,715 cells and 1,914 taps,
 2.9% SLVT, no global-route overflow (the tightest gcell, under slot 0 bank 1, at
