@@ -36,11 +36,12 @@ timer, P5 the netlist with both changes (synthesis: 41,018 cells, 11,642 flops,
      - +195.7 / +14.5
      - +223.1 / +16.2
 
-The core clock lost 23 ps from P3 to P5. The forty worst core endpoints in P5,
-read from a timing report of its placed design with the flow constraints, are
-all in slot 0's ADMA: the descriptor fetch request (``df_valid`` at +34.1 ps,
-``df_beats`` and ``df_addr`` from +42 ps) and the 64-bit chain address
-(``chain_next`` from +42.6 ps). Neither RTL change touched those registers. All
+The core clock lost 23 ps from P3 to P5. Of the forty worst core endpoints in
+P5, read from a timing report of its placed design with the flow constraints,
+38 are in slot 0's ADMA, one in slot 1's and one is ``m_axi_araddr``. They are
+the descriptor fetch request (``df_valid`` at +34.1 ps, then ``df_beats`` and
+``df_addr`` from +42 ps), the 64-bit chain address (``chain_next`` from
++42.6 ps), ``cmd_arg`` and ``tran_addr``. Neither RTL change touched those registers. All
 stay above the -47 ps that the trial placement allows, but the margin left for
 the clock tree's skew is small, so the tree stage starts with these paths.
 
