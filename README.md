@@ -54,12 +54,12 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs sign-off's `lock`, `design` and `bench` checks, synthesis and the flow
+It runs sign-off's `lock`, `design`, `bench` and `mutants` checks, synthesis and the flow
 through detailed placement (stopping on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the floorplan
 and scan-timing checks with their bad cases, the equivalence proof of the placed
-netlist against the RTL, and sign-off's early run on the placed design. It takes
-about ten minutes.
+netlist against the RTL, and sign-off's early run on the placed design. From an
+empty build folder it took 7 min 22 s on this machine (run F1).
 
 Other targets: `make sim` (all bench runs), `make sim-depth8`, `make sim-x`
 (no control output unknown after reset, four-state), `make model` (the Murphi
