@@ -90,6 +90,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - not run
      - 24,830
      - 44,715 and 1,914 taps
+   * - F1
+     - b958143
+     - sign-off lock, design, bench, mutants; early run on P5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 93% and 90% caught
 
 No run has built a clock tree or routed yet, so no DRC count, extracted timing,
 fast-corner hold or sign-off figure exists. Records of the runs that decided
