@@ -42,14 +42,16 @@ all: place
 FORCE:
 
 # CONTENT STAMPS
-# A stage's stamp holds a digest of its inputs and settings, and is rewritten
-# only when that digest changes, so stages rebuild on content, not dates.
-SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)
-define stamp
+# A stamp holds the sums of its input files and a line of settings, and is
+# rewritten only when they change, so stages rebuild on content, not dates.
+define write_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(SETTINGS)'; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
+
+SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)
+stamp = $(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
 
 COMMON_TCL := flow/load.tcl
 $(STAMPS)/floorplan: $(PNR_NETLIST) $(FLOW_SDC) $(COMMON_TCL) flow/domains.tcl flow/floorplan.tcl FORCE
