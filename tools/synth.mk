@@ -17,13 +17,7 @@ SYNTH_INPUTS = $(SYNTH_TOOLS)/synth.tcl $(SYNTH_TOOLS)/synth.mk $(SYNTH_FILELIST
 .PRECIOUS: $(SYNTH_DIR)/depth%/inputs.sha256
 FORCE:
 
-# CONTENT STAMPS
-# A stamp is rewritten only when the sums change, so make sees a new date only then.
-define write_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
+# Stamps use write_stamp from the top Makefile: rewritten only when the sums change.
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
