@@ -19,6 +19,14 @@ $(PNR_DIR)/5_global_place.odb:
 	$(call pnr_stage,global_place)
 $(PNR_DIR)/6_detail_place.odb:
 	$(call pnr_stage,detail_place)
+$(PNR_DIR)/7_clock_tree.odb:
+	$(call pnr_stage,clock_tree)
+$(PNR_DIR)/8_global_route.odb:
+	$(call pnr_stage,global_route)
+$(PNR_DIR)/9_detail_route.odb:
+	$(call pnr_stage,detail_route)
+$(PNR_DIR)/final.odb:
+	$(call pnr_stage,final)
 
 # Placed netlist for the equivalence check, with the taps listed as cells
 # without a function.

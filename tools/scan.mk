@@ -1,0 +1,86 @@
+POPPY ?= poppy
+
+.PHONY: scan-sim scan-sim-cases sim-x-cases
+
+# SCAN SHIFT SIMULATION
+SCAN_NETLIST ?= $(BUILD)/pnr/6_detail_place.v
+SCAN_CHAINS ?= $(BUILD)/pnr/reports/scan_chains.rpt
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim
+SCAN_SIM_SEED ?= 1
+SCAN_SIM_TIMEOUT ?= 900
+SCAN_SIM_BENCH := tests/netlist/scan_shift_tb.sv
+SCAN_SIM_SDF := tests/netlist/scan_flop_delay.sdf
+SCAN_SIM_MODELS := models/fakeram_256x64.sv models/fakeram7_128x64.sv
+SCAN_KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_KIT_MODELS := $(wildcard $(SCAN_KIT_CELLS)/asap7sc7p5t_*_RVT_*.v) $(SCAN_KIT_CELLS)/empty.v
+SCAN_SIM_CELLS := $(foreach vt,$(VT_TAGS),$(SCAN_SIM_DIR)/cells/asap7_$(vt).v)
+
+# The kit models the RVT cells only. The other thresholds have the same
+# functions, so each gets a renamed copy, kept in the build folder.
+$(SCAN_SIM_DIR)/cells/asap7_%.v: $(SCAN_KIT_MODELS)
+	@mkdir -p $(@D)
+	@cat $^ | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+
+# Zero-delay clock trees can let a flop see its neighbour's new value in
+# the same edge, so the SDF gives every scan flop 50 ps from clock to output
+# and nothing else, and the run checks that all of them took it. The flop
+# count comes from the netlist, the expected lengths from the chain report.
+# $(1) netlist, $(2) run folder
+define scan_shift_run
+	mkdir -p $(2); \
+	printf '%s\n' $(SCAN_SIM_BENCH) $(1) $(SCAN_SIM_MODELS) $(addprefix -v ,$(SCAN_SIM_CELLS)) > $(2)/files.f; \
+	flops=$$(grep -cE '^ *SDF[A-Za-z0-9_]* ' $(1)); \
+	start=$$(date +%s.%N); \
+	timeout $(SCAN_SIM_TIMEOUT) $(POPPY) sim -f $(2)/files.f --top scan_shift_tb --seed $(SCAN_SIM_SEED) \
+	  --threads 2 --build-threads 2 -notimingchecks -sdf scan_shift_tb.dut=$(SCAN_SIM_SDF) \
+	  +chains=$(SCAN_CHAINS) +scan_flops=$$flops +seed=$(SCAN_SIM_SEED) > $(2)/shift.log 2>&1; \
+	status=$$?; \
+	echo "$(1): $$(echo "$$(date +%s.%N) - $$start" | bc) s, exit $$status"; \
+	if [ $$status -eq 124 ]; then echo "timed out after $(SCAN_SIM_TIMEOUT) s"; fi; \
+	grep -q "IOPATH [0-9]* ($$flops applied)" $(2)/shift.log || { status=1; echo "the SDF did not reach all $$flops scan flops"; }; \
+	grep -E '^(scan flops|chain|shifted|SCAN|ERROR)' $(2)/shift.log | head -n 40; \
+	test $$status -eq 0 && test "$$(grep -E '^SCAN (PASS|FAIL)$$' $(2)/shift.log | tail -n 1)" = "SCAN PASS"
+endef
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BENCH) $(SCAN_SIM_SDF) $(SCAN_SIM_CELLS)
+	@$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_SIM_DIR)/shift)
+
+# The case feeds the second flop of chain 3 from scan_in[3], so the chain
+# must come out one flop short, with the other polarity.
+SCAN_SIM_CASE := tests/cases/scan_chain3_hop_skipped.sed
+SCAN_SIM_CASE_DIR := $(SCAN_SIM_DIR)/cases/chain3_hop_skipped
+
+scan-sim-cases: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BENCH) $(SCAN_SIM_SDF) $(SCAN_SIM_CELLS) $(SCAN_SIM_CASE)
+	@mkdir -p $(SCAN_SIM_CASE_DIR)
+	@sed -f $(SCAN_SIM_CASE) $(SCAN_NETLIST) > $(SCAN_SIM_CASE_DIR)/netlist.v
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_SIM_CASE_DIR)/netlist.v; then \
+	  echo "$(SCAN_SIM_CASE) changed nothing in $(SCAN_NETLIST)"; exit 1; fi
+	@length=$$(awk '$$1 == 3 {print $$2}' $(SCAN_CHAINS)); \
+	polarity() { if [ $$(($$1 % 2)) -eq 1 ]; then echo inverted; else echo "not inverted"; fi; }; \
+	expected="chain 3: the pattern arrives after $$((length - 1)) clocks $$(polarity $$((length - 1))), expected $$length clocks $$(polarity $$length)"; \
+	if ( $(call scan_shift_run,$(SCAN_SIM_CASE_DIR)/netlist.v,$(SCAN_SIM_CASE_DIR)) ); then \
+	  echo "the broken chain was not refused"; exit 1; \
+	elif grep -qF "$$expected" $(SCAN_SIM_CASE_DIR)/shift.log; then \
+	  echo "broken chain refused as expected"; \
+	else \
+	  echo "the broken chain was refused, but not with: $$expected"; exit 1; fi
+
+# FOUR-STATE CHECK, BAD CASE
+# sim-x runs on a copy of the RTL in which INT_STATUS has no reset. Once
+# the bench has enabled the interrupts, cfg_irq must be reported unknown.
+SIM_X_CASE := tests/cases/sim_x_int_status_no_reset.sed
+SIM_X_CASE_RTL := rtl/sdhc_regs.sv
+SIM_X_CASE_DIR := $(BUILD)/sim_x_cases/int_status_no_reset
+
+sim-x-cases: $(SIM_X_CASE) $(SIM_X_CASE_RTL)
+	@mkdir -p $(SIM_X_CASE_DIR)/rtl
+	@sed -f $(SIM_X_CASE) $(SIM_X_CASE_RTL) > $(SIM_X_CASE_DIR)/rtl/$(notdir $(SIM_X_CASE_RTL))
+	@if cmp -s $(SIM_X_CASE_RTL) $(SIM_X_CASE_DIR)/rtl/$(notdir $(SIM_X_CASE_RTL)); then \
+	  echo "$(SIM_X_CASE) changed nothing in $(SIM_X_CASE_RTL)"; exit 1; fi
+	@if $(MAKE) --no-print-directory sim-x SIM_DIR=$(SIM_X_CASE_DIR) \
+	    SIM_RTL="$(patsubst $(SIM_X_CASE_RTL),$(SIM_X_CASE_DIR)/rtl/$(notdir $(SIM_X_CASE_RTL)),$(SIM_RTL))"; then \
+	  echo "the register without reset was not refused"; exit 1; \
+	elif grep -q "unknown control output: .* irq xx " $(SIM_X_CASE_DIR)/x/unknowns.log; then \
+	  echo "unknown cfg_irq refused as expected"; \
+	else \
+	  echo "sim-x failed, but not on an unknown cfg_irq ($(SIM_X_CASE_DIR)/x/unknowns.log)"; exit 1; fi
