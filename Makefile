@@ -17,6 +17,8 @@ export LIB_FILES := $(foreach vt,$(VT_NAMES),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
   $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+# The SRAMs have a typical view only, which serves both corners.
+export FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 
 # DESIGN INPUTS
 PNR_NETLIST ?= $(BUILD)/synth/$(DESIGN).synth.v
@@ -35,9 +37,10 @@ export RESULTS_DIR := $(PNR_DIR)
 export REPORTS_DIR := $(PNR_DIR)/reports
 export LOG_DIR := $(PNR_DIR)/logs
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 
-.PHONY: all synth floorplan place ci ci-flow picture check-floorplan check-floorplan-cases clean FORCE \
-  ci-function ci-early check-scan-timing check-scan-timing-cases readme-picture unit
+.PHONY: all synth floorplan place clock_tree global_route route gds ci ci-flow picture check-floorplan check-floorplan-cases clean FORCE \
+  ci-function ci-early ci-cases check-scan-timing check-scan-timing-cases readme-picture unit
 all: place
 FORCE:
 
@@ -68,6 +71,17 @@ $(STAMPS)/global_place: $(STAMPS)/scan_swap $(FLOW_SDC) $(COMMON_TCL) flow/domai
 $(STAMPS)/detail_place: $(STAMPS)/global_place $(FLOW_SDC) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
   flow/detail_place.tcl FORCE
 	$(stamp)
+$(STAMPS)/clock_tree: $(STAMPS)/detail_place $(FLOW_SDC) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
+  flow/clock_tree.tcl FORCE
+	$(stamp)
+$(STAMPS)/global_route: $(STAMPS)/clock_tree $(FLOW_SDC) $(COMMON_TCL) flow/checks.tcl flow/global_route.tcl FORCE
+	$(stamp)
+$(STAMPS)/detail_route: $(STAMPS)/global_route $(FLOW_SDC) $(COMMON_TCL) flow/checks.tcl flow/detail_route.tcl FORCE
+	$(stamp)
+$(STAMPS)/final: $(STAMPS)/detail_route $(FLOW_SDC) $(COMMON_TCL) flow/checks.tcl flow/final.tcl FORCE
+	$(stamp)
+$(STAMPS)/gds: $(STAMPS)/final scripts/merge_gds.py FORCE
+	$(stamp)
 
 # STAGES
 # The previous database is an order-only input: its content already counts
@@ -79,11 +93,30 @@ $(PNR_DIR)/4_scan_swap.odb: $(STAMPS)/scan_swap | $(PNR_DIR)/3_tapcell.odb
 $(PNR_DIR)/5_global_place.odb: $(STAMPS)/global_place | $(PNR_DIR)/4_scan_swap.odb
 $(PNR_DIR)/6_detail_place.odb: $(STAMPS)/detail_place | $(PNR_DIR)/5_global_place.odb
 $(PNR_DIR)/6_detail_place.def: $(PNR_DIR)/6_detail_place.odb
+$(PNR_DIR)/7_clock_tree.odb: $(STAMPS)/clock_tree | $(PNR_DIR)/6_detail_place.odb
+$(PNR_DIR)/7_clock_tree.def: $(PNR_DIR)/7_clock_tree.odb
+$(PNR_DIR)/8_global_route.odb: $(STAMPS)/global_route | $(PNR_DIR)/7_clock_tree.odb
+$(PNR_DIR)/9_detail_route.odb: $(STAMPS)/detail_route | $(PNR_DIR)/8_global_route.odb
+$(PNR_DIR)/final.odb: $(STAMPS)/final | $(PNR_DIR)/9_detail_route.odb
+$(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
+
+# GDS
+# The routed DEF streamed with the cells' own layouts. The SRAMs have no
+# layout in the kit and stay abstract, as in the kit's own flow.
+GDS_LAYOUTS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(PNR_DIR)/final.gds: $(STAMPS)/gds | $(PNR_DIR)/final.odb
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_LAYOUTS) --abstract fakeram_256x64 fakeram7_128x64 \
+	  --top $(DESIGN) --output $@
 $(PNR_DIR)/4_scan_swap.def: $(PNR_DIR)/4_scan_swap.odb
 
 synth:
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/6_detail_place.odb
+clock_tree: $(PNR_DIR)/7_clock_tree.odb
+global_route: $(PNR_DIR)/8_global_route.odb
+route: $(PNR_DIR)/9_detail_route.odb
+gds: $(PNR_DIR)/final.gds
 ci-flow: $(PNR_DIR)/5_global_place.odb check-floorplan-cases
 
 # CONTINUOUS INTEGRATION
@@ -94,7 +127,12 @@ SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_OUT := $(BUILD)/signoff
 
-ci: ci-function ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early
+ci: ci-function ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
+  check-mux-isolation check-shares check-feed-points ci-cases
+
+# Every check that the project writes is run on its bad case.
+ci-cases: check-clock-tree-cases check-mux-isolation-cases check-shares-cases check-feed-points-cases \
+  check-views-cases sim-x-cases scan-sim-cases switch-test-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/ci_function
@@ -148,6 +186,159 @@ check-floorplan-cases:
 	  status=$$?; cat $(PNR_DIR)/check_floorplan_case.log; \
 	  if [ $$status -ne 0 ] && grep -q "FAIL macros: .*u_bank1_hi.u_macro is MY, planned R0" $(PNR_DIR)/check_floorplan_case.log; \
 	  then echo "flipped macro refused as expected"; else echo "the flipped macro was not refused"; exit 1; fi
+
+# LAYOUT CHECKS
+# The project's own checks of targets that sign-off does not measure, each
+# with a bad case that it must refuse. They run on the placed design in CI
+# and on the final layout with its extracted wires under make signoff.
+CHECKS_DIR := $(BUILD)/checks
+FINAL_DEF := $(PNR_DIR)/final.def
+
+# Clock insertion and skew, one session for each corner and rate mode.
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_SPEF_SS ?=
+CLOCK_SPEF_TT ?=
+CLOCK_SPEF_FF ?=
+CLOCK_TREE = openroad -no_init -no_splash -threads 2 -exit scripts/check_clock_tree.tcl
+CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func_full func_half,clock-tree-$(corner)-$(mode)))
+
+.PHONY: check-clock-tree check-clock-tree-cases $(CLOCK_RUNS)
+check-clock-tree: $(CLOCK_RUNS)
+
+$(CLOCK_RUNS): clock-tree-%: $(CLOCK_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@CLOCK_DEF=$< CLOCK_CORNER=$(firstword $(subst -, ,$*)) CLOCK_MODE=$(lastword $(subst -, ,$*)) \
+	  CLOCK_SPEF=$(CLOCK_SPEF_$(firstword $(subst -, ,$*))) $(CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_$*.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|  )" $(CHECKS_DIR)/clock_tree_$*.log; exit $$status
+
+# Functional clocks held off at the test muxes must leave the trees without sinks.
+check-clock-tree-cases: $(PNR_DIR)/6_detail_place.def
+	@mkdir -p $(CHECKS_DIR)
+	@CLOCK_DEF=$< CLOCK_CORNER=SS CLOCK_MODE=func_full CLOCK_SDC=tests/cases/func_full_test_mode_on.sdc \
+	  $(CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/clock_tree_case.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL core_clk SS func_full: reaches no sinks" $(CHECKS_DIR)/clock_tree_case.log; \
+	  then echo "clocks stopped at the test muxes refused as expected"; else echo "the stopped clocks were not refused"; exit 1; fi
+
+# Paths between the two sources of a glitch-free mux, each mode's
+# constraints in a session of their own.
+MUX_DEF ?= $(PNR_DIR)/6_detail_place.def
+MUX_MODES := func_full func_half scan_shift
+MUX_ISOLATION = openroad -no_init -no_splash -threads 2 -exit scripts/check_mux_isolation.tcl
+MUX_RUNS := $(foreach mode,$(MUX_MODES),mux-isolation-$(mode))
+
+.PHONY: check-mux-isolation check-mux-isolation-cases $(MUX_RUNS)
+check-mux-isolation: $(MUX_RUNS)
+
+$(MUX_RUNS): mux-isolation-%: $(MUX_DEF)
+	@mkdir -p $(CHECKS_DIR)
+	@MUX_DEF=$< MUX_MODE=$* $(MUX_ISOLATION) > $(CHECKS_DIR)/mux_isolation_$*.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/mux_isolation_$*.log; exit $$status
+
+# With the half-rate leg left free in func_full, the link registers see both
+# word clocks, and paths between them must be refused.
+check-mux-isolation-cases: $(PNR_DIR)/6_detail_place.def
+	@mkdir -p $(CHECKS_DIR)
+	@MUX_DEF=$< MUX_MODE=func_full MUX_SDC=tests/cases/func_full_half_leg_free.sdc \
+	  $(MUX_ISOLATION) > $(CHECKS_DIR)/mux_isolation_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/mux_isolation_case.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL func_full phy0_clk_full -> phy0_clk_half: .* ending outside the select synchronizers" $(CHECKS_DIR)/mux_isolation_case.log; \
+	  then echo "link paths between the word clocks refused as expected"; else echo "the free half-rate leg was not refused"; exit 1; fi
+
+# SLVT share of the cells.
+SHARES_DEF ?= $(PNR_DIR)/6_detail_place.def
+CHECK_SHARES = $(PYTHON) scripts/check_shares.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+.PHONY: check-shares check-shares-cases
+check-shares: $(SHARES_DEF)
+	$(CHECK_SHARES) --def $<
+
+# A layout with a third of its logic cells in SLVT must be refused.
+check-shares-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_SHARES) --def tests/cases/shares_slvt_heavy.def > $(CHECKS_DIR)/shares_case.log; \
+	  status=$$?; cat $(CHECKS_DIR)/shares_case.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL slvt: 3 of 9 cells are SLVT (33.3%).*over the 25% limit" $(CHECKS_DIR)/shares_case.log; \
+	  then echo "SLVT-heavy layout refused as expected"; else echo "the SLVT-heavy layout was not refused"; exit 1; fi
+
+# Sign-off's power sources against the feed points of the specification.
+FEED_DEF ?= $(PNR_DIR)/6_detail_place.def
+CHECK_FEEDS = $(PYTHON) scripts/check_feed_points.py --config $(SIGNOFF_CONFIG) --lef $(SC_LEF)
+
+.PHONY: check-feed-points check-feed-points-cases
+check-feed-points: $(FEED_DEF)
+	$(CHECK_FEEDS) --def $<
+
+# Straps with their rails swapped must leave every feed point on the wrong rail.
+check-feed-points-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_FEEDS) --def tests/cases/feed_points_rails_swapped.def > $(CHECKS_DIR)/feed_points_case.log; \
+	  status=$$?; cat $(CHECKS_DIR)/feed_points_case.log; \
+	  if [ $$status -ne 0 ] && grep -q "FAIL landing: VDD source .* is on a VSS strap" $(CHECKS_DIR)/feed_points_case.log; \
+	  then echo "swapped rails refused as expected"; else echo "the swapped rails were not refused"; exit 1; fi
+
+# HAND-OFF VIEW CHECK
+# The abstract and the timing models are read back in the open timer, each in
+# a session of its own, and matched against the ports of the hand-off netlist.
+CHECK_VIEWS = openroad -no_init -no_splash -threads 2 -exit scripts/check_views.tcl
+VIEW_CASES := tests/cases/views_abstract_bad.lef tests/cases/views_model_pins.lib \
+  tests/cases/views_model_unparsed.lib tests/cases/views_model_absent.lib
+
+.PHONY: check-views check-views-cases
+check-views: views
+	@status=0; for view in $(VIEW_LEF) $(VIEW_MODELS); do \
+	  VIEWS_NETLIST=$(VIEWS_DIR)/$(DESIGN).v VIEW_FILE=$$view $(CHECK_VIEWS) > $(VIEWS_DIR)/logs/check_views.log 2>&1 \
+	    || status=1; grep check_views $(VIEWS_DIR)/logs/check_views.log; \
+	  grep -q "^PASS check_views" $(VIEWS_DIR)/logs/check_views.log || status=1; \
+	done; exit $$status
+
+# Each refusal listed for the bad views must be made, and none may pass.
+check-views-cases:
+	@mkdir -p $(VIEWS_DIR)
+	@for view in $(VIEW_CASES); do \
+	  VIEWS_NETLIST=tests/cases/views_ports.v VIEW_FILE=$$view $(CHECK_VIEWS) 2>&1 | grep check_views; \
+	done > $(VIEWS_DIR)/check_views_cases.log; \
+	  cat $(VIEWS_DIR)/check_views_cases.log; status=0; \
+	  while read -r refusal; do grep -q -F -- "$$refusal" $(VIEWS_DIR)/check_views_cases.log || status=1; done \
+	    < tests/cases/views_refusals.txt; \
+	  if [ $$status -eq 0 ] && ! grep -q PASS $(VIEWS_DIR)/check_views_cases.log; \
+	  then echo "bad views refused as expected"; else echo "the bad views were not all refused"; exit 1; fi
+
+# SIGN-OFF
+# The whole sign-off on the final layout, then the project's own checks on it
+# with the extracted wires of the hand-off views. Every step runs, and the
+# target fails if any of them failed.
+SIGNOFF_FULL := $(SIGNOFF_OUT)/full
+FINAL_SPEF = $(VIEWS_DIR)/$(DESIGN)_$(1).spef
+FINAL_CHECKS = \
+  "check-floorplan-final" \
+  "check-clock-tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SS=$(call FINAL_SPEF,ss) CLOCK_SPEF_TT=$(call FINAL_SPEF,tt) CLOCK_SPEF_FF=$(call FINAL_SPEF,ff)" \
+  "check-mux-isolation MUX_DEF=$(FINAL_DEF)" \
+  "check-shares SHARES_DEF=$(FINAL_DEF)" \
+  "check-feed-points FEED_DEF=$(FINAL_DEF)" \
+  "scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v" \
+  "switch-test SWITCH_DEF=$(FINAL_DEF) SWITCH_NETLIST=$(PNR_DIR)/final.v SWITCH_SPEF_SS=$(call FINAL_SPEF,ss) SWITCH_SPEF_TT=$(call FINAL_SPEF,tt) SWITCH_SPEF_FF=$(call FINAL_SPEF,ff)" \
+  "sim-x" \
+  "check-views"
+
+.PHONY: signoff signoff-run signoff-checks check-floorplan-final
+signoff:
+	@$(MAKE) --no-print-directory gds views; status=$$?; \
+	  $(MAKE) --no-print-directory signoff-run || status=1; \
+	  $(MAKE) --no-print-directory signoff-checks || status=1; \
+	  exit $$status
+
+signoff-run: $(PNR_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)
+
+signoff-checks:
+	@status=0; for check in $(FINAL_CHECKS); do \
+	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; exit $$status
+
+check-floorplan-final: $(FINAL_DEF) $(PNR_DIR)/4_scan_swap.def
+	$(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/4_scan_swap.def --placed $(FINAL_DEF)
 
 clean:
 	rm -rf $(PNR_DIR)

@@ -6,6 +6,35 @@ read_constraints
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_wire_rc -clock -layer M5
 
+# PORT BUFFERS
+# Every signal port gets a buffer of its own beside its pin. Clock ports stay
+# as they are: the tree starts at them.
+buffer_ports -inputs -outputs
+
+# Each port buffer stands beside its pin, so the wire outside the buffer is
+# short and the repairs below buffer the long run inside.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # REPAIR
 estimate_parasitics -placement
 set ties {}
@@ -19,6 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_design
 
 # LEGALIZATION
+join_link_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/placement.rpt

@@ -4,9 +4,20 @@ set reports $::env(REPORTS_DIR)
 file mkdir $results $reports
 
 # LIBRARIES
-proc read_libraries {} {
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# From the clock tree on, hold is repaired at the fast corner too.
+proc read_libraries {{corners slow}} {
+  if {$corners eq "slow"} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+  } else {
+    define_corners {*}$corners
+    foreach lib $::env(LIB_FILES) {
+      read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+      read_liberty -corner fast $lib
+    }
   }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQN* DFFHQx4* DHL* DLL*}
 }
@@ -18,8 +29,8 @@ proc read_physical {} {
   }
 }
 
-proc load_stage {odb} {
-  read_libraries
+proc load_stage {odb {corners slow}} {
+  read_libraries $corners
   read_db $odb
 }
 
@@ -97,4 +108,65 @@ proc output_net {inst} {
     }
   }
   return NULL
+}
+
+# LINK REGION MEMBERS
+# The legalizer keeps cells out of a region unless they belong to it, so a
+# buffer that the port, tree or timing repairs add joins a link region when
+# everything it drives is in that region or is one of its PHY pins. Chains
+# join pass by pass, from their loads back.
+proc join_link_regions {} {
+  set block [ord::get_db_block]
+  foreach slot {0 1} {
+    set group [$block findGroup link$slot]
+    if {$group eq "NULL"} {
+      error "no region link$slot"
+    }
+    array unset member
+    foreach inst [$group getInsts] {
+      set member([$inst getId]) 1
+    }
+    set joined 0
+    for {set pass 0} {$pass < 50} {incr pass} {
+      set grew 0
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        set loads 0
+        set inside 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          set net [$iterm getNet]
+          foreach bterm [$net getBTerms] {
+            incr loads
+            if {![string match phy${slot}_* [$bterm getName]]} {
+              set inside 0
+            }
+          }
+          foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+              incr loads
+              if {![info exists member([[$other getInst] getId])]} {
+                set inside 0
+                break
+              }
+            }
+          }
+        }
+        if {$inside && $loads > 0} {
+          $group addInst $inst
+          set member([$inst getId]) 1
+          incr joined
+          set grew 1
+        }
+      }
+      if {!$grew} {
+        break
+      }
+    }
+    puts "region link$slot: $joined cells joined"
+  }
 }

@@ -53,7 +53,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.12 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.5 -pitch 5.0 -offset 1.0
+# Straps of 1 um and wider need 1 um to their neighbours on M8.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
 # The offset places the centre of a VSS strap, with VDD one spacing and
 # width further east.
 set strap_offset [expr {fmod($first_feed - $strap_width - $strap_spacing + 2 * $strap_pitch, $strap_pitch)}]

@@ -395,8 +395,8 @@ def pins_of(layout, instance):
     return table.get(instance, {})
 
 
-def behind_buffers(layout, net, levels=4):
-    """The net and the nets that buffers and inverters repeat it on."""
+def behind_buffers(layout, net, levels=24):
+    """The net and the nets that buffers and inverters repeat it on, port buffers and repair chains included."""
     reached = {net}
     frontier = [net]
     for _ in range(levels):

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/bergamot_sdhc.synth.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 # MODES
 [[mode]]
@@ -39,7 +39,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # The SoC's bump sites on the block's M9 straps, every 50 um along the strip,
 # rails alternating. The flow writes these points from the outline into
 # build/pnr/reports/power_sources.toml and stops if one misses a strap of its
-# rail; these lines follow the outline of run P3.
+# rail; these lines follow the outline of run P5.
 [power]
-sources.VDD = [["M9", 28.2, 36.18], ["M9", 128.2, 36.18], ["M9", 228.2, 36.18], ["M9", 328.2, 36.18]]
-sources.VSS = [["M9", 78.2, 36.18], ["M9", 178.2, 36.18], ["M9", 278.2, 36.18]]
+sources.VDD = [["M9", 28.875, 36.045], ["M9", 128.875, 36.045], ["M9", 228.875, 36.045], ["M9", 328.875, 36.045]]
+sources.VSS = [["M9", 78.875, 36.045], ["M9", 178.875, 36.045], ["M9", 278.875, 36.045]]

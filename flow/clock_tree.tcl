@@ -1,0 +1,308 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] domains.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+load_stage $results/6_detail_place.odb {slow fast}
+read_constraints
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc pin_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc load_terms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A clock buffer placed by hand, driving a new net. Placement legalizes it
+# later, and the repairs leave it alone.
+proc clock_buffer {name master x y input_net} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# SRAM CLOCK PINS
+# The SRAMs leave the clock while the trees are built and join a leaf of
+# their own tree afterwards, so they are clocked with the registers beside
+# them and not on a macro branch of their own.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[is_macro $inst]} {
+    set pin [$inst findITerm clk]
+    lappend sram_pins [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# CLOCK GATES AT THEIR LOADS
+# Each buffer clock gate moves to the middle of its registers, so its gated
+# tree starts where its loads are.
+foreach slot {0 1} {
+  set gate [lindex [insts_under u_slot$slot.u_buf_gate] 0]
+  set xs {}
+  set ys {}
+  foreach iterm [load_terms [[$gate findITerm GCLK] getNet]] {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach {pin net} [join $sram_pins] {
+    if {[$net getName] eq [[[$gate findITerm GCLK] getNet] getName]} {
+      lassign [pin_location $pin] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $gate setLocation $x $y
+  puts [format "clock gate %s moved to (%.1f, %.1f) um" [$gate getName] [microns $x] [microns $y]]
+}
+
+# CORE TRUNK
+# The core clock leaves its test mux at the east pin and runs into the south
+# band, west to a root in the middle of the core registers. The root drives
+# four taps along the band, each taking the registers of one quarter of the
+# span, so every tap sits at the same depth. The tree builder then grows a
+# local tree under each tap and evens out what the wires leave.
+set mux_output [output_net [lindex [insts_under u_core_clk_mux.u_nand_out] 0]]
+set core_sinks [load_terms $mux_output]
+set xs [lsort -integer [lmap iterm $core_sinks {lindex [pin_location $iterm] 0}]]
+set span_west [microns [lindex $xs [expr {[llength $xs] / 200}]]]
+set span_east [microns [lindex $xs [expr {[llength $xs] - 1 - [llength $xs] / 200}]]]
+set span [expr {$span_east - $span_west}]
+set band_north [microns [$core yMax]]
+foreach inst [$block getInsts] {
+  if {[is_macro $inst]} {
+    set band_north [expr {min($band_north, [microns [[$inst getBBox] yMin]])}]
+  }
+}
+set trunk_y [expr {([microns [$core yMin]] + $band_north) / 2.0}]
+puts [format "core registers from x %.1f to %.1f um, trunk at y %.1f um" $span_west $span_east $trunk_y]
+
+# Clock buffers are SLVT: the whole tree is about 1% of the cells, and it
+# takes the core insertion under its cap.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tap_cell BUFx12f_ASAP7_75t_SL
+lassign [pin_location [[lindex [insts_under u_core_clk_mux.u_nand_out] 0] findITerm Y]] mux_x mux_y
+set mux_x [microns $mux_x]
+set mux_y [microns $mux_y]
+set root_x [expr {$span_west + $span / 2.0}]
+
+# Feed buffers: the first beside the mux, whose NAND2 output drives only it,
+# then one every 100 um or less along the way to the root.
+set reach [expr {abs($mux_x - $root_x) + abs($mux_y - $trunk_y)}]
+set hops [expr {int(ceil($reach / 100.0))}]
+set net [clock_buffer core_trunk_feed0 $trunk_cell [expr {$mux_x - 2.0}] $mux_y $mux_output]
+set trunk_cells [list core_trunk_feed0]
+for {set hop 1} {$hop < $hops} {incr hop} {
+  set share [expr {$hop / double($hops)}]
+  set x [expr {$mux_x + ($root_x - $mux_x) * $share}]
+  set y [expr {abs($mux_y - $trunk_y) > abs($mux_x - $x) ? $mux_y + ($trunk_y - $mux_y) * $share : $trunk_y}]
+  set net [clock_buffer core_trunk_feed$hop $trunk_cell $x $y $net]
+  lappend trunk_cells core_trunk_feed$hop
+}
+set root_net [clock_buffer core_trunk_root $trunk_cell $root_x $trunk_y $net]
+lappend trunk_cells core_trunk_root
+
+set tap_nets {}
+for {set tap 0} {$tap < 4} {incr tap} {
+  set tap_x [expr {$span_west + $span * (2 * $tap + 1) / 8.0}]
+  lappend tap_nets [clock_buffer core_tap$tap $tap_cell $tap_x $trunk_y $root_net]
+  lappend trunk_cells core_tap$tap
+}
+
+# Registers and clock gates go to the tap of their quarter.
+set moved {0 0 0 0}
+foreach iterm $core_sinks {
+  set x [microns [lindex [pin_location $iterm] 0]]
+  set tap [expr {max(0, min(3, int(floor(($x - $span_west) / ($span / 4.0)))))}]
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $tap]
+  lset moved $tap [expr {[lindex $moved $tap] + 1}]
+}
+puts "core taps take $moved sinks"
+global_connect
+foreach name $trunk_cells {
+  set_dont_touch [get_cells $name]
+}
+
+# LINK FEEDS
+# Each test mux's NAND2 output drives one buffer beside it and nothing else.
+# A long wire there slows its rising edge against its falling one and cuts
+# the high phase of the word clock short (3.18 ns at the slow corner, run
+# W1), where no pulse under 3.2 ns is allowed.
+foreach slot {0 1} {
+  set nand [lindex [insts_under u_slot$slot.u_test_mux.u_nand_out] 0]
+  set feed_net [output_net $nand]
+  set loads [load_terms $feed_net]
+  lassign [pin_location [$nand findITerm Y]] x y
+  set name link${slot}_feed
+  set net [clock_buffer $name $tap_cell [expr {[microns $x] + 1.0}] [microns $y] $feed_net]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set_dont_touch [get_cells $name]
+}
+global_connect
+
+# TREES
+# The tree builder takes every clock from its source, keeps the trunk above
+# the taps as built, and balances the gated branches against the rest. The
+# PHY clock nets into the glitch-free muxes, and the legs inside them, get no
+# buffer, because a buffer there would add duty-cycle distortion ahead of the
+# mux output. No inverters, so every leaf keeps the clock's phase for the
+# SRAMs that join it.
+set mux_nets {}
+foreach slot {0 1} {
+  foreach rate {full half} {
+    lappend mux_nets phy${slot}_clk_$rate
+  }
+  foreach inst [insts_under u_slot$slot.u_clk_mux] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend mux_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+set_cts_config -skip_nets [lsort -unique $mux_nets]
+clock_tree_synthesis \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 40
+
+# SRAMS ON THE LEAVES
+# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
+# the level above the nearest leaf of its own clock (the gated buffer clock
+# for the data banks, the core trunk for the descriptor store). It is then as
+# deep in the tree as the registers around it. It stands in the band under
+# the macro's pin edge, since the channels between the macros hold no cells.
+proc tree_source {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+    continue
+  }
+  foreach iterm [load_terms $net] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [is_register [$iterm getInst]]} {
+      lappend leaves [list $net [tree_source $net] [pin_location $driver]]
+      break
+    }
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {pin net} [join $sram_pins] {
+  set source [tree_source $net]
+  lassign [pin_location $pin] x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_source location
+    if {$leaf_source ne $source} {
+      continue
+    }
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$source getName] for [[$pin getInst] getName]"
+  }
+  set leaf_driver [[net_driver $best] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set macro [$pin getInst]
+  set box [$macro getBBox]
+  set pin_x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + 2 * $row_height : [$box xMin] - 2 * $row_height}]
+  set pin_y [expr {[$box yMin] - 2 * $row_height}]
+  set name [string map {. _} [$macro getName]]_clock
+  set sram_net [clock_buffer $name $tap_cell [microns $pin_x] [microns $pin_y] $parent]
+  $pin connect $sram_net
+  puts [format "%s on its own leaf from %s" [$macro getName] [$parent getName]]
+}
+global_connect
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+join_link_regions
+detailed_placement
+check_placement -verbose -report_file_name $reports/clock_tree_placement.rpt
+check_macros
+check_supplies 0
+
+# REPORTS
+estimate_parasitics -placement
+set fh [open $reports/clock_tree_summary.rpt w]
+foreach corner {slow fast} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach {delay label} {max setup min hold} {
+      set slack none
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1] {
+        if {$slack eq "none" || [$path slack] < $slack} {
+          set slack [$path slack]
+        }
+      }
+      if {$slack ne "none"} {
+        set slack [sta::format_time $slack 1]
+      }
+      puts $fh "$corner $clock $label $slack"
+      puts "worst $label slack on $clock at $corner: $slack"
+    }
+  }
+}
+close $fh
+report_clock_skew > $reports/clock_skew.rpt
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/clock_tree_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 > $reports/clock_tree_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_tree_drv.rpt
+report_design_area
+
+write_def $results/7_clock_tree.def
+save_stage 7_clock_tree

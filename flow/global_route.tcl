@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+load_stage $results/7_clock_tree.odb {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# LAYERS
+# Signals and clocks on M2 to M7; M8 and M9 carry the power mesh only.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# CORE TRUNK RULE
+# The trunk from the core clock mux to the taps runs on M6 and M7 with wide
+# wires at double spacing. The kit's width table has no double width (M6 and
+# M7 go from 0.032 to 0.16 um), so the trunk takes 0.16 um.
+create_ndr -name core_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^core_(trunk|tap)} [$inst getName]]} {
+    set net [[$inst findITerm A] getNet]
+    lappend trunk_nets [$net getName]
+  }
+}
+foreach name [lsort -unique $trunk_nets] {
+  assign_ndr -ndr core_trunk -net $name
+}
+set_net_routing -layers M6-M7 [get_nets [lsort -unique $trunk_nets]]
+puts "core trunk rule on [llength [lsort -unique $trunk_nets]] nets"
+
+# ROUTE AND REPAIR
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+join_link_regions
+detailed_placement
+check_placement -verbose -report_file_name $reports/global_route_placement.rpt
+global_route -congestion_report_file $reports/congestion_after_repair.rpt -verbose
+check_supplies 0
+
+# REPORTS
+estimate_parasitics -global_routing
+set fh [open $reports/global_route_summary.rpt w]
+foreach corner {slow fast} {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    foreach {delay label} {max setup min hold} {
+      set slack none
+      foreach path [find_timing_paths -corner $corner -path_delay $delay -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1] {
+        if {$slack eq "none" || [$path slack] < $slack} {
+          set slack [$path slack]
+        }
+      }
+      if {$slack ne "none"} {
+        set slack [sta::format_time $slack 1]
+      }
+      puts $fh "$corner $clock $label $slack"
+      puts "worst $label slack on $clock at $corner: $slack"
+    }
+  }
+}
+close $fh
+report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/global_route_setup.rpt
+report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 > $reports/global_route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_drv.rpt
+report_design_area
+
+save_stage 8_global_route
+write_guides $results/8_global_route.guide

@@ -1,0 +1,3 @@
+/^ *if (rst) begin$/,/^ *end else begin$/{
+  /^ *int_status <= '0;$/d
+}
