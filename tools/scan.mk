@@ -65,22 +65,38 @@ scan-sim-cases: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BENCH) $(SCAN_SIM_SDF)
 	else \
 	  echo "the broken chain was refused, but not with: $$expected"; exit 1; fi
 
-# FOUR-STATE CHECK, BAD CASE
-# sim-x runs on a copy of the RTL in which INT_STATUS has no reset. Once
-# the bench has enabled the interrupts, cfg_irq must be reported unknown.
-SIM_X_CASE := tests/cases/sim_x_int_status_no_reset.sed
-SIM_X_CASE_RTL := rtl/sdhc_regs.sv
-SIM_X_CASE_DIR := $(BUILD)/sim_x_cases/int_status_no_reset
+# FOUR-STATE CHECKS, BAD CASES
+# Each case drops one reset from a copy of an RTL file, and sim-x must then
+# report the port that the register drives as unknown on the core clock.
+# A case is given as name:file:port, its script is tests/cases/sim_x_NAME.sed.
+SIM_X_CASES := int_status_no_reset:rtl/sdhc_regs.sv:cfg_irq \
+  arvalid_no_reset:rtl/sdhc_axi_master.sv:m_axi_arvalid \
+  rsp_valid_no_reset:rtl/sdhc_regs.sv:cfg_rsp_valid
+SIM_X_CASE_SEDS := tests/cases
+SIM_X_CASES_DIR := $(BUILD)/sim_x_cases
 
-sim-x-cases: $(SIM_X_CASE) $(SIM_X_CASE_RTL)
-	@mkdir -p $(SIM_X_CASE_DIR)/rtl
-	@sed -f $(SIM_X_CASE) $(SIM_X_CASE_RTL) > $(SIM_X_CASE_DIR)/rtl/$(notdir $(SIM_X_CASE_RTL))
-	@if cmp -s $(SIM_X_CASE_RTL) $(SIM_X_CASE_DIR)/rtl/$(notdir $(SIM_X_CASE_RTL)); then \
-	  echo "$(SIM_X_CASE) changed nothing in $(SIM_X_CASE_RTL)"; exit 1; fi
-	@if $(MAKE) --no-print-directory sim-x SIM_DIR=$(SIM_X_CASE_DIR) \
-	    SIM_RTL="$(patsubst $(SIM_X_CASE_RTL),$(SIM_X_CASE_DIR)/rtl/$(notdir $(SIM_X_CASE_RTL)),$(SIM_RTL))"; then \
-	  echo "the register without reset was not refused"; exit 1; \
-	elif grep -q "unknown control output: .* irq xx " $(SIM_X_CASE_DIR)/x/unknowns.log; then \
-	  echo "unknown cfg_irq refused as expected"; \
+sim_x_case_field = $(word $(2),$(subst :, ,$(1)))
+
+# $(1) name, $(2) RTL file, $(3) port
+define sim_x_case
+	dir=$(SIM_X_CASES_DIR)/$(1); script=$(SIM_X_CASE_SEDS)/sim_x_$(1).sed; copy=$$dir/rtl/$(notdir $(2)); \
+	mkdir -p $$dir/rtl; \
+	if ! sed -f $$script $(2) > $$copy; then \
+	  echo "$(1): $$script could not be applied to $(2)"; failed=$$((failed + 1)); \
+	elif cmp -s $(2) $$copy; then \
+	  echo "$(1): $$script changed nothing in $(2)"; failed=$$((failed + 1)); \
+	elif $(MAKE) --no-print-directory sim-x SIM_DIR=$$dir \
+	    SIM_RTL="$(patsubst $(2),$(SIM_X_CASES_DIR)/$(1)/rtl/$(notdir $(2)),$(SIM_RTL))" > $$dir/make.log 2>&1; then \
+	  echo "$(1): the register without reset was not refused"; failed=$$((failed + 1)); \
+	elif grep -qE "ERROR unknown control output on core clock:( [a-z0-9_]+)* $(3)( |$$)" $$dir/x/unknowns.log; then \
+	  echo "$(1): unknown $(3) refused as expected"; \
 	else \
-	  echo "sim-x failed, but not on an unknown cfg_irq ($(SIM_X_CASE_DIR)/x/unknowns.log)"; exit 1; fi
+	  echo "$(1): sim-x failed, but not on an unknown $(3) ($$dir/x/unknowns.log)"; failed=$$((failed + 1)); \
+	fi;
+endef
+
+sim-x-cases: $(foreach case,$(SIM_X_CASES),$(SIM_X_CASE_SEDS)/sim_x_$(call sim_x_case_field,$(case),1).sed \
+    $(call sim_x_case_field,$(case),2))
+	@failed=0; \
+	$(foreach case,$(SIM_X_CASES),$(call sim_x_case,$(call sim_x_case_field,$(case),1),$(call sim_x_case_field,$(case),2),$(call sim_x_case_field,$(case),3))) \
+	test $$failed -eq 0
