@@ -215,6 +215,94 @@ module bergamot_sdhc_tb;
                          cfg_rsp_valid, m_axi_awvalid, m_axi_wvalid, m_axi_arvalid, m_axi_rready, m_axi_bready));
   end
 
+  // UNKNOWN OUTPUTS
+  // The unknowns run checks the ports here rather than in the bench, from the first edge after the
+  // reset pin rises, because traffic can clear a register without reset before the bench samples.
+  // Both edges of both word clocks are used, so the check needs no knowledge of the rate select.
+  bit x_checks = 0;
+  bit core_x_armed = 0;
+  bit [1:0] phy_x_armed = 0;
+  string core_x_reported = "";
+  string phy_x_reported [2] = '{"", ""};
+
+  initial begin
+    string test;
+    if ($value$plusargs("test=%s", test))
+      x_checks = test == "unknowns";
+  end
+
+  function automatic string unknown_name(bit check, string name, logic [127:0] value);
+    return (check && $isunknown(value)) ? {" ", name} : "";
+  endfunction
+
+  // A persisting X is reported once, and again whenever the set of unknown outputs changes
+  function automatic string report_unknown(string clock, string names, string reported);
+    if (names != "" && names != reported)
+      tb_error({"unknown control output on ", clock, ":", names});
+    return names;
+  endfunction
+
+  function automatic logic [127:0] strobe_mask(logic [15:0] strobes);
+    logic [127:0] mask;
+    for (int i = 0; i < 16; i++)
+      mask[8 * i +: 8] = {8{strobes[i] === 1'b1}};
+    return mask;
+  endfunction
+
+  always @(core_clk) begin
+    if (x_checks && (core_x_armed || core_rst_n === 1'b1)) begin
+      string names;
+      bit aw;
+      bit w;
+      bit ar;
+      bit rsp;
+
+      core_x_armed = 1;
+      aw = m_axi_awvalid === 1'b1;
+      w = m_axi_wvalid === 1'b1;
+      ar = m_axi_arvalid === 1'b1;
+      rsp = cfg_rsp_valid === 1'b1;
+      names = {unknown_name(1, "cfg_req_ready", cfg_req_ready), unknown_name(1, "cfg_rsp_valid", cfg_rsp_valid),
+               unknown_name(rsp, "cfg_rsp_last", cfg_rsp_last), unknown_name(rsp, "cfg_rsp_data", cfg_rsp_data),
+               unknown_name(1, "cfg_irq", cfg_irq),
+               unknown_name(1, "m_axi_awvalid", m_axi_awvalid), unknown_name(aw, "m_axi_awid", m_axi_awid),
+               unknown_name(aw, "m_axi_awaddr", m_axi_awaddr), unknown_name(aw, "m_axi_awlen", m_axi_awlen),
+               unknown_name(aw, "m_axi_awsize", m_axi_awsize), unknown_name(aw, "m_axi_awburst", m_axi_awburst),
+               unknown_name(aw, "m_axi_awcache", m_axi_awcache), unknown_name(aw, "m_axi_awprot", m_axi_awprot),
+               unknown_name(1, "m_axi_wvalid", m_axi_wvalid), unknown_name(w, "m_axi_wstrb", m_axi_wstrb),
+               unknown_name(w, "m_axi_wdata", m_axi_wdata & strobe_mask(m_axi_wstrb)),
+               unknown_name(w, "m_axi_wlast", m_axi_wlast), unknown_name(1, "m_axi_bready", m_axi_bready),
+               unknown_name(1, "m_axi_arvalid", m_axi_arvalid), unknown_name(ar, "m_axi_arid", m_axi_arid),
+               unknown_name(ar, "m_axi_araddr", m_axi_araddr), unknown_name(ar, "m_axi_arlen", m_axi_arlen),
+               unknown_name(ar, "m_axi_arsize", m_axi_arsize), unknown_name(ar, "m_axi_arburst", m_axi_arburst),
+               unknown_name(ar, "m_axi_arcache", m_axi_arcache), unknown_name(ar, "m_axi_arprot", m_axi_arprot),
+               unknown_name(1, "m_axi_rready", m_axi_rready)};
+      core_x_reported = report_unknown("core clock", names, core_x_reported);
+    end
+  end
+
+  always @(phy0_clk_full or phy0_clk_half) begin
+    if (x_checks && (phy_x_armed[0] || phy0_rst_n === 1'b1)) begin
+      string names;
+
+      phy_x_armed[0] = 1;
+      names = {unknown_name(1, "phy0_tx_sym0", phy0_tx_sym0), unknown_name(1, "phy0_tx_sym1", phy0_tx_sym1),
+               unknown_name(1, "phy0_lane_dir", phy0_lane_dir), unknown_name(1, "phy0_rate_full", phy0_rate_full)};
+      phy_x_reported[0] = report_unknown("phy0 word clock", names, phy_x_reported[0]);
+    end
+  end
+
+  always @(phy1_clk_full or phy1_clk_half) begin
+    if (x_checks && (phy_x_armed[1] || phy1_rst_n === 1'b1)) begin
+      string names;
+
+      phy_x_armed[1] = 1;
+      names = {unknown_name(1, "phy1_tx_sym0", phy1_tx_sym0), unknown_name(1, "phy1_tx_sym1", phy1_tx_sym1),
+               unknown_name(1, "phy1_lane_dir", phy1_lane_dir), unknown_name(1, "phy1_rate_full", phy1_rate_full)};
+      phy_x_reported[1] = report_unknown("phy1 word clock", names, phy_x_reported[1]);
+    end
+  end
+
   // BENCH
   initial begin
     bench run;

@@ -18,7 +18,6 @@ package bergamot_sdhc_tb_bench;
     string    test_name = "workload";
     realtime  watchdog_ns = 500000.0;
     longint   core_cycle = 0;
-    bit       x_checks = 0;
 
     // CONFIGURATION PORT MONITOR
     int          rsp_ready_percent = 85;
@@ -48,16 +47,6 @@ package bergamot_sdhc_tb_bench;
                            vif.m_axi_rready, vif.m_axi_bready));
     endfunction
 
-    function void check_known();
-      if ($isunknown({vif.cfg_req_ready, vif.cfg_rsp_valid, vif.cfg_irq, vif.m_axi_awvalid, vif.m_axi_wvalid, vif.m_axi_bready,
-                      vif.m_axi_arvalid, vif.m_axi_rready, vif.phy0_lane_dir, vif.phy0_rate_full, vif.phy0_tx_sym0, vif.phy0_tx_sym1,
-                      vif.phy1_lane_dir, vif.phy1_rate_full, vif.phy1_tx_sym0, vif.phy1_tx_sym1}))
-        tb_error($sformatf("unknown control output: req_ready %b rsp_valid %b irq %b aw %b w %b b %b ar %b r %b dir %b/%b rate %b/%b tx0 %b %b tx1 %b %b",
-                           vif.cfg_req_ready, vif.cfg_rsp_valid, vif.cfg_irq, vif.m_axi_awvalid, vif.m_axi_wvalid, vif.m_axi_bready,
-                           vif.m_axi_arvalid, vif.m_axi_rready, vif.phy0_lane_dir, vif.phy1_lane_dir, vif.phy0_rate_full, vif.phy1_rate_full,
-                           vif.phy0_tx_sym0, vif.phy0_tx_sym1, vif.phy1_tx_sym0, vif.phy1_tx_sym1));
-    endfunction
-
     task collector();
       forever begin
         @(negedge vif.core_clk);
@@ -73,8 +62,6 @@ package bergamot_sdhc_tb_bench;
           #0.05;
           if (vif.core_rst_n !== 1'b1)
             check_gated("while core_rst_n is low");
-          if (x_checks)
-            check_known();
         end else begin
           // Handshakes of the edge just past
           if (sampled_req_valid === 1'b1 && sampled_req_ready === 1'b1) begin
@@ -106,8 +93,6 @@ package bergamot_sdhc_tb_bench;
           sampled_irq = vif.cfg_irq;
           if (vif.core_rst_n !== 1'b1)
             check_gated("while core_rst_n is low");
-          if (x_checks)
-            check_known();
         end
       end
     endtask
@@ -2425,13 +2410,9 @@ package bergamot_sdhc_tb_bench;
       reg_expect(slot_reg(0, REG_STATUS), {20'd0, data[11:8] + 4'd1, 8'd0}, 32'hF00, "TX_WINDOWS");
     endtask
 
-    // Four-state check: no control output unknown once reset has acted
-    // With +unknowns_during_reset the check starts before reset acts, where it must fail.
+    // Traffic for the four-state run, whose check sits in the testbench module
     task test_unknowns();
-      if ($test$plusargs("unknowns_during_reset"))
-        x_checks = 1;
       setup_run(60000.0);
-      x_checks = 1;
       configure_slot(0, 0, 1);
       configure_slot(1, 1, 1);
       card_timing(0, 0, 1);
