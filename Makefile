@@ -23,6 +23,8 @@ export FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 # DESIGN INPUTS
 PNR_NETLIST ?= $(BUILD)/synth/$(DESIGN).synth.v
 FLOW_SDC ?= constraints/flow.sdc
+# The flow SDC sources its neighbours, so all of them count for the stamps.
+FLOW_SDC_INPUTS := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(sort $(wildcard constraints/*.sdc)))
 export SYNTH_NETLIST_FILES := $(PNR_NETLIST)
 export SDC_FILE := $(FLOW_SDC)
 
@@ -57,7 +59,7 @@ SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $
 stamp = $(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
 
 COMMON_TCL := flow/load.tcl
-$(STAMPS)/floorplan: $(PNR_NETLIST) $(FLOW_SDC) $(COMMON_TCL) flow/domains.tcl flow/floorplan.tcl FORCE
+$(STAMPS)/floorplan: $(PNR_NETLIST) $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/domains.tcl flow/floorplan.tcl FORCE
 	$(stamp)
 $(STAMPS)/pdn: $(STAMPS)/floorplan $(COMMON_TCL) flow/pdn.tcl FORCE
 	$(stamp)
@@ -65,20 +67,20 @@ $(STAMPS)/tapcell: $(STAMPS)/pdn $(COMMON_TCL) flow/tapcell.tcl FORCE
 	$(stamp)
 $(STAMPS)/scan_swap: $(STAMPS)/tapcell $(COMMON_TCL) flow/domains.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
-$(STAMPS)/global_place: $(STAMPS)/scan_swap $(FLOW_SDC) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
+$(STAMPS)/global_place: $(STAMPS)/scan_swap $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
   flow/global_place.tcl flow/scan_stitch.tcl FORCE
 	$(stamp)
-$(STAMPS)/detail_place: $(STAMPS)/global_place $(FLOW_SDC) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
+$(STAMPS)/detail_place: $(STAMPS)/global_place $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
   flow/detail_place.tcl FORCE
 	$(stamp)
-$(STAMPS)/clock_tree: $(STAMPS)/detail_place $(FLOW_SDC) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
+$(STAMPS)/clock_tree: $(STAMPS)/detail_place $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
   flow/clock_tree.tcl FORCE
 	$(stamp)
-$(STAMPS)/global_route: $(STAMPS)/clock_tree $(FLOW_SDC) $(COMMON_TCL) flow/checks.tcl flow/global_route.tcl FORCE
+$(STAMPS)/global_route: $(STAMPS)/clock_tree $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/checks.tcl flow/global_route.tcl FORCE
 	$(stamp)
-$(STAMPS)/detail_route: $(STAMPS)/global_route $(FLOW_SDC) $(COMMON_TCL) flow/checks.tcl flow/detail_route.tcl FORCE
+$(STAMPS)/detail_route: $(STAMPS)/global_route $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/checks.tcl flow/detail_route.tcl FORCE
 	$(stamp)
-$(STAMPS)/final: $(STAMPS)/detail_route $(FLOW_SDC) $(COMMON_TCL) flow/checks.tcl flow/final.tcl FORCE
+$(STAMPS)/final: $(STAMPS)/detail_route $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/checks.tcl flow/final.tcl FORCE
 	$(stamp)
 $(STAMPS)/gds: $(STAMPS)/final scripts/merge_gds.py FORCE
 	$(stamp)
@@ -162,15 +164,18 @@ check-scan-timing-cases: $(PNR_DIR)/6_detail_place.def
 	  if [ $$status -ne 0 ] && grep -q "FAIL check_scan_timing: .* untimed in shift" $(REPORTS_DIR)/scan_timing_case.log; \
 	  then echo "untimed shift paths found as expected"; else echo "the bad scan_shift case was not refused"; exit 1; fi
 
-# PICTURE
-picture: $(PNR_DIR)/placed.png
-$(PNR_DIR)/placed.png: $(PNR_DIR)/6_detail_place.def scripts/placed_picture.tcl
-	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/placed_picture.tcl
+# PICTURES
+picture: $(PNR_DIR)/placed.png $(PNR_DIR)/final.png
+$(PNR_DIR)/placed.png: $(PNR_DIR)/6_detail_place.def scripts/layout_picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# The README's small picture is committed; this target makes it anew.
-README_PICTURE := doc/img/bergamot_sdhc_placed.png
-# It is the full picture scaled down by ImageMagick (Debian package imagemagick).
-readme-picture: $(PNR_DIR)/placed.png
+# The README's small picture is committed; this target makes it anew from the
+# routed layout. It is the full picture scaled down by ImageMagick (Debian
+# package imagemagick).
+README_PICTURE := doc/img/bergamot_sdhc_routed.png
+readme-picture: $(PNR_DIR)/final.png
 	@mkdir -p $(dir $(README_PICTURE))
 	/usr/bin/convert $< -resize 1400x -colors 64 $(README_PICTURE)
 

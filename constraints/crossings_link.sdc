@@ -26,19 +26,25 @@ set gray_write [get_cells u_slot*.u_*_fifo*.write_gray*]
 set gray_read [get_cells u_slot*.u_*_fifo*.read_gray*]
 set gray_write_first [get_pins u_slot*.u_*_fifo*.u_sync_write_gray.sync_q1*/D]
 set gray_read_first [get_pins u_slot*.u_*_fifo*.u_sync_read_gray.sync_q1*/D]
+set link_side_firsts [get_pins {u_slot*.u_tx_fifo*.u_sync_write_gray.sync_q1*/D u_slot*.u_cmd_fifo.u_sync_write_gray.sync_q1*/D
+  u_slot*.u_rx_fifo*.u_sync_read_gray.sync_q1*/D}]
+set core_side_firsts [get_pins {u_slot*.u_rx_fifo*.u_sync_write_gray.sync_q1*/D u_slot*.u_tx_fifo*.u_sync_read_gray.sync_q1*/D
+  u_slot*.u_cmd_fifo.u_sync_read_gray.sync_q1*/D}]
 
 # The write pointer crosses in Gray code into the reader's synchronizer, bounded
 # to one core period so that at most one bit is in flight.
 set_max_delay 938 -ignore_clock_latency -from $gray_write -to $gray_write_first
 
-# Crossing into a synchronizer, so no hold relation between the clocks.
-set_false_path -hold -from $gray_write -to $gray_write_first
-
 # The read pointer goes back to the writer the same way, with the same bound.
 set_max_delay 938 -ignore_clock_latency -from $gray_read -to $gray_read_first
 
-# Crossing into a synchronizer, so no hold relation between the clocks.
-set_false_path -hold -from $gray_read -to $gray_read_first
+# Pointers from the core into link synchronizers: no hold relation between the
+# clocks. The exceptions name the functional clocks, so that in shift, where
+# both ends run on the shift clock, these paths keep their hold check.
+set_false_path -hold -from $core_clock -to $link_side_firsts
+
+# Pointers from the links into core synchronizers: no hold relation either.
+set_false_path -hold -from $link_clocks -to $core_side_firsts
 
 # LANE FIFO WORDS
 set core_words [get_cells {u_slot*.u_tx_fifo*.memory* u_slot*.u_cmd_fifo.memory*}]

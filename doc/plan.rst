@@ -476,20 +476,48 @@ Clock trees
      - insertion
      - skew
    * - core
-     - pin and test mux at mid-height of the east edge, a buffered trunk westward in the south band
-       on M6 and M7 (double width and spacing), taps driving local trees
+     - pin and test mux at mid-height of the east edge, a feed buffer beside the mux, a buffered
+       trunk west into the south band to a root in the middle of the core registers, four taps
+       along the band, and a local tree under each tap
      - under 350 ps, to match the NoC's leaf latency
      - under 80 ps
    * - link 0, link 1
-     - inside the slot's placement region, from the PHY clock pins through both muxes
+     - inside the slot's placement region, from the PHY clock pins through both muxes and a feed
+       buffer beside the test mux
      - under 420 ps
      - under 80 ps
 
-Both targets hold at SS and FF, over flops, clock gates and SRAM clock pins. The core tree has to
-span the whole 351 um core within its insertion cap, which is why the trunk runs in the south band
-with no cells competing for its tracks. Clock gates (``ICGx1``, test enable from ``scan_en``) stop
-each slot's link logic and its buffer's SRAM clocks while ``CTRL.ENABLE`` is 0 and the slot is out
-of reset. Measured insertion and skew are recorded in runs/.
+Both targets hold at SS, TT and FF. Insertion counts every register, clock gate and SRAM clock pin.
+Skew counts the registers and SRAM clock pins, those behind the clock gates included. A clock gate's
+own clock pin is a node of the tree that arrives ahead of the registers it drives by the gate's delay
+and its branch, so it counts for insertion only. The flops of each glitch-free mux's legs are clocked
+straight from the PHY pins ahead of both muxes and feed only the mux, so they count for neither.
+
+The core trunk is built by hand before the tree builder runs:
+
+- The mux's NAND2 output drives only a feed buffer beside it. A long wire there would slow its
+  rising edge against its falling one and shorten the high phase of the clock. The same holds for
+  each test mux of the link trees.
+- Feed buffers every 100 um or less run from the mux into the south band to the root, which sits
+  at the middle of the span of the core registers (the 0.5% at each end of the span left out).
+- The root drives four taps at equal depth, one in the middle of each quarter of the span, and
+  each register or clock gate goes to the tap of its quarter. The tree builder then grows the
+  local trees and evens out what the wires leave.
+- The trunk nets have a non-default rule on M6 and M7. The kit's width table has no double width
+  on these layers (it steps from 0.032 to 0.16 um), so the trunk takes 0.16 um at 0.064 um
+  spacing, twice the minimum.
+- The trunk and tree cells are SLVT buffers. They are about 1% of the cells and keep the core
+  insertion under its cap.
+
+The SRAMs come off the clock while the trees are built, and each then gets a leaf buffer of its own
+in the band under its pin edge, driven from the level above the nearest leaf of its own clock. It is
+as deep in the tree as the registers around it. Left to the tree builder, the SRAMs would form a
+branch of their own, clocked apart from the registers that feed them.
+
+Clock gates (``ICGx1``, test enable from ``scan_en``) stop each slot's link logic and its buffer's
+SRAM clocks while ``CTRL.ENABLE`` is 0 and the slot is out of reset. Each buffer clock gate is moved
+to the middle of its registers before the tree is built. Measured insertion and skew are recorded
+in runs/.
 
 Power grid
 ----------

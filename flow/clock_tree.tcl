@@ -35,12 +35,13 @@ proc load_terms {net} {
 }
 
 # A clock buffer placed by hand, driving a new net. Placement legalizes it
-# later, and the repairs leave it alone.
+# later, and the repairs leave it alone. The net's name differs from the
+# cell's, since a netlist reader refuses a cell and a net of one name.
 proc clock_buffer {name master x y input_net} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output
@@ -170,6 +171,37 @@ foreach slot {0 1} {
     $iterm connect $net
   }
   set_dont_touch [get_cells $name]
+}
+global_connect
+
+# MUX SYNCHRONIZER CLOCKS
+# The flops of each mux leg are clocked from the PHY pin, ahead of the mux.
+# They get a buffer of their own, so the pin drives the leg's NAND2 and one
+# buffer. The leg itself stays unbuffered, since a buffer there would add
+# duty-cycle distortion ahead of the mux output.
+foreach slot {0 1} {
+  foreach rate {full half} {
+    set port_net [[$block findBTerm phy${slot}_clk_$rate] getNet]
+    set flops {}
+    foreach iterm [load_terms $port_net] {
+      if {[is_register [$iterm getInst]]} {
+        lappend flops $iterm
+      }
+    }
+    lassign [pin_location [lindex $flops 0]] x y
+    set name phy${slot}_${rate}_sync_clock
+    set net [clock_buffer $name BUFx4_ASAP7_75t_SL [microns $x] [microns $y] $port_net]
+    # The mux flops are kept from the repairs, so the hold is lifted while
+    # their clock pins move.
+    foreach iterm $flops {
+      set flop [$iterm getInst]
+      $flop setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $flop setDoNotTouch 1
+    }
+    set_dont_touch [get_cells $name]
+  }
 }
 global_connect
 

@@ -11,18 +11,28 @@ set_wire_rc -clock -layer M5
 # as they are: the tree starts at them.
 buffer_ports -inputs -outputs
 
+# The port buffering leaves out an input whose loads include asynchronous
+# clears (core_rst_n), so such an input gets its buffer here.
+foreach name {core_rst_n phy0_rst_n phy1_rst_n} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+    insert_buffer -net $name -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input_$name -net_name ${name}_buffered
+  }
+}
+
 # Each port buffer stands beside its pin, so the wire outside the buffer is
 # short and the repairs below buffer the long run inside.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    if {![regexp {^(input|output)[0-9]+$|^input_} [$inst getName]]} {
       continue
     }
     set pin [$bterm getBBox]
@@ -32,6 +42,11 @@ foreach bterm [$block getBTerms] {
     set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+
+    # The repairs would otherwise fold a port buffer into the logic behind
+    # it (114 ports lost theirs in run R1).
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
   }
 }
 

@@ -12,8 +12,14 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_
 save_stage 9_detail_route_first
 
 # REPAIR ON EXTRACTED WIRES
-# Setup and hold at both corners, then the nets it changed are routed again.
-repair_routed_timing -setup_margin 2 -hold_margin 2 -extract_args [list -ext_model_file $rules] \
+# The constraints are read again on the extracted wires, so the port budgets
+# count from the routed clock arrivals, as sign-off reads them. The repair
+# extracts in full each round: its quicker reading left 15 ps of hold misses
+# at the ports and SRAM inputs that a full extraction showed (run R1).
+extract_parasitics -ext_model_file $rules
+read_constraints
+set_propagated_clock [all_clocks]
+repair_routed_timing -setup_margin 5 -hold_margin 10 -extract_args [list -ext_model_file $rules -exact] \
   -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 check_supplies 0
 save_stage 9_detail_route

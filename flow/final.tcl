@@ -31,7 +31,10 @@ write_def $results/final.def
 write_verilog $results/final.v
 
 # TIMING
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+# Constraints again after extraction, so the port budgets follow the routed tree.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -exact
+read_constraints
+set_propagated_clock [all_clocks]
 set fh [open $reports/final_summary.rpt w]
 foreach corner {slow fast} {
   foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {

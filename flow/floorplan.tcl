@@ -177,14 +177,20 @@ spread_pins $east $die_width $core_top $core_bottom
 set link_zone 50.0
 set mux_depth 3.5
 set mux_span 2.5
-proc make_region {name cells box} {
+# A region may take several boxes. The link regions leave out the mux boxes,
+# since a cell inside two regions fails the placement check.
+proc make_region {name cells boxes} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  lassign $box x1 y1 x2 y2
-  odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  set room 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set room [expr {$room + ($x2 - $x1) * ($y2 - $y1)}]
+  }
   set group [odb::dbGroup_create $region $name]
   set area 0.0
   foreach inst $cells {
@@ -192,8 +198,8 @@ proc make_region {name cells box} {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
-  set fill [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]
-  puts [format "region %s: %d cells, %.1f um2, %.0f%% of its box" $name [llength $cells] $area $fill]
+  set fill [expr {100.0 * $area / $room}]
+  puts [format "region %s: %d cells, %.1f um2, %.0f%% of its boxes" $name [llength $cells] $area $fill]
   if {$fill > 70.0} {
     error "region $name is $fill% full"
   }
@@ -208,29 +214,34 @@ proc pin_y {name} {
 foreach slot {0 1} {
   set cells [link_domain_cells $slot]
   if {$slot == 0} {
-    set box [list $core_x $core_middle [expr {$core_x + $link_zone}] $core_top]
+    lassign [list $core_middle $core_top] zone_bottom zone_top
   } else {
-    set box [list $core_x $core_bottom [expr {$core_x + $link_zone}] $core_middle]
+    lassign [list $core_bottom $core_middle] zone_bottom zone_top
   }
-  make_region link$slot $cells $box
   set clock_y [expr {([pin_y phy${slot}_clk_full] + [pin_y phy${slot}_clk_half]) / 2}]
+  set mux_bottom [expr {$clock_y - $mux_span}]
+  set mux_top [expr {$clock_y + $mux_span}]
+  set mux_east [expr {$core_x + $mux_depth}]
+  make_region link$slot $cells [list \
+    [list $mux_east $zone_bottom [expr {$core_x + $link_zone}] $zone_top] \
+    [list $core_x $zone_bottom $mux_east $mux_bottom] \
+    [list $core_x $mux_top $mux_east $zone_top]]
   set mux_cells [insts_under [list u_slot$slot.u_clk_mux u_slot$slot.u_test_mux]]
-  make_region mux$slot $mux_cells [list $core_x [expr {$clock_y - $mux_span}] \
-    [expr {$core_x + $mux_depth}] [expr {$clock_y + $mux_span}]]
+  make_region mux$slot $mux_cells [list [list $core_x $mux_bottom $mux_east $mux_top]]
 }
 set clock_y [pin_y core_clk]
 set core_right [expr {$core_x + $core_width}]
-make_region mux_core [insts_under u_core_clk_mux] [list [expr {$core_right - $mux_depth}] \
-  [expr {$clock_y - $mux_span}] $core_right [expr {$clock_y + $mux_span}]]
+make_region mux_core [insts_under u_core_clk_mux] [list [list [expr {$core_right - $mux_depth}] \
+  [expr {$clock_y - $mux_span}] $core_right [expr {$clock_y + $mux_span}]]]
 
 # The mux NAND2 stages are matched pairs: no resizing, and no buffers
-# between the stages.
+# between the stages. Their synchronizer flops keep their size too.
 set mux_cells [insts_under {u_core_clk_mux u_slot*.u_clk_mux u_slot*.u_test_mux}]
 foreach inst $mux_cells {
+  set_dont_touch [$inst getName]
   if {![regexp {^NAND2} [[$inst getMaster] getName]]} {
     continue
   }
-  set_dont_touch [$inst getName]
   set net [output_net $inst]
   set inside 1
   foreach load [$net getITerms] {

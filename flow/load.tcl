@@ -114,7 +114,8 @@ proc output_net {inst} {
 # The legalizer keeps cells out of a region unless they belong to it, so a
 # buffer that the port, tree or timing repairs add joins a link region when
 # everything it drives is in that region or is one of its PHY pins. Chains
-# join pass by pass, from their loads back.
+# join pass by pass, from their loads back. Port buffers stay beside their
+# pins, so a scan input's buffer is not drawn to the link chain it feeds.
 proc join_link_regions {} {
   set block [ord::get_db_block]
   foreach slot {0 1} {
@@ -135,6 +136,16 @@ proc join_link_regions {} {
         }
         set loads 0
         set inside 1
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            foreach bterm [$net getBTerms] {
+              if {![string match phy${slot}_* [$bterm getName]]} {
+                set inside 0
+              }
+            }
+          }
+        }
         foreach iterm [$inst getITerms] {
           if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue

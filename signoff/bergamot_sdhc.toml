@@ -28,6 +28,77 @@ model = ["models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awsize", "m_axi_awburst", "m_axi_awcache", "m_axi_awprot", "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
+reason = "every burst is INCR of 16-byte beats with fixed cache and protection attributes, as doc/interface.rst gives them"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_bresp[0]", "m_axi_rresp[0]"]
+reason = "SLVERR and DECERR both set bit 1, which is all the master reads; the block makes no exclusive access, so EXOKAY never comes"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_regs.enable_q",
+  "u_regs.full_duplex_q",
+  "u_regs.rate_full_q",
+  "u_slot*.u_rx_fifo*.read_gray",
+  "u_slot*.u_rx_fifo*.write_gray",
+  "u_slot*.u_tx_fifo*.read_gray",
+  "u_slot*.u_tx_fifo*.write_gray",
+  "u_slot0.u_cmd_fifo.read_gray",
+  "u_slot0.u_cmd_fifo.write_gray",
+  "u_slot0.u_link_core.abort_req",
+  "u_slot0.u_link_core.rx_grant_req",
+  "u_slot0.u_link_phy.abort_ack",
+  "u_slot0.u_link_phy.err_bad_symbol_toggle",
+  "u_slot0.u_link_phy.err_rx_overflow_toggle",
+  "u_slot0.u_link_phy.err_unexpected_toggle",
+  "u_slot0.u_link_phy.owns",
+  "u_slot0.u_link_phy.tx_window_gray",
+  "u_slot1.u_cmd_fifo.read_gray",
+  "u_slot1.u_cmd_fifo.write_gray",
+  "u_slot1.u_link_core.abort_req",
+  "u_slot1.u_link_core.rx_grant_req",
+  "u_slot1.u_link_phy.abort_ack",
+  "u_slot1.u_link_phy.err_bad_symbol_toggle",
+  "u_slot1.u_link_phy.err_rx_overflow_toggle",
+  "u_slot1.u_link_phy.err_unexpected_toggle",
+  "u_slot1.u_link_phy.owns",
+  "u_slot1.u_link_phy.tx_window_gray",
+]
+reason = "control levels, toggles and Gray-coded pointers and window counts, each bit into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_slot*.u_tx_fifo*.memory", "u_slot*.u_cmd_fifo.memory", "u_slot*.u_rx_fifo*.memory"]
+reason = "lane and command FIFO words, read only once the write pointer has passed the reader's synchronizer, so a word is still when it is read"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst.sync_q1", "u_core_rst.sync_q2", "u_slot*.u_link_rst.sync_q*", "rst_east_pipe", "rst_west_pipe",
+  "u_slot*.link_rst", "u_slot*.u_sync_link_down.sync_q1"]
+modes = ["func_full", "func_half"]
+reason = "asserted through the reset synchronizers' asynchronous clear and released on their second stage; the pipelines behind them are further stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["phy0_rst_n", "phy1_rst_n"]
+to = ["u_slot*.u_link_rst.sync_q*", "u_slot*.link_rst", "u_slot*.u_sync_link_down.sync_q1"]
+modes = ["func_full", "func_half"]
+reason = "each PHY reset is asserted through its link reset synchronizer's clear and released on its second stage"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_slot0.u_link_rst.sync_q2", "u_slot1.u_link_rst.sync_q2"]
+modes = ["func_full", "func_half"]
+reason = "a link reset read in the core through the two-flop link-down synchronizer"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
