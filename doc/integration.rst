@@ -163,7 +163,7 @@ Test
   clock of the block then comes from ``scan_clk`` through its test mux, and the reset synchronizers
   are bypassed. The resets then act directly.
 - There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 5 are in the core
-  domain, with 1,713 flops each at the current placement, and chains 6 and 7 in the link domains of
+  domain, with 1,720 or 1,721 flops each in the final layout, and chains 6 and 7 in the link domains of
   slot 0 and slot 1, with 520 each. Each chain inverts at every flop. The reset synchronizers, the
   glitch-free mux flops and the synchronizers (278 flops) are not on the chains.
 - In functional use ``test_mode`` and ``scan_en`` must be held at 0. ``scan_en`` is also the test
@@ -174,32 +174,49 @@ Test
 Hand-off views
 --------------
 
-All views are produced by the flow from the signed-off database and are not in the repository.
+``make views`` writes every view from the final database into ``build/views/``. ``make gds`` writes
+the GDS. None of them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - per
-     - status
+     - files
+     - notes
    * - GDS
-     - block
-     - to be produced by the flow
+     - ``build/pnr/final.gds``
+     - the SRAMs have no layout in the kit and stay as empty cells with their names
    * - LEF abstract
-     - block
-     - to be produced by the flow
-   * - Liberty timing model
-     - mode (``func_full``, ``func_half``, ``scan_shift``) and corner (SS, TT, FF)
-     - to be produced by the flow
-   * - netlist, scan chains stitched
-     - block
-     - to be produced by the flow
-   * - SPEF
-     - corner
-     - to be produced by the flow
-   * - SDC
-     - mode (``func_full``, ``func_half``, ``scan_shift``)
-     - to be produced by the flow, from ``constraints/``
+     - ``bergamot_sdhc.lef``
+     - pins on M4 and M6 at the west and east edges, supply pins on M9
+   * - timing models
+     - ``bergamot_sdhc_MODE_CORNER.lib``
+     - one for each of ``func_full``, ``func_half`` and ``scan_shift`` at ``ss``, ``tt`` and ``ff``
+   * - netlists
+     - ``bergamot_sdhc.v``, ``bergamot_sdhc.pg.v``
+     - the first without taps, fill and decaps, for timing and simulation; the second with every
+       cell and its supplies, for LVS
+   * - parasitics
+     - ``bergamot_sdhc_CORNER.spef``
+     - one extraction written for each corner, since the kit has one set of RC rules; the corners
+       differ in their cell libraries only
+   * - constraints
+     - ``bergamot_sdhc_MODE.sdc``
+     - each mode's constraints as the block was timed, written at SS after the clock tree, times in
+       ps and capacitances in fF
+
+Notes for the top level:
+
+- The models contain the block's own derates (5%, and 10% on paths through the SRAMs). The top
+  must not derate the model cell again.
+- The models carry no case analysis. In the functional modes the top must hold ``test_mode`` and
+  ``scan_en`` at 0 and must not time ``scan_out``. The models still have the ``scan_out`` arcs that
+  the block's constraints cut in those modes, because the model writer drops exceptions with
+  ``-through`` and ``-to``. That makes them tighter, never looser.
+- The models are written from the mode constraints without the input driving cell, so the top's
+  own drivers are counted once.
+- The constraints name their reference pins for the port budgets at SS. At TT and FF the sign-off
+  picks its own, so the top should take the port budgets from the table in ``doc/interface.rst``.
 
 The Liberty models and the SDC of ``func_half`` also cover slots running at different rates, since
 the slots share no timed paths. Figures that rest on the SRAM macros' typical-only models are

@@ -231,11 +231,13 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 40
 
 # SRAMS ON THE LEAVES
-# Each SRAM gets a leaf buffer of its own beside its clock pin, driven from
-# the level above the nearest leaf of its own clock (the gated buffer clock
-# for the data banks, the core trunk for the descriptor store). It is then as
-# deep in the tree as the registers around it. It stands in the band under
-# the macro's pin edge, since the channels between the macros hold no cells.
+# Each SRAM gets a leaf buffer of its own, driven from two levels above the
+# nearest leaf of its own clock (the gated buffer clock for the data banks,
+# the core trunk for the descriptor store). It stands in the band under the
+# macro's pin edge, since the channels between the macros hold no cells, and
+# its 40 um wire up to the pin and the pin's load make up the level it skips.
+# Driven from one level above, the SRAM pins came 40 ps after the registers
+# and over the 350 ps cap at SS (run R2).
 proc tree_source {net} {
   while {1} {
     set driver [net_driver $net]
@@ -281,6 +283,10 @@ foreach {pin net} [join $sram_pins] {
   }
   set leaf_driver [[net_driver $best] getInst]
   set parent [[$leaf_driver findITerm A] getNet]
+  set parent_driver [net_driver $parent]
+  if {$parent_driver ne "" && [is_buffer [$parent_driver getInst]]} {
+    set parent [[[$parent_driver getInst] findITerm A] getNet]
+  }
   set macro [$pin getInst]
   set box [$macro getBBox]
   set pin_x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + 2 * $row_height : [$box xMin] - 2 * $row_height}]

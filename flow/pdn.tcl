@@ -10,8 +10,8 @@ set_voltage_domain -power VDD -ground VSS
 # FEED POINTS
 # The block is fed at points 50 um apart along the middle of the strip, rails
 # alternating, centred on the core and at least 10 um inside it. M9 straps come
-# in pairs every 20 um, VDD on the first point and VSS 10 um on, so every point
-# lands on its rail.
+# in pairs every 20 um, VDD centred on the first point and VSS 10 um on, so
+# every point lands in the middle of a strap of its rail.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -22,8 +22,8 @@ set feed_pitch 50.0
 set feeds [expr {int(($core_width - 20.0) / $feed_pitch) + 1}]
 set first_feed [expr {($core_width - $feed_pitch * ($feeds - 1)) / 2.0}]
 set strap_pitch 20.0
-set strap_width 2.0
-set strap_spacing 8.0
+set strap_width 7.0
+set strap_spacing 3.0
 foreach net {VDD VSS} {
   set points($net) {}
 }
@@ -45,22 +45,23 @@ foreach net {VDD VSS} {
 close $sources
 
 # CORE GRID
-# Sized for a static drop under 3% per rail with 30 mW in the SRAMs and up
-# to 20 mW of logic, fed only at the points above.
+# Sized for a static drop under 3% per rail with 30 mW in the SRAMs and about
+# 50 mW of logic, fed only at the points above. M8 and M9 are 0.4 ohm a
+# square, so each rail's current spreads from its point on a wide M9 strap
+# and runs east and west on wide M8 straps (run R2).
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.12 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
-# Straps of 1 um and wider need 1 um to their neighbours on M8.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+# Straps of 1 um and wider need 1 um to their neighbours on M8, and 2 um is
+# the widest that M8 takes.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 # The offset places the centre of a VSS strap, with VDD one spacing and
 # width further east.
 set strap_offset [expr {fmod($first_feed - $strap_width - $strap_spacing + 2 * $strap_pitch, $strap_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
-add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
-  -offset [expr {fmod($strap_offset + 5.0, $strap_pitch)}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

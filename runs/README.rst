@@ -101,6 +101,40 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - n/a
      - mutants 93% and 90% caught
 
-No run has built a clock tree or routed yet, so no DRC count, extracted timing,
-fast-corner hold or sign-off figure exists. Records of the runs that decided
-something are in this folder.
+   * - W1
+     - b958143 and a first clock tree
+     - netlist switch test on P5 and on a clock-tree database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mux output 3.2028 ns at least; test mux output 3.1809 ns at SS (fail)
+   * - R1
+     - c46bd6e
+     - routed, GDS, whole sign-off
+     - +31.0
+     - 0
+     - -61.0 (scan_shift, SS)
+     - 177
+     - 0
+     - 24,830
+     - 48,194
+   * - R2
+     - f087fd0
+     - routed, GDS, whole sign-off
+     - +33.4
+     - 0
+     - +10.6 (FF)
+     - 112
+     - 0
+     - 24,830
+     - 49,180
+
+From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
+modes. Overflow is the global route stage's last count of tracks over capacity, where each
+layer's capacity is taken at 75% (its layer adjustment of 0.25); the edges over it all had free
+tracks, and the detailed router ended each of these runs without a violation. DRC is the
+router's own check and sign-off's deck. Records of the runs that decided something are in this folder, and
+``signoff.csv`` holds the figures that sign-off's record check compares against.
