@@ -3,8 +3,8 @@ POPPY ?= poppy
 .PHONY: scan-sim scan-sim-cases sim-x-cases
 
 # SCAN SHIFT SIMULATION
-SCAN_NETLIST ?= $(BUILD)/pnr/6_detail_place.v
-SCAN_CHAINS ?= $(BUILD)/pnr/reports/scan_chains.rpt
+SCAN_NETLIST ?= $(PNR_DIR)/6_detail_place.v
+SCAN_CHAINS ?= $(REPORTS_DIR)/scan_chains.rpt
 SCAN_SIM_DIR ?= $(BUILD)/scan_sim
 SCAN_SIM_SEED ?= 1
 SCAN_SIM_TIMEOUT ?= 900
