@@ -124,9 +124,10 @@ ci-flow: $(PNR_DIR)/5_global_place.odb check-floorplan-cases
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off's function checks run first, then the
 # flow through detailed placement with the floorplan, scan-timing and
-# equivalence checks on the placed design, then sign-off's early run on it.
+# equivalence checks on the placed design, then sign-off's early run on it,
+# then the project's own checks on their bad cases.
 SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT := $(BUILD)/signoff
 
 ci: ci-function ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \

@@ -51,6 +51,12 @@ sequence is needed. Each may be asserted alone.
   finished (reads drained and dropped, writes completed with ``m_axi_wstrb`` zero), and the other
   slot and the configuration port keep working.
 
+At power-up, hold each reset asserted for at least 100 ns with both PHY clocks of each slot
+running. The flops of each glitch-free mux have no reset and settle within two cycles of each of
+their word clocks (39 ns at 78 MHz). Until then the mux output can carry short pulses, and a link
+reset synchronizer released during them can start from an unknown state. The netlist switch test
+holds the resets for 100 core clocks for this reason.
+
 Software sequences
 ------------------
 

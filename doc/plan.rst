@@ -374,19 +374,31 @@ Floorplan
 Outline
 ~~~~~~~
 
-The floorplan step sizes the core from the synthesized netlist, with the area that the scan swap
-adds, at 53% starting utilization and 5:1.
+The outline is fixed at RTL freeze, from the frozen netlist (RTL of commit 5361b46, lane FIFO depth
+16), at 5:1 and 53% starting utilization. Sign-off holds the layout to it as goals on the die and
+core figures.
 
-- The netlist placed in run P3 has 41,029 cells at depth 16, 11,596 of them registers. At the
-  floorplan its cells take 6,289 um2, swapping 11,318 flops to scan flops adds 825 um2 and the
-  nine macros take 5,979 um2, 13,093 um2 in all.
-- The core is 351.00 x 70.20 um (260 rows), 24,640 um2, at 53.14%. The row count is chosen so
-  that the north edge of the core lies on the M4 track pitch on which the SRAM pins sit, and the
-  south margin takes up the difference. With margins of 2.7 um east and west the die is
-  356.40 x 71.55 um.
-- Detailed placement in run P3 holds 44,193 cells and 1,906 taps (1,060 tap cells and 846
-  endcaps) before the clock trees. The trees, hold buffers and repair are expected to add 8 to
-  15%.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 357.75 x 71.55 um
+   * - core
+     - 352.35 x 70.47 um (261 rows of 0.27 um), 24,830 um2, 5.0:1
+   * - core margins
+     - 2.7 um west and east, 0.81 um south and 0.27 um north
+   * - starting utilization
+     - 52.83%: the synthesized cells after the scan swap and the nine macros (5,979 um2) over the
+       core
+
+- Synthesis gives 41,018 cells, 11,642 of them registers. The scan swap turns 11,364 of these
+  into scan flops, and the floorplan step counts cells and macros at 13,118 um2.
+- The row count puts the north edge of the core on the M4 track pitch of the SRAM pins, and the
+  south margin takes up the difference.
+- Detailed placement holds 44,715 cells and 1,914 taps (run P5). Port buffers, the trees, hold
+  buffers and repair bring the routed layout to about 50,000 cells and 56% of the core.
 
 Zones
 ~~~~~
@@ -773,10 +785,10 @@ All targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold checks also at FF.
      - sign-off port budgets
    * - core clock tree
      - insertion under 350 ps, skew under 80 ps
-     - clock tree reports, sign-off
+     - clock tree check at SS, TT and FF
    * - word clock trees
      - insertion under 420 ps through the mux, skew under 80 ps
-     - clock tree reports, sign-off
+     - clock tree check at SS, TT and FF
    * - grant latency, full duplex, no contention
      - at most 8 word clocks
      - bench run latency (``grant_latency_clocks``)
@@ -788,16 +800,16 @@ All targets hold at SS, 0.63 V, 100 C with 5% OCV, and hold checks also at FF.
      - elaboration check, depth-8 bench build
    * - glitch-free mux switch
      - no output pulse under 3.2 ns, both directions, both sources running
-     - netlist switch test
+     - netlist switch test at SS, TT and FF
    * - crossings
      - nothing timed between a mux's two sources except its select synchronizers
-     - per-mode timing and crossing check
+     - mux isolation check in each mode, sign-off crossing check
    * - SLVT share
      - at most 25% of cells
-     - cell count after routing
+     - share check on the routed layout
    * - outline
      - 5:1, starting utilization 53%, fixed at RTL freeze
-     - floorplan check
+     - floorplan check, sign-off goals on the die and core
    * - layers
      - M1 to M7 signals, M8 and M9 power
      - routing and grid checks

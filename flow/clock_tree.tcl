@@ -117,10 +117,13 @@ set mux_y [microns $mux_y]
 set root_x [expr {$span_west + $span / 2.0}]
 
 # Feed buffers: the first beside the mux, whose NAND2 output drives only it,
-# then one every 100 um or less along the way to the root.
+# then one every 200 um or less along the way to the root. On the trunk's
+# wide wires 200 um cost about 6 ps, a buffer stage about 25 ps at SS, and
+# with a second feed the core insertion reached 358 ps against 350 (run R4).
 set reach [expr {abs($mux_x - $root_x) + abs($mux_y - $trunk_y)}]
-set hops [expr {int(ceil($reach / 100.0))}]
+set hops [expr {int(ceil($reach / 200.0))}]
 set net [clock_buffer core_trunk_feed0 $trunk_cell [expr {$mux_x - 2.0}] $mux_y $mux_output]
+[$block findGroup mux_core] addInst [$block findInst core_trunk_feed0]
 set trunk_cells [list core_trunk_feed0]
 for {set hop 1} {$hop < $hops} {incr hop} {
   set share [expr {$hop / double($hops)}]
@@ -171,6 +174,11 @@ foreach slot {0 1} {
     $iterm connect $net
   }
   set_dont_touch [get_cells $name]
+
+  # The feed joins the mux's region, since the legalizer keeps other cells
+  # out of it: left outside, it stood 46 um from the NAND2 and cut the high
+  # phase to 3.195 ns at SS (run R3).
+  [$block findGroup mux$slot] addInst [$block findInst $name]
 }
 global_connect
 
@@ -201,6 +209,7 @@ foreach slot {0 1} {
       $flop setDoNotTouch 1
     }
     set_dont_touch [get_cells $name]
+    [$block findGroup mux$slot] addInst [$block findInst $name]
   }
 }
 global_connect
@@ -210,9 +219,10 @@ global_connect
 # the taps as built, and balances the gated branches against the rest. The
 # PHY clock nets into the glitch-free muxes, and the legs inside them, get no
 # buffer, because a buffer there would add duty-cycle distortion ahead of the
-# mux output. No inverters, so every leaf keeps the clock's phase for the
+# mux output. The core clock pin drives its test mux a micron away, so its
+# net gets no buffer either. No inverters, so every leaf keeps the clock's phase for the
 # SRAMs that join it.
-set mux_nets {}
+set mux_nets {core_clk}
 foreach slot {0 1} {
   foreach rate {full half} {
     lappend mux_nets phy${slot}_clk_$rate
@@ -233,7 +243,8 @@ clock_tree_synthesis \
 # SRAMS ON THE LEAVES
 # Each SRAM gets a leaf buffer of its own, driven from two levels above the
 # nearest leaf of its own clock (the gated buffer clock for the data banks,
-# the core trunk for the descriptor store). It stands in the band under the
+# the core trunk for the descriptor store), but never from a clock gate's own
+# output, whose one-fold drive would slow the whole gated tree. It stands in the band under the
 # macro's pin edge, since the channels between the macros hold no cells, and
 # its 40 um wire up to the pin and the pin's load make up the level it skips.
 # Driven from one level above, the SRAM pins came 40 ps after the registers
@@ -285,7 +296,11 @@ foreach {pin net} [join $sram_pins] {
   set parent [[$leaf_driver findITerm A] getNet]
   set parent_driver [net_driver $parent]
   if {$parent_driver ne "" && [is_buffer [$parent_driver getInst]]} {
-    set parent [[[$parent_driver getInst] findITerm A] getNet]
+    set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+    set grandparent_driver [net_driver $grandparent]
+    if {$grandparent_driver ne "" && [is_buffer [$grandparent_driver getInst]]} {
+      set parent $grandparent
+    }
   }
   set macro [$pin getInst]
   set box [$macro getBBox]
@@ -312,6 +327,18 @@ repair_timing -hold -hold_margin 10
 join_link_regions
 detailed_placement
 check_placement -verbose -report_file_name $reports/clock_tree_placement.rpt
+
+# Each mux's feed must stay beside its NAND2.
+foreach {feed nand} {link0_feed u_slot0.u_test_mux.u_nand_out link1_feed u_slot1.u_test_mux.u_nand_out
+    core_trunk_feed0 u_core_clk_mux.u_nand_out} {
+  lassign [[$block findInst $feed] getLocation] feed_x feed_y
+  lassign [[lindex [insts_under $nand] 0] getLocation] nand_x nand_y
+  set gap [expr {(abs($feed_x - $nand_x) + abs($feed_y - $nand_y)) / double($dbu)}]
+  puts [format "%s stands %.1f um from %s" $feed $gap $nand]
+  if {$gap > 4.0} {
+    error "$feed stands $gap um from its NAND2"
+  }
+}
 check_macros
 check_supplies 0
 

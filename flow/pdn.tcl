@@ -10,8 +10,9 @@ set_voltage_domain -power VDD -ground VSS
 # FEED POINTS
 # The block is fed at points 50 um apart along the middle of the strip, rails
 # alternating, centred on the core and at least 10 um inside it. M9 straps come
-# in pairs every 20 um, VDD centred on the first point and VSS 10 um on, so
-# every point lands in the middle of a strap of its rail.
+# in bundles of three every 20 um, a VDD bundle centred on the first point and
+# a VSS bundle 10 um on, so every point lands in the middle of a bundle of its
+# rail.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -22,8 +23,9 @@ set feed_pitch 50.0
 set feeds [expr {int(($core_width - 20.0) / $feed_pitch) + 1}]
 set first_feed [expr {($core_width - $feed_pitch * ($feeds - 1)) / 2.0}]
 set strap_pitch 20.0
-set strap_width 7.0
-set strap_spacing 3.0
+set strap_width 2.0
+set strap_spacing 8.0
+set bundle_step 3.333
 foreach net {VDD VSS} {
   set points($net) {}
 }
@@ -47,8 +49,10 @@ close $sources
 # CORE GRID
 # Sized for a static drop under 3% per rail with 30 mW in the SRAMs and about
 # 50 mW of logic, fed only at the points above. M8 and M9 are 0.4 ohm a
-# square, so each rail's current spreads from its point on a wide M9 strap
-# and runs east and west on wide M8 straps (run R2).
+# square, so each rail's current spreads from its point over a bundle of M9
+# straps and runs east and west on wide M8 straps (run R2). M9 takes no strap
+# over 2 um (run R3), so a bundle of three 2 um straps stands in for a wide
+# one.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -77,6 +81,56 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} -halo 
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# M9 BUNDLES
+# The grid generator draws no second strap of a net within 2 um of another,
+# so the outer straps of each bundle are copies of the middle one with its
+# vias down to M8, one bundle step to either side. They land on the same M8
+# straps.
+set step [expr {round($bundle_step * $dbu)}]
+set m9 [[ord::get_db_tech] findLayer M9]
+foreach net {VDD VSS} {
+  set straps {}
+  set vias {}
+  set m8_ends {}
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getTopLayer] getName] eq "M9"} {
+          lappend vias [list $wire $via {*}[$box getViaXY]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "M9"} {
+        lappend straps [list $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[[$box getTechLayer] getName] eq "M8"} {
+        lappend m8_ends [$box xMin] [$box xMax]
+      }
+    }
+  }
+
+  # A copy goes only where the M8 straps reach under it.
+  set m8_west [tcl::mathfunc::min {*}$m8_ends]
+  set m8_east [tcl::mathfunc::max {*}$m8_ends]
+  foreach shift [list [expr {-$step}] $step] {
+    foreach strap $straps {
+      lassign $strap wire x1 y1 x2 y2
+      if {$x1 + $shift >= $m8_west && $x2 + $shift <= $m8_east} {
+        odb::dbSBox_create $wire $m9 [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2 STRIPE
+      }
+    }
+    foreach entry $vias {
+      lassign $entry wire via x y
+      set half [expr {$strap_width * $dbu / 2}]
+      if {$x + $shift - $half >= $m8_west && $x + $shift + $half <= $m8_east} {
+        odb::dbSBox_create $wire $via [expr {$x + $shift}] $y STRIPE
+      }
+    }
+  }
+  puts "$net: [llength $straps] M9 straps and [llength $vias] vias to M8, each copied to both sides"
+}
 
 # Every feed point must land on an M9 strap of its own rail.
 foreach net {VDD VSS} {

@@ -114,3 +114,26 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 sources.VDD = [["M9", 28.875, 36.045], ["M9", 128.875, 36.045], ["M9", 228.875, 36.045], ["M9", 328.875, 36.045]]
 sources.VSS = [["M9", 78.875, 36.045], ["M9", 178.875, 36.045], ["M9", 278.875, 36.045]]
+
+# OUTLINE
+# Fixed at RTL freeze from the frozen netlist: 5:1 at 53% starting utilization
+# (doc/plan.rst, Floorplan).
+[[goal]]
+figure = "die_width_um"
+min = 357.74
+max = 357.76
+
+[[goal]]
+figure = "die_height_um"
+min = 71.54
+max = 71.56
+
+[[goal]]
+figure = "core_width_um"
+min = 352.34
+max = 352.36
+
+[[goal]]
+figure = "core_height_um"
+min = 70.46
+max = 70.48

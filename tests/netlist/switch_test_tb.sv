@@ -421,7 +421,10 @@ module switch_test_tb;
   initial begin
     logic [31:0] id;
 
-    repeat (20) @(posedge core_clk);
+    // Hold the resets for 100 core clocks (94 ns). The mux leg flops have no reset and settle
+    // within two cycles of each word clock (39 ns) once the select is defined. A link reset
+    // released while the mux output is still X clocks X into the link and on into the slot.
+    repeat (100) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1;
     phy0_rst_n = 1;
