@@ -536,10 +536,10 @@ Power grid
 
 The grid has VDD and VSS only. The SoC feeds the block from bump sites on its M9 straps, which we
 model as sign-off sources every 50 um along the mid-line of the core, alternating between the rails,
-centred on the core and at least 10 um inside it. The 351 um core has seven such points, four on
-VDD and three on VSS, at x = 28.2 um and every 50 um after it, y = 36.18 um, so each rail is fed at
-100 um intervals. The M9 straps are placed so that
-every feed point lands on a strap of its own rail, and the grid step fails otherwise.
+centred on the core and at least 10 um inside it. The 352.35 um core has seven such points, four on
+VDD and three on VSS, at x = 28.875 um and every 50 um after it, y = 36.045 um, so each rail is fed
+at 100 um intervals. Sign-off takes each point as a 2 x 2 um source on M9. Every feed point lies in
+the middle of a bundle of M9 straps of its own rail, and the grid step fails otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -551,12 +551,13 @@ every feed point lands on a strap of its own rail, and the grid step fails other
      - use
    * - M9
      - vertical
-     - two 2 um straps 5 um apart in every 20 um, the VDD pair 10 um from the VSS pair
+     - a bundle of three 2 um straps 3.33 um apart in every 20 um, the VDD bundle 10 um from the
+       VSS bundle
      - the block's supply pins, the feed points
    * - M8
      - horizontal
-     - 2 um every 5 um
-     - mesh under M9
+     - 2 um every 6 um
+     - carries each rail east and west between its feed points
    * - M7, M6
      - vertical, horizontal
      - 0.544 um every 5.4 um
@@ -572,42 +573,41 @@ every feed point lands on a strap of its own rail, and the grid step fails other
 
 Signals stay on M2 to M7. The via cuts between M6 and M7 are at a 0.078 um pitch, because the
 default pitch breaks the cut spacing rule, and those between M8 and M9 at 0.114 um, because the
-default breaks the GDS's wire rules. The macros keep a 2 um halo, and their M4 supply bars connect
-to the M5 straps that cross them. At 5.4 um, at least three M5 straps of each rail cross each
-16.72 um macro.
+default breaks the GDS's wire rules. M8 straps of 1 um and wider need 1 um of spacing, and 2 um is
+the widest that M8 takes. The kit's deck allows no M9 shape wider than 2 um either, which its LEF
+does not state. The grid generator draws the middle strap of each bundle, and the flow copies it
+with its vias down to M8 to either side, because the generator refuses a second strap of a net that
+close. The macros keep a 2 um halo, and their M4 supply bars connect to the M5 straps that cross
+them. At 5.4 um, at least three M5 straps of each rail cross each 16.72 um macro.
 
-The static drop may be at most 3% of the supply on each rail, 18.9 mV at 0.63 V. We size the grid
-as follows.
-
-- Power. The eight 256x64 macros take 3.5 mW each and the 128x64 takes 2 mW, 30 mW in all. We
-  size the logic at 20 mW, well above what the flow's analysis reports at default activity. The
-  sum, 50 mW, is about 79 mA per rail at 0.63 V.
-- Feed points. A VSS point serves up to a third of its rail, about 26 mA, and a VDD point less.
-- First cut. A hand estimate of the drop as 26 mA spreads out from one feed point through the top
-  mesh gives about 21 mV, above the budget.
-- Analysis. The placement flow's analysis of the grid as built gives the figures below. The kit
-  gives M8 and M9 no resistance, and the analysis takes M7's sheet value for both.
+The static drop may be at most 3% of the supply on each rail. Sign-off reads it at the typical
+corner (0.7 V, so 21 mV) with M8 and M9 at 0.4 ohm a square and the workload's activity, and adds
+the specification's 3.5 mW for each 256x64 macro and 2 mW for the 128x64 to what the macros'
+Liberty views give: 57 mW in the SRAMs and 77 mW in all. Most of the drop sits between a feed
+point and the straps around it, because a single 2 um strap spreads a point's current poorly.
 
 .. list-table::
    :header-rows: 1
 
-   * - logic power
+   * - M9 per rail in each 20 um
      - VDD drop
      - VSS drop
-     - source
-   * - 2.2 mW (default activity)
-     - 1.79%
-     - 1.88%
-     - run P3
-   * - 20 mW
-     - 2.14%
-     - 2.42%
-     - placement flow
+     - run
+   * - two 2 um straps 5 um apart, M8 1.6 um every 5.2 um
+     - 3.08%
+     - 4.74%
+     - R2
+   * - one 7 um strap, M8 2 um every 6 um (breaks the M9 width rule)
+     - 1.80%
+     - 1.77%
+     - R3
+   * - three 2 um straps 3.33 um apart, M8 2 um every 6 um
+     - 2.69%
+     - 2.90%
+     - R5
 
-All four figures are estimates at 0.63 V from the placement flow, with typical-only SRAM views,
-and the hand estimate and the analysis disagree. The sign-off drop check on the routed design
-decides. If the margin goes, the first remedy is more feed points per bump site, which the SoC
-team must agree to.
+The margin on VSS is 0.1 point. If the SoC can land each bump on more than one strap of its bundle,
+the drop falls towards the R3 figure.
 
 Scan
 ----

@@ -131,6 +131,36 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 49,180
+   * - R3
+     - 1cc46d8
+     - routed, GDS, whole sign-off
+     - +18.9
+     - 0
+     - +11.0 (FF)
+     - not read
+     - 33 (M9 width)
+     - 24,830
+     - 49,821
+   * - R4
+     - cc33f1f, grid only
+     - routed, GDS, whole sign-off (PASS)
+     - +16.5
+     - 0
+     - +10.8 (FF)
+     - not read
+     - 0
+     - 24,830
+     - 49,174
+   * - R5
+     - cc33f1f
+     - routed, GDS, whole sign-off (PASS) and own checks
+     - +41.3
+     - 0
+     - +11.0 (FF)
+     - 158
+     - 0
+     - 24,830
+     - 49,206
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each
