@@ -45,25 +45,24 @@ endef
 scan-sim: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BENCH) $(SCAN_SIM_SDF) $(SCAN_SIM_CELLS)
 	@$(call scan_shift_run,$(SCAN_NETLIST),$(SCAN_SIM_DIR)/shift)
 
-# The case feeds the second flop of chain 3 from scan_in[3], so the chain
-# must come out one flop short, with the other polarity.
-SCAN_SIM_CASE := tests/cases/scan_chain3_hop_skipped.sed
-SCAN_SIM_CASE_DIR := $(SCAN_SIM_DIR)/cases/chain3_hop_skipped
+# The case feeds one AXI skid flop from scan_in[3], which cuts the chain that
+# holds it. Which chain that is depends on the placement, so any chain that
+# no longer carries its pattern is the expected refusal.
+SCAN_SIM_CASE := tests/cases/scan_chain_cut_at_skid_flop.sed
+SCAN_SIM_CASE_DIR := $(SCAN_SIM_DIR)/cases/chain_cut
 
 scan-sim-cases: $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_SIM_BENCH) $(SCAN_SIM_SDF) $(SCAN_SIM_CELLS) $(SCAN_SIM_CASE)
 	@mkdir -p $(SCAN_SIM_CASE_DIR)
 	@sed -f $(SCAN_SIM_CASE) $(SCAN_NETLIST) > $(SCAN_SIM_CASE_DIR)/netlist.v
 	@if cmp -s $(SCAN_NETLIST) $(SCAN_SIM_CASE_DIR)/netlist.v; then \
 	  echo "$(SCAN_SIM_CASE) changed nothing in $(SCAN_NETLIST)"; exit 1; fi
-	@length=$$(awk '$$1 == 3 {print $$2}' $(SCAN_CHAINS)); \
-	polarity() { if [ $$(($$1 % 2)) -eq 1 ]; then echo inverted; else echo "not inverted"; fi; }; \
-	expected="chain 3: the pattern arrives after $$((length - 1)) clocks $$(polarity $$((length - 1))), expected $$length clocks $$(polarity $$length)"; \
-	if ( $(call scan_shift_run,$(SCAN_SIM_CASE_DIR)/netlist.v,$(SCAN_SIM_CASE_DIR)) ); then \
+	@if ( $(call scan_shift_run,$(SCAN_SIM_CASE_DIR)/netlist.v,$(SCAN_SIM_CASE_DIR)) ); then \
 	  echo "the broken chain was not refused"; exit 1; \
-	elif grep -qF "$$expected" $(SCAN_SIM_CASE_DIR)/shift.log; then \
+	elif grep -q "^SCAN FAIL" $(SCAN_SIM_CASE_DIR)/shift.log && \
+	    grep -qE "ERROR: .*chain [0-7]: .*(pattern arrives|expected)" $(SCAN_SIM_CASE_DIR)/shift.log; then \
 	  echo "broken chain refused as expected"; \
 	else \
-	  echo "the broken chain was refused, but not with: $$expected"; exit 1; fi
+	  echo "the broken chain was refused, but not for a chain's pattern"; exit 1; fi
 
 # FOUR-STATE CHECKS, BAD CASES
 # Each case drops one reset from a copy of an RTL file, and sim-x must then
