@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and worked from the
 requirements and the plan alone. Each finding came with a failing case and was checked against the
 plan and the kit's files before the plan was changed. A second review of the revised plan found four
-more cases. Bench runs are named as in the testbench (``workload``, ``latency``, ``halfrate``,
+more cases. A third review took the sections that the layout work changed (outline, clock trees,
+power grid, the power-up reset rule and the hand-off views) and found eight. Bench runs are named as in the testbench (``workload``, ``latency``, ``halfrate``,
 ``rates``, ``corerst``, ``phy0rst``, ``phy1rst``, ``errors``, ``collide``, ``reads``, ``abort``,
 ``regs``, ``unknowns``).
 
@@ -166,3 +167,72 @@ Second review
        and the abort handshake drops the staged window and any pending grant.
      - run ``abort`` (card stops granting, stop command in the data phase, abort), run ``regs``
        (CMD_OPEN and CMD in a data phase), link core unit testbench
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The plan put a core feed buffer every 100 um. The root is 171 um from the mux, so two feeds,
+       one stage (25 ps at SS) more than was built; run R4 had that trunk and reached 358 ps against
+       350.
+     - high
+     - One feed beside the mux, then one per 200 um, with the delay budget stated.
+     - clock tree check, run R5
+   * - T2
+     - The SRAM leaf buffer "from the level above the nearest leaf" reproduced R2 (SRAM pins 40 ps
+       late, 364 ps), and in a one-level gated tree it is the clock gate's own output, as in R3
+       (469 ps).
+     - high
+     - Two levels above, never a gate's output; the wire and pin take the skipped level.
+     - clock tree check, runs R3 to R5
+   * - T3
+     - The requirements give skew under 80 ps without exception. With the clock gates' pins as
+       sinks, the core skew at SS is about 126 ps.
+     - medium
+     - Written deviation: gates count for insertion, registers and SRAMs for skew; the gates'
+       enable timing is left to sign-off's gating checks.
+     - sign-off slack (gating), clock tree check
+   * - T4
+     - The plan read the drop at TT, 0.7 V. The requirements set their targets at SS, 0.63 V, where
+       the VSS drop of R5 works out at about 3.2%.
+     - high
+     - Sign-off reads the drop at SS. Each bump lands across its bundle, stated for the SoC in the
+       integration notes.
+     - run R6: 3.47% on the middle strap alone, 2.63% across the bundle
+   * - T5
+     - The integration notes still gave 50 mW and feed points at x = 28.2 um, y = 36.18 um, and
+       the grid script's comment 30 mW of SRAMs.
+     - medium
+     - Figures taken from the grid step and the R6 power.
+     - document
+   * - T6
+     - The power-up rule did not ask for ``core_clk``, without which the rate select keeps no
+       defined value, and it tied the core reset to both slots' clocks.
+     - medium
+     - One rule per reset: the core reset for 4 core clocks with the clock running, each PHY reset
+       until its slot's word clocks have run 39 ns after that.
+     - switch test (resets held 100 core clocks)
+   * - T7
+     - Stale outline figures: a 28.2 um band (28.47), the NoC zone ending at 351 um (352.35), a
+       70.2 um core height (70.47).
+     - low
+     - Updated.
+     - document
+   * - T8
+     - The trunk rule's 0.064 um spacing is under the 0.072 um that M6 and M7 ask of any wire
+       wider than 0.033 um, so it was no double spacing.
+     - low
+     - 0.144 um. The router had kept the LEF's 0.072 um in any case.
+     - router check, sign-off routing and DRC
+
+The third review found the outline arithmetic, the M9 bundle geometry and the hand-off views sound
+on recomputation.

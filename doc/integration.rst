@@ -51,11 +51,14 @@ sequence is needed. Each may be asserted alone.
   finished (reads drained and dropped, writes completed with ``m_axi_wstrb`` zero), and the other
   slot and the configuration port keep working.
 
-At power-up, hold each reset asserted for at least 100 ns with both PHY clocks of each slot
-running. The flops of each glitch-free mux have no reset and settle within two cycles of each of
-their word clocks (39 ns at 78 MHz). Until then the mux output can carry short pulses, and a link
-reset synchronizer released during them can start from an unknown state. The netlist switch test
-holds the resets for 100 core clocks for this reason.
+At power-up, ``core_clk`` must run for at least 4 cycles while ``core_rst_n`` is asserted, so
+that the rate selects in CTRL take their reset value. Each ``phyN_rst_n`` must then stay asserted
+until both word clocks of slot N have run for at least 39 ns after that. The flops of each
+glitch-free mux have no reset and settle within two cycles of each of the slot's word clocks once
+the select is defined (2 x 12.82 + 2 x 6.41 = 38.5 ns). Until then the mux output can carry short
+pulses, and a link reset synchronizer released during them can start from an unknown state. A slot
+whose word clocks start later only needs its own PHY reset held longer. The netlist switch test
+holds all resets for 100 core clocks, which covers both rules.
 
 Software sequences
 ------------------
@@ -156,11 +159,14 @@ Power
 
 The block has VDD and VSS only. Its supply pins are the M9 straps of its mesh. The SoC feeds them
 from bump sites every 50 um along the strip, alternating between VDD and VSS, at mid-height of the
-block. With the current outline there are seven points, at x = 28.2 um and every 50 um after it and
-y = 36.18 um from the die's lower left corner, starting with VDD. The grid step writes these points
-out as the sources of the drop check. The grid is sized for 50 mW, about 79 mA per rail at 0.63 V.
-The block's static drop is held to 3% per rail from those points, which is the block's own share.
-The SoC's drop down to the bumps comes on top of it.
+block. With the frozen outline there are seven sites, at x = 28.875 um and every 50 um after it
+and y = 36.045 um from the die's lower left corner, starting with VDD. Each site is the middle of a
+bundle of three 2 um M9 straps of its rail, from x - 4.33 um to x + 4.33 um, and the bump's
+landing must cover the whole bundle: fed on its middle strap alone, the block's drop is 3.47% on
+VSS at SS instead of 2.63%. The grid step writes the sources of the drop check, one on each strap of
+each site. The block's static drop is held to 3% per rail at SS from those sites, at 73.5 mW with
+the workload's activity and the SRAMs at their Liberty power plus the specification's 3.5 and 2 mW.
+That is the block's own share, and the SoC's drop down to the bumps comes on top of it.
 
 Test
 ----

@@ -426,7 +426,7 @@ zones follow the data flow.
      - four macro pairs flush with the north edge (slot 0 bank 0, slot 0 bank 1, slot 1 bank 0,
        slot 1 bank 1), and the south band below them
    * - NoC
-     - 285.8 to 351
+     - 285.8 to 352.35
      - descriptor SRAM flush north from 289.8 to 306.5, both ADMA engines, the AXI master and the
        registers
 
@@ -434,7 +434,7 @@ Each macro pair is the bank's ``_lo`` macro in MY on the west and its ``_hi`` ma
 east, with their pin edges facing across a 10 um channel that carries routing only (placement
 blockage), and the pairs are 4 um apart. A pair is therefore 2 x 16.72 + 10 = 43.44 um wide and
 the four take 185.8 um. The descriptor SRAM is placed in MY, 4 um east of the last pair and flush
-north, so its pins face east toward the engines. The macros are 42 um tall, which leaves a 28.2 um
+north, so its pins face east toward the engines. The macros are 42 um tall, which leaves a 28.47 um
 band to the south. That band holds each bank's address and data registers and the SRAM hold
 buffers under its pair, the 128-bit buses with their pipeline registers, and the core clock trunk.
 The SRAM inputs need 50 ps of hold at all corners, and we budget about 1,000 cells of registers and
@@ -472,7 +472,7 @@ Pins
      - PHY 1
      - 46
 
-The pins are spread over the 70.2 um height of the core. With its pins alternating between M4 and
+The pins are spread over the 70.47 um height of the core. With its pins alternating between M4 and
 M6 the east edge holds about 283 pins per layer, one per 0.25 um, which is about every fifth M4
 track and every fourth M6 track. The core clock
 pin is at mid-height of the east edge. Each slot's two PHY clock pins sit next to its mux.
@@ -502,7 +502,10 @@ Clock trees
 Both targets hold at SS, TT and FF. Insertion counts every register, clock gate and SRAM clock pin.
 Skew counts the registers and SRAM clock pins, those behind the clock gates included. A clock gate's
 own clock pin is a node of the tree that arrives ahead of the registers it drives by the gate's delay
-and its branch, so it counts for insertion only. The flops of each glitch-free mux's legs are clocked
+and its branch, about 100 ps at SS, so it counts for insertion only. Counted as sinks, the gates
+would put the core skew near 126 ps, so this reading of the skew target is a written deviation. The
+early arrival costs each gate's enable that much setup time, and sign-off's gating checks time it
+(they pass in every mode and corner). The flops of each glitch-free mux's legs are clocked
 straight from the PHY pins ahead of both muxes and feed only the mux, so they count for neither.
 
 The core trunk is built by hand before the tree builder runs:
@@ -510,21 +513,27 @@ The core trunk is built by hand before the tree builder runs:
 - The mux's NAND2 output drives only a feed buffer beside it. A long wire there would slow its
   rising edge against its falling one and shorten the high phase of the clock. The same holds for
   each test mux of the link trees.
-- Feed buffers every 100 um or less run from the mux into the south band to the root, which sits
-  at the middle of the span of the core registers (the 0.5% at each end of the span left out).
+- One feed buffer stands beside the mux, and further feeds follow every 200 um or less into the
+  south band to the root, which sits at the middle of the span of the core registers (the 0.5% at
+  each end of the span left out). At 171 um from the mux the root needs no second feed. On the
+  trunk's wide wires 200 um cost about 6 ps, while a buffer stage costs about 25 ps at SS, and
+  with a second feed the core insertion reached 358 ps (run R4).
 - The root drives four taps at equal depth, one in the middle of each quarter of the span, and
   each register or clock gate goes to the tap of its quarter. The tree builder then grows the
   local trees and evens out what the wires leave.
 - The trunk nets have a non-default rule on M6 and M7. The kit's width table has no double width
-  on these layers (it steps from 0.032 to 0.16 um), so the trunk takes 0.16 um at 0.064 um
-  spacing, twice the minimum.
+  on these layers (it steps from 0.032 to 0.16 um), so the trunk takes 0.16 um wires at 0.144 um
+  spacing, twice what the layers ask of a wire that wide.
 - The trunk and tree cells are SLVT buffers. They are about 1% of the cells and keep the core
   insertion under its cap.
 
-The SRAMs come off the clock while the trees are built, and each then gets a leaf buffer of its own
-in the band under its pin edge, driven from the level above the nearest leaf of its own clock. It is
-as deep in the tree as the registers around it. Left to the tree builder, the SRAMs would form a
-branch of their own, clocked apart from the registers that feed them.
+The SRAMs come off the clock while the trees are built. Each then gets a leaf buffer of its own in
+the band under its pin edge, driven from two levels above the nearest leaf of its own clock, and
+never from a clock gate's output, whose single drive would slow the whole gated tree (a register at
+469 ps in run R3). The buffer's 40 um wire up to the pin and the pin's load take the place of the
+level it skips: driven from one level above, the SRAM pins came 40 ps after the registers (run R2).
+Left to the tree builder, the SRAMs would form a branch of their own, clocked apart from the
+registers that feed them.
 
 Clock gates (``ICGx1``, test enable from ``scan_en``) stop each slot's link logic and its buffer's
 SRAM clocks while ``CTRL.ENABLE`` is 0 and the slot is out of reset. Each buffer clock gate is moved
@@ -536,10 +545,12 @@ Power grid
 
 The grid has VDD and VSS only. The SoC feeds the block from bump sites on its M9 straps, which we
 model as sign-off sources every 50 um along the mid-line of the core, alternating between the rails,
-centred on the core and at least 10 um inside it. The 352.35 um core has seven such points, four on
+centred on the core and at least 10 um inside it. The 352.35 um core has seven such sites, four on
 VDD and three on VSS, at x = 28.875 um and every 50 um after it, y = 36.045 um, so each rail is fed
-at 100 um intervals. Sign-off takes each point as a 2 x 2 um source on M9. Every feed point lies in
-the middle of a bundle of M9 straps of its own rail, and the grid step fails otherwise.
+at 100 um intervals. Each site is the middle of a bundle of three M9 straps of its rail, 8.67 um
+wide, and the bump lands across the whole bundle (doc/integration.rst). Sign-off takes each site as
+a 2 x 2 um source on each of the three straps. The grid step fails if a source misses a strap of
+its own rail.
 
 .. list-table::
    :header-rows: 1
@@ -580,34 +591,44 @@ with its vias down to M8 to either side, because the generator refuses a second 
 close. The macros keep a 2 um halo, and their M4 supply bars connect to the M5 straps that cross
 them. At 5.4 um, at least three M5 straps of each rail cross each 16.72 um macro.
 
-The static drop may be at most 3% of the supply on each rail. Sign-off reads it at the typical
-corner (0.7 V, so 21 mV) with M8 and M9 at 0.4 ohm a square and the workload's activity, and adds
-the specification's 3.5 mW for each 256x64 macro and 2 mW for the 128x64 to what the macros'
-Liberty views give: 57 mW in the SRAMs and 77 mW in all. Most of the drop sits between a feed
-point and the straps around it, because a single 2 um strap spreads a point's current poorly.
+The static drop may be at most 3% of the supply on each rail, 18.9 mV at SS, 0.63 V, where the
+specification sets its targets. Sign-off reads it at that corner with M8 and M9 at 0.4 ohm a square
+and the workload's activity, and adds the specification's 3.5 mW for each 256x64 macro and 2 mW for
+the 128x64 to what the macros' Liberty views give: 57 mW in the SRAMs and 73.5 mW in all at SS.
+
+- Each rail's current runs east and west between its sites, 100 um apart, mostly on M8. Per rail
+  that is a 2 um strap every 6 um, 11.7 straps across the core, 0.017 ohm per um of length. With
+  the SRAM current placed by zone, that alone is about 10 mV.
+- The rest is the spreading at the sites. A single 2 x 2 um source on a 2 um strap spreads its
+  current poorly, which is why each bump lands across its whole bundle.
 
 .. list-table::
    :header-rows: 1
 
-   * - M9 per rail in each 20 um
+   * - grid and sources
      - VDD drop
      - VSS drop
      - run
-   * - two 2 um straps 5 um apart, M8 1.6 um every 5.2 um
+   * - two 2 um M9 straps per rail in 20 um, one point per site, TT
      - 3.08%
      - 4.74%
      - R2
-   * - one 7 um strap, M8 2 um every 6 um (breaks the M9 width rule)
+   * - one 7 um M9 strap per rail, one point per site, TT (breaks the M9 width rule)
      - 1.80%
      - 1.77%
      - R3
-   * - three 2 um straps 3.33 um apart, M8 2 um every 6 um
+   * - bundles of three 2 um straps, one point per site, TT
      - 2.69%
      - 2.90%
      - R5
-
-The margin on VSS is 0.1 point. If the SoC can land each bump on more than one strap of its bundle,
-the drop falls towards the R3 figure.
+   * - the same, one point per site, SS
+     - 3.23%
+     - 3.47%
+     - R6
+   * - the same, the bump across its bundle, SS
+     - 2.54%
+     - 2.63%
+     - R6
 
 Scan
 ----

@@ -14,8 +14,9 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # CORE TRUNK RULE
 # The trunk from the core clock mux to the taps runs on M6 and M7 with wide
 # wires at double spacing. The kit's width table has no double width (M6 and
-# M7 go from 0.032 to 0.16 um), so the trunk takes 0.16 um.
-create_ndr -name core_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.064}
+# M7 go from 0.032 to 0.16 um), so the trunk takes 0.16 um, at twice the
+# 0.072 um that the layers ask of a wire that wide.
+create_ndr -name core_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.144}
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {[regexp {^core_(trunk|tap)} [$inst getName]]} {

@@ -29,9 +29,14 @@ set bundle_step 3.333
 foreach net {VDD VSS} {
   set points($net) {}
 }
+# A bump lands across the whole bundle of its rail, so each site feeds the
+# middle of each of the bundle's three straps.
 for {set index 0} {$index < $feeds} {incr index} {
   set net [expr {$index % 2 ? "VSS" : "VDD"}]
-  lappend points($net) [list [expr {$core_x + $first_feed + $index * $feed_pitch}] $middle]
+  set site [expr {$core_x + $first_feed + $index * $feed_pitch}]
+  foreach shift [list [expr {-$bundle_step}] 0.0 $bundle_step] {
+    lappend points($net) [list [expr {$site + $shift}] $middle]
+  }
 }
 set sources [open $reports/power_sources.toml w]
 foreach net {VDD VSS} {
@@ -47,8 +52,8 @@ foreach net {VDD VSS} {
 close $sources
 
 # CORE GRID
-# Sized for a static drop under 3% per rail with 30 mW in the SRAMs and about
-# 50 mW of logic, fed only at the points above. M8 and M9 are 0.4 ohm a
+# Sized for a static drop under 3% per rail with about 57 mW in the SRAMs and
+# 20 mW of logic, fed only at the points above. M8 and M9 are 0.4 ohm a
 # square, so each rail's current spreads from its point over a bundle of M9
 # straps and runs east and west on wide M8 straps (run R2). M9 takes no strap
 # over 2 um (run R3), so a bundle of three 2 um straps stands in for a wide

@@ -7,6 +7,7 @@ from pathlib import Path
 
 PITCH = 50.0
 INSET = 10.0
+BUNDLE = (-3.333, 0.0, 3.333)
 RAILS = ("VDD", "VSS")
 LAYER = "M9"
 TOLERANCE = 0.005
@@ -98,8 +99,9 @@ def read_sources(path):
     return found
 
 
-# Points every 50 um on the core's mid-line, as many as fit 10 um inside it,
-# centred, VDD first.
+# Bump sites every 50 um on the core's mid-line, as many as fit 10 um inside
+# it, centred, VDD first. A bump lands across its rail's bundle of three
+# straps, so each site is a point on each of them.
 def model_of(core):
     width = core[2] - core[0]
     count = int((width - 2 * INSET) / PITCH + 1e-9) + 1
@@ -107,7 +109,8 @@ def model_of(core):
     middle = (core[1] + core[3]) / 2
     points = {rail: [] for rail in RAILS}
     for index in range(count):
-        points[RAILS[index % 2]].append((LAYER, first + index * PITCH, middle))
+        for shift in BUNDLE:
+            points[RAILS[index % 2]].append((LAYER, first + index * PITCH + shift, middle))
     return points
 
 
@@ -126,8 +129,9 @@ def check_model(core, straps, sources):
                               f"{LAYER} ({wanted[1]:.3f}, {wanted[2]:.3f})")
     if faults:
         raise Fault(f"{len(faults)} differences for the {outline}, such as " + "; ".join(faults[:2]))
-    counts = ", ".join(f"{len(model[rail])} on {rail}" for rail in RAILS)
-    return f"{counts}, from x {model['VDD'][0][1]:.3f} every {PITCH:g} um at y {model['VDD'][0][2]:.3f}"
+    counts = ", ".join(f"{len(model[rail]) // len(BUNDLE)} sites on {rail}" for rail in RAILS)
+    return (f"{counts}, from x {model['VDD'][1][1]:.3f} every {PITCH:g} um at y {model['VDD'][1][2]:.3f}, "
+            f"each on {len(BUNDLE)} straps")
 
 
 def check_landing(core, straps, sources):

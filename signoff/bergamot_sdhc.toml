@@ -107,13 +107,15 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # POWER
-# The SoC's bump sites on the block's M9 straps, every 50 um along the strip,
+# The drop is read at the slow corner, 0.63 V, where the specification sets
+# its targets. The SoC's bump sites on the block's M9 straps, every 50 um along the strip,
 # rails alternating. The flow writes these points from the outline into
 # build/pnr/reports/power_sources.toml and stops if one misses a strap of its
 # rail; these lines follow the outline of run P5.
 [power]
-sources.VDD = [["M9", 28.875, 36.045], ["M9", 128.875, 36.045], ["M9", 228.875, 36.045], ["M9", 328.875, 36.045]]
-sources.VSS = [["M9", 78.875, 36.045], ["M9", 178.875, 36.045], ["M9", 278.875, 36.045]]
+corner = "SS"
+sources.VDD = [["M9", 25.542, 36.045], ["M9", 28.875, 36.045], ["M9", 32.208, 36.045], ["M9", 125.542, 36.045], ["M9", 128.875, 36.045], ["M9", 132.208, 36.045], ["M9", 225.542, 36.045], ["M9", 228.875, 36.045], ["M9", 232.208, 36.045], ["M9", 325.542, 36.045], ["M9", 328.875, 36.045], ["M9", 332.208, 36.045]]
+sources.VSS = [["M9", 75.542, 36.045], ["M9", 78.875, 36.045], ["M9", 82.208, 36.045], ["M9", 175.542, 36.045], ["M9", 178.875, 36.045], ["M9", 182.208, 36.045], ["M9", 275.542, 36.045], ["M9", 278.875, 36.045], ["M9", 282.208, 36.045]]
 
 # OUTLINE
 # Fixed at RTL freeze from the frozen netlist: 5:1 at 53% starting utilization
