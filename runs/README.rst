@@ -161,6 +161,26 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 49,206
+   * - R5c
+     - 7a32f21
+     - ``make signoff`` from a clean checkout (PASS, own checks pass)
+     - +41.3
+     - 0
+     - +11.0 (FF)
+     - 158
+     - 0
+     - 24,830
+     - 49,206
+   * - R6
+     - 95310a2
+     - routed, GDS, whole sign-off with the drop at SS (PASS), own checks pass
+     - +48.7
+     - 0
+     - +10.3 (FF)
+     - 181
+     - 0
+     - 24,830
+     - 48,953
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each
