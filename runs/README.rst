@@ -181,6 +181,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 48,953
+   * - R6c
+     - 983ef4a
+     - ``make signoff`` from a clean checkout (PASS, own checks pass, record matches R6)
+     - +48.7
+     - 0
+     - +10.3 (FF)
+     - 181
+     - 0
+     - 24,830
+     - 48,953
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -12,9 +12,11 @@ fed across its bundle of three M9 straps. The whole sign-off ran on it in 12 min
    PASS  goals        10 of 10 items passed, 0 s
    SIGNOFF PASS bergamot_sdhc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``make signoff-checks`` on the same layout then passed every own check (exit 0). The layout of
-R5, at commit 7a32f21, also passed ``make signoff`` whole from a clean checkout in 29 min 3 s,
-with sign-off's record check comparing its 17 figures against ``runs/signoff.csv`` (run R5c).
+``make signoff-checks`` on the same layout then passed every own check (exit 0). ``make signoff``
+from a clean checkout of commit 983ef4a, which holds this layout's flow and its recorded figures,
+rebuilt the same layout from synthesis to GDS and passed whole in 25 min 54 s: SIGNOFF PASS with
+sign-off's record check matching all 17 figures of ``runs/signoff.csv``, then every own check
+(run R6c). The layout of R5 had passed the same way at commit 7a32f21 in 29 min 3 s (run R5c).
 
 The drop
 --------

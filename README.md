@@ -18,7 +18,8 @@ descriptor SRAM and NoC logic at the east end. Made by `make readme-picture`.*
 The design is **signed off**: sign-off gives SIGNOFF PASS in all three modes
 at the slow, typical and fast corners, and the project's own checks pass, on
 the layout of run R6 (commit 95310a2). `make signoff` from a clean checkout
-rebuilt the layout of run R5 to GDS and passed whole (run R5c). The
+of commit 983ef4a rebuilt that layout to GDS and passed whole, sign-off and
+own checks, in 25 min 54 s (run R6c). The
 specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst).
 
@@ -53,7 +54,7 @@ rest on the SRAMs' typical-only views are estimates.
 | scan | full scan, shift at 100 MHz | 8 chains, 11,364 flops, all shifted in the netlist simulation | R6, own check |
 | equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | R6 |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.1% and 94.1%; 93% and 90% | R6 |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS, 28 checks | R6; R5c from a clean checkout |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS, 28 checks | R6; R6c from a clean checkout |
 
 The runs are recorded in [runs/](runs/README.rst), with sign-off's figures in
 [runs/signoff.csv](runs/signoff.csv).
@@ -72,7 +73,8 @@ unconstrained endpoint, a constraint that matches nothing, an illegal macro or
 an unconnected supply), the floorplan, scan-timing, mux-isolation, SLVT and
 feed-point checks, the equivalence proof of the placed netlist against the RTL,
 sign-off's early run on the placed design, and every check that the project
-writes on the bad case it must refuse.
+writes on the bad case it must refuse. From a fresh clone with an empty HOME it
+took 12 min 27 s at commit 983ef4a, with a whole sign-off running beside it.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views from a clean
 checkout, runs the whole sign-off (`signoff run signoff/bergamot_sdhc.toml`),
@@ -80,7 +82,7 @@ and then the project's own checks on the final layout: floorplan, clock
 insertion and skew at each corner, paths between each mux's sources in each
 mode, SLVT share, feed points, scan shift through every chain, the netlist
 switch test at each corner, the four-state check and the hand-off views. It
-takes about 30 minutes on 15 cores. `make gds` and `make views` build the
+took 25 min 54 s on 15 cores (run R6c). `make gds` and `make views` build the
 layout and views alone.
 
 Other targets: `make sim` (all bench runs), `make sim-depth8`, `make sim-x`,
