@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Bergamot-SDHC is a hard block for the strip between the image pipeline (north) and the video codec
-(south). At the current placement (run P3) the die is 356.40 x 71.55 um around a
-351.00 x 70.20 um core, and the outline is fixed at RTL freeze. There are no pins on the long
+(south). The die is 357.75 x 71.55 um around a 352.35 x 70.47 um core, an outline fixed at RTL
+freeze. There are no pins on the long
 edges. These notes list what the SoC must provide and what it gets.
 
 Clocks

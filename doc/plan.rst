@@ -644,10 +644,10 @@ chain mixes clock domains, so no lockup latches are needed.
 
    * - chain
      - domain
-     - flops (run P3)
+     - flops (run R6)
    * - 0 to 5
      - core, in six slabs from east to west, each snaking through its slab in 2.7 um bands
-     - 1,713 each
+     - 1,720 or 1,721 each
    * - 6
      - slot 0 link domain
      - 520
@@ -655,7 +655,7 @@ chain mixes clock domains, so no lockup latches are needed.
      - slot 1 link domain
      - 520
 
-That is 11,318 scan flops. 278 flops stay off the chains.
+That is 11,364 scan flops. 278 flops stay off the chains.
 
 - The six reset synchronizer flops (``u_core_rst``, ``u_slot0/u_link_rst``, ``u_slot1/u_link_rst``).
   They are asserted asynchronously, which no ASAP7 scan flop supports, and ``test_mode`` bypasses
