@@ -344,30 +344,8 @@ check_supplies 0
 
 # REPORTS
 estimate_parasitics -placement
-set fh [open $reports/clock_tree_summary.rpt w]
-foreach corner {slow fast} {
-  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    foreach {delay label} {max setup min hold} {
-      set slack none
-      foreach path [find_timing_paths -corner $corner -path_delay $delay -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1] {
-        if {$slack eq "none" || [$path slack] < $slack} {
-          set slack [$path slack]
-        }
-      }
-      if {$slack ne "none"} {
-        set slack [sta::format_time $slack 1]
-      }
-      puts $fh "$corner $clock $label $slack"
-      puts "worst $label slack on $clock at $corner: $slack"
-    }
-  }
-}
-close $fh
 report_clock_skew > $reports/clock_skew.rpt
-report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $reports/clock_tree_setup.rpt
-report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 > $reports/clock_tree_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_tree_drv.rpt
-report_design_area
+report_stage_timing clock_tree
 
 write_def $results/7_clock_tree.def
 save_stage 7_clock_tree

@@ -64,6 +64,34 @@ proc save_stage {name} {
   write_db $::results/$name.odb
 }
 
+# Worst setup and hold slack of every clock at the slow and fast corners, and
+# the worst paths, in reports named after the stage.
+proc report_stage_timing {stage} {
+  set fh [open $::reports/${stage}_summary.rpt w]
+  foreach corner {slow fast} {
+    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+      foreach {delay label} {max setup min hold} {
+        set slack none
+        foreach path [find_timing_paths -corner $corner -path_delay $delay -to [get_clocks $clock] -group_path_count 1 -endpoint_path_count 1] {
+          if {$slack eq "none" || [$path slack] < $slack} {
+            set slack [$path slack]
+          }
+        }
+        if {$slack ne "none"} {
+          set slack [sta::format_time $slack 1]
+        }
+        puts $fh "$corner $clock $label $slack"
+        puts "worst $label slack on $clock at $corner: $slack"
+      }
+    }
+  }
+  close $fh
+  report_checks -corner slow -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 > $::reports/${stage}_setup.rpt
+  report_checks -corner fast -path_delay min -group_path_count 3 -digits 1 > $::reports/${stage}_hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${stage}_drv.rpt
+  report_design_area
+}
+
 # Object queries below accept flat names (u_slot0.u_link_phy.x) and kept
 # hierarchy (u_slot0/u_link_phy/x) alike.
 proc path_regexp {path} {
@@ -151,12 +179,7 @@ proc join_link_regions {} {
             continue
           }
           set net [$iterm getNet]
-          foreach bterm [$net getBTerms] {
-            incr loads
-            if {![string match phy${slot}_* [$bterm getName]]} {
-              set inside 0
-            }
-          }
+          incr loads [llength [$net getBTerms]]
           foreach other [$net getITerms] {
             if {[$other isInputSignal]} {
               incr loads
