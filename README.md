@@ -30,31 +30,32 @@ change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Timing is sign-off's, on the routed layout with extracted wires, 5% derates
-and the specification's uncertainties, worst over the three modes. Figures that
+and the specification's uncertainties, worst over the three modes. Each figure
+names its run and the commit whose flow built the layout. Figures that
 rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +48.7 ps at SS, TNS 0 | R6 |
-| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R6 |
-| hold, SS and FF | >= 0 | +32.0 ps at SS, +19.1 ps at TT, +10.3 ps at FF | R6 |
-| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 13.1 ps of the mean arrival | R6 |
-| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps), also at depth 8 | bench workload, R6 |
-| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks), also at depth 8 | bench latency, R6 |
-| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | 338.4 / 254.8 / 210.5 ps, skew 59.3 / 44.2 / 36.9 ps | R6, own check |
-| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.8 / 196.0 / 155.2 ps, skew at most 11.0 / 13.6 / 13.9 ps | R6, own check |
-| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2026 ns (SS), 3.2039 ns (TT), 3.2044 ns (FF) | R6, own check |
-| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R6, own check |
-| placed cells | about 50,000 | 48,953 (no taps or fill), 41,018 from synthesis | R6 |
-| lane FIFO depth | 8, 16 or 32 | 16 | S1 |
-| outline and starting utilization | 5:1, 53%, fixed at RTL freeze | die 357.75 x 71.55 um, core 352.35 x 70.47 um, 52.83% | R6 |
-| SLVT share | <= 25% of cells | 4.6% | R6, own check |
-| static IR drop at SS | <= 3% per rail | 2.54% VDD, 2.63% VSS (73.5 mW, 57.0 mW of it in the SRAMs), each bump across its bundle | R6 |
-| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R6 |
-| scan | full scan, shift at 100 MHz | 8 chains, 11,364 flops, all shifted in the netlist simulation | R6, own check |
-| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | R6 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.1% and 94.1%; 93% and 90% | R6 |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS, 28 checks | R6; R6c from a clean checkout |
+| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +48.7 ps at SS, TNS 0 | R6 (95310a2) |
+| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R6 (95310a2) |
+| hold, SS and FF | >= 0 | +32.0 ps at SS, +19.1 ps at TT, +10.3 ps at FF | R6 (95310a2) |
+| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 13.1 ps of the mean arrival | R6 (95310a2) |
+| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps), also at depth 8 | bench workload, R6 (95310a2) |
+| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks), also at depth 8 | bench latency, R6 (95310a2) |
+| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | 338.4 / 254.8 / 210.5 ps, skew 59.3 / 44.2 / 36.9 ps | R6 (95310a2), own check |
+| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.8 / 196.0 / 155.2 ps, skew at most 11.0 / 13.6 / 13.9 ps | R6 (95310a2), own check |
+| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2026 ns (SS), 3.2039 ns (TT), 3.2044 ns (FF) | R6 (95310a2), own check |
+| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R6 (95310a2), own check |
+| placed cells | about 50,000 | 48,953 (no taps or fill), 41,018 from synthesis | R6 (95310a2) |
+| lane FIFO depth | 8, 16 or 32 | 16 | S1 (7f62dcd) |
+| outline and starting utilization | 5:1, 53%, fixed at RTL freeze | die 357.75 x 71.55 um, core 352.35 x 70.47 um, 52.83% | R6 (95310a2) |
+| SLVT share | <= 25% of cells | 4.6% | R6 (95310a2), own check |
+| static IR drop at SS | <= 3% per rail | 2.54% VDD, 2.63% VSS (73.5 mW, 57.0 mW of it in the SRAMs), each bump across its bundle | R6 (95310a2) |
+| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R6 (95310a2) |
+| scan | full scan, shift at 100 MHz | 8 chains, 11,364 flops, all shifted in the netlist simulation | R6 (95310a2), own check |
+| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | R6 (95310a2) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.1% and 94.1%; 93% and 90% | R6 (95310a2) |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS, 28 checks | R6 (95310a2); R6c from a clean checkout (983ef4a) |
 
 The runs are recorded in [runs/](runs/README.rst), with sign-off's figures in
 [runs/signoff.csv](runs/signoff.csv).
