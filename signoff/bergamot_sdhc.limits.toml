@@ -78,3 +78,10 @@ min = 312.0
 [[goal]]
 figure = "bench_max_grant_latency_clocks"   # FIGURE grant_latency_clocks: full duplex, no contention
 max = 8
+
+# Outline fixed at RTL freeze: 5:1 at 53% starting utilization of the frozen netlist,
+# die 357.75 x 71.55 um.
+[[goal]]
+figure = "die_area_um2"
+min = 25590
+max = 25605
