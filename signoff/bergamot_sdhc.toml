@@ -1,10 +1,13 @@
 include = "signoff/bergamot_sdhc.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/pnr"                   # -D layout=build/OTHER judges a trial layout
+
 [files]
 synth = "build/synth/bergamot_sdhc.synth.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # MODES
 [[mode]]
