@@ -74,24 +74,38 @@ module switch_test_tb;
   bergamot_sdhc dut (.*);
 
   // SETTINGS
-  localparam real MIN_PULSE = 3.2;
   localparam real FULL_PERIOD = 6.41;
-  localparam int  SWITCHES = 8;
+  localparam real HALF_PERIOD = 2 * FULL_PERIOD;
   localparam real CORE_PERIOD = 0.938;
+  localparam int  ARRIVALS = 8;                 // planned select arrivals per direction
+  localparam int  BINS = 4;                     // arrival bins per leg cycle
+  localparam int  SWITCHES = 2 + 2 * ARRIVALS;  // per slot, two calibration switches first
 
-  real    half_period [2];
-  integer seed = 1;
+  real    min_pulse = 3.2;
+  integer phase_step = 0;
+  integer phase_steps = 8;
+  integer arrival_points = 4;                   // planned points per full-rate cycle
+  real    phase;
+  real    full_start [2] = '{1.1, 2.9};
   bit     use_register = 1;
+  bit     configured = 0;
   string  select_mode;
   string  sdf_file;
   string  sdf_mtm = "MAXIMUM";
+  string  switch_label [2] = '{"", ""};
 
   initial begin
-    // Each half-rate source runs slightly off twice the full-rate period, so
-    // the two sources of a slot drift through their phase relations.
-    half_period[0] = 12.846;
-    half_period[1] = 12.794;
-    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("min_pulse=%f", min_pulse));
+    void'($value$plusargs("phase_step=%d", phase_step));
+    void'($value$plusargs("phase_steps=%d", phase_steps));
+    void'($value$plusargs("arrival_points=%d", arrival_points));
+    if (phase_steps < 1 || phase_step < 0 || phase_step >= phase_steps || arrival_points < 1) begin
+      $display("FAIL switch_test: phase step %0d of %0d with %0d arrival points cannot be run", phase_step,
+               phase_steps, arrival_points);
+      $display("SWITCH TEST FAIL (1 errors)");
+      $finish;
+    end
+    phase = phase_step * FULL_PERIOD / phase_steps;
     if ($value$plusargs("select=%s", select_mode)) begin
       use_register = select_mode != "force";
     end
@@ -101,45 +115,81 @@ module switch_test_tb;
       $sdf_annotate(sdf_file, dut, , , sdf_mtm);
     end
     $display("select through %s", use_register ? "the CTRL register" : "a force at the rate register");
+    $display("phase step %0d of %0d: half-rate rising edges %0.5f ns after full-rate ones", phase_step,
+             phase_steps, phase);
+    configured = 1;
   end
 
   // CLOCKS
+  // The half-rate sources run at exactly twice the full-rate period, so the
+  // phase between the two sources of a slot holds for the whole run.
   initial begin
     #0.2;
     forever #(CORE_PERIOD / 2) core_clk = !core_clk;
   end
 
   initial begin
-    #1.1;
-    forever #(FULL_PERIOD / 2) phy0_clk_full = !phy0_clk_full;
+    wait (configured);
+    #(full_start[0]);
+    forever begin
+      phy0_clk_full = 1;
+      #(FULL_PERIOD / 2);
+      phy0_clk_full = 0;
+      #(FULL_PERIOD / 2);
+    end
   end
 
   initial begin
-    #4.7;
-    forever #(half_period[0] / 2) phy0_clk_half = !phy0_clk_half;
+    wait (configured);
+    #(full_start[0] + phase);
+    forever begin
+      phy0_clk_half = 1;
+      #(HALF_PERIOD / 2);
+      phy0_clk_half = 0;
+      #(HALF_PERIOD / 2);
+    end
   end
 
   initial begin
-    #2.9;
-    forever #(FULL_PERIOD / 2) phy1_clk_full = !phy1_clk_full;
+    wait (configured);
+    #(full_start[1]);
+    forever begin
+      phy1_clk_full = 1;
+      #(FULL_PERIOD / 2);
+      phy1_clk_full = 0;
+      #(FULL_PERIOD / 2);
+    end
   end
 
   initial begin
-    #0.3;
-    forever #(half_period[1] / 2) phy1_clk_half = !phy1_clk_half;
+    wait (configured);
+    #(full_start[1] + phase);
+    forever begin
+      phy1_clk_half = 1;
+      #(HALF_PERIOD / 2);
+      phy1_clk_half = 0;
+      #(HALF_PERIOD / 2);
+    end
   end
 
   // NETLIST PINS
-  wire [3:0] probe;
-  wire [1:0] full_enable;
-  wire [1:0] half_enable;
-  wire [1:0] full_request;
-  wire [1:0] half_request;
+  // The last two probes are clock pins of link registers, behind the clock
+  // tree and the link clock gate. Their pulses are reported but not judged.
+  localparam int MUX_PROBES = 4;
+  localparam int PROBES = 6;
+
+  wire [PROBES-1:0] probe;
+  wire [1:0]        full_enable;
+  wire [1:0]        half_enable;
+  wire [1:0]        full_request;
+  wire [1:0]        half_request;
 
   assign probe[0] = dut.\u_slot0.u_clk_mux.u_nand_out .Y;
   assign probe[1] = dut.\u_slot0.u_test_mux.u_nand_out .Y;
   assign probe[2] = dut.\u_slot1.u_clk_mux.u_nand_out .Y;
   assign probe[3] = dut.\u_slot1.u_test_mux.u_nand_out .Y;
+  assign probe[4] = dut.\u_slot0.u_link_phy.abort_ack$_SDFF_PP0_ .CLK;
+  assign probe[5] = dut.\u_slot1.u_link_phy.abort_ack$_SDFF_PP0_ .CLK;
   assign full_enable[0] = dut.\u_slot0.u_clk_mux.u_full_sync2 .QN;
   assign half_enable[0] = dut.\u_slot0.u_clk_mux.u_half_sync2 .QN;
   assign full_enable[1] = dut.\u_slot1.u_clk_mux.u_full_sync2 .QN;
@@ -155,8 +205,14 @@ module switch_test_tb;
       1: return "u_slot0.u_test_mux.u_nand_out/Y";
       2: return "u_slot1.u_clk_mux.u_nand_out/Y";
       3: return "u_slot1.u_test_mux.u_nand_out/Y";
+      4: return "u_slot0.u_link_phy.abort_ack$_SDFF_PP0_/CLK";
+      5: return "u_slot1.u_link_phy.abort_ack$_SDFF_PP0_/CLK";
       default: return "?";
     endcase
+  endfunction
+
+  function automatic int probe_slot(int index);
+    return index < MUX_PROBES ? index / 2 : index - MUX_PROBES;
   endfunction
 
   // SWITCH STATE
@@ -170,6 +226,7 @@ module switch_test_tb;
   real full_rise [2] = '{-1.0, -1.0};
   real half_rise [2] = '{-1.0, -1.0};
   bit  select_seen [2] = '{0, 0};
+  real select_time [2];
   real select_after_full [2];
   real select_after_half [2];
 
@@ -182,6 +239,7 @@ module switch_test_tb;
     always @(negedge full_request[s] or negedge half_request[s]) begin
       if (switch_pending[s] && !select_seen[s]) begin
         select_seen[s] = 1;
+        select_time[s] = $realtime;
         select_after_full[s] = $realtime - full_rise[s];
         select_after_half[s] = $realtime - half_rise[s];
       end
@@ -189,16 +247,27 @@ module switch_test_tb;
   end
 
   // PULSE CHECK
+  // A pulse is labelled with the switch of its slot that was under way or last done.
   bit     armed = 0;
   integer errors = 0;
-  real    last_edge [4];
-  real    last_rise [4];
-  real    last_period [4];
-  real    shortest_high [4];
-  real    shortest_low [4];
-  integer pulses [4];
-  integer short_pulses [4];
-  integer unknowns [4];
+  real    last_edge [PROBES];
+  real    last_rise [PROBES];
+  real    last_period [PROBES];
+  real    shortest_high [PROBES];
+  real    shortest_low [PROBES];
+  string  shortest_high_at [PROBES];
+  string  shortest_low_at [PROBES];
+  real    shortest_switching [PROBES];  // while a switch of the slot is under way
+  string  shortest_switching_at [PROBES];
+  bit     shortest_switching_high [PROBES];
+  integer pulses [PROBES];
+  integer short_pulses [PROBES];
+  integer unknowns [PROBES];
+
+  function automatic string pulse_label(int slot);
+    if (switch_label[slot] == "") return $sformatf("phase step %0d, before the first switch", phase_step);
+    return $sformatf("phase step %0d, %s%s", phase_step, switch_pending[slot] ? "" : "after ", switch_label[slot]);
+  endfunction
 
   task automatic report_error(string message);
     errors++;
@@ -213,13 +282,14 @@ module switch_test_tb;
     end
   endtask
 
-  for (genvar p = 0; p < 4; p++) begin : g_probe
+  for (genvar p = 0; p < PROBES; p++) begin : g_probe
     initial begin
       last_edge[p] = -1.0;
       last_rise[p] = -1.0;
       last_period[p] = 0.0;
       shortest_high[p] = 1.0e9;
       shortest_low[p] = 1.0e9;
+      shortest_switching[p] = 1.0e9;
       pulses[p] = 0;
       short_pulses[p] = 0;
       unknowns[p] = 0;
@@ -229,18 +299,31 @@ module switch_test_tb;
       if (armed) begin
         if (probe[p] !== 1'b0 && probe[p] !== 1'b1) begin
           unknowns[p]++;
-          report_pin(unknowns[p], $sformatf("%s is %b", probe_name(p), probe[p]));
+          if (p < MUX_PROBES) report_pin(unknowns[p], $sformatf("%s is %b", probe_name(p), probe[p]));
         end else begin
           if (last_edge[p] >= 0.0) begin
             real width;
             width = $realtime - last_edge[p];
             pulses[p]++;
-            if (probe[p] === 1'b0 && width < shortest_high[p]) shortest_high[p] = width;
-            if (probe[p] === 1'b1 && width < shortest_low[p]) shortest_low[p] = width;
-            if (width < MIN_PULSE) begin
+            if (probe[p] === 1'b0 && width < shortest_high[p]) begin
+              shortest_high[p] = width;
+              shortest_high_at[p] = pulse_label(probe_slot(p));
+            end
+            if (probe[p] === 1'b1 && width < shortest_low[p]) begin
+              shortest_low[p] = width;
+              shortest_low_at[p] = pulse_label(probe_slot(p));
+            end
+            if (switch_pending[probe_slot(p)] && width < shortest_switching[p]) begin
+              shortest_switching[p] = width;
+              shortest_switching_at[p] = pulse_label(probe_slot(p));
+              shortest_switching_high[p] = probe[p] === 1'b0;
+            end
+            if (width < min_pulse) begin
               short_pulses[p]++;
-              report_pin(short_pulses[p], $sformatf("%s %s pulse of %0.4f ns is under %0.1f ns", probe_name(p),
-                                     probe[p] === 1'b0 ? "high" : "low", width, MIN_PULSE));
+              if (p < MUX_PROBES) begin
+                report_pin(short_pulses[p], $sformatf("%s %s pulse of %0.4f ns is under %g ns", probe_name(p),
+                                       probe[p] === 1'b0 ? "high" : "low", width, min_pulse));
+              end
             end
           end
           if (probe[p] === 1'b1) begin
@@ -319,19 +402,93 @@ module switch_test_tb;
     end
   endtask
 
-  // SWITCHES
-  task automatic switch_slot(int slot, bit full);
-    real start;
-    real expected;
-    logic [31:0] status;
-    int matched;
+  // ARRIVAL PLAN
+  // The full-rate cycle is split into arrival_points equal parts, and arrival a
+  // aims at the middle of part a % arrival_points. It is placed in an even or
+  // odd full-rate cycle by a / arrival_points, which moves it by half a
+  // half-rate cycle against the other source. The leg bins split each source's
+  // cycle from its rising edge at the port.
+  real    latency [2][2];
+  int     full_landings [2][2][BINS];
+  int     half_landings [2][2][BINS];
+  real    largest_miss [2][2];
 
-    expected = full ? FULL_PERIOD : half_period[slot];
+  function automatic real planned_time(int slot, int arrival, real earliest);
+    real    offset;
+    integer cycle;
+    offset = (arrival % arrival_points + 0.5) * FULL_PERIOD / arrival_points;
+    cycle = $rtoi($ceil((earliest - full_start[slot] - offset) / FULL_PERIOD));
+    if (cycle < 0) cycle = 0;
+    if (cycle % 2 != (arrival / arrival_points) % 2) cycle++;
+    return full_start[slot] + cycle * FULL_PERIOD + offset;
+  endfunction
+
+  function automatic int leg_bin(real after_edge, real period);
+    int bin;
+    bin = $rtoi($floor(after_edge / (period / BINS)));
+    return bin < 0 ? 0 : bin >= BINS ? BINS - 1 : bin;
+  endfunction
+
+  // SWITCHES
+  // A negative arrival is a calibration switch, launched at once to measure
+  // the latency from launch to the request pins.
+  task automatic switch_slot(int slot, bit full, int arrival);
+    real         start;
+    real         target;
+    real         launch;
+    real         expected;
+    real         miss;
+    string       direction;
+    string       landing;
+    logic [31:0] status;
+    int          matched;
+    int          full_bin;
+    int          half_bin;
+
+    direction = full ? "half to full" : "full to half";
+    expected = full ? FULL_PERIOD : HALF_PERIOD;
+
+    // Launch time
+    // A CTRL write starts on a falling core clock edge, so the launch is the
+    // falling edge nearest the plan and lands within half a core period of it.
+    target = -1.0;
+    launch = $realtime + 2 * CORE_PERIOD;
+    if (arrival >= 0) begin
+      target = planned_time(slot, arrival, launch + latency[slot][full]);
+      launch = target - latency[slot][full];
+    end
+    if (use_register) begin
+      @(posedge core_clk);
+      while ($realtime + CORE_PERIOD < launch) @(posedge core_clk);
+      launch = $realtime + CORE_PERIOD / 2;
+    end else begin
+      if (launch > $realtime) #(launch - $realtime);
+      launch = $realtime;
+    end
+
     start = $realtime;
+    switch_label[slot] = arrival >= 0 ? $sformatf("%s, arrival %0d", direction, arrival)
+                                      : $sformatf("%s, calibration", direction);
     switch_deadline[slot] = start + 400.0;
     select_seen[slot] = 0;
     switch_pending[slot] = 1;
     set_rate(slot, full);
+    wait (select_seen[slot]);
+    latency[slot][full] = select_time[slot] - launch;
+
+    // Landing
+    full_bin = leg_bin(select_after_full[slot], FULL_PERIOD);
+    half_bin = leg_bin(select_after_half[slot], HALF_PERIOD);
+    if (arrival >= 0) begin
+      miss = select_time[slot] - target;
+      if (miss < 0.0) miss = -miss;
+      if (miss > largest_miss[slot][full]) largest_miss[slot][full] = miss;
+      full_landings[slot][full][full_bin]++;
+      half_landings[slot][full][half_bin]++;
+      landing = $sformatf("arrival %0d", arrival);
+    end else begin
+      landing = $sformatf("calibration, latency %0.3f ns", latency[slot][full]);
+    end
 
     // Done when the new leg alone is on and three whole periods of its source
     // have followed.
@@ -356,22 +513,23 @@ module switch_test_tb;
       end
     end
     switches_done[slot]++;
-    $display("slot %0d switch %0d to %s rate: select %0.3f ns after a full-rate and %0.3f ns after a half-rate edge, done in %0.1f ns",
-             slot, switches_done[slot], full ? "full" : "half", select_after_full[slot], select_after_half[slot],
+    $display("slot %0d %s, %s: select %0.3f ns after a full-rate edge (bin %0d) and %0.3f ns after a half-rate edge (bin %0d)%s, done in %0.1f ns",
+             slot, direction, landing, select_after_full[slot], full_bin, select_after_half[slot], half_bin,
+             arrival >= 0 ? $sformatf(", %0.3f ns off the plan", select_time[slot] - target) : "",
              $realtime - start);
   endtask
 
   task automatic run_slot(int slot);
-    integer slot_seed;
-    slot_seed = seed * 7 + slot;
-    for (int n = 0; n < SWITCHES; n++) begin
-      #(40.0 + ($unsigned($random(slot_seed)) % 20000) / 100.0);
-      switch_slot(slot, n % 2 == 1);
+    switch_slot(slot, 0, -1);
+    switch_slot(slot, 1, -1);
+    for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
+      switch_slot(slot, 0, arrival);
+      switch_slot(slot, 1, arrival);
     end
   endtask
 
   // WATCHDOG
-  real run_limit = 20000.0;
+  real run_limit = 1000.0 + 2 * SWITCHES * 400.0;
   real ready_deadline = 0.0;
   bit  waiting_ready = 0;
 
@@ -393,15 +551,56 @@ module switch_test_tb;
   end
 
   // RESULTS
+  // SHORTEST, SWITCHING and COVERAGE lines are read by the sweep summary.
   function automatic string pulse_text(real width);
     return width < 1.0e8 ? $sformatf("%0.4f ns", width) : "none";
   endfunction
 
+  function automatic string width_field(real width);
+    return width < 1.0e8 ? $sformatf("%0.6f", width) : "none";
+  endfunction
+
   task automatic finish_test();
-    for (int p = 0; p < 4; p++) begin
-      $display("%s: shortest high %s, shortest low %s, %0d pulses, %0d short, %0d unknown", probe_name(p),
-               pulse_text(shortest_high[p]), pulse_text(shortest_low[p]), pulses[p], short_pulses[p], unknowns[p]);
+    string counts;
+
+    for (int p = 0; p < PROBES; p++) begin
+      $display("%s: shortest high %s, shortest low %s, %0d pulses, %0d short, %0d unknown%s", probe_name(p),
+               pulse_text(shortest_high[p]), pulse_text(shortest_low[p]), pulses[p], short_pulses[p], unknowns[p],
+               p < MUX_PROBES ? "" : " (not judged)");
     end
+    for (int p = 0; p < PROBES; p++) begin
+      $display("SHORTEST %s %s high %s (%s)", p < MUX_PROBES ? "mux" : "link", width_field(shortest_high[p]),
+               probe_name(p), shortest_high_at[p]);
+      $display("SHORTEST %s %s low %s (%s)", p < MUX_PROBES ? "mux" : "link", width_field(shortest_low[p]),
+               probe_name(p), shortest_low_at[p]);
+      $display("SWITCHING %s %s %s %s (%s)", p < MUX_PROBES ? "mux" : "link", width_field(shortest_switching[p]),
+               shortest_switching_high[p] ? "high" : "low", probe_name(p), shortest_switching_at[p]);
+    end
+
+    // Arrival coverage
+    for (int s = 0; s < 2; s++) begin
+      for (int full = 0; full < 2; full++) begin
+        counts = "";
+        for (int b = 0; b < BINS; b++) counts = {counts, $sformatf(" %0d", full_landings[s][full][b])};
+        counts = {counts, " half"};
+        for (int b = 0; b < BINS; b++) counts = {counts, $sformatf(" %0d", half_landings[s][full][b])};
+        $display("COVERAGE slot %0d %s full%s miss %0.3f", s, full ? "half-to-full" : "full-to-half", counts,
+                 largest_miss[s][full]);
+        for (int b = 0; b < BINS; b++) begin
+          if (full_landings[s][full][b] == 0) begin
+            report_error($sformatf("slot %0d %s: no select landed %0.3f to %0.3f ns after a full-rate edge", s,
+                                   full ? "half to full" : "full to half", b * FULL_PERIOD / BINS,
+                                   (b + 1) * FULL_PERIOD / BINS));
+          end
+          if (half_landings[s][full][b] == 0) begin
+            report_error($sformatf("slot %0d %s: no select landed %0.3f to %0.3f ns after a half-rate edge", s,
+                                   full ? "half to full" : "full to half", b * HALF_PERIOD / BINS,
+                                   (b + 1) * HALF_PERIOD / BINS));
+          end
+        end
+      end
+    end
+
     for (int s = 0; s < 2; s++) begin
       if (switches_done[s] != SWITCHES) begin
         report_error($sformatf("slot %0d completed %0d of %0d switches", s, switches_done[s], SWITCHES));
@@ -446,10 +645,10 @@ module switch_test_tb;
     #100;
     armed = 1;
 
-    fork
-      run_slot(0);
-      run_slot(1);
-    join
+    // The slots switch in turn, so every CTRL write finds the port idle and
+    // leaves on the edge that was planned for it.
+    run_slot(0);
+    run_slot(1);
     #50;
     finish_test();
   end

@@ -1,0 +1,1 @@
++arrival_points=1
