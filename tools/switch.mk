@@ -17,7 +17,7 @@ SWITCH_SPEF_FF ?=
 SWITCH_CORNERS ?= SS TT FF
 SWITCH_SEED ?= 1
 SWITCH_MTM ?= max
-SWITCH_TIMEOUT ?= 900
+SWITCH_TIMEOUT ?= 300
 
 # The placed design has no clock trees. Its core clock net is driven by one
 # NAND2 and cannot run at 0.938 ns, so there the select is forced at the rate
@@ -66,65 +66,174 @@ $(foreach corner,$(SWITCH_CORNERS),$(eval $(call switch_sdf_rule,$(corner))))
 switch-sdf: $(SWITCH_SDFS)
 
 # SIMULATION
+# Each phase step of the half-rate sources is a run of its own, and at most
+# SWITCH_JOBS runs go side by side with two threads each.
+SWITCH_STEPS ?= 16
+SWITCH_JOBS ?= 4
+SWITCH_MIN_PULSE ?= 3.2
+SWITCH_STEP_LIST := $(shell seq 0 $$(($(SWITCH_STEPS) - 1)))
+
 # Registers start from random values by seed: registers without reset would
 # otherwise stay unknown, and the gates' pessimism carries that into slot
 # state after reset. The leg synchronizers sample an asynchronous select, so
 # timing-check violations are logged but leave the notifiers at rest.
-# $(1) netlist, $(2) SDF, $(3) run folder
+# $(1) netlist, $(2) SDF, $(3) run folder, $(4) phase step, $(5) more arguments
 define switch_run
 	mkdir -p $(3); \
+	rm -f $(3)/switch.log; \
 	printf '%s\n' $(SWITCH_BENCH) $(1) $(SWITCH_MODELS) $(addprefix -v ,$(SWITCH_CELLS)) > $(3)/files.f; \
 	start=$$(date +%s.%N); \
 	timeout $(SWITCH_TIMEOUT) $(POPPY) sim -f $(3)/files.f --top switch_test_tb --seed $(SWITCH_SEED) \
 	  --threads 2 --build-threads 2 --timescale-override 1ns/1fs -initreg random:$(SWITCH_SEED) +no_notifier \
-	  -sdf $(SWITCH_MTM):switch_test_tb.dut=$(2) +select=$(SWITCH_SELECT) +seed=$(SWITCH_SEED) \
+	  -sdf $(SWITCH_MTM):switch_test_tb.dut=$(2) +select=$(SWITCH_SELECT) \
+	  +phase_step=$(4) +phase_steps=$(SWITCH_STEPS) +min_pulse=$(SWITCH_MIN_PULSE) $(5) \
 	  > $(3)/switch.log 2>&1; \
 	status=$$?; \
 	echo "$(3): $$(echo "$$(date +%s.%N) - $$start" | bc) s, exit $$status"; \
-	if [ $$status -eq 124 ]; then echo "timed out after $(SWITCH_TIMEOUT) s"; fi; \
+	if [ $$status -eq 124 ]; then echo "  timed out after $(SWITCH_TIMEOUT) s"; fi; \
 	sdf_line=$$(grep -m 1 '^\[sdf\]' $(3)/switch.log); \
 	cells=$$(echo "$$sdf_line" | sed -nE 's/.*cells ([0-9]+)\/([0-9]+) matched.*/\1 \2/p'); \
 	paths=$$(echo "$$sdf_line" | sed -nE 's/.*IOPATH ([0-9]+) \(([0-9]+) applied\).*/\1 \2/p'); \
 	if [ -z "$$cells" ] || [ -z "$$paths" ] || [ "$${cells% *}" != "$${cells#* }" ] || \
 	   [ "$${paths% *}" != "$${paths#* }" ] || ! echo "$$sdf_line" | grep -q 'parse errors 0'; then \
-	  status=1; echo "the SDF did not reach every cell: $${sdf_line:-no annotation report}"; fi; \
+	  status=1; echo "  the SDF did not reach every cell: $${sdf_line:-no annotation report}"; fi; \
+	pulses=$$(grep -cE '^SHORTEST mux [0-9]+\.[0-9]+ (high|low) u_slot[01]\.' $(3)/switch.log); \
+	landings=$$(grep -cE '^COVERAGE slot [01] (full|half)-to-(full|half) full( [0-9]+){4} half( [0-9]+){4} miss [0-9.]+$$' \
+	  $(3)/switch.log); \
+	if [ "$$pulses" -ne 8 ] || [ "$$landings" -ne 4 ]; then \
+	  status=1; echo "  the log holds $$pulses of 8 pulse results and $$landings of 4 coverage lines"; fi; \
 	grep '^\[tchk\]' $(3)/switch.log | sed 's/^/  /'; \
 	grep '^FAIL' $(3)/switch.log | head -n 6 | sed 's/^/  /'; \
-	grep -E '^(u_slot|slot [01]:|SWITCH TEST)' $(3)/switch.log | sed 's/^/  /'; \
+	grep -E '^SHORTEST mux [0-9]' $(3)/switch.log | sort -g -k3,3 | head -n 1 | sed 's/^SHORTEST mux /  shortest /'; \
+	grep -E '^SWITCH TEST' $(3)/switch.log | tail -n 1 | sed 's/^/  /'; \
 	test $$status -eq 0 && test "$$(grep -E '^SWITCH TEST (PASS|FAIL)' $(3)/switch.log | tail -n 1)" = "SWITCH TEST PASS"
 endef
 
+# SUMMARY
+# $(1) corner, $(2) logs of its phase steps. Prints the shortest pulse at the
+# mux outputs, the shortest at each link register clock pin and the arrival
+# coverage, and fails on a missing log or result or an empty bin.
+define switch_summary
+	{ ok=1; \
+	switch_sweep_line='{ at = $$0; sub(/^[^(]*/, "", at); printf "SWEEP %s %s %.4f ns %s at %s %s\n", corner, kind, $$3, $$4, $$5, at }'; \
+	for log in $(2); do test -s $$log || { echo "SWEEP $(1) missing $$log"; ok=0; }; done; \
+	best=$$(cat $(2) 2>/dev/null | grep -E '^SHORTEST mux [0-9]' | sort -g -k3,3 | head -n 1); \
+	if [ -n "$$best" ]; then \
+	  echo "$$best" | awk -v corner=$(1) -v kind=shortest "$$switch_sweep_line"; \
+	else echo "SWEEP $(1) no result"; ok=0; fi; \
+	cat $(2) 2>/dev/null | grep -E '^SWITCHING mux [0-9]' | sort -g -k3,3 | head -n 1 | \
+	  awk -v corner=$(1) -v kind="while switching" "$$switch_sweep_line"; \
+	for log in $(2); do grep -E '^SHORTEST mux [0-9]' $$log 2>/dev/null | sort -g -k3,3 | head -n 1; done | sort -g -k3,3 | \
+	  awk -v steps=$(SWITCH_STEPS) 'NR == 1 { best = $$3 } $$3 == best { same++ } \
+	    END { if (NR) printf "  %d of %d phase steps reach the shortest pulse\n", same, steps }'; \
+	for slot in 0 1; do \
+	  cat $(2) 2>/dev/null | grep -E "^SHORTEST link [0-9.]+ (high|low) u_slot$$slot\." | sort -g -k3,3 | head -n 1 | \
+	    awk -v corner=$(1) -v kind="link shortest" "$$switch_sweep_line"; \
+	done; \
+	cat $(2) 2>/dev/null | awk -v corner=$(1) -v steps=$(SWITCH_STEPS) ' \
+	  /^COVERAGE slot/ { \
+	    key = $$3 " " $$4; runs[key]++; \
+	    if ($$16 > miss[key]) miss[key] = $$16; \
+	    for (bin = 0; bin < 8; bin++) { \
+	      count = $$(bin < 4 ? 6 + bin : 7 + bin); total[key, bin] += count; \
+	      if (runs[key] == 1 || count < fewest[key, bin]) fewest[key, bin] = count; } } \
+	  END { \
+	    printf "arrival coverage at %s, selects per bin over %d phase steps (fewest in one step)\n", corner, steps; \
+	    printf "  %-4s  %-12s  %-38s  %-38s  %s\n", "slot", "switch", "full-rate leg bins", "half-rate leg bins", "miss (ns)"; \
+	    status = 0; \
+	    for (slot = 0; slot < 2; slot++) for (turn = 0; turn < 2; turn++) { \
+	      direction = turn ? "half-to-full" : "full-to-half"; key = slot " " direction; \
+	      full = ""; half = ""; \
+	      for (bin = 0; bin < 4; bin++) { \
+	        full = full sprintf("%5d (%d)", total[key, bin], fewest[key, bin]); \
+	        half = half sprintf("%5d (%d)", total[key, bin + 4], fewest[key, bin + 4]); \
+	        if (fewest[key, bin] < 1 || fewest[key, bin + 4] < 1) status = 1; } \
+	      if (runs[key] != steps) status = 1; \
+	      gsub("-", " ", direction); \
+	      printf "  %-4s  %-12s  %-38s  %-38s  %.3f\n", slot, direction, full, half, miss[key]; } \
+	    if (status) print "SWEEP " corner " arrival coverage incomplete"; \
+	    exit status }' || ok=0; \
+	test $$ok -eq 1; }
+endef
+
 switch_netlist = $(or $(SWITCH_NETLIST),$(SWITCH_DIR)/$(1)/$(DESIGN).v)
+switch_logs = $(foreach step,$(SWITCH_STEP_LIST),$(1)/phase$(step)/switch.log)
+
+# SWEEP
+# One simulation per corner and phase step of the half-rate sources, a few
+# side by side. The runs are targets of their own, so make keeps going past a
+# failed run and groups the output of each.
+SWITCH_RUNS := $(foreach corner,$(SWITCH_CORNERS),$(addprefix switch-run-$(corner)-,$(SWITCH_STEP_LIST)))
+switch_corner = $(word 1,$(subst -, ,$*))
+switch_step = $(word 2,$(subst -, ,$*))
+
+.PHONY: $(SWITCH_RUNS)
+$(SWITCH_RUNS): switch-run-%:
+	@$(call switch_run,$(call switch_netlist,$(switch_corner)),$(SWITCH_DIR)/$(switch_corner)/$(DESIGN).sdf,$(SWITCH_DIR)/$(switch_corner)/phase$(switch_step),$(switch_step))
 
 switch-test: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
-	@echo "select by $(SWITCH_SELECT), $(SWITCH_MTM) delays, seed $(SWITCH_SEED)"
-	@failed=""; \
+	@echo "select by $(SWITCH_SELECT), $(SWITCH_MTM) delays, seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(SWITCH_JOBS) -Otarget $(SWITCH_RUNS); \
+	status=$$?; \
 	for corner in $(SWITCH_CORNERS); do \
-	  echo "== $$corner"; \
-	  ( $(call switch_run,$(call switch_netlist,$$corner),$(SWITCH_DIR)/$$corner/$(DESIGN).sdf,$(SWITCH_DIR)/$$corner) ) \
-	    || failed="$$failed $$corner"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "switch test failed at:$$failed"; exit 1; fi; \
+	  $(call switch_summary,$$corner,$(call switch_logs,$(SWITCH_DIR)/$$corner)) || status=1; \
+	done > $(SWITCH_DIR)/sweep.txt; \
+	cat $(SWITCH_DIR)/sweep.txt; \
+	overall=$$(grep -E '^SWEEP [A-Z]+ shortest ' $(SWITCH_DIR)/sweep.txt | sort -g -k4,4 | head -n 1 | \
+	  sed -E 's/^SWEEP ([A-Z]+) shortest (.*) \((.*)\)$$/SWEEP ALL shortest \2 (\1, \3)/'); \
+	echo "$${overall:-SWEEP ALL no result}"; \
+	if [ "$$(grep -cE '^SWEEP [A-Z]+ shortest ' $(SWITCH_DIR)/sweep.txt)" -ne $(words $(SWITCH_CORNERS)) ] || \
+	   grep -qE '^SWEEP [A-Z]+ (missing|no result|arrival coverage incomplete)' $(SWITCH_DIR)/sweep.txt || \
+	   ! echo "$$overall" | awk -v bar=$(SWITCH_MIN_PULSE) '$$4 + 0 >= bar { found = 1 } END { exit !found }'; then \
+	  status=1; fi; \
+	echo "sweep of $(words $(SWITCH_RUNS)) runs took $$(($$(date +%s) - start)) s"; \
+	if [ $$status -ne 0 ]; then echo "switch test failed"; exit 1; fi; \
 	echo "switch test passed at $(SWITCH_CORNERS)"
 
-# BAD CASE
-# The case ties slot 0's full-rate leg on, so at half rate the output is the
-# OR of both sources and its low pulses must come out short.
+# BAD CASES
+# The first case ties slot 0's full-rate leg on, so at half rate the output is
+# the OR of both sources and its low pulses come out short wherever the
+# half-rate edges fall inside a full-rate low phase. The whole sweep runs on it.
+# The second plans every select for the middle of the full-rate cycle, so most
+# arrival bins stay empty, and one phase step of it must be refused for that.
 SWITCH_CASE := tests/cases/switch_full_leg_tied_on.sed
 SWITCH_CASE_CORNER ?= TT
 SWITCH_CASE_DIR := $(SWITCH_DIR)/cases/full_leg_tied_on
 SWITCH_CASE_NETLIST = $(call switch_netlist,$(SWITCH_CASE_CORNER))
+SWITCH_CASE_RUNS := $(addprefix switch-case-run-,$(SWITCH_STEP_LIST))
+SWITCH_PLAN_CASE := tests/cases/switch_one_arrival_point.f
+SWITCH_PLAN_DIR := $(SWITCH_DIR)/cases/one_arrival_point
 
-switch-test-cases: $(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf $(SWITCH_BENCH) $(SWITCH_CELLS) $(SWITCH_CASE)
+.PHONY: $(SWITCH_CASE_RUNS)
+$(SWITCH_CASE_RUNS): switch-case-run-%:
+	@$(call switch_run,$(SWITCH_CASE_DIR)/netlist.v,$(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf,$(SWITCH_CASE_DIR)/phase$*,$*)
+
+switch-test-cases: $(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf $(SWITCH_BENCH) $(SWITCH_CELLS) $(SWITCH_CASE) \
+  $(SWITCH_PLAN_CASE)
 	@mkdir -p $(SWITCH_CASE_DIR)
 	@sed -f $(SWITCH_CASE) $(SWITCH_CASE_NETLIST) > $(SWITCH_CASE_DIR)/netlist.v
 	@if cmp -s $(SWITCH_CASE_NETLIST) $(SWITCH_CASE_DIR)/netlist.v; then \
 	  echo "$(SWITCH_CASE) changed nothing in $(SWITCH_CASE_NETLIST)"; exit 1; fi
-	@if ( $(call switch_run,$(SWITCH_CASE_DIR)/netlist.v,$(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf,$(SWITCH_CASE_DIR)) ); then \
+	@$(MAKE) --no-print-directory -k -j $(SWITCH_JOBS) -Otarget $(SWITCH_CASE_RUNS); \
+	status=$$?; \
+	$(call switch_summary,$(SWITCH_CASE_CORNER),$(call switch_logs,$(SWITCH_CASE_DIR))) > $(SWITCH_CASE_DIR)/sweep.txt; \
+	cat $(SWITCH_CASE_DIR)/sweep.txt; \
+	if [ $$status -eq 0 ]; then \
 	  echo "the tied leg was not refused"; exit 1; \
-	elif grep -qE '^FAIL switch_test: u_slot0\.u_clk_mux\.u_nand_out/Y low pulse of [0-9.]+ ns is under 3\.2 ns' \
-	    $(SWITCH_CASE_DIR)/switch.log; then \
+	elif cat $(call switch_logs,$(SWITCH_CASE_DIR)) 2>/dev/null | grep -qE \
+	    '^FAIL switch_test: u_slot0\.u_clk_mux\.u_nand_out/Y low pulse of [0-9.]+ ns is under $(SWITCH_MIN_PULSE) ns' && \
+	    awk -v bar=$(SWITCH_MIN_PULSE) '$$1 == "SWEEP" && $$3 == "shortest" && $$4 + 0 < bar { found = 1 } END { exit !found }' \
+	      $(SWITCH_CASE_DIR)/sweep.txt; then \
 	  echo "short pulses from the tied leg refused as expected"; \
 	else \
-	  echo "the tied leg was refused, but not for a short pulse at the mux output ($(SWITCH_CASE_DIR)/switch.log)"; \
+	  echo "the tied leg was refused, but not for a short pulse at the mux output ($(SWITCH_CASE_DIR))"; \
+	  exit 1; fi
+	@if ( $(call switch_run,$(SWITCH_CASE_NETLIST),$(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf,$(SWITCH_PLAN_DIR),0,-f $(SWITCH_PLAN_CASE)) ); then \
+	  echo "the arrivals at one point were not refused"; exit 1; \
+	elif grep -qE '^FAIL switch_test: slot [01] (full to half|half to full): no select landed ' $(SWITCH_PLAN_DIR)/switch.log && \
+	    [ "$$(grep -cE '^slot [01]: [0-9]+ switches, longest' $(SWITCH_PLAN_DIR)/switch.log)" -eq 2 ]; then \
+	  echo "arrivals at one point refused for empty bins as expected"; \
+	else \
+	  echo "the arrivals at one point were refused, but not for empty bins after every switch ($(SWITCH_PLAN_DIR)/switch.log)"; \
 	  exit 1; fi
