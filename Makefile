@@ -311,6 +311,41 @@ check-views-cases:
 	  if [ $$status -eq 0 ] && ! grep -q PASS $(VIEWS_DIR)/check_views_cases.log; \
 	  then echo "bad views refused as expected"; else echo "the bad views were not all refused"; exit 1; fi
 
+# ABSTRACT CHECK
+# The abstract is held to the final DEF and the merged GDS. The SRAMs have no
+# layout in the kit, so their cells are empty in the GDS and are named here.
+ABSTRACT_CHECK_DIR := $(BUILD)/abstract_check
+ABSTRACT_LEF ?= $(VIEWS_DIR)/$(DESIGN).lef
+ABSTRACT_DEF ?= $(PNR_DIR)/final.def
+ABSTRACT_GDS ?= $(PNR_DIR)/final.gds
+CHECK_ABSTRACT = $(PYTHON_EXE) scripts/check_abstract.py --tech-lef $(TECH_LEF) \
+  --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --abstract $(basename $(notdir $(ADDITIONAL_LEFS)))
+
+.PHONY: check-abstract check-abstract-cases
+check-abstract: views $(ABSTRACT_DEF) $(ABSTRACT_GDS)
+	@mkdir -p $(ABSTRACT_CHECK_DIR)
+	@$(CHECK_ABSTRACT) --lef $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --gds $(ABSTRACT_GDS) \
+	  > $(ABSTRACT_CHECK_DIR)/check_abstract.log; status=$$?; cat $(ABSTRACT_CHECK_DIR)/check_abstract.log; exit $$status
+
+# Every edited copy of the abstract must be refused, with each reason listed
+# for it in the refusals, and none may pass.
+ABSTRACT_REFUSALS := tests/cases/abstract_refusals.txt
+check-abstract-cases: views $(ABSTRACT_DEF) $(ABSTRACT_GDS)
+	@mkdir -p $(ABSTRACT_CHECK_DIR)/cases
+	@status=0; for script in tests/cases/abstract_*.sed; do \
+	  name=$$(basename $$script .sed); copy=$(ABSTRACT_CHECK_DIR)/cases/$$name.lef; log=$(ABSTRACT_CHECK_DIR)/cases/$$name.log; \
+	  sed -f $$script $(ABSTRACT_LEF) > $$copy; \
+	  if cmp -s $(ABSTRACT_LEF) $$copy; then echo "$$name changed nothing"; status=1; fi; \
+	  $(CHECK_ABSTRACT) --lef $$copy --def $(ABSTRACT_DEF) --gds $(ABSTRACT_GDS) > $$log; code=$$?; \
+	  grep "^FAIL" $$log | sed "s/^/$$name: /"; \
+	  if [ $$code -eq 0 ] || grep -q "^PASS check_abstract" $$log; then echo "$$name passed"; status=1; fi; \
+	  grep -q "^$$name " $(ABSTRACT_REFUSALS) || { echo "$$name has no refusal listed"; status=1; }; \
+	done; \
+	while read -r name refusal; do \
+	  grep -q -F -- "$$refusal" $(ABSTRACT_CHECK_DIR)/cases/$$name.log || { echo "$$name not refused with: $$refusal"; status=1; }; \
+	done < $(ABSTRACT_REFUSALS); \
+	if [ $$status -eq 0 ]; then echo "bad abstracts refused as expected"; else echo "the bad abstracts were not all refused"; exit 1; fi
+
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks on it
 # with the extracted wires of the hand-off views. Every step runs, and the

@@ -1,0 +1,3 @@
+/^  OBS$/,/^  END$/{
+  /^ *LAYER M5 ;$/,/RECT/d
+}
