@@ -185,13 +185,26 @@ CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LE
 check-floorplan: $(PNR_DIR)/6_detail_place.def $(PNR_DIR)/4_scan_swap.def
 	$(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/4_scan_swap.def --placed $(PNR_DIR)/6_detail_place.def
 
-# The flipped-macro case must be refused, and for that reason.
-check-floorplan-cases:
+# Each bad case must be refused, and for its own reason.
+check-floorplan-cases: $(PNR_DIR)/6_detail_place.def
 	@mkdir -p $(PNR_DIR)
 	@$(CHECK_FLOORPLAN) --only macros --placed tests/cases/floorplan_macro_flipped.def > $(PNR_DIR)/check_floorplan_case.log; \
 	  status=$$?; cat $(PNR_DIR)/check_floorplan_case.log; \
 	  if [ $$status -ne 0 ] && grep -q "FAIL macros: .*u_bank1_hi.u_macro is MY, planned R0" $(PNR_DIR)/check_floorplan_case.log; \
 	  then echo "flipped macro refused as expected"; else echo "the flipped macro was not refused"; exit 1; fi
+	@$(call floorplan_scan_case,floorplan_sync_pair_split,chain [0-7] follows synchronizer first stage u_slot0\.u_sync_grant\.sync_q1.* not its second stage)
+	@$(call floorplan_scan_case,floorplan_sync_flop_unscanned,flops off the chains and not listed)
+
+# $(1) case, $(2) expected refusal
+define floorplan_scan_case
+	mkdir -p $(PNR_DIR)/cases; \
+	sed -f tests/cases/$(1).sed $(PNR_DIR)/6_detail_place.def > $(PNR_DIR)/cases/$(1).def; \
+	if cmp -s $(PNR_DIR)/6_detail_place.def $(PNR_DIR)/cases/$(1).def; then echo "$(1).sed changed nothing"; exit 1; fi; \
+	$(CHECK_FLOORPLAN) --only scan --placed $(PNR_DIR)/cases/$(1).def > $(PNR_DIR)/cases/$(1).log; \
+	status=$$?; cat $(PNR_DIR)/cases/$(1).log; \
+	if [ $$status -ne 0 ] && grep -qE "FAIL scan: .*$(2)" $(PNR_DIR)/cases/$(1).log; \
+	then echo "$(1) refused as expected"; else echo "$(1) was not refused for its reason"; exit 1; fi
+endef
 
 # LAYOUT CHECKS
 # The project's own checks of targets that sign-off does not measure, each

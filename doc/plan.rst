@@ -393,8 +393,10 @@ core figures.
      - 52.83%: the synthesized cells after the scan swap and the nine macros (5,979 um2) over the
        core
 
-- Synthesis gives 41,018 cells, 11,642 of them registers. The scan swap turns 11,364 of these
-  into scan flops, and the floorplan step counts cells and macros at 13,118 um2.
+- Synthesis gives 41,018 cells, 11,642 of them registers. At freeze the scan swap turned 11,364 of
+  these into scan flops, and the floorplan step counted cells and macros at 13,118 um2. Since the
+  synchronizers joined the chains (run R7) it turns 11,628, which adds 19 um2, and the same
+  outline starts at 52.91%.
 - The row count puts the north edge of the core on the M4 track pitch of the SRAM pins, and the
   south margin takes up the difference.
 - Detailed placement holds 44,715 cells and 1,914 taps (run P5). Port buffers, the trees, hold
@@ -644,18 +646,27 @@ chain mixes clock domains, so no lockup latches are needed.
 
    * - chain
      - domain
-     - flops (run R6)
+     - flops (run R7)
    * - 0 to 5
      - core, in six slabs from east to west, each snaking through its slab in 2.7 um bands
-     - 1,720 or 1,721 each
+     - 1,744 or 1,745 each
    * - 6
      - slot 0 link domain
-     - 520
+     - 580
    * - 7
      - slot 1 link domain
-     - 520
+     - 580
 
-That is 11,364 scan flops. 278 flops stay off the chains.
+That is 11,628 scan flops, the 264 flops of the ``sdhc_sync`` instances included (the lane FIFO
+pointer synchronizers among them). Each synchronizer sits on a chain of its own clock domain, with
+its first stage stitched straight into its second stage, so the first stage drives only that flop
+and no chain ends on a first stage. The scan multiplexer ahead of a first stage lies outside the
+resolution window. The one ahead of a second stage, with the slower clock-to-output of the scan
+flop, takes 20.4 ps of resolution time at SS (14.6 ps more setup and 5.8 ps more clock to QN for
+``SDFHx1`` against ``DFFHQNx1``, LVT, unloaded), which is 2.2% of the 938 ps core period and
+0.3% of the 6.41 ns word clock. At TT the loss is 21.5 ps and at FF 4.9 ps.
+
+14 flops stay off the chains:
 
 - The six reset synchronizer flops (``u_core_rst``, ``u_slot0/u_link_rst``, ``u_slot1/u_link_rst``).
   They are asserted asynchronously, which no ASAP7 scan flop supports, and ``test_mode`` bypasses
@@ -663,15 +674,18 @@ That is 11,364 scan flops. 278 flops stay off the chains.
 - The eight glitch-free mux leg flops (``u_slot0/u_clk_mux``, ``u_slot1/u_clk_mux``). They are
   clocked by the PHY source clocks ahead of the test mux, and the second flop of each leg runs on
   the falling edge.
-- The 264 flops of the ``sdhc_sync`` instances, the lane FIFO pointer synchronizers included. They
-  stay off the chains so that no scan multiplexer sits in a synchronizing path.
+
+The floorplan check holds the placed design to this list. It fails on any other flop off the chains,
+on a chain that ends on a synchronizer's first stage and on a first stage that is not followed by
+its own second stage. It is seen to refuse a synchronizer flop left off the chains and a first
+stage followed by another flop.
 
 The flow's own constraints leave ``scan_en`` and ``test_mode`` free, so that shift paths get hold
 repair and the registers behind clock gates stay timed. Only the sign-off ``scan_shift`` constraints
 fix them. There the scan enable is set to 1 on the scan flops' SE pins, not on the ``scan_en``
 port, because an ICG with its test enable held at 1 passes no clock edge in the timer and the
 registers behind it would drop out of the shift timing. The scan timing check fails if any scan
-input is untimed in shift, and it times all 11,318 in run P3 (run C1 shows it failing on the
+input is untimed in shift, and it times all 11,628 in run R7 (run C1 shows it failing on the
 constraint held on the port).
 
 Protocol model checks

@@ -112,23 +112,10 @@ proc scan_plan {} {
   global scan_twin excluded_paths
   set swap {}
   set excluded [dict create]
-  set first_stage {}
-  set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_register $inst]} {
-      lappend registers $inst
+    if {![is_register $inst]} {
+      continue
     }
-  }
-  foreach inst $registers {
-    set source [data_source [$inst findITerm D]]
-    if {$source ne "" && [register_domain $source] ne [register_domain $inst]} {
-      lappend first_stage $inst
-    }
-  }
-  foreach inst $first_stage {
-    set firsts([$inst getName]) 1
-  }
-  foreach inst $registers {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     set domain [register_domain $inst]
@@ -137,18 +124,6 @@ proc scan_plan {} {
       if {[regexp [path_regexp $path] $name]} {
         set reason $why
         break
-      }
-    }
-    if {$reason eq "" && [regexp {(^|[./])u_sync} $name]} {
-      set reason "synchronizer (sdhc_sync)"
-    }
-    if {$reason eq "" && [info exists firsts($name)]} {
-      set reason "first stage of a crossing"
-    }
-    if {$reason eq ""} {
-      set source [data_source [$inst findITerm D]]
-      if {$source ne "" && [info exists firsts([$source getName])]} {
-        set reason "second stage of a crossing"
       }
     }
     if {$reason eq "" && ![regexp {^(core|link0|link1)$} $domain]} {
@@ -170,6 +145,29 @@ proc scan_plan {} {
     }
   }
   return [list $swap $excluded]
+}
+
+# SYNCHRONIZER PAIRS
+# Each first stage of an sdhc_sync is stitched straight into its own second
+# stage, so the first stage drives nothing but that flop. Returns a dict of
+# first-stage instance to second-stage instance.
+proc synchronizer_pairs {flops} {
+  set by_name [dict create]
+  foreach inst $flops {
+    dict set by_name [regsub {\$_[A-Z0-9_]*$} [$inst getName] ""] $inst
+  }
+  set pairs [dict create]
+  dict for {base inst} $by_name {
+    if {![regexp {^(.*[./]u_sync[^./]*\.)sync_q1(.*)$} $base -> head tail]} {
+      continue
+    }
+    set partner ${head}sync_q2$tail
+    if {![dict exists $by_name $partner]} {
+      error "synchronizer stage [$inst getName] has no second stage $partner on its chain"
+    }
+    dict set pairs $inst [dict get $by_name $partner]
+  }
+  return $pairs
 }
 
 proc scan_master {master_name} {

@@ -42,20 +42,52 @@ proc snake {flops band} {
   return $ordered
 }
 
+# Second stages of synchronizers are taken out of the ordering and put back
+# straight after their first stages.
+set pairs [synchronizer_pairs [concat $core_flops $link_flops(0) $link_flops(1)]]
+foreach second [dict values $pairs] {
+  set is_second([$second getName]) 1
+}
+proc unpaired {flops} {
+  lmap inst $flops {expr {[info exists ::is_second([$inst getName])] ? [continue] : $inst}}
+}
+proc with_pairs {ordered pairs} {
+  set chain {}
+  foreach inst $ordered {
+    lappend chain $inst
+    if {[dict exists $pairs $inst]} {
+      lappend chain [dict get $pairs $inst]
+    }
+  }
+  return $chain
+}
+
 set by_x {}
-foreach inst $core_flops {
+foreach inst [unpaired $core_flops] {
   lappend by_x [list [lindex [centre $inst] 0] $inst]
 }
 set by_x [lsort -integer -decreasing -index 0 $by_x]
+
+# Slabs are cut by flop count with the second stages included, so the
+# synchronizers of the packet zone do not lengthen the westmost chain.
 set core_chains 6
-set total [llength $by_x]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set first [expr {$chain * $total / $core_chains}]
-  set last [expr {($chain + 1) * $total / $core_chains - 1}]
-  set chains($chain) [snake [lmap item [lrange $by_x $first $last] {lindex $item 1}] $band]
+set total [llength $core_flops]
+set chain 0
+set counted 0
+set slab {}
+foreach item $by_x {
+  set inst [lindex $item 1]
+  lappend slab $inst
+  incr counted [expr {[dict exists $pairs $inst] ? 2 : 1}]
+  if {$chain < $core_chains - 1 && $counted >= ($chain + 1) * $total / $core_chains} {
+    set chains($chain) [with_pairs [snake $slab $band] $pairs]
+    set slab {}
+    incr chain
+  }
 }
-set chains(6) [snake $link_flops(0) $band]
-set chains(7) [snake $link_flops(1) $band]
+set chains($chain) [with_pairs [snake $slab $band] $pairs]
+set chains(6) [with_pairs [snake [unpaired $link_flops(0)] $band] $pairs]
+set chains(7) [with_pairs [snake [unpaired $link_flops(1)] $band] $pairs]
 
 # STITCHING
 proc port_net {name} {

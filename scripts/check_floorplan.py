@@ -16,6 +16,8 @@ HALO = 2.0
 TAP_REACH = 30.0
 MUX_REACH = 10.0
 CHAINS = {**{chain: "core" for chain in range(6)}, 6: "link0", 7: "link1"}
+OFF_CHAIN = {r"u_core_rst\.": 2, r"u_slot[01]\.u_link_rst\.": 4, r"u_slot[01]\.u_clk_mux\.": 8}
+FIRST_STAGE = re.compile(r"^(.*[./]u_sync[^./]*\.)sync_q1(.*?)(\$_[A-Z0-9_]*)?$")
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
 EPSILON = 0.0015
 
@@ -460,17 +462,31 @@ def check_scan(layout, masters, args):
                    for flop in members}
         if domains != {wanted}:
             faults.append(f"chain {chain} has flops on {sorted(domains)}, planned {wanted} alone")
-        if re.search(r"(^|[./])u_sync", members[-1]):
-            faults.append(f"chain {chain} ends on synchronizer {members[-1]}")
+        if FIRST_STAGE.match(members[-1]):
+            faults.append(f"chain {chain} ends on synchronizer first stage {members[-1]}")
+        for flop, following in zip(members, members[1:] + [None]):
+            found = FIRST_STAGE.match(flop)
+            if found and (following is None or not re.match(re.escape(found[1] + "sync_q2" + found[2]) + r"(\$_[A-Z0-9_]*)?$", following)):
+                faults.append(f"chain {chain} follows synchronizer first stage {flop} with {following}, not its second stage")
         if not ended:
             faults.append(f"chain {chain} does not reach scan_out[{chain}]")
         lengths.append(len(members))
     missing = flops - seen
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
+    plain = sorted(name for name, component in layout["components"].items()
+                   if re.match(r"(DFF|ASYNC_DFF|DHL|DLL)", component["master"]))
+    for pattern, count in OFF_CHAIN.items():
+        listed = [name for name in plain if re.match(pattern, name)]
+        if len(listed) != count:
+            faults.append(f"{len(listed)} flops off the chains under {pattern}, planned {count}")
+    unlisted = [name for name in plain if not any(re.match(pattern, name) for pattern in OFF_CHAIN)]
+    if unlisted:
+        faults.append(f"{len(unlisted)} flops off the chains and not listed, such as {unlisted[0]}")
     if faults:
         raise Fault("; ".join(faults))
-    return "8 chains of " + ", ".join(str(length) for length in lengths) + " flops"
+    return ("8 chains of " + ", ".join(str(length) for length in lengths) + " flops, "
+            + f"{len(plain)} listed flops off them")
 
 
 def check_layers(layout, masters, args):
