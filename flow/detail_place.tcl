@@ -11,6 +11,11 @@ set_wire_rc -clock -layer M5
 # as they are: the tree starts at them.
 buffer_ports -inputs -outputs
 
+# scan_clk runs from its east pin to the test muxes at both ends of the strip.
+# Unbuffered, the whole wire would hang on the pin, and the timing model's
+# lumped pin load would then make the clock look later than it is.
+insert_buffer -net scan_clk -buffer_cell BUFx8_ASAP7_75t_SL -buffer_name input_scan_clk -net_name scan_clk_buffered
+
 # The port buffering leaves out an input whose loads include asynchronous
 # clears (core_rst_n), so such an input gets its buffer here.
 foreach name {core_rst_n phy0_rst_n phy1_rst_n} {
