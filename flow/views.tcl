@@ -114,6 +114,20 @@ switch $view {
     if {$dropped == 0} {
       error "no set_driving_cell line found in the constraints"
     }
+
+    # ASYNCHRONOUS RESETS
+    # The functional modes bound the reset pins only by a delay that ignores
+    # clock latency. No Liberty arc can hold that, and the model's arcs on them
+    # would read the capture latency as slack. The copy of resets.sdc cuts
+    # every path from them instead, so the model keeps only their pin
+    # capacitance. Shift does not read resets.sdc and keeps its arcs, because
+    # it times the pins as inputs of the shift registers.
+    if {![file exists $copy/resets.sdc]} {
+      error "no resets.sdc in the constraints"
+    }
+    set out [open $copy/resets.sdc a]
+    puts $out "\nset_false_path -from \$reset_pins"
+    close $out
     read_mode $copy/$mode.sdc $views/${design}_$corner.spef
 
     # TIMING MODEL
