@@ -240,6 +240,34 @@ clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL -no_inverters -max_skew 40
 
+# CLOCK GATES ON THEIR TAPS
+# The tree builder can hang a buffer clock gate on a leaf buffer below its
+# tap. The gate then takes the net above that leaf, which moves its whole
+# gated tree, SRAMs included, one buffer earlier. In run R7 slot 1's SRAM
+# pins were the latest core sinks, at 344 ps of the 350 ps cap at SS, and
+# 334 ps once moved (run R8).
+foreach slot {0 1} {
+  set gate [lindex [insts_under u_slot$slot.u_buf_gate] 0]
+  set clock_pin [$gate findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf [net_driver $leaf_net]
+  if {$leaf eq "" || ![is_buffer [$leaf getInst]]} {
+    error "clock gate [$gate getName] is not on a leaf buffer"
+  }
+  if {[lsearch -exact $trunk_cells [[$leaf getInst] getName]] >= 0} {
+    puts [format "clock gate %s stays on %s" [$gate getName] [$leaf_net getName]]
+    continue
+  }
+  set tap_net [[[$leaf getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $tap_net
+  if {[llength [load_terms $leaf_net]] == 0} {
+    odb::dbInst_destroy [$leaf getInst]
+    odb::dbNet_destroy $leaf_net
+  }
+  puts [format "clock gate %s on %s" [$gate getName] [$tap_net getName]]
+}
+
 # SRAMS ON THE LEAVES
 # Each SRAM gets a leaf buffer of its own, driven from two levels above the
 # nearest leaf of its own clock (the gated buffer clock for the data banks,
