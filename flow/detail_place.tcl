@@ -17,12 +17,22 @@ buffer_ports -inputs -outputs
 insert_buffer -net scan_clk -buffer_cell BUFx8_ASAP7_75t_SL -buffer_name input_scan_clk -net_name scan_clk_buffered
 
 # The port buffering leaves out an input whose loads include asynchronous
-# clears (core_rst_n), so such an input gets its buffer here.
+# clears (core_rst_n), so such an input gets its buffer here. A repair buffer
+# that placement left 50 um inside (phy0_rst_n in run R7) does not count.
 foreach name {core_rst_n phy0_rst_n phy1_rst_n} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   set loads [lmap iterm [$net getITerms] {$iterm getInst}]
-  if {[llength $loads] != 1 || ![regexp {^BUF} [[[lindex $loads 0] getMaster] getName]]} {
+  if {[llength $loads] != 1 || ![regexp {^input} [[lindex $loads 0] getName]]} {
     insert_buffer -net $name -buffer_cell BUFx3_ASAP7_75t_SL -buffer_name input_$name -net_name ${name}_buffered
+  }
+}
+
+# A PHY reset's buffer joins its slot's link region, whose pins it sits at,
+# since the legalizer keeps every other cell out of the region.
+foreach slot {0 1} {
+  set net [[[ord::get_db_block] findBTerm phy${slot}_rst_n] getNet]
+  foreach iterm [$net getITerms] {
+    [[ord::get_db_block] findGroup link$slot] addInst [$iterm getInst]
   }
 }
 
