@@ -1932,7 +1932,7 @@ package bergamot_sdhc_tb_bench;
     endtask
 
     task test_reads();
-      setup_run(500000.0);
+      setup_run(1000000.0);
       configure_slot(0, 0, 1);
       configure_slot(1, 1, 1);
       card_timing(0, 1, 0);
@@ -1949,6 +1949,22 @@ package bergamot_sdhc_tb_bench;
       run_one(0, 0, 2);
       run_one(0, 1, 1);
       run_one(0, 0, 1);
+
+      // Block numbers and XFER_BLOCKS past 255
+      tb_note("257 blocks each way");
+      configure_slot(1, 0, 1);
+      fork
+        begin
+          transfer sets [$];
+          sets.push_back(make_transfer(0, 1, 257));
+          run_chain(0, sets, 600000.0);
+        end
+        begin
+          transfer sets [$];
+          sets.push_back(make_transfer(1, 0, 257));
+          run_chain(1, sets, 600000.0);
+        end
+      join
     endtask
 
     task test_abort();
