@@ -359,6 +359,19 @@ check-abstract-cases: views $(ABSTRACT_DEF) $(ABSTRACT_GDS)
 	done < $(ABSTRACT_REFUSALS); \
 	if [ $$status -eq 0 ]; then echo "bad abstracts refused as expected"; else echo "the bad abstracts were not all refused"; exit 1; fi
 
+# SYNCHRONIZER RESOLUTION
+# A report, with no bar: the slack from each synchronizer's first stage to its
+# second on the final layout, at each corner.
+SYNC_RESOLUTION = openroad -no_init -no_splash -threads 2 -exit scripts/report_sync_resolution.tcl
+
+.PHONY: sync-resolution
+sync-resolution: $(FINAL_DEF)
+	@for corner in ss tt ff; do \
+	  SYNC_CORNER=$$corner SYNC_DEF=$(FINAL_DEF) SYNC_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef \
+	    $(SYNC_RESOLUTION) > $(CHECKS_DIR)/sync_resolution_$$corner.log 2>&1 || { tail -5 $(CHECKS_DIR)/sync_resolution_$$corner.log; exit 1; }; \
+	  grep -E "paths, slack" $(CHECKS_DIR)/sync_resolution_$$corner.log || exit 1; \
+	done
+
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks on it
 # with the extracted wires of the hand-off views. Every step runs, and the
@@ -374,7 +387,11 @@ FINAL_CHECKS = \
   "scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v" \
   "switch-test SWITCH_DEF=$(FINAL_DEF) SWITCH_NETLIST=$(PNR_DIR)/final.v SWITCH_SPEF_SS=$(call FINAL_SPEF,ss) SWITCH_SPEF_TT=$(call FINAL_SPEF,tt) SWITCH_SPEF_FF=$(call FINAL_SPEF,ff)" \
   "sim-x" \
-  "check-views"
+  "check-views" \
+  "check-abstract" \
+  "check-abstract-cases" \
+  "check-models" \
+  "check-models-cases"
 
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final
 signoff:
@@ -383,8 +400,10 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-checks || status=1; \
 	  exit $$status
 
+# Nothing stands open, so every sign-off runs with the release bars.
+SIGNOFF_FLAGS ?= --release
 signoff-run: $(PNR_DIR)/final.gds
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(PNR_DIR) --out $(SIGNOFF_FULL)
 
 signoff-checks:
 	@status=0; for check in $(FINAL_CHECKS); do \
