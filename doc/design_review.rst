@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and wo
 requirements and the plan alone. Each finding came with a failing case and was checked against the
 plan and the kit's files before the plan was changed. A second review of the revised plan found four
 more cases. A third review took the sections that the layout work changed (outline, clock trees,
-power grid, the power-up reset rule and the hand-off views) and found eight. Bench runs are named as in the testbench (``workload``, ``latency``, ``halfrate``,
+power grid, the power-up reset rule and the hand-off views) and found eight. A reading of the
+signed-off layout R6 as a hand-off found three more, and a fourth review of the sections that
+their fixes changed (full scan, the scan clock buffer and the swept switch test) found six. Bench runs are named as in the testbench (``workload``, ``latency``, ``halfrate``,
 ``rates``, ``corerst``, ``phy0rst``, ``phy1rst``, ``errors``, ``collide``, ``reads``, ``abort``,
 ``regs``, ``unknowns``).
 
@@ -236,3 +238,95 @@ Third review
 
 The third review found the outline arithmetic, the M9 bundle geometry and the hand-off views sound
 on recomputation.
+
+Hand-off reading of R6
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The switch test switched each mux eight times with the sources drifting through their
+       phases, and its margin at SS was 2.6 ps of 5. A glitch-free mux fails, if at all, with the
+       select near a source edge or with the sources in an unlucky phase, and neither was swept.
+     - medium
+     - The test sweeps 16 phase steps over one full-rate period and lands the select in every
+       quarter of both legs' cycles, each direction, both slots, at SS, TT and FF.
+     - ``make switch-test``, run R9c: shortest pulse 3.2025 ns at SS in every step (R6: 3.2026 ns)
+   * - H2
+     - 264 synchronizer flops were off the chains, so the logic behind them lost controllability
+       and observability while the plan claimed full scan.
+     - medium
+     - The synchronizers go on the chains of their own domains, each first stage straight into its
+       second. Only the reset synchronizers and the mux leg flops stay off, with their reasons.
+     - floorplan check (two cases), ``make scan-sim``, scan timing check, sign-off crossings, run R9c
+   * - H3
+     - Clock slew at TT was 56.7 ps against the kit's 60 ps, and core insertion at SS 338.4 ps
+       against 350 ps, so either change above could push them over.
+     - medium
+     - Both measured again. The buffer clock gate now leaves a leaf of its own for the net above.
+     - sign-off clocks and clock tree check, run R9c: 52.4 ps and 319.0 ps
+
+Fourth review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - A second RATE_FULL change inside a switch can turn the old leg on again while the new one is
+       coming on. Worked by hand, with the half-rate edge 3.6 to 6.0 ns after the full-rate one it
+       gives low pulses of 0.4 to 2.8 ns. RATE_IS_FULL reads the new value up to 19.2 ns before a
+       switch to half rate completes, and the register file refuses no such write.
+     - high
+     - A software rule: the next change waits until RATE_IS_FULL equals RATE_FULL and 40 ns more,
+       in the interface specification and the plan. The RTL is frozen, so the hardware does not
+       enforce it, and the README lists this.
+     - not simulated. The switch test keeps to the rule.
+   * - U2
+     - The integration notes still gave 1,720 or 1,721 and 520 flops per chain and 278 flops off
+       the chains. A tester set for the old lengths misloads every pattern.
+     - medium
+     - The notes give the stitched lengths of the final layout.
+     - document, floorplan check on run R9c
+   * - U3
+     - The sweep was defined only in the bench and a commit message, and run R7 was named in the
+       plan but not recorded.
+     - medium
+     - The plan defines the sweep. Runs R7 to R9c are recorded.
+     - document, runs/
+   * - U4
+     - The plan's resolution loss (20.4 ps at SS, 21.5 at TT, 4.9 at FF) came from an unloaded
+       pair of cells and does not recompute from the kit's tables, and the first stage also drives
+       the reset gate ahead of the second.
+     - low
+     - The loss is read from the routed first-to-second-stage slacks of R6 and R9c at each corner
+       (``make sync-resolution``), and the wording is corrected.
+     - run R9c: mean loss 16 ps (core) and 19 to 25 ps (link) at SS
+   * - U5
+     - The scan clock's distribution had no entry in the plan after its pin buffer was added.
+     - low
+     - A scan row in the clock tree table.
+     - sign-off clocks, run R9c: 347 ps at SS
+   * - U6
+     - In a capture cycle a first stage samples the other domain through unbalanced trees with no
+       hold check, so its captured value is not repeatable.
+     - low
+     - Test patterns mask first stages on capture. Sign-off covers shift only.
+     - document (plan, integration notes)
+
+The fourth review found the chain counts, the utilization change, the shift hold from a first to a
+second stage, the pairing and chain-end rules and the duty-cycle budget sound on recomputation, and
+showed that one full-rate period of phase covers every relation of the two sources.

@@ -490,6 +490,9 @@ Access rules
   handshake.
 - RATE_FULL and FULL_DUPLEX must be changed with the slot idle and both of its PHY clocks running.
   The link may see its clock stop for a few cycles during the switch.
+- After a write that changes RATE_FULL, the next write that changes it again must wait until
+  RATE_IS_FULL equals RATE_FULL and then at least 40 ns more. The register file does not refuse an
+  earlier one, and the glitch-free mux can then pass both clocks at once.
 - A direct command sends CMD_ARG with the index and RESP_EXPECTED given. With RESP_EXPECTED it
   ends when the response arrives, which sets CMD_DONE, or when the response timeout expires (see
   Errors). Without it, it ends when the link core has taken it for sending, and CMD_DONE is not

@@ -144,8 +144,27 @@ cycles (see Resets). The full-rate leg's enable comes back to the core through a
 The switch test allows no pulse under 3.2 ns at the mux output, and the full-rate half period is
 3.205 ns. The mux may therefore distort the duty cycle by at most 5 ps at any corner. Non-inverting
 kit gates fall up to 10 ps slower than they rise at SS, which is why both muxes are built from
-matched NAND2 stages. The distortion at each corner is measured by the netlist switch test (see
-runs/).
+matched NAND2 stages.
+
+The netlist switch test runs the routed netlist with its SDF at SS, TT and FF. Each half-rate
+source runs at exactly twice the full-rate period, and its edge is swept against the full-rate
+edge in 16 steps of 0.40 ns over one full-rate period, one simulation per step. In each step both
+slots switch eight times each way. Every switch is a CTRL write launched so that the select reaches
+the leg synchronizers in a planned quarter of both legs' cycles, and the run fails if any quarter
+of either leg stays without a select. The figure is the shortest pulse at the glitch-free and test
+mux outputs over all steps, and the shortest pulse at one link register's clock pin is reported
+for information.
+
+A switch is complete when the new leg alone is on. From the CTRL write that takes no more than 9.6
+ns for the old leg to drop (a full-rate cycle and a half) and 19.2 ns for the new one to come on (a
+half-rate cycle and a half), or the other way round. RATE_IS_FULL follows the full-rate leg's
+enable, so after a switch to half rate it reads 0 up to 19.2 ns before the half-rate leg is on. A
+second change of RATE_FULL inside that time can turn the full-rate leg on again while the half-rate
+leg is still coming on, and both legs then pass their clocks at once. Worked through by hand (it was
+not simulated), that case gives low pulses of 0.4 to 2.8 ns when the half-rate edge trails the full-
+rate one by 3.6 to 6.0 ns. The hardware does not refuse such a write. Software must wait until
+RATE_IS_FULL equals RATE_FULL and then at least 40 ns more before it changes RATE_FULL again
+(``interface.rst``, Access rules), and the switch test keeps to that rule.
 
 ``sdhc_clock_mux_test`` follows every functional clock and selects ``scan_clk`` when ``test_mode``
 is 1. It is built the same way from NAND2 cells, with an inverter on ``test_mode``, which is static
@@ -500,6 +519,11 @@ Clock trees
        buffer beside the test mux
      - under 420 ps
      - under 80 ps
+   * - scan
+     - a buffer beside the east pin, then a tree to the three test muxes (the core's at the east
+       end, the links' at the west end), after which the core and link trees above serve shift
+     - no target (347 ps at SS in run R9c)
+     - within each domain as above, and no path crosses domains in shift
 
 Both targets hold at SS, TT and FF. Insertion counts every register, clock gate and SRAM clock pin.
 Skew counts the registers and SRAM clock pins, those behind the clock gates included. A clock gate's
@@ -539,8 +563,14 @@ registers that feed them.
 
 Clock gates (``ICGx1``, test enable from ``scan_en``) stop each slot's link logic and its buffer's
 SRAM clocks while ``CTRL.ENABLE`` is 0 and the slot is out of reset. Each buffer clock gate is moved
-to the middle of its registers before the tree is built. Measured insertion and skew are recorded
-in runs/.
+to the middle of its registers before the tree is built. Where the tree builder then hangs it on a
+leaf buffer below its tap, the gate takes the net above that leaf, which brings its gated tree and
+its SRAMs one buffer earlier. In run R7 slot 1's SRAM pins were the latest core sinks at 344 ps of
+the 350 ps cap at SS, and 334 ps with the gate moved (run R8). Run R9c reads 319 ps.
+
+The scan clock has a buffer beside its pin. Without it the 70 um wire to the first tree buffer hung
+on the pin (13 fF), which a timing model lumps, so the top would have seen the scan clock later
+than it arrives. Measured insertion and skew are recorded in runs/.
 
 Power grid
 ----------
@@ -659,12 +689,37 @@ chain mixes clock domains, so no lockup latches are needed.
 
 That is 11,628 scan flops, the 264 flops of the ``sdhc_sync`` instances included (the lane FIFO
 pointer synchronizers among them). Each synchronizer sits on a chain of its own clock domain, with
-its first stage stitched straight into its second stage, so the first stage drives only that flop
-and no chain ends on a first stage. The scan multiplexer ahead of a first stage lies outside the
-resolution window. The one ahead of a second stage, with the slower clock-to-output of the scan
-flop, takes 20.4 ps of resolution time at SS (14.6 ps more setup and 5.8 ps more clock to QN for
-``SDFHx1`` against ``DFFHQNx1``, LVT, unloaded), which is 2.2% of the 938 ps core period and
-0.3% of the 6.41 ns word clock. At TT the loss is 21.5 ps and at FF 4.9 ps.
+its first stage stitched straight into its own second stage. The first stage then drives only the
+second stage's scan input and, through the synchronous reset gate, its data input, so no chain ends
+on a first stage. The scan multiplexer ahead of a first stage lies outside the resolution window.
+The one ahead of a second stage, with the scan flop's slower clock to output, takes resolution
+time. The slack from first to second stage (``make sync-resolution``) reads as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core, 72 pairs: min / mean slack, R6 then R9 (ps)
+     - link, 2 x 30 pairs: mean slack, R6 then R9 (ps)
+   * - SS
+     - 574 / 783, then 544 / 767
+     - 6,178 and 6,175, then 6,154 and 6,156
+   * - TT
+     - 682 / 823, then 660 / 813
+     - 6,209 and 6,208, then 6,194 and 6,195
+   * - FF
+     - 743 / 846, then 724 / 837
+     - 6,228 and 6,228, then 6,215 and 6,216
+
+The mean loss at SS is 16 ps in the core (1.7% of the period) and 19 to 25 ps in the link
+domains (0.4%). The core minimum also moved with the placement (the shortest pair at SS has 544
+ps left for resolution).
+
+In the capture cycle of a scan test every domain runs on ``scan_clk``, but the core and link trees
+are not balanced against each other and the crossing paths have no hold check. A first stage that
+captures from the other domain is then in a race, and its captured value is not repeatable. Test
+patterns must mask every first stage (``sync_q1``) as unknown on capture. Shift, which is what the
+block signs off in ``scan_shift``, does not depend on it.
 
 14 flops stay off the chains:
 
