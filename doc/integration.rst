@@ -37,6 +37,48 @@ Both PHY clocks of a slot must run whenever the slot's rate is changed. The PHY 
 whichever of the two clocks the slot's rate selects, as seen at the block's pins. The PHY's
 parallel interface must be timed to the same clock.
 
+The clock insertion from each pin to the registers and SRAM clock pins, measured on the final
+layout with its extracted wires (run R9c, clock tree check), is below. The NoC's leaf latency should
+be matched to the core clock's mean. A link clock's figure runs from the PHY pin through both muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS mean / max (ps)
+     - TT mean / max (ps)
+     - FF mean / max (ps)
+   * - ``core_clk``
+     - 298.7 / 319.0
+     - 224.1 / 241.5
+     - 183.8 / 200.5
+   * - ``phy0_clk_full``
+     - 262.9 / 269.9
+     - 188.0 / 197.3
+     - 147.3 / 156.9
+   * - ``phy1_clk_full``
+     - 254.8 / 261.1
+     - 182.5 / 191.5
+     - 143.5 / 152.9
+   * - ``phy0_clk_half``
+     - 259.2 / 266.2
+     - 185.4 / 194.7
+     - 145.3 / 154.9
+   * - ``phy1_clk_half``
+     - 258.9 / 265.1
+     - 184.4 / 193.4
+     - 144.3 / 153.7
+
+A slot's rate select (CTRL.RATE_FULL) reaches its glitch-free mux through two flops in each source
+domain. A switch takes at most 29 ns from the CTRL write until the new clock alone is on (the old
+leg drops within one and a half of its cycles, then the new leg comes on within one and a half of
+its own), and the link domain may see no clock edge for up to that long. The netlist switch test
+measured up to 95.7 ns from the write to three whole periods of the new clock (run R9c).
+RATE_IS_FULL follows the full-rate leg, so after a switch to half rate it can read 0 up to 19.2 ns
+before the half-rate clock is on. A second change of RATE_FULL must therefore wait until
+RATE_IS_FULL equals RATE_FULL and then at least 40 ns more. Nothing in the block enforces this,
+and an earlier change can put short pulses on the link clock (see Change rate or duplex).
+
 Resets
 ------
 
@@ -116,6 +158,9 @@ A slot's rate is changed with the slot idle and both of its PHY clocks running.
 1. Wait until STATUS.BUSY is 0.
 2. Write CTRL with the new RATE_FULL, keeping ENABLE and FULL_DUPLEX.
 3. Wait until STATUS.RATE_IS_FULL equals RATE_FULL. ``phyN_rate_full`` has then changed too.
+4. Wait at least 40 ns more before RATE_FULL is changed again. After a switch to half rate,
+   RATE_IS_FULL reads 0 up to 19.2 ns before the half-rate clock is on, and a second change inside
+   that time can make the mux pass both clocks at once.
 
 During the switch the slot's link clock may stop for a few cycles. Changing the card's own rate or
 duplex mode is a matter of SD commands, sent before or after as the card requires. FULL_DUPLEX is
@@ -134,25 +179,43 @@ Recover a slot after a link reset
 Pins
 ----
 
+Every signal pin is a rectangle on M4 or M6 at the die edge, alternating between the two layers
+along the edge. The supply pins are the M9 straps (see Power). The exact position of every pin is
+in the LEF abstract, which the abstract check holds to the final DEF and GDS.
+
 .. list-table::
    :header-rows: 1
 
-   * - edge
-     - ports
-     - layers
-   * - east
-     - ``m_axi_*``, ``cfg_*``, ``core_clk``, ``core_rst_n``, ``scan_clk``, ``scan_en``,
-       ``test_mode``, ``scan_in``, ``scan_out`` (565 pins)
-     - M4 and M6
-   * - west, north half
-     - ``phy0_*`` (46 pins)
-     - M4 and M6
-   * - west, south half
-     - ``phy1_*`` (46 pins)
-     - M4 and M6
+   * - pins
+     - edge
+     - budget outside the block
+   * - ``m_axi_*`` (AXI4 master, 64-bit address, 128-bit data)
+     - east
+     - inputs valid 450 ps after and outputs needed 450 ps before the ``core_clk`` edge, both
+       taken at the mean clock arrival at the block's registers
+   * - ``cfg_req_*``, ``cfg_rsp_*``, ``cfg_irq[1:0]``
+     - east
+     - 375 ps in and out, taken as for AXI
+   * - ``core_clk``, ``core_rst_n``
+     - east
+     - clock, and an asynchronous reset
+   * - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - east
+     - 4.0 ns of the 10 ns ``scan_clk`` period in ``scan_shift``, untimed in the functional modes
+   * - ``phy0_*`` (46 pins)
+     - west, north half
+     - RX symbols valid 2.6 ns after and TX symbols valid 2.6 ns before the slot's selected word
+       clock edge at the pin, at 156 MHz and at 78 MHz alike
+   * - ``phy1_*`` (46 pins)
+     - west, south half
+     - as ``phy0_*``
+   * - ``phy0_rst_n``, ``phy1_rst_n``
+     - west, each in its slot's half
+     - asynchronous resets
 
-The block expects every input driven as by a ``BUFx4_ASAP7_75t_L`` and every output loaded with
-10 fF. The port budgets are in the targets table of ``plan.rst``.
+The east edge holds 565 pins. The block expects every input driven as by a ``BUFx4_ASAP7_75t_L`` and
+every output loaded with 10 fF. Every pin but ``core_clk`` and the four PHY clocks has a buffer of its own beside it. The port budgets
+are derived in ``plan.rst`` (Targets).
 
 Power
 -----
@@ -173,11 +236,36 @@ Test
 
 - For shift, ``test_mode`` and ``scan_en`` are 1 and ``scan_clk`` runs at up to 100 MHz. Every
   clock of the block then comes from ``scan_clk`` through its test mux, and the reset synchronizers
-  are bypassed. The resets then act directly.
-- There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 5 are in the core
-  domain, with 1,720 or 1,721 flops each in the final layout, and chains 6 and 7 in the link domains of
-  slot 0 and slot 1, with 520 each. Each chain inverts at every flop. The reset synchronizers, the
-  glitch-free mux flops and the synchronizers (278 flops) are not on the chains.
+  are bypassed, so the resets act directly.
+- There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``, with the lengths below in the
+  final layout. Each chain inverts at every flop, so a chain of even length returns its input
+  pattern unchanged.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - chains
+       - domain
+       - flops
+     * - 0 and 3
+       - core
+       - 1,744 each
+     * - 1, 2, 4 and 5
+       - core
+       - 1,745 each
+     * - 6
+       - slot 0 link
+       - 580
+     * - 7
+       - slot 1 link
+       - 580
+
+- 11,628 flops are on the chains, the 264 synchronizer flops included. Only the six reset
+  synchronizer flops and the eight glitch-free mux leg flops are off them.
+- In a capture cycle a synchronizer's first stage (``sync_q1``) samples the other domain through
+  clock trees that are not balanced against each other, so its captured value is not repeatable.
+  Test patterns must mask the first stages as unknown on capture. The block is signed off for
+  shift only.
 - In functional use ``test_mode`` and ``scan_en`` must be held at 0. ``scan_en`` is also the test
   enable of every clock gate.
 - In ``scan_shift`` every port is timed against ``scan_clk``, with 4.0 ns of the 10 ns period for
@@ -197,10 +285,14 @@ the GDS. None of them is committed.
      - notes
    * - GDS
      - ``build/pnr/final.gds``
-     - the SRAMs have no layout in the kit and stay as empty cells with their names
+     - the nine SRAMs (``fakeram_256x64`` and ``fakeram7_128x64``) are empty cells with their names,
+       because the kit has no layout for them. The SoC's GDS merge must place the macros' own
+       layout in them.
    * - LEF abstract
      - ``bergamot_sdhc.lef``
-     - pins on M4 and M6 at the west and east edges, supply pins on M9
+     - a 357.75 x 71.55 um block with its origin at the die's lower left corner, pins on M4 and M6,
+       VDD and VSS as 17 M9 straps each, and one obstruction over the whole block on each of M1 to
+       M9
    * - timing models
      - ``bergamot_sdhc_MODE_CORNER.lib``
      - one for each of ``func_full``, ``func_half`` and ``scan_shift`` at ``ss``, ``tt`` and ``ff``
@@ -217,10 +309,23 @@ the GDS. None of them is committed.
      - each mode's constraints as the block was timed, written at SS after the clock tree, times in
        ps and capacitances in fF
 
+The abstract check (``make check-abstract``) holds the abstract to the final DEF and GDS: its size
+against the die and the GDS outline, its 659 pins by name, use, layer and rectangle against the DEF
+pins and the GDS pin shapes and labels, and an obstruction over the die on every layer that the
+DEF's wires use. The pins lie inside their layers' obstructions, as the abstract writer draws them,
+with no opening around them.
+
 Notes for the top level:
 
-- The models contain the block's own derates (5%, and 10% on paths through the SRAMs). The top
-  must not derate the model cell again.
+- The models' setup and hold checks contain the block's own derates (5%, and 10% on paths through
+  the SRAMs). Their delay arcs (clock to output and through paths) do not. The top must derate the
+  model instance's cell delays like any cell's, 0.95 early and 1.05 late, and must not derate its
+  checks.
+- In ``func_full`` and ``func_half`` the reset pins (``core_rst_n``, ``phy0_rst_n``,
+  ``phy1_rst_n``) are asynchronous and carry no timing arc, only their pin capacitance. The block
+  bounds each of them to its synchronizers by a delay that ignores clock latency, which no Liberty
+  arc can hold, and the top has no clock to time them against. In ``scan_shift`` they are timed
+  against ``scan_clk`` like the other inputs.
 - The models carry no case analysis. In the functional modes the top must hold ``test_mode`` and
   ``scan_en`` at 0 and must not time ``scan_out``. The models still have the ``scan_out`` arcs that
   the block's constraints cut in those modes, because the model writer drops exceptions with
@@ -230,6 +335,39 @@ Notes for the top level:
 - The constraints name their reference pins for the port budgets at SS. At TT and FF the sign-off
   picks its own, so the top should take the port budgets from the table in ``doc/interface.rst``.
 
+We check each model against the routed block in its own mode and corner (``make check-models``).
+The block is timed with its mode constraints and extracted wires. A harness that holds only the
+model is timed with the same constraints at its ports, the same ``BUFx4`` drivers and 10 fF loads,
+and budgets that count from the instants at which the block's reference registers see the clock,
+with the model's delays derated as above. For every port the worst setup and hold slack are
+compared, and the model may never read a port more than 0.5 ps better than the block, which covers
+the rounding of its tables. On the views of run R9c the models read at most the figures below worse
+than the block, mostly on the core outputs, because the block credits the clock path that a
+launching register shares with its reference register and a model cannot carry that credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - largest pessimism at SS / TT / FF (ps)
+     - largest optimism, within the 0.5 ps of rounding (ps)
+   * - ``func_full``
+     - 44.8 / 22.8 / 21.2
+     - +0.13
+   * - ``func_half``
+     - 44.8 / 22.8 / 21.2
+     - +0.15
+   * - ``scan_shift``
+     - 56.2 / 35.8 / 26.6
+     - +0.13
+
 The Liberty models and the SDC of ``func_half`` also cover slots running at different rates, since
-the slots share no timed paths. Figures that rest on the SRAM macros' typical-only models are
-estimates.
+the slots share no timed paths.
+
+Estimates
+---------
+
+The SRAM macros have typical-only Liberty views (218 ps clock to output, 50 ps setup and hold) that
+serve every corner, with a 10% derate on paths through them. Every timing figure of a path through
+an SRAM, the models' arcs into and out of those paths, and the SRAMs' share of the power (57 mW of
+73.6 mW at SS, the specification's 3.5 and 2 mW per macro included) are therefore estimates.
