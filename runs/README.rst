@@ -191,6 +191,46 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 48,953
+   * - R6r
+     - b07dc6d
+     - ``signoff run --release`` on R6 (PASS)
+     - +48.7
+     - 0
+     - +10.3 (FF)
+     - 181
+     - 0
+     - 24,830
+     - 48,953
+   * - R7
+     - 8017137
+     - routed, GDS, whole sign-off with ``--release`` (PASS); core insertion 344.0 ps
+     - +64.8
+     - 0
+     - +10.1 (FF)
+     - 117
+     - 0
+     - 24,830
+     - 48,741
+   * - R8
+     - 22860a9
+     - routed, GDS, whole sign-off with ``--release`` (FAIL, shift removal)
+     - +58.3
+     - 0
+     - -15.6 (scan_shift removal, FF)
+     - 89
+     - 0
+     - 24,830
+     - 49,067
+   * - R9c
+     - 9e5e720
+     - ``make signoff`` from a clean checkout (own checks pass), sign-off with ``--record`` (PASS)
+     - +47.3
+     - 0
+     - +10.3 (FF)
+     - 54
+     - 0
+     - 24,830
+     - 48,823
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

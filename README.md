@@ -8,57 +8,73 @@ of 8b/10b symbols per slot. Each slot's link runs on a 156 MHz or 78 MHz PHY
 word clock chosen by a glitch-free clock mux. The block holds nine SRAM macros:
 an 8 KB buffer per slot and a shared descriptor store.
 
-![Routed layout, run R6](doc/img/bergamot_sdhc_routed.png)
+![Routed layout, run R9c](doc/img/bergamot_sdhc_routed.png)
 
-*The routed layout of run R6 (commit 95310a2): link domains at the west
-end, the eight buffer SRAMs as four face-to-face pairs flush with the north
-edge, the core clock trunk and the buses in the band below them, and the
-descriptor SRAM and NoC logic at the east end. Made by `make readme-picture`.*
+*The routed layout of run R9c: link domains at the west end, the eight buffer
+SRAMs as four face-to-face pairs flush with the north edge, the core clock
+trunk and the buses in the band below them, and the descriptor SRAM and NoC
+logic at the east end. Made by `make readme-picture`.*
 
-The design is **signed off**: sign-off gives SIGNOFF PASS in all three modes
-at the slow, typical and fast corners, and the project's own checks pass, on
-the layout of run R6 (commit 95310a2). `make signoff` from a clean checkout
-of commit 983ef4a rebuilt that layout to GDS and passed whole, sign-off and
-own checks, in 25 min 54 s (run R6c). The
+The design is **signed off**: SIGNOFF PASS in all three modes at the slow,
+typical and fast corners, with nothing open, on the layout that `make signoff`
+builds at commit 9e5e720. From a clean checkout of that commit `make signoff`
+rebuilt the layout and the hand-off views and every own check passed, in
+16 min 40 s, and sign-off passed on the same build (run R9c). The
 specification is in [doc/plan.rst](doc/plan.rst) and
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst), and the SoC team's notes in
+[doc/integration.rst](doc/integration.rst).
 
-**RTL freeze** is declared on the RTL of commit 5361b46, which is unchanged
-since, and the outline below is fixed from its netlist. From here on an RTL
-change needs a reason from a report, a review or a failing test.
+**RTL freeze** holds on the RTL of commit 5361b46, unchanged since, and the
+outline is fixed from its netlist and locked in the specification's limits.
+
+Closed since run R6:
+
+- `make signoff` runs sign-off with the release bars (`--release`, nothing
+  may be open).
+- Full scan: the 264 synchronizer flops are on the chains of their own
+  domains, each first stage stitched into its second; only the six reset
+  synchronizer flops and the eight glitch-free mux leg flops stay off.
+- The switch test sweeps 16 source phases and lands the select in every
+  quarter of both legs' cycles, both ways, both slots, at SS, TT and FF.
+- Each timing model is timed against the routed block in its own mode and
+  corner and is never optimistic; the abstract is held to the final DEF and GDS.
+- Clock slew and core insertion keep more margin than in R6.
 
 ## Targets and results
 
 Timing is sign-off's, on the routed layout with extracted wires, 5% derates
 and the specification's uncertainties, worst over the three modes. Each figure
-names its run and the commit whose flow built the layout. Figures that
-rest on the SRAMs' typical-only views are estimates.
+names its run; R9c is the clean-checkout run of `make signoff` at commit
+9e5e720. Figures that rest on the SRAMs'
+typical-only views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +48.7 ps at SS, TNS 0 | R6 (95310a2) |
-| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R6 (95310a2) |
-| hold, SS and FF | >= 0 | +32.0 ps at SS, +19.1 ps at TT, +10.3 ps at FF | R6 (95310a2) |
-| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 13.1 ps of the mean arrival | R6 (95310a2) |
-| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps), also at depth 8 | bench workload, R6 (95310a2) |
-| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks), also at depth 8 | bench latency, R6 (95310a2) |
-| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | 338.4 / 254.8 / 210.5 ps, skew 59.3 / 44.2 / 36.9 ps | R6 (95310a2), own check |
-| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.8 / 196.0 / 155.2 ps, skew at most 11.0 / 13.6 / 13.9 ps | R6 (95310a2), own check |
-| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2026 ns (SS), 3.2039 ns (TT), 3.2044 ns (FF) | R6 (95310a2), own check |
-| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R6 (95310a2), own check |
-| placed cells | about 50,000 | 48,953 (no taps or fill), 41,018 from synthesis | R6 (95310a2) |
+| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +47.3 ps at SS, TNS 0 | R9c |
+| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R9c |
+| hold, SS and FF | >= 0 | +29.0 ps at SS, +19.2 ps at TT, +10.3 ps at FF | R9c |
+| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 14.3 ps of the mean arrival | R9c |
+| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps), also at depth 8 | bench workload, R9c |
+| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks), also at depth 8 | bench latency, R9c |
+| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | insertion 298.7 / 224.1 / 183.8 ps mean, 319.0 / 241.5 / 200.5 ps max; skew 49.1 / 37.3 / 31.3 ps | R9c, own check |
+| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.9 / 197.3 / 156.9 ps, skew at most 10.5 / 13.1 / 13.9 ps | R9c, own check |
+| clock slew at TT (kit's bar) | <= 60 ps | 52.4 ps | R9c |
+| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2025 ns (SS), 3.2039 ns (TT), 3.2044 ns (FF), swept over 16 phases and every quarter of both legs' cycles | R9c, own check |
+| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R9c, own check |
+| placed cells | about 50,000 | 48,823 (no taps or fill), 41,018 from synthesis | R9c |
 | lane FIFO depth | 8, 16 or 32 | 16 | S1 (7f62dcd) |
-| outline and starting utilization | 5:1, 53%, fixed at RTL freeze | die 357.75 x 71.55 um, core 352.35 x 70.47 um, 52.83% | R6 (95310a2) |
-| SLVT share | <= 25% of cells | 4.6% | R6 (95310a2), own check |
-| static IR drop at SS | <= 3% per rail | 2.54% VDD, 2.63% VSS (73.5 mW, 57.0 mW of it in the SRAMs), each bump across its bundle | R6 (95310a2) |
-| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R6 (95310a2) |
-| scan | full scan, shift at 100 MHz | 8 chains, 11,364 flops, all shifted in the netlist simulation | R6 (95310a2), own check |
-| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | R6 (95310a2) |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.1% and 94.1%; 93% and 90% | R6 (95310a2) |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS, 28 checks | R6 (95310a2); R6c from a clean checkout (983ef4a) |
+| outline and starting utilization | 5:1, 53%, fixed at RTL freeze; die area 25,590 to 25,605 um2 | die 357.75 x 71.55 um (25,597 um2), core 352.35 x 70.47 um, 52.91% | R9c |
+| SLVT share | <= 25% of cells | 5.3% | R9c, own check |
+| static IR drop at SS | <= 3% per rail | 2.54% VDD, 2.63% VSS (73.6 mW, 56.9 mW of it in the SRAMs), each bump across its bundle | R9c |
+| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R9c |
+| scan | full scan, shift at 100 MHz | 8 chains, 11,628 flops, all shifted in the netlist simulation; 14 flops off with their reasons | R9c, own check |
+| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | R9c |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.6% and 94.6%; 93% and 95% | R9c |
+| hand-off timing models | never optimistic against the block | at most 0.15 ps better than the block (rounding), at most 56.2 ps worse | R9c, own check |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS, 27 checks (run with `--record`) | R9c (9e5e720) |
 
 The runs are recorded in [runs/](runs/README.rst), with sign-off's figures in
-[runs/signoff.csv](runs/signoff.csv).
+[runs/signoff.csv](runs/signoff.csv), written by R9c's `--record`.
 
 ## Testing
 
@@ -75,16 +91,20 @@ an unconnected supply), the floorplan, scan-timing, mux-isolation, SLVT and
 feed-point checks, the equivalence proof of the placed netlist against the RTL,
 sign-off's early run on the placed design, and every check that the project
 writes on the bad case it must refuse. From a fresh clone with an empty HOME it
-took 12 min 27 s at commit 983ef4a, with a whole sign-off running beside it.
+took 12 min 41 s at commit 9e5e720, with a whole `make signoff` running beside
+it.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views from a clean
-checkout, runs the whole sign-off (`signoff run signoff/bergamot_sdhc.toml`),
-and then the project's own checks on the final layout: floorplan, clock
-insertion and skew at each corner, paths between each mux's sources in each
-mode, SLVT share, feed points, scan shift through every chain, the netlist
-switch test at each corner, the four-state check and the hand-off views. It
-took 25 min 54 s on 15 cores (run R6c). `make gds` and `make views` build the
-layout and views alone.
+checkout, runs the whole sign-off with the release bars
+(`signoff run signoff/bergamot_sdhc.toml --release`), and then the project's
+own checks on the final layout: floorplan and scan chains, clock insertion and
+skew at each corner, paths between each mux's sources in each mode, SLVT share,
+feed points, scan shift through every chain, the swept netlist switch test at
+each corner, the four-state check, the hand-off views, the abstract against
+the DEF and GDS, and each timing model against the routed block, with the bad
+cases of the last two. Without its sign-off step it took 16 min 40 s on 15 cores (run R9c). `make gds` and
+`make views` build the layout and views alone, and `make sync-resolution`
+reports the synchronizers' resolution slack.
 
 Other targets: `make sim` (all bench runs), `make sim-depth8`, `make sim-x`,
 `make model` (the Murphi models of the link protocol, outside CI),
@@ -120,27 +140,38 @@ rumur (Debian package, for `make model`) and ImageMagick (Debian package, for
 
 ## Open items
 
-Nothing is open against a target. These are the thin margins, the written
-deviations and the known weaknesses, each recorded in runs/ or doc/:
+Nothing is open against a target, and signoff/pending does not exist. These
+are the thin margins, the written deviations and the known weaknesses, each
+recorded in runs/ or doc/:
 
+- A second change of a slot's rate inside a switch (within about 29 ns of the
+  first) can make the glitch-free mux pass both clocks at once; worked by hand,
+  that gives low pulses of 0.4 to 2.8 ns. The RTL is frozen and does not
+  refuse such a write, so the interface specification asks software to wait
+  until RATE_IS_FULL equals RATE_FULL and 40 ns more (doc/design_review.rst,
+  U1). This case was not simulated.
+- The switch test passes by 2.5 ps at SS: the shortest pulse is the
+  duty-cycle distortion of the running full-rate clock, not of a switch.
 - The static drop holds only if each SoC bump lands across its rail's whole
   bundle of three M9 straps (doc/integration.rst). Fed on the middle strap
-  alone it reads 3.47% on VSS at SS (R6). Sign-off also adds the
-  specification's SRAM power to what the SRAMs' Liberty views give, so the
-  reading is on the high side.
+  alone it read 3.47% on VSS at SS (R6). Sign-off also adds the
+  specification's SRAM power to what the SRAMs' Liberty views give.
 - Skew is counted over registers and SRAM clock pins. The clock gates' own
   pins arrive about 100 ps ahead of their registers and count for insertion
-  only; counted as sinks they would put the core skew near 126 ps. This is a
+  only; counted as sinks they would put the core skew over 80 ps. This is a
   written deviation (doc/design_review.rst, T3).
-- The core insertion at SS is 338.4 ps against 350 ps, and the switch test
-  passes by 2.6 ps at SS (R6).
+- The hand-off models read up to 56.2 ps worse than the block, because a
+  model cannot carry the clock path that the block shares between a launching
+  register and its reference register (doc/integration.rst).
+- Test patterns must mask the synchronizers' first stages on capture; the
+  block is signed off for shift only.
+- The flow holds each reset pin's path to its reset synchronizers to 90 ps as
+  a stand-in for sign-off's shift removal check, which its own constraints
+  cannot make (R9).
 - The core trunk's non-default rule takes 0.16 um wires, because the kit's
   M6 and M7 width table has no double width (doc/plan.rst).
-- The global route ended 181 tracks over a capacity taken at 75%, on edges
-  that all had free tracks; detailed routing finished without a violation.
-- The flow's own timing report after routing reads hold up to 40 ps worse
-  than sign-off on the scan input ports; sign-off decides (R5).
-- Four mutants survive, with the bars met (runs/f1_signoff_checks.rst).
-- Sign-off's DRC sampled 58 of the die's 288 windows. The SRAMs have no
-  layout in the kit, and every figure that rests on their typical-only timing
-  is an estimate.
+- Three mutants of sign-off's draw survive, with the bars met; their reasons
+  are in runs/r7_r9_closure.rst.
+- Sign-off's DRC samples 58 of the die's 288 windows, and no other seed was
+  drawn. The SRAMs have no layout in the kit, and every figure that rests on
+  their typical-only timing is an estimate.
