@@ -88,6 +88,7 @@ module switch_test_tb;
   real    phase;
   real    full_start [2] = '{1.1, 2.9};
   bit     use_register = 1;
+  bit     reversal_probe = 0;
   bit     configured = 0;
   string  select_mode;
   string  sdf_file;
@@ -563,6 +564,11 @@ module switch_test_tb;
   task automatic finish_test();
     string counts;
 
+    if (reversal_probe) begin
+      finish_probe();
+      return;
+    end
+
     for (int p = 0; p < PROBES; p++) begin
       $display("%s: shortest high %s, shortest low %s, %0d pulses, %0d short, %0d unknown%s", probe_name(p),
                pulse_text(shortest_high[p]), pulse_text(shortest_low[p]), pulses[p], short_pulses[p], unknowns[p],
@@ -616,6 +622,471 @@ module switch_test_tb;
     $finish;
   endtask
 
+  // REVERSAL PROBE
+  // With +reversal_probe each slot writes RATE_FULL back after a swept delay
+  // from a rate change, then again only as the rule allows. Short pulses of a
+  // reversal inside the window are reported as findings, not errors.
+  localparam real RULE_GAP = 40.0;              // after RATE_IS_FULL equals RATE_FULL
+  localparam int  MAX_DELAYS = 64;              // delay steps of one core period
+  localparam int  CLEAN = 0;
+  localparam int  WINDOW = 1;
+  localparam int  RULE = 2;
+  localparam int  BUCKETS = 5;                  // outside, window and rule in each direction
+
+  bit     probe_armed = 0;
+  real    window_span = 40.0;
+  integer window_landings = 8;
+
+  initial begin
+    reversal_probe = $test$plusargs("reversal_probe");
+    void'($value$plusargs("window_span=%f", window_span));
+    void'($value$plusargs("window_landings=%d", window_landings));
+  end
+
+  // Select and status registers
+  wire [1:0] full_sync_n;
+  wire [1:0] half_sync_n;
+  wire [1:0] rate_register;
+  wire [1:0] rate_status;
+
+  assign full_sync_n[0] = dut.\u_slot0.u_clk_mux.u_full_sync1 .QN;
+  assign half_sync_n[0] = dut.\u_slot0.u_clk_mux.u_half_sync1 .QN;
+  assign full_sync_n[1] = dut.\u_slot1.u_clk_mux.u_full_sync1 .QN;
+  assign half_sync_n[1] = dut.\u_slot1.u_clk_mux.u_half_sync1 .QN;
+  assign rate_register[0] = !dut.\u_regs.rate_full_q[0]$_DFFE_PP_ .QN;
+  assign rate_register[1] = !dut.\u_regs.rate_full_q[1]$_DFFE_PP_ .QN;
+  assign rate_status[0] = !dut.\u_regs.rate_is_full_q[0]$_DFF_P_ .QN;
+  assign rate_status[1] = !dut.\u_regs.rate_is_full_q[1]$_DFF_P_ .QN;
+
+  real select_last [2] = '{-1.0, -1.0};
+  real select_before [2] = '{-1.0, -1.0};
+  int  select_changes [2] = '{0, 0};
+  real status_change [2] = '{0.0, 0.0};
+
+  for (genvar s = 0; s < 2; s++) begin : g_rate
+    always @(rate_register[s]) begin
+      select_before[s] = select_last[s];
+      select_last[s] = $realtime;
+      select_changes[s]++;
+    end
+
+    always @(rate_status[s]) status_change[s] = $realtime;
+  end
+
+  function automatic bit leg_settled(int slot, bit full);
+    return full_request[slot] === full && half_request[slot] === !full && full_sync_n[slot] === !full &&
+           half_sync_n[slot] === full && full_enable[slot] === full && half_enable[slot] === !full;
+  endfunction
+
+  // Findings
+  typedef struct {
+    real   width;
+    bit    high;
+    int    pin;
+    real   delay;
+    string at;
+  } finding_t;
+
+  finding_t findings [BUCKETS];
+  int       bucket_reversals [BUCKETS];
+  int       bucket_short [BUCKETS];
+  int       bucket_unknowns [BUCKETS];
+  real      short_delay_first [BUCKETS];
+  real      short_delay_last [BUCKETS];
+  real      delay_shortest [2][MAX_DELAYS];   // window, by first write and delay step
+
+  bit       reversing [2] = '{0, 0};
+  string    last_label [2] = '{"before the first switch", "before the first switch"};
+  real      reversal_high [MUX_PROBES];
+  real      reversal_low [MUX_PROBES];
+  int       reversal_unknowns [MUX_PROBES];
+  int       outside_short [MUX_PROBES];
+  int       outside_unknowns [MUX_PROBES];
+
+  real      register_latency [2] = '{0.0, 0.0};
+  int       write_cycles [2] = '{1, 1};
+  int       delay_first [2];
+  int       delay_last [2];
+  int       reversals_planned [2] = '{0, 0};
+  int       reversals_done [2] = '{0, 0};
+
+  initial begin
+    for (int b = 0; b < BUCKETS; b++) begin
+      findings[b].width = 1.0e9;
+      findings[b].at = "";
+      bucket_reversals[b] = 0;
+      bucket_short[b] = 0;
+      bucket_unknowns[b] = 0;
+      short_delay_first[b] = 1.0e9;
+      short_delay_last[b] = -1.0;
+    end
+    for (int f = 0; f < 2; f++) begin
+      for (int k = 0; k < MAX_DELAYS; k++) delay_shortest[f][k] = 1.0e9;
+    end
+    for (int p = 0; p < MUX_PROBES; p++) begin
+      outside_short[p] = 0;
+      outside_unknowns[p] = 0;
+    end
+  end
+
+  function automatic string bucket_name(int bucket);
+    case (bucket)
+      0: return "outside a reversal";
+      1: return "window, full to half and back";
+      2: return "window, half to full and back";
+      3: return "rule, full to half and back";
+      4: return "rule, half to full and back";
+      default: return "?";
+    endcase
+  endfunction
+
+  task automatic keep_finding(int bucket, real width, bit high, int pin, real delay, string at);
+    if (width < findings[bucket].width) begin
+      findings[bucket].width = width;
+      findings[bucket].high = high;
+      findings[bucket].pin = pin;
+      findings[bucket].delay = delay;
+      findings[bucket].at = at;
+    end
+  endtask
+
+  task automatic note_pulse(int p, real width, bit high);
+    int slot;
+    slot = probe_slot(p);
+    if (reversing[slot]) begin
+      if (high && width < reversal_high[p]) reversal_high[p] = width;
+      if (!high && width < reversal_low[p]) reversal_low[p] = width;
+    end else begin
+      keep_finding(0, width, high, p, 0.0, $sformatf("slot %0d, %s", slot, last_label[slot]));
+      if (width < min_pulse) begin
+        outside_short[p]++;
+        bucket_short[0]++;
+        report_pin(outside_short[p], $sformatf("%s %s pulse of %0.4f ns outside a reversal is under %g ns",
+                                               probe_name(p), high ? "high" : "low", width, min_pulse));
+      end
+    end
+  endtask
+
+  task automatic note_unknown(int p);
+    int slot;
+    slot = probe_slot(p);
+    if (reversing[slot]) begin
+      reversal_unknowns[p]++;
+    end else begin
+      outside_unknowns[p]++;
+      bucket_unknowns[0]++;
+      report_pin(outside_unknowns[p], $sformatf("%s is %b outside a reversal", probe_name(p), probe[p]));
+    end
+  endtask
+
+  // The glitch-free and test mux outputs only. An unknown breaks the pulse in
+  // progress, so no width is measured across it.
+  for (genvar p = 0; p < MUX_PROBES; p++) begin : g_reversal_pulse
+    real edge_time = -1.0;
+
+    always @(probe[p]) begin
+      if (probe_armed) begin
+        if (probe[p] !== 1'b0 && probe[p] !== 1'b1) begin
+          edge_time = -1.0;
+          note_unknown(p);
+        end else begin
+          if (edge_time >= 0.0) note_pulse(p, $realtime - edge_time, probe[p] === 1'b0);
+          edge_time = $realtime;
+        end
+      end
+    end
+  end
+
+  // Reversals
+  // The first write changes RATE_FULL to full. A window reversal writes it back
+  // delay_cycles core periods later, a rule reversal once RATE_IS_FULL has
+  // followed and RULE_GAP has passed, and a clean switch not at all. Every
+  // first write keeps the rule against the write before it.
+  task automatic reverse_slot(int slot, bit full, int arrival, int kind, int delay_cycles);
+    real         ready;
+    real         target;
+    real         launch;
+    real         start;
+    real         written;
+    real         status_seen;
+    real         delay;
+    real         margin;
+    real         expected;
+    real         previous;
+    real         period;
+    real         shortest;
+    int          changes;
+    int          matched;
+    int          bucket;
+    int          unknown_count;
+    bit          final_rate;
+    string       label;
+    string       landing;
+    string       measured;
+    string       detail;
+    logic [31:0] status;
+
+    final_rate = kind == CLEAN ? full : !full;
+    expected = final_rate ? FULL_PERIOD : HALF_PERIOD;
+    bucket = kind == CLEAN ? 0 : 2 * kind - 1 + full;
+    label = {full ? "half to full" : "full to half", kind == CLEAN ? "" : " and back"};
+
+    // Rule ahead of the first write
+    if (rate_status[slot] !== rate_register[slot]) begin
+      wait (rate_status[slot] === rate_register[slot]);
+      ready = $realtime + RULE_GAP;
+    end else begin
+      ready = status_change[slot] + RULE_GAP;
+    end
+    if (ready > $realtime) #(ready - $realtime);
+
+    // Launch time, as in switch_slot
+    target = -1.0;
+    launch = $realtime + 2 * CORE_PERIOD;
+    if (arrival >= 0) begin
+      target = planned_time(slot, arrival, launch + latency[slot][full]);
+      launch = target - latency[slot][full];
+    end
+    if (use_register) begin
+      @(posedge core_clk);
+      while ($realtime + CORE_PERIOD < launch) @(posedge core_clk);
+      launch = $realtime + CORE_PERIOD / 2;
+    end else begin
+      if (launch > $realtime) #(launch - $realtime);
+      launch = $realtime;
+    end
+    start = $realtime;
+
+    for (int p = 2 * slot; p < 2 * slot + 2; p++) begin
+      reversal_high[p] = 1.0e9;
+      reversal_low[p] = 1.0e9;
+      reversal_unknowns[p] = 0;
+    end
+    changes = select_changes[slot];
+    reversing[slot] = kind != CLEAN;
+    select_seen[slot] = 0;
+    switch_deadline[slot] = start + 400.0;
+    switch_pending[slot] = 1;
+
+    // Writes
+    // A window write starts from the same core clock edge as the first, so
+    // both reach the register a whole number of core periods apart.
+    fork
+      begin
+        set_rate(slot, full);
+        written = $realtime;
+      end
+      if (kind == WINDOW) begin
+        #(delay_cycles * CORE_PERIOD);
+        set_rate(slot, !full);
+      end
+      if (kind == RULE) begin
+        wait (rate_status[slot] === full);
+        status_seen = $realtime;
+        if (use_register) begin
+          do access(0, slot == 0 ? 12'h104 : 12'h204, 0, status); while (status[2] !== full);
+        end
+        ready = status_seen + RULE_GAP - register_latency[slot];
+        if (use_register) begin
+          @(posedge core_clk);
+          while ($realtime + CORE_PERIOD / 2 < ready) @(posedge core_clk);
+        end else if (ready > $realtime) begin
+          #(ready - $realtime);
+        end
+        set_rate(slot, !full);
+      end
+    join
+    wait (select_changes[slot] >= changes + (kind == CLEAN ? 1 : 2));
+    wait (select_seen[slot]);
+    if (select_changes[slot] != changes + (kind == CLEAN ? 1 : 2)) begin
+      report_error($sformatf("slot %0d select register changed %0d times in one reversal", slot,
+                             select_changes[slot] - changes));
+    end
+
+    delay = kind == CLEAN ? 0.0 : select_last[slot] - select_before[slot];
+    margin = kind == RULE ? select_last[slot] - status_seen : 0.0;
+    // The two writes move the register output in opposite directions, so
+    // its rise and fall delays differ by a few ps. Only a write held back by
+    // the port, a whole core period or more, is an error.
+    if (kind == WINDOW && (delay - delay_cycles * CORE_PERIOD > CORE_PERIOD / 2 ||
+                           delay_cycles * CORE_PERIOD - delay > CORE_PERIOD / 2)) begin
+      report_error($sformatf("slot %0d second write came %0.3f ns after the first, not %0.3f ns", slot, delay,
+                             delay_cycles * CORE_PERIOD));
+    end
+    if (kind == RULE && margin < RULE_GAP) begin
+      report_error($sformatf("slot %0d second write came %0.3f ns after RATE_IS_FULL followed", slot, margin));
+    end
+    if (arrival < 0) begin
+      latency[slot][full] = select_time[slot] - launch;
+      register_latency[slot] = (kind == CLEAN ? select_last[slot] : select_before[slot]) - launch;
+      write_cycles[slot] = use_register ? $rtoi((written - start) / CORE_PERIOD + 0.5) : 1;
+    end
+
+    // Done when the final leg alone is on, both synchronizer stages agree with
+    // it, and three whole periods of its source have followed.
+    matched = 0;
+    previous = -1.0;
+    while (matched < 3) begin
+      @(posedge probe[2 * slot]);
+      period = previous < 0.0 ? 0.0 : $realtime - previous;
+      previous = $realtime;
+      if (leg_settled(slot, final_rate) && period > 0.99 * expected && period < 1.01 * expected) begin
+        matched++;
+      end else begin
+        matched = 0;
+      end
+    end
+    reversing[slot] = 0;
+    switch_pending[slot] = 0;
+    last_label[slot] = {"after ", label};
+
+    landing = $sformatf("select %0.3f ns after a full-rate edge and %0.3f ns after a half-rate edge",
+                        select_after_full[slot], select_after_half[slot]);
+    if (kind == CLEAN) begin
+      $display("SWITCH slot %0d %s%s: %s, %0.3f ns from the write to the select, done in %0.1f ns", slot, label,
+               arrival < 0 ? ", calibration" : "", landing, select_time[slot] - launch, $realtime - start);
+      return;
+    end
+
+    // Results
+    shortest = 1.0e9;
+    unknown_count = 0;
+    measured = "";
+    for (int p = 2 * slot; p < 2 * slot + 2; p++) begin
+      detail = $sformatf("slot %0d, %s, %s", slot, label, landing);
+      if (kind == RULE) detail = {detail, $sformatf(", %0.3f ns after RATE_IS_FULL", margin)};
+      keep_finding(bucket, reversal_high[p], 1, p, delay, detail);
+      keep_finding(bucket, reversal_low[p], 0, p, delay, detail);
+      if (reversal_high[p] < shortest) shortest = reversal_high[p];
+      if (reversal_low[p] < shortest) shortest = reversal_low[p];
+      unknown_count += reversal_unknowns[p];
+      measured = {measured, $sformatf(", %s %s high %s low", p % 2 ? "test mux" : "mux",
+                                      pulse_text(reversal_high[p]), pulse_text(reversal_low[p]))};
+    end
+    bucket_reversals[bucket]++;
+    bucket_unknowns[bucket] += unknown_count;
+    if (shortest < min_pulse) begin
+      bucket_short[bucket]++;
+      if (delay < short_delay_first[bucket]) short_delay_first[bucket] = delay;
+      if (delay > short_delay_last[bucket]) short_delay_last[bucket] = delay;
+    end
+    if (kind == WINDOW && shortest < delay_shortest[full][delay_cycles]) delay_shortest[full][delay_cycles] = shortest;
+    if (kind == RULE && shortest < min_pulse) begin
+      report_error($sformatf("slot %0d %s by the rule: pulse of %0.4f ns is under %g ns", slot, label, shortest,
+                             min_pulse));
+    end
+    if (kind == RULE && unknown_count > 0) begin
+      report_error($sformatf("slot %0d %s by the rule: %0d unknowns at the mux outputs", slot, label, unknown_count));
+    end
+    reversals_done[slot]++;
+    $display("%s slot %0d %s, delay %0.3f ns%s: %s%s%s, done in %0.1f ns", kind == WINDOW ? "WINDOW" : "RULE", slot,
+             label, delay, kind == RULE ? $sformatf(" (%0.3f ns after RATE_IS_FULL)", margin) : "", landing, measured,
+             unknown_count > 0 ? $sformatf(", %0d unknowns", unknown_count) : "", $realtime - start);
+  endtask
+
+  // Landings alternate between even and odd full-rate cycles, so four of them
+  // reach every quarter of the full-rate cycle and both halves of the
+  // half-rate one, and eight reach every quarter in both halves.
+  function automatic int window_arrival(int landing);
+    return landing % arrival_points + arrival_points * ((landing + landing / arrival_points) % 2);
+  endfunction
+
+  // Each slot starts at full rate, is swept from there and then from half
+  // rate, and ends at full rate.
+  task automatic sweep_reversals(int slot);
+    reverse_slot(slot, 0, -1, CLEAN, 0);
+    reverse_slot(slot, 1, -1, CLEAN, 0);
+    delay_first[slot] = write_cycles[slot];
+    delay_last[slot] = $rtoi($ceil(window_span / CORE_PERIOD - 1.0e-6));
+    reversals_planned[slot] = 2 * window_landings * (delay_last[slot] - delay_first[slot] + 1) + 2 * ARRIVALS;
+    $display("slot %0d: delays of %0d to %0d core periods (%0.3f to %0.3f ns), %0.3f ns from a write to the register",
+             slot, delay_first[slot], delay_last[slot], delay_first[slot] * CORE_PERIOD, delay_last[slot] * CORE_PERIOD,
+             register_latency[slot]);
+
+    for (int full = 0; full < 2; full++) begin
+      for (int landing = 0; landing < window_landings; landing++) begin
+        for (int cycles = delay_first[slot]; cycles <= delay_last[slot]; cycles++) begin
+          reverse_slot(slot, full, window_arrival(landing), WINDOW, cycles);
+        end
+      end
+      for (int arrival = 0; arrival < ARRIVALS; arrival++) reverse_slot(slot, full, arrival, RULE, 0);
+      reverse_slot(slot, full, -1, CLEAN, 0);
+    end
+  endtask
+
+  task automatic run_probe();
+    if (window_landings < 1 || window_span < CORE_PERIOD || window_span > (MAX_DELAYS - 1) * CORE_PERIOD) begin
+      report_error($sformatf("%0d landings over %g ns cannot be probed", window_landings, window_span));
+      finish_probe();
+      return;
+    end
+    $display("reversal probe: %0d landings, delays up to %g ns, rule gap %g ns", window_landings, window_span,
+             RULE_GAP);
+    run_limit = $realtime + 1000.0 + 2 * (2 * window_landings * MAX_DELAYS + 2 * ARRIVALS + 4) * 400.0;
+    probe_armed = 1;
+    sweep_reversals(0);
+    sweep_reversals(1);
+    #50;
+    finish_probe();
+  endtask
+
+  // Probe results
+  // The PROBE lines are read by the probe summary.
+  task automatic finish_probe();
+    int  window_bucket;
+    int  rule_bucket;
+    real first;
+    real last;
+
+    for (int k = 0; k < MAX_DELAYS; k++) begin
+      if (delay_shortest[0][k] < 1.0e8 || delay_shortest[1][k] < 1.0e8) begin
+        $display("WINDOW DELAY %0.3f ns: shortest %s full to half and back, %s half to full and back", k * CORE_PERIOD,
+                 pulse_text(delay_shortest[0][k]), pulse_text(delay_shortest[1][k]));
+      end
+    end
+    for (int b = 0; b < BUCKETS; b++) begin
+      $display("SHORTEST %s: %s%s at %s, %0d reversals, %0d with a pulse under %g ns, %0d unknowns%s", bucket_name(b),
+               pulse_text(findings[b].width), findings[b].width < 1.0e8 ? (findings[b].high ? " high" : " low") : "",
+               findings[b].width < 1.0e8 ? probe_name(findings[b].pin) : "-", bucket_reversals[b], bucket_short[b],
+               min_pulse, bucket_unknowns[b], findings[b].width < 1.0e8 ? {" (", findings[b].at, ")"} : "");
+    end
+
+    // Both directions together
+    window_bucket = findings[2].width < findings[1].width ? 2 : 1;
+    rule_bucket = findings[4].width < findings[3].width ? 4 : 3;
+    first = short_delay_first[1] < short_delay_first[2] ? short_delay_first[1] : short_delay_first[2];
+    last = short_delay_last[1] > short_delay_last[2] ? short_delay_last[1] : short_delay_last[2];
+    $display("PROBE window %s %s %s %0.3f (%s)", width_field(findings[window_bucket].width),
+             findings[window_bucket].high ? "high" : "low", probe_name(findings[window_bucket].pin),
+             findings[window_bucket].delay, findings[window_bucket].at);
+    $display("PROBE window short %0d of %0d reversals, delays %s", bucket_short[1] + bucket_short[2],
+             bucket_reversals[1] + bucket_reversals[2],
+             last < 0.0 ? "none" : $sformatf("%0.3f to %0.3f ns", first, last));
+    $display("PROBE rule %s %s %s %0.3f (%s)", width_field(findings[rule_bucket].width),
+             findings[rule_bucket].high ? "high" : "low", probe_name(findings[rule_bucket].pin),
+             findings[rule_bucket].delay, findings[rule_bucket].at);
+    $display("PROBE rule short %0d of %0d reversals", bucket_short[3] + bucket_short[4],
+             bucket_reversals[3] + bucket_reversals[4]);
+    $display("PROBE outside %s %s %s (%s)", width_field(findings[0].width), findings[0].high ? "high" : "low",
+             probe_name(findings[0].pin), findings[0].at);
+    $display("PROBE unknowns window %0d rule %0d outside %0d", bucket_unknowns[1] + bucket_unknowns[2],
+             bucket_unknowns[3] + bucket_unknowns[4], bucket_unknowns[0]);
+
+    for (int s = 0; s < 2; s++) begin
+      if (reversals_planned[s] == 0 || reversals_done[s] != reversals_planned[s]) begin
+        report_error($sformatf("slot %0d completed %0d of %0d reversals", s, reversals_done[s], reversals_planned[s]));
+      end
+    end
+    $display("PROBE reversals %0d of %0d", reversals_done[0] + reversals_done[1],
+             reversals_planned[0] + reversals_planned[1]);
+    if (errors == 0) begin
+      $display("REVERSAL PROBE PASS");
+    end else begin
+      $display("REVERSAL PROBE FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] id;
@@ -643,14 +1114,18 @@ module switch_test_tb;
     // Both legs settle within two cycles of each source once the select is
     // defined. Pulses and unknowns count from then on.
     #100;
-    armed = 1;
+    if (reversal_probe) begin
+      run_probe();
+    end else begin
+      armed = 1;
 
-    // The slots switch in turn, so every CTRL write finds the port idle and
-    // leaves on the edge that was planned for it.
-    run_slot(0);
-    run_slot(1);
-    #50;
-    finish_test();
+      // The slots switch in turn, so every CTRL write finds the port idle and
+      // leaves on the edge that was planned for it.
+      run_slot(0);
+      run_slot(1);
+      #50;
+      finish_test();
+    end
   end
 
 endmodule
