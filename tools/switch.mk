@@ -1,7 +1,7 @@
 POPPY ?= poppy
 PNR ?= laypnr
 
-.PHONY: switch-sdf switch-test switch-test-cases
+.PHONY: switch-sdf switch-test switch-test-cases switch-reversal-probe
 
 # INPUTS
 # Give the routed layout as SWITCH_DEF and one SPEF per corner as
@@ -237,3 +237,98 @@ switch-test-cases: $(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf $(SWITCH_BE
 	else \
 	  echo "the arrivals at one point were refused, but not for empty bins after every switch ($(SWITCH_PLAN_DIR)/switch.log)"; \
 	  exit 1; fi
+
+# REVERSAL PROBE
+# Each slot writes RATE_FULL back at whole core periods up to 40 ns after a
+# rate change, then as the rule allows, in every phase step. Short pulses
+# inside the window are the finding and leave the target passing. A short
+# pulse under the rule, a failed run or an incomplete log fails it. It runs
+# at SS unless SWITCH_CORNERS is given, and is not part of sign-off.
+SWITCH_PROBE_CORNERS = $(if $(filter file,$(origin SWITCH_CORNERS)),SS,$(SWITCH_CORNERS))
+SWITCH_PROBE_DIR = $(SWITCH_DIR)/reversal
+
+# Run by xargs as sh -c, with the run folder, corner and phase step as $0 to $2.
+define switch_probe_run
+mkdir -p $$0/phase$$2; \
+started=$$(date +%s.%N); \
+timeout $(SWITCH_TIMEOUT) $(POPPY) sim -f $$0/files.f --top switch_test_tb --seed $(SWITCH_SEED) \
+  --threads 2 --build-threads 2 --timescale-override 1ns/1fs -initreg random:$(SWITCH_SEED) +no_notifier \
+  -sdf $(SWITCH_MTM):switch_test_tb.dut=$(SWITCH_DIR)/$$1/$(DESIGN).sdf +select=$(SWITCH_SELECT) \
+  +phase_step=$$2 +phase_steps=$(SWITCH_STEPS) +min_pulse=$(SWITCH_MIN_PULSE) +reversal_probe \
+  > $$0/phase$$2/probe.log 2>&1; \
+echo $$? $$(echo "$$(date +%s.%N) - $$started" | bc) > $$0/phase$$2/exit
+endef
+
+# $(1) corner, $(2) run folder, $(3) phase step. Prints the step's line and
+# fails on a run that did not finish, an SDF that missed cells, a missing
+# result or a short pulse under the rule.
+define switch_probe_step
+	{ log=$(2)/probe.log; problem=""; \
+	  read code seconds 2>/dev/null < $(2)/exit || code=none; \
+	  if [ "$$code" = 124 ]; then problem="timed out after $(SWITCH_TIMEOUT) s"; \
+	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
+	  sdf_line=$$(grep -m 1 '^\[sdf\]' $$log 2>/dev/null); \
+	  cells=$$(echo "$$sdf_line" | sed -nE 's/.*cells ([0-9]+)\/([0-9]+) matched.*/\1 \2/p'); \
+	  paths=$$(echo "$$sdf_line" | sed -nE 's/.*IOPATH ([0-9]+) \(([0-9]+) applied\).*/\1 \2/p'); \
+	  if [ -z "$$problem" ] && { [ -z "$$cells" ] || [ -z "$$paths" ] || [ "$${cells% *}" != "$${cells#* }" ] || \
+	     [ "$${paths% *}" != "$${paths#* }" ] || ! echo "$$sdf_line" | grep -q 'parse errors 0'; }; then \
+	    problem="the SDF did not reach every cell"; fi; \
+	  touch $$log; \
+	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v problem="$$problem" -v seconds="$$seconds" ' \
+	    /^phase step / { phase = $$9 } \
+	    /^PROBE window [0-9]/ { window = $$3; level = $$4; pin = $$5; delay = $$6 } \
+	    /^PROBE window short / { short = $$4; reversals = $$6 } \
+	    /^PROBE rule [0-9]/ { rule = $$3 } \
+	    /^PROBE rule short / { rule_short = $$4 } \
+	    /^PROBE reversals / { done = $$3; planned = $$5 } \
+	    /^FAIL / { failures++ } \
+	    /^REVERSAL PROBE (PASS|FAIL)/ { verdict = $$3 } \
+	    END { \
+	      if (problem == "" && (phase == "" || window == "" || short == "" || rule == "" || rule_short == "" || \
+	          done == "" || done != planned || verdict == "")) problem = "log incomplete"; \
+	      if (problem == "" && (rule + 0 < bar || rule_short > 0)) problem = "pulse under " bar " ns under the rule"; \
+	      if (problem == "" && verdict != "PASS") problem = failures + 0 " errors in the bench"; \
+	      if (window == "") printf "%s step %s: no result", corner, step; \
+	      else printf "%s step %s, half-rate edge %.3f ns after the full-rate one: window %.4f ns %s at %s, delay %s ns, %d of %d reversals under %s ns; rule %.4f ns; %.0f s", \
+	        corner, step, phase, window, level, pin, delay, short, reversals, bar, rule, seconds; \
+	      if (problem != "") printf "; FAILED: %s", problem; \
+	      printf "\n"; \
+	      exit (problem != "") }' $$log; }
+endef
+
+# $(1) corner, $(2) logs of its phase steps
+define switch_probe_summary
+	awk -v corner=$(1) -v bar=$(SWITCH_MIN_PULSE) -v steps=$(SWITCH_STEPS) ' \
+	  /^phase step / { step = $$3 } \
+	  /^PROBE window [0-9]/ && (window == "" || $$3 + 0 < window + 0) { \
+	    window = $$3; window_at = sprintf("step %s, %s at %s, delay %s ns", step, $$4, $$5, $$6) } \
+	  /^PROBE window short / && $$4 > 0 { short_steps++ } \
+	  /^PROBE rule [0-9]/ && (rule == "" || $$3 + 0 < rule + 0) { rule = $$3; rule_at = sprintf("step %s, %s at %s", step, $$4, $$5) } \
+	  END { \
+	    if (window == "" || rule == "") { printf "REVERSAL %s no result\n", corner; exit 1 } \
+	    printf "REVERSAL %s window shortest %.4f ns (%s), pulses under %s ns in %d of %d phase steps; rule shortest %.4f ns (%s)\n", \
+	      corner, window, window_at, bar, short_steps, steps, rule, rule_at }' $(2)
+endef
+
+switch-reversal-probe: $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_DIR)/$(corner)/$(DESIGN).sdf) $(SWITCH_BENCH) \
+  $(SWITCH_CELLS)
+	@echo "reversal probe at $(SWITCH_PROBE_CORNERS), select by $(SWITCH_SELECT), $(SWITCH_MTM) delays, seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
+	@start=$$(date +%s); \
+	for corner in $(SWITCH_PROBE_CORNERS); do \
+	  dir=$(SWITCH_PROBE_DIR)/$$corner; \
+	  mkdir -p $$dir; \
+	  printf '%s\n' $(SWITCH_BENCH) $(call switch_netlist,$$corner) $(SWITCH_MODELS) $(addprefix -v ,$(SWITCH_CELLS)) > $$dir/files.f; \
+	  rm -rf $(addprefix $$dir/phase,$(SWITCH_STEP_LIST)); \
+	  echo $(SWITCH_STEP_LIST) | tr ' ' '\n' | xargs -P $(SWITCH_JOBS) -n 1 sh -c '$(switch_probe_run)' $$dir $$corner; \
+	done; \
+	status=0; \
+	for corner in $(SWITCH_PROBE_CORNERS); do \
+	  for step in $(SWITCH_STEP_LIST); do \
+	    $(call switch_probe_step,$$corner,$(SWITCH_PROBE_DIR)/$$corner/phase$$step,$$step) || status=1; \
+	  done; \
+	  $(call switch_probe_summary,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(SWITCH_PROBE_DIR)/$$corner/phase$(step)/probe.log)) || status=1; \
+	done > $(SWITCH_PROBE_DIR)/probe.txt; \
+	cat $(SWITCH_PROBE_DIR)/probe.txt; \
+	echo "reversal probe of $(words $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_STEP_LIST))) runs took $$(($$(date +%s) - start)) s"; \
+	if [ $$status -ne 0 ]; then echo "reversal probe failed"; exit 1; fi; \
+	echo "reversal probe complete at $(SWITCH_PROBE_CORNERS)"
