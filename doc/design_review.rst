@@ -294,7 +294,8 @@ Fourth review
      - A software rule: the next change waits until RATE_IS_FULL equals RATE_FULL and 40 ns more,
        in the interface specification and the plan. The RTL is frozen, so the hardware does not
        enforce it, and the README lists this.
-     - not simulated. The switch test keeps to the rule.
+     - ``make switch-reversal-probe`` on R9c at SS: low pulses of 0.395 to 2.799 ns inside the
+       window, none under 3.2 ns under the rule. The switch test keeps to the rule.
    * - U2
      - The integration notes still gave 1,720 or 1,721 and 520 flops per chain and 278 flops off
        the chains. A tester set for the old lengths misloads every pattern.

@@ -160,11 +160,13 @@ ns for the old leg to drop (a full-rate cycle and a half) and 19.2 ns for the ne
 half-rate cycle and a half), or the other way round. RATE_IS_FULL follows the full-rate leg's
 enable, so after a switch to half rate it reads 0 up to 19.2 ns before the half-rate leg is on. A
 second change of RATE_FULL inside that time can turn the full-rate leg on again while the half-rate
-leg is still coming on, and both legs then pass their clocks at once. Worked through by hand (it was
-not simulated), that case gives low pulses of 0.4 to 2.8 ns when the half-rate edge trails the full-
-rate one by 3.6 to 6.0 ns. The hardware does not refuse such a write. Software must wait until
-RATE_IS_FULL equals RATE_FULL and then at least 40 ns more before it changes RATE_FULL again
-(``interface.rst``, Access rules), and the switch test keeps to that rule.
+leg is still coming on, and both legs then pass their clocks at once. With the half-rate edge 3.6 to
+6.0 ns after the full-rate one, a full-to-half switch written back 5.6 to 18.8 ns after the first
+write gives low pulses of 0.4 to 2.8 ns at the mux output, as worked by hand and simulated on the
+routed netlist at SS (``make switch-reversal-probe``, run R9c). The other order gives none. The
+hardware does not refuse such a write. Software must wait until RATE_IS_FULL equals RATE_FULL and
+then at least 40 ns more before it changes RATE_FULL again (``interface.rst``, Access rules), and
+the switch test keeps to that rule. Under the rule the probe found no pulse under 3.2 ns.
 
 ``sdhc_clock_mux_test`` follows every functional clock and selects ``scan_clk`` when ``test_mode``
 is 1. It is built the same way from NAND2 cells, with an inverter on ``test_mode``, which is static

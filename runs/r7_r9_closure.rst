@@ -171,6 +171,43 @@ shortest pulse at a link register's clock pin, reported for information, was 3.2
 whole sweep takes under a minute. A second change of RATE_FULL inside a switch is outside the
 sweep and is a known weakness (``doc/design_review.rst``, U1).
 
+Rate reversal probe
+-------------------
+
+We simulated a second change of RATE_FULL inside a switch on the routed netlist of R9c with SS
+delays, over all 16 phase steps (``make switch-reversal-probe``, 90 s). Each slot wrote RATE_FULL
+back at whole core periods up to 40 ns after a rate change, in both orders, and again at the
+earliest time the rate-change rule allows. The hand analysis is confirmed. When the half-rate edge
+trails the full-rate one by 3.6 to 6.0 ns, a full-to-half switch written back between 5.6 and
+18.8 ns after the first write gives low pulses of 0.395 to 2.799 ns at the glitch-free and test mux
+outputs, the phase lead less 3.21 ns. A half-to-full switch written back, and any phase up to
+3.2 ns, gave no pulse under 3.2 ns, and under the rule no pulse was shorter than 3.2025 ns. TT and
+FF were not run, and the simulator does not model metastability in the synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase steps (half-rate edge after full-rate, ns)
+     - shortest pulse inside the window (ns)
+     - window reversals under 3.2 ns
+     - shortest under the rule (ns)
+   * - 0 to 8 (0 to 3.205)
+     - 3.2025
+     - 0 of 1,216 in each step
+     - 3.2025
+   * - 9 (3.606)
+     - 0.3951
+     - 45
+     - 3.2025
+   * - 12 (4.808)
+     - 1.5969
+     - 24
+     - 3.2025
+   * - 15 (6.009)
+     - 2.7988
+     - 6
+     - 3.2025
+
 Model check
 -----------
 
@@ -201,4 +238,4 @@ Not run
 -------
 
 - DRC still samples 58 of 288 windows; no other seed was drawn.
-- The reversal of the select inside a switch was worked by hand and not simulated.
+- The rate reversal probe ran at SS only.

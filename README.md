@@ -144,12 +144,14 @@ Nothing is open against a target, and signoff/pending does not exist. These
 are the thin margins, the written deviations and the known weaknesses, each
 recorded in runs/ or doc/:
 
-- A second change of a slot's rate inside a switch (within about 29 ns of the
-  first) can make the glitch-free mux pass both clocks at once; worked by hand,
-  that gives low pulses of 0.4 to 2.8 ns. The RTL is frozen and does not
+- A second change of a slot's rate inside a switch can make the glitch-free
+  mux pass both clocks at once. On the routed netlist at SS, a full-to-half
+  switch written back 5.6 to 18.8 ns after the first write gives low pulses of
+  0.4 to 2.8 ns when the half-rate edge trails the full-rate one by 3.6 to
+  6.0 ns (`make switch-reversal-probe`, R9c). The RTL is frozen and does not
   refuse such a write, so the interface specification asks software to wait
-  until RATE_IS_FULL equals RATE_FULL and 40 ns more (doc/design_review.rst,
-  U1). This case was not simulated.
+  until RATE_IS_FULL equals RATE_FULL and 40 ns more; under that rule the
+  probe found no pulse under 3.2 ns (doc/design_review.rst, U1).
 - The switch test passes by 2.5 ps at SS: the shortest pulse is the
   duty-cycle distortion of the running full-rate clock, not of a switch.
 - The static drop holds only if each SoC bump lands across its rail's whole
