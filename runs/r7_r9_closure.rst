@@ -95,6 +95,24 @@ so sign-off ran once more on the same build with ``--record`` alone, in 15 min 5
 which has no copy of the locked limits beside it. CI (``.ci/run``) passed from a fresh clone of the
 same commit with an empty HOME in 12 min 41 s, beside the clean build.
 
+R10c: the release run
+---------------------
+
+``make signoff`` from a clean checkout of commit f5430ca, beside the locked limits, rebuilt the
+layout (its final DEF equal byte for byte to R9c's) and the views, ran the whole sign-off with the
+release bars and then every own check, and passed whole in 34 min 39 s::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        72 of 72 items passed, 309 s
+   PASS  drc          3 of 3 items passed, 885 s
+   PASS  clocks       27 of 27 items passed, 1100 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bergamot_sdhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed with the figures of R9c (switch sweep 3.2025 ns at SS, models at most
+56.2 ps pessimistic and 0.15 ps optimistic, 11,628 scan flops shifted, abstract 15 items).
+
 Figures
 -------
 
