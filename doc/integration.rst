@@ -3,8 +3,8 @@ Integration notes
 
 Bergamot-SDHC is a hard block for the strip between the image pipeline (north) and the video codec
 (south). The die is 357.75 x 71.55 um around a 352.35 x 70.47 um core, an outline fixed at RTL
-freeze. There are no pins on the long
-edges. These notes list what the SoC must provide and what it gets.
+freeze. There are no pins on the long edges. These notes list what the SoC must provide and what it
+gets.
 
 Clocks
 ------

@@ -241,6 +241,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 48,823
+   * - R11c
+     - d0738ef
+     - ``make signoff`` from a clean checkout of release 1.0 with ``--release`` (PASS, own checks pass, record matches R9c)
+     - +47.3
+     - 0
+     - +10.3 (FF)
+     - 54
+     - 0
+     - 24,830
+     - 48,823
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -1,5 +1,5 @@
-R6r to R9: release bars, full scan and the swept switch test
-=============================================================
+R6r to R11c: release bars, full scan and the swept switch test
+===============================================================
 
 These runs take the signed-off layout of R6 to the release bars and mend what a reading of R6 as a
 hand-off found: the switch test did not sweep the source phases, 264 synchronizer flops were off
@@ -112,6 +112,11 @@ release bars and then every own check, and passed whole in 34 min 39 s::
 
 Every own check passed with the figures of R9c (switch sweep 3.2025 ns at SS, models at most
 56.2 ps pessimistic and 0.15 ps optimistic, 11,628 scan flops shifted, abstract 15 items).
+
+The release commit d0738ef adds the rate reversal probe (a bench mode that is off in the sweep) and
+the records. ``make signoff`` from a clean checkout of it passed whole in 28 min 50 s (run R11c),
+with the same final DEF, SIGNOFF PASS with ``--release`` (29 checks, record 17 of 17) and every
+own check, and CI (``.ci/run``) passed from a fresh clone of it with an empty HOME in 13 min 10 s.
 
 Figures
 -------

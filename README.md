@@ -15,18 +15,17 @@ SRAMs as four face-to-face pairs flush with the north edge, the core clock
 trunk and the buses in the band below them, and the descriptor SRAM and NoC
 logic at the east end. Made by `make readme-picture`.*
 
-This is **release 1.0** of the block: the commit that carries this README.
-Its RTL, constraints, flow and checks are those of commit f5430ca (the
-release adds the probe of a rate reversal, the record of it and this text).
-`make signoff` from a clean checkout of f5430ca rebuilt the layout and the
-hand-off views and passed whole in 34 min 39 s (run R10c): `signoff run
---release` gave SIGNOFF PASS in all three modes at the slow, typical and fast
-corners, 29 checks with nothing open, its record check matched all 17
-figures of [runs/signoff.csv](runs/signoff.csv), and every own check passed.
-The figures were recorded with `--record` on the same layout in run R9c; the
-final DEF of R9c and R10c is the same byte for byte. The specification is in
-[doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst), and
-the SoC team's notes in [doc/integration.rst](doc/integration.rst).
+This is **release 1.0** of the block, commit d0738ef. `make signoff` from a
+clean checkout of that commit rebuilt the layout and the hand-off views and
+passed whole in 28 min 50 s (run R11c): `signoff run --release` gave SIGNOFF
+PASS in all three modes at the slow, typical and fast corners, 29 checks with
+nothing open, its record check matched all 17 figures of
+[runs/signoff.csv](runs/signoff.csv), and every own check passed. The same
+run at f5430ca (R10c) passed in 34 min 39 s, and the figures were recorded
+with `--record` in R9c; the final DEF of R9c, R10c and R11c is the same byte
+for byte. Later commits change records and notes only. The specification is
+in [doc/plan.rst](doc/plan.rst) and [doc/interface.rst](doc/interface.rst),
+and the SoC team's notes in [doc/integration.rst](doc/integration.rst).
 
 **RTL freeze** holds on the RTL of commit 5361b46, unchanged since, and the
 outline is fixed from its netlist and locked in the specification's limits.
@@ -34,7 +33,7 @@ outline is fixed from its netlist and locked in the specification's limits.
 Closed since run R6:
 
 - Sign-off with the release bars (`--release`, nothing may be open) on a
-  layout that `make signoff` rebuilds from a clean checkout (R10c).
+  layout that `make signoff` rebuilds from a clean checkout (R10c, R11c).
 - Full scan: the 264 synchronizer flops are on the chains of their own
   domains, each first stage stitched into its second; only the six reset
   synchronizer flops and the eight glitch-free mux leg flops stay off.
@@ -48,14 +47,14 @@ Closed since run R6:
 
 Timing is sign-off's, on the routed layout with extracted wires, 5% derates
 and the specification's uncertainties, worst over the three modes. Each figure
-names its run: R10c is the release run of `make signoff` from a clean checkout
-of f5430ca, and R9c the run at 9e5e720 that built the same layout and recorded
-the figures. Figures that rest on the SRAMs'
+names its run: R11c is the release run of `make signoff` from a clean
+checkout of d0738ef, and R9c the run at 9e5e720 that built the same layout and
+recorded the figures. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +47.3 ps at SS, TNS 0 | R10c |
+| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +47.3 ps at SS, TNS 0 | R11c |
 | word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R9c |
 | hold, SS and FF | >= 0 | +29.0 ps at SS, +19.2 ps at TT, +10.3 ps at FF | R9c |
 | port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 14.3 ps of the mean arrival | R9c |
@@ -76,7 +75,7 @@ typical-only views are estimates.
 | equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | R9c |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.6% and 94.6%; 93% and 95% | R9c |
 | hand-off timing models | never optimistic against the block | at most 0.15 ps better than the block (rounding), at most 56.2 ps worse | R9c, own check |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release`, 29 checks, record matched | R10c (f5430ca) |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release`, 29 checks, record matched | R11c (d0738ef) |
 
 The runs are recorded in [runs/](runs/README.rst), with sign-off's figures in
 [runs/signoff.csv](runs/signoff.csv), written by R9c's `--record`.
@@ -96,7 +95,7 @@ an unconnected supply), the floorplan, scan-timing, mux-isolation, SLVT and
 feed-point checks, the equivalence proof of the placed netlist against the RTL,
 sign-off's early run on the placed design, and every check that the project
 writes on the bad case it must refuse. From a fresh clone with an empty HOME it
-took 12 min 41 s at commit 9e5e720, with a whole `make signoff` running beside
+took 13 min 10 s at commit d0738ef, with a whole `make signoff` running beside
 it.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views from a clean
@@ -107,7 +106,7 @@ skew at each corner, paths between each mux's sources in each mode, SLVT share,
 feed points, scan shift through every chain, the swept netlist switch test at
 each corner, the four-state check, the hand-off views, the abstract against
 the DEF and GDS, and each timing model against the routed block, with the bad
-cases of the last two. It took 34 min 39 s on 15 cores (run R10c). `make gds` and
+cases of the last two. It took 28 min 50 s on 15 cores (run R11c). `make gds` and
 `make views` build the layout and views alone, and `make sync-resolution`
 reports the synchronizers' resolution slack.
 
