@@ -433,6 +433,27 @@ module switch_test_tb;
   // SWITCHES
   // A negative arrival is a calibration switch, launched at once to measure
   // the latency from launch to the request pins.
+  // LAUNCH TIME
+  // A CTRL write starts on a falling core clock edge, so the launch is the
+  // falling edge nearest the plan and lands within half a core period of it.
+  // Without a planned arrival the target stays at -1.
+  task automatic wait_launch(int slot, bit full, int arrival, output real target, output real launch);
+    target = -1.0;
+    launch = $realtime + 2 * CORE_PERIOD;
+    if (arrival >= 0) begin
+      target = planned_time(slot, arrival, launch + latency[slot][full]);
+      launch = target - latency[slot][full];
+    end
+    if (use_register) begin
+      @(posedge core_clk);
+      while ($realtime + CORE_PERIOD < launch) @(posedge core_clk);
+      launch = $realtime + CORE_PERIOD / 2;
+    end else begin
+      if (launch > $realtime) #(launch - $realtime);
+      launch = $realtime;
+    end
+  endtask
+
   task automatic switch_slot(int slot, bit full, int arrival);
     real         start;
     real         target;
@@ -449,23 +470,7 @@ module switch_test_tb;
     direction = full ? "half to full" : "full to half";
     expected = full ? FULL_PERIOD : HALF_PERIOD;
 
-    // Launch time
-    // A CTRL write starts on a falling core clock edge, so the launch is the
-    // falling edge nearest the plan and lands within half a core period of it.
-    target = -1.0;
-    launch = $realtime + 2 * CORE_PERIOD;
-    if (arrival >= 0) begin
-      target = planned_time(slot, arrival, launch + latency[slot][full]);
-      launch = target - latency[slot][full];
-    end
-    if (use_register) begin
-      @(posedge core_clk);
-      while ($realtime + CORE_PERIOD < launch) @(posedge core_clk);
-      launch = $realtime + CORE_PERIOD / 2;
-    end else begin
-      if (launch > $realtime) #(launch - $realtime);
-      launch = $realtime;
-    end
+    wait_launch(slot, full, arrival, target, launch);
 
     start = $realtime;
     switch_label[slot] = arrival >= 0 ? $sformatf("%s, arrival %0d", direction, arrival)
@@ -840,21 +845,7 @@ module switch_test_tb;
     end
     if (ready > $realtime) #(ready - $realtime);
 
-    // Launch time, as in switch_slot
-    target = -1.0;
-    launch = $realtime + 2 * CORE_PERIOD;
-    if (arrival >= 0) begin
-      target = planned_time(slot, arrival, launch + latency[slot][full]);
-      launch = target - latency[slot][full];
-    end
-    if (use_register) begin
-      @(posedge core_clk);
-      while ($realtime + CORE_PERIOD < launch) @(posedge core_clk);
-      launch = $realtime + CORE_PERIOD / 2;
-    end else begin
-      if (launch > $realtime) #(launch - $realtime);
-      launch = $realtime;
-    end
+    wait_launch(slot, full, arrival, target, launch);
     start = $realtime;
 
     for (int p = 2 * slot; p < 2 * slot + 2; p++) begin
