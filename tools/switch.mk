@@ -77,26 +77,35 @@ SWITCH_STEP_LIST := $(shell seq 0 $$(($(SWITCH_STEPS) - 1)))
 # otherwise stay unknown, and the gates' pessimism carries that into slot
 # state after reset. The leg synchronizers sample an asynchronous select, so
 # timing-check violations are logged but leave the notifiers at rest.
+# $(1) file list, $(2) SDF, $(3) phase step, $(4) more arguments
+switch_sim = timeout $(SWITCH_TIMEOUT) $(POPPY) sim -f $(1) --top switch_test_tb --seed $(SWITCH_SEED) \
+  --threads 2 --build-threads 2 --timescale-override 1ns/1fs -initreg random:$(SWITCH_SEED) +no_notifier \
+  -sdf $(SWITCH_MTM):switch_test_tb.dut=$(2) +select=$(SWITCH_SELECT) \
+  +phase_step=$(3) +phase_steps=$(SWITCH_STEPS) +min_pulse=$(SWITCH_MIN_PULSE) $(4)
+
+# $(1) log. Sets sdf_line, and sdf_ok to 1 when every cell and IOPATH of the
+# SDF was applied without a parse error.
+define switch_sdf_applied
+sdf_line=$$(grep -m 1 '^\[sdf\]' $(1) 2>/dev/null); \
+cells=$$(echo "$$sdf_line" | sed -nE 's/.*cells ([0-9]+)\/([0-9]+) matched.*/\1 \2/p'); \
+paths=$$(echo "$$sdf_line" | sed -nE 's/.*IOPATH ([0-9]+) \(([0-9]+) applied\).*/\1 \2/p'); \
+sdf_ok=1; \
+if [ -z "$$cells" ] || [ -z "$$paths" ] || [ "$${cells% *}" != "$${cells#* }" ] || \
+   [ "$${paths% *}" != "$${paths#* }" ] || ! echo "$$sdf_line" | grep -q 'parse errors 0'; then sdf_ok=0; fi
+endef
+
 # $(1) netlist, $(2) SDF, $(3) run folder, $(4) phase step, $(5) more arguments
 define switch_run
 	mkdir -p $(3); \
 	rm -f $(3)/switch.log; \
 	printf '%s\n' $(SWITCH_BENCH) $(1) $(SWITCH_MODELS) $(addprefix -v ,$(SWITCH_CELLS)) > $(3)/files.f; \
 	start=$$(date +%s.%N); \
-	timeout $(SWITCH_TIMEOUT) $(POPPY) sim -f $(3)/files.f --top switch_test_tb --seed $(SWITCH_SEED) \
-	  --threads 2 --build-threads 2 --timescale-override 1ns/1fs -initreg random:$(SWITCH_SEED) +no_notifier \
-	  -sdf $(SWITCH_MTM):switch_test_tb.dut=$(2) +select=$(SWITCH_SELECT) \
-	  +phase_step=$(4) +phase_steps=$(SWITCH_STEPS) +min_pulse=$(SWITCH_MIN_PULSE) $(5) \
-	  > $(3)/switch.log 2>&1; \
+	$(call switch_sim,$(3)/files.f,$(2),$(4),$(5)) > $(3)/switch.log 2>&1; \
 	status=$$?; \
 	echo "$(3): $$(echo "$$(date +%s.%N) - $$start" | bc) s, exit $$status"; \
 	if [ $$status -eq 124 ]; then echo "  timed out after $(SWITCH_TIMEOUT) s"; fi; \
-	sdf_line=$$(grep -m 1 '^\[sdf\]' $(3)/switch.log); \
-	cells=$$(echo "$$sdf_line" | sed -nE 's/.*cells ([0-9]+)\/([0-9]+) matched.*/\1 \2/p'); \
-	paths=$$(echo "$$sdf_line" | sed -nE 's/.*IOPATH ([0-9]+) \(([0-9]+) applied\).*/\1 \2/p'); \
-	if [ -z "$$cells" ] || [ -z "$$paths" ] || [ "$${cells% *}" != "$${cells#* }" ] || \
-	   [ "$${paths% *}" != "$${paths#* }" ] || ! echo "$$sdf_line" | grep -q 'parse errors 0'; then \
-	  status=1; echo "  the SDF did not reach every cell: $${sdf_line:-no annotation report}"; fi; \
+	$(call switch_sdf_applied,$(3)/switch.log); \
+	if [ $$sdf_ok -ne 1 ]; then status=1; echo "  the SDF did not reach every cell: $${sdf_line:-no annotation report}"; fi; \
 	pulses=$$(grep -cE '^SHORTEST mux [0-9]+\.[0-9]+ (high|low) u_slot[01]\.' $(3)/switch.log); \
 	landings=$$(grep -cE '^COVERAGE slot [01] (full|half)-to-(full|half) full( [0-9]+){4} half( [0-9]+){4} miss [0-9.]+$$' \
 	  $(3)/switch.log); \
@@ -251,11 +260,7 @@ SWITCH_PROBE_DIR = $(SWITCH_DIR)/reversal
 define switch_probe_run
 mkdir -p $$0/phase$$2; \
 started=$$(date +%s.%N); \
-timeout $(SWITCH_TIMEOUT) $(POPPY) sim -f $$0/files.f --top switch_test_tb --seed $(SWITCH_SEED) \
-  --threads 2 --build-threads 2 --timescale-override 1ns/1fs -initreg random:$(SWITCH_SEED) +no_notifier \
-  -sdf $(SWITCH_MTM):switch_test_tb.dut=$(SWITCH_DIR)/$$1/$(DESIGN).sdf +select=$(SWITCH_SELECT) \
-  +phase_step=$$2 +phase_steps=$(SWITCH_STEPS) +min_pulse=$(SWITCH_MIN_PULSE) +reversal_probe \
-  > $$0/phase$$2/probe.log 2>&1; \
+$(call switch_sim,$$0/files.f,$(SWITCH_DIR)/$$1/$(DESIGN).sdf,$$2,+reversal_probe) > $$0/phase$$2/probe.log 2>&1; \
 echo $$? $$(echo "$$(date +%s.%N) - $$started" | bc) > $$0/phase$$2/exit
 endef
 
@@ -267,12 +272,8 @@ define switch_probe_step
 	  read code seconds 2>/dev/null < $(2)/exit || code=none; \
 	  if [ "$$code" = 124 ]; then problem="timed out after $(SWITCH_TIMEOUT) s"; \
 	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
-	  sdf_line=$$(grep -m 1 '^\[sdf\]' $$log 2>/dev/null); \
-	  cells=$$(echo "$$sdf_line" | sed -nE 's/.*cells ([0-9]+)\/([0-9]+) matched.*/\1 \2/p'); \
-	  paths=$$(echo "$$sdf_line" | sed -nE 's/.*IOPATH ([0-9]+) \(([0-9]+) applied\).*/\1 \2/p'); \
-	  if [ -z "$$problem" ] && { [ -z "$$cells" ] || [ -z "$$paths" ] || [ "$${cells% *}" != "$${cells#* }" ] || \
-	     [ "$${paths% *}" != "$${paths#* }" ] || ! echo "$$sdf_line" | grep -q 'parse errors 0'; }; then \
-	    problem="the SDF did not reach every cell"; fi; \
+	  $(call switch_sdf_applied,$$log); \
+	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell"; fi; \
 	  touch $$log; \
 	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v problem="$$problem" -v seconds="$$seconds" ' \
 	    /^phase step / { phase = $$9 } \
