@@ -54,27 +54,27 @@ typical-only views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +47.3 ps at SS, TNS 0 | R11c |
-| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R9c |
-| hold, SS and FF | >= 0 | +29.0 ps at SS, +19.2 ps at TT, +10.3 ps at FF | R9c |
-| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 14.3 ps of the mean arrival | R9c |
-| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps), also at depth 8 | bench workload, R9c |
-| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks), also at depth 8 | bench latency, R9c |
-| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | insertion 298.7 / 224.1 / 183.8 ps mean, 319.0 / 241.5 / 200.5 ps max; skew 49.1 / 37.3 / 31.3 ps | R9c, own check |
-| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.9 / 197.3 / 156.9 ps, skew at most 10.5 / 13.1 / 13.9 ps | R9c, own check |
-| clock slew at TT (kit's bar) | <= 60 ps | 52.4 ps | R9c |
-| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2025 ns (SS), 3.2039 ns (TT), 3.2044 ns (FF), swept over 16 phases and every quarter of both legs' cycles | R9c, own check |
-| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R9c, own check |
-| placed cells | about 50,000 | 48,823 (no taps or fill), 41,018 from synthesis | R9c |
+| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +47.3 ps at SS, TNS 0 | R11c (d0738ef) |
+| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R9c (9e5e720) |
+| hold, SS and FF | >= 0 | +29.0 ps at SS, +19.2 ps at TT, +10.3 ps at FF | R9c (9e5e720) |
+| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 14.3 ps of the mean arrival | R9c (9e5e720) |
+| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps), also at depth 8 | bench workload, R9c (9e5e720) |
+| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks), also at depth 8 | bench latency, R9c (9e5e720) |
+| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | insertion 298.7 / 224.1 / 183.8 ps mean, 319.0 / 241.5 / 200.5 ps max; skew 49.1 / 37.3 / 31.3 ps | R9c (9e5e720), own check |
+| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.9 / 197.3 / 156.9 ps, skew at most 10.5 / 13.1 / 13.9 ps | R9c (9e5e720), own check |
+| clock slew at TT (kit's bar) | <= 60 ps | 52.4 ps | R9c (9e5e720) |
+| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2025 ns (SS), 3.2039 ns (TT), 3.2044 ns (FF), swept over 16 phases and every quarter of both legs' cycles | R9c (9e5e720), own check |
+| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R9c (9e5e720), own check |
+| placed cells | about 50,000 | 48,823 (no taps or fill), 41,018 from synthesis | R9c (9e5e720) |
 | lane FIFO depth | 8, 16 or 32 | 16 | S1 (7f62dcd) |
-| outline and starting utilization | 5:1, 53%, fixed at RTL freeze; die area 25,590 to 25,605 um2 | die 357.75 x 71.55 um (25,597 um2), core 352.35 x 70.47 um, 52.91% | R9c |
-| SLVT share | <= 25% of cells | 5.3% | R9c, own check |
-| static IR drop at SS | <= 3% per rail | 2.54% VDD, 2.63% VSS (73.6 mW, 56.9 mW of it in the SRAMs), each bump across its bundle | R9c |
-| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R9c |
-| scan | full scan, shift at 100 MHz | 8 chains, 11,628 flops, all shifted in the netlist simulation; 14 flops off with their reasons | R9c, own check |
-| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | R9c |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.6% and 94.6%; 93% and 95% | R9c |
-| hand-off timing models | never optimistic against the block | at most 0.15 ps better than the block (rounding), at most 56.2 ps worse | R9c, own check |
+| outline and starting utilization | 5:1, 53%, fixed at RTL freeze; die area 25,590 to 25,605 um2 | die 357.75 x 71.55 um (25,597 um2), core 352.35 x 70.47 um, 52.91% | R9c (9e5e720) |
+| SLVT share | <= 25% of cells | 5.3% | R9c (9e5e720), own check |
+| static IR drop at SS | <= 3% per rail | 2.54% VDD, 2.63% VSS (73.6 mW, 56.9 mW of it in the SRAMs), each bump across its bundle | R9c (9e5e720) |
+| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R9c (9e5e720) |
+| scan | full scan, shift at 100 MHz | 8 chains, 11,628 flops, all shifted in the netlist simulation; 14 flops off with their reasons | R9c (9e5e720), own check |
+| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | R9c (9e5e720) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 97.6% and 94.6%; 93% and 95% | R9c (9e5e720) |
+| hand-off timing models | never optimistic against the block | at most 0.15 ps better than the block (rounding), at most 56.2 ps worse | R9c (9e5e720), own check |
 | sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release`, 29 checks, record matched | R11c (d0738ef) |
 
 The runs are recorded in [runs/](runs/README.rst), with sign-off's figures in
