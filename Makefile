@@ -122,7 +122,8 @@ gds: $(PNR_DIR)/final.gds
 ci-flow: $(PNR_DIR)/5_global_place.odb check-floorplan-cases
 
 # CONTINUOUS INTEGRATION
-# The README's test command. Sign-off's function checks run first, then the
+# The README's test command. Sign-off's function checks run first, with the
+# bench on release 1.1's patched RTL beside them, then the
 # flow through detailed placement with the floorplan, scan-timing and
 # equivalence checks on the placed design, then sign-off's early run on it,
 # then the project's own checks on their bad cases.
@@ -130,7 +131,7 @@ SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT := $(BUILD)/signoff
 
-ci: ci-function ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
+ci: ci-function eco-bench ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
   check-mux-isolation check-shares check-feed-points ci-cases
 
 # Every check that the project writes is run on its bad case.
@@ -395,9 +396,11 @@ FINAL_CHECKS = \
 
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final
 signoff:
-	@$(MAKE) --no-print-directory gds views; status=$$?; \
+	@$(MAKE) --no-print-directory gds eco-gds views; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory signoff-checks || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff-checks || status=1; \
 	  exit $$status
 
 # Nothing stands open, so every sign-off runs with the release bars.
@@ -412,6 +415,101 @@ signoff-checks:
 
 check-floorplan-final: $(FINAL_DEF) $(PNR_DIR)/4_scan_swap.def
 	$(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/4_scan_swap.def --placed $(FINAL_DEF)
+
+# RATE SWITCH ECO
+# Release 1.1 is release 1.0's routed layout with the rate switch guard. The
+# frozen RTL, bench and constraints are copied into the build folder and the
+# patches in eco/ are applied there, so rtl/ and tb/ still build release 1.0.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_CONFIG := signoff/bergamot_sdhc_rate_eco.toml
+ECO_SOURCES := rtl/files.f $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard constraints/*.sdc) $(ECO_PATCHES)
+
+.PHONY: eco-src eco eco-gds eco-views eco-bench eco-signoff eco-signoff-run eco-signoff-checks
+eco-src: $(ECO_SRC)/patched
+eco: $(ECO_PNR)/final.odb
+eco-gds: $(ECO_PNR)/final.gds
+
+$(ECO_SRC)/stamp: $(ECO_SOURCES) FORCE
+	$(call write_stamp,$(ECO_SOURCES),eco sources)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/stamp
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints
+	@cp -r rtl tb constraints $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO_SRC)/patch.log 2>&1 \
+	    || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
+	@echo "patched copy in $(ECO_SRC): $(ECO_PATCHES)"
+	@touch $@
+
+# The ECO stage reads release 1.0's final database and the patched synthesis.
+ECO_STAGE_INPUTS := $(COMMON_TCL) flow/checks.tcl flow/domains.tcl flow/eco_rate_switch.tcl $(FLOW_SDC_INPUTS)
+$(ECO_PNR)/stamp: $(STAMPS)/final $(ECO_STAGE_INPUTS) FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
+
+$(ECO_PNR)/final.def $(ECO_PNR)/final.v: $(ECO_PNR)/final.odb
+
+$(ECO_PNR)/gds.stamp: $(ECO_PNR)/stamp scripts/merge_gds.py FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
+
+$(ECO_PNR)/final.gds: $(ECO_PNR)/gds.stamp | $(ECO_PNR)/final.odb
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_PNR)/final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_LAYOUTS) --abstract fakeram_256x64 fakeram7_128x64 \
+	  --top $(DESIGN) --output $@
+
+# make views builds the ECO layout's views too, in a folder of their own.
+ECO_VIEWS ?= 1
+ifeq ($(ECO_VIEWS),1)
+views: eco-views
+endif
+eco-views: $(ECO_PNR)/final.odb
+	@$(MAKE) --no-print-directory views ECO_VIEWS=0 VIEWS_DB=$(ECO_PNR)/final.odb VIEWS_DIR=$(ECO_VIEWS_DIR)
+
+# The bench on the patched RTL, as CI runs it.
+eco-bench: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/ci_eco_bench
+
+# The ECO's own checks: those of release 1.0 on the ECO layout and its views,
+# each in folders of their own, and the reversal sweep.
+ECO_SPEF = $(ECO_VIEWS_DIR)/$(DESIGN)_$(1).spef
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_VIEW_VARS := ECO_VIEWS=0 VIEWS_DB=$(ECO_PNR)/final.odb VIEWS_DIR=$(ECO_VIEWS_DIR)
+ECO_SWITCH_VARS = SWITCH_DIR=$(ECO_DIR)/switch SWITCH_DEF=$(ECO_PNR)/final.def SWITCH_NETLIST=$(ECO_PNR)/final.v \
+  SWITCH_SPEF_SS=$(call ECO_SPEF,ss) SWITCH_SPEF_TT=$(call ECO_SPEF,tt) SWITCH_SPEF_FF=$(call ECO_SPEF,ff)
+ECO_FINAL_CHECKS = \
+  "check-floorplan-final FINAL_DEF=$(ECO_PNR)/final.def" \
+  "check-clock-tree CLOCK_DEF=$(ECO_PNR)/final.def CLOCK_SPEF_SS=$(call ECO_SPEF,ss) CLOCK_SPEF_TT=$(call ECO_SPEF,tt) CLOCK_SPEF_FF=$(call ECO_SPEF,ff) CHECKS_DIR=$(ECO_CHECKS_DIR)" \
+  "check-mux-isolation MUX_DEF=$(ECO_PNR)/final.def CHECKS_DIR=$(ECO_CHECKS_DIR)" \
+  "check-shares SHARES_DEF=$(ECO_PNR)/final.def" \
+  "check-feed-points FEED_DEF=$(ECO_PNR)/final.def SIGNOFF_CONFIG=$(ECO_CONFIG)" \
+  "scan-sim SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(ECO_PNR)/reports/scan_chains.rpt SCAN_SIM_DIR=$(ECO_DIR)/scan_sim" \
+  "switch-test $(ECO_SWITCH_VARS)" \
+  "switch-reversal-sweep $(ECO_SWITCH_VARS)" \
+  "switch-reversal-sweep-cases SWITCH_DEF=$(FINAL_DEF) SWITCH_NETLIST=$(PNR_DIR)/final.v SWITCH_SPEF_SS=$(call FINAL_SPEF,ss) SWITCH_SPEF_TT=$(call FINAL_SPEF,tt) SWITCH_SPEF_FF=$(call FINAL_SPEF,ff)" \
+  "sim-x SIM_DIR=$(ECO_DIR)/sim SIM_RTL='$(addprefix $(ECO_SRC)/,$(SIM_RTL))' SIM_BENCH='$(addprefix $(ECO_SRC)/,$(SIM_BENCH))'" \
+  "check-views $(ECO_VIEW_VARS)" \
+  "check-abstract $(ECO_VIEW_VARS) ABSTRACT_LEF=$(ECO_VIEWS_DIR)/$(DESIGN).lef ABSTRACT_DEF=$(ECO_PNR)/final.def ABSTRACT_GDS=$(ECO_PNR)/final.gds ABSTRACT_CHECK_DIR=$(ECO_DIR)/abstract_check" \
+  "check-abstract-cases $(ECO_VIEW_VARS) ABSTRACT_LEF=$(ECO_VIEWS_DIR)/$(DESIGN).lef ABSTRACT_DEF=$(ECO_PNR)/final.def ABSTRACT_GDS=$(ECO_PNR)/final.gds ABSTRACT_CHECK_DIR=$(ECO_DIR)/abstract_check" \
+  "check-models $(ECO_VIEW_VARS) MODELS_DIR=$(ECO_DIR)/model_check" \
+  "check-models-cases $(ECO_VIEW_VARS) MODELS_DIR=$(ECO_DIR)/model_check"
+
+eco-signoff-run: $(ECO_PNR)/final.gds
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(ECO_PNR) --out $(SIGNOFF_OUT)/eco_full
+
+eco-signoff-checks: $(ECO_SRC)/patched
+	@status=0; for check in $(ECO_FINAL_CHECKS); do \
+	  echo "== $$check"; eval $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; exit $$status
+
+eco-signoff:
+	@$(MAKE) --no-print-directory eco-gds eco-views; status=$$?; \
+	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory eco-signoff-checks || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(PNR_DIR)

@@ -75,9 +75,11 @@ leg drops within one and a half of its cycles, then the new leg comes on within 
 its own), and the link domain may see no clock edge for up to that long. The netlist switch test
 measured up to 95.7 ns from the write to three whole periods of the new clock (run R9c).
 RATE_IS_FULL follows the full-rate leg, so after a switch to half rate it can read 0 up to 19.2 ns
-before the half-rate clock is on. A second change of RATE_FULL must therefore wait until
-RATE_IS_FULL equals RATE_FULL and then at least 40 ns more. Nothing in the block enforces this,
-and an earlier change can put short pulses on the link clock (see Change rate or duplex).
+before the half-rate clock is on. From release 1.1 the register file refuses a second change of
+RATE_FULL with SLVERR while STATUS.RATE_SWITCHING reads 1, which is 64 core clocks (60.0 ns) from
+the first change, and longer while RATE_IS_FULL differs from RATE_FULL (``interface.rst``, Rate
+switch). Release 1.0 refuses nothing, and an early change there can put short pulses on the link
+clock.
 
 Resets
 ------
@@ -157,10 +159,12 @@ A slot's rate is changed with the slot idle and both of its PHY clocks running.
 
 1. Wait until STATUS.BUSY is 0.
 2. Write CTRL with the new RATE_FULL, keeping ENABLE and FULL_DUPLEX.
-3. Wait until STATUS.RATE_IS_FULL equals RATE_FULL. ``phyN_rate_full`` has then changed too.
-4. Wait at least 40 ns more before RATE_FULL is changed again. After a switch to half rate,
-   RATE_IS_FULL reads 0 up to 19.2 ns before the half-rate clock is on, and a second change inside
-   that time can make the mux pass both clocks at once.
+3. Wait until STATUS.RATE_SWITCHING reads 0. RATE_IS_FULL then equals RATE_FULL, and
+   ``phyN_rate_full`` has changed too.
+4. A write that changes RATE_FULL again before that is answered SLVERR and changes nothing. On
+   release 1.0, which has no RATE_SWITCHING, wait until RATE_IS_FULL equals RATE_FULL and then at
+   least 40 ns more, because that release accepts the write and the mux can then pass both
+   clocks at once.
 
 During the switch the slot's link clock may stop for a few cycles. Changing the card's own rate or
 duplex mode is a matter of SD commands, sent before or after as the card requires. FULL_DUPLEX is

@@ -387,7 +387,7 @@ a write-only register returns 0 and OKAY. Any address not listed is answered DEC
      - RO
      -
      - [0] LINK_READY, [1] BUSY, [2] RATE_IS_FULL, [3] HOST_OWNS_LANES, [4] ABORTING,
-       [5] CMD_OPEN, [11:8] TX_WINDOWS
+       [5] CMD_OPEN, [6] RATE_SWITCHING, [11:8] TX_WINDOWS
    * - 0x08
      - INT_STATUS
      - W1C
@@ -454,6 +454,7 @@ Fields
 - RATE_FULL selects the 156 MHz word clock when 1 and the 78 MHz one when 0. RATE_IS_FULL shows
   which leg of the glitch-free mux is on, and ``phyN_rate_full`` follows the select once it has
   crossed into the link domain.
+- RATE_SWITCHING is 1 while a rate switch is in progress (see Rate switch) and 0 otherwise.
 - FULL_DUPLEX selects full duplex when 1 and half duplex when 0.
 - ABORT is written 1 to stop a busy slot and reads 1 until the abort has completed, when
   INT_STATUS.ABORTED is set. Written while the slot is not busy it has no effect and reads 0. The
@@ -490,9 +491,9 @@ Access rules
   handshake.
 - RATE_FULL and FULL_DUPLEX must be changed with the slot idle and both of its PHY clocks running.
   The link may see its clock stop for a few cycles during the switch.
-- After a write that changes RATE_FULL, the next write that changes it again must wait until
-  RATE_IS_FULL equals RATE_FULL and then at least 40 ns more. The register file does not refuse an
-  earlier one, and the glitch-free mux can then pass both clocks at once.
+- A write to CTRL that changes RATE_FULL while RATE_SWITCHING is 1 is answered SLVERR and leaves
+  CTRL unchanged, ABORT included, whatever its other fields. A write during the switch that keeps
+  RATE_FULL is treated as at any other time.
 - A direct command sends CMD_ARG with the index and RESP_EXPECTED given. With RESP_EXPECTED it
   ends when the response arrives, which sets CMD_DONE, or when the response timeout expires (see
   Errors). Without it, it ends when the link core has taken it for sending, and CMD_DONE is not
@@ -503,6 +504,65 @@ Access rules
   CTRL.ABORT to end the transfer. Software must wait for CMD_DONE or ERR_STATUS.TIMEOUT before it
   writes CTRL.ABORT, because a response that arrives during an abort is not reported. The set does
   not end before the direct command has ended.
+
+Rate switch
+~~~~~~~~~~~
+
+A write to CTRL that changes RATE_FULL starts a rate switch in the slot's glitch-free mux. The switch
+is in progress, and RATE_SWITCHING reads 1, while either of the following holds:
+
+- RATE_FULL changed by a write in this clock or in one of the 63 clocks before it (64 clocks, 60.0 ns
+  at 1.066 GHz).
+- RATE_IS_FULL differs from RATE_FULL.
+
+With both PHY clocks running, the first condition ends the switch. The 64 clocks cover the mux's
+handshake with both leg synchronizers taking one more source cycle to resolve, and the slower
+source at 78 MHz. RATE_IS_FULL alone cannot end it, because after a switch to half rate it reads 0
+while the half-rate leg is still coming on. The second condition holds the switch open while a
+source clock is stopped and the mux cannot finish.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event during a switch
+     - outcome
+   * - CTRL write that changes RATE_FULL
+     - SLVERR, CTRL unchanged, no abort started
+   * - CTRL write that keeps RATE_FULL
+     - as at any other time (for example, ENABLE may be set)
+   * - first CTRL write that changes RATE_FULL after RATE_SWITCHING has fallen
+     - accepted, and a new switch starts
+   * - ``core_rst_n`` asserted
+     - every core register returns to its reset value and RATE_FULL to 1, without waiting for the
+       switch. The count of the first condition restarts at 0, so after the release RATE_SWITCHING
+       reads 1 only until RATE_IS_FULL is 1, and a change of RATE_FULL is refused until then. A
+       switch to half rate is turned back while it is in progress, and the mux can pass both clocks
+       for up to one cycle of each source. Both link domains are in reset from the assertion and
+       stay in reset until two clocks after the mux has settled, so no state survives from those
+       cycles.
+   * - ``phyN_rst_n`` asserted
+     - the register file and the mux are not reset. The switch goes on and ends as without the
+       reset, and RATE_SWITCHING and the refusal of RATE_FULL changes stay as above.
+   * - the old source stops before its leg has turned off
+     - the mux keeps the old leg, now without a clock. RATE_IS_FULL keeps its old value, so the
+       switch stays in progress and RATE_FULL changes are refused until the source runs again and
+       the switch completes. A core reset ends the refusal.
+   * - the new source stops before its leg has turned on, in a switch to full rate
+     - the mux gives no clock, RATE_IS_FULL stays 0, and the switch stays in progress until the
+       source runs again and the switch completes
+   * - the new source stops before its leg has turned on, in a switch to half rate
+     - the mux gives no clock and RATE_IS_FULL reads 0, so the switch ends after 64 clocks. A
+       change back to full rate is then accepted. If the half-rate source restarts with a request
+       held in its leg's first stage, that leg can be on beside the full-rate leg for up to one
+       half-rate cycle. Software must not change RATE_FULL while a source is stopped.
+
+With the PHY clocks stopped, RATE_IS_FULL can read either value, so RATE_SWITCHING can read 1 after
+a core reset until both clocks run.
+
+The two slots switch independently, and a write to one slot's CTRL never refuses or delays the
+other's. Release 1.0 of the block does not have RATE_SWITCHING, and does not refuse a second change
+inside a switch.
 
 Link framing
 ------------
@@ -984,6 +1044,8 @@ Requests that meet
        accepted. A write that sets ABORT with such a change starts no abort.
    * - CTRL write clearing ENABLE while ABORTING
      - SLVERR, no change
+   * - CTRL write changing RATE_FULL while RATE_SWITCHING is 1
+     - SLVERR, no change (see Rate switch)
    * - START or CMD while LINK_READY is 0
      - SLVERR, no effect
    * - START while BUSY or ABORTING, or CMD while CMD_OPEN is 0

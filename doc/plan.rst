@@ -163,10 +163,77 @@ second change of RATE_FULL inside that time can turn the full-rate leg on again 
 leg is still coming on, and both legs then pass their clocks at once. With the half-rate edge 3.6 to
 6.0 ns after the full-rate one, a full-to-half switch written back 5.6 to 18.8 ns after the first
 write gives low pulses of 0.4 to 2.8 ns at the mux output, as worked by hand and simulated on the
-routed netlist at SS (``make switch-reversal-probe``, run R9c). The other order gives none. The
-hardware does not refuse such a write. Software must wait until RATE_IS_FULL equals RATE_FULL and
-then at least 40 ns more before it changes RATE_FULL again (``interface.rst``, Access rules), and
-the switch test keeps to that rule. Under the rule the probe found no pulse under 3.2 ns.
+routed netlist of release 1.0 at SS (``make switch-reversal-probe``, run R9c). The other order gives
+none. Release 1.0 left this to a software rule. From release 1.1 the register file refuses such a
+write, as described next.
+
+Rate switch window
+~~~~~~~~~~~~~~~~~~
+
+A CTRL write that changes RATE_FULL while a switch of that slot is in progress is answered SLVERR
+and leaves CTRL unchanged (``interface.rst``, Rate switch). The switch is taken to be in progress
+from the clock in which RATE_FULL changes until 64 core clocks have passed and RATE_IS_FULL equals
+RATE_FULL. STATUS.RATE_SWITCHING shows it.
+
+The count must cover the whole handshake with running clocks. A first stage that samples its
+request as it changes can resolve to the old value, and then takes the change one cycle later.
+Counting that cycle for both legs, the worst case at SS is the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - full to half (ns)
+     - half to full (ns)
+   * - select from the CTRL register to both legs' first stages (crossing bound)
+     - 0.94
+     - 0.94
+   * - old leg's first stage, one more cycle if it resolves late
+     - 12.82
+     - 25.64
+   * - old leg's second stage, next falling edge
+     - 3.21
+     - 6.41
+   * - new leg's first stage, one more cycle if it resolves late
+     - 25.64
+     - 12.82
+   * - new leg's second stage, next falling edge
+     - 6.41
+     - 3.21
+   * - link tree insertion and leg flop delay
+     - 0.50
+     - 0.50
+   * - total
+     - 49.52
+     - 49.52
+
+Both orders come to 2.5 cycles of each source plus 1.44 ns, or 49.5 ns. We take 64 core clocks
+(60.0 ns), which leaves 10.5 ns, so the count still covers sources that run up to 21% slower than
+their nominal 156 and 78 MHz. A 6-bit counter holds it. The old leg's stages have settled before
+the new leg comes on, because the new leg waits for the old leg's enable to drop, so the end of the
+handshake is also the point at which a reversal is safe.
+
+RATE_IS_FULL alone cannot end the window. It follows the full-rate leg's enable through a
+synchronizer, so after a switch to half rate it reads 0 once the full-rate leg is off, while the
+half-rate leg is still coming on (19.2 ns later with clean resolution, 32.1 ns with a late one).
+We keep it as the second condition because it holds the window open while a source is stopped: the
+full-rate leg cannot turn off without its clock, and it cannot turn on without it. The one case it
+does not cover is a stopped half-rate source in a switch to half rate, where RATE_IS_FULL already
+reads 0. The specification lists the outcome of each stopped-source case and of each reset.
+
+A core reset returns RATE_FULL to 1 without waiting for the window, so a switch to half rate can be
+turned back in progress. The link domains are then in reset, and the register file cannot avoid it
+without keeping RATE_FULL through the reset, which would change the reset values of release 1.0.
+
+The change is confined to ``sdhc_regs``: a copy of RATE_FULL from the previous clock, the two
+counters, and the refusal and STATUS terms. It adds 14 flops, all in the core domain and on the
+core scan chains. The mux and its synchronizers are unchanged.
+
+The netlist switch test keeps its sweep of single switches, and a second sweep adds a reversal
+write at every core period from the first write to past the end of the window, both orders, both
+slots, in all 16 phase steps at SS, TT and FF. It must find no pulse under 3.2 ns on release 1.1,
+and it must find the short pulses on release 1.0 (run R12, ``runs/r12_rate_switch_eco.rst``).
 
 ``sdhc_clock_mux_test`` follows every functional clock and selects ``scan_clk`` when ``test_mode``
 is 1. It is built the same way from NAND2 cells, with an inverter on ``test_mode``, which is static

@@ -89,6 +89,7 @@ module switch_test_tb;
   real    full_start [2] = '{1.1, 2.9};
   bit     use_register = 1;
   bit     reversal_probe = 0;
+  bit     reversal_sweep = 0;
   bit     configured = 0;
   string  select_mode;
   string  sdf_file;
@@ -342,6 +343,7 @@ module switch_test_tb;
   // outputs are sampled on the rising one.
   bit         port_busy = 0;
   logic [5:0] next_tag = 0;
+  real        flit_taken;                       // rising edge that took the last flit
 
   task automatic send_flit(logic [31:0] data, bit last);
     @(negedge core_clk);
@@ -349,6 +351,7 @@ module switch_test_tb;
     cfg_req_data = data;
     cfg_req_last = last;
     do @(posedge core_clk); while (cfg_req_ready !== 1'b1);
+    flit_taken = $realtime;
     @(negedge core_clk);
     cfg_req_valid = 0;
     cfg_req_last = 0;
@@ -470,6 +473,9 @@ module switch_test_tb;
     direction = full ? "half to full" : "full to half";
     expected = full ? FULL_PERIOD : HALF_PERIOD;
 
+    // Release 1.1 refuses a change while RATE_SWITCHING reads 1, and release 1.0 reads it as 0
+    do read_status(slot, status); while (status[6] !== 1'b0);
+
     wait_launch(slot, full, arrival, target, launch);
 
     start = $realtime;
@@ -569,6 +575,10 @@ module switch_test_tb;
   task automatic finish_test();
     string counts;
 
+    if (reversal_sweep) begin
+      finish_sweep();
+      return;
+    end
     if (reversal_probe) begin
       finish_probe();
       return;
@@ -1078,6 +1088,307 @@ module switch_test_tb;
     $finish;
   endtask
 
+  // REVERSAL SWEEP
+  // With +reversal_sweep each trial makes an accepted rate change and writes
+  // RATE_FULL back a whole number of core periods after it, from the first
+  // period the port allows to a few periods past the refusal window. Every
+  // pulse at the mux outputs counts, and so does every answer to a reversal.
+  localparam int  SWITCH_WINDOW = 64;           // core clocks of refusal after a RATE_FULL change
+  localparam real TRIAL_LIMIT = 1000.0;
+
+  integer sweep_last = SWITCH_WINDOW + 4;       // last offset in core periods
+  bit     refusal = 0;                          // RATE_SWITCHING seen after an accepted change
+  int     sweep_first [2];
+  int     trials_planned [2] = '{0, 0};
+  int     trials_done [2] = '{0, 0};
+
+  initial begin
+    reversal_sweep = $test$plusargs("reversal_sweep");
+    void'($value$plusargs("sweep_last=%d", sweep_last));
+  end
+
+  function automatic string status_name(logic [1:0] status);
+    case (status)
+      2'b00: return "OKAY";
+      2'b10: return "SLVERR";
+      2'b11: return "DECERR";
+      default: return $sformatf("%b", status);
+    endcase
+  endfunction
+
+  // CTRL write that returns the answer instead of judging it
+  task automatic write_rate(int slot, bit full, output logic [1:0] status, output real taken);
+    logic [31:0] header;
+    logic [11:0] address;
+    logic [5:0]  tag;
+    address = slot == 0 ? 12'h100 : 12'h200;
+    while (port_busy) @(port_busy);
+    port_busy = 1;
+    tag = next_tag;
+    next_tag++;
+    send_flit({2'b10, tag, 12'd0, address[11:2], 2'b00}, 0);
+    send_flit({29'd0, 1'b0, full, 1'b1}, 1);
+    taken = flit_taken;
+    do @(posedge core_clk); while (cfg_rsp_valid !== 1'b1);
+    header = cfg_rsp_data;
+    if (header[31:30] !== 2'b10 || header[29:24] !== tag) begin
+      report_error($sformatf("configuration response %h to tag %0d", header, tag));
+    end
+    status = header[1:0];
+    port_busy = 0;
+  endtask
+
+  task automatic read_status(int slot, output logic [31:0] status);
+    access(0, slot == 0 ? 12'h104 : 12'h204, 0, status);
+  endtask
+
+  // Ready for the next change
+  // Release 1.0 has no RATE_SWITCHING, so there the bench waits 40 ns after
+  // RATE_IS_FULL has followed, as its access rules ask.
+  task automatic wait_switch_over(int slot);
+    logic [31:0] status;
+    real         ready;
+    wait (rate_status[slot] === rate_register[slot]);
+    if (refusal) begin
+      do read_status(slot, status); while (status[6] !== 1'b0);
+    end else begin
+      ready = status_change[slot] + RULE_GAP;
+      if (ready > $realtime) #(ready - $realtime);
+    end
+  endtask
+
+  // Settled once the leg alone is on and three whole periods have followed
+  task automatic wait_settled(int slot, bit full);
+    real expected;
+    real previous;
+    real period;
+    int  matched;
+    expected = full ? FULL_PERIOD : HALF_PERIOD;
+    matched = 0;
+    previous = -1.0;
+    while (matched < 3) begin
+      @(posedge probe[2 * slot]);
+      period = previous < 0.0 ? 0.0 : $realtime - previous;
+      previous = $realtime;
+      if (leg_settled(slot, full) && period > 0.99 * expected && period < 1.01 * expected) begin
+        matched++;
+      end else begin
+        matched = 0;
+      end
+    end
+  endtask
+
+  // Clean switch
+  // The first one of slot 0 also tells whether the netlist has RATE_SWITCHING,
+  // which must read 1 right after an accepted change.
+  task automatic clean_switch(int slot, bit full, bit calibrate);
+    real         target;
+    real         launch;
+    real         start;
+    real         taken;
+    logic [1:0]  status;
+    logic [31:0] value;
+
+    wait_switch_over(slot);
+    wait_launch(slot, full, -1, target, launch);
+    start = $realtime;
+    select_seen[slot] = 0;
+    switch_deadline[slot] = start + TRIAL_LIMIT;
+    switch_pending[slot] = 1;
+    write_rate(slot, full, status, taken);
+    if (status !== 2'b00) begin
+      report_error($sformatf("slot %0d switch to %s rate answered %s", slot, full ? "full" : "half",
+                             status_name(status)));
+    end
+    if (calibrate) begin
+      write_cycles[slot] = $rtoi(($realtime - start) / CORE_PERIOD + 0.5);
+      read_status(slot, value);
+      if (value[6] !== 1'b0 && value[6] !== 1'b1) begin
+        report_error($sformatf("slot %0d STATUS reads %h", slot, value));
+      end else if (slot == 0) begin
+        refusal = value[6];
+      end else if (value[6] != refusal) begin
+        report_error($sformatf("slot %0d RATE_SWITCHING reads %b after a change, slot 0 read %b", slot, value[6],
+                               refusal));
+      end
+    end
+    wait (select_seen[slot]);
+    latency[slot][full] = select_time[slot] - launch;
+    wait_settled(slot, full);
+    switch_pending[slot] = 0;
+    $display("slot %0d clean switch to %s rate, %0.3f ns from the write to the select", slot,
+             full ? "full" : "half", latency[slot][full]);
+  endtask
+
+  // Trials
+  // The first write goes from the starting rate, the reversal back to it. A
+  // refused reversal leaves the other rate, which is written back once the
+  // switch is over, so every trial starts from the same state.
+  task automatic sweep_trial(int slot, bit from_full, int offset, int arrival);
+    real        target;
+    real        launch;
+    real        start;
+    real        first_taken;
+    real        second_taken;
+    real        restore_taken;
+    real        apart;
+    real        shortest;
+    int         shortest_pin;
+    bit         shortest_high;
+    int         unknown_count;
+    bit         in_window;
+    bit         final_rate;
+    logic [1:0] first_status;
+    logic [1:0] second_status;
+    logic [1:0] restore_status;
+    logic [1:0] expected;
+    string      label;
+
+    label = $sformatf("slot %0d %s offset %0d", slot, from_full ? "full-to-half" : "half-to-full", offset);
+    in_window = offset <= SWITCH_WINDOW;
+    expected = refusal && in_window ? 2'b10 : 2'b00;
+
+    wait_switch_over(slot);
+    wait_launch(slot, !from_full, arrival, target, launch);
+    start = $realtime;
+    for (int p = 2 * slot; p < 2 * slot + 2; p++) begin
+      reversal_high[p] = 1.0e9;
+      reversal_low[p] = 1.0e9;
+      reversal_unknowns[p] = 0;
+    end
+    reversing[slot] = 1;
+    select_seen[slot] = 0;
+    switch_deadline[slot] = start + TRIAL_LIMIT;
+    switch_pending[slot] = 1;
+
+    // Both writes leave from rising core clock edges offset periods apart
+    fork
+      write_rate(slot, !from_full, first_status, first_taken);
+      begin
+        #(offset * CORE_PERIOD);
+        write_rate(slot, from_full, second_status, second_taken);
+      end
+    join
+
+    apart = second_taken - first_taken;
+    if (apart < (offset - 0.5) * CORE_PERIOD || apart > (offset + 0.5) * CORE_PERIOD) begin
+      report_error($sformatf("%s: the reversal reached the port %0.3f ns after the first write", label, apart));
+    end
+    if (first_status !== 2'b00) begin
+      report_error($sformatf("%s: the first write was answered %s", label, status_name(first_status)));
+    end
+    if (second_status !== expected) begin
+      report_error($sformatf("%s: the reversal was answered %s, not %s%s", label, status_name(second_status),
+                             status_name(expected), refusal ? "" : ", and the netlist shows no RATE_SWITCHING"));
+    end
+    final_rate = second_status === 2'b00 ? from_full : !from_full;
+    if (rate_register[slot] !== final_rate) begin
+      report_error($sformatf("%s: RATE_FULL is %b after the answers %s and %s", label, rate_register[slot],
+                             status_name(first_status), status_name(second_status)));
+    end
+
+    // Back to the starting rate
+    wait_settled(slot, final_rate);
+    if (final_rate != from_full) begin
+      wait_switch_over(slot);
+      write_rate(slot, from_full, restore_status, restore_taken);
+      if (restore_status !== 2'b00) begin
+        report_error($sformatf("%s: the write back to the starting rate was answered %s", label,
+                               status_name(restore_status)));
+      end
+      wait_settled(slot, from_full);
+    end
+    reversing[slot] = 0;
+    switch_pending[slot] = 0;
+
+    // Results
+    shortest = 1.0e9;
+    shortest_pin = 2 * slot;
+    shortest_high = 0;
+    unknown_count = 0;
+    for (int p = 2 * slot; p < 2 * slot + 2; p++) begin
+      if (reversal_high[p] < shortest) begin
+        shortest = reversal_high[p];
+        shortest_pin = p;
+        shortest_high = 1;
+      end
+      if (reversal_low[p] < shortest) begin
+        shortest = reversal_low[p];
+        shortest_pin = p;
+        shortest_high = 0;
+      end
+      unknown_count += reversal_unknowns[p];
+    end
+    if (shortest < min_pulse) begin
+      report_error($sformatf("%s: %s pulse of %0.4f ns at %s is under %g ns", label, shortest_high ? "high" : "low",
+                             shortest, probe_name(shortest_pin), min_pulse));
+    end
+    if (unknown_count > 0) begin
+      report_error($sformatf("%s: %0d unknowns at the mux outputs", label, unknown_count));
+    end
+    trials_done[slot]++;
+    $display("TRIAL %s %s %s mux %s %s test %s %s unknowns %0d", label, status_name(second_status),
+             in_window ? "inside" : "after", width_field(reversal_high[2 * slot]), width_field(reversal_low[2 * slot]),
+             width_field(reversal_high[2 * slot + 1]), width_field(reversal_low[2 * slot + 1]), unknown_count);
+  endtask
+
+  // Each slot is swept from full rate and then from half rate, and ends at
+  // full rate. The first write's landing moves through the eight arrival
+  // points with the offset.
+  task automatic sweep_slot(int slot);
+    for (int turn = 0; turn < 2; turn++) begin
+      if (turn == 1) clean_switch(slot, 0, 0);
+      for (int offset = sweep_first[slot]; offset <= sweep_last; offset++) begin
+        sweep_trial(slot, !turn, offset, window_arrival((offset - sweep_first[slot]) % (2 * arrival_points)));
+      end
+    end
+    clean_switch(slot, 1, 0);
+  endtask
+
+  task automatic run_sweep();
+    if (!use_register || reversal_probe || sweep_last <= SWITCH_WINDOW) begin
+      report_error($sformatf("a sweep to offset %0d%s%s cannot be run", sweep_last,
+                             use_register ? "" : " with a forced select", reversal_probe ? " beside the probe" : ""));
+      finish_sweep();
+      return;
+    end
+    probe_armed = 1;
+    run_limit = $realtime + 1000.0 + 8 * TRIAL_LIMIT;
+    for (int s = 0; s < 2; s++) begin
+      clean_switch(s, 0, 1);
+      clean_switch(s, 1, 0);
+    end
+    $display("SWEEP refusal %s", refusal ? "present" : "absent");
+    for (int s = 0; s < 2; s++) begin
+      sweep_first[s] = write_cycles[s];
+      trials_planned[s] = 2 * (sweep_last - sweep_first[s] + 1);
+      $display("SWEEP slot %0d offsets %0d to %0d", s, sweep_first[s], sweep_last);
+    end
+    run_limit = $realtime + 1000.0 + (trials_planned[0] + trials_planned[1] + 4) * TRIAL_LIMIT;
+    sweep_slot(0);
+    sweep_slot(1);
+    #50;
+    finish_sweep();
+  endtask
+
+  // Sweep results
+  // The SWEEP and TRIAL lines are read by the reversal sweep summary.
+  task automatic finish_sweep();
+    for (int s = 0; s < 2; s++) begin
+      if (trials_planned[s] == 0 || trials_done[s] != trials_planned[s]) begin
+        report_error($sformatf("slot %0d completed %0d of %0d trials", s, trials_done[s], trials_planned[s]));
+      end
+    end
+    $display("SWEEP outside %s", width_field(findings[0].width));
+    $display("SWEEP trials %0d of %0d", trials_done[0] + trials_done[1], trials_planned[0] + trials_planned[1]);
+    if (errors == 0) begin
+      $display("REVERSAL SWEEP PASS");
+    end else begin
+      $display("REVERSAL SWEEP FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] id;
@@ -1105,7 +1416,9 @@ module switch_test_tb;
     // Both legs settle within two cycles of each source once the select is
     // defined. Pulses and unknowns count from then on.
     #100;
-    if (reversal_probe) begin
+    if (reversal_sweep) begin
+      run_sweep();
+    end else if (reversal_probe) begin
       run_probe();
     end else begin
       armed = 1;
