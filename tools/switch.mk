@@ -333,3 +333,180 @@ switch-reversal-probe: $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_DIR)/$(
 	echo "reversal probe of $(words $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_STEP_LIST))) runs took $$(($$(date +%s) - start)) s"; \
 	if [ $$status -ne 0 ]; then echo "reversal probe failed"; exit 1; fi; \
 	echo "reversal probe complete at $(SWITCH_PROBE_CORNERS)"
+
+# REVERSAL SWEEP
+# Each slot makes an accepted rate change in both orders and writes RATE_FULL
+# back at every whole core period from the first the port allows to
+# SWITCH_SWEEP_LAST, in every phase step and corner. A pulse under the bar, an
+# unknown at a mux output, a missing trial or an unparsed result line fails it.
+# Where the netlist shows RATE_SWITCHING, every reversal inside the 64 core
+# clocks must be answered SLVERR and every later one OKAY. Release 1.0 has no
+# RATE_SWITCHING and must answer every reversal OKAY.
+SWITCH_SWEEP_LAST ?= 68
+SWITCH_SWEEP_WINDOW := 64
+SWITCH_CORE_PERIOD := 0.938
+SWITCH_SWEEP_DIR = $(SWITCH_DIR)/reversal_sweep
+SWITCH_SWEEP_CASE_DIR = $(SWITCH_DIR)/cases/reversal_unrefused
+
+# Run by xargs as sh -c, with the run folder, corner and phase step as $0 to $2.
+define switch_sweep_run
+mkdir -p $$0/phase$$2; \
+started=$$(date +%s.%N); \
+$(call switch_sim,$$0/files.f,$(SWITCH_DIR)/$$1/$(DESIGN).sdf,$$2,+reversal_sweep +sweep_last=$(SWITCH_SWEEP_LAST)) \
+  > $$0/phase$$2/sweep.log 2>&1; \
+echo $$? $$(echo "$$(date +%s.%N) - $$started" | bc) > $$0/phase$$2/exit
+endef
+
+# Fields of a TRIAL line: slot $3, order $4, offset $6, answer $7, window $8,
+# mux high and low $10 and $11, test mux high and low $13 and $14, unknowns $16.
+switch_trial_awk = \
+  function width(text) { return text == "none" ? 1e9 : text + 0 } \
+  function level(field) { return field == 10 || field == 13 ? "high" : "low" } \
+  function pin(field) { return field < 12 ? "mux" : "test mux" }
+switch_trial_line := ^TRIAL slot [01] (full-to-half|half-to-full) offset [0-9]+ (OKAY|SLVERR) (inside|after) mux ([0-9]+\.[0-9]+|none) ([0-9]+\.[0-9]+|none) test ([0-9]+\.[0-9]+|none) ([0-9]+\.[0-9]+|none) unknowns [0-9]+$$
+
+# $(1) corner, $(2) run folder, $(3) phase step. Prints the step's line. Exits
+# 2 on a run that did not finish, an SDF that missed cells, a missing or
+# unparsed line or a bench error other than a pulse or an answer, and 1 on a
+# miss in a trial: a short pulse, an unknown or a wrong answer.
+define switch_sweep_step
+	{ log=$(2)/sweep.log; problem=""; \
+	  read code seconds 2>/dev/null < $(2)/exit || code=none; \
+	  if [ "$$code" = 124 ]; then problem="timed out after $(SWITCH_TIMEOUT) s"; \
+	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
+	  $(call switch_sdf_applied,$$log); \
+	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell"; fi; \
+	  touch $$log; \
+	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v window=$(SWITCH_SWEEP_WINDOW) \
+	      -v problem="$$problem" -v seconds="$$seconds" '$(switch_trial_awk) \
+	    BEGIN { best = 1e9 } \
+	    /^phase step / { phase = $$9 } \
+	    /^SWEEP refusal (present|absent)$$/ { refusal = $$3; next } \
+	    /^SWEEP slot [01] offsets [0-9]+ to [0-9]+$$/ { planned += 2 * ($$7 - $$5 + 1); last[$$3] = $$7; next } \
+	    /^SWEEP (outside ([0-9]+\.[0-9]+|none)|trials [0-9]+ of [0-9]+)$$/ { next } \
+	    /^REVERSAL SWEEP (PASS|FAIL \([0-9]+ errors\))$$/ { verdict = $$3; next } \
+	    /$(switch_trial_line)/ { \
+	      trials++; \
+	      if (($$6 <= window) != ($$8 == "inside")) unparsed++; \
+	      if ($$6 == window + 1) first_after++; \
+	      miss = $$16 > 0; \
+	      if (refusal == "present" && ($$8 == "inside") != ($$7 == "SLVERR")) miss = 1; \
+	      if (refusal != "present" && $$7 != "OKAY") miss = 1; \
+	      for (field = 10; field <= 14; field++) { \
+	        if (field == 12) continue; \
+	        if (width($$field) < bar) miss = 1; \
+	        if (width($$field) < best) { \
+	          best = width($$field); \
+	          best_at = sprintf("%s ns %s at %s, slot %s %s offset %s", $$field, level(field), pin(field), $$3, $$4, $$6) } } \
+	      misses += miss; \
+	      next } \
+	    /^FAIL switch_test: slot [01] [a-z-]+ offset [0-9]+: .*(pulse of [0-9.]+ ns at .* is under|unknowns at the mux outputs|the reversal was answered)/ { next } \
+	    /^FAIL switch_test: .* outside a reversal is under / { misses++; next } \
+	    /^FAIL / { failures++; next } \
+	    /^(SWEEP|TRIAL|REVERSAL)/ { unparsed++ } \
+	    END { \
+	      if (problem == "" && unparsed) problem = unparsed " unparsed lines"; \
+	      if (problem == "" && (phase == "" || refusal == "" || verdict == "" || planned == 0 || trials != planned)) \
+	        problem = "log incomplete"; \
+	      if (problem == "" && (last[0] <= window || last[1] <= window || first_after != 4)) problem = "no trial past the window"; \
+	      if (problem == "" && failures) problem = failures " bench errors other than pulses and answers"; \
+	      if (problem == "" && verdict == "PASS" && misses) problem = "the bench passed a miss"; \
+	      if (problem == "" && verdict != "PASS" && !misses) problem = "the bench failed without a miss"; \
+	      printf "%s step %s, half-rate edge %s ns after the full-rate one: %d of %d trials, refusal %s, shortest %s, %d misses; %.0f s", \
+	        corner, step, phase, trials, planned, (refusal == "" ? "unknown" : refusal), (best < 1e8 ? best_at : "none"), misses, seconds; \
+	      if (problem != "") printf "; FAILED: %s", problem; \
+	      else if (misses) printf "; FAILED"; \
+	      printf "\n"; \
+	      exit (problem != "" ? 2 : misses ? 1 : 0) }' $$log; }
+endef
+
+# $(1) corner, $(2) logs of its phase steps, $(3) wall time. Prints the
+# shortest pulse with the trials that gave it, the offsets with a pulse under
+# the bar and the answers inside and after the window.
+define switch_sweep_summary
+	awk -v corner=$(1) -v bar=$(SWITCH_MIN_PULSE) -v window=$(SWITCH_SWEEP_WINDOW) -v period=$(SWITCH_CORE_PERIOD) \
+	    -v seconds=$(3) '$(switch_trial_awk) \
+	  BEGIN { best = 1e9 } \
+	  FNR == 1 { step = FILENAME; sub(/\/sweep\.log$$/, "", step); sub(/.*\/phase/, "", step) } \
+	  /^SWEEP refusal / { refusal[$$3]++ } \
+	  /$(switch_trial_line)/ { \
+	    trials++; \
+	    if ($$8 == "inside") { inside++; refused += $$7 == "SLVERR" } else { after++; accepted += $$7 == "OKAY" } \
+	    if ($$6 == window + 1) { first_after++; first_accepted += $$7 == "OKAY" } \
+	    unknowns += $$16; \
+	    for (field = 10; field <= 14; field++) { \
+	      if (field == 12) continue; \
+	      value = width($$field); \
+	      if (value < bar) { \
+	        short[step " " $$3 " " $$4 " " $$6] = 1; \
+	        if (low == "" || $$6 + 0 < low) low = $$6 + 0; \
+	        if ($$6 + 0 > high) high = $$6 + 0 } \
+	      where = sprintf("step %s, slot %s %s offset %s, %s at %s", step, $$3, $$4, $$6, level(field), pin(field)); \
+	      if (value < best) { best = value; at = where; same = 1 } \
+	      else if (value == best) { if (same < 4) at = at "; " where; same++ } } } \
+	  END { \
+	    if (!trials) { printf "SWEEP %s no result\n", corner; exit 1 } \
+	    shorts = 0; for (key in short) shorts++; \
+	    printf "SWEEP %s shortest %.4f ns (%s%s)\n", corner, best, at, (same > 4 ? sprintf("; %d trials in all", same) : ""); \
+	    printf "  %d trials in %d s, %d unknowns, %d trials with a pulse under %s ns%s\n", trials, seconds, unknowns, shorts, bar, \
+	      shorts ? sprintf(" at offsets %d to %d (%.3f to %.3f ns)", low, high, low * period, high * period) : ""; \
+	    printf "  refusal %s: inside the window %d of %d answered SLVERR, after it %d of %d OKAY, first after it %d of %d OKAY\n", \
+	      (refusal["present"] && !refusal["absent"] ? "present" : refusal["absent"] && !refusal["present"] ? "absent" : "mixed"), \
+	      refused, inside, accepted, after, first_accepted, first_after }' $(2)
+endef
+
+# $(1) folder. Runs the corners in turn and the steps of each side by side,
+# checks every step and writes sweep.txt. Leaves status 0 on a pass, 1 on
+# misses alone and 2 on a problem.
+define switch_sweep
+	status=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	  dir=$(1)/$$corner; \
+	  mkdir -p $$dir; \
+	  printf '%s\n' $(SWITCH_BENCH) $(call switch_netlist,$$corner) $(SWITCH_MODELS) $(addprefix -v ,$(SWITCH_CELLS)) > $$dir/files.f; \
+	  rm -rf $$dir/seconds $(addprefix $$dir/phase,$(SWITCH_STEP_LIST)); \
+	  started=$$(date +%s); \
+	  echo $(SWITCH_STEP_LIST) | tr ' ' '\n' | xargs -P $(SWITCH_JOBS) -n 1 sh -c '$(switch_sweep_run)' $$dir $$corner; \
+	  echo $$(($$(date +%s) - started)) > $$dir/seconds; \
+	done; \
+	for corner in $(SWITCH_CORNERS); do \
+	  for step in $(SWITCH_STEP_LIST); do \
+	    $(call switch_sweep_step,$$corner,$(1)/$$corner/phase$$step,$$step); \
+	    code=$$?; if [ $$code -gt $$status ]; then status=$$code; fi; \
+	  done; \
+	  $(call switch_sweep_summary,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/sweep.log),$$(cat $(1)/$$corner/seconds)) || status=2; \
+	done > $(1)/sweep.txt; \
+	cat $(1)/sweep.txt
+endef
+
+switch_sweep_banner = echo "reversal sweep at $(SWITCH_CORNERS), offsets up to $(SWITCH_SWEEP_LAST) core periods, select by $(SWITCH_SELECT), $(SWITCH_MTM) delays, seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
+
+.PHONY: switch-reversal-sweep switch-reversal-sweep-cases
+switch-reversal-sweep: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_sweep_banner)
+	@start=$$(date +%s); \
+	$(call switch_sweep,$(SWITCH_SWEEP_DIR)); \
+	echo "reversal sweep of $(words $(SWITCH_CORNERS)) corners took $$(($$(date +%s) - start)) s"; \
+	if [ $$status -ne 0 ]; then echo "reversal sweep failed"; exit 1; fi; \
+	echo "reversal sweep passed at $(SWITCH_CORNERS)"
+
+# RELEASE 1.0 CASE
+# Release 1.0 accepts every reversal, so the same sweep on its netlist must
+# fail with short pulses at every corner and for no other reason.
+switch-reversal-sweep-cases: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_sweep_banner)
+	@start=$$(date +%s); \
+	$(call switch_sweep,$(SWITCH_SWEEP_CASE_DIR)); \
+	echo "reversal sweep of $(words $(SWITCH_CORNERS)) corners took $$(($$(date +%s) - start)) s"; \
+	short=$$(awk -v bar=$(SWITCH_MIN_PULSE) '$$1 == "SWEEP" && $$3 == "shortest" && $$4 + 0 < bar' \
+	  $(SWITCH_SWEEP_CASE_DIR)/sweep.txt | wc -l); \
+	absent=$$(grep -cE '^  refusal absent: inside the window 0 of [0-9]+ answered SLVERR, after it ([0-9]+) of \1 OKAY' \
+	  $(SWITCH_SWEEP_CASE_DIR)/sweep.txt); \
+	if [ $$status -eq 0 ]; then \
+	  echo "the reversals were not refused"; exit 1; \
+	elif [ $$status -ne 1 ]; then \
+	  echo "the sweep failed for a problem in a run, not for its trials alone"; exit 1; \
+	elif [ $$short -ne $(words $(SWITCH_CORNERS)) ] || [ $$absent -ne $(words $(SWITCH_CORNERS)) ]; then \
+	  echo "pulses under $(SWITCH_MIN_PULSE) ns at $$short and every reversal accepted at $$absent of $(words $(SWITCH_CORNERS)) corners"; \
+	  exit 1; fi; \
+	echo "short pulses from reversals refused as expected at $(SWITCH_CORNERS)"
