@@ -547,7 +547,9 @@ source clock is stopped and the mux cannot finish.
    * - the old source stops before its leg has turned off
      - the mux keeps the old leg, now without a clock. RATE_IS_FULL keeps its old value, so the
        switch stays in progress and RATE_FULL changes are refused until the source runs again and
-       the switch completes. A core reset ends the refusal.
+       the switch completes. A core reset ends the refusal in a switch from full rate, where
+       RATE_IS_FULL stays 1 and RATE_FULL returns to 1. In a switch from half rate RATE_IS_FULL
+       stays 0, and the refusal goes on after a core reset until the half-rate source runs.
    * - the new source stops before its leg has turned on, in a switch to full rate
      - the mux gives no clock, RATE_IS_FULL stays 0, and the switch stays in progress until the
        source runs again and the switch completes
@@ -557,8 +559,10 @@ source clock is stopped and the mux cannot finish.
        held in its leg's first stage, that leg can be on beside the full-rate leg for up to one
        half-rate cycle. Software must not change RATE_FULL while a source is stopped.
 
-With the PHY clocks stopped, RATE_IS_FULL can read either value, so RATE_SWITCHING can read 1 after
-a core reset until both clocks run.
+The mux has no reset, so a core reset leaves its legs as they were, and RATE_IS_FULL follows them
+again from the third core clock after the release, before any access can reach the register file.
+Only a PHY clock that has not run since power-up leaves the legs, and RATE_IS_FULL, at either value,
+and RATE_SWITCHING can then read 1 after the first core reset until both clocks run.
 
 The two slots switch independently, and a write to one slot's CTRL never refuses or delays the
 other's. Release 1.0 of the block does not have RATE_SWITCHING, and does not refuse a second change
