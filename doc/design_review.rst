@@ -291,11 +291,14 @@ Fourth review
        gives low pulses of 0.4 to 2.8 ns. RATE_IS_FULL reads the new value up to 19.2 ns before a
        switch to half rate completes, and the register file refuses no such write.
      - high
-     - A software rule: the next change waits until RATE_IS_FULL equals RATE_FULL and 40 ns more,
-       in the interface specification and the plan. The RTL is frozen, so the hardware does not
-       enforce it, and the README lists this.
-     - ``make switch-reversal-probe`` on R9c at SS: low pulses of 0.395 to 2.799 ns inside the
-       window, none under 3.2 ns under the rule. The switch test keeps to the rule.
+     - Release 1.0: a software rule (wait until RATE_IS_FULL equals RATE_FULL and 40 ns more).
+       Release 1.1: the register file answers SLVERR to a change of RATE_FULL while
+       RATE_SWITCHING is 1 (64 core clocks from the change, and while RATE_IS_FULL differs from
+       RATE_FULL), made as an ECO on release 1.0's routed layout (plan, Rate switch window).
+     - ``make switch-reversal-probe`` on R9c at SS: low pulses of 0.395 to 2.799 ns. Release 1.1:
+       the reversal sweep (a reversal at every core period to past the window, 16 phases, SS,
+       TT and FF) finds no pulse under 3.2 ns on the ECO netlist and pulses down to 0.395 ns on
+       release 1.0's, run R12; the bench's rates run on the patched RTL.
    * - U2
      - The integration notes still gave 1,720 or 1,721 and 520 flops per chain and 278 flops off
        the chains. A tester set for the old lengths misloads every pattern.
@@ -331,3 +334,74 @@ Fourth review
 The fourth review found the chain counts, the utilization change, the shift hold from a first to a
 second stage, the pairing and chain-end rules and the duty-cycle budget sound on recomputation, and
 showed that one full-rate period of phase covers every relation of the two sources.
+
+Review of the rate switch change
+--------------------------------
+
+The change of release 1.1 (the rate switch guard in the register file) was reviewed by a reader
+who had no part in it and worked from the requirements, the changed sections of the interface
+specification and the plan, and the patch. The reader built a reduced harness with the real
+register file, glitch-free mux, reset synchronizers and status synchronizers and a monitor for
+short pulses, and ran it in the four-state simulator at zero delay. The testbench written for the
+change from the specification found V1 on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The specification said a core reset sets RATE_SWITCHING to 0. The RTL keeps it at 1 until
+       RATE_IS_FULL equals RATE_FULL again: a 3-clock core reset 2 clocks into a switch from full
+       rate, or a 4-clock one with the slot at half rate, reads STATUS 0x48 after the release, and
+       a change of RATE_FULL is refused. With the
+       half-rate source stopped, the refusal outlives a core reset.
+     - medium
+     - The RTL is the safer behaviour, since a turned-back switch stays refused, so the
+       specification now states it, with the stopped-source cases split by direction.
+     - bench corerst and rates runs on the patched RTL, stopped PHY 1 sources, run R12
+   * - V2
+     - A core reset of 4 clocks in a full-to-half switch released the link reset on the mux's
+       settling clocks (one low pulse of 0.400 ns), so the link domain had one clean clock of
+       reset, not the two that the plan claimed.
+     - low
+     - The registers still end in reset. The plan and the specification now say so, and the
+       integration notes ask for a core reset of at least 64 core clocks in mid-switch.
+     - document; reviewer's harness (100-clock pulses: every overlap inside the reset)
+   * - V3
+     - A half-rate source that stops after its first stage took the request, in a switch to half
+       rate, lets the window close. A change back is accepted, and when the source restarts its
+       leg is on beside the full-rate leg: one pulse of 0.4 to 2.8 ns in 6 of 12 phases. STATUS
+       then reads as after a finished switch.
+     - low
+     - None in this ECO: the operating rule asks for both PHY clocks running during a switch, and
+       the specification states the outcome. Closing it needs the half-rate enable brought back
+       through a synchronizer of its own in ``sdhc_slot``, which the README lists as open.
+     - reviewer's harness; document
+   * - V4
+     - RATE_IS_FULL was described as showing which leg is on, but 0 does not mean the half-rate
+       leg is on. The patch's comment claimed the RATE_IS_FULL term covers every stopped source.
+     - low
+     - Both texts corrected.
+     - document
+   * - V5
+     - Found in release 1.0, not caused by the change: a core reset of about 2 clocks lets the
+       configuration port take a read header while the register file is still in reset
+       (``req_ready_q`` is cleared only when the reset pipeline reaches it). The request is
+       dropped and no response comes. The AXI handshakes are gated the same way.
+     - medium
+     - The integration notes now require every assertion of ``core_rst_n`` to last at least 4
+       core clocks. Gating the handshakes with the reset synchronizer's output and both pipeline
+       stages would close it in the RTL; that is not in this ECO, and the README lists it.
+     - reviewer's harness; not in the bench
+
+The review found the window sound: reversals at every gap from 0 to 70 clocks in both directions
+and 16 phases on slot 0 (2,272 runs) and 2 phases on slot 1 gave no pulse under 3.2 ns, the first
+change accepted lands at clock 65, combined writes that change RATE_FULL are refused whole, the
+slots are independent, a PHY reset in mid-switch behaves as specified, and the window's derivation
+recomputes to 49.52 ns against 60.03 ns. It did not cover netlist timing, metastability beyond
+hand working, aborts in a busy slot, or scan.

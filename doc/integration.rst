@@ -95,8 +95,11 @@ sequence is needed. Each may be asserted alone.
   finished (reads drained and dropped, writes completed with ``m_axi_wstrb`` zero), and the other
   slot and the configuration port keep working.
 
-At power-up, ``core_clk`` must run for at least 4 cycles while ``core_rst_n`` is asserted, so
-that the rate selects in CTRL take their reset value. Each ``phyN_rst_n`` must then stay asserted
+Every assertion of ``core_rst_n`` must last at least 4 cycles of a running ``core_clk``, at
+power-up so that the rate selects in CTRL take their reset value, and at any other time because a
+shorter pulse can let the configuration port take a request flit that the reset then drops, so
+that its response never comes. A core reset in the middle of a rate switch should last at least
+64 core clocks, so that the link domains stay in reset until the mux has settled. Each ``phyN_rst_n`` must then stay asserted
 until both word clocks of slot N have run for at least 39 ns after that. The flops of each
 glitch-free mux have no reset and settle within two cycles of each of the slot's word clocks once
 the select is defined (2 x 12.82 + 2 x 6.41 = 38.5 ns). Until then the mux output can carry short

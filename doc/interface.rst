@@ -451,9 +451,9 @@ Fields
 
 - ENABLE turns the slot on. While it is 0 the slot's link logic and data buffer are clock-gated,
   and START and CMD are refused.
-- RATE_FULL selects the 156 MHz word clock when 1 and the 78 MHz one when 0. RATE_IS_FULL shows
-  which leg of the glitch-free mux is on, and ``phyN_rate_full`` follows the select once it has
-  crossed into the link domain.
+- RATE_FULL selects the 156 MHz word clock when 1 and the 78 MHz one when 0. RATE_IS_FULL is 1
+  while the full-rate leg of the glitch-free mux is on. A 0 does not show that the half-rate leg is
+  on yet. ``phyN_rate_full`` follows the select once it has crossed into the link domain.
 - RATE_SWITCHING is 1 while a rate switch is in progress (see Rate switch) and 0 otherwise.
 - FULL_DUPLEX selects full duplex when 1 and half duplex when 0.
 - ABORT is written 1 to stop a busy slot and reads 1 until the abort has completed, when
@@ -538,9 +538,10 @@ source clock is stopped and the mux cannot finish.
        switch. The count of the first condition restarts at 0, so after the release RATE_SWITCHING
        reads 1 only until RATE_IS_FULL is 1, and a change of RATE_FULL is refused until then. A
        switch to half rate is turned back while it is in progress, and the mux can pass both clocks
-       for up to one cycle of each source. Both link domains are in reset from the assertion and
-       stay in reset until two clocks after the mux has settled, so no state survives from those
-       cycles.
+       for up to one cycle of each source. Both link domains are in reset from the assertion, so
+       no state survives from those cycles. A core reset held for at least 64 core clocks keeps
+       them in reset until the mux has settled. A shorter one can release them on a clock that the
+       mux passes while it settles, after one clean clock of reset.
    * - ``phyN_rst_n`` asserted
      - the register file and the mux are not reset. The switch goes on and ends as without the
        reset, and RATE_SWITCHING and the refusal of RATE_FULL changes stay as above.
@@ -554,10 +555,11 @@ source clock is stopped and the mux cannot finish.
      - the mux gives no clock, RATE_IS_FULL stays 0, and the switch stays in progress until the
        source runs again and the switch completes
    * - the new source stops before its leg has turned on, in a switch to half rate
-     - the mux gives no clock and RATE_IS_FULL reads 0, so the switch ends after 64 clocks. A
-       change back to full rate is then accepted. If the half-rate source restarts with a request
-       held in its leg's first stage, that leg can be on beside the full-rate leg for up to one
-       half-rate cycle. Software must not change RATE_FULL while a source is stopped.
+     - the mux gives no clock and RATE_IS_FULL reads 0, so the switch ends after 64 clocks and
+       STATUS reads as after a finished switch. A change back to full rate is then accepted. If the
+       half-rate source restarts with a request held in its leg's first stage, that leg can be on
+       beside the full-rate leg for up to one half-rate cycle. Software must not change RATE_FULL
+       while a source is stopped.
 
 The mux has no reset, so a core reset leaves its legs as they were, and RATE_IS_FULL follows them
 again from the third core clock after the release, before any access can reach the register file.

@@ -201,7 +201,7 @@ Counting that cycle for both legs, the worst case at SS is the following.
    * - new leg's second stage, next falling edge
      - 6.41
      - 3.21
-   * - link tree insertion and leg flop delay
+   * - leg flop clock to output and the NAND2 stages to the enable's use
      - 0.50
      - 0.50
    * - total
@@ -284,7 +284,10 @@ the registers behind it see their synchronous reset. The link gate is enabled by
 ENABLE OR the link reset, and the buffer gate by a register of ENABLE OR the slot reset.
 
 Because the release of a link reset waits for the link clock, a link domain sees at least two
-clocks of reset after the glitch-free mux has settled.
+clocks of reset after the glitch-free mux has settled, as long as the reset is still asserted when
+the mux settles. A core reset of a few clocks in the middle of a rate switch can be released on the
+clocks that the mux passes while it settles, so the integration notes ask for at least 64 core
+clocks there.
 
 .. list-table::
    :header-rows: 1

@@ -17,7 +17,7 @@
 +  // RATE SWITCH WINDOW
 +  // A second RATE_FULL change is refused until the glitch-free mux has finished the first. The
 +  // count covers the handshake with running clocks, and the RATE_IS_FULL term holds the window
-+  // open while a source clock is stopped and the mux cannot finish.
++  // open in most cases where a stopped source clock keeps the mux from finishing.
 +  logic [1:0]        rate_full_last;
 +  logic [1:0][5:0]   switch_count;
 +  logic [1:0]        switching;
