@@ -257,9 +257,12 @@ Test
      * - 0 and 3
        - core
        - 1,744 each
-     * - 1, 2, 4 and 5
+     * - 1, 4 and 5
        - core
        - 1,745 each
+     * - 2
+       - core
+       - 1,745 in release 1.0, 1,759 in release 1.1 (the ECO's 14 flops at its end)
      * - 6
        - slot 0 link
        - 580
@@ -267,7 +270,8 @@ Test
        - slot 1 link
        - 580
 
-- 11,628 flops are on the chains, the 264 synchronizer flops included. Only the six reset
+- 11,628 flops are on the chains in release 1.0 and 11,642 in release 1.1, the 264 synchronizer
+  flops included. Only the six reset
   synchronizer flops and the eight glitch-free mux leg flops are off them.
 - In a capture cycle a synchronizer's first stage (``sync_q1``) samples the other domain through
   clock trees that are not balanced against each other, so its captured value is not repeatable.
@@ -281,8 +285,12 @@ Test
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database into ``build/views/``. ``make gds`` writes
-the GDS. None of them is committed.
+Release 1.1 hands off the ECO layout. ``make views`` writes every view of release 1.0 from its final
+database into ``build/views/`` and every view of release 1.1 from the ECO database into
+``build/eco/views/``, and ``make gds`` and ``make eco-gds`` write the GDS of each
+(``build/pnr/final.gds``, ``build/eco/pnr/final.gds``). The two releases have the same outline,
+pins, constraints and timing arcs, and the table below holds for both. None of the views is
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -348,25 +356,30 @@ model is timed with the same constraints at its ports, the same ``BUFx4`` driver
 and budgets that count from the instants at which the block's reference registers see the clock,
 with the model's delays derated as above. For every port the worst setup and hold slack are
 compared, and the model may never read a port more than 0.5 ps better than the block, which covers
-the rounding of its tables. On the views of run R9c the models read at most the figures below worse
-than the block, mostly on the core outputs, because the block credits the clock path that a
-launching register shares with its reference register and a model cannot carry that credit.
+the rounding of its tables. On the views of release 1.0 (run R9c) and release 1.1 (run R12b) the
+models read at most the figures below worse than the block, mostly on the core outputs, because
+the block credits the clock path that a launching register shares with its reference register and
+a model cannot carry that credit.
 
 .. list-table::
    :header-rows: 1
 
    * - mode
-     - largest pessimism at SS / TT / FF (ps)
-     - largest optimism, within the 0.5 ps of rounding (ps)
+     - largest pessimism at SS / TT / FF, release 1.0 (ps)
+     - largest pessimism at SS / TT / FF, release 1.1 (ps)
+     - largest optimism, release 1.0 / 1.1, within the 0.5 ps of rounding (ps)
    * - ``func_full``
      - 44.8 / 22.8 / 21.2
-     - +0.13
+     - 45.0 / 31.9 / 21.7
+     - +0.13 / +0.13
    * - ``func_half``
      - 44.8 / 22.8 / 21.2
-     - +0.15
+     - 45.0 / 31.9 / 21.7
+     - +0.15 / +0.15
    * - ``scan_shift``
      - 56.2 / 35.8 / 26.6
-     - +0.13
+     - 48.8 / 35.9 / 28.6
+     - +0.13 / +0.12
 
 The Liberty models and the SDC of ``func_half`` also cover slots running at different rates, since
 the slots share no timed paths.

@@ -759,8 +759,9 @@ chain mixes clock domains, so no lockup latches are needed.
      - slot 1 link domain
      - 580
 
-That is 11,628 scan flops, the 264 flops of the ``sdhc_sync`` instances included (the lane FIFO
-pointer synchronizers among them). Each synchronizer sits on a chain of its own clock domain, with
+That is 11,628 scan flops in release 1.0, the 264 flops of the ``sdhc_sync`` instances included
+(the lane FIFO pointer synchronizers among them). Release 1.1 adds its 14 new flops to the end of
+chain 2. Each synchronizer sits on a chain of its own clock domain, with
 its first stage stitched straight into its own second stage. The first stage then drives only the
 second stage's scan input and, through the synchronous reset gate, its data input, so no chain ends
 on a first stage. The scan multiplexer ahead of a first stage lies outside the resolution window.
