@@ -251,6 +251,36 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 48,823
+   * - R12a
+     - before 7c35fc7 (stage not committed)
+     - rate switch ECO on R11c's layout, 70 cells added, sign-off without the release bars: FAIL on setup only
+     - -8.1
+     - -11.9
+     - met (not read)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,892
+   * - R12b
+     - 481cc7c
+     - ECO with the new flops on the leaf of the register they feed and the new cells repaired; ``signoff run --record`` PASS, own checks pass
+     - +47.3
+     - 0
+     - +9.5 (FF)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,899
+   * - R12s
+     - 481cc7c, baa5a96
+     - ``drc`` and ``mutants`` with ``--seed 1, 2, 3`` on R12b's layout: DRC pass in every draw; mutants 80, 83, 77% before the new checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 24,830
+     - 48,899
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

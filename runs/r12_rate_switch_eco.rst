@@ -153,6 +153,91 @@ The specification was corrected to the RTL, and the bench's core reset checks fo
 check was run against a copy of the RTL with the old behaviour or with release 1.0's register
 file, and failed there. The twelve runs take 16 s together.
 
+Other draws (R12s)
+------------------
+
+The release DRC had read 58 of the die's 288 windows and one mutant draw, so sign-off's ``drc``
+and ``mutants`` ran again on the ECO layout with ``--seed 1``, ``2`` and ``3``, each into a folder
+of its own, beside one another.
+
+DRC passed in all three draws, on 58 other windows each, with nothing outside the 14 rules that
+stock blocks break too (112,646, 106,817 and 107,306 such markers, not judged).
+
+The mutant draws failed their bar on the bench as it stood after the rate switch tests::
+
+   seed 1: 24 of 30 caught (80%), control 16 of 20 (80%)
+   seed 2: 25 of 30 caught (83%), control 16 of 20 (80%)
+   seed 3: 23 of 30 caught (77%), control 16 of 20 (80%)
+
+Release 1.0's bench had met the bar on the default draw only. Each survivor was read against the
+RTL, and where it could change an output, reproduced in the draw's own mutated netlist or a
+scratch copy of the RTL and given a check from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - draw, mutant
+     - change
+     - outcome
+   * - 1/2, 2/29
+     - ``sdhc_axi_master`` ``~wq_valid[1]`` inverted in ``wq_len``
+     - caught: both slots' write bursts meet at the address channel (collide run), WLAST on the
+       wrong beat
+   * - 1/3, 14/13
+     - slot 0 test mux ``clk_scan`` stuck at 0
+     - caught: in test mode both PHY transmit ports must follow ``scan_clk`` (regs run)
+   * - 1, 103
+     - ``merge_drain_next`` bit 0 stuck at 1
+     - caught: a response whose lane 0 ends a byte early is UNEXPECTED and the next command
+       completes (reads run)
+   * - 2, 100
+     - the flush term of the read data drop stuck at 0
+     - caught: read data held past a link reset and its return is dropped (phy0rst, phy1rst)
+   * - 2, 11
+     - slot 0 RX FIFO read pointer synchronizer bit stuck at 1
+     - caught: the FIFO filled to its depth at every pointer phase gives no RX_OVERFLOW, one more
+       entry does (reads run)
+   * - 2, 102
+     - slot 1 ``decode_valid`` stuck at 1 in ``control_symbol``
+     - caught: FCRDY and DIRSW while the host owns the lanes are ignored (reads run)
+   * - 2, 113
+     - slot 1 ``dropping`` condition inverted
+     - caught: a DATA packet after the abort's response is UNEXPECTED (abort run)
+   * - 3, 14
+     - slot 0 link reset synchronizer's first stage stuck at 1
+     - caught: the first RD+ comma comes six word clocks after the PHY reset pin is released
+       (phy0rst, phy1rst)
+   * - 3, 17
+     - slot 1 ``abort_pending`` cleared only by a link drop
+     - caught: CTRL.ABORT reads 0 after the abort (abort run)
+   * - 1: 9, 11, 24, 30, 94, 96, 105; 2: 7, 17, 28, 97; 3: 10, 108
+     - 13 mutants
+     - cannot change an output: each changes a register that is cleared, reloaded or not read
+       before any port sees it, or a compare whose other values never occur
+   * - 3: 2, 20, 28, 92, 95, 109
+     - ``framer_state`` reset value, ``block_index_carry``, ``moved`` in ADMA 0, ``slice_push``,
+       ``pf_ok``, ``lnk_pop_gnt``
+     - not settled: 2, 20, 28 and 109 can change an output by our reading (a command one word
+       clock early after a reset, slot 1 write headers from block 256, window ends under AW
+       contention, a slot 1 link pop that waits for data that never comes) and have no check
+       yet. 92 and 95 were not analysed.
+
+The default draw's survivors (3, 6, 17, 99, 107) were read again too. 17 and 107 change registers
+that are cleared or reloaded before any use. In earlier runs their proofs finished and replaced
+them, here they ran out of time.
+
+With the new checks (commit baa5a96) the same three draws and the default one were run again, one
+at a time on an otherwise idle machine::
+
+   seed 1:  26 of 30 caught (87%), control 17 of 20 (85%), PASS
+   seed 2:  27 of 30 caught (90%), control 19 of 20 (95%), PASS
+   seed 3:  26 of 30 caught (87%), control 16 of 20 (80%), PASS
+   default: 27 of 30 caught (90%), control 18 of 20 (90%), PASS; coverage 99.0% lines, 96.8% branches
+
+Every survivor left is one of the 13 that cannot change an output, one of the six not settled, or
+one of the default draw's five. The twelve runs take 19.5 s together.
+
 Not run or not covered
 ----------------------
 
