@@ -474,7 +474,9 @@ module switch_test_tb;
     expected = full ? FULL_PERIOD : HALF_PERIOD;
 
     // Release 1.1 refuses a change while RATE_SWITCHING reads 1, and release 1.0 reads it as 0
-    do read_status(slot, status); while (status[6] !== 1'b0);
+    if (use_register) begin
+      do read_status(slot, status); while (status[6] !== 1'b0);
+    end
 
     wait_launch(slot, full, arrival, target, launch);
 
