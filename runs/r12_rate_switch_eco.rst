@@ -238,6 +238,27 @@ at a time on an otherwise idle machine::
 Every survivor left is one of the 13 that cannot change an output, one of the six not settled, or
 one of the default draw's five. The twelve runs take 19.5 s together.
 
+Clean checkout (R12c, R12d)
+---------------------------
+
+``make signoff`` from a clean clone of 4d21299 (the first release commit), beside the locked
+limits, rebuilt release 1.0 and the ECO in 63 min 56 s and gave the same final DEF, byte for byte,
+for both layouts as R12b. Release 1.0's ``signoff run --release`` passed (29 checks, record
+matched), and every own check passed on both layouts, the reversal sweep and its bad case on
+release 1.0's netlist included. The ECO's ``signoff run --release`` failed one check::
+
+   FAIL  gatesim      23 of 24 items passed, 1038 s
+         fail final/test=regs: fails from seed1, seed2, seed3, ones: BENCH FAIL, after:
+         ERROR test mode: TX 0e9 20e in reset, expected 17C
+
+The bench's new test-mode check held ``scan_en`` at 1. On the RTL that only opens the clock gates,
+but on the final netlist every flop is a scan flop and shifts, so the functional reset never
+reached the transmit registers. The runs on the RTL and on the synthesized netlist had passed.
+The check now sets ENABLE in both slots without a core reset, runs in capture (``scan_en`` 0), and
+sees K28.5 on all four transmit ports while the PHY resets pass straight through in test mode.
+With it, sign-off's ``gatesim`` passed on both netlists (24 of 24 items), and the regs run still
+fails on the mutant that stops slot 0's scan clock. R12d_PLACEHOLDER
+
 Not run or not covered
 ----------------------
 
