@@ -281,6 +281,26 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 48,899
+   * - R12c
+     - 4d21299
+     - ``make signoff`` from a clean checkout: release 1.0 PASS with ``--release``, own checks pass on both layouts; the ECO's sign-off FAIL on gatesim of the final netlist (a bench check in shift mode)
+     - +47.3
+     - 0
+     - +9.5 (FF)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,899
+   * - R12d
+     - 38e337f
+     - ``make signoff`` from a clean checkout of release 1.1 in 63 min 5 s: both configurations PASS with ``--release``, own checks pass on both layouts
+     - +47.3
+     - 0
+     - +9.5 (FF)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,899
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

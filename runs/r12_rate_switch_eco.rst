@@ -257,10 +257,29 @@ reached the transmit registers. The runs on the RTL and on the synthesized netli
 The check now sets ENABLE in both slots without a core reset, runs in capture (``scan_en`` 0), and
 sees K28.5 on all four transmit ports while the PHY resets pass straight through in test mode.
 With it, sign-off's ``gatesim`` passed on both netlists (24 of 24 items), and the regs run still
-fails on the mutant that stops slot 0's scan clock. R12d_PLACEHOLDER
+fails on the mutant that stops slot 0's scan clock.
+
+``make signoff`` from a clean clone of 38e337f (R12d) then passed whole in 63 min 5 s, exit 0, with
+the same final DEF for both layouts::
+
+   SIGNOFF PASS bergamot_sdhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  gatesim      24 of 24 items passed, 1102 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bergamot_sdhc-rate_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both sign-offs ran with ``--release``. Every own check passed on both layouts, with the reversal
+sweep on the ECO netlist and its bad case on release 1.0's. The ECO's coverage was 99.0% of lines
+and 96.8% of branches, and its default mutant draw 90% and 90%.
 
 Not run or not covered
 ----------------------
 
 - The stopped half-rate source in a switch to half rate (V3) is stated, not tested in the bench.
-- The reviewer's harness ran at zero delay. The netlist sweep does not model metastability.
+- The reviewer's harness ran at zero delay. The netlist sweep does not model metastability, and
+  ran with maximum delays and seed 1 only.
+- Six survivors of draw 3 are not settled, four of them with an effect on an output by our reading.
+- Reading the PHY side for the mutants, the FCRDY detection is not gated while the receiver is
+  flushed, so an FCRDY in the word right after the card's DIRSW may be taken as a grant. This was
+  not simulated.
+- Why the flow's own summary moved after the repair step was not found (see R12b).

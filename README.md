@@ -16,7 +16,7 @@ trunk and the buses in the band below them, and the descriptor SRAM and NoC
 logic at the east end. Made by `make readme-picture`. Release 1.1 adds 77
 cells to this layout and moves none.*
 
-This is **release 1.1** of the block. It is release 1.0 (commit d0738ef,
+This is **release 1.1** of the block, commit 38e337f. It is release 1.0 (commit d0738ef,
 signed off by run R11c) with one functional change made as an ECO on its
 routed layout: the register file refuses a second change of a slot's rate
 while the glitch-free mux is still switching, which closes the fourth review's
@@ -27,10 +27,14 @@ copy of the RTL, and the ECO stage is
 own sign-off configuration,
 [signoff/bergamot_sdhc_rate_eco.toml](signoff/bergamot_sdhc_rate_eco.toml),
 with the same locked limits, a `[frozen]` table and goals on the cells it
-adds and moves. `signoff run --record` on it passed whole (run R12b, commit
-481cc7c), and the project's own checks passed on its layout and views.
-`make signoff` from a clean checkout of the release commit is run R12c
-([runs/README.rst](runs/README.rst)). The
+adds and moves. `make signoff` from a clean checkout of 38e337f rebuilt both
+layouts and their views and passed whole in 63 min 5 s (run R12d): `signoff
+run --release` gave SIGNOFF PASS on release 1.0's configuration (29 checks,
+record matched) and on the ECO's (30 checks, record matched), and every own
+check passed on both layouts. The ECO's figures were recorded with `--record`
+in R12b (481cc7c), whose layouts R12d rebuilt byte for byte. The same run at
+4d21299 (R12c) had failed the ECO's gate-level simulation on one bench check,
+mended in 38e337f. Later commits change records and notes only. The
 specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), and the SoC team's notes in
 [doc/integration.rst](doc/integration.rst). The ECO is recorded in
@@ -58,8 +62,9 @@ Closed in release 1.1:
 
 Timing is sign-off's, on the routed layout with extracted wires, 5% derates
 and the specification's uncertainties, worst over the three modes. The
-measured column is release 1.1's ECO layout, from run R12b at commit 481cc7c
-unless the run column names another. Figures that rest on the SRAMs'
+measured column is release 1.1's ECO layout. R12d is the release run of `make
+signoff` from a clean checkout of 38e337f, and R12b the run at 481cc7c that
+built the same layout and recorded its figures. Figures that rest on the SRAMs'
 typical-only views are estimates.
 
 | target | specification | measured | run |
@@ -85,9 +90,9 @@ typical-only views are estimates.
 | scan | full scan, shift at 100 MHz | 8 chains, 11,642 flops, all shifted in the netlist simulation; 14 flops off with their reasons | R12b, own check |
 | equivalence and netlist function | final netlist equal to the RTL | sign-off equiv (against the patched synthesis), rtl and gatesim pass | R12b |
 | ECO bounds | start cells not moved, cells added at the patch's count | 0 moved, 77 added, 1 removed, 0 resized, 205 nets rerouted | R12b |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 96.8%; 90% and 90% on the default draw, 87/85%, 90/95% and 87/80% on draws 1, 2 and 3 | R12s (baa5a96) |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 96.8%; 90% and 90% on the default draw; 87/85%, 90/95% and 87/80% on draws 1, 2 and 3 | R12d (38e337f); draws R12s (baa5a96) |
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R12b, own check |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS, 29 checks | R12b |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release`, 30 checks, record matched | R12d (38e337f) |
 
 Release 1.0's figures (runs R9c and R11c) are kept in
 [runs/r7_r9_closure.rst](runs/r7_r9_closure.rst); its synthesis gave 41,009
@@ -111,8 +116,8 @@ constraint that matches nothing, an illegal macro or an unconnected supply),
 the floorplan, scan-timing, mux-isolation, SLVT and feed-point checks, the
 equivalence proof of the placed netlist against the RTL, sign-off's early run
 on the placed design, and every check that the project writes on the bad case
-it must refuse. From a fresh clone with an empty HOME it took 13 min 10 s at
-commit d0738ef, with a whole `make signoff` running beside it.
+it must refuse. From a fresh clone with an empty HOME it took 13 min 8 s at
+commit 38e337f, with a whole `make signoff` running beside it.
 
 `make signoff` rebuilds release 1.0's layout to GDS, the ECO layout on top of
 it, and the hand-off views of both from a clean checkout. It runs the whole
