@@ -4,8 +4,10 @@
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).synth.v
 
+# The stamp hashes the patched RTL and constraints alone, so a change of the
+# bench patch does not synthesize again.
 $(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/patched FORCE
-	$(call write_stamp,$(ECO_SRC)/stamp tools/synth.tcl tools/eco.mk,$(shell gatesyn --version 2>/dev/null))
+	$(call write_stamp,$(sort $(wildcard $(ECO_SRC)/rtl/* $(ECO_SRC)/constraints/*)) tools/synth.tcl tools/eco.mk,$(shell gatesyn --version 2>/dev/null))
 
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 	@echo "synthesis of the patched $(DESIGN) into $(ECO_SYNTH_DIR)"
