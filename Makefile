@@ -173,13 +173,6 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/6_detail_place.def scripts/layout_picture.tcl
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
 	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
-# The README's small picture is committed; this target makes it anew from the
-# routed layout. It is the full picture scaled down by ImageMagick (Debian
-# package imagemagick).
-README_PICTURE := doc/img/bergamot_sdhc_routed.png
-readme-picture: $(PNR_DIR)/final.png
-	@mkdir -p $(dir $(README_PICTURE))
-	/usr/bin/convert $< -resize 1400x -colors 64 $(README_PICTURE)
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --flow flow
@@ -466,6 +459,17 @@ ECO_VIEWS ?= 1
 ifeq ($(ECO_VIEWS),1)
 views: eco-views
 endif
+$(ECO_PNR)/final.png: $(ECO_PNR)/final.def scripts/layout_picture.tcl
+	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# The README's small picture is committed; this target makes it anew from the
+# routed layout of the latest release, the ECO's. It is the full picture scaled
+# down by ImageMagick (Debian package imagemagick).
+README_PICTURE := doc/img/bergamot_sdhc_routed.png
+readme-picture: $(ECO_PNR)/final.png
+	@mkdir -p $(dir $(README_PICTURE))
+	/usr/bin/convert $< -resize 1400x -colors 64 $(README_PICTURE)
+
 eco-views: $(ECO_PNR)/final.odb
 	@$(MAKE) --no-print-directory views ECO_VIEWS=0 VIEWS_DB=$(ECO_PNR)/final.odb VIEWS_DIR=$(ECO_VIEWS_DIR)
 

@@ -301,6 +301,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 48,899
+   * - R12e
+     - c7b464c
+     - ECO bench after the tidying: ``--only design,bench`` and ``--only gatesim,mutants`` PASS (24 of 24; mutants 90%, 90%), four-state check passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,830
+     - 48,899
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -272,6 +272,16 @@ Both sign-offs ran with ``--release``. Every own check passed on both layouts, w
 sweep on the ECO netlist and its bad case on release 1.0's. The ECO's coverage was 99.0% of lines
 and 96.8% of branches, and its default mutant draw 90% and 90%.
 
+After the release (R12e)
+------------------------
+
+A reading of the change after the release tidied the bench patch at c7b464c: one check now calls
+``queue_lanes`` for the card words it had built by hand, and ``wait_queue_sent`` reports a card
+queue that never drains instead of going on. On that bench ``make eco-bench`` passed, the
+four-state check passed, and sign-off's ``gatesim`` (24 of 24 items) and ``mutants`` (90%, 90%,
+the same five survivors) passed on the ECO layout. The ECO synthesis now re-runs only when the
+patched RTL or constraints change, and ``make readme-picture`` draws the ECO layout.
+
 Not run or not covered
 ----------------------
 

@@ -8,13 +8,14 @@ of 8b/10b symbols per slot. Each slot's link runs on a 156 MHz or 78 MHz PHY
 word clock chosen by a glitch-free clock mux. The block holds nine SRAM macros:
 an 8 KB buffer per slot and a shared descriptor store.
 
-![Routed layout, run R9c](doc/img/bergamot_sdhc_routed.png)
+![Routed layout of release 1.1, run R12d](doc/img/bergamot_sdhc_routed.png)
 
-*The routed layout of run R9c: link domains at the west end, the eight buffer
-SRAMs as four face-to-face pairs flush with the north edge, the core clock
-trunk and the buses in the band below them, and the descriptor SRAM and NoC
-logic at the east end. Made by `make readme-picture`. Release 1.1 adds 77
-cells to this layout and moves none.*
+*The routed layout of release 1.1 (run R12d at 38e337f, the same DEF as
+R12b): link domains at the west end, the eight buffer SRAMs as four
+face-to-face pairs flush with the north edge, the core clock trunk and the
+buses in the band below them, and the descriptor SRAM and NoC logic at the
+east end. The ECO's 77 cells sit among the register file's logic and are not
+told apart at this scale. Made by `make readme-picture`.*
 
 This is **release 1.1** of the block, commit 38e337f. It is release 1.0 (commit d0738ef,
 signed off by run R11c) with one functional change made as an ECO on its
@@ -34,7 +35,11 @@ record matched) and on the ECO's (30 checks, record matched), and every own
 check passed on both layouts. The ECO's figures were recorded with `--record`
 in R12b (481cc7c), whose layouts R12d rebuilt byte for byte. The same run at
 4d21299 (R12c) had failed the ECO's gate-level simulation on one bench check,
-mended in 38e337f. Later commits change records and notes only. The
+mended in 38e337f. Later commits change records and notes, make the README
+picture from the ECO layout, stop a bench change from re-running the ECO
+synthesis, and tidy two checks of the ECO bench (one now reports a card queue
+that never drains); on that bench sign-off's design, bench, gatesim and
+mutants checks passed again (run R12e). The
 specification is in [doc/plan.rst](doc/plan.rst) and
 [doc/interface.rst](doc/interface.rst), and the SoC team's notes in
 [doc/integration.rst](doc/integration.rst). The ECO is recorded in
