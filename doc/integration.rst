@@ -77,9 +77,10 @@ measured up to 95.7 ns from the write to three whole periods of the new clock (r
 RATE_IS_FULL follows the full-rate leg, so after a switch to half rate it can read 0 up to 19.2 ns
 before the half-rate clock is on. From release 1.1 the register file refuses a second change of
 RATE_FULL with SLVERR while STATUS.RATE_SWITCHING reads 1, which is 64 core clocks (60.0 ns) from
-the first change, and longer while RATE_IS_FULL differs from RATE_FULL (``interface.rst``, Rate
-switch). Release 1.0 refuses nothing, and an early change there can put short pulses on the link
-clock.
+the first change, and longer while the mux's legs do not match RATE_FULL (``interface.rst``, Rate
+switch). Release 1.2 watches both legs, where release 1.1 watched only the full-rate leg and could
+end the window while a stopped half-rate source held the half-rate leg off. Release 1.0 refuses
+nothing, and an early change there can put short pulses on the link clock.
 
 Resets
 ------
@@ -95,11 +96,15 @@ sequence is needed. Each may be asserted alone.
   finished (reads drained and dropped, writes completed with ``m_axi_wstrb`` zero), and the other
   slot and the configuration port keep working.
 
-Every assertion of ``core_rst_n`` must last at least 4 cycles of a running ``core_clk``, at
-power-up so that the rate selects in CTRL take their reset value, and at any other time because a
-shorter pulse can let the configuration port take a request flit that the reset then drops, so
-that its response never comes. A core reset in the middle of a rate switch should last at least
-64 core clocks, so that the link domains stay in reset until the mux has settled. Each ``phyN_rst_n`` must then stay asserted
+From release 1.2 ``core_rst_n`` may be a pulse of any length that clears the reset synchronizer,
+with or without a running ``core_clk``. The ports stay closed until the reset has reached every
+register behind them. Release 1.1 and earlier need every assertion to last at least 4 cycles of a
+running ``core_clk``, because a shorter pulse can let the configuration port take a request flit
+that the reset then drops, so that its response never comes. A core reset in the middle of a rate
+switch should last at least 64 core clocks, so that the link domains stay in reset until the mux
+has settled, and both word clocks of the slot must run through it: a half-rate source stopped
+in a switch to half rate can otherwise turn its leg on beside the full-rate leg when it restarts
+(``plan.rst``, Rate switch window). Each ``phyN_rst_n`` must then stay asserted
 until both word clocks of slot N have run for at least 39 ns after that. The flops of each
 glitch-free mux have no reset and settle within two cycles of each of the slot's word clocks once
 the select is defined (2 x 12.82 + 2 x 6.41 = 38.5 ns). Until then the mux output can carry short

@@ -60,7 +60,7 @@ Configuration port (core clock)
    * - ``cfg_req_ready``
      - out
      - 1
-     - request flit accepted. Low while ``core_rst_n`` is low.
+     - request flit accepted. Low while the core is in reset (see Resets).
    * - ``cfg_req_data``
      - in
      - 32
@@ -72,7 +72,7 @@ Configuration port (core clock)
    * - ``cfg_rsp_valid``
      - out
      - 1
-     - response flit valid. Low while ``core_rst_n`` is low.
+     - response flit valid. Low while the core is in reset.
    * - ``cfg_rsp_ready``
      - in
      - 1
@@ -132,7 +132,7 @@ AXI4 master (core clock)
    * - ``m_axi_awvalid``, ``m_axi_arvalid``
      - out
      - 1
-     - low while ``core_rst_n`` is low
+     - low while the core is in reset
    * - ``m_axi_awready``, ``m_axi_arready``
      - in
      - 1
@@ -153,7 +153,7 @@ AXI4 master (core clock)
    * - ``m_axi_wvalid``
      - out
      - 1
-     - low while ``core_rst_n`` is low
+     - low while the core is in reset
    * - ``m_axi_wready``
      - in
      - 1
@@ -173,7 +173,7 @@ AXI4 master (core clock)
    * - ``m_axi_bready``
      - out
      - 1
-     - low while ``core_rst_n`` is low
+     - low while the core is in reset
    * - ``m_axi_rdata``
      - in
      - 128
@@ -189,7 +189,7 @@ AXI4 master (core clock)
    * - ``m_axi_rready``
      - out
      - 1
-     - low while ``core_rst_n`` is low
+     - low while the core is in reset
 
 PHY N (link clock N)
 ~~~~~~~~~~~~~~~~~~~~
@@ -513,13 +513,15 @@ is in progress, and RATE_SWITCHING reads 1, while either of the following holds:
 
 - RATE_FULL changed by a write in this clock or in one of the 63 clocks before it (64 clocks, 60.0 ns
   at 1.066 GHz).
-- RATE_IS_FULL differs from RATE_FULL.
+- The mux's legs do not match RATE_FULL, that is, the leg that RATE_FULL selects is not yet on or
+  the other leg is not yet off. Each leg's enable is brought into the core domain through a
+  two-flop synchronizer and one register. RATE_IS_FULL is the full-rate leg's.
 
-With both PHY clocks running, the first condition ends the switch. The 64 clocks cover the mux's
-handshake with both leg synchronizers taking one more source cycle to resolve, and the slower
-source at 78 MHz. RATE_IS_FULL alone cannot end it, because after a switch to half rate it reads 0
-while the half-rate leg is still coming on. The second condition holds the switch open while a
-source clock is stopped and the mux cannot finish.
+With both PHY clocks running, the 64 clocks cover the mux's handshake with both leg synchronizers
+taking one more source cycle to resolve, and the slower source at 78 MHz, so the first condition
+ends the switch. The legs reach the register file later than they change, so the second condition
+cannot end a switch before the mux has finished either. It holds the switch open while a source
+clock is stopped and the mux cannot finish, whichever leg the stopped source belongs to.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +538,8 @@ source clock is stopped and the mux cannot finish.
    * - ``core_rst_n`` asserted
      - every core register returns to its reset value and RATE_FULL to 1, without waiting for the
        switch. The count of the first condition restarts at 0, so after the release RATE_SWITCHING
-       reads 1 only until RATE_IS_FULL is 1, and a change of RATE_FULL is refused until then. A
+       reads 1 only until the full-rate leg is on and the half-rate leg off, and a change of
+       RATE_FULL is refused until then. A
        switch to half rate is turned back while it is in progress, and the mux can pass both clocks
        for up to one cycle of each source. Both link domains are in reset from the assertion, so
        no state survives from those cycles. A core reset held for at least 64 core clocks keeps
@@ -546,29 +549,34 @@ source clock is stopped and the mux cannot finish.
      - the register file and the mux are not reset. The switch goes on and ends as without the
        reset, and RATE_SWITCHING and the refusal of RATE_FULL changes stay as above.
    * - the old source stops before its leg has turned off
-     - the mux keeps the old leg, now without a clock. RATE_IS_FULL keeps its old value, so the
-       switch stays in progress and RATE_FULL changes are refused until the source runs again and
-       the switch completes. A core reset ends the refusal in a switch from full rate, where
-       RATE_IS_FULL stays 1 and RATE_FULL returns to 1. In a switch from half rate RATE_IS_FULL
-       stays 0, and the refusal goes on after a core reset until the half-rate source runs.
-   * - the new source stops before its leg has turned on, in a switch to full rate
-     - the mux gives no clock, RATE_IS_FULL stays 0, and the switch stays in progress until the
-       source runs again and the switch completes
-   * - the new source stops before its leg has turned on, in a switch to half rate
-     - the mux gives no clock and RATE_IS_FULL reads 0, so the switch ends after 64 clocks and
-       STATUS reads as after a finished switch. A change back to full rate is then accepted. If the
-       half-rate source restarts with a request held in its leg's first stage, that leg can be on
-       beside the full-rate leg for up to one half-rate cycle. Software must not change RATE_FULL
-       while a source is stopped.
+     - the mux keeps the old leg, now without a clock. The old leg stays on, so the switch stays in
+       progress and RATE_FULL changes are refused until the source runs again and the switch
+       completes. A core reset ends the refusal in a switch from full rate, where the full-rate leg
+       is still on and RATE_FULL returns to 1. In a switch from half rate the half-rate leg stays
+       on, and the refusal goes on after a core reset until the half-rate source runs.
+   * - the new source stops before its leg has turned on
+     - the mux gives no clock, the new leg stays off, and the switch stays in progress until the
+       source runs again and the switch completes. A change back is refused until then, so a
+       request held in the new leg's first stage is always taken to the end before the other leg
+       can be asked for again.
+   * - a source stops with a request held in its leg's first stage, and ``core_rst_n`` is then
+       asserted
+     - RATE_FULL returns to 1. In a switch to half rate the full-rate leg comes on again while the
+       half-rate leg's first stage still holds the request, and the switch ends once the full-rate
+       leg is on. When the half-rate source restarts, its leg can be on beside the full-rate leg
+       for up to one half-rate cycle, after the link domain has left its reset. The integration
+       notes ask for both word clocks to run through a core reset.
 
-The mux has no reset, so a core reset leaves its legs as they were, and RATE_IS_FULL follows them
-again from the third core clock after the release, before any access can reach the register file.
-Only a PHY clock that has not run since power-up leaves the legs, and RATE_IS_FULL, at either value,
-and RATE_SWITCHING can then read 1 after the first core reset until both clocks run.
+The mux has no reset, so a core reset leaves its legs as they were, and the register file follows
+them again from the third core clock after the core has left reset, before a response can carry
+them. Only a PHY clock that has not run since power-up leaves the legs at either value, and
+RATE_SWITCHING can then read 1 after the first core reset until both clocks run.
 
 The two slots switch independently, and a write to one slot's CTRL never refuses or delays the
 other's. Release 1.0 of the block does not have RATE_SWITCHING, and does not refuse a second change
-inside a switch.
+inside a switch. In release 1.1 the second condition is only RATE_IS_FULL differing from RATE_FULL,
+so a switch to half rate whose half-rate source stops before its leg is on ends after 64 clocks,
+and a change back is then accepted.
 
 Link framing
 ------------
@@ -980,12 +988,16 @@ during an abort.
 Resets
 ------
 
-- While ``core_rst_n`` is low, ``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids,
-  ``m_axi_rready`` and ``m_axi_bready`` are low from the moment it is asserted, and both links are
-  in reset. After release all registers hold their reset values. ``cfg_req_ready`` rises once the
-  core reset has passed its synchronizer and pipeline, whatever the state of the links. START and
-  CMD are answered SLVERR until the slot's LINK_READY is 1. The NoC router port must be reset
-  together with ``core_rst_n``.
+- The core is in reset from the assertion of ``core_rst_n`` until the fourth rising edge of
+  ``core_clk`` after its release, whatever the length of the pulse, one clock or less included.
+  During that time ``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids, ``m_axi_rready`` and
+  ``m_axi_bready`` are low, so no handshake is taken or offered, and both links are in reset. The
+  first handshake can be taken at the fifth edge. A request accepted before the assertion gets no
+  response, and an AXI burst open at the assertion is not completed, so the NoC router port must be
+  reset together with ``core_rst_n``. Every handshake taken outside that time is completed as at
+  any other time. After release all registers hold their reset values. ``cfg_req_ready`` rises in
+  the clock after the core has left reset, whatever the state of the links. START and CMD are
+  answered SLVERR until the slot's LINK_READY is 1.
 - While ``phyN_rst_n`` is low, link N and the core side of slot N are in reset, and LINK_READY is 0.
   A slot that was busy ends with INT_STATUS.ABORTED, set when LINK_READY falls, and its AXI traffic
   ends as described above. The slot's registers keep their values, RESP_STATUS and RESP_INDEX
@@ -1060,7 +1072,7 @@ Requests that meet
      - treated as if BUSY were already 1
    * - CMD during a data phase with CMD_OPEN 1
      - accepted, and the command is sent while the data phase continues
-   * - configuration request while ``core_rst_n`` is low
+   * - configuration request while the core is in reset
      - not accepted
    * - access in the first clock after a reset
      - a configuration request is accepted once ``cfg_req_ready`` is 1. START and CMD wait for

@@ -138,8 +138,9 @@ is a NAND2 of the two legs' NAND2 gates, all ``NAND2x1_ASAP7_75t_R`` with equal 
 against resizing. The leg flops are kit cells, ``DFFHQNx1`` for the first stage and ``DFFLQNx1`` for
 the falling-edge second stage, and have no reset. Once the select is defined they settle within two
 cycles of each source clock, and the link domain's own reset is held until its clock has run for two
-cycles (see Resets). The full-rate leg's enable comes back to the core through a synchronizer as
-``STATUS.RATE_IS_FULL``.
+cycles (see Resets). Each leg's enable comes back to the core through a synchronizer. The
+full-rate leg's is ``STATUS.RATE_IS_FULL``, and from release 1.2 both hold the switch window open
+(see Rate switch window).
 
 The switch test allows no pulse under 3.2 ns at the mux output, and the full-rate half period is
 3.205 ns. The mux may therefore distort the duty cycle by at most 5 ps at any corner. Non-inverting
@@ -172,8 +173,8 @@ Rate switch window
 
 A CTRL write that changes RATE_FULL while a switch of that slot is in progress is answered SLVERR
 and leaves CTRL unchanged (``interface.rst``, Rate switch). The switch is taken to be in progress
-from the clock in which RATE_FULL changes until 64 core clocks have passed and RATE_IS_FULL equals
-RATE_FULL. STATUS.RATE_SWITCHING shows it.
+from the clock in which RATE_FULL changes until 64 core clocks have passed and both legs of the mux
+match RATE_FULL, the selected leg on and the other off. STATUS.RATE_SWITCHING shows it.
 
 The count must cover the whole handshake with running clocks. A first stage that samples its
 request as it changes can resolve to the old value, and then takes the change one cycle later.
@@ -214,26 +215,69 @@ their nominal 156 and 78 MHz. A 6-bit counter holds it. The old leg's stages hav
 the new leg comes on, because the new leg waits for the old leg's enable to drop, so the end of the
 handshake is also the point at which a reversal is safe.
 
-RATE_IS_FULL alone cannot end the window. It follows the full-rate leg's enable through a
-synchronizer, so after a switch to half rate it reads 0 once the full-rate leg is off, while the
-half-rate leg is still coming on (19.2 ns later with clean resolution, 32.1 ns with a late one).
-We keep it as the second condition because it holds the window open while a source is stopped: the
-full-rate leg cannot turn off without its clock, and it cannot turn on without it. The one case it
-does not cover is a stopped half-rate source in a switch to half rate, where RATE_IS_FULL already
-reads 0. The specification lists the outcome of each stopped-source case and of each reset.
+Each leg's enable reaches the register file through a two-flop synchronizer in the core domain
+and one register, so the core sees a leg three or four core clocks after it changes. Release 1.1
+watched the full-rate leg only (RATE_IS_FULL), which after a switch to half rate reads 0 once the
+full-rate leg is off, while the half-rate leg is still coming on (19.2 ns later with clean
+resolution, 32.1 ns with a late one). With a running half-rate source the count covered that gap,
+but a stopped one closed the window after 64 clocks. Release 1.2 adds the half-rate leg's enable,
+so the window stays open until the new leg is on and the old one off, however long that takes.
+
+A source can stop at any point of the handshake. The table gives each point for a switch from
+source A (the old leg) to source B (the new leg), in either direction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - source stopped
+     - window
+     - when it runs again
+   * - A, before its leg's second stage has dropped the enable
+     - open, the old leg is on and passes the stopped clock
+     - the handshake goes on and the switch completes
+   * - A, after its leg is off
+     - B's leg comes on without A, and the window ends as with running clocks
+     - nothing happens, since A's stages hold the dropped request
+   * - B, before its leg's first stage has taken the request
+     - open, the new leg is off and the mux gives no clock
+     - the first stage takes the request and the switch completes
+   * - B, stopped high between its leg's first stage (rising edge) and second stage (falling edge)
+     - open, the new leg is off and the mux gives no clock. Release 1.1 ended the window here
+       after 64 clocks in a switch to half rate, and accepted a change back
+     - the falling edge turns the new leg on and the switch completes. In release 1.1, after a
+       change back, this falling edge turned the half-rate leg on beside the full-rate leg for up
+       to one half-rate cycle
+   * - B, after its leg is on
+     - ends as with running clocks, the switch being complete
+     - nothing happens
+
+A change back is refused in every open case, so a request held in a first stage is always taken to
+the end before the other leg can be asked for again. The running-clock derivation above is
+unchanged, since the leg condition only lengthens the window.
 
 A core reset returns RATE_FULL to 1 without waiting for the window, so a switch to half rate can be
 turned back in progress. The link domains are then in reset, and the register file cannot avoid it
 without keeping RATE_FULL through the reset, which would change the reset values of release 1.0.
+In the fourth case above, with B the half-rate source, the full-rate leg comes back on while the
+half-rate leg's first stage still holds the request, and when B restarts both legs can be on for up
+to one half-rate cycle, after the link domain has left its reset. The mux has no reset and its
+cells are kept, so the integration notes ask for both word clocks to run through a core reset.
 
-The change is confined to ``sdhc_regs``: a copy of RATE_FULL from the previous clock, the two
-counters, and the refusal and STATUS terms. It adds 14 flops, all in the core domain and on the
-core scan chains. The mux and its synchronizers are unchanged.
+Release 1.1 confined the change to ``sdhc_regs``: a copy of RATE_FULL from the previous clock, the
+two counters, and the refusal and STATUS terms, 14 flops in the core domain and on the core scan
+chains. Release 1.2 adds, per slot, ``u_sync_rate_is_half`` beside ``u_sync_rate_is_full`` in
+``sdhc_slot`` and a register of its output in ``sdhc_regs``, 6 flops in all. The mux cells are
+unchanged. Each leg's enable now drives a synchronizer as well as its NAND2 leg and the other leg's
+request gate, so the two enables carry equal loads.
 
 The netlist switch test keeps its sweep of single switches, and a second sweep adds a reversal
 write at every core period from the first write to past the end of the window, both orders, both
 slots, in all 16 phase steps at SS, TT and FF. It must find no pulse under 3.2 ns on release 1.1,
-and it must find the short pulses on release 1.0 (run R12, ``runs/r12_rate_switch_eco.rst``).
+and it must find the short pulses on release 1.0 (run R12, ``runs/r12_rate_switch_eco.rst``). A
+third sweep stops the half-rate source in a switch to half rate between its leg's two stages, tries
+the change back, and restarts the source, in all 16 phase steps for both slots. It must find no
+pulse under 3.2 ns on release 1.2, and it must find the short pulses on release 1.1.
 
 ``sdhc_clock_mux_test`` follows every functional clock and selects ``scan_clk`` when ``test_mode``
 is 1. It is built the same way from NAND2 cells, with an inverter on ``test_mode``, which is static
@@ -277,6 +321,14 @@ reset has one stage after its synchronizer. Its asynchronous input is ``phyN_rst
 When ``test_mode`` is 1 each synchronizer passes its pin straight through. Flops use synchronous
 reset because ASAP7 has no scan flop with an asynchronous reset.
 
+The port handshakes (``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids and readies) are gated by
+the pin itself, by the synchronizer's output and by both stages of the east pipeline. The gate
+opens in the clock in which the logic behind the ports leaves reset, the fourth rising edge after
+the release, and is closed from the assertion on. A pulse shorter than the synchronizer and the
+pipeline therefore cannot let a transfer in just before the logic behind the port is reset, which
+release 1.1, gated by the pin alone, allowed for pulses of up to about three clocks (review item
+V5). The west pipeline equals the east one clock for clock, so it needs no term of its own.
+
 The core side of a slot is reset by the core reset of its region OR the link's reset flag brought
 into the core domain through an ``sdhc_sync``, with no register after the OR, so the reset depth
 stays equal in every region. Each clock gate is held open while its own domain is in reset, so
@@ -298,8 +350,8 @@ clocks there.
    * - ``core_rst_n``
      - Every core register returns to its reset value, and both link domains are reset with it.
        ``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids, ``m_axi_rready`` and
-       ``m_axi_bready`` are gated low by the pin from the moment it is asserted. Nothing is
-       offered or accepted from then on. After release ``cfg_req_ready`` depends only on the core
+       ``m_axi_bready`` are gated low from the moment it is asserted until the reset has left the
+       pipeline. Nothing is offered or accepted in that time. After release ``cfg_req_ready`` depends only on the core
        reset. A slot answers START and CMD with SLVERR until its link is out of reset. The NoC
        router port must be reset with ``core_rst_n``, since open AXI bursts are lost.
    * - ``phyN_rst_n``
