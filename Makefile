@@ -68,7 +68,7 @@ $(STAMPS)/tapcell: $(STAMPS)/pdn $(COMMON_TCL) flow/tapcell.tcl FORCE
 $(STAMPS)/scan_swap: $(STAMPS)/tapcell $(COMMON_TCL) flow/domains.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
 $(STAMPS)/global_place: $(STAMPS)/scan_swap $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
-  flow/global_place.tcl flow/scan_stitch.tcl FORCE
+  flow/global_place.tcl flow/scan_stitch.tcl flow/scan_common.tcl FORCE
 	$(stamp)
 $(STAMPS)/detail_place: $(STAMPS)/global_place $(FLOW_SDC_INPUTS) $(COMMON_TCL) flow/domains.tcl flow/checks.tcl \
   flow/detail_place.tcl FORCE
@@ -106,10 +106,11 @@ $(PNR_DIR)/final.def $(PNR_DIR)/final.v: $(PNR_DIR)/final.odb
 # The routed DEF streamed with the cells' own layouts. The SRAMs have no
 # layout in the kit and stay abstract, as in the kit's own flow.
 GDS_LAYOUTS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_LAYOUTS) --abstract fakeram_256x64 fakeram7_128x64 \
+  --top $(DESIGN)
 $(PNR_DIR)/final.gds: $(STAMPS)/gds | $(PNR_DIR)/final.odb
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(PNR_DIR)/final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_LAYOUTS) --abstract fakeram_256x64 fakeram7_128x64 \
-	  --top $(DESIGN) --output $@
+	$(MERGE_GDS) --def $(PNR_DIR)/final.def --output $@
 $(PNR_DIR)/4_scan_swap.def: $(PNR_DIR)/4_scan_swap.odb
 
 synth:
@@ -123,7 +124,7 @@ ci-flow: $(PNR_DIR)/5_global_place.odb check-floorplan-cases
 
 # CONTINUOUS INTEGRATION
 # The README's test command. Sign-off's function checks run first, with the
-# bench on release 1.1's patched RTL beside them, then the
+# bench on the newest release's patched RTL beside them, then the
 # flow through detailed placement with the floorplan, scan-timing and
 # equivalence checks on the placed design, then sign-off's early run on it,
 # then the project's own checks on their bad cases.
@@ -238,6 +239,7 @@ check-clock-tree-cases: $(PNR_DIR)/6_detail_place.def
 # constraints in a session of their own.
 MUX_DEF ?= $(PNR_DIR)/6_detail_place.def
 MUX_MODES := func_full func_half scan_shift
+MUX_CONSTRAINTS ?= constraints
 MUX_ISOLATION = openroad -no_init -no_splash -threads 2 -exit scripts/check_mux_isolation.tcl
 MUX_RUNS := $(foreach mode,$(MUX_MODES),mux-isolation-$(mode))
 
@@ -246,7 +248,7 @@ check-mux-isolation: $(MUX_RUNS)
 
 $(MUX_RUNS): mux-isolation-%: $(MUX_DEF)
 	@mkdir -p $(CHECKS_DIR)
-	@MUX_DEF=$< MUX_MODE=$* $(MUX_ISOLATION) > $(CHECKS_DIR)/mux_isolation_$*.log 2>&1; \
+	@MUX_DEF=$< MUX_MODE=$* MUX_SDC=$(MUX_CONSTRAINTS)/$*.sdc $(MUX_ISOLATION) > $(CHECKS_DIR)/mux_isolation_$*.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/mux_isolation_$*.log; exit $$status
 
 # With the half-rate leg left free in func_full, the link registers see both
@@ -367,34 +369,57 @@ sync-resolution: $(FINAL_DEF)
 	done
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks on it
-# with the extracted wires of the hand-off views. Every step runs, and the
+# The whole sign-off on each final layout, then the project's own checks on it
+# with the extracted wires of its hand-off views. Every step runs, and the
 # target fails if any of them failed.
 SIGNOFF_FULL := $(SIGNOFF_OUT)/full
-FINAL_SPEF = $(VIEWS_DIR)/$(DESIGN)_$(1).spef
-FINAL_CHECKS = \
-  "check-floorplan-final" \
-  "check-clock-tree CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF_SS=$(call FINAL_SPEF,ss) CLOCK_SPEF_TT=$(call FINAL_SPEF,tt) CLOCK_SPEF_FF=$(call FINAL_SPEF,ff)" \
-  "check-mux-isolation MUX_DEF=$(FINAL_DEF)" \
-  "check-shares SHARES_DEF=$(FINAL_DEF)" \
-  "check-feed-points FEED_DEF=$(FINAL_DEF)" \
-  "scan-sim SCAN_NETLIST=$(PNR_DIR)/final.v" \
-  "switch-test SWITCH_DEF=$(FINAL_DEF) SWITCH_NETLIST=$(PNR_DIR)/final.v SWITCH_SPEF_SS=$(call FINAL_SPEF,ss) SWITCH_SPEF_TT=$(call FINAL_SPEF,tt) SWITCH_SPEF_FF=$(call FINAL_SPEF,ff)" \
-  "sim-x" \
-  "check-views" \
-  "check-abstract" \
-  "check-abstract-cases" \
-  "check-models" \
-  "check-models-cases"
+
+# $(1) views folder, $(2) corner
+view_spef = $(1)/$(DESIGN)_$(2).spef
+
+# $(1) layout folder, $(2) views folder, $(3) folder of the checks' outputs
+# for the others; view_vars takes the patched source folder as $(3), empty for
+# release 1.0, whose constraints are those of the checkout.
+view_vars = ECO_VIEWS=0 VIEWS_DB=$(1)/final.odb VIEWS_DIR=$(2)$(if $(3), CONSTRAINTS_DIR=$(3)/constraints)
+switch_vars = SWITCH_DIR=$(3)/switch SWITCH_DEF=$(1)/final.def SWITCH_NETLIST=$(1)/final.v \
+  SWITCH_SPEF_SS=$(call view_spef,$(2),ss) SWITCH_SPEF_TT=$(call view_spef,$(2),tt) \
+  SWITCH_SPEF_FF=$(call view_spef,$(2),ff)
+abstract_vars = $(call view_vars,$(1),$(2)) ABSTRACT_LEF=$(2)/$(DESIGN).lef ABSTRACT_DEF=$(1)/final.def \
+  ABSTRACT_GDS=$(1)/final.gds ABSTRACT_CHECK_DIR=$(3)/abstract_check
+
+# The checks of every release, as make calls: $(1) to $(3) as above, $(4) the
+# sign-off configuration, $(5) the patched source folder, empty for release 1.0,
+# $(6) the flops that the release adds off the scan chains, as PATTERN=COUNT.
+final_checks = \
+  "check-floorplan-final FINAL_DEF=$(1)/final.def$(if $(6), FLOORPLAN_OFF_CHAIN=$(6))" \
+  "check-clock-tree CLOCK_DEF=$(1)/final.def CLOCK_SPEF_SS=$(call view_spef,$(2),ss) CLOCK_SPEF_TT=$(call view_spef,$(2),tt) CLOCK_SPEF_FF=$(call view_spef,$(2),ff) CHECKS_DIR=$(3)/checks" \
+  "check-mux-isolation MUX_DEF=$(1)/final.def CHECKS_DIR=$(3)/checks$(if $(5), MUX_CONSTRAINTS=$(5)/constraints)" \
+  "check-shares SHARES_DEF=$(1)/final.def" \
+  "check-feed-points FEED_DEF=$(1)/final.def SIGNOFF_CONFIG=$(4)" \
+  "scan-sim SCAN_NETLIST=$(1)/final.v SCAN_CHAINS=$(1)/reports/scan_chains.rpt SCAN_SIM_DIR=$(3)/scan_sim" \
+  "switch-test $(call switch_vars,$(1),$(2),$(3))" \
+  "sim-x SIM_DIR=$(3)/sim$(if $(5), SIM_RTL='$(addprefix $(5)/,$(SIM_RTL))' SIM_BENCH='$(addprefix $(5)/,$(SIM_BENCH))')" \
+  "check-views $(call view_vars,$(1),$(2),$(5))" \
+  "check-abstract $(call abstract_vars,$(1),$(2),$(3))" \
+  "check-abstract-cases $(call abstract_vars,$(1),$(2),$(3))" \
+  "check-models $(call view_vars,$(1),$(2),$(5)) MODELS_DIR=$(3)/model_check" \
+  "check-models-cases $(call view_vars,$(1),$(2),$(5)) MODELS_DIR=$(3)/model_check"
+
+define run_checks
+	@status=0; for check in $(1); do \
+	  echo "== $$check"; eval $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
+	done; exit $$status
+endef
 
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final
 signoff:
-	@$(MAKE) --no-print-directory gds eco-gds views; status=$$?; \
+	@$(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views; status=$$?; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory signoff-checks || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff-checks || status=1; \
-	  exit $$status
+	  for release in $(ECO_RELEASES); do \
+	    $(MAKE) --no-print-directory eco-signoff-run-$$release || status=1; \
+	    $(MAKE) --no-print-directory eco-signoff-checks-$$release || status=1; \
+	  done; exit $$status
 
 # Nothing stands open, so every sign-off runs with the release bars.
 SIGNOFF_FLAGS ?= --release
@@ -402,118 +427,130 @@ signoff-run: $(PNR_DIR)/final.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(PNR_DIR) --out $(SIGNOFF_FULL)
 
 signoff-checks:
-	@status=0; for check in $(FINAL_CHECKS); do \
-	  echo "== $$check"; $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-	done; exit $$status
+	$(call run_checks,$(call final_checks,$(PNR_DIR),$(BUILD)/views,$(BUILD),$(SIGNOFF_CONFIG),))
 
+FLOORPLAN_OFF_CHAIN ?=
 check-floorplan-final: $(FINAL_DEF) $(PNR_DIR)/4_scan_swap.def
-	$(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/4_scan_swap.def --placed $(FINAL_DEF)
+	$(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/4_scan_swap.def --placed $(FINAL_DEF) \
+	  $(addprefix --off-chain ,$(FLOORPLAN_OFF_CHAIN))
 
-# RATE SWITCH ECO
-# Release 1.1 is release 1.0's routed layout with the rate switch guard. The
-# frozen RTL, bench and constraints are copied into the build folder and the
-# patches in eco/ are applied there, so rtl/ and tb/ still build release 1.0.
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PNR := $(ECO_DIR)/pnr
-ECO_VIEWS_DIR := $(ECO_DIR)/views
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_CONFIG := signoff/bergamot_sdhc_rate_eco.toml
-ECO_SOURCES := rtl/files.f $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard constraints/*.sdc) $(ECO_PATCHES)
+# ECO RELEASES
+# Each release after 1.0 is a functional ECO on the routed layout of the one
+# before it. The frozen RTL, bench and constraints are copied into the
+# release's folder and its patches are applied there in order, so rtl/ and tb/
+# still build release 1.0.
+ECO_RELEASES := 1_1 1_2
 
-.PHONY: eco-src eco eco-gds eco-views eco-bench eco-signoff eco-signoff-run eco-signoff-checks
-eco-src: $(ECO_SRC)/patched
-eco: $(ECO_PNR)/final.odb
-eco-gds: $(ECO_PNR)/final.gds
+ECO_DIR_1_1 := $(BUILD)/eco
+ECO_PATCHES_1_1 := eco/rate_switch_guard.patch eco/bench.patch
+ECO_START_1_1 := $(PNR_DIR)
+ECO_START_STAMP_1_1 := $(STAMPS)/final
+ECO_START_SDC_1_1 := $(FLOW_SDC)
+ECO_CONFIG_1_1 := signoff/bergamot_sdhc_rate_eco.toml
 
-$(ECO_SRC)/stamp: $(ECO_SOURCES) FORCE
-	$(call write_stamp,$(ECO_SOURCES),eco sources)
+ECO_DIR_1_2 := $(BUILD)/eco_1_2
+ECO_PATCHES_1_2 := $(ECO_PATCHES_1_1) eco/port_reset_leg_guard.patch eco/bench_1_2.patch
+ECO_START_1_2 := $(ECO_DIR_1_1)/pnr
+ECO_START_STAMP_1_2 := $(ECO_DIR_1_1)/pnr/stamp
+ECO_START_SDC_1_2 := $(ECO_DIR_1_1)/src/$(FLOW_SDC)
+ECO_CONFIG_1_2 := signoff/bergamot_sdhc_eco_1_2.toml
+# The ports' copy of the core reset synchronizer has no scan twin.
+ECO_OFF_CHAIN_1_2 := u_port_rst[.]=2
 
-$(ECO_SRC)/patched: $(ECO_SRC)/stamp
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints
-	@cp -r rtl tb constraints $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch > $(ECO_SRC)/patch.log 2>&1 \
-	    || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+# Checks of one release alone, added to the common ones. Release 1.0 accepts
+# every reversal, so the reversal sweep on its netlist is each ECO's bad case.
+REVERSAL_SWEEP_CASE = "switch-reversal-sweep-cases $(call switch_vars,$(PNR_DIR),$(BUILD)/views,$(BUILD))"
+eco_sweep = "switch-reversal-sweep $(call switch_vars,$(ECO_DIR_$(1))/pnr,$(ECO_DIR_$(1))/views,$(ECO_DIR_$(1)))"
+ECO_CHECKS_1_1 = $(call eco_sweep,1_1) $(REVERSAL_SWEEP_CASE)
+
+# Release 1.2 also stops the half-rate source in a switch to half rate, and
+# release 1.1, which accepts the change back there, is its bad case.
+ECO_EXTRA_CHECKS_1_2 = "switch-stopped-source $(call switch_vars,$(ECO_DIR_1_2)/pnr,$(ECO_DIR_1_2)/views,$(ECO_DIR_1_2))" \
+  "switch-stopped-source-cases $(call switch_vars,$(ECO_DIR_1_1)/pnr,$(ECO_DIR_1_1)/views,$(ECO_DIR_1_1))"
+ECO_CHECKS_1_2 = $(call eco_sweep,1_2) $(REVERSAL_SWEEP_CASE) $(ECO_EXTRA_CHECKS_1_2)
+
+ECO_SOURCES := rtl/files.f $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard constraints/*.sdc)
+ECO_STAGE_INPUTS := $(COMMON_TCL) flow/checks.tcl flow/domains.tcl flow/scan_common.tcl flow/eco.tcl
+
+# $(1) release
+define eco_release
+.PHONY: eco-src-$(1) eco-$(1) eco-gds-$(1) eco-views-$(1) eco-bench-$(1) eco-signoff-$(1) \
+  eco-signoff-run-$(1) eco-signoff-checks-$(1)
+eco-src-$(1): $(ECO_DIR_$(1))/src/patched
+eco-$(1): $(ECO_DIR_$(1))/pnr/final.odb
+eco-gds-$(1): $(ECO_DIR_$(1))/pnr/final.gds
+
+$(ECO_DIR_$(1))/src/stamp: $(ECO_SOURCES) $(ECO_PATCHES_$(1)) FORCE
+	$$(call write_stamp,$(ECO_SOURCES) $(ECO_PATCHES_$(1)),eco sources)
+
+$(ECO_DIR_$(1))/src/patched: $(ECO_DIR_$(1))/src/stamp
+	@rm -rf $(ECO_DIR_$(1))/src/rtl $(ECO_DIR_$(1))/src/tb $(ECO_DIR_$(1))/src/constraints
+	@cp -r rtl tb constraints $(ECO_DIR_$(1))/src/
+	@for patch in $(ECO_PATCHES_$(1)); do \
+	  patch -d $(ECO_DIR_$(1))/src -p1 --forward --no-backup-if-mismatch --reject-file=- < $$$$patch \
+	    > $(ECO_DIR_$(1))/src/patch.log 2>&1 || { cat $(ECO_DIR_$(1))/src/patch.log; echo "$$$$patch does not apply"; exit 1; }; \
 	done
-	@echo "patched copy in $(ECO_SRC): $(ECO_PATCHES)"
-	@touch $@
+	@echo "patched copy in $(ECO_DIR_$(1))/src: $(ECO_PATCHES_$(1))"
+	@touch $$@
 
-# The ECO stage reads release 1.0's final database and the patched synthesis.
-ECO_STAGE_INPUTS := $(COMMON_TCL) flow/checks.tcl flow/domains.tcl flow/eco_rate_switch.tcl $(FLOW_SDC_INPUTS)
-$(ECO_PNR)/stamp: $(STAMPS)/final $(ECO_STAGE_INPUTS) FORCE
-	$(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
+# The stage reads the start layout, the patched synthesis and the patched
+# constraints.
+$(ECO_DIR_$(1))/pnr/stamp: $(ECO_START_STAMP_$(1)) $(ECO_STAGE_INPUTS) $(ECO_DIR_$(1))/src/patched FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $$(sort $$(wildcard $(ECO_DIR_$(1))/src/constraints/*.sdc)),$$(SETTINGS) $(ECO_PATCHES_$(1)))
 
-$(ECO_PNR)/final.def $(ECO_PNR)/final.v: $(ECO_PNR)/final.odb
+$(ECO_DIR_$(1))/pnr/final.def $(ECO_DIR_$(1))/pnr/final.v: $(ECO_DIR_$(1))/pnr/final.odb
 
-$(ECO_PNR)/gds.stamp: $(ECO_PNR)/stamp scripts/merge_gds.py FORCE
-	$(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
+$(ECO_DIR_$(1))/pnr/gds.stamp: $(ECO_DIR_$(1))/pnr/stamp scripts/merge_gds.py FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^),$$(SETTINGS))
 
-$(ECO_PNR)/final.gds: $(ECO_PNR)/gds.stamp | $(ECO_PNR)/final.odb
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO_PNR)/final.def --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(GDS_LAYOUTS) --abstract fakeram_256x64 fakeram7_128x64 \
-	  --top $(DESIGN) --output $@
+$(ECO_DIR_$(1))/pnr/final.gds: $(ECO_DIR_$(1))/pnr/gds.stamp | $(ECO_DIR_$(1))/pnr/final.odb
+	$$(MERGE_GDS) --def $(ECO_DIR_$(1))/pnr/final.def --output $$@
 
-# make views builds the ECO layout's views too, in a folder of their own.
+$(ECO_DIR_$(1))/pnr/final.png: $(ECO_DIR_$(1))/pnr/final.def scripts/layout_picture.tcl
+	DEF_FILE=$$< IMAGE_FILE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+eco-views-$(1): $(ECO_DIR_$(1))/pnr/final.odb
+	@$$(MAKE) --no-print-directory views $$(call view_vars,$(ECO_DIR_$(1))/pnr,$(ECO_DIR_$(1))/views,$(ECO_DIR_$(1))/src)
+
+# The bench on the patched RTL.
+eco-bench-$(1): $(ECO_DIR_$(1))/src/patched
+	signoff run $(ECO_CONFIG_$(1)) --only design,bench --out $$(SIGNOFF_OUT)/ci_eco_bench_$(1)
+
+eco-signoff-run-$(1): $(ECO_DIR_$(1))/pnr/final.gds
+	signoff run $(ECO_CONFIG_$(1)) $$(SIGNOFF_FLAGS) -D layout=$(ECO_DIR_$(1))/pnr --out $$(SIGNOFF_OUT)/eco_full_$(1)
+
+eco-signoff-checks-$(1): $(ECO_DIR_$(1))/src/patched
+	$$(call run_checks,$$(call final_checks,$(ECO_DIR_$(1))/pnr,$(ECO_DIR_$(1))/views,$(ECO_DIR_$(1)),$(ECO_CONFIG_$(1)),$(ECO_DIR_$(1))/src,$(ECO_OFF_CHAIN_$(1))) $$(ECO_CHECKS_$(1)))
+
+eco-signoff-$(1):
+	@$$(MAKE) --no-print-directory eco-gds-$(1) eco-views-$(1); status=$$$$?; \
+	  $$(MAKE) --no-print-directory eco-signoff-run-$(1) || status=1; \
+	  $$(MAKE) --no-print-directory eco-signoff-checks-$(1) || status=1; \
+	  exit $$$$status
+endef
+
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_release,$(release))))
+
+# All releases' layouts, and the newest release's bench, which CI runs.
+ECO_NEWEST := $(lastword $(ECO_RELEASES))
+.PHONY: eco eco-gds eco-bench
+eco: $(addprefix eco-,$(ECO_RELEASES))
+eco-gds: $(addprefix eco-gds-,$(ECO_RELEASES))
+eco-bench: eco-bench-$(ECO_NEWEST)
+
+# make views builds every release's views, each in a folder of its own.
 ECO_VIEWS ?= 1
 ifeq ($(ECO_VIEWS),1)
-views: eco-views
+views: $(addprefix eco-views-,$(ECO_RELEASES))
 endif
-$(ECO_PNR)/final.png: $(ECO_PNR)/final.def scripts/layout_picture.tcl
-	DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
 
 # The README's small picture is committed; this target makes it anew from the
-# routed layout of the latest release, the ECO's. It is the full picture scaled
-# down by ImageMagick (Debian package imagemagick).
+# routed layout of the newest release. It is the full picture scaled down by
+# ImageMagick (Debian package imagemagick).
 README_PICTURE := doc/img/bergamot_sdhc_routed.png
-readme-picture: $(ECO_PNR)/final.png
+readme-picture: $(ECO_DIR_$(ECO_NEWEST))/pnr/final.png
 	@mkdir -p $(dir $(README_PICTURE))
 	/usr/bin/convert $< -resize 1400x -colors 64 $(README_PICTURE)
-
-eco-views: $(ECO_PNR)/final.odb
-	@$(MAKE) --no-print-directory views ECO_VIEWS=0 VIEWS_DB=$(ECO_PNR)/final.odb VIEWS_DIR=$(ECO_VIEWS_DIR)
-
-# The bench on the patched RTL, as CI runs it.
-eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/ci_eco_bench
-
-# The ECO's own checks: those of release 1.0 on the ECO layout and its views,
-# each in folders of their own, and the reversal sweep.
-ECO_SPEF = $(ECO_VIEWS_DIR)/$(DESIGN)_$(1).spef
-ECO_CHECKS_DIR := $(ECO_DIR)/checks
-ECO_VIEW_VARS := ECO_VIEWS=0 VIEWS_DB=$(ECO_PNR)/final.odb VIEWS_DIR=$(ECO_VIEWS_DIR)
-ECO_SWITCH_VARS = SWITCH_DIR=$(ECO_DIR)/switch SWITCH_DEF=$(ECO_PNR)/final.def SWITCH_NETLIST=$(ECO_PNR)/final.v \
-  SWITCH_SPEF_SS=$(call ECO_SPEF,ss) SWITCH_SPEF_TT=$(call ECO_SPEF,tt) SWITCH_SPEF_FF=$(call ECO_SPEF,ff)
-ECO_FINAL_CHECKS = \
-  "check-floorplan-final FINAL_DEF=$(ECO_PNR)/final.def" \
-  "check-clock-tree CLOCK_DEF=$(ECO_PNR)/final.def CLOCK_SPEF_SS=$(call ECO_SPEF,ss) CLOCK_SPEF_TT=$(call ECO_SPEF,tt) CLOCK_SPEF_FF=$(call ECO_SPEF,ff) CHECKS_DIR=$(ECO_CHECKS_DIR)" \
-  "check-mux-isolation MUX_DEF=$(ECO_PNR)/final.def CHECKS_DIR=$(ECO_CHECKS_DIR)" \
-  "check-shares SHARES_DEF=$(ECO_PNR)/final.def" \
-  "check-feed-points FEED_DEF=$(ECO_PNR)/final.def SIGNOFF_CONFIG=$(ECO_CONFIG)" \
-  "scan-sim SCAN_NETLIST=$(ECO_PNR)/final.v SCAN_CHAINS=$(ECO_PNR)/reports/scan_chains.rpt SCAN_SIM_DIR=$(ECO_DIR)/scan_sim" \
-  "switch-test $(ECO_SWITCH_VARS)" \
-  "switch-reversal-sweep $(ECO_SWITCH_VARS)" \
-  "switch-reversal-sweep-cases SWITCH_DEF=$(FINAL_DEF) SWITCH_NETLIST=$(PNR_DIR)/final.v SWITCH_SPEF_SS=$(call FINAL_SPEF,ss) SWITCH_SPEF_TT=$(call FINAL_SPEF,tt) SWITCH_SPEF_FF=$(call FINAL_SPEF,ff)" \
-  "sim-x SIM_DIR=$(ECO_DIR)/sim SIM_RTL='$(addprefix $(ECO_SRC)/,$(SIM_RTL))' SIM_BENCH='$(addprefix $(ECO_SRC)/,$(SIM_BENCH))'" \
-  "check-views $(ECO_VIEW_VARS)" \
-  "check-abstract $(ECO_VIEW_VARS) ABSTRACT_LEF=$(ECO_VIEWS_DIR)/$(DESIGN).lef ABSTRACT_DEF=$(ECO_PNR)/final.def ABSTRACT_GDS=$(ECO_PNR)/final.gds ABSTRACT_CHECK_DIR=$(ECO_DIR)/abstract_check" \
-  "check-abstract-cases $(ECO_VIEW_VARS) ABSTRACT_LEF=$(ECO_VIEWS_DIR)/$(DESIGN).lef ABSTRACT_DEF=$(ECO_PNR)/final.def ABSTRACT_GDS=$(ECO_PNR)/final.gds ABSTRACT_CHECK_DIR=$(ECO_DIR)/abstract_check" \
-  "check-models $(ECO_VIEW_VARS) MODELS_DIR=$(ECO_DIR)/model_check" \
-  "check-models-cases $(ECO_VIEW_VARS) MODELS_DIR=$(ECO_DIR)/model_check"
-
-eco-signoff-run: $(ECO_PNR)/final.gds
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(ECO_PNR) --out $(SIGNOFF_OUT)/eco_full
-
-eco-signoff-checks: $(ECO_SRC)/patched
-	@status=0; for check in $(ECO_FINAL_CHECKS); do \
-	  echo "== $$check"; eval $(MAKE) --no-print-directory $$check || { status=1; echo "FAILED: $$check"; }; \
-	done; exit $$status
-
-eco-signoff:
-	@$(MAKE) --no-print-directory eco-gds eco-views; status=$$?; \
-	  $(MAKE) --no-print-directory eco-signoff-run || status=1; \
-	  $(MAKE) --no-print-directory eco-signoff-checks || status=1; \
-	  exit $$status
 
 clean:
 	rm -rf $(PNR_DIR)

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] scan_common.tcl]
+
 # SCAN CHAINS
 # Chains 0 to 5 take the core domain in six slabs from east to west, chain 6
 # slot 0's link domain and chain 7 slot 1's. Each chain snakes through its
@@ -23,11 +25,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc snake {flops band} {
   set keyed {}
   foreach inst $flops {
@@ -50,16 +47,6 @@ foreach second [dict values $pairs] {
 }
 proc unpaired {flops} {
   lmap inst $flops {expr {[info exists ::is_second([$inst getName])] ? [continue] : $inst}}
-}
-proc with_pairs {ordered pairs} {
-  set chain {}
-  foreach inst $ordered {
-    lappend chain $inst
-    if {[dict exists $pairs $inst]} {
-      lappend chain [dict get $pairs $inst]
-    }
-  }
-  return $chain
 }
 
 set by_x {}
@@ -90,14 +77,6 @@ set chains(6) [with_pairs [snake [unpaired $link_flops(0)] $band] $pairs]
 set chains(7) [with_pairs [snake [unpaired $link_flops(1)] $band] $pairs]
 
 # STITCHING
-proc port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL"} {
-    error "no port $name"
-  }
-  return [$bterm getNet]
-}
-
 set scan_enable [port_net scan_en]
 set fh [open $reports/scan_chains.rpt w]
 puts $fh "# chain length first last"

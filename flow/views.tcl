@@ -30,7 +30,12 @@ proc read_mode {sdc spef} {
 
 # A placement has no tree yet, so its clocks stay ideal.
 set ::clock_tree_built [expr {!$placed}]
-set constraints [file join [file dirname [info script]] .. constraints]
+# An ECO release's patched copy of the constraints comes in CONSTRAINTS_DIR.
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+  set constraints [file normalize $::env(CONSTRAINTS_DIR)]
+} else {
+  set constraints [file join [file dirname [info script]] .. constraints]
+}
 
 switch $view {
   abstract {

@@ -476,11 +476,15 @@ def check_scan(layout, masters, args):
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
     plain = sorted(name for name, component in layout["components"].items()
                    if re.match(r"(DFF|ASYNC_DFF|DHL|DLL)", component["master"]))
-    for pattern, count in OFF_CHAIN.items():
+    off_chain = dict(OFF_CHAIN)
+    for entry in args.off_chain or []:
+        pattern, _, count = entry.rpartition("=")
+        off_chain[pattern] = int(count)
+    for pattern, count in off_chain.items():
         listed = [name for name in plain if re.match(pattern, name)]
         if len(listed) != count:
             faults.append(f"{len(listed)} flops off the chains under {pattern}, planned {count}")
-    unlisted = [name for name in plain if not any(re.match(pattern, name) for pattern in OFF_CHAIN)]
+    unlisted = [name for name in plain if not any(re.match(pattern, name) for pattern in off_chain)]
     if unlisted:
         faults.append(f"{len(unlisted)} flops off the chains and not listed, such as {unlisted[0]}")
     if faults:
@@ -529,6 +533,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
+    parser.add_argument("--off-chain", action="append", metavar="PATTERN=COUNT",
+                        help="a further group of flops planned off the chains, as an ECO adds them")
     args = parser.parse_args()
     chosen = args.only.split(",") if args.only else list(CHECKS)
     unknown = [name for name in chosen if name not in CHECKS]

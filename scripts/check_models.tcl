@@ -4,7 +4,11 @@ set mode $::env(MODELS_MODE)
 set corner $::env(MODELS_CORNER)
 set work $::env(MODELS_WORK)
 set design bergamot_sdhc
-set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+  set constraints [file normalize $::env(CONSTRAINTS_DIR)]
+} else {
+  set constraints [file normalize [file join [file dirname [info script]] .. constraints]]
+}
 set tolerance 0.5
 set reset_ports {core_rst_n phy0_rst_n phy1_rst_n}
 file mkdir $work

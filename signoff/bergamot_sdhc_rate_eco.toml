@@ -146,7 +146,7 @@ max = 70.48
 
 # ECO
 # Release 1.1 is release 1.0's routed layout with the rate switch guard
-# (eco/rate_switch_guard.patch) added by flow/eco_rate_switch.tcl.
+# (eco/rate_switch_guard.patch) added by the ECO stage, flow/eco.tcl.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
