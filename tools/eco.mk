@@ -1,26 +1,30 @@
-# RATE SWITCH ECO
-# Synthesis of the patched copy, with the release's own script run from the
-# copy's folder, and the ECO stage in the router on release 1.0's database.
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(DESIGN).synth.v
-
-# The stamp hashes the patched RTL and constraints alone, so a change of the
+# ECO RELEASES
+# Synthesis of each release's patched copy, with the release's own script run
+# from the copy's folder, and the ECO stage in the router on the start layout.
+# The stamp hashes the patched RTL and constraints alone, so a change of a
 # bench patch does not synthesize again.
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/patched FORCE
-	$(call write_stamp,$(sort $(wildcard $(ECO_SRC)/rtl/* $(ECO_SRC)/constraints/*)) tools/synth.tcl tools/eco.mk,$(shell gatesyn --version 2>/dev/null))
 
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	@echo "synthesis of the patched $(DESIGN) into $(ECO_SYNTH_DIR)"
-	@cd $(ECO_SRC) && gatesyn $(abspath $(SYNTH_TOOLS)/synth.tcl) $(abspath $(ECO_SYNTH_DIR)) \
-	  > $(abspath $(ECO_SYNTH_DIR))/synth.log 2>&1 || { tail -40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(ECO_SYNTH_DIR)/cells.txt
+# $(1) release
+define eco_steps
+$(ECO_DIR_$(1))/synth/inputs.sha256: $(ECO_DIR_$(1))/src/patched FORCE
+	$$(call write_stamp,$$(sort $$(wildcard $(ECO_DIR_$(1))/src/rtl/* $(ECO_DIR_$(1))/src/constraints/*)) tools/synth.tcl tools/eco.mk,$$(shell gatesyn --version 2>/dev/null))
+
+$(ECO_DIR_$(1))/synth/$(DESIGN).synth.v: $(ECO_DIR_$(1))/synth/inputs.sha256
+	@echo "synthesis of the patched $(DESIGN) into $(ECO_DIR_$(1))/synth"
+	@cd $(ECO_DIR_$(1))/src && gatesyn $$(abspath $$(SYNTH_TOOLS)/synth.tcl) $$(abspath $(ECO_DIR_$(1))/synth) \
+	  > $$(abspath $(ECO_DIR_$(1))/synth)/synth.log 2>&1 || { tail -40 $(ECO_DIR_$(1))/synth/synth.log; exit 1; }
+	@cat $(ECO_DIR_$(1))/synth/cells.txt
 
 # update_netlist is the router's own command for a functional change.
-$(ECO_PNR)/stamp: $(ECO_NETLIST) tools/eco_netlist.tcl
+$(ECO_DIR_$(1))/pnr/stamp: $(ECO_DIR_$(1))/synth/$(DESIGN).synth.v tools/eco_netlist.tcl
 
-$(ECO_PNR)/final.odb: $(ECO_PNR)/stamp | $(PNR_DIR)/final.odb
-	@mkdir -p $(ECO_PNR)/reports $(ECO_PNR)/logs
-	RESULTS_DIR=$(ECO_PNR) REPORTS_DIR=$(ECO_PNR)/reports LOG_DIR=$(ECO_PNR)/logs \
-	  ECO_START=$(PNR_DIR)/final.odb ECO_CHAINS=$(REPORTS_DIR)/scan_chains.rpt \
-	  ECO_NETLIST=$(ECO_NETLIST) ECO_NETLIST_HOOK=tools/eco_netlist.tcl \
-	  $(PNR_RUN) -log $(ECO_PNR)/logs/eco.log flow/eco_rate_switch.tcl
+$(ECO_DIR_$(1))/pnr/final.odb: $(ECO_DIR_$(1))/pnr/stamp | $(ECO_START_$(1))/final.odb
+	@mkdir -p $(ECO_DIR_$(1))/pnr/reports $(ECO_DIR_$(1))/pnr/logs
+	RESULTS_DIR=$(ECO_DIR_$(1))/pnr REPORTS_DIR=$(ECO_DIR_$(1))/pnr/reports LOG_DIR=$(ECO_DIR_$(1))/pnr/logs \
+	  SDC_FILE=$(ECO_DIR_$(1))/src/$(FLOW_SDC) ECO_START_SDC=$(ECO_START_SDC_$(1)) ECO_START=$(ECO_START_$(1))/final.odb \
+	  ECO_CHAINS=$(ECO_START_$(1))/reports/scan_chains.rpt ECO_NETLIST=$(ECO_DIR_$(1))/synth/$(DESIGN).synth.v \
+	  ECO_NETLIST_HOOK=tools/eco_netlist.tcl ECO_PATCHES="$(ECO_PATCHES_$(1))" \
+	  $$(PNR_RUN) -log $(ECO_DIR_$(1))/pnr/logs/eco.log flow/eco.tcl
+endef
+
+$(foreach release,$(ECO_RELEASES),$(eval $(call eco_steps,$(release))))

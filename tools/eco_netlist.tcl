@@ -1,4 +1,4 @@
-# Netlist step of the rate switch ECO, sourced by flow/eco_rate_switch.tcl.
+# Netlist step of the ECO stage, sourced by flow/eco.tcl.
 # The router's update_netlist rewires the routed block to the patched
 # synthesis and keeps every cell that still serves. It pairs registers by name
 # and takes their kind from the new netlist, so a copy of that netlist is first
@@ -24,18 +24,13 @@ proc scan_source {iterm} {
       }
       return [list port [$bterm getName]]
     }
-    set driver NULL
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-      }
-    }
-    if {$driver eq "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
       error "net [$net getName] has no driver"
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} {
+    if {[is_register $inst]} {
       if {$inversions % 2} {
         error "scan pin of [[$iterm getInst] getName] takes [$inst getName] inverted"
       }
@@ -46,7 +41,7 @@ proc scan_source {iterm} {
     } elseif {![regexp {^(BUF|HB)} $master]} {
       error "scan pin of [[$iterm getInst] getName] is driven through $master [$inst getName]"
     }
-    set net [[$inst findITerm A] getNet]
+    set net [[lindex [input_terms $inst] 0] getNet]
   }
   error "scan pin of [[$iterm getInst] getName]: no source within 16 buffers"
 }
@@ -126,6 +121,174 @@ proc scan_structure_netlist {source target} {
   close $fh
 }
 
+# PORT BUFFERS OF THE COPY
+# The routed block drives each output port through a port buffer that the
+# synthesis has not. The copy gets each of them by name between its own driver
+# and the port, so that update_netlist pairs them and keeps them where the
+# logic in front of a port changes, instead of driving the port from a gate.
+proc port_buffer_netlist {file} {
+  set block [ord::get_db_block]
+  set fh [open $file]
+  set statements [split [read $fh] ";"]
+  close $fh
+
+  set names {}
+  set driven [dict create]
+  set index 0
+  foreach statement $statements {
+    if {[regexp {^\s*assign\s+(\S+)\s*=} $statement -> target]} {
+      dict set driven $target $index
+    } elseif {[regexp {^\s*([A-Za-z0-9_]+)\s+\\?(\S+)\s*\((.*)\)\s*$} $statement -> cell name pins]} {
+      dict set names $name 1
+      foreach {whole pin net} [regexp -all -inline {\.(Y|QN|Q)\(([^()]+)\)} $pins] {
+        dict set driven [string trim $net] $index
+      }
+    }
+    incr index
+  }
+
+  set declarations {}
+  set buffers {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set port [$bterm getName]
+    set driver [net_driver [$bterm getNet]]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set name [unescape [$inst getName]]
+    if {![regexp {^BUF} $master] || [dict exists $names $name]} {
+      continue
+    }
+    if {![dict exists $driven $port]} {
+      error "output $port has no driver in the patched synthesis"
+    }
+    set at [dict get $driven $port]
+    set wire eco_port_$count
+    set statement [lindex $statements $at]
+    set pattern [string map {[ \\[ ] \\] . \\.} $port]
+    if {[regexp {^\s*assign} $statement]} {
+      set changed [regsub "^(\\s*assign\\s+)$pattern(\\s*=)" $statement "\\1$wire\\2" statement]
+    } else {
+      set changed [regsub "(\\.(Y|QN|Q)\\()\\s*$pattern\\s*(\\))" $statement "\\1$wire\\3" statement]
+    }
+    if {$changed != 1} {
+      error "output $port: its driver in the patched synthesis was not rewritten"
+    }
+    lset statements $at $statement
+    lappend declarations "\n  wire $wire"
+    lappend buffers "\n  $master [$inst getName] (\n    .A($wire),\n    .Y($port)\n  )"
+    incr count
+  }
+
+  # Declarations go ahead of the first wire of the module, the buffers ahead of
+  # endmodule.
+  set first [lsearch -regexp $statements {^\s*wire\s}]
+  if {$first < 0} {
+    error "no wire declaration in $file"
+  }
+  set statements [concat [lrange $statements 0 $first-1] $declarations [lrange $statements $first end-1] \
+    $buffers [list [lindex $statements end]]]
+  set fh [open $file w]
+  puts -nonewline $fh [join $statements ";"]
+  close $fh
+  puts "port buffers: $count kept by name"
+}
+
 scan_structure_netlist $::env(ECO_NETLIST) $::results/eco_netlist.v
+port_buffer_netlist $::results/eco_netlist.v
+
+# PORT BUFFERS
+# The port buffers and port nets are held against the repairs, and
+# update_netlist refuses to rewire a held cell (ECO-0017), which a changed
+# output function needs. The hold is lifted for the command and put back.
+# Where a port's function changes, update_netlist drives the port from a new
+# gate and drops its buffer, although the copy has the buffer by name. Each
+# such buffer is put back with its name, kind, place and orientation between
+# the new gate and the port, as the flow's port buffering had it.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set held_port_cells {}
+set held_port_nets {}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_port_nets [$net getName]
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held_port_cells [$inst getName]
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend port_buffers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
+        [$inst getOrient] [$bterm getName] [[[lindex [input_terms $inst] 0] getNet] getName]]
+    }
+  }
+}
+
 set rewired [update_netlist $::results/eco_netlist.v]
+
+set restored {}
+foreach record $port_buffers {
+  lassign $record name master x y orient port input
+  if {[$block findInst $name] ne "NULL"} {
+    continue
+  }
+  set net [[$block findBTerm $port] getNet]
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    error "output $port has no driver after update_netlist"
+  }
+  set inner [$block findNet $input]
+  if {$inner eq "NULL"} {
+    set inner [odb::dbNet_create $block $input]
+  } elseif {[llength [$inner getITerms]] > 0 || [llength [$inner getBTerms]] > 0} {
+    error "the input net $input of the dropped port buffer $name is still in use"
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  $driver disconnect
+  $driver connect $inner
+  [lindex [input_terms $inst] 0] connect $inner
+  [$inst findITerm Y] connect $net
+  lappend restored $name
+}
+if {[llength $restored] > 0} {
+  puts "port buffers put back: [join $restored {, }]"
+}
+
+set gone {}
+foreach name $held_port_cells {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend gone $name
+  } else {
+    $inst setDoNotTouch 1
+  }
+}
+foreach name $held_port_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    lappend gone $name
+  } else {
+    $net setDoNotTouch 1
+  }
+}
+if {[llength $gone] > 0} {
+  error "update_netlist removed held port cells or nets: [join $gone {, }]"
+}
 puts "netlist change: $rewired nets with other pins"

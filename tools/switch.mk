@@ -16,8 +16,24 @@ SWITCH_SPEF_TT ?=
 SWITCH_SPEF_FF ?=
 SWITCH_CORNERS ?= SS TT FF
 SWITCH_SEED ?= 1
-SWITCH_MTM ?= max
 SWITCH_TIMEOUT ?= 300
+
+# DELAY SELECTION
+# Each corner's SDF holds min and max delays. The slow and typical corners run
+# with the max delays and the fast corner with the min ones, so the runs reach
+# both the slowest and the fastest paths of the layout.
+SWITCH_MTM_SS ?= max
+SWITCH_MTM_TT ?= max
+SWITCH_MTM_FF ?= min
+ifneq ($(SWITCH_MTM),)
+$(error SWITCH_MTM is replaced by SWITCH_MTM_SS, SWITCH_MTM_TT and SWITCH_MTM_FF)
+endif
+$(foreach corner,$(SWITCH_CORNERS),$(if $(filter min max,$(SWITCH_MTM_$(corner))),,\
+  $(error SWITCH_MTM_$(corner) is "$(SWITCH_MTM_$(corner))", not min or max)))
+
+# $(1) corner, as a word or a shell variable. Gives its selection in the shell.
+switch_mtm = $$(case $(1) in $(foreach corner,$(SWITCH_CORNERS),($(corner)) echo $(SWITCH_MTM_$(corner));;) esac)
+switch_mtm_text = $$(echo "$(foreach corner,$(SWITCH_CORNERS),$(corner) $(SWITCH_MTM_$(corner)),)" | sed 's/,$$//') delays
 
 # The placed design has no clock trees. Its core clock net is driven by one
 # NAND2 and cannot run at 0.938 ns, so there the select is forced at the rate
@@ -67,9 +83,10 @@ switch-sdf: $(SWITCH_SDFS)
 
 # SIMULATION
 # Each phase step of the half-rate sources is a run of its own, and at most
-# SWITCH_JOBS runs go side by side with two threads each.
+# SWITCH_JOBS runs go side by side with SWITCH_THREADS threads each.
 SWITCH_STEPS ?= 16
 SWITCH_JOBS ?= 4
+SWITCH_THREADS ?= 2
 SWITCH_MIN_PULSE ?= 3.2
 SWITCH_STEP_LIST := $(shell seq 0 $$(($(SWITCH_STEPS) - 1)))
 
@@ -77,35 +94,51 @@ SWITCH_STEP_LIST := $(shell seq 0 $$(($(SWITCH_STEPS) - 1)))
 # otherwise stay unknown, and the gates' pessimism carries that into slot
 # state after reset. The leg synchronizers sample an asynchronous select, so
 # timing-check violations are logged but leave the notifiers at rest.
-# $(1) file list, $(2) SDF, $(3) phase step, $(4) more arguments
+# $(1) file list, $(2) SDF, $(3) phase step, $(4) more arguments, $(5) delay selection
 switch_sim = timeout $(SWITCH_TIMEOUT) $(POPPY) sim -f $(1) --top switch_test_tb --seed $(SWITCH_SEED) \
-  --threads 2 --build-threads 2 --timescale-override 1ns/1fs -initreg random:$(SWITCH_SEED) +no_notifier \
-  -sdf $(SWITCH_MTM):switch_test_tb.dut=$(2) +select=$(SWITCH_SELECT) \
+  --threads $(SWITCH_THREADS) --build-threads $(SWITCH_THREADS) --timescale-override 1ns/1fs \
+  -initreg random:$(SWITCH_SEED) +no_notifier -sdf $(5):switch_test_tb.dut=$(2) +select=$(SWITCH_SELECT) \
   +phase_step=$(3) +phase_steps=$(SWITCH_STEPS) +min_pulse=$(SWITCH_MIN_PULSE) $(4)
 
-# $(1) log. Sets sdf_line, and sdf_ok to 1 when every cell and IOPATH of the
-# SDF was applied without a parse error.
+# $(1) log, $(2) delay selection asked for. Sets sdf_line, and sdf_ok to 1
+# when every cell and IOPATH of the SDF was applied without a parse error and
+# with the selection asked for.
 define switch_sdf_applied
 sdf_line=$$(grep -m 1 '^\[sdf\]' $(1) 2>/dev/null); \
 cells=$$(echo "$$sdf_line" | sed -nE 's/.*cells ([0-9]+)\/([0-9]+) matched.*/\1 \2/p'); \
 paths=$$(echo "$$sdf_line" | sed -nE 's/.*IOPATH ([0-9]+) \(([0-9]+) applied\).*/\1 \2/p'); \
+sdf_mtm=$$(echo "$$sdf_line" | sed -nE 's/^\[sdf\] [^ ]+ \((Min|Typ|Max), scope .*/\1/p' | tr A-Z a-z); \
 sdf_ok=1; \
 if [ -z "$$cells" ] || [ -z "$$paths" ] || [ "$${cells% *}" != "$${cells#* }" ] || \
-   [ "$${paths% *}" != "$${paths#* }" ] || ! echo "$$sdf_line" | grep -q 'parse errors 0'; then sdf_ok=0; fi
+   [ "$${paths% *}" != "$${paths#* }" ] || ! echo "$$sdf_line" | grep -q 'parse errors 0' || \
+   [ "$$sdf_mtm" != "$(2)" ]; then sdf_ok=0; fi
 endef
 
-# $(1) netlist, $(2) SDF, $(3) run folder, $(4) phase step, $(5) more arguments
+# $(1) line prefix, $(2) corner, $(3) logs of its phase steps. Prints the
+# selection that the simulator reported for the corner, and fails unless every
+# log reports the one asked for.
+define switch_delays
+	{ asked=$(call switch_mtm,$(2)); \
+	  seen=$$(cat $(3) 2>/dev/null | sed -nE 's/^\[sdf\] [^ ]+ \((Min|Typ|Max), scope .*/\1/p' | tr A-Z a-z | \
+	    grep -cx "$$asked"); \
+	  echo "$(1) $(2) delays $$asked, as the simulator reported in $$seen of $(words $(3)) runs"; \
+	  test "$$seen" -eq $(words $(3)); }
+endef
+
+# $(1) netlist, $(2) SDF, $(3) run folder, $(4) phase step, $(5) more
+# arguments, $(6) delay selection
 define switch_run
 	mkdir -p $(3); \
 	rm -f $(3)/switch.log; \
 	printf '%s\n' $(SWITCH_BENCH) $(1) $(SWITCH_MODELS) $(addprefix -v ,$(SWITCH_CELLS)) > $(3)/files.f; \
 	start=$$(date +%s.%N); \
-	$(call switch_sim,$(3)/files.f,$(2),$(4),$(5)) > $(3)/switch.log 2>&1; \
+	$(call switch_sim,$(3)/files.f,$(2),$(4),$(5),$(6)) > $(3)/switch.log 2>&1; \
 	status=$$?; \
 	echo "$(3): $$(echo "$$(date +%s.%N) - $$start" | bc) s, exit $$status"; \
 	if [ $$status -eq 124 ]; then echo "  timed out after $(SWITCH_TIMEOUT) s"; fi; \
-	$(call switch_sdf_applied,$(3)/switch.log); \
-	if [ $$sdf_ok -ne 1 ]; then status=1; echo "  the SDF did not reach every cell: $${sdf_line:-no annotation report}"; fi; \
+	$(call switch_sdf_applied,$(3)/switch.log,$(6)); \
+	if [ $$sdf_ok -ne 1 ]; then status=1; \
+	  echo "  the SDF did not reach every cell with $(6) delays: $${sdf_line:-no annotation report}"; fi; \
 	pulses=$$(grep -cE '^SHORTEST mux [0-9]+\.[0-9]+ (high|low) u_slot[01]\.' $(3)/switch.log); \
 	landings=$$(grep -cE '^COVERAGE slot [01] (full|half)-to-(full|half) full( [0-9]+){4} half( [0-9]+){4} miss [0-9.]+$$' \
 	  $(3)/switch.log); \
@@ -120,8 +153,9 @@ endef
 
 # SUMMARY
 # $(1) corner, $(2) logs of its phase steps. Prints the shortest pulse at the
-# mux outputs, the shortest at each link register clock pin and the arrival
-# coverage, and fails on a missing log or result or an empty bin.
+# mux outputs, the delay selection, the shortest at each link register clock
+# pin and the arrival coverage, and fails on a missing log or result, an empty
+# bin or a log with another delay selection.
 define switch_summary
 	{ ok=1; \
 	switch_sweep_line='{ at = $$0; sub(/^[^(]*/, "", at); printf "SWEEP %s %s %.4f ns %s at %s %s\n", corner, kind, $$3, $$4, $$5, at }'; \
@@ -135,6 +169,7 @@ define switch_summary
 	for log in $(2); do grep -E '^SHORTEST mux [0-9]' $$log 2>/dev/null | sort -g -k3,3 | head -n 1; done | sort -g -k3,3 | \
 	  awk -v steps=$(SWITCH_STEPS) 'NR == 1 { best = $$3 } $$3 == best { same++ } \
 	    END { if (NR) printf "  %d of %d phase steps reach the shortest pulse\n", same, steps }'; \
+	$(call switch_delays,SWEEP,$(1),$(2)) || ok=0; \
 	for slot in 0 1; do \
 	  cat $(2) 2>/dev/null | grep -E "^SHORTEST link [0-9.]+ (high|low) u_slot$$slot\." | sort -g -k3,3 | head -n 1 | \
 	    awk -v corner=$(1) -v kind="link shortest" "$$switch_sweep_line"; \
@@ -178,10 +213,10 @@ switch_step = $(word 2,$(subst -, ,$*))
 
 .PHONY: $(SWITCH_RUNS)
 $(SWITCH_RUNS): switch-run-%:
-	@$(call switch_run,$(call switch_netlist,$(switch_corner)),$(SWITCH_DIR)/$(switch_corner)/$(DESIGN).sdf,$(SWITCH_DIR)/$(switch_corner)/phase$(switch_step),$(switch_step))
+	@$(call switch_run,$(call switch_netlist,$(switch_corner)),$(SWITCH_DIR)/$(switch_corner)/$(DESIGN).sdf,$(SWITCH_DIR)/$(switch_corner)/phase$(switch_step),$(switch_step),,$(call switch_mtm,$(switch_corner)))
 
 switch-test: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
-	@echo "select by $(SWITCH_SELECT), $(SWITCH_MTM) delays, seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
+	@echo "select by $(SWITCH_SELECT), $(switch_mtm_text), seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(SWITCH_JOBS) -Otarget $(SWITCH_RUNS); \
 	status=$$?; \
@@ -216,7 +251,7 @@ SWITCH_PLAN_DIR := $(SWITCH_DIR)/cases/one_arrival_point
 
 .PHONY: $(SWITCH_CASE_RUNS)
 $(SWITCH_CASE_RUNS): switch-case-run-%:
-	@$(call switch_run,$(SWITCH_CASE_DIR)/netlist.v,$(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf,$(SWITCH_CASE_DIR)/phase$*,$*)
+	@$(call switch_run,$(SWITCH_CASE_DIR)/netlist.v,$(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf,$(SWITCH_CASE_DIR)/phase$*,$*,,$(call switch_mtm,$(SWITCH_CASE_CORNER)))
 
 switch-test-cases: $(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf $(SWITCH_BENCH) $(SWITCH_CELLS) $(SWITCH_CASE) \
   $(SWITCH_PLAN_CASE)
@@ -238,7 +273,7 @@ switch-test-cases: $(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf $(SWITCH_BE
 	else \
 	  echo "the tied leg was refused, but not for a short pulse at the mux output ($(SWITCH_CASE_DIR))"; \
 	  exit 1; fi
-	@if ( $(call switch_run,$(SWITCH_CASE_NETLIST),$(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf,$(SWITCH_PLAN_DIR),0,-f $(SWITCH_PLAN_CASE)) ); then \
+	@if ( $(call switch_run,$(SWITCH_CASE_NETLIST),$(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf,$(SWITCH_PLAN_DIR),0,-f $(SWITCH_PLAN_CASE),$(call switch_mtm,$(SWITCH_CASE_CORNER))) ); then \
 	  echo "the arrivals at one point were not refused"; exit 1; \
 	elif grep -qE '^FAIL switch_test: slot [01] (full to half|half to full): no select landed ' $(SWITCH_PLAN_DIR)/switch.log && \
 	    [ "$$(grep -cE '^slot [01]: [0-9]+ switches, longest' $(SWITCH_PLAN_DIR)/switch.log)" -eq 2 ]; then \
@@ -260,7 +295,8 @@ SWITCH_PROBE_DIR = $(SWITCH_DIR)/reversal
 define switch_probe_run
 mkdir -p $$0/phase$$2; \
 started=$$(date +%s.%N); \
-$(call switch_sim,$$0/files.f,$(SWITCH_DIR)/$$1/$(DESIGN).sdf,$$2,+reversal_probe) > $$0/phase$$2/probe.log 2>&1; \
+$(call switch_sim,$$0/files.f,$(SWITCH_DIR)/$$1/$(DESIGN).sdf,$$2,+reversal_probe,$(call switch_mtm,$$1)) \
+  > $$0/phase$$2/probe.log 2>&1; \
 echo $$? $$(echo "$$(date +%s.%N) - $$started" | bc) > $$0/phase$$2/exit
 endef
 
@@ -272,8 +308,8 @@ define switch_probe_step
 	  read code seconds 2>/dev/null < $(2)/exit || code=none; \
 	  if [ "$$code" = 124 ]; then problem="timed out after $(SWITCH_TIMEOUT) s"; \
 	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
-	  $(call switch_sdf_applied,$$log); \
-	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell"; fi; \
+	  $(call switch_sdf_applied,$$log,$(call switch_mtm,$(1))); \
+	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell with $(call switch_mtm,$(1)) delays"; fi; \
 	  touch $$log; \
 	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v problem="$$problem" -v seconds="$$seconds" ' \
 	    /^phase step / { phase = $$9 } \
@@ -313,7 +349,7 @@ endef
 
 switch-reversal-probe: $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_DIR)/$(corner)/$(DESIGN).sdf) $(SWITCH_BENCH) \
   $(SWITCH_CELLS)
-	@echo "reversal probe at $(SWITCH_PROBE_CORNERS), select by $(SWITCH_SELECT), $(SWITCH_MTM) delays, seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
+	@echo "reversal probe at $(SWITCH_PROBE_CORNERS), select by $(SWITCH_SELECT), $(switch_mtm_text), seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
 	@start=$$(date +%s); \
 	for corner in $(SWITCH_PROBE_CORNERS); do \
 	  dir=$(SWITCH_PROBE_DIR)/$$corner; \
@@ -328,6 +364,7 @@ switch-reversal-probe: $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_DIR)/$(
 	    $(call switch_probe_step,$$corner,$(SWITCH_PROBE_DIR)/$$corner/phase$$step,$$step) || status=1; \
 	  done; \
 	  $(call switch_probe_summary,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(SWITCH_PROBE_DIR)/$$corner/phase$(step)/probe.log)) || status=1; \
+	  $(call switch_delays,REVERSAL,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(SWITCH_PROBE_DIR)/$$corner/phase$(step)/probe.log)) || status=1; \
 	done > $(SWITCH_PROBE_DIR)/probe.txt; \
 	cat $(SWITCH_PROBE_DIR)/probe.txt; \
 	echo "reversal probe of $(words $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_STEP_LIST))) runs took $$(($$(date +%s) - start)) s"; \
@@ -352,7 +389,7 @@ SWITCH_SWEEP_CASE_DIR = $(SWITCH_DIR)/cases/reversal_unrefused
 define switch_sweep_run
 mkdir -p $$0/phase$$2; \
 started=$$(date +%s.%N); \
-$(call switch_sim,$$0/files.f,$(SWITCH_DIR)/$$1/$(DESIGN).sdf,$$2,+reversal_sweep +sweep_last=$(SWITCH_SWEEP_LAST)) \
+$(call switch_sim,$$0/files.f,$(SWITCH_DIR)/$$1/$(DESIGN).sdf,$$2,+reversal_sweep +sweep_last=$(SWITCH_SWEEP_LAST),$(call switch_mtm,$$1)) \
   > $$0/phase$$2/sweep.log 2>&1; \
 echo $$? $$(echo "$$(date +%s.%N) - $$started" | bc) > $$0/phase$$2/exit
 endef
@@ -374,8 +411,8 @@ define switch_sweep_step
 	  read code seconds 2>/dev/null < $(2)/exit || code=none; \
 	  if [ "$$code" = 124 ]; then problem="timed out after $(SWITCH_TIMEOUT) s"; \
 	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
-	  $(call switch_sdf_applied,$$log); \
-	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell"; fi; \
+	  $(call switch_sdf_applied,$$log,$(call switch_mtm,$(1))); \
+	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell with $(call switch_mtm,$(1)) delays"; fi; \
 	  touch $$log; \
 	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v window=$(SWITCH_SWEEP_WINDOW) \
 	      -v problem="$$problem" -v seconds="$$seconds" '$(switch_trial_awk) \
@@ -475,11 +512,12 @@ define switch_sweep
 	    code=$$?; if [ $$code -gt $$status ]; then status=$$code; fi; \
 	  done; \
 	  $(call switch_sweep_summary,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/sweep.log),$$(cat $(1)/$$corner/seconds)) || status=2; \
+	  $(call switch_delays,SWEEP,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/sweep.log)) || status=2; \
 	done > $(1)/sweep.txt; \
 	cat $(1)/sweep.txt
 endef
 
-switch_sweep_banner = echo "reversal sweep at $(SWITCH_CORNERS), offsets up to $(SWITCH_SWEEP_LAST) core periods, select by $(SWITCH_SELECT), $(SWITCH_MTM) delays, seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
+switch_sweep_banner = echo "reversal sweep at $(SWITCH_CORNERS), offsets up to $(SWITCH_SWEEP_LAST) core periods, select by $(SWITCH_SELECT), $(switch_mtm_text), seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
 
 .PHONY: switch-reversal-sweep switch-reversal-sweep-cases
 switch-reversal-sweep: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
@@ -510,3 +548,176 @@ switch-reversal-sweep-cases: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
 	  echo "pulses under $(SWITCH_MIN_PULSE) ns at $$short and every reversal accepted at $$absent of $(words $(SWITCH_CORNERS)) corners"; \
 	  exit 1; fi; \
 	echo "short pulses from reversals refused as expected at $(SWITCH_CORNERS)"
+
+# STOPPED SOURCE
+# Each slot switches to half rate, and its half-rate source stops right after
+# the half leg's first stage has taken the request. Past the window the bench
+# reads STATUS, writes RATE_FULL back to full rate and lets the source run
+# again, and a refused change back is made again once RATE_SWITCHING falls.
+# RATE_SWITCHING must read 1 and the change back must be answered SLVERR while
+# the half leg is off, and no pulse at a mux output may be under the bar. A
+# stop that misses the first stage, a run that did not finish, an SDF that
+# missed cells, an unparsed line or a missing case fails it.
+SWITCH_STOP_DIR = $(SWITCH_DIR)/stopped_source
+SWITCH_STOP_CASE_DIR = $(SWITCH_DIR)/cases/stopped_source_accepted
+
+# Run by xargs as sh -c, with the run folder, corner and phase step as $0 to $2.
+define switch_stop_run
+mkdir -p $$0/phase$$2; \
+started=$$(date +%s.%N); \
+$(call switch_sim,$$0/files.f,$(SWITCH_DIR)/$$1/$(DESIGN).sdf,$$2,+stopped_source,$(call switch_mtm,$$1)) \
+  > $$0/phase$$2/stop.log 2>&1; \
+echo $$? $$(echo "$$(date +%s.%N) - $$started" | bc) > $$0/phase$$2/exit
+endef
+
+# Fields of a STOPPED line: slot $3, stop $5, RATE_SWITCHING and RATE_IS_FULL
+# at the poll $7 and $9, change back $11, legs when RATE_SWITCHING fell after
+# the restart $13, second change back $15, mux high and low $17 and $18, test
+# mux high and low $20 and $21, unknowns $23, longest time with both legs on
+# $25.
+switch_stop_awk = \
+  function width(text) { return text == "none" ? 1e9 : text + 0 } \
+  function level(field) { return field == 17 || field == 20 ? "high" : "low" } \
+  function pin(field) { return field < 19 ? "mux" : "test mux" } \
+  function shortest_field(    field, pick) { \
+    pick = 17; \
+    for (field = 17; field <= 21; field++) if (field != 19 && width($$field) < width($$pick)) pick = field; \
+    return pick } \
+  function missed() { \
+    return $$7 != "1" || $$11 != "SLVERR" || $$13 != "half" || $$15 != "OKAY" || $$23 > 0 || \
+      width($$(shortest_field())) < bar }
+switch_stop_line := ^STOPPED slot [01] stop (held|missed) switching [01x] full [01x] back (OKAY|SLVERR|DECERR|[01xz]{2}) fell (half|early|never|none) retry (OKAY|SLVERR|DECERR|[01xz]{2}|none) mux ([0-9]+\.[0-9]+|none) ([0-9]+\.[0-9]+|none) test ([0-9]+\.[0-9]+|none) ([0-9]+\.[0-9]+|none) unknowns [0-9]+ both [0-9]+\.[0-9]+$$
+
+# $(1) corner, $(2) run folder, $(3) phase step. Prints the step's line. Exits
+# 2 on a problem with the run, and 1 on a miss in a case: an answer or a
+# RATE_SWITCHING value other than the bar's, a short pulse or an unknown.
+define switch_stop_step
+	{ log=$(2)/stop.log; problem=""; \
+	  read code seconds 2>/dev/null < $(2)/exit || code=none; \
+	  if [ "$$code" = 124 ]; then problem="timed out after $(SWITCH_TIMEOUT) s"; \
+	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
+	  $(call switch_sdf_applied,$$log,$(call switch_mtm,$(1))); \
+	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell with $(call switch_mtm,$(1)) delays"; fi; \
+	  touch $$log; \
+	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v problem="$$problem" -v seconds="$$seconds" \
+	      '$(switch_stop_awk) \
+	    /^phase step / { phase = $$9 } \
+	    /^STOPPED (outside ([0-9]+\.[0-9]+|none)|cases [0-9]+ of [0-9]+)$$/ { if ($$2 == "cases") cases = $$3 " " $$5; next } \
+	    /^STOPPED SOURCE (PASS|FAIL \([0-9]+ errors\))$$/ { verdict = $$3; next } \
+	    /$(switch_stop_line)/ { \
+	      seen[$$3]++; \
+	      if ($$5 != "held") missed_stop = missed_stop " " $$3; \
+	      if (($$11 == "SLVERR") != ($$13 != "none") || ($$13 == "none") != ($$15 == "none")) unparsed++; \
+	      field = shortest_field(); \
+	      answer = $$11 ($$15 == "none" ? "" : " then " $$15 " after RATE_SWITCHING fell"); \
+	      text[$$3] = sprintf("slot %s %s, %s, %s %s at %s", $$3, ($$7 == "1" ? "switching" : "not switching"), answer, \
+	        (width($$field) < 1e8 ? sprintf("%.4f ns", width($$field)) : "no pulse"), level(field), pin(field)); \
+	      if (missed()) misses++; \
+	      next } \
+	    /^FAIL switch_test: slot [01] stopped source: (RATE_SWITCHING reads [01x] past the window|the change back was answered|RATE_SWITCHING never fell|RATE_SWITCHING fell with|the change back after RATE_SWITCHING fell was answered|(high|low) pulse of [0-9.]+ ns at .* is under|[0-9]+ unknowns at the mux outputs)/ { next } \
+	    /^FAIL switch_test: .* outside a reversal (is under|at [0-9.]+ ns$$)/ { misses++; next } \
+	    /^FAIL / { failures++; next } \
+	    /^STOPPED/ { unparsed++ } \
+	    END { \
+	      if (problem == "" && unparsed) problem = unparsed " unparsed lines"; \
+	      if (problem == "" && (phase == "" || verdict == "" || cases != "2 2" || seen[0] != 1 || seen[1] != 1)) \
+	        problem = "log incomplete"; \
+	      if (problem == "" && missed_stop != "") problem = "the stop missed the first stage in slot" missed_stop; \
+	      if (problem == "" && failures) problem = failures " bench errors other than answers and pulses"; \
+	      if (problem == "" && verdict == "PASS" && misses) problem = "the bench passed a miss"; \
+	      if (problem == "" && verdict != "PASS" && !misses) problem = "the bench failed without a miss"; \
+	      printf "%s step %s, half-rate edge %s ns after the full-rate one: %s; %s; %d misses; %.0f s", corner, step, phase, \
+	        (0 in text ? text[0] : "slot 0 no result"), (1 in text ? text[1] : "slot 1 no result"), misses, seconds; \
+	      if (problem != "") printf "; FAILED: %s", problem; \
+	      else if (misses) printf "; FAILED"; \
+	      printf "\n"; \
+	      exit (problem != "" ? 2 : misses ? 1 : 0) }' $$log; }
+endef
+
+# $(1) corner, $(2) logs of its phase steps. Prints a line a slot with the
+# number of steps whose change back was refused, whose STATUS read
+# RATE_SWITCHING, whose second change back was accepted and whose case gave a
+# pulse under the bar, and the shortest pulse, then the steps with a pulse
+# under the bar.
+define switch_stop_summary
+	awk -v corner=$(1) -v bar=$(SWITCH_MIN_PULSE) -v steps=$(SWITCH_STEPS) '$(switch_stop_awk) \
+	  FNR == 1 { step = FILENAME; sub(/\/stop\.log$$/, "", step); sub(/.*\/phase/, "", step) } \
+	  /$(switch_stop_line)/ { \
+	    slot = $$3; cases[slot]++; \
+	    refused[slot] += $$11 == "SLVERR"; \
+	    switching[slot] += $$7 == "1"; \
+	    retried[slot] += $$15 == "OKAY"; \
+	    both[slot] += $$25 > 0; \
+	    field = shortest_field(); \
+	    if (width($$field) < bar) { short[slot]++; short_steps[slot] = short_steps[slot] " " step } \
+	    if (!(slot in best) || width($$field) < best[slot]) { \
+	      best[slot] = width($$field); best_at[slot] = sprintf("%s at %s, step %s", level(field), pin(field), step) } } \
+	  END { \
+	    status = 0; \
+	    for (slot = 0; slot < 2; slot++) { \
+	      if (cases[slot] != steps) status = 1; \
+	      printf "STOP %s slot %d refused %d switching %d retried %d short %d of %d shortest %s %s\n", corner, slot, \
+	        refused[slot], switching[slot], retried[slot], short[slot], cases[slot] + 0, \
+	        (slot in best && best[slot] < 1e8 ? sprintf("%.4f", best[slot]) : "none"), \
+	        (slot in best_at ? "(" best_at[slot] ")" : ""); \
+	      printf "  both legs on in %d of %d steps; pulses under %s ns in steps%s\n", both[slot], cases[slot] + 0, bar, \
+	        short[slot] ? short_steps[slot] : " none" } \
+	    if (status) print "STOP " corner " cases missing"; \
+	    exit status }' $(2)
+endef
+
+# $(1) folder. Runs the corners in turn and the steps of each side by side,
+# checks every step and writes stop.txt. Leaves status 0 on a pass, 1 on
+# misses alone and 2 on a problem.
+define switch_stop
+	status=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	  dir=$(1)/$$corner; \
+	  mkdir -p $$dir; \
+	  printf '%s\n' $(SWITCH_BENCH) $(call switch_netlist,$$corner) $(SWITCH_MODELS) $(addprefix -v ,$(SWITCH_CELLS)) > $$dir/files.f; \
+	  rm -rf $(addprefix $$dir/phase,$(SWITCH_STEP_LIST)); \
+	  echo $(SWITCH_STEP_LIST) | tr ' ' '\n' | xargs -P $(SWITCH_JOBS) -n 1 sh -c '$(switch_stop_run)' $$dir $$corner; \
+	done; \
+	for corner in $(SWITCH_CORNERS); do \
+	  for step in $(SWITCH_STEP_LIST); do \
+	    $(call switch_stop_step,$$corner,$(1)/$$corner/phase$$step,$$step); \
+	    code=$$?; if [ $$code -gt $$status ]; then status=$$code; fi; \
+	  done; \
+	  $(call switch_stop_summary,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/stop.log)) || status=2; \
+	  $(call switch_delays,STOP,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/stop.log)) || status=2; \
+	done > $(1)/stop.txt; \
+	cat $(1)/stop.txt
+endef
+
+switch_stop_banner = echo "stopped half-rate source at $(SWITCH_CORNERS), select by $(SWITCH_SELECT), $(switch_mtm_text), seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
+
+.PHONY: switch-stopped-source switch-stopped-source-cases
+switch-stopped-source: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_stop_banner)
+	@start=$$(date +%s); \
+	$(call switch_stop,$(SWITCH_STOP_DIR)); \
+	echo "stopped source runs at $(SWITCH_CORNERS) took $$(($$(date +%s) - start)) s"; \
+	if [ $$status -ne 0 ]; then echo "stopped source test failed"; exit 1; fi; \
+	echo "stopped source test passed at $(SWITCH_CORNERS)"
+
+# RELEASE 1.1 CASE
+# Release 1.1 ends the switch after 64 clocks while the half leg is still off,
+# so on its netlist every change back is accepted with RATE_SWITCHING at 0,
+# and the restarted half leg beside the full-rate one gives short pulses in
+# some phase steps. The target passes only when every corner fails that way
+# in both slots and for no other reason.
+switch-stopped-source-cases: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_stop_banner)
+	@start=$$(date +%s); \
+	$(call switch_stop,$(SWITCH_STOP_CASE_DIR)); \
+	echo "stopped source runs at $(SWITCH_CORNERS) took $$(($$(date +%s) - start)) s"; \
+	expected=$$(awk -v steps=$(SWITCH_STEPS) '$$1 == "STOP" && $$3 == "slot" && $$5 == "refused" && $$6 == 0 && \
+	    $$8 == 0 && $$12 > 0 && $$14 == steps' $(SWITCH_STOP_CASE_DIR)/stop.txt | wc -l); \
+	if [ $$status -eq 0 ]; then \
+	  echo "the stopped source was not refused"; exit 1; \
+	elif [ $$status -ne 1 ]; then \
+	  echo "the runs failed for a problem, not for their cases alone"; exit 1; \
+	elif [ $$expected -ne $$((2 * $(words $(SWITCH_CORNERS)))) ]; then \
+	  echo "every change back accepted with pulses under $(SWITCH_MIN_PULSE) ns in $$expected of $$((2 * $(words $(SWITCH_CORNERS)))) slots and corners"; \
+	  exit 1; fi; \
+	echo "accepted changes back and short pulses refused as expected at $(SWITCH_CORNERS)"

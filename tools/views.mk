@@ -4,10 +4,11 @@ VIEWS_PLACED ?= 0
 VIEW_MODES := func_full func_half scan_shift
 VIEW_CORNERS := ss tt ff
 VIEWS_RUN = $(PNR) -threads 2 -no_splash -exit
-export VIEWS_DB VIEWS_DIR VIEWS_PLACED VIEW_CORNERS
+export VIEWS_DB VIEWS_DIR VIEWS_PLACED VIEW_CORNERS CONSTRAINTS_DIR
 
 VIEWS_TCL := flow/views.tcl $(COMMON_TCL)
-VIEW_SDC_INPUTS := $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+CONSTRAINTS_DIR ?= constraints
+VIEW_SDC_INPUTS := $(sort $(wildcard $(CONSTRAINTS_DIR)/*.sdc)) /opt/signoff/sdc.tcl
 VIEW_STAMPS := $(VIEWS_DIR)/stamps
 
 # The Makefile lists the slow corner's libraries. The other corners' files
