@@ -90,6 +90,7 @@ module switch_test_tb;
   bit     use_register = 1;
   bit     reversal_probe = 0;
   bit     reversal_sweep = 0;
+  bit     stopped_source = 0;
   bit     configured = 0;
   string  select_mode;
   string  sdf_file;
@@ -124,7 +125,11 @@ module switch_test_tb;
 
   // CLOCKS
   // The half-rate sources run at exactly twice the full-rate period, so the
-  // phase between the two sources of a slot holds for the whole run.
+  // phase between the two sources of a slot holds for the whole run. A held
+  // half-rate source skips its falling edges and stays high, and when it is
+  // let go it falls on its own schedule again, so no phase is cut short.
+  bit half_held [2] = '{0, 0};
+
   initial begin
     #0.2;
     forever #(CORE_PERIOD / 2) core_clk = !core_clk;
@@ -147,7 +152,7 @@ module switch_test_tb;
     forever begin
       phy0_clk_half = 1;
       #(HALF_PERIOD / 2);
-      phy0_clk_half = 0;
+      if (!half_held[0]) phy0_clk_half = 0;
       #(HALF_PERIOD / 2);
     end
   end
@@ -169,7 +174,7 @@ module switch_test_tb;
     forever begin
       phy1_clk_half = 1;
       #(HALF_PERIOD / 2);
-      phy1_clk_half = 0;
+      if (!half_held[1]) phy1_clk_half = 0;
       #(HALF_PERIOD / 2);
     end
   end
@@ -583,6 +588,10 @@ module switch_test_tb;
     end
     if (reversal_probe) begin
       finish_probe();
+      return;
+    end
+    if (stopped_source) begin
+      finish_stopped();
       return;
     end
 
@@ -1391,6 +1400,233 @@ module switch_test_tb;
     $finish;
   endtask
 
+  // STOPPED HALF-RATE SOURCE
+  // With +stopped_source each slot switches to half rate, and its half-rate
+  // source is held high right after the half leg's first stage has taken the
+  // request, so the second stage never sees it. Past the 64-clock window
+  // STATUS is read and RATE_FULL is written back to full rate, then the source
+  // runs again. A refused change back is made again once RATE_SWITCHING falls.
+  localparam real STOP_LIMIT = 3000.0;
+  localparam real POLL_LIMIT = 1000.0;
+  localparam real RESTART_DELAY = 100.0;        // from the answer to the change back
+  localparam int  WINDOW_MARGIN = 4;            // core clocks past the window before STATUS is read
+
+  bit  stop_armed [2] = '{0, 0};
+  real both_on_start [2] = '{-1.0, -1.0};
+  real both_on [2] = '{0.0, 0.0};               // longest time with both legs on
+  int  stopped_planned = 0;
+  int  stopped_done = 0;
+
+  initial stopped_source = $test$plusargs("stopped_source");
+
+  for (genvar s = 0; s < 2; s++) begin : g_stop
+    // The first stage's output falls a clock-to-output delay after the rising
+    // edge that took the request, well ahead of the falling edge it holds back.
+    always @(negedge half_sync_n[s]) begin
+      if (stop_armed[s]) begin
+        half_held[s] = 1;
+        stop_armed[s] = 0;
+      end
+    end
+
+    always @(full_enable[s] or half_enable[s]) begin
+      if (full_enable[s] === 1'b1 && half_enable[s] === 1'b1) begin
+        if (both_on_start[s] < 0.0) both_on_start[s] = $realtime;
+      end else if (both_on_start[s] >= 0.0) begin
+        if ($realtime - both_on_start[s] > both_on[s]) both_on[s] = $realtime - both_on_start[s];
+        both_on_start[s] = -1.0;
+      end
+    end
+  end
+
+  function automatic bit request_held(int slot);
+    return half_sync_n[slot] === 1'b0 && half_enable[slot] === 1'b0 && full_enable[slot] === 1'b0;
+  endfunction
+
+  function automatic string bit_field(logic value);
+    return value === 1'b0 ? "0" : value === 1'b1 ? "1" : "x";
+  endfunction
+
+  task automatic wait_switching_low(int slot, real limit, output logic [31:0] status);
+    do read_status(slot, status); while (status[6] !== 1'b0 && $realtime < limit);
+  endtask
+
+  task automatic stopped_case(int slot);
+    string       label;
+    real         start;
+    real         taken;
+    real         changed;
+    real         ready;
+    logic [1:0]  first_status;
+    logic [1:0]  back_status;
+    logic [1:0]  retry_status;
+    logic [31:0] status;
+    logic        switching;
+    logic        is_full;
+    bit          held;
+    bit          retried;
+    string       fell;
+    int          changes;
+    int          unknown_count;
+    real         shortest;
+    int          shortest_pin;
+    bit          shortest_high;
+
+    label = $sformatf("slot %0d stopped source", slot);
+    retried = 0;
+    retry_status = 2'b00;
+    fell = "none";
+
+    // Full rate, settled, no switch in progress
+    start = $realtime;
+    wait_switching_low(slot, start + POLL_LIMIT, status);
+    if (status[6] !== 1'b0 || !leg_settled(slot, 1)) begin
+      report_error($sformatf("%s: the slot is not settled at full rate before the case, STATUS %h", label, status));
+    end
+    for (int p = 2 * slot; p < 2 * slot + 2; p++) begin
+      reversal_high[p] = 1.0e9;
+      reversal_low[p] = 1.0e9;
+      reversal_unknowns[p] = 0;
+    end
+    both_on[slot] = 0.0;
+    reversing[slot] = 1;
+    switch_deadline[slot] = $realtime + STOP_LIMIT;
+    switch_pending[slot] = 1;
+
+    // Switch to half rate, held at the first stage
+    changes = select_changes[slot];
+    stop_armed[slot] = 1;
+    write_rate(slot, 0, first_status, taken);
+    if (first_status !== 2'b00) begin
+      report_error($sformatf("%s: the switch to half rate was answered %s", label, status_name(first_status)));
+    end
+    wait (select_changes[slot] > changes);
+    changed = select_last[slot];
+    while (!half_held[slot] && $realtime < changed + 400.0) #1;
+    if (!half_held[slot]) begin
+      stop_armed[slot] = 0;
+      report_error($sformatf("%s: the half leg's first stage never took the request", label));
+    end
+
+    // STATUS and the change back, past the window
+    ready = changed + (SWITCH_WINDOW + WINDOW_MARGIN) * CORE_PERIOD;
+    if (ready > $realtime) #(ready - $realtime);
+    read_status(slot, status);
+    switching = status[6];
+    is_full = status[2];
+    held = half_held[slot] && request_held(slot);
+    write_rate(slot, 1, back_status, taken);
+    held = held && request_held(slot);
+    if (!held) begin
+      report_error($sformatf("%s: the half leg's request was not held in its first stage alone at the change back", label));
+    end
+    if (switching !== 1'b1) begin
+      report_error($sformatf("%s: RATE_SWITCHING reads %s past the window with the half leg off", label,
+                             bit_field(switching)));
+    end
+    if (back_status !== 2'b10) begin
+      report_error($sformatf("%s: the change back was answered %s, not SLVERR", label, status_name(back_status)));
+    end
+    if (rate_register[slot] !== (back_status === 2'b00)) begin
+      report_error($sformatf("%s: RATE_FULL is %b after the change back was answered %s", label, rate_register[slot],
+                             status_name(back_status)));
+    end
+
+    // Source runs again
+    #(RESTART_DELAY);
+    half_held[slot] = 0;
+    if (back_status === 2'b10) begin
+      wait_switching_low(slot, $realtime + POLL_LIMIT, status);
+      fell = "half";
+      if (status[6] !== 1'b0) begin
+        fell = "never";
+        report_error($sformatf("%s: RATE_SWITCHING never fell after the source ran again", label));
+      end else if (half_enable[slot] !== 1'b1 || full_enable[slot] !== 1'b0) begin
+        fell = "early";
+        report_error($sformatf("%s: RATE_SWITCHING fell with the full leg %s and the half leg %s", label,
+                               bit_field(full_enable[slot]), bit_field(half_enable[slot])));
+      end
+      retried = 1;
+      write_rate(slot, 1, retry_status, taken);
+      if (retry_status !== 2'b00) begin
+        report_error($sformatf("%s: the change back after RATE_SWITCHING fell was answered %s", label,
+                               status_name(retry_status)));
+      end
+    end
+    if (rate_register[slot] === 1'b1) begin
+      wait_settled(slot, 1);
+    end else begin
+      report_error($sformatf("%s: RATE_FULL is %b at the end", label, rate_register[slot]));
+      wait_settled(slot, 0);
+    end
+    reversing[slot] = 0;
+    switch_pending[slot] = 0;
+    last_label[slot] = "after the stopped source";
+
+    // Results
+    shortest = 1.0e9;
+    shortest_pin = 2 * slot;
+    shortest_high = 0;
+    unknown_count = 0;
+    for (int p = 2 * slot; p < 2 * slot + 2; p++) begin
+      if (reversal_high[p] < shortest) begin
+        shortest = reversal_high[p];
+        shortest_pin = p;
+        shortest_high = 1;
+      end
+      if (reversal_low[p] < shortest) begin
+        shortest = reversal_low[p];
+        shortest_pin = p;
+        shortest_high = 0;
+      end
+      unknown_count += reversal_unknowns[p];
+    end
+    if (shortest < min_pulse) begin
+      report_error($sformatf("%s: %s pulse of %0.4f ns at %s is under %g ns", label, shortest_high ? "high" : "low",
+                             shortest, probe_name(shortest_pin), min_pulse));
+    end
+    if (unknown_count > 0) begin
+      report_error($sformatf("%s: %0d unknowns at the mux outputs", label, unknown_count));
+    end
+    stopped_done++;
+    $display("STOPPED slot %0d stop %s switching %s full %s back %s fell %s retry %s mux %s %s test %s %s unknowns %0d both %0.3f",
+             slot, held ? "held" : "missed", bit_field(switching), bit_field(is_full), status_name(back_status), fell,
+             retried ? status_name(retry_status) : "none", width_field(reversal_high[2 * slot]),
+             width_field(reversal_low[2 * slot]), width_field(reversal_high[2 * slot + 1]),
+             width_field(reversal_low[2 * slot + 1]), unknown_count, both_on[slot]);
+  endtask
+
+  task automatic run_stopped();
+    if (!use_register || reversal_probe || reversal_sweep) begin
+      report_error("the stopped source case needs the select through the CTRL register and no other mode");
+      finish_stopped();
+      return;
+    end
+    stopped_planned = 2;
+    run_limit = $realtime + 1000.0 + 2 * (POLL_LIMIT + STOP_LIMIT);
+    probe_armed = 1;
+    stopped_case(0);
+    stopped_case(1);
+    #50;
+    finish_stopped();
+  endtask
+
+  // Stopped source results
+  // The STOPPED lines are read by the stopped source summary.
+  task automatic finish_stopped();
+    if (stopped_done != stopped_planned || stopped_planned == 0) begin
+      report_error($sformatf("%0d of %0d stopped source cases completed", stopped_done, stopped_planned));
+    end
+    $display("STOPPED outside %s", width_field(findings[0].width));
+    $display("STOPPED cases %0d of %0d", stopped_done, stopped_planned);
+    if (errors == 0) begin
+      $display("STOPPED SOURCE PASS");
+    end else begin
+      $display("STOPPED SOURCE FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
   // SEQUENCE
   initial begin
     logic [31:0] id;
@@ -1420,6 +1656,8 @@ module switch_test_tb;
     #100;
     if (reversal_sweep) begin
       run_sweep();
+    end else if (stopped_source) begin
+      run_stopped();
     end else if (reversal_probe) begin
       run_probe();
     end else begin
