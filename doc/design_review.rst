@@ -405,3 +405,81 @@ change accepted lands at clock 65, combined writes that change RATE_FULL are ref
 slots are independent, a PHY reset in mid-switch behaves as specified, and the window's derivation
 recomputes to 49.52 ns against 60.03 ns. It did not cover netlist timing, metastability beyond
 hand working, aborts in a busy slot, or scan.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 closes V3 and V5 in hardware and gates the word that follows the card's DIRSW. Before
+any RTL change, the testbench got a failing case for each on release 1.1's RTL, written from the
+specification by a writer of the bench, not of the RTL (run R13):
+
+- V5 failed for core resets of 1 and 2 clocks at every offset of a configuration header, and with
+  ``m_axi_rready`` and ``m_axi_bready`` high on the first edges after the release and a W beat
+  taken with no burst behind it. Resets of 3 and 4 clocks passed, because the synchronizer then
+  clears the logic before the pin rises.
+- V3 failed in both slots: STATUS read RATE_SWITCHING 0 with the half-rate leg off, the change
+  back was accepted, and in slot 0 the link clock had a 1.46 ns low phase when the source
+  restarted. The netlist sweep of the same case on release 1.1's layout found pulses down to
+  0.395 ns in 7 or 8 of 16 phases per slot.
+- An FCRDY in the first word after the card's DIRSW was taken as a grant and a window was sent on
+  it. Words 2 to 4 were already dropped by the flush. The word right behind the DIRSW was being
+  decoded when the DIRSW was detected, and only the detect stage was not gated.
+
+The specification, the patch and the window's derivation were then read by a reader who had no
+part in the change, who ran a harness of the patched RTL at zero delay (616 pulse widths and
+offsets for the port gate, 2,248 stopped-source runs, 64 core resets in mid-switch, the DIRSW
+flush in both disparities). The reader found the three faults below and found the rest sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The first draft of the integration notes allowed a core reset with ``core_clk`` stopped.
+       A link then leaves reset on its own word clock before the core side of its slot is reset,
+       resends the last command packet and later sends the next CMD twice in full duplex, or
+       loses it in half duplex. At power-up with ``core_clk`` starting late, 6 of 12 random
+       start states left the command FIFO's pointers apart.
+     - high
+     - The integration notes again require ``core_clk`` to run from every assertion of
+       ``core_rst_n`` until 4 clocks after its release, and the pulse itself may be of any
+       length. Taking the links' reset from the synchronized core reset would close it in the
+       RTL, at the price of a new reset crossing into each link domain; that is not in this ECO.
+     - bench corerst run (no command packet between a core reset and the next CMD write, which
+       is sent once), seen failing with ``core_clk`` stopped; reviewer's harness
+   * - W2
+     - The specification said the first handshake after a core reset can be taken at the fifth
+       edge after the release. The gated registers still hold their reset values at the fifth
+       edge, so the first handshake comes at the sixth (616 trials).
+     - low
+     - Text corrected.
+     - bench corerst run (port opens at edge 6 for every pulse length)
+   * - W3
+     - Found in release 1.0, not caused by the change: a PHY reset with ``core_clk`` stopped lets
+       the link resend its last command, and LINK_RESET is never set.
+     - medium
+     - The integration notes now require ``core_clk`` to run while a PHY reset is asserted and
+       until LINK_READY reads 1 again.
+     - reviewer's harness; document
+
+The reader found these sound: with ``core_clk`` running no handshake was offered or taken from
+the assertion through the fourth edge after the release at any pulse width, and every read after
+the reset returned the ID value; RATE_SWITCHING read 0 only with the new leg alone on, every change
+back made while it read 1 was refused, and it never stayed at 1 once both clocks ran; a core reset
+at any point of a switch, followed by back-to-back RATE_FULL changes, gave short clock pulses only
+while the link was in reset, except in the case the specification lists (a half-rate source stopped
+between its stages); the window recomputes to 49.52 ns against 60.03 ns; a PHY reset leaves the
+window and the mux alone; the flush drops SOP and FCRDY in the word after DIRSW in both
+disparities, keeps an FCRDY received before the DIRSW pending, and cannot act in full duplex, where
+the grant latency stays 6 word clocks. It did not cover netlist timing, metastability, four-state
+unknowns, scan, slot 1 in its own harness, or aborts during a reset.
+
+V3 and V5 of the review of release 1.1 are closed by this release: V5 by the port gate with the
+ports' own copy of the reset synchronizer, V3 by the half-rate leg's synchronizer, covered by the
+bench's corerst and rates runs and by the netlist sweep of a stopped half-rate source
+(``make switch-stopped-source``), which must fail on release 1.1's layout.

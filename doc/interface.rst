@@ -989,10 +989,10 @@ Resets
 ------
 
 - The core is in reset from the assertion of ``core_rst_n`` until the fourth rising edge of
-  ``core_clk`` after its release, whatever the length of the pulse, one clock or less included.
-  During that time ``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids, ``m_axi_rready`` and
-  ``m_axi_bready`` are low, so no handshake is taken or offered, and both links are in reset. The
-  first handshake can be taken at the fifth edge. A request accepted before the assertion gets no
+  ``core_clk`` after its release, whatever the length of the pulse, one clock or less included,
+  with ``core_clk`` running. Both links are in reset. ``cfg_req_ready``, ``cfg_rsp_valid``, the
+  AXI valids, ``m_axi_rready`` and ``m_axi_bready`` are low from the assertion until the fifth
+  edge, so the first handshake can be taken at the sixth edge. A request accepted before the assertion gets no
   response, and an AXI burst open at the assertion is not completed, so the NoC router port must be
   reset together with ``core_rst_n``. Every handshake taken outside that time is completed as at
   any other time. After release all registers hold their reset values. ``cfg_req_ready`` rises in

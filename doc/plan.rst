@@ -267,8 +267,8 @@ cells are kept, so the integration notes ask for both word clocks to run through
 Release 1.1 confined the change to ``sdhc_regs``: a copy of RATE_FULL from the previous clock, the
 two counters, and the refusal and STATUS terms, 14 flops in the core domain and on the core scan
 chains. Release 1.2 adds, per slot, ``u_sync_rate_is_half`` beside ``u_sync_rate_is_full`` in
-``sdhc_slot`` and a register of its output in ``sdhc_regs``, 6 flops in all. The mux cells are
-unchanged. Each leg's enable now drives a synchronizer as well as its NAND2 leg and the other leg's
+``sdhc_slot`` and a register of its output in ``sdhc_regs``, 6 flops on the core scan chains
+(the port gate of Resets adds two more, off the chains). The mux cells are unchanged. Each leg's enable now drives a synchronizer as well as its NAND2 leg and the other leg's
 request gate, so the two enables carry equal loads.
 
 The netlist switch test keeps its sweep of single switches, and a second sweep adds a reversal
@@ -322,11 +322,17 @@ When ``test_mode`` is 1 each synchronizer passes its pin straight through. Flops
 reset because ASAP7 has no scan flop with an asynchronous reset.
 
 The port handshakes (``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids and readies) are gated by
-the pin itself, by the synchronizer's output and by both stages of the east pipeline. The gate
-opens in the clock in which the logic behind the ports leaves reset, the fourth rising edge after
-the release, and is closed from the assertion on. A pulse shorter than the synchronizer and the
+the pin itself, by a copy of the reset synchronizer placed beside the east ports (``u_port_rst``)
+and by both stages of the east pipeline. The core's own synchronizer sits mid-strip, behind about
+475 ps of the reset pin's buffer tree, which left the path from the pin through it to the ports
+378 ps short in the first ECO layout (run R13). Both copies clear at the assertion. At the release
+they can differ by one clock, and the pipeline, which follows the core's copy, keeps the ports
+closed for longer than that. The gate
+opens at the fourth rising edge after the release, as the logic behind the ports leaves reset, and
+is closed from the assertion on. The gated registers still hold their reset values, so the first
+handshake comes at the sixth edge. A pulse shorter than the synchronizer and the
 pipeline therefore cannot let a transfer in just before the logic behind the port is reset, which
-release 1.1, gated by the pin alone, allowed for pulses of up to about three clocks (review item
+release 1.1, gated by the pin alone, allowed for pulses of one and two clocks (review item
 V5). The west pipeline equals the east one clock for clock, so it needs no term of its own.
 
 The core side of a slot is reset by the core reset of its region OR the link's reset flag brought
