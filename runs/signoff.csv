@@ -14,6 +14,21 @@ bergamot_sdhc,setup_slack_ns,0.04729
 bergamot_sdhc,synth_cells,41009
 bergamot_sdhc,timed_endpoints,72957
 bergamot_sdhc,wire_length_um,427795
+bergamot_sdhc-eco_1_2,bench_grant_latency_clocks,6
+bergamot_sdhc-eco_1_2,bench_slot_mbps,312.01
+bergamot_sdhc-eco_1_2,cell_area_um2,7920.26
+bergamot_sdhc-eco_1_2,core_area_um2,24830.1
+bergamot_sdhc-eco_1_2,die_area_um2,25597
+bergamot_sdhc-eco_1_2,excepted_endpoints,1164
+bergamot_sdhc-eco_1_2,exceptions,32
+bergamot_sdhc-eco_1_2,hold_slack_ns,0.008716
+bergamot_sdhc-eco_1_2,max_delays_ns,0.938
+bergamot_sdhc-eco_1_2,period_ns,0.938
+bergamot_sdhc-eco_1_2,power_mw,73.5996
+bergamot_sdhc-eco_1_2,setup_slack_ns,0.046899
+bergamot_sdhc-eco_1_2,synth_cells,41987
+bergamot_sdhc-eco_1_2,timed_endpoints,73088
+bergamot_sdhc-eco_1_2,wire_length_um,430905
 bergamot_sdhc-rate_eco,bench_grant_latency_clocks,6
 bergamot_sdhc-rate_eco,bench_slot_mbps,312.01
 bergamot_sdhc-rate_eco,cell_area_um2,7911.4
