@@ -311,6 +311,56 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - n/a
      - 24,830
      - 48,899
+   * - R13a
+     - before 079e881 (stage not committed)
+     - release 1.2 ECO on R12b's layout with the ports gated by the core reset synchronizer's own output; the stage's reading misses setup on the seven handshake outputs
+     - -378.3 (stage's reading)
+     - not read
+     - +16.8 (FF, stage's reading)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,960
+   * - R13b
+     - before 079e881 (stage not committed)
+     - the ports' own reset synchronizer at the east edge; sign-off without the release bars FAIL on removal in scan_shift at its clears only
+     - met (not read)
+     - 0
+     - -89.3 (removal, scan_shift SS)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,959
+   * - R13c
+     - ac6b799
+     - new clears under the flow's minimum delay and hold repair of the new cells; sign-off's timing, frozen, structure, equiv, crossings and electrical checks and every own check pass
+     - +46.9
+     - 0
+     - +8.7 (FF)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,968
+   * - R13r
+     - 1877c3f
+     - ``signoff run --record`` on R13c's layout: SIGNOFF PASS, 29 checks, 15 figures written; mutants 96.7% and 90%, coverage 99.0% and 97.1%
+     - +46.9
+     - 0
+     - +8.7 (FF)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,968
+   * - R13s
+     - 1877c3f
+     - ``mutants`` with ``--seed 1, 2, 3`` on R13c's layout: 90/85%, 90/90%, 96.7/90%, every draw PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,830
+     - 48,968
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

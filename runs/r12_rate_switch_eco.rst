@@ -49,7 +49,9 @@ the configuration input ``cfg_req_valid`` to ``u_regs.wdata[5]`` at +29.4 ps, wh
 summary and R12a's had read +88.9 ps on their worst core path. That path has no new cell, its
 input budget counts from the core clock's arrival as the flow's constraints read it, and
 sign-off's worst setup path is the same as release 1.0's at the same slack. We did not find why
-the flow's reading moved after the repair step.
+the flow's reading moved after the repair step. The cause was found with release 1.2: the two
+summaries were read with different parasitics (``runs/r13_release_1_2_eco.rst``, The flow summary
+after release 1.1's ECO).
 
 ``signoff run signoff/bergamot_sdhc_rate_eco.toml --record`` then passed whole in 21 min 21 s
 (29 checks, 15 figures written), and the project's own checks all passed on the layout and its
