@@ -429,6 +429,10 @@ The specification, the patch and the window's derivation were then read by a rea
 part in the change, who ran a harness of the patched RTL at zero delay (616 pulse widths and
 offsets for the port gate, 2,248 stopped-source runs, 64 core resets in mid-switch, the DIRSW
 flush in both disparities). The reader found the three faults below and found the rest sound.
+That reading was of the first form of the patch, in which the port gate took the core reset
+synchronizer's own output. The first layout then missed setup on that path (run R13), and the
+ports were given their own copy of the synchronizer, which a second reader read on its own
+(below).
 
 .. list-table::
    :header-rows: 1
@@ -478,6 +482,50 @@ window and the mux alone; the flush drops SOP and FCRDY in the word after DIRSW 
 disparities, keeps an FCRDY received before the DIRSW pending, and cannot act in full duplex, where
 the grant latency stays 6 word clocks. It did not cover netlist timing, metastability, four-state
 unknowns, scan, slot 1 in its own harness, or aborts during a reset.
+
+The second reader read the ports' copy of the synchronizer, its constraints and the texts on
+resets, with a harness around the whole patched block at zero delay and with the pin's delays to
+the two copies modelled (0.12 and 0.475 ns). Two copies of one reset at the two ends of the strip
+can release one clock apart, and the reader found the pipeline always outlasts that: with either
+copy resolving late, the port opened at the fourth edge after the core's copy took the release,
+and pulses of one clock period or longer gave no failure in 2,850 trials with the delays modelled.
+Twenty random power-up states and ``test_mode`` at 1 were sound too. The reader found these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W4
+     - A pulse narrower than a clock that clears one copy and not the other: with only the core's
+       copy cleared, a header taken at the first edge gets no response; with only the ports'
+       copy cleared, the register file takes a held header while the port is shut and answers
+       it twice. The texts allowed a pulse of any length. Narrow pulses that clear both copies
+       can also reopen the gate before the ports' copy has cleared (under 150 ps).
+     - medium
+     - The specification and the integration notes now ask for ``core_rst_n`` to stay low for at
+       least one core clock period. One synchronizer for both the ports and the pipelines would
+       close it in the RTL; that is not in this release.
+     - reviewer's harness (0 of 2,850 failures at one period and more); document
+   * - W5
+     - The texts gave the port's opening and the first handshake as exact edges. The pin reaches
+       the core's copy through the reset tree, so a release late in a clock is taken an edge
+       later, and the first handshake comes at the seventh edge.
+     - low
+     - Texts corrected (sixth or seventh edge).
+     - reviewer's harness; document
+   * - W6
+     - The bench's core resets all span a rising edge, so a gate without the ports' copy also
+       passes them. The ports' copy matters where the reset tree delays the core's copy past
+       the first edge, which a zero-delay simulation does not show.
+     - low
+     - None: in the specified pulse widths only the reset tree's delay gives the copy work, and
+       no bench of the project simulates the reset pin with the layout's delays.
+     - not covered
 
 V3 and V5 of the review of release 1.1 are closed by this release: V5 by the port gate with the
 ports' own copy of the reset synchronizer, V3 by the half-rate leg's synchronizer, covered by the

@@ -99,11 +99,12 @@ sequence is needed. Each may be asserted alone.
 ``core_clk`` must run from every assertion of ``core_rst_n`` until at least 4 clocks after its
 release. The link domains leave reset on their own word clocks, so with ``core_clk`` stopped a link
 can run before the core side of its slot has been reset, and resend or lose commands. From release
-1.2 the pulse itself may be of any length that clears the reset synchronizer, because the ports
-stay closed until the reset has reached every register behind them. Release 1.1 and earlier need
-every assertion to last at least 4 cycles of the running ``core_clk``, because a shorter pulse can
-let the configuration port take a request flit that the reset then drops, so that its response
-never comes. For the same reason ``core_clk`` must run while a ``phyN_rst_n`` is asserted and until
+1.2 every assertion must last at least one ``core_clk`` period (0.938 ns), and the ports stay
+closed until the reset has reached every register behind them. The ports and the core take the
+reset through two copies of the synchronizer at the two ends of the strip, and a narrower pulse can
+clear one copy and not the other. Release 1.1 and earlier need every assertion to last at least 4
+cycles of the running ``core_clk``, because a shorter pulse can let the configuration port take a
+request flit that the reset then drops, so that its response never comes. For the same reason ``core_clk`` must run while a ``phyN_rst_n`` is asserted and until
 the slot's LINK_READY reads 1 again, in every release. A core reset in the middle of a rate
 switch should last at least 64 core clocks, so that the link domains stay in reset until the mux
 has settled, and both word clocks of the slot must run through it: a half-rate source stopped

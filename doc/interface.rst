@@ -988,12 +988,14 @@ during an abort.
 Resets
 ------
 
-- The core is in reset from the assertion of ``core_rst_n`` until the fourth rising edge of
-  ``core_clk`` after its release, whatever the length of the pulse, one clock or less included,
-  with ``core_clk`` running. Both links are in reset. ``cfg_req_ready``, ``cfg_rsp_valid``, the
-  AXI valids, ``m_axi_rready`` and ``m_axi_bready`` are low from the assertion until the fifth
-  edge, so the first handshake can be taken at the sixth edge. A request accepted before the assertion gets no
-  response, and an AXI burst open at the assertion is not completed, so the NoC router port must be
+- ``core_rst_n`` must stay low for at least one ``core_clk`` period (0.938 ns), with ``core_clk``
+  running. The core is in reset from the assertion until the fourth rising edge of ``core_clk``
+  after the edge that takes the release, which is the first or the second edge after the pin rises,
+  because the pin reaches the reset synchronizer through the block's reset tree. Both links are in
+  reset. ``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids, ``m_axi_rready`` and
+  ``m_axi_bready`` are low from the assertion until one edge after the core has left reset, so the
+  first handshake can be taken at the sixth or seventh edge after the pin rises. A request accepted
+  before the assertion gets no response, and an AXI burst open at the assertion is not completed, so the NoC router port must be
   reset together with ``core_rst_n``. Every handshake taken outside that time is completed as at
   any other time. After release all registers hold their reset values. ``cfg_req_ready`` rises in
   the clock after the core has left reset, whatever the state of the links. START and CMD are

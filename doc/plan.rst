@@ -325,15 +325,18 @@ The port handshakes (``cfg_req_ready``, ``cfg_rsp_valid``, the AXI valids and re
 the pin itself, by a copy of the reset synchronizer placed beside the east ports (``u_port_rst``)
 and by both stages of the east pipeline. The core's own synchronizer sits mid-strip, behind about
 475 ps of the reset pin's buffer tree, which left the path from the pin through it to the ports
-378 ps short in the first ECO layout (run R13). Both copies clear at the assertion. At the release
-they can differ by one clock, and the pipeline, which follows the core's copy, keeps the ports
-closed for longer than that. The gate
-opens at the fourth rising edge after the release, as the logic behind the ports leaves reset, and
-is closed from the assertion on. The gated registers still hold their reset values, so the first
-handshake comes at the sixth edge. A pulse shorter than the synchronizer and the
-pipeline therefore cannot let a transfer in just before the logic behind the port is reset, which
-release 1.1, gated by the pin alone, allowed for pulses of one and two clocks (review item
-V5). The west pipeline equals the east one clock for clock, so it needs no term of its own.
+378 ps short in the first ECO layout (run R13). A pulse of at least one core clock period clears
+both copies, and the integration notes ask for that. A narrower pulse can reach one copy and not
+the other through the reset tree, and the ports and the logic behind them then disagree (review
+item W4). At the release the copies can differ by one clock, and the pipeline, which follows the
+core's copy, keeps the ports closed for longer than that. The gate opens at the fourth rising edge
+after the edge at which the core's copy takes the release, the first or second edge after the pin
+rises, as the logic behind the ports leaves reset, and is closed from the assertion on. The gated
+registers still hold their reset values, so the first handshake comes at the sixth or seventh edge
+after the pin rises. A pulse shorter than the synchronizer and the pipeline therefore cannot let
+a transfer in just before the logic behind the port is reset, which release 1.1, gated by the pin
+alone, allowed for pulses of one and two clocks (review item V5). The west pipeline equals the
+east one clock for clock, so it needs no term of its own.
 
 The core side of a slot is reset by the core reset of its region OR the link's reset flag brought
 into the core domain through an ``sdhc_sync``, with no register after the OR, so the reset depth

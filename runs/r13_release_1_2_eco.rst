@@ -309,3 +309,15 @@ the reset synchronizer release one clock early, and the east pipeline still hold
 closed through the fourth edge, so ``port_open`` is the same in every clock. The default draw
 leaves 3, 99 and 107 as in release 1.1: 107 changes a register that is cleared or reloaded
 before use, and 3 and 99 are not settled.
+
+Review
+------
+
+Two readers who had no part in the change read it (doc/design_review.rst, Review of release 1.2).
+The first read the specification, the first form of the patch and the window's derivation before
+the layout, and found W1 to W3. The second read the ports' copy of the reset synchronizer that
+R13a led to, and found W4 to W6: the two copies can disagree on a pulse narrower than a clock, so
+the specification now asks for a pulse of at least one core clock period, the first handshake
+comes at the sixth or seventh edge depending on where the release falls in its clock, and the
+bench's resets all span a clock edge, so it does not show what the ports' copy adds. These were
+text changes and a listed gap; no build input changed.

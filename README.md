@@ -49,10 +49,11 @@ Closed in release 1.2:
 
 - V5: every configuration and AXI handshake is gated by the reset pin, a copy
   of the core reset synchronizer beside the east ports and both stages of the
-  reset pipeline, so a core reset of any length keeps the ports closed until
-  the logic behind them has left reset, and the first handshake comes at the
-  sixth clock edge after the release. The integration notes no longer ask for
-  resets of at least 4 clocks, and still ask for `core_clk` to run through
+  reset pipeline, so a core reset of one clock period or longer keeps the
+  ports closed until the logic behind them has left reset, and the first
+  handshake comes at the sixth or seventh clock edge after the release. The
+  integration notes ask for resets of at least one core clock period where
+  release 1.1 needed 4 clocks, and still ask for `core_clk` to run through
   every reset.
 - V3: each slot's half-rate leg enable comes back to the register file through
   a two-flop synchronizer, and RATE_SWITCHING stays 1 until the leg that
@@ -203,6 +204,14 @@ recorded in runs/ or doc/:
   side of its slot and resends or loses a command. Taking the links' reset
   from the synchronized core reset would close the first case in the RTL, at
   the price of a new reset crossing into each link domain; it is not done.
+- `core_rst_n` must stay low for at least one core clock period (review W4).
+  The ports and the core take the reset through two copies of the
+  synchronizer at the two ends of the strip, and a narrower pulse can clear
+  one copy and not the other. One synchronizer for both would close it in the
+  RTL and is not done. The bench's core resets all span a clock edge, so it
+  does not show what the ports' copy adds, which is cover for the reset tree's
+  delay to the core's copy (W6); no bench simulates the reset pin with the
+  layout's delays.
 - The new worst setup path is the reset pin through the port gate to
   `m_axi_bready`, +46.9 ps at SS.
 - The switch test passes by 2.5 ps at SS: the shortest pulse is the
