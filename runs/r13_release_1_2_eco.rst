@@ -25,7 +25,7 @@ writer who had not written the RTL, and run on release 1.1's RTL:
      - release 1.2
    * - core resets of 1 to 4 clocks, configuration headers offered at every edge from 3 before
        the assertion to 8 after the release, AXI channels held and offered around the pulse
-       (corerst)
+       (corerst); AXI offers at every one of those edges were added after R13r (below)
      - fails for 1 and 2 clocks: ``m_axi_rready`` and ``m_axi_bready`` high on the first edges
        after the release, headers taken there get no response, a W beat taken with no burst
        behind it. 3 and 4 clocks pass.
@@ -266,6 +266,47 @@ page end, with the next page answering SLVERR, must complete (errors run).
 
 The 12 runs take 27.7 s together in sign-off's bench check on release 1.2 (16.7 s for release
 1.1's bench). The reads run grew most, from 7.7 s to about 17 s, for the second 257-block pair.
+
+AXI offers at every edge
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The AXI cases of the short-reset test first offered each channel only 0 or 3 edges before the
+pulse, and the memory model cleared its channels whenever ``core_rst_n`` was low, so no AXI
+handshake on a reset edge could be seen at all. After R13r and R13d the bench was changed in the
+commit that follows 789d042:
+
+- For resets of 1 to 4 clocks, each of AW, W, AR and R is held until the design waits on it and
+  then first offered on one edge from 3 before the assertion to 8 after the release, 216 trials.
+  The memory goes on offering through the pulse, as a router port would that has not yet taken
+  the reset, and drops its bursts before the sixth edge after the release, the first on which
+  the ports may open.
+- A handshake before the assertion edge is work that the reset aborts, and the held transfer
+  must be taken on its offer edge, which shows that the offer reached the pins. Any AXI
+  handshake from the assertion edge on, and any AXI valid after the release before the next
+  START, is a fault.
+- The checks that the ports stay closed after the release now cover the first five edges after
+  it, as the specification states, where they covered four. The configuration port's headers are
+  judged by the same five edges.
+
+On release 1.2's RTL every trial passes and every offer before the assertion is taken on its
+edge; the ports open on the sixth edge after the release for every length. Run on release 1.1's
+RTL with this bench (corerst alone, with the bench's error limit raised in a scratch copy so that
+the configuration failures do not end the run first), the new cases fail for 1- and 2-clock
+resets: AW, W and AR handshakes on the first and second edges after the release, and R beats on
+the first edge after it. Release 1.1 gates the ports by the pin alone, and its logic takes the
+reset from the second edge of the pulse, so only a release before that edge leaves a held valid or
+``m_axi_rready`` open after it. Resets of 3 and 4 clocks pass there. A scratch copy of release 1.2's RTL with the gate taken off ``m_axi_awvalid``
+alone failed with an AW handshake on every edge of the reset. The corerst run's simulated time
+grew from 154 us to 202 us. The 12 runs took 37.1 s in sign-off's bench check while a layout and
+a sign-off run were using the machine; the figure on a quiet machine is in the release run below.
+
+Reading the master for these cases showed that it decides a handshake from READY before the port
+gate (``ar_load`` takes ``m_axi_arready`` directly), so an AW offered on the assertion edge of a
+one-clock reset in release 1.1 was dropped inside the master with no handshake at the pins. In
+release 1.2 every such edge comes before the logic's own reset takes effect, so nothing is lost
+that the reset would not drop, but no check looks at it directly. The bench does not count B
+handshakes, so ``m_axi_bready`` is covered only by the closed-port check on the first five
+edges after the release.
 
 Sign-off with the record (R13r)
 -------------------------------

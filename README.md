@@ -244,9 +244,9 @@ recorded in runs/ or doc/:
 - The bench measures the link clock in the stopped-source case from the PHY
   transmit pins, so it catches a short phase only where it brings two rising
   edges under 6.4 ns apart; the netlist sweep measures the mux outputs
-  directly. The AXI cases of the short-reset test offer each channel from 0 or
-  3 edges before the pulse, not from every edge; the configuration cases cover
-  every edge.
+  directly. The bench does not count AXI B handshakes around a short core
+  reset, so `m_axi_bready` is checked only by the closed-port check on the
+  first five edges after the release.
 - Metastability is modelled in neither the bench nor the netlist sweeps, and
   the sweeps run seed 1 only.
 - Sign-off's DRC samples 58 of the die's 288 windows in a draw.
