@@ -272,7 +272,7 @@ AXI offers at every edge
 
 The AXI cases of the short-reset test first offered each channel only 0 or 3 edges before the
 pulse, and the memory model cleared its channels whenever ``core_rst_n`` was low, so no AXI
-handshake on a reset edge could be seen at all. After R13r and R13d the bench was changed in the
+handshake on a reset edge could be seen at all. After R13r the bench was changed in the
 commit that follows 789d042:
 
 - For resets of 1 to 4 clocks, each of AW, W, AR and R is held until the design waits on it and
