@@ -361,6 +361,36 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - n/a
      - 24,830
      - 48,968
+   * - R13t
+     - e18ba97
+     - 1.2 bench with AXI offers at every edge around a short core reset: ``--only design,bench`` PASS on 1.2's RTL; the same corerst run fails on 1.1's RTL for 1- and 2-clock resets (error limit raised in a scratch copy)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R13d
+     - 1fb7f52
+     - release run, ``make signoff`` from a clean checkout: releases 1.0, 1.1 and 1.2 to GDS and views, ``signoff run --release`` SIGNOFF PASS on all three (record matched), every own check passes; 2 h 57 min 24 s
+     - +46.9
+     - 0
+     - +8.7 (FF)
+     - n/a (incremental)
+     - 0
+     - 24,830
+     - 48,968
+   * - R13e
+     - 1fb7f52
+     - second build of the three layouts (``make gds eco-gds``) in another build folder: final DEFs and netlists equal to R13d's byte for byte, GDS equal apart from record dates; 9 min 14 s
+     - n/a (not timed)
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - not run
+     - 24,830
+     - 48,968
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -351,6 +351,45 @@ closed through the fourth edge, so ``port_open`` is the same in every clock. The
 leaves 3, 99 and 107 as in release 1.1: 107 changes a register that is cleared or reloaded
 before use, and 3 and 99 are not settled.
 
+Release run (R13d)
+------------------
+
+``make signoff`` from a clean clone of 1fb7f52 beside the locked limits rebuilt releases 1.0,
+1.1 and 1.2 to GDS and views and passed whole in 2 h 57 min 24 s, exit 0. It ran alone on a
+machine that replaced the one of R13a to R13s, so no build folder of those runs was left to
+compare with. Each ``signoff run --release`` passed, ``lock`` included, and each record check
+matched its 17 figures::
+
+   SIGNOFF PASS bergamot_sdhc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bergamot_sdhc-rate_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... synth_cells=41987 ... wire_length_um=4.309e+05 power_mw=73.6 period_ns=0.938
+   setup_slack_ns=0.046899 hold_slack_ns=0.008716 ...
+   SIGNOFF PASS bergamot_sdhc-eco_1_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on each of the three layouts, with the same figures on release 1.2 as
+R13c: core insertion 299.1 mean and 322.4 max ps at SS with 52.1 ps skew, SLVT 5.4%, 8 chains
+with 16 listed flops off them, shortest switch pulse 3.2025/3.2039/3.2043 ns at SS/TT/FF, the
+reversal sweep's 3,776 of 3,776 refusals inside the window, the stopped-source sweep passing
+while release 1.1's netlist, its bad case, still gives pulses down to 0.3951/0.3974/0.3974 ns,
+and model pessimism of at most 48.76 ps. The default mutant draw on the new bench left the same
+survivors (3, 99, 107), 96.7% and 90%, with lines and branches at 99.0% and 97.1%.
+
+A second build of the three layouts from the same commit in another build folder (R13e, ``make
+gds eco-gds``, 9 min 14 s, while CI ran beside it) gave final DEFs and netlists equal to R13d's
+byte for byte (``cmp``), and GDS files that differ only in the dates of the library and cell
+records.
+
+CI (``.ci/run``, which runs ``make ci``) passed from a fresh clone of 1fb7f52 with an empty HOME
+in 20 min 12 s, beside R13e, and from a clone of 789d042 in 18 min 30 s.
+
+Release 1.2's bench (12 runs) read 42.8 s in this run, where sign-off's other checks shared the
+machine. Run alone afterwards (``make eco-bench-1_2``) it took 39.8 s, with the reads run at
+18.1 s and corerst at 3.8 s; release 1.1's bench took 21.0 s there against R13r's 16.7 s, so
+this machine is slower by about a quarter. The plan's budget for the bench is 40 s, so it has
+almost no margin left on this machine.
+
 Review
 ------
 

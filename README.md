@@ -17,7 +17,7 @@ SRAM and NoC logic at the east end. The two ECOs' cells sit among the logic
 they join and are not told apart at this scale. Made by `make
 readme-picture`.*
 
-This is **release 1.2** of the block. It is release 1.1 with a
+This is **release 1.2** of the block (commit 1fb7f52). It is release 1.1 with a
 second functional ECO on release 1.1's routed layout, which closes three
 weaknesses that release 1.1 listed: a short core reset could let a port take a
 transfer that the reset then dropped (review item V5), a half-rate source
@@ -54,7 +54,8 @@ Closed in release 1.2:
   handshake comes at the sixth or seventh clock edge after the release. The
   integration notes ask for resets of at least one core clock period where
   release 1.1 needed 4 clocks, and still ask for `core_clk` to run through
-  every reset.
+  every reset. The bench offers a configuration header and each AXI channel at
+  every edge from 3 before a reset of 1 to 4 clocks to 8 after its release.
 - V3: each slot's half-rate leg enable comes back to the register file through
   a two-flop synchronizer, and RATE_SWITCHING stays 1 until the leg that
   RATE_FULL selects is on and the other off. A change back is refused while a
@@ -70,9 +71,10 @@ Closed in release 1.2:
 
 Timing is sign-off's, on the routed layout with extracted wires, 5% derates
 and the specification's uncertainties, worst over the three modes. The
-measured column is release 1.2's ECO layout, built by run R13c and rebuilt
-byte for byte by R13d, the release run of `make signoff` from a clean
-checkout. Figures that rest on the SRAMs' typical-only views are estimates.
+measured column is release 1.2's ECO layout, built by run R13c and again by
+R13d, the release run of `make signoff` from a clean checkout of 1fb7f52,
+whose sign-off figures equal those that R13r recorded. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -108,7 +110,11 @@ Release 1.1's figures (run R12b) are kept in
 
 The runs are recorded in [runs/](runs/README.rst), with sign-off's figures in
 [runs/signoff.csv](runs/signoff.csv), written by `--record` (R9c for release
-1.0, R12b for 1.1 and R13r for 1.2).
+1.0, R12b for 1.1 and R13r for 1.2). Run R13d, `make signoff` from a clean
+checkout of 1fb7f52 beside the locked limits, rebuilt all three releases and
+passed whole in 2 h 57 min: SIGNOFF PASS with `--release` on each, and every
+own check passed. A second build of the layouts from that commit (R13e) gave
+the same final DEFs and netlists byte for byte.
 
 ## Testing
 
@@ -126,6 +132,9 @@ the floorplan, scan-timing, mux-isolation, SLVT and feed-point checks, the
 equivalence proof of the placed netlist against the RTL, sign-off's early run
 on the placed design, and every check that the project writes on the bad case
 it must refuse.
+`.ci/run` installs what it needs and runs it. From a fresh clone of 1fb7f52
+with an empty HOME it passed in 20 min 12 s, with a layout build sharing the
+machine for its first 9 minutes.
 
 `make signoff` rebuilds release 1.0's layout to GDS, the layouts of releases
 1.1 and 1.2 on top of it, and the hand-off views of all three, from a clean
@@ -247,6 +256,9 @@ recorded in runs/ or doc/:
   directly. The bench does not count AXI B handshakes around a short core
   reset, so `m_axi_bready` is checked only by the closed-port check on the
   first five edges after the release.
+- Release 1.2's twelve bench runs took 39.8 s together on the machine of run
+  R13d, run alone, against the plan's 40 s. The reads run takes 18 s of it for
+  its two 257-block pairs.
 - Metastability is modelled in neither the bench nor the netlist sweeps, and
   the sweeps run seed 1 only.
 - Sign-off's DRC samples 58 of the die's 288 windows in a draw.
