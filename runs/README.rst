@@ -391,6 +391,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - not run
      - 24,830
      - 48,968
+   * - R13u
+     - 1fb7f52
+     - ``mutants`` with ``--seed 1, 2, 3`` on the bench of 1fb7f52: 90/85%, 90/90%, 96.7/90%, every draw PASS, same survivors as R13s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,830
+     - 48,968
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -351,6 +351,10 @@ closed through the fourth edge, so ``port_open`` is the same in every clock. The
 leaves 3, 99 and 107 as in release 1.1: 107 changes a register that is cleared or reloaded
 before use, and 3 and 99 are not settled.
 
+The three seeded draws ran again on the bench of 1fb7f52, one after another on a quiet machine
+(R13u, 7 min 12 s, 6 min 21 s and 5 min 8 s): 90/85%, 90/90% and 96.7/90%, every draw PASS,
+with the same survivors as above.
+
 Release run (R13d)
 ------------------
 

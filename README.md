@@ -100,7 +100,7 @@ the SRAMs' typical-only views are estimates.
 | scan | full scan, shift at 100 MHz | 8 chains, 11,648 flops, all shifted in the netlist simulation; 16 flops off with their reasons | R13c, own check |
 | equivalence and netlist function | final netlist equal to the RTL | sign-off equiv (against the twice-patched synthesis), rtl and gatesim pass | R13r |
 | ECO bounds | start cells not moved, cells added at the patch's count | 0 moved, 97 added, 28 removed, 0 resized, 280 nets rerouted | R13r |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r; draws R13s |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u |
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check |
 | sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases | R13d |
 
