@@ -295,8 +295,9 @@ the configuration failures do not end the run first), the new cases fail for 1- 
 resets: AW, W and AR handshakes on the first and second edges after the release, and R beats on
 the first edge after it. Release 1.1 gates the ports by the pin alone, and its logic takes the
 reset from the second edge of the pulse, so only a release before that edge leaves a held valid or
-``m_axi_rready`` open after it. Resets of 3 and 4 clocks pass there. A scratch copy of release 1.2's RTL with the gate taken off ``m_axi_awvalid``
-alone failed with an AW handshake on every edge of the reset. The corerst run's simulated time
+``m_axi_rready`` open after it. Resets of 3 and 4 clocks pass there. A scratch copy of release
+1.2's RTL with the gate taken off ``m_axi_awvalid`` alone failed with AW handshakes on the edges
+of the reset. The corerst run's simulated time
 grew from 154 us to 202 us. The 12 runs took 37.1 s in sign-off's bench check while a layout and
 a sign-off run were using the machine; the figure on a quiet machine is in the release run below.
 
@@ -390,7 +391,7 @@ in 20 min 12 s, beside R13e, and from a clone of 789d042 in 18 min 30 s.
 
 Release 1.2's bench (12 runs) read 42.8 s in this run, where sign-off's other checks shared the
 machine. Run alone afterwards (``make eco-bench-1_2``) it took 39.8 s, with the reads run at
-18.1 s and corerst at 3.8 s; release 1.1's bench took 21.0 s there against R13r's 16.7 s, so
+18.1 s and corerst at 3.8 s; release 1.1's bench took 21.0 s there against 16.7 s on the earlier machine, so
 this machine is slower by about a quarter. The plan's budget for the bench is 40 s, so it has
 almost no margin left on this machine.
 
