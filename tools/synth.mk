@@ -9,9 +9,16 @@ SYNTH_DEPTHS := 8 16 32
 # Empty takes the RTL's default LANE_FIFO_DEPTH.
 LANE_FIFO_DEPTH ?=
 
-SYNTH_FILELIST := rtl/files.f
-SYNTH_SOURCES = $(shell sed -e 's/[#].*//' -e 's://.*::' $(SYNTH_FILELIST))
-SYNTH_INPUTS = $(SYNTH_TOOLS)/synth.tcl $(SYNTH_TOOLS)/synth.mk $(SYNTH_FILELIST) $(SYNTH_SOURCES) $(sort $(wildcard constraints/*.sdc))
+# A grade built from a patched copy names the copy's folder in SYNTH_SRC;
+# synthesis then runs there, on its RTL and constraints.
+SYNTH_SRC ?=
+synth_src = $(if $(SYNTH_SRC),$(SYNTH_SRC)/)
+SYNTH_FILELIST := $(synth_src)rtl/files.f
+SYNTH_SOURCES = $(addprefix $(synth_src),$(shell sed -e 's/[#].*//' -e 's://.*::' $(SYNTH_FILELIST)))
+SYNTH_INPUTS = $(SYNTH_TOOLS)/synth.tcl $(SYNTH_TOOLS)/synth.mk $(SYNTH_FILELIST) $(SYNTH_SOURCES) \
+  $(sort $(wildcard $(synth_src)constraints/*.sdc))
+SYNTH_RUN = $(if $(SYNTH_SRC),env -C $(SYNTH_SRC) gatesyn $(abspath $(SYNTH_TOOLS)/synth.tcl),gatesyn $(SYNTH_TOOLS)/synth.tcl)
+synth_out = $(if $(SYNTH_SRC),$(abspath $(1)),$(1))
 
 .PHONY: synth synth-depths equiv equiv-fault sta-synth FORCE
 .PRECIOUS: $(SYNTH_DIR)/depth%/inputs.sha256
@@ -27,7 +34,7 @@ $(SYNTH_DIR)/inputs.sha256: FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
-	@gatesyn $(SYNTH_TOOLS)/synth.tcl $(SYNTH_DIR) $(LANE_FIFO_DEPTH) > $(SYNTH_DIR)/synth.log 2>&1 \
+	@$(SYNTH_RUN) $(call synth_out,$(SYNTH_DIR)) $(LANE_FIFO_DEPTH) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 	@cat $(SYNTH_DIR)/cells.txt
@@ -41,7 +48,7 @@ $(SYNTH_DIR)/depth%/inputs.sha256: FORCE
 
 $(SYNTH_DIR)/depth%/cells.txt: $(SYNTH_DIR)/depth%/inputs.sha256
 	@echo "synthesis at LANE_FIFO_DEPTH $* into $(@D)"
-	@gatesyn $(SYNTH_TOOLS)/synth.tcl $(@D) $* > $(@D)/synth.log 2>&1 \
+	@$(SYNTH_RUN) $(call synth_out,$(@D)) $* > $(@D)/synth.log 2>&1 \
 	  || { tail -40 $(@D)/synth.log; exit 1; }
 
 # EQUIVALENCE
@@ -121,7 +128,7 @@ define sta_synth_script
 foreach lib {$(shell cat $(SYNTH_DIR)/libs.txt)} { read_liberty $$lib }
 read_verilog $(SYNTH_NETLIST)
 link_design $(TOP)
-read_sdc constraints/$(1).sdc
+read_sdc $(synth_src)constraints/$(1).sdc
 
 puts "worst setup slack by path group"
 report_checks -path_delay max -group_path_count 1 -format end
@@ -138,7 +145,7 @@ sta-synth: $(foreach mode,$(STA_MODES),$(STA_SYNTH_DIR)/$(mode).rpt)
 	@for mode in $(STA_MODES); do echo "== $$mode"; sed -n '/^worst setup slack/,/^end of summary/p' $(STA_SYNTH_DIR)/$$mode.rpt | grep -E "group|VIOLATED|MET"; done
 
 $(STA_SYNTH_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
-	$(call write_stamp,$(SYNTH_NETLIST) $(sort $(wildcard constraints/*.sdc)) $(SYNTH_TOOLS)/synth.mk,$(shell sta -version 2>/dev/null))
+	$(call write_stamp,$(SYNTH_NETLIST) $(sort $(wildcard $(synth_src)constraints/*.sdc)) $(SYNTH_TOOLS)/synth.mk,$(shell sta -version 2>/dev/null))
 
 $(STA_SYNTH_DIR)/%.rpt: $(STA_SYNTH_DIR)/inputs.sha256
 	$(file > $(@D)/$*.tcl,$(call sta_synth_script,$*))
