@@ -24,7 +24,7 @@ export FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 PNR_NETLIST ?= $(BUILD)/synth/$(DESIGN).synth.v
 FLOW_SDC ?= constraints/flow.sdc
 # The flow SDC sources its neighbours, so all of them count for the stamps.
-FLOW_SDC_INPUTS := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(sort $(wildcard constraints/*.sdc)))
+FLOW_SDC_INPUTS := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(sort $(wildcard $(dir $(FLOW_SDC))*.sdc)))
 export SYNTH_NETLIST_FILES := $(PNR_NETLIST)
 export SDC_FILE := $(FLOW_SDC)
 
@@ -32,6 +32,11 @@ export SDC_FILE := $(FLOW_SDC)
 export CORE_UTILIZATION ?= 53
 export CORE_ASPECT_RATIO ?= 0.2
 export PLACE_DENSITY ?= 0.65
+# A fixed outline, as "x1 y1 x2 y2" in um; empty sizes it from the cells.
+export DIE_AREA ?=
+export CORE_AREA ?=
+# SRAM power for the drop estimate, as "MACRO MW ..."; empty takes 1.066 GHz's.
+export MACRO_POWER_MW ?=
 
 PNR_DIR := $(BUILD)/pnr
 STAMPS := $(PNR_DIR)/stamps
@@ -55,7 +60,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)
+SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)$(if $(CORE_AREA), $(DIE_AREA) $(CORE_AREA))$(if $(MACRO_POWER_MW), $(MACRO_POWER_MW))
 stamp = $(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
 
 COMMON_TCL := flow/load.tcl
@@ -430,8 +435,9 @@ signoff-checks:
 	$(call run_checks,$(call final_checks,$(PNR_DIR),$(BUILD)/views,$(BUILD),$(SIGNOFF_CONFIG),))
 
 FLOORPLAN_OFF_CHAIN ?=
-check-floorplan-final: $(FINAL_DEF) $(PNR_DIR)/4_scan_swap.def
-	$(CHECK_FLOORPLAN) --floorplan $(PNR_DIR)/4_scan_swap.def --placed $(FINAL_DEF) \
+FLOORPLAN_DEF ?= $(PNR_DIR)/4_scan_swap.def
+check-floorplan-final: $(FINAL_DEF) $(FLOORPLAN_DEF)
+	$(CHECK_FLOORPLAN) --floorplan $(FLOORPLAN_DEF) --placed $(FINAL_DEF) \
 	  $(addprefix --off-chain ,$(FLOORPLAN_OFF_CHAIN))
 
 # ECO RELEASES
@@ -472,6 +478,24 @@ ECO_CHECKS_1_2 = $(call eco_sweep,1_2) $(REVERSAL_SWEEP_CASE) $(ECO_EXTRA_CHECKS
 ECO_SOURCES := rtl/files.f $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(wildcard constraints/*.sdc)
 ECO_STAGE_INPUTS := $(COMMON_TCL) flow/checks.tcl flow/domains.tcl flow/scan_common.tcl flow/eco.tcl
 
+# PATCHED COPIES
+# The frozen RTL, bench and constraints copied into a release's folder, with
+# its patches applied in order. $(1) folder, $(2) patches.
+define patched_source
+$(1)/src/stamp: $(ECO_SOURCES) $(2) FORCE
+	$$(call write_stamp,$(ECO_SOURCES) $(2),eco sources)
+
+$(1)/src/patched: $(1)/src/stamp
+	@rm -rf $(1)/src/rtl $(1)/src/tb $(1)/src/constraints
+	@cp -r rtl tb constraints $(1)/src/
+	@for patch in $(2); do \
+	  patch -d $(1)/src -p1 --forward --no-backup-if-mismatch --reject-file=- < $$$$patch \
+	    > $(1)/src/patch.log 2>&1 || { cat $(1)/src/patch.log; echo "$$$$patch does not apply"; exit 1; }; \
+	done
+	@echo "patched copy in $(1)/src: $(2)"
+	@touch $$@
+endef
+
 # $(1) release
 define eco_release
 .PHONY: eco-src-$(1) eco-$(1) eco-gds-$(1) eco-views-$(1) eco-bench-$(1) eco-signoff-$(1) \
@@ -479,19 +503,6 @@ define eco_release
 eco-src-$(1): $(ECO_DIR_$(1))/src/patched
 eco-$(1): $(ECO_DIR_$(1))/pnr/final.odb
 eco-gds-$(1): $(ECO_DIR_$(1))/pnr/final.gds
-
-$(ECO_DIR_$(1))/src/stamp: $(ECO_SOURCES) $(ECO_PATCHES_$(1)) FORCE
-	$$(call write_stamp,$(ECO_SOURCES) $(ECO_PATCHES_$(1)),eco sources)
-
-$(ECO_DIR_$(1))/src/patched: $(ECO_DIR_$(1))/src/stamp
-	@rm -rf $(ECO_DIR_$(1))/src/rtl $(ECO_DIR_$(1))/src/tb $(ECO_DIR_$(1))/src/constraints
-	@cp -r rtl tb constraints $(ECO_DIR_$(1))/src/
-	@for patch in $(ECO_PATCHES_$(1)); do \
-	  patch -d $(ECO_DIR_$(1))/src -p1 --forward --no-backup-if-mismatch --reject-file=- < $$$$patch \
-	    > $(ECO_DIR_$(1))/src/patch.log 2>&1 || { cat $(ECO_DIR_$(1))/src/patch.log; echo "$$$$patch does not apply"; exit 1; }; \
-	done
-	@echo "patched copy in $(ECO_DIR_$(1))/src: $(ECO_PATCHES_$(1))"
-	@touch $$@
 
 # The stage reads the start layout, the patched synthesis and the patched
 # constraints.
@@ -529,7 +540,63 @@ eco-signoff-$(1):
 	  exit $$$$status
 endef
 
+$(foreach release,$(ECO_RELEASES),$(eval $(call patched_source,$(ECO_DIR_$(release)),$(ECO_PATCHES_$(release)))))
 $(foreach release,$(ECO_RELEASES),$(eval $(call eco_release,$(release))))
+
+# FAST GRADE
+# Release 1.2's design laid out afresh with the core clock at 1.2 GHz, in
+# release 1.0's outline. Its copy takes release 1.2's patches and then the
+# grade's constraints, which set the period and every one-period bound. The
+# layout runs the stage scripts of release 1.0 in a folder of its own.
+FAST_DIR := $(BUILD)/fast
+FAST_PATCHES := $(ECO_PATCHES_1_2) eco/fast_grade_constraints.patch
+FAST_CONFIG := signoff/bergamot_sdhc_fast.toml
+FAST_DESIGN := eco/design_fast.json
+FAST_DIE_AREA := 0 0 357.75 71.55
+FAST_CORE_AREA := 2.7 0.81 355.05 71.28
+# The SRAM power of the grade's limits, for the flow's drop estimate.
+FAST_MACRO_POWER_MW := fakeram_256x64 3.95 fakeram7_128x64 2.26
+FAST_VARS := BUILD=$(FAST_DIR) SYNTH_SRC=$(FAST_DIR)/src FLOW_SDC=$(FAST_DIR)/src/constraints/flow.sdc \
+  DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)" MACRO_POWER_MW="$(FAST_MACRO_POWER_MW)" \
+  SIGNOFF_CONFIG=$(FAST_CONFIG) ECO_VIEWS=0
+FAST_MAKE = $(MAKE) --no-print-directory $(FAST_VARS)
+
+$(eval $(call patched_source,$(FAST_DIR),$(FAST_PATCHES)))
+
+.PHONY: fast-src fast-synth fast-floorplan fast-place fast-global-route fast-gds fast-views fast-bench fast-signoff \
+  fast-signoff-run fast-signoff-checks
+fast-src: $(FAST_DIR)/src/patched
+fast-synth fast-floorplan fast-place fast-global-route fast-gds: fast-%: fast-src
+	@$(FAST_MAKE) $(subst -,_,$*)
+fast-views: fast-gds
+	@$(FAST_MAKE) views VIEWS_DB=$(FAST_DIR)/pnr/final.odb VIEWS_DIR=$(FAST_DIR)/views \
+	  CONSTRAINTS_DIR=$(FAST_DIR)/src/constraints
+
+fast-bench: fast-src
+	signoff run $(FAST_CONFIG) --only design,bench --out $(SIGNOFF_OUT)/fast_bench
+
+fast-signoff-run: fast-gds
+	signoff run $(FAST_CONFIG) $(SIGNOFF_FLAGS) -D layout=$(FAST_DIR)/pnr --out $(SIGNOFF_OUT)/fast_full
+
+# The grade's own checks are release 1.2's, with its own floorplan and its
+# period in the switch benches. The bad cases of the sweeps are the netlists
+# of releases 1.0 and 1.1, as for release 1.2.
+FAST_SWITCH_VARS = $(call switch_vars,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR)) SWITCH_DESIGN=$(FAST_DESIGN)
+FAST_CHECKS = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def ,\
+  $(subst switch-test ,switch-test SWITCH_DESIGN=$(FAST_DESIGN) ,\
+  $(call final_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(FAST_DIR)/src,$(ECO_OFF_CHAIN_1_2)))) \
+  "switch-reversal-sweep $(FAST_SWITCH_VARS)" $(REVERSAL_SWEEP_CASE) \
+  "switch-stopped-source $(FAST_SWITCH_VARS)" \
+  "switch-stopped-source-cases $(call switch_vars,$(ECO_DIR_1_1)/pnr,$(ECO_DIR_1_1)/views,$(ECO_DIR_1_1))"
+
+fast-signoff-checks: fast-src
+	$(call run_checks,$(FAST_CHECKS))
+
+fast-signoff:
+	@$(MAKE) --no-print-directory fast-gds fast-views; status=$$?; \
+	  $(MAKE) --no-print-directory fast-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory fast-signoff-checks || status=1; \
+	  exit $$status
 
 # All releases' layouts, and the newest release's bench, which CI runs.
 ECO_NEWEST := $(lastword $(ECO_RELEASES))

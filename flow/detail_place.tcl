@@ -138,11 +138,16 @@ report_power > $reports/power.rpt
 
 # IR DROP
 # At the slow corner's supply, fed at the grid's feed points, with the SRAMs
-# at their budgeted 3.5 and 2 mW and the logic at its estimated power.
+# at their budgeted power (3.5 and 2 mW at 1.066 GHz) and the logic at its
+# estimated power.
+set macro_power {fakeram_256x64 3.5 fakeram7_128x64 2.0}
+if {[info exists ::env(MACRO_POWER_MW)] && $::env(MACRO_POWER_MW) ne ""} {
+  set macro_power $::env(MACRO_POWER_MW)
+}
 foreach inst [$block getInsts] {
-  switch -- [[$inst getMaster] getName] {
-    fakeram_256x64 {set_pdnsim_inst_power -inst [$inst getName] -power 0.0035}
-    fakeram7_128x64 {set_pdnsim_inst_power -inst [$inst getName] -power 0.0020}
+  set master [[$inst getMaster] getName]
+  if {[dict exists $macro_power $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $macro_power $master] / 1000.0}]
   }
 }
 set supply 0.63

@@ -36,26 +36,35 @@ foreach entry $swap {
   }
 }
 
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-# The SRAM pins sit on the M4 tracks (48 nm pitch from the die's edge) only
-# when the north edge of the core is on that pitch too, which holds at every
-# eighth row: the south margin takes up the difference. East and west margins
-# stay narrow, so the clock muxes can sit within reach of their pins, and the
-# die is then 5:1 within 2%.
-set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
-set margin_top 1
-set margin_bottom [expr {1 + (8 - (1 + $rows) % 8) % 8}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_height / $aspect / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set margin_y [expr {$margin_bottom * $row_height}]
-set die_height [expr {($margin_bottom + $rows + $margin_top) * $row_height}]
-set margin_x [expr {min(2.7, 0.108 * round(($die_height / $aspect - $core_width) / 2 / 0.108))}]
-set die_width [expr {$core_width + 2 * $margin_x}]
+# A later grade keeps the frozen outline of the first: DIE_AREA and CORE_AREA
+# then give it, and the utilization below is only reported.
+if {[info exists ::env(CORE_AREA)] && $::env(CORE_AREA) ne ""} {
+  lassign $::env(DIE_AREA) die_x die_y die_width die_height
+  lassign $::env(CORE_AREA) margin_x margin_y core_east core_north
+  set core_width [expr {$core_east - $margin_x}]
+  set core_height [expr {$core_north - $margin_y}]
+} else {
+  set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+  set aspect $::env(CORE_ASPECT_RATIO)
+  set site_width 0.054
+  set row_height 0.270
+  set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+  # The SRAM pins sit on the M4 tracks (48 nm pitch from the die's edge) only
+  # when the north edge of the core is on that pitch too, which holds at every
+  # eighth row: the south margin takes up the difference. East and west margins
+  # stay narrow, so the clock muxes can sit within reach of their pins, and the
+  # die is then 5:1 within 2%.
+  set rows [expr {round(sqrt($core_area * $aspect) / $row_height)}]
+  set margin_top 1
+  set margin_bottom [expr {1 + (8 - (1 + $rows) % 8) % 8}]
+  set core_height [expr {$rows * $row_height}]
+  set sites [expr {round($core_height / $aspect / $site_width)}]
+  set core_width [expr {$sites * $site_width}]
+  set margin_y [expr {$margin_bottom * $row_height}]
+  set die_height [expr {($margin_bottom + $rows + $margin_top) * $row_height}]
+  set margin_x [expr {min(2.7, 0.108 * round(($die_height / $aspect - $core_width) / 2 / 0.108))}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
