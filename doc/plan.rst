@@ -970,6 +970,246 @@ Each counterexample is a case of a bench run.
      - ``latency``
      - each grant used once, UNEXPECTED not set
 
+Fast grade
+----------
+
+The fast grade is release 1.2's design, cycle for cycle, with the core clock at 1.2 GHz (0.833 ns)
+and laid out afresh in the frozen outline. Its RTL and bench are ``rtl/`` and ``tb/`` with release
+1.2's patches, and its constraints are release 1.2's with ``eco/fast_grade_constraints.patch``
+applied last. That patch adds ``core_period.sdc``, which every mode SDC and the flow SDC source
+first, and takes the core clock and every bound of one core period from it. The word clocks,
+uncertainties, port budgets, corners, layers, outline, drop limit and the bench's targets are the
+specification's, unchanged. Sign-off runs it as ``signoff/bergamot_sdhc_fast.toml`` on the locked
+``signoff/bergamot_sdhc_fast.limits.toml``, whose SRAM power is scaled to the faster clock, and
+with ``timing.max_delay_ns = 0.833``, so a bound left at 938 ps fails. The layout runs the stage
+scripts of release 1.0 in ``build/fast``, with ``DIE_AREA`` and ``CORE_AREA`` set to release
+1.0's outline (``make fast-gds``).
+
+Figures that follow the core period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - 1.066 GHz
+     - 1.2 GHz
+     - note
+   * - core period and every one-period bound: the crossings into synchronizers (6 in
+       ``crossings_link.sdc``), the mux legs and status (3 in ``crossings_mux.sdc``), the reset
+       pins (``resets.sdc`` and the flow SDC)
+     - 938 ps
+     - 833 ps
+     - sign-off's ``max_delay_ns`` holds the longest bound to 0.833 ns
+   * - reset pin through the port gate to an AXI output, pin to pin
+     - 488 ps
+     - 383 ps
+     - the bound less the 450 ps output budget. Release 1.2's layout takes 353 ps at SS
+       (``m_axi_bready``), so it keeps 30 ps at 0.833 ns. The configuration outputs have 458 ps
+   * - output and input budget left inside the block, AXI and configuration
+     - 458 and 533 ps
+     - 353 and 428 ps
+     - period less the port delay and the 30 ps uncertainty
+   * - rate switch window, 64 core clocks
+     - 60.03 ns
+     - 53.31 ns
+     - worst handshake 49.52 ns at 0.938 and 49.41 ns at 0.833, because its crossing bound is one
+       core period. It covers sources up to 21% and 8% slower than nominal. The leg terms of
+       release 1.2 hold the window open beyond the count in any case
+   * - shortest core reset (integration notes)
+     - 0.938 ns
+     - 0.833 ns
+     - one core clock period, so that both copies of the synchronizer see it
+   * - core reset in the middle of a rate switch
+     - 64 clocks, 60.0 ns
+     - 64 clocks, 53.3 ns
+     - the count is unchanged, since the link reset is released on link clocks
+   * - reset pins to the reset synchronizers' clears, minimum (the flow's stand-in for sign-off's
+       shift removal check)
+     - 90 ps
+     - 90 ps
+     - shift runs on ``scan_clk``, so it does not follow the core period
+   * - synchronizer resolution, core pairs, first to second stage at SS
+     - 544 ps least, 767 ps mean (R9)
+     - about 105 ps less
+     - measured on the fast layout by ``make sync-resolution``
+   * - SRAM power in the drop
+     - 3.5 and 2 mW
+     - 3.95 and 2.26 mW
+     - the locked limits scale it by 0.938/0.833
+
+The kit gives no metastability data for its flops (no time constant or window), so the MTBF is not
+computed. With time constant tau, the shorter resolution time and the faster sampling clock change
+it by the factor exp(-105 ps / tau) x 0.833 / 0.938. The link side of each crossing samples on the
+word clocks, whose periods do not change.
+
+Release 1.2 re-timed at 0.833 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's routed layout was timed by sign-off at 0.833 ns with the fast grade's constraints
+(``signoff run signoff/bergamot_sdhc_fast.toml --only slack,clocks -D layout=build/eco_1_2/pnr``,
+run G0). Setup fails in ``func_full`` and ``func_half`` at SS by 58 ps, with 283 of 23,963
+register endpoints and 8 of 385 output ports missing. Hold, ``scan_shift``, the word clocks and
+every crossing bound pass, since none of them follows the core period. The classes below come from
+``scripts/report_slack_classes.tcl`` on sign-off's SS extraction, one worst path per endpoint, in
+``func_full`` (``func_half`` gives the same core paths).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - class
+     - endpoints under 100 ps / failing
+     - worst (ps)
+     - worst path
+   * - configuration input
+     - 59 / 27
+     - -57.9
+     - ``cfg_req_valid`` to the register file's write data
+   * - AXI input
+     - 480 / 217
+     - -52.9
+     - ``m_axi_arready`` to the AXI master's request registers
+   * - AXI output
+     - 153 / 8
+     - -58.1
+     - the east reset pipeline's last stage through the port gate to ``m_axi_awvalid``
+   * - ADMA
+     - 276 / 37
+     - -41.6
+     - the 64-bit prefetch address increment
+   * - register file
+     - 44 / 2
+     - -49.5
+     - ``rate_is_full_q`` through the STATUS read multiplexer to ``cfg_rsp_data``
+   * - reset pin through the port gate
+     - 7 / 0
+     - +30.3
+     - ``core_rst_n`` to ``m_axi_bready``, pin to pin
+   * - AXI master, internal
+     - 6 / 0
+     - +4.7
+     - the write skid buffer's read pointer to ``m_axi_wdata``
+   * - link core
+     - 389 / 0
+     - +20.8
+     - the transfer phase to the block counter
+   * - buffer SRAM write, descriptor store, buffer logic
+     - 31 / 0
+     - +57.8
+     - the ADMA's direction flag to an SRAM's write data
+   * - configuration output, link domain
+     - 8 / 0
+     - +56.6
+     -
+   * - crossing bounds, clock gate enables, SRAM reads
+     - 0 / 0
+     - over +100
+     -
+
+Every failing class is a core path of release 1.2's netlist, which was synthesized for 0.938 ns.
+Three of them (configuration input, AXI input and output) run between an east pin and a register
+beside it, through the port budgets, so they have 353 or 428 ps inside the block where they had
+458 or 533.
+
+Netlist at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+Synthesis of release 1.2's RTL at 0.833 ns (``make fast-synth``, run G0) gives 40,948 cells
+against 41,996 at 0.938 ns, in 12,237.5 against 12,234.7 um2 with the macros. It meets the faster
+clock mainly by threshold: 3,445 more LVT cells and 4,513 fewer RVT, 20 more SLVT, and 40 um2 more
+logic against 40 um2 fewer inverters. The flops are the same. In the frozen outline the floorplan
+step counts the fast netlist at 53.23% starting utilization, against 53.22% for release 1.2's
+netlist in the same outline and 52.91% for release 1.0's at freeze. The 0.3 points from release 1.0
+are the two ECOs' logic, not the faster clock.
+
+Synthesis still reports the clock missed by 118 ps by its estimate of the layout, on the reset
+pipeline's last stage to ``m_axi_bready``. Its estimate counts a 157 ps tree from the pin, while
+the routed tree puts the east registers near the mean arrival from which the port budgets count,
+so this path is closer than the estimate says (release 1.2's layout times it at -58 ps).
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Release 1.2's layout at 0.833 ns, with the bench's workload at that period and the scaled SRAM
+power, reads 82.6 mW at SS (64.0 mW of it in the SRAMs, 1.6 mW of leakage) and a drop of 2.85% on
+VDD and 2.96% on VSS (sign-off's ``power`` and ``ir`` checks with the fast configuration on
+``build/eco_1_2/pnr``, run G0). At 1.066 GHz it read 73.6 mW and 2.54% and 2.63%. That leaves 0.04
+points, or 0.25 mV, which the first repair buffer or threshold swap would take. The worst points
+are the SRAM supply pins midway between two feed points of their rail, slot 1's bank 0 at x = 232
+um for VSS and slot 0's bank 1 at x = 185 um for VDD, so the current's run east and west from the
+feed points sets the drop.
+
+The grid is therefore changed for the fast grade before its first layout. M8 already takes its
+widest straps at their least spacing, and the feed points are the SoC's. We read the drop on
+release 1.2's layout and power with some straps widened in a copy of its database, in OpenROAD's
+grid analysis with the kit's sheet and via resistances and sign-off's feed points, which gives
+sign-off's 2.85% and 2.96% for the grid as it stands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change, per rail
+     - VDD
+     - VSS
+   * - none
+     - 2.85%
+     - 2.96%
+   * - M6 straps 0.8 um wide
+     - 2.71%
+     - 2.84%
+   * - M6 straps 1.088 um wide
+     - 2.58%
+     - 2.73%
+   * - M7 straps three times as many (1.632 um of M7 in each 5.4 um)
+     - 2.63%
+     - 2.72%
+   * - M7 straps three times as many and M6 straps 0.8 um wide
+     - 2.49%
+     - 2.60%
+   * - M8 straps twice as wide (not legal, for scale)
+     -
+     - 2.34%
+
+The fast grade takes the last legal row: M7 straps of 0.544 um every 1.8 um in place of every 5.4 um,
+and M6 straps of 0.8 um in place of 0.544 um. M7 carries few signals (10% of its tracks in release
+1.2) and the straps keep the width that the kit's deck already passes. M6 carries the east pins and
+half of its tracks are in use, so it gives up only 0.26 um in each 5.4 um. The M6 to M7 vias keep
+their 0.078 um cut pitch. Expected drop at release 1.2's power: 2.49% and 2.60%, 2.4 mV under the
+limit on VSS.
+
+The logic adds to that margin only slowly. An SLVT cell leaks about 78 nW at SS against 12 nW for
+LVT (NAND2x1), so 5,000 cells moved from LVT to SLVT, a tenth of the block, add about 0.3 mW, and
+larger cells perhaps twice that. With the drop at 0.23 mV per mW on VSS, we set the SLVT budget to
+1.5 mW of leakage over release 1.2's, which costs under 0.06 points. The share limit of 25% binds
+first.
+
+What closes each class
+~~~~~~~~~~~~~~~~~~~~~~
+
+In order of preference, each means is tried before the next, and each attempt is judged at
+placement and global route:
+
+- Synthesis at the new period. The netlist above replaces release 1.2's, so every class starts
+  from logic sized and mapped for 0.833 ns. This alone is expected to bring the ADMA, the register
+  file and the AXI master's internal paths to at least +10 ps.
+- Faster thresholds in repair. The flow's repair may use SLVT cells, within the 25% share. Release
+  1.2 uses 5.4%, and the leakage budget below allows far more than the paths need.
+- Sizing and placement of the east port logic. The configuration and AXI registers and the port
+  gate are drawn to the east pins by timing-driven placement. Expected at +5 to +20 ps for the
+  three port classes, the tightest of all.
+- Clock latency. The port registers must stay within 5% of the period (42 ps) of the mean clock
+  arrival, which sign-off's clock check holds, so useful skew can give the port classes at most a
+  few tens of picoseconds, and only where the register's other paths allow it.
+- A floorplan change, only if the east zone is too crowded for the port logic to sit at its pins.
+- An RTL change, last, and only inside the block: a register cannot be added on a port path,
+  because every port keeps its cycle behaviour.
+
+Each attempt also reads hold at FF, the core and word trees' insertion and skew, the SLVT share
+and the drop, not only the setup slack. The attempts, their reasons and their results are
+recorded in runs/ (G1 onwards).
+
 Targets
 -------
 

@@ -1,0 +1,79 @@
+Fast grade, runs G0 onwards
+===========================
+
+The fast grade is release 1.2's design with the core clock at 0.833 ns, laid out afresh in the
+frozen outline (doc/plan.rst, Fast grade). Each attempt's reason is written here before it runs.
+
+G0: release 1.2 at 0.833 ns
+---------------------------
+
+Commit 7e65f41 (constraints patch and configuration), on release 1.2's routed layout of run R13e
+(``build/eco_1_2/pnr``, equal to R13d's). Sign-off with the fast configuration:
+
+.. code-block:: text
+
+   signoff run signoff/bergamot_sdhc_fast.toml --only slack,clocks -D layout=build/eco_1_2/pnr
+   FAIL  slack        68 of 72 items passed, 451 s
+     fail output_setup/func_full/SS: -0.058101 ns (at least 0), rst_east_pipe[1]$_DFF_P_/QN to m_axi_awvalid; 8 of 385 endpoints miss, by 0.21 ns in all
+     fail setup/func_full/SS: -0.057878 ns (at least 0), cfg_req_valid to u_regs.wdata[5]$_DFFE_PP_/D; 283 of 23963 endpoints miss, by 5.538 ns in all
+   (func_half the same; clocks passed)
+
+   signoff run signoff/bergamot_sdhc_fast.toml --only power,ir -D layout=build/eco_1_2/pnr
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=82.632, leakage 1.57 mW, SRAMs 64.03 mW; drop 2.85% VDD, 2.96% VSS
+
+``scripts/report_slack_classes.tcl`` on sign-off's SS extraction, ``func_full``:
+
+.. code-block:: text
+
+   endpoints under 100 ps: 1453; failing 291, worst -58.1 ps, total -5748.5 ps
+   histogram of endpoint slack (ps, 20 ps bins):
+       -60 to   -40      36
+       -40 to   -20      81
+       -20 to     0     174
+         0 to    20     142
+        20 to    40     264
+        40 to    60     180
+        60 to    80     246
+        80 to   100     330
+   endpoints under 100 ps by class (count, failing, worst, worst path):
+     reset_port_gate         7      0     30.3 ps  core_rst_n -> m_axi_bready
+     config_input           59     27    -57.9 ps  cfg_req_valid -> u_regs.wdata[5]$_DFFE_PP_/D
+     config_output           3      0     74.5 ps  rst_east_pipe[0]$_DFF_P_/QN -> cfg_req_ready
+     axi_input             480    217    -52.9 ps  m_axi_arready -> u_axi.reserved[3]$_DFF_P_/D
+     axi_output            153      8    -58.1 ps  rst_east_pipe[1]$_DFF_P_/QN -> m_axi_awvalid
+     buffer_sram_write       9      0     57.8 ps  u_slot1.u_adma.write_to_card$_SDFFE_PP0P_/QN -> ..._u_macro/wd_in[40]
+     descriptor_store       11      0     60.6 ps  u_desc_buf.stage_rd_ptr[2]$_DFFE_PP_/QN -> u_desc_buf.sram_wdata[2]$_DFFE_PP_/D
+     buffer_logic           11      0     73.0 ps  u_slot0.u_adma.write_to_card$_SDFFE_PP0P_/QN -> u_slot0.u_buf.count[7]$_SDFFE_PP0P_/D
+     adma                  276     37    -41.6 ps  u_slot1.u_adma.pf_addr[0]$_DFFE_PP_/QN -> u_slot1.u_adma.pf_addr[40]$_DFFE_PP_/D
+     axi_master              6      0      4.7 ps  u_axi.skid_rd_ptr[2]$_DFFE_PP_/QN -> u_axi.m_axi_wdata[33]$_DFFE_PP_/D
+     register_file          44      2    -49.5 ps  u_regs.rate_is_full_q[1]$_DFF_P_/QN -> u_regs.cfg_rsp_data[1]$_DFFE_PP_/D
+     link_core             389      0     20.8 ps  u_slot0.u_link_core.phase[0]$_SDFFE_PP0P_/QN -> u_slot0.u_link_core.xfer_blocks[7]$_SDFFE_PP0P_/D
+     link_domain             5      0     56.6 ps  u_slot1.u_link_core.stage_valid[1]$_SDFF_PP0_/QN -> u_slot1.u_rx_fifo1.rd_empty$_SDFF_PP1_/D
+
+The script's own extraction (the views' SPEF of R13d) read -82.7 ps where sign-off read -58.1 ps,
+so every class figure here comes from sign-off's extraction. The first version of the script also
+read the port budgets against ideal clocks (-367.9 ps), because the constraints' helper places the
+budgets at the mean arrival only once the tree counts as built. Both were corrected before these
+figures.
+
+Synthesis at 0.833 ns (``make fast-synth``): 40,948 cells, 12,237.5 um2 with the macros, SLVT
+2.7%, its estimate of the layout missing the clock by 118 ps on ``rst_east_pipe[1]`` to
+``m_axi_bready``. The floorplan step in the frozen outline: 53.23% (release 1.2's netlist in the
+same outline: 53.22%). The fast bench (``make fast-bench``) passes all twelve runs at 0.833 ns:
+``slot_mbps`` 312.01, ``grant_latency_clocks`` 6.
+
+The drop leaves 0.25 mV, so the grid is changed before the first layout: M7 straps every 1.8 um
+and M6 straps 0.8 um wide, read at 2.49% and 2.60% on a scratch copy of release 1.2's database
+with its G0 power (doc/plan.rst, Power and drop). That reading is an estimate in OpenROAD's grid
+analysis, not sign-off's.
+
+G1: synthesis at the period, release 1.0's flow, the denser grid
+----------------------------------------------------------------
+
+Reason, written before the run: every failing class of G0 is a core path of a netlist built for
+0.938 ns, and the worst misses 58 ps. The netlist synthesized at 0.833 ns uses 3,445 more LVT
+cells where release 1.2's used RVT, and the flow's repair may use SLVT. We expect the ADMA,
+register file and AXI master paths to close and the three port classes to end within a few tens of
+picoseconds of zero, and hold, insertion and skew to stay as in release 1.2 (+8.7 ps hold at FF,
+322 ps insertion at SS). Judged at placement and global route.
