@@ -37,6 +37,9 @@ export DIE_AREA ?=
 export CORE_AREA ?=
 # SRAM power for the drop estimate, as "MACRO MW ..."; empty takes 1.066 GHz's.
 export MACRO_POWER_MW ?=
+# M6 strap width and M7 strap pitch in um; empty keeps 0.544 and 5.4.
+export PDN_M6_WIDTH ?=
+export PDN_M7_PITCH ?=
 
 PNR_DIR := $(BUILD)/pnr
 STAMPS := $(PNR_DIR)/stamps
@@ -60,7 +63,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)$(if $(CORE_AREA), $(DIE_AREA) $(CORE_AREA))$(if $(MACRO_POWER_MW), $(MACRO_POWER_MW))
+SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)$(if $(CORE_AREA), $(DIE_AREA) $(CORE_AREA))$(if $(MACRO_POWER_MW), $(MACRO_POWER_MW))$(if $(PDN_M6_WIDTH)$(PDN_M7_PITCH), $(PDN_M6_WIDTH) $(PDN_M7_PITCH))
 stamp = $(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
 
 COMMON_TCL := flow/load.tcl
@@ -554,11 +557,13 @@ FAST_CONFIG := signoff/bergamot_sdhc_fast.toml
 FAST_DESIGN := eco/design_fast.json
 FAST_DIE_AREA := 0 0 357.75 71.55
 FAST_CORE_AREA := 2.7 0.81 355.05 71.28
-# The SRAM power of the grade's limits, for the flow's drop estimate.
+# The SRAM power of the grade's limits, for the flow's drop estimate, and the
+# denser M6 and M7 straps that keep the drop under 3% with it.
 FAST_MACRO_POWER_MW := fakeram_256x64 3.95 fakeram7_128x64 2.26
+FAST_PDN := PDN_M6_WIDTH=0.8 PDN_M7_PITCH=1.8
 FAST_VARS := BUILD=$(FAST_DIR) SYNTH_SRC=$(FAST_DIR)/src FLOW_SDC=$(FAST_DIR)/src/constraints/flow.sdc \
   DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)" MACRO_POWER_MW="$(FAST_MACRO_POWER_MW)" \
-  SIGNOFF_CONFIG=$(FAST_CONFIG) ECO_VIEWS=0
+  $(FAST_PDN) SIGNOFF_CONFIG=$(FAST_CONFIG) ECO_VIEWS=0
 FAST_MAKE = $(MAKE) --no-print-directory $(FAST_VARS)
 
 $(eval $(call patched_source,$(FAST_DIR),$(FAST_PATCHES)))
