@@ -140,7 +140,7 @@ SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT := $(BUILD)/signoff
 
-ci: ci-function eco-bench ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
+ci: ci-function eco-bench fast-bench ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
   check-mux-isolation check-shares check-feed-points ci-cases
 
 # Every check that the project writes is run on its bad case.
@@ -420,14 +420,23 @@ define run_checks
 endef
 
 .PHONY: signoff signoff-run signoff-checks check-floorplan-final
+# The fast grade's layout shares nothing with the releases' and is built
+# beside them. The sign-off runs then follow one at a time.
 signoff:
-	@$(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views; status=$$?; \
+	@mkdir -p $(FAST_DIR); \
+	  { $(MAKE) -k --no-print-directory fast-gds fast-views > $(FAST_DIR)/build.log 2>&1; \
+	    echo $$? > $(FAST_DIR)/build.status; } & \
+	  $(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views; status=$$?; \
+	  wait; cat $(FAST_DIR)/build.log; test "$$(cat $(FAST_DIR)/build.status)" = 0 || status=1; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory signoff-checks || status=1; \
 	  for release in $(ECO_RELEASES); do \
 	    $(MAKE) --no-print-directory eco-signoff-run-$$release || status=1; \
 	    $(MAKE) --no-print-directory eco-signoff-checks-$$release || status=1; \
-	  done; exit $$status
+	  done; \
+	  $(MAKE) --no-print-directory fast-signoff-run || status=1; \
+	  $(MAKE) --no-print-directory fast-signoff-checks || status=1; \
+	  exit $$status
 
 # Nothing stands open, so every sign-off runs with the release bars.
 SIGNOFF_FLAGS ?= --release
