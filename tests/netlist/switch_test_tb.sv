@@ -76,11 +76,12 @@ module switch_test_tb;
   // SETTINGS
   localparam real FULL_PERIOD = 6.41;
   localparam real HALF_PERIOD = 2 * FULL_PERIOD;
-  localparam real CORE_PERIOD = 0.938;
   localparam int  ARRIVALS = 8;                 // planned select arrivals per direction
   localparam int  BINS = 4;                     // arrival bins per leg cycle
   localparam int  SWITCHES = 2 + 2 * ARRIVALS;  // per slot, two calibration switches first
+  localparam int  SWITCH_WINDOW = 64;           // core clocks of refusal after a RATE_FULL change
 
+  real    core_period = 0.938;                  // ns, the grade's core clock period
   real    min_pulse = 3.2;
   integer phase_step = 0;
   integer phase_steps = 8;
@@ -98,16 +99,24 @@ module switch_test_tb;
   string  switch_label [2] = '{"", ""};
 
   initial begin
+    void'($value$plusargs("core_period_ns=%f", core_period));
     void'($value$plusargs("min_pulse=%f", min_pulse));
     void'($value$plusargs("phase_step=%d", phase_step));
     void'($value$plusargs("phase_steps=%d", phase_steps));
     void'($value$plusargs("arrival_points=%d", arrival_points));
+    if (!(core_period > 0.0)) begin
+      $display("FAIL switch_test: a core clock period of %g ns cannot be run", core_period);
+      $display("SWITCH TEST FAIL (1 errors)");
+      $finish;
+    end
     if (phase_steps < 1 || phase_step < 0 || phase_step >= phase_steps || arrival_points < 1) begin
       $display("FAIL switch_test: phase step %0d of %0d with %0d arrival points cannot be run", phase_step,
                phase_steps, arrival_points);
       $display("SWITCH TEST FAIL (1 errors)");
       $finish;
     end
+    $display("core clock period %g ns, so the %0d-clock refusal window is %0.3f ns", core_period, SWITCH_WINDOW,
+             SWITCH_WINDOW * core_period);
     phase = phase_step * FULL_PERIOD / phase_steps;
     if ($value$plusargs("select=%s", select_mode)) begin
       use_register = select_mode != "force";
@@ -130,9 +139,10 @@ module switch_test_tb;
   // let go it falls on its own schedule again, so no phase is cut short.
   bit half_held [2] = '{0, 0};
 
+  // The core clock starts 0.2 ns in, after the settings have read its period.
   initial begin
     #0.2;
-    forever #(CORE_PERIOD / 2) core_clk = !core_clk;
+    forever #(core_period / 2) core_clk = !core_clk;
   end
 
   initial begin
@@ -447,15 +457,15 @@ module switch_test_tb;
   // Without a planned arrival the target stays at -1.
   task automatic wait_launch(int slot, bit full, int arrival, output real target, output real launch);
     target = -1.0;
-    launch = $realtime + 2 * CORE_PERIOD;
+    launch = $realtime + 2 * core_period;
     if (arrival >= 0) begin
       target = planned_time(slot, arrival, launch + latency[slot][full]);
       launch = target - latency[slot][full];
     end
     if (use_register) begin
       @(posedge core_clk);
-      while ($realtime + CORE_PERIOD < launch) @(posedge core_clk);
-      launch = $realtime + CORE_PERIOD / 2;
+      while ($realtime + core_period < launch) @(posedge core_clk);
+      launch = $realtime + core_period / 2;
     end else begin
       if (launch > $realtime) #(launch - $realtime);
       launch = $realtime;
@@ -889,7 +899,7 @@ module switch_test_tb;
         written = $realtime;
       end
       if (kind == WINDOW) begin
-        #(delay_cycles * CORE_PERIOD);
+        #(delay_cycles * core_period);
         set_rate(slot, !full);
       end
       if (kind == RULE) begin
@@ -901,7 +911,7 @@ module switch_test_tb;
         ready = status_seen + RULE_GAP - register_latency[slot];
         if (use_register) begin
           @(posedge core_clk);
-          while ($realtime + CORE_PERIOD / 2 < ready) @(posedge core_clk);
+          while ($realtime + core_period / 2 < ready) @(posedge core_clk);
         end else if (ready > $realtime) begin
           #(ready - $realtime);
         end
@@ -920,10 +930,10 @@ module switch_test_tb;
     // The two writes move the register output in opposite directions, so
     // its rise and fall delays differ by a few ps. Only a write held back by
     // the port, a whole core period or more, is an error.
-    if (kind == WINDOW && (delay - delay_cycles * CORE_PERIOD > CORE_PERIOD / 2 ||
-                           delay_cycles * CORE_PERIOD - delay > CORE_PERIOD / 2)) begin
+    if (kind == WINDOW && (delay - delay_cycles * core_period > core_period / 2 ||
+                           delay_cycles * core_period - delay > core_period / 2)) begin
       report_error($sformatf("slot %0d second write came %0.3f ns after the first, not %0.3f ns", slot, delay,
-                             delay_cycles * CORE_PERIOD));
+                             delay_cycles * core_period));
     end
     if (kind == RULE && margin < RULE_GAP) begin
       report_error($sformatf("slot %0d second write came %0.3f ns after RATE_IS_FULL followed", slot, margin));
@@ -931,7 +941,7 @@ module switch_test_tb;
     if (arrival < 0) begin
       latency[slot][full] = select_time[slot] - launch;
       register_latency[slot] = (kind == CLEAN ? select_last[slot] : select_before[slot]) - launch;
-      write_cycles[slot] = use_register ? $rtoi((written - start) / CORE_PERIOD + 0.5) : 1;
+      write_cycles[slot] = use_register ? $rtoi((written - start) / core_period + 0.5) : 1;
     end
 
     // Done when the final leg alone is on, both synchronizer stages agree with
@@ -1009,10 +1019,10 @@ module switch_test_tb;
     reverse_slot(slot, 0, -1, CLEAN, 0);
     reverse_slot(slot, 1, -1, CLEAN, 0);
     delay_first[slot] = write_cycles[slot];
-    delay_last[slot] = $rtoi($ceil(window_span / CORE_PERIOD - 1.0e-6));
+    delay_last[slot] = $rtoi($ceil(window_span / core_period - 1.0e-6));
     reversals_planned[slot] = 2 * window_landings * (delay_last[slot] - delay_first[slot] + 1) + 2 * ARRIVALS;
     $display("slot %0d: delays of %0d to %0d core periods (%0.3f to %0.3f ns), %0.3f ns from a write to the register",
-             slot, delay_first[slot], delay_last[slot], delay_first[slot] * CORE_PERIOD, delay_last[slot] * CORE_PERIOD,
+             slot, delay_first[slot], delay_last[slot], delay_first[slot] * core_period, delay_last[slot] * core_period,
              register_latency[slot]);
 
     for (int full = 0; full < 2; full++) begin
@@ -1027,7 +1037,7 @@ module switch_test_tb;
   endtask
 
   task automatic run_probe();
-    if (window_landings < 1 || window_span < CORE_PERIOD || window_span > (MAX_DELAYS - 1) * CORE_PERIOD) begin
+    if (window_landings < 1 || window_span < core_period || window_span > (MAX_DELAYS - 1) * core_period) begin
       report_error($sformatf("%0d landings over %g ns cannot be probed", window_landings, window_span));
       finish_probe();
       return;
@@ -1052,7 +1062,7 @@ module switch_test_tb;
 
     for (int k = 0; k < MAX_DELAYS; k++) begin
       if (delay_shortest[0][k] < 1.0e8 || delay_shortest[1][k] < 1.0e8) begin
-        $display("WINDOW DELAY %0.3f ns: shortest %s full to half and back, %s half to full and back", k * CORE_PERIOD,
+        $display("WINDOW DELAY %0.3f ns: shortest %s full to half and back, %s half to full and back", k * core_period,
                  pulse_text(delay_shortest[0][k]), pulse_text(delay_shortest[1][k]));
       end
     end
@@ -1104,7 +1114,6 @@ module switch_test_tb;
   // RATE_FULL back a whole number of core periods after it, from the first
   // period the port allows to a few periods past the refusal window. Every
   // pulse at the mux outputs counts, and so does every answer to a reversal.
-  localparam int  SWITCH_WINDOW = 64;           // core clocks of refusal after a RATE_FULL change
   localparam real TRIAL_LIMIT = 1000.0;
 
   integer sweep_last = SWITCH_WINDOW + 4;       // last offset in core periods
@@ -1212,7 +1221,7 @@ module switch_test_tb;
                              status_name(status)));
     end
     if (calibrate) begin
-      write_cycles[slot] = $rtoi(($realtime - start) / CORE_PERIOD + 0.5);
+      write_cycles[slot] = $rtoi(($realtime - start) / core_period + 0.5);
       read_status(slot, value);
       if (value[6] !== 1'b0 && value[6] !== 1'b1) begin
         report_error($sformatf("slot %0d STATUS reads %h", slot, value));
@@ -1276,13 +1285,13 @@ module switch_test_tb;
     fork
       write_rate(slot, !from_full, first_status, first_taken);
       begin
-        #(offset * CORE_PERIOD);
+        #(offset * core_period);
         write_rate(slot, from_full, second_status, second_taken);
       end
     join
 
     apart = second_taken - first_taken;
-    if (apart < (offset - 0.5) * CORE_PERIOD || apart > (offset + 0.5) * CORE_PERIOD) begin
+    if (apart < (offset - 0.5) * core_period || apart > (offset + 0.5) * core_period) begin
       report_error($sformatf("%s: the reversal reached the port %0.3f ns after the first write", label, apart));
     end
     if (first_status !== 2'b00) begin
@@ -1509,7 +1518,7 @@ module switch_test_tb;
     end
 
     // STATUS and the change back, past the window
-    ready = changed + (SWITCH_WINDOW + WINDOW_MARGIN) * CORE_PERIOD;
+    ready = changed + (SWITCH_WINDOW + WINDOW_MARGIN) * core_period;
     if (ready > $realtime) #(ready - $realtime);
     read_status(slot, status);
     switching = status[6];
@@ -1631,9 +1640,9 @@ module switch_test_tb;
   initial begin
     logic [31:0] id;
 
-    // Hold the resets for 100 core clocks (94 ns). The mux leg flops have no reset and settle
-    // within two cycles of each word clock (39 ns) once the select is defined. A link reset
-    // released while the mux output is still X clocks X into the link and on into the slot.
+    // Hold the resets for 100 core clocks (94 ns at 0.938 ns). The mux leg flops have no reset
+    // and settle within two cycles of each word clock (39 ns) once the select is defined. A link
+    // reset released while the mux output is still X clocks X into the link and on into the slot.
     repeat (100) @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1;
