@@ -18,6 +18,45 @@ SWITCH_CORNERS ?= SS TT FF
 SWITCH_SEED ?= 1
 SWITCH_TIMEOUT ?= 300
 
+# CORE CLOCK
+# SWITCH_DESIGN is the design description of the layout under test. The bench
+# runs the core clock at the period of its core_clk entry, and the reports
+# turn core periods into ns with the same period. A missing file or entry
+# stops make: the period is taken from nowhere else.
+SWITCH_DESIGN ?= design.json
+ifeq ($(origin SWITCH_CORE_PERIOD),command line)
+$(error SWITCH_CORE_PERIOD is read from the core_clk entry of SWITCH_DESIGN; give SWITCH_DESIGN instead)
+endif
+
+define switch_period_script
+import json, sys
+name = sys.argv[1]
+try:
+    clocks = json.load(open(name))["clocks"]
+    periods = [clock.get("period_ns") for clock in clocks if clock.get("port") == "core_clk"]
+except Exception as error:
+    sys.exit(f"{name}: no list of clocks to read ({error})")
+if len(periods) != 1 or type(periods[0]) not in (int, float) or not periods[0] > 0:
+    sys.exit(f"{name}: {len(periods)} core_clk entries with period_ns {periods}, not one positive period")
+print(periods[0])
+endef
+
+# $(1) design description. Gives its core period or stops make.
+switch_read_period = $(or $(strip \
+  $(if $(filter 1,$(words $(1))),,$(error SWITCH_DESIGN is "$(1)", not one file)) \
+  $(if $(wildcard $(1)),,$(error SWITCH_DESIGN $(1) does not exist)) \
+  $(shell python3 -c '$(switch_period_script)' $(1))),$(error SWITCH_DESIGN $(1) gives no core_clk period))
+
+# Read once, when first used, and at once when a run is asked for, so that a
+# missing period stops make before the SDFs are written.
+SWITCH_CORE_PERIOD = $(eval SWITCH_CORE_PERIOD := $(call switch_read_period,$(SWITCH_DESIGN)))$(SWITCH_CORE_PERIOD)
+ifneq ($(filter-out switch-sdf,$(filter switch-%,$(MAKECMDGOALS))),)
+SWITCH_CORE_PERIOD := $(SWITCH_CORE_PERIOD)
+endif
+switch_period_banner = echo "core period $(SWITCH_CORE_PERIOD) ns from the core_clk entry of $(SWITCH_DESIGN), so the \
+  $(SWITCH_SWEEP_WINDOW)-clock refusal window is \
+  $$(awk 'BEGIN { printf "%.3f", $(SWITCH_SWEEP_WINDOW) * $(SWITCH_CORE_PERIOD) }') ns"
+
 # DELAY SELECTION
 # Each corner's SDF holds min and max delays. The slow and typical corners run
 # with the max delays and the fast corner with the min ones, so the runs reach
@@ -36,8 +75,8 @@ switch_mtm = $$(case $(1) in $(foreach corner,$(SWITCH_CORNERS),($(corner)) echo
 switch_mtm_text = $$(echo "$(foreach corner,$(SWITCH_CORNERS),$(corner) $(SWITCH_MTM_$(corner)),)" | sed 's/,$$//') delays
 
 # The placed design has no clock trees. Its core clock net is driven by one
-# NAND2 and cannot run at 0.938 ns, so there the select is forced at the rate
-# register instead of written through the configuration port.
+# NAND2 and cannot run at the core period, so there the select is forced at
+# the rate register instead of written through the configuration port.
 SWITCH_SELECT ?= $(if $(filter %/6_detail_place.def,$(SWITCH_DEF)),force,register)
 
 SWITCH_BENCH := tests/netlist/switch_test_tb.sv
@@ -98,7 +137,8 @@ SWITCH_STEP_LIST := $(shell seq 0 $$(($(SWITCH_STEPS) - 1)))
 switch_sim = timeout $(SWITCH_TIMEOUT) $(POPPY) sim -f $(1) --top switch_test_tb --seed $(SWITCH_SEED) \
   --threads $(SWITCH_THREADS) --build-threads $(SWITCH_THREADS) --timescale-override 1ns/1fs \
   -initreg random:$(SWITCH_SEED) +no_notifier -sdf $(5):switch_test_tb.dut=$(2) +select=$(SWITCH_SELECT) \
-  +phase_step=$(3) +phase_steps=$(SWITCH_STEPS) +min_pulse=$(SWITCH_MIN_PULSE) $(4)
+  +phase_step=$(3) +phase_steps=$(SWITCH_STEPS) +min_pulse=$(SWITCH_MIN_PULSE) \
+  +core_period_ns=$(SWITCH_CORE_PERIOD) $(4)
 
 # $(1) log, $(2) delay selection asked for. Sets sdf_line, and sdf_ok to 1
 # when every cell and IOPATH of the SDF was applied without a parse error and
@@ -112,6 +152,24 @@ sdf_ok=1; \
 if [ -z "$$cells" ] || [ -z "$$paths" ] || [ "$${cells% *}" != "$${cells#* }" ] || \
    [ "$${paths% *}" != "$${paths#* }" ] || ! echo "$$sdf_line" | grep -q 'parse errors 0' || \
    [ "$$sdf_mtm" != "$(2)" ]; then sdf_ok=0; fi
+endef
+
+# $(1) log. Sets period_seen to the core period that the bench reported, and
+# period_ok to 1 when it is the one asked for.
+define switch_period_applied
+period_seen=$$(sed -nE 's/^core clock period ([^ ]+) ns.*/\1/p' $(1) 2>/dev/null | head -n 1); \
+period_ok=$$(awk -v seen="$$period_seen" -v asked=$(SWITCH_CORE_PERIOD) \
+  'BEGIN { print (seen != "" && seen - asked < 1e-6 && asked - seen < 1e-6) ? 1 : 0 }')
+endef
+
+# $(1) line prefix, $(2) corner, $(3) logs of its phase steps. Prints the core
+# period that the bench reported for the corner, and fails unless every log
+# reports the one asked for.
+define switch_periods
+	{ seen=0; \
+	  for log in $(3); do $(call switch_period_applied,$$log); seen=$$((seen + period_ok)); done; \
+	  echo "$(1) $(2) core period $(SWITCH_CORE_PERIOD) ns, as the bench reported in $$seen of $(words $(3)) runs"; \
+	  test "$$seen" -eq $(words $(3)); }
 endef
 
 # $(1) line prefix, $(2) corner, $(3) logs of its phase steps. Prints the
@@ -139,6 +197,9 @@ define switch_run
 	$(call switch_sdf_applied,$(3)/switch.log,$(6)); \
 	if [ $$sdf_ok -ne 1 ]; then status=1; \
 	  echo "  the SDF did not reach every cell with $(6) delays: $${sdf_line:-no annotation report}"; fi; \
+	$(call switch_period_applied,$(3)/switch.log); \
+	if [ $$period_ok -ne 1 ]; then status=1; \
+	  echo "  the bench ran at a core period of $${period_seen:-no reported} ns, not $(SWITCH_CORE_PERIOD) ns"; fi; \
 	pulses=$$(grep -cE '^SHORTEST mux [0-9]+\.[0-9]+ (high|low) u_slot[01]\.' $(3)/switch.log); \
 	landings=$$(grep -cE '^COVERAGE slot [01] (full|half)-to-(full|half) full( [0-9]+){4} half( [0-9]+){4} miss [0-9.]+$$' \
 	  $(3)/switch.log); \
@@ -170,6 +231,7 @@ define switch_summary
 	  awk -v steps=$(SWITCH_STEPS) 'NR == 1 { best = $$3 } $$3 == best { same++ } \
 	    END { if (NR) printf "  %d of %d phase steps reach the shortest pulse\n", same, steps }'; \
 	$(call switch_delays,SWEEP,$(1),$(2)) || ok=0; \
+	$(call switch_periods,SWEEP,$(1),$(2)) || ok=0; \
 	for slot in 0 1; do \
 	  cat $(2) 2>/dev/null | grep -E "^SHORTEST link [0-9.]+ (high|low) u_slot$$slot\." | sort -g -k3,3 | head -n 1 | \
 	    awk -v corner=$(1) -v kind="link shortest" "$$switch_sweep_line"; \
@@ -216,6 +278,7 @@ $(SWITCH_RUNS): switch-run-%:
 	@$(call switch_run,$(call switch_netlist,$(switch_corner)),$(SWITCH_DIR)/$(switch_corner)/$(DESIGN).sdf,$(SWITCH_DIR)/$(switch_corner)/phase$(switch_step),$(switch_step),,$(call switch_mtm,$(switch_corner)))
 
 switch-test: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_period_banner)
 	@echo "select by $(SWITCH_SELECT), $(switch_mtm_text), seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory -k -j $(SWITCH_JOBS) -Otarget $(SWITCH_RUNS); \
@@ -255,6 +318,7 @@ $(SWITCH_CASE_RUNS): switch-case-run-%:
 
 switch-test-cases: $(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf $(SWITCH_BENCH) $(SWITCH_CELLS) $(SWITCH_CASE) \
   $(SWITCH_PLAN_CASE)
+	@$(switch_period_banner)
 	@mkdir -p $(SWITCH_CASE_DIR)
 	@sed -f $(SWITCH_CASE) $(SWITCH_CASE_NETLIST) > $(SWITCH_CASE_DIR)/netlist.v
 	@if cmp -s $(SWITCH_CASE_NETLIST) $(SWITCH_CASE_DIR)/netlist.v; then \
@@ -263,7 +327,10 @@ switch-test-cases: $(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf $(SWITCH_BE
 	status=$$?; \
 	$(call switch_summary,$(SWITCH_CASE_CORNER),$(call switch_logs,$(SWITCH_CASE_DIR))) > $(SWITCH_CASE_DIR)/sweep.txt; \
 	cat $(SWITCH_CASE_DIR)/sweep.txt; \
-	if [ $$status -eq 0 ]; then \
+	if ! grep -qE '^SWEEP $(SWITCH_CASE_CORNER) core period [0-9.]+ ns, as the bench reported in $(SWITCH_STEPS) of $(SWITCH_STEPS) runs$$' \
+	    $(SWITCH_CASE_DIR)/sweep.txt; then \
+	  echo "the tied leg's runs did not all run at a core period of $(SWITCH_CORE_PERIOD) ns"; exit 1; \
+	elif [ $$status -eq 0 ]; then \
 	  echo "the tied leg was not refused"; exit 1; \
 	elif cat $(call switch_logs,$(SWITCH_CASE_DIR)) 2>/dev/null | grep -qE \
 	    '^FAIL switch_test: u_slot0\.u_clk_mux\.u_nand_out/Y low pulse of [0-9.]+ ns is under $(SWITCH_MIN_PULSE) ns' && \
@@ -275,6 +342,9 @@ switch-test-cases: $(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf $(SWITCH_BE
 	  exit 1; fi
 	@if ( $(call switch_run,$(SWITCH_CASE_NETLIST),$(SWITCH_DIR)/$(SWITCH_CASE_CORNER)/$(DESIGN).sdf,$(SWITCH_PLAN_DIR),0,-f $(SWITCH_PLAN_CASE),$(call switch_mtm,$(SWITCH_CASE_CORNER))) ); then \
 	  echo "the arrivals at one point were not refused"; exit 1; \
+	elif ! { $(call switch_period_applied,$(SWITCH_PLAN_DIR)/switch.log); [ $$period_ok -eq 1 ]; }; then \
+	  echo "the arrivals at one point ran at a core period of $${period_seen:-no reported} ns, not $(SWITCH_CORE_PERIOD) ns"; \
+	  exit 1; \
 	elif grep -qE '^FAIL switch_test: slot [01] (full to half|half to full): no select landed ' $(SWITCH_PLAN_DIR)/switch.log && \
 	    [ "$$(grep -cE '^slot [01]: [0-9]+ switches, longest' $(SWITCH_PLAN_DIR)/switch.log)" -eq 2 ]; then \
 	  echo "arrivals at one point refused for empty bins as expected"; \
@@ -310,6 +380,9 @@ define switch_probe_step
 	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
 	  $(call switch_sdf_applied,$$log,$(call switch_mtm,$(1))); \
 	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell with $(call switch_mtm,$(1)) delays"; fi; \
+	  $(call switch_period_applied,$$log); \
+	  if [ -z "$$problem" ] && [ $$period_ok -ne 1 ]; then \
+	    problem="the bench ran at a core period of $${period_seen:-no reported} ns, not $(SWITCH_CORE_PERIOD) ns"; fi; \
 	  touch $$log; \
 	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v problem="$$problem" -v seconds="$$seconds" ' \
 	    /^phase step / { phase = $$9 } \
@@ -349,6 +422,7 @@ endef
 
 switch-reversal-probe: $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_DIR)/$(corner)/$(DESIGN).sdf) $(SWITCH_BENCH) \
   $(SWITCH_CELLS)
+	@$(switch_period_banner)
 	@echo "reversal probe at $(SWITCH_PROBE_CORNERS), select by $(SWITCH_SELECT), $(switch_mtm_text), seed $(SWITCH_SEED), $(SWITCH_STEPS) phase steps, $(SWITCH_JOBS) runs at a time"
 	@start=$$(date +%s); \
 	for corner in $(SWITCH_PROBE_CORNERS); do \
@@ -365,6 +439,7 @@ switch-reversal-probe: $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_DIR)/$(
 	  done; \
 	  $(call switch_probe_summary,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(SWITCH_PROBE_DIR)/$$corner/phase$(step)/probe.log)) || status=1; \
 	  $(call switch_delays,REVERSAL,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(SWITCH_PROBE_DIR)/$$corner/phase$(step)/probe.log)) || status=1; \
+	  $(call switch_periods,REVERSAL,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(SWITCH_PROBE_DIR)/$$corner/phase$(step)/probe.log)) || status=1; \
 	done > $(SWITCH_PROBE_DIR)/probe.txt; \
 	cat $(SWITCH_PROBE_DIR)/probe.txt; \
 	echo "reversal probe of $(words $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_STEP_LIST))) runs took $$(($$(date +%s) - start)) s"; \
@@ -381,7 +456,6 @@ switch-reversal-probe: $(foreach corner,$(SWITCH_PROBE_CORNERS),$(SWITCH_DIR)/$(
 # RATE_SWITCHING and must answer every reversal OKAY.
 SWITCH_SWEEP_LAST ?= 68
 SWITCH_SWEEP_WINDOW := 64
-SWITCH_CORE_PERIOD := 0.938
 SWITCH_SWEEP_DIR = $(SWITCH_DIR)/reversal_sweep
 SWITCH_SWEEP_CASE_DIR = $(SWITCH_DIR)/cases/reversal_unrefused
 
@@ -413,6 +487,9 @@ define switch_sweep_step
 	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
 	  $(call switch_sdf_applied,$$log,$(call switch_mtm,$(1))); \
 	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell with $(call switch_mtm,$(1)) delays"; fi; \
+	  $(call switch_period_applied,$$log); \
+	  if [ -z "$$problem" ] && [ $$period_ok -ne 1 ]; then \
+	    problem="the bench ran at a core period of $${period_seen:-no reported} ns, not $(SWITCH_CORE_PERIOD) ns"; fi; \
 	  touch $$log; \
 	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v window=$(SWITCH_SWEEP_WINDOW) \
 	      -v problem="$$problem" -v seconds="$$seconds" '$(switch_trial_awk) \
@@ -513,6 +590,7 @@ define switch_sweep
 	  done; \
 	  $(call switch_sweep_summary,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/sweep.log),$$(cat $(1)/$$corner/seconds)) || status=2; \
 	  $(call switch_delays,SWEEP,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/sweep.log)) || status=2; \
+	  $(call switch_periods,SWEEP,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/sweep.log)) || status=2; \
 	done > $(1)/sweep.txt; \
 	cat $(1)/sweep.txt
 endef
@@ -521,6 +599,7 @@ switch_sweep_banner = echo "reversal sweep at $(SWITCH_CORNERS), offsets up to $
 
 .PHONY: switch-reversal-sweep switch-reversal-sweep-cases
 switch-reversal-sweep: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_period_banner)
 	@$(switch_sweep_banner)
 	@start=$$(date +%s); \
 	$(call switch_sweep,$(SWITCH_SWEEP_DIR)); \
@@ -532,6 +611,7 @@ switch-reversal-sweep: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
 # Release 1.0 accepts every reversal, so the same sweep on its netlist must
 # fail with short pulses at every corner and for no other reason.
 switch-reversal-sweep-cases: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_period_banner)
 	@$(switch_sweep_banner)
 	@start=$$(date +%s); \
 	$(call switch_sweep,$(SWITCH_SWEEP_CASE_DIR)); \
@@ -598,6 +678,9 @@ define switch_stop_step
 	  elif [ "$$code" != 0 ]; then problem="exit $$code"; fi; \
 	  $(call switch_sdf_applied,$$log,$(call switch_mtm,$(1))); \
 	  if [ -z "$$problem" ] && [ $$sdf_ok -ne 1 ]; then problem="the SDF did not reach every cell with $(call switch_mtm,$(1)) delays"; fi; \
+	  $(call switch_period_applied,$$log); \
+	  if [ -z "$$problem" ] && [ $$period_ok -ne 1 ]; then \
+	    problem="the bench ran at a core period of $${period_seen:-no reported} ns, not $(SWITCH_CORE_PERIOD) ns"; fi; \
 	  touch $$log; \
 	  awk -v corner=$(1) -v step=$(3) -v bar=$(SWITCH_MIN_PULSE) -v problem="$$problem" -v seconds="$$seconds" \
 	      '$(switch_stop_awk) \
@@ -685,6 +768,7 @@ define switch_stop
 	  done; \
 	  $(call switch_stop_summary,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/stop.log)) || status=2; \
 	  $(call switch_delays,STOP,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/stop.log)) || status=2; \
+	  $(call switch_periods,STOP,$$corner,$(foreach step,$(SWITCH_STEP_LIST),$(1)/$$corner/phase$(step)/stop.log)) || status=2; \
 	done > $(1)/stop.txt; \
 	cat $(1)/stop.txt
 endef
@@ -693,6 +777,7 @@ switch_stop_banner = echo "stopped half-rate source at $(SWITCH_CORNERS), select
 
 .PHONY: switch-stopped-source switch-stopped-source-cases
 switch-stopped-source: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_period_banner)
 	@$(switch_stop_banner)
 	@start=$$(date +%s); \
 	$(call switch_stop,$(SWITCH_STOP_DIR)); \
@@ -707,6 +792,7 @@ switch-stopped-source: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
 # some phase steps. The target passes only when every corner fails that way
 # in both slots and for no other reason.
 switch-stopped-source-cases: $(SWITCH_SDFS) $(SWITCH_BENCH) $(SWITCH_CELLS)
+	@$(switch_period_banner)
 	@$(switch_stop_banner)
 	@start=$$(date +%s); \
 	$(call switch_stop,$(SWITCH_STOP_CASE_DIR)); \
