@@ -20,7 +20,9 @@ SIM_BENCH := tb/bergamot_sdhc_tb_pkg.sv tb/bergamot_sdhc_tb_models.sv tb/bergamo
   tb/bergamot_sdhc_axi_mem.sv tb/bergamot_sdhc_card.sv tb/bergamot_sdhc_tb.sv
 SIM_TESTS := workload latency halfrate rates corerst phy0rst phy1rst errors collide reads abort regs
 SIM_DEPTH8_TESTS := workload latency
-SIM_PERIOD := +period_ns=0.938
+# A grade with another core clock gives its period in SIM_PERIOD_NS.
+SIM_PERIOD_NS ?= 0.938
+SIM_PERIOD = +period_ns=$(SIM_PERIOD_NS)
 SIM_SEED ?= 1
 
 # VERILATOR
