@@ -596,9 +596,11 @@ fast-signoff-run: fast-gds
 # period in the switch benches. The bad cases of the sweeps are the netlists
 # of releases 1.0 and 1.1, as for release 1.2.
 FAST_SWITCH_VARS = $(call switch_vars,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR)) SWITCH_DESIGN=$(FAST_DESIGN)
+FAST_PERIOD_NS = $(shell python3 -c 'import json, sys; print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"])' $(FAST_DESIGN))
 FAST_CHECKS = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def ,\
+  $(subst sim-x ,sim-x SIM_PERIOD_NS=$(FAST_PERIOD_NS) ,\
   $(subst switch-test ,switch-test SWITCH_DESIGN=$(FAST_DESIGN) ,\
-  $(call final_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(FAST_DIR)/src,$(ECO_OFF_CHAIN_1_2)))) \
+  $(call final_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(FAST_DIR)/src,$(ECO_OFF_CHAIN_1_2))))) \
   "switch-reversal-sweep $(FAST_SWITCH_VARS)" $(REVERSAL_SWEEP_CASE) \
   "switch-stopped-source $(FAST_SWITCH_VARS)" \
   "switch-stopped-source-cases $(call switch_vars,$(ECO_DIR_1_1)/pnr,$(ECO_DIR_1_1)/views,$(ECO_DIR_1_1))"
