@@ -37,8 +37,7 @@ export DIE_AREA ?=
 export CORE_AREA ?=
 # SRAM power for the drop estimate, as "MACRO MW ..."; empty takes 1.066 GHz's.
 export MACRO_POWER_MW ?=
-# M6 strap width and M7 strap pitch in um; empty keeps 0.544 and 5.4.
-export PDN_M6_WIDTH ?=
+# M7 strap pitch in um; empty keeps 5.4.
 export PDN_M7_PITCH ?=
 
 PNR_DIR := $(BUILD)/pnr
@@ -63,7 +62,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)$(if $(CORE_AREA), $(DIE_AREA) $(CORE_AREA))$(if $(MACRO_POWER_MW), $(MACRO_POWER_MW))$(if $(PDN_M6_WIDTH)$(PDN_M7_PITCH), $(PDN_M6_WIDTH) $(PDN_M7_PITCH))
+SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)$(if $(CORE_AREA), $(DIE_AREA) $(CORE_AREA))$(if $(MACRO_POWER_MW), $(MACRO_POWER_MW))$(if $(PDN_M7_PITCH), $(PDN_M7_PITCH))
 stamp = $(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
 
 COMMON_TCL := flow/load.tcl
@@ -367,11 +366,13 @@ check-abstract-cases: views $(ABSTRACT_DEF) $(ABSTRACT_GDS)
 # A report, with no bar: the slack from each synchronizer's first stage to its
 # second on the final layout, at each corner.
 SYNC_RESOLUTION = openroad -no_init -no_splash -threads 2 -exit scripts/report_sync_resolution.tcl
+SYNC_SDC ?= constraints/func_full.sdc
 
 .PHONY: sync-resolution
 sync-resolution: $(FINAL_DEF)
+	@mkdir -p $(CHECKS_DIR)
 	@for corner in ss tt ff; do \
-	  SYNC_CORNER=$$corner SYNC_DEF=$(FINAL_DEF) SYNC_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef \
+	  SYNC_CORNER=$$corner SYNC_DEF=$(FINAL_DEF) SYNC_SPEF=$(VIEWS_DIR)/$(DESIGN)_$$corner.spef SYNC_SDC=$(SYNC_SDC) \
 	    $(SYNC_RESOLUTION) > $(CHECKS_DIR)/sync_resolution_$$corner.log 2>&1 || { tail -5 $(CHECKS_DIR)/sync_resolution_$$corner.log; exit 1; }; \
 	  grep -E "paths, slack" $(CHECKS_DIR)/sync_resolution_$$corner.log || exit 1; \
 	done
@@ -567,9 +568,9 @@ FAST_DESIGN := eco/design_fast.json
 FAST_DIE_AREA := 0 0 357.75 71.55
 FAST_CORE_AREA := 2.7 0.81 355.05 71.28
 # The SRAM power of the grade's limits, for the flow's drop estimate, and the
-# denser M6 and M7 straps that keep the drop under 3% with it.
+# denser M7 straps that keep the drop under 3% with it.
 FAST_MACRO_POWER_MW := fakeram_256x64 3.95 fakeram7_128x64 2.26
-FAST_PDN := PDN_M6_WIDTH=0.8 PDN_M7_PITCH=1.8
+FAST_PDN := PDN_M7_PITCH=1.8
 FAST_VARS := BUILD=$(FAST_DIR) SYNTH_SRC=$(FAST_DIR)/src FLOW_SDC=$(FAST_DIR)/src/constraints/flow.sdc \
   DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)" MACRO_POWER_MW="$(FAST_MACRO_POWER_MW)" \
   $(FAST_PDN) SIGNOFF_CONFIG=$(FAST_CONFIG) ECO_VIEWS=0
@@ -601,6 +602,8 @@ FAST_CHECKS = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF
   $(subst sim-x ,sim-x SIM_PERIOD_NS=$(FAST_PERIOD_NS) ,\
   $(subst switch-test ,switch-test SWITCH_DESIGN=$(FAST_DESIGN) ,\
   $(call final_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(FAST_DIR)/src,$(ECO_OFF_CHAIN_1_2))))) \
+  "sync-resolution FINAL_DEF=$(FAST_DIR)/pnr/final.def VIEWS_DIR=$(FAST_DIR)/views CHECKS_DIR=$(FAST_DIR)/checks \
+    SYNC_SDC=$(FAST_DIR)/src/constraints/func_full.sdc" \
   "switch-reversal-sweep $(FAST_SWITCH_VARS)" $(REVERSAL_SWEEP_CASE) \
   "switch-stopped-source $(FAST_SWITCH_VARS)" \
   "switch-stopped-source-cases $(call switch_vars,$(ECO_DIR_1_1)/pnr,$(ECO_DIR_1_1)/views,$(ECO_DIR_1_1))"

@@ -531,3 +531,139 @@ V3 and V5 of the review of release 1.1 are closed by this release: V5 by the por
 ports' own copy of the reset synchronizer, V3 by the half-rate leg's synchronizer, covered by the
 bench's corerst and rates runs and by the netlist sweep of a stopped half-rate source
 (``make switch-stopped-source``), which must fail on release 1.1's layout.
+
+Review of the fast grade
+------------------------
+
+The work order for the fast grade was read for what the shorter period breaks before any design
+work, and five faults were found in it. Each was fixed as below before the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Every crossing, mux-status and reset-pin bound is ``set_max_delay 938``, two of them in
+       release 1.2's constraints patch, whose context lines hold 938. Written as a variable in
+       place, that patch stops applying, and rebasing it changes release 1.2's inputs or leaves a
+       938 ps bound in an 833 ps design, which nothing else would catch.
+     - high
+     - The released constraints and patches stay as they are. ``eco/fast_grade_constraints.patch``
+       applies last, adds ``core_period.sdc`` and takes the clock and all eleven bounds from it,
+       and the grade's configuration sets ``timing.max_delay_ns = 0.833``.
+     - sign-off's sdc check on the fast grade
+   * - F2
+     - Release 1.2 reads 2.63% of drop at 73.6 mW. At 1.2 GHz with the SRAM power scaled as well
+       its layout reads 2.96% on VSS at 82.6 mW (run G0), before any added leakage or upsizing.
+     - high
+     - The locked limits scale the SRAM power by 0.938/0.833 (3.95 and 2.26 mW). The plan
+       estimates the drop from G0 and gives the grade M7 straps every 1.8 um (2.72% expected on
+       VSS) and an SLVT leakage budget of 1.5 mW.
+     - sign-off's ir check on the fast grade
+   * - F3
+     - The switch benches and their make rules fixed the core period at 0.938 ns, so the grade's
+       sweeps would try a 60.0 ns window where its own is 53.3 ns and report the result as the
+       grade's.
+     - medium
+     - The benches take the period from a plusarg and the make rules read it from the grade's
+       design description (``SWITCH_DESIGN``).
+     - the three sweeps on the fast layout at 0.833 ns
+   * - F4
+     - The floorplan check holds the starting utilization to 53 +/- 1%, which leaves about 3.8%
+       of cell area, and a faster synthesis adds sizing and buffering in a fixed outline.
+     - medium
+     - The outline stays release 1.0's (``DIE_AREA``, ``CORE_AREA``). The trial synthesis at
+       0.833 ns starts at 53.23% against 53.22% for release 1.2's netlist in the same outline,
+       because it meets the clock with faster thresholds rather than larger cells.
+     - the floorplan check's report on the fast grade
+   * - F5
+     - A fallback that kept a missed layout "at its achieved period" would relax the locked
+       0.833 ns, and an open row cannot give SIGNOFF PASS.
+     - medium
+     - The grade keeps 0.833 ns. After three well-founded missed attempts its failing timing items
+       go into signoff/pending, sign-off reads SIGNOFF OPEN on that configuration alone, and the
+       README says that it is not signed off.
+     - the release run's verdicts
+
+One reader who had no part in the plan then read the plan, the new limits and the constraints
+patch, before the first layout. The reader ran the kit's DRC deck on two test bars, re-applied the
+patches on a scratch copy, and read release 1.2's timing and drop at 0.833 ns. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Y1
+     - The plan's grid widened the M6 straps to 0.8 um. The kit's deck takes no M6 shape taller
+       than 0.64 um (M6.W.2), and sign-off does not set that rule aside: a 0.8 um test bar gave
+       one M6.W.2 marker, a 0.544 um bar none.
+     - high
+     - M6 keeps 0.544 um straps. The grade takes M7 straps every 1.8 um alone, read at 2.63% and
+       2.72% on release 1.2's layout and power.
+     - sign-off's drc and ir checks on the fast layout
+   * - Y2
+     - The plan counted one rail's straps when it gave the tracks they take. A VDD and VSS pair of
+       M7 straps takes 1.248 um of every 1.8 um, and the trunk's rule needs 0.448 um of the
+       0.552 um gaps.
+     - medium
+     - Figures corrected in the plan. M7 congestion and the trunk are read at global route.
+     - the overflow of each fast global route (runs/)
+   * - Y3
+     - The synchronizer resolution report read release 1.0's constraints at 0.938 ns, so on the
+       fast layout it would overstate the time left by 105 ps.
+     - medium
+     - The report takes the grade's constraints (``SYNC_SDC``), and the fast grade's checks run it.
+     - ``sync-resolution`` on release 1.2's layout with both periods; the fast grade's checks
+   * - Y4
+     - The four-state check of the fast grade ran the bench at 0.938 ns.
+     - medium
+     - The period comes from ``SIM_PERIOD_NS``, which the fast grade's checks read from its design
+       description.
+     - the fast grade's ``sim-x`` log
+   * - Y5
+     - A core reset of 64 clocks in the middle of a rate switch leaves 1.4 ns at 0.833 ns: the
+       reset pipeline takes 3 clocks (2.5 ns) and the mux 49.41 ns, against 53.31 ns. Sources
+       2.9% slow would break it. The interface text that the count alone ends a switch holds by
+       0.57 ns.
+     - medium
+     - The integration notes ask the fast grade for a core reset of at least 72 clocks (60 ns)
+       in the middle of a switch, as the time that release 1.2 asks. The interface text now says
+       that at 1.2 GHz the leg terms, not the count, end a switch with slow sources.
+     - document; the leg terms are covered by the stopped-source sweep
+   * - Y6
+     - The response time-out of 65,536 core clocks is 54.6 us at 1.2 GHz, and the documents gave
+       61.4 us.
+     - low
+     - The plan's table and the fast grade's integration notes give 54.6 us.
+     - the bench counts clocks (errors run)
+   * - Y7
+     - The constraints' comment on the output transition called 100 ps a tenth of the core
+       period, and the plan said the crossing bounds pass because they do not follow the period.
+     - low
+     - The grade's patch rewords the comment (an eighth). The plan gives the bounds' least slack,
+       +109 ps.
+     - document
+   * - Y8
+     - The plan said the link side's MTBF is unchanged. The core writes the data that the link
+       samples up to 1.126 times as often, so it falls by the factor 0.888.
+     - low
+     - Text corrected.
+     - document
+
+The reader found these sound: the patch applies after the four release patches and leaves no
+938 ps bound, with the clock and 11 bounds, the flow's among them, taking the period; releases 1.0 to 1.2 keep their inputs, since
+the new variables are empty for them; the port budgets (353 and 428 ps inside the block, 383 ps
+pin to pin with 352.7 ps used); the switch window (53.31 ns against 49.41 ns, sources 8.1% slow);
+the scaled SRAM power (3.941 and 2.252 mW, rounded up); the drop figures and their derivation; and
+the figures that improve at 1.2 GHz (FIFO refill, AXI bandwidth, bank sharing). It did not check a
+fast layout, clock gate enables gate by gate, scan shift or the switch benches.

@@ -519,8 +519,11 @@ is in progress, and RATE_SWITCHING reads 1, while either of the following holds:
 
 With both PHY clocks running, the 64 clocks cover the mux's handshake with both leg synchronizers
 taking one more source cycle to resolve, and the slower source at 78 MHz, so the first condition
-ends the switch. The legs reach the register file later than they change, so the second condition
-cannot end a switch before the mux has finished either. It holds the switch open while a source
+ends the switch. In the fast grade, at 1.2 GHz, the 64 clocks are 53.3 ns, and with the four
+clocks by which the core sees a leg they cover the handshake only for sources within about 1% of
+nominal. With slower sources the second condition ends the switch. The legs reach the register
+file later than they change, so the second condition cannot end a switch before the mux has
+finished either. It holds the switch open while a source
 clock is stopped and the mux cannot finish, whichever leg the stopped source belongs to.
 
 .. list-table::

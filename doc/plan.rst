@@ -1021,10 +1021,16 @@ Figures that follow the core period
      - 0.938 ns
      - 0.833 ns
      - one core clock period, so that both copies of the synchronizer see it
-   * - core reset in the middle of a rate switch
+   * - core reset in the middle of a rate switch (integration notes)
      - 64 clocks, 60.0 ns
-     - 64 clocks, 53.3 ns
-     - the count is unchanged, since the link reset is released on link clocks
+     - 72 clocks, 60.0 ns
+     - the reset must outlast the reset pipeline (3 clocks) and the mux's 49.4 ns handshake. At
+       64 clocks the fast grade would keep 1.4 ns, or sources 2.9% slow, so the rule is kept as a
+       time
+   * - response time-out, 65,536 core clocks
+     - 61.4 us
+     - 54.6 us
+     - the testbench counts clocks, and its late response comes after 77 us either way
    * - reset pins to the reset synchronizers' clears, minimum (the flow's stand-in for sign-off's
        shift removal check)
      - 90 ps
@@ -1042,7 +1048,8 @@ Figures that follow the core period
 The kit gives no metastability data for its flops (no time constant or window), so the MTBF is not
 computed. With time constant tau, the shorter resolution time and the faster sampling clock change
 it by the factor exp(-105 ps / tau) x 0.833 / 0.938. The link side of each crossing samples on the
-word clocks, whose periods do not change.
+word clocks, whose periods do not change, but the core writes the data that it samples up to 1.126
+times as often (a TX FIFO's write pointer), so its MTBF falls by the factor 0.888.
 
 Release 1.2 re-timed at 0.833 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1050,8 +1057,9 @@ Release 1.2 re-timed at 0.833 ns
 Release 1.2's routed layout was timed by sign-off at 0.833 ns with the fast grade's constraints
 (``signoff run signoff/bergamot_sdhc_fast.toml --only slack,clocks -D layout=build/eco_1_2/pnr``,
 run G0). Setup fails in ``func_full`` and ``func_half`` at SS by 58 ps, with 283 of 23,963
-register endpoints and 8 of 385 output ports missing. Hold, ``scan_shift``, the word clocks and
-every crossing bound pass, since none of them follows the core period. The classes below come from
+register endpoints and 8 of 385 output ports missing. Hold, ``scan_shift`` and the word clocks
+pass, since none of them follows the core period. The crossing bounds pass on slack: the least is
++109 ps, from ``core_rst_n`` to ``u_slot1.u_sync_link_down.sync_q1``. The classes below come from
 ``scripts/report_slack_classes.tcl`` on sign-off's SS extraction, one worst path per endpoint, in
 ``func_full`` (``func_half`` gives the same core paths).
 
@@ -1143,9 +1151,10 @@ feed points sets the drop.
 
 The grid is therefore changed for the fast grade before its first layout. M8 already takes its
 widest straps at their least spacing, and the feed points are the SoC's. We read the drop on
-release 1.2's layout and power with some straps widened in a copy of its database, in OpenROAD's
-grid analysis with the kit's sheet and via resistances and sign-off's feed points, which gives
-sign-off's 2.85% and 2.96% for the grid as it stands:
+release 1.2's layout and power with some straps widened in a scratch copy of its database, in
+OpenROAD's grid analysis with the kit's sheet and via resistances and sign-off's feed points,
+which gives sign-off's 2.85% and 2.96% for the grid as it stands. Widening a strap stands in for
+adding straps of the same total width.
 
 .. list-table::
    :header-rows: 1
@@ -1156,28 +1165,29 @@ sign-off's 2.85% and 2.96% for the grid as it stands:
    * - none
      - 2.85%
      - 2.96%
-   * - M6 straps 0.8 um wide
+   * - M6 straps 0.8 um wide (not legal: M6.W.2)
      - 2.71%
      - 2.84%
-   * - M6 straps 1.088 um wide
+   * - M6 straps 1.088 um wide (not legal: M6.W.2)
      - 2.58%
      - 2.73%
-   * - M7 straps three times as many (1.632 um of M7 in each 5.4 um)
+   * - M7 straps three times as many, 1.632 um of M7 in each 5.4 um
      - 2.63%
      - 2.72%
-   * - M7 straps three times as many and M6 straps 0.8 um wide
+   * - the same and M6 straps 0.8 um wide (not legal)
      - 2.49%
      - 2.60%
    * - M8 straps twice as wide (not legal, for scale)
      -
      - 2.34%
 
-The fast grade takes the last legal row: M7 straps of 0.544 um every 1.8 um in place of every 5.4 um,
-and M6 straps of 0.8 um in place of 0.544 um. M7 carries few signals (10% of its tracks in release
-1.2) and the straps keep the width that the kit's deck already passes. M6 carries the east pins and
-half of its tracks are in use, so it gives up only 0.26 um in each 5.4 um. The M6 to M7 vias keep
-their 0.078 um cut pitch. Expected drop at release 1.2's power: 2.49% and 2.60%, 2.4 mV under the
-limit on VSS.
+The kit's deck takes no M6 shape taller than 0.64 um (rule M6.W.2), so M6 keeps its 0.544 um
+straps. The fast grade puts the M7 straps of 0.544 um every 1.8 um in place of every 5.4 um, which
+the kit's deck already passes at that width. Each VDD and VSS pair then takes 1.248 um of every
+1.8 um of M7, or 69% of the layer where it took 23%, and leaves gaps of 0.552 um. M7 carried 10% of
+its tracks in signals in release 1.2, and the core trunk's rule (0.16 um wires at 0.144 um spacing)
+needs 0.448 um, so it fits in the gaps. Expected drop at release 1.2's power: 2.63% and 2.72%, 1.8 mV
+under the limit on VSS, or about 8 mW of further power.
 
 The logic adds to that margin only slowly. An SLVT cell leaks about 78 nW at SS against 12 nW for
 LVT (NAND2x1), so 5,000 cells moved from LVT to SLVT, a tenth of the block, add about 0.3 mW, and

@@ -84,6 +84,17 @@
  
  # Crossings into synchronizers, so no hold relation to the leg clocks.
  set_false_path -hold -from $full_clocks -to $status_first_stages
+--- a/constraints/environment.sdc
++++ b/constraints/environment.sdc
+@@ -3,7 +3,7 @@
+ set_load 10 [all_outputs]
+ 
+ # OUTPUT EDGES
+-# About a tenth of the core period, so the receivers outside see sharp edges.
++# About an eighth of the core period, so the receivers outside see sharp edges.
+ set_max_transition 100 [all_outputs]
+ 
+ # DERATES
 --- a/constraints/flow.sdc
 +++ b/constraints/flow.sdc
 @@ -1,4 +1,5 @@

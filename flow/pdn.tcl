@@ -62,18 +62,14 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.12 -pitch 5.4 -offset 0.3
-# A grade with more SRAM power widens the M6 straps (PDN_M6_WIDTH) and puts
-# the M7 straps closer (PDN_M7_PITCH), which spreads each rail's current
-# between the M8 straps.
-set m6_width 0.544
-if {[info exists ::env(PDN_M6_WIDTH)] && $::env(PDN_M6_WIDTH) ne ""} {
-  set m6_width $::env(PDN_M6_WIDTH)
-}
+# A grade with more SRAM power puts the M7 straps closer (PDN_M7_PITCH),
+# which spreads each rail's current between the M8 straps. Wider M6 straps
+# would serve too, but the kit's deck takes none over 0.64 um (M6.W.2).
 set m7_pitch 5.4
 if {[info exists ::env(PDN_M7_PITCH)] && $::env(PDN_M7_PITCH) ne ""} {
   set m7_pitch $::env(PDN_M7_PITCH)
 }
-add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.16 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $m7_pitch -offset 1.0
 # Straps of 1 um and wider need 1 um to their neighbours on M8, and 2 um is
 # the widest that M8 takes.

@@ -13,7 +13,7 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 read_def $::env(SYNC_DEF)
-read_sdc constraints/func_full.sdc
+read_sdc [expr {[info exists ::env(SYNC_SDC)] ? $::env(SYNC_SDC) : "constraints/func_full.sdc"}]
 read_spef $::env(SYNC_SPEF)
 set_propagated_clock [all_clocks]
 
