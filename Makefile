@@ -37,8 +37,8 @@ export DIE_AREA ?=
 export CORE_AREA ?=
 # SRAM power for the drop estimate, as "MACRO MW ..."; empty takes 1.066 GHz's.
 export MACRO_POWER_MW ?=
-# M7 strap pitch in um; empty keeps 5.4.
-export PDN_M7_PITCH ?=
+# M7 strap pitch over the SRAMs in um; empty keeps the grid's 5.4.
+export PDN_M7_SRAM_PITCH ?=
 
 PNR_DIR := $(BUILD)/pnr
 STAMPS := $(PNR_DIR)/stamps
@@ -62,7 +62,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)$(if $(CORE_AREA), $(DIE_AREA) $(CORE_AREA))$(if $(MACRO_POWER_MW), $(MACRO_POWER_MW))$(if $(PDN_M7_PITCH), $(PDN_M7_PITCH))
+SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)$(if $(CORE_AREA), $(DIE_AREA) $(CORE_AREA))$(if $(MACRO_POWER_MW), $(MACRO_POWER_MW))$(if $(PDN_M7_SRAM_PITCH), $(PDN_M7_SRAM_PITCH))
 stamp = $(call write_stamp,$(filter-out FORCE,$^),$(SETTINGS))
 
 COMMON_TCL := flow/load.tcl
@@ -221,6 +221,7 @@ CLOCK_CORNERS ?= SS TT FF
 CLOCK_SPEF_SS ?=
 CLOCK_SPEF_TT ?=
 CLOCK_SPEF_FF ?=
+CLOCK_CONSTRAINTS ?= constraints
 CLOCK_TREE = openroad -no_init -no_splash -threads 2 -exit scripts/check_clock_tree.tcl
 CLOCK_RUNS := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,func_full func_half,clock-tree-$(corner)-$(mode)))
 
@@ -230,6 +231,7 @@ check-clock-tree: $(CLOCK_RUNS)
 $(CLOCK_RUNS): clock-tree-%: $(CLOCK_DEF)
 	@mkdir -p $(CHECKS_DIR)
 	@CLOCK_DEF=$< CLOCK_CORNER=$(firstword $(subst -, ,$*)) CLOCK_MODE=$(lastword $(subst -, ,$*)) \
+	  CLOCK_SDC=$(CLOCK_CONSTRAINTS)/$(lastword $(subst -, ,$*)).sdc \
 	  CLOCK_SPEF=$(CLOCK_SPEF_$(firstword $(subst -, ,$*))) $(CLOCK_TREE) > $(CHECKS_DIR)/clock_tree_$*.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|  )" $(CHECKS_DIR)/clock_tree_$*.log; exit $$status
 
@@ -568,9 +570,9 @@ FAST_DESIGN := eco/design_fast.json
 FAST_DIE_AREA := 0 0 357.75 71.55
 FAST_CORE_AREA := 2.7 0.81 355.05 71.28
 # The SRAM power of the grade's limits, for the flow's drop estimate, and the
-# denser M7 straps that keep the drop under 3% with it.
+# denser M7 straps over the SRAMs that keep the drop under 3% with it.
 FAST_MACRO_POWER_MW := fakeram_256x64 3.95 fakeram7_128x64 2.26
-FAST_PDN := PDN_M7_PITCH=1.8
+FAST_PDN := PDN_M7_SRAM_PITCH=1.8
 FAST_VARS := BUILD=$(FAST_DIR) SYNTH_SRC=$(FAST_DIR)/src FLOW_SDC=$(FAST_DIR)/src/constraints/flow.sdc \
   DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)" MACRO_POWER_MW="$(FAST_MACRO_POWER_MW)" \
   $(FAST_PDN) SIGNOFF_CONFIG=$(FAST_CONFIG) ECO_VIEWS=0
@@ -599,9 +601,10 @@ fast-signoff-run: fast-gds
 FAST_SWITCH_VARS = $(call switch_vars,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR)) SWITCH_DESIGN=$(FAST_DESIGN)
 FAST_PERIOD_NS = $(shell python3 -c 'import json, sys; print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"])' $(FAST_DESIGN))
 FAST_CHECKS = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def ,\
+  $(subst check-clock-tree ,check-clock-tree CLOCK_CONSTRAINTS=$(FAST_DIR)/src/constraints ,\
   $(subst sim-x ,sim-x SIM_PERIOD_NS=$(FAST_PERIOD_NS) ,\
   $(subst switch-test ,switch-test SWITCH_DESIGN=$(FAST_DESIGN) ,\
-  $(call final_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(FAST_DIR)/src,$(ECO_OFF_CHAIN_1_2))))) \
+  $(call final_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(FAST_DIR)/src,$(ECO_OFF_CHAIN_1_2)))))) \
   "sync-resolution FINAL_DEF=$(FAST_DIR)/pnr/final.def VIEWS_DIR=$(FAST_DIR)/views CHECKS_DIR=$(FAST_DIR)/checks \
     SYNC_SDC=$(FAST_DIR)/src/constraints/func_full.sdc" \
   "switch-reversal-sweep $(FAST_SWITCH_VARS)" $(REVERSAL_SWEEP_CASE) \

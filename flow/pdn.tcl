@@ -62,15 +62,8 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.12 -pitch 5.4 -offset 0.3
-# A grade with more SRAM power puts the M7 straps closer (PDN_M7_PITCH),
-# which spreads each rail's current between the M8 straps. Wider M6 straps
-# would serve too, but the kit's deck takes none over 0.64 um (M6.W.2).
-set m7_pitch 5.4
-if {[info exists ::env(PDN_M7_PITCH)] && $::env(PDN_M7_PITCH) ne ""} {
-  set m7_pitch $::env(PDN_M7_PITCH)
-}
 add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0
 # Straps of 1 um and wider need 1 um to their neighbours on M8, and 2 um is
 # the widest that M8 takes.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
@@ -142,6 +135,66 @@ foreach net {VDD VSS} {
     }
   }
   puts "$net: [llength $straps] M9 straps and [llength $vias] vias to M8, each copied to both sides"
+}
+
+# M7 OVER THE SRAMS
+# A grade with more SRAM power gets more M7 straps over the SRAMs, every
+# PDN_M7_SRAM_PITCH um in place of 5.4, from their halo up to the north edge.
+# Each is a copy of a strap of the grid with its vias to M6 and M8, so it
+# lands on the same horizontal straps. The channels, the band below and the
+# other zones keep their M7 tracks for the clock trees and signals.
+if {[info exists ::env(PDN_M7_SRAM_PITCH)] && $::env(PDN_M7_SRAM_PITCH) ne ""} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  set m7_step [expr {round($::env(PDN_M7_SRAM_PITCH) * $dbu)}]
+  set halo_dbu [expr {round(2.0 * $dbu)}]
+  set sram_spans {}
+  foreach inst [$block getInsts] {
+    if {[is_macro $inst]} {
+      set box [$inst getBBox]
+      lappend sram_spans [list [$box xMin] [expr {[$box yMin] - $halo_dbu}] [$box xMax]]
+    }
+  }
+  set added 0
+  foreach net {VDD VSS} {
+    set straps {}
+    set vias {}
+    foreach wire [[$block findNet $net] getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          if {"M7" in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+            lappend vias [list $via {*}[$box getViaXY]]
+          }
+        } elseif {[$box getTechLayer] eq $m7 && [$box getDY] > [$box getDX]} {
+          lappend straps [list $wire [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach strap $straps {
+      lassign $strap wire x1 y1 x2 y2
+      for {set shift $m7_step} {$shift < round(5.4 * $dbu)} {incr shift $m7_step} {
+        foreach span $sram_spans {
+          lassign $span west bottom east
+          if {$x1 + $shift < $west || $x2 + $shift > $east} {
+            continue
+          }
+          set low [expr {max($y1, $bottom)}]
+          odb::dbSBox_create $wire $m7 [expr {$x1 + $shift}] $low [expr {$x2 + $shift}] $y2 STRIPE
+          foreach entry $vias {
+            lassign $entry via x y
+            if {$x >= $x1 && $x <= $x2 && $y >= $low && $y <= $y2} {
+              odb::dbSBox_create $wire $via [expr {$x + $shift}] $y STRIPE
+            }
+          }
+          incr added
+        }
+      }
+    }
+  }
+  puts "$added M7 straps added over the SRAMs"
 }
 
 # Every feed point must land on an M9 strap of its own rail.

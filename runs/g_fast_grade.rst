@@ -77,3 +77,63 @@ cells where release 1.2's used RVT, and the flow's repair may use SLVT. We expec
 register file and AXI master paths to close and the three port classes to end within a few tens of
 picoseconds of zero, and hold, insertion and skew to stay as in release 1.2 (+8.7 ps hold at FF,
 322 ps insertion at SS). Judged at placement and global route.
+
+Before G1 the reader of the plan found that the kit's deck takes no M6 strap over 0.64 um (review
+item Y1), so G1 ran with M7 straps every 1.8 um across the whole core and M6 as it was.
+
+G1 took 9 minutes from synthesis to GDS. The flow's own figures, then sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - core setup, SS (ps)
+     - hold, FF (ps)
+     - other
+   * - detailed placement (ideal clocks)
+     - +9.3
+     - +23.2 (SS)
+     - 48,723 cells at the end, the flow's drop estimate 1.47% and 1.41%
+   * - clock tree
+     - +2.2
+     - +10.0
+     -
+   * - global route
+     - +5.0
+     - +9.9
+     - overflow 108 tracks on 106 edges at 75% capacity, none short of tracks (release 1.0: 54);
+       M6 50.2% used, M7 2.4% of a third of its former capacity
+   * - routed, extracted
+     - +41.6 (flow), +11.3 (sign-off)
+     - +2.7 (flow), +10.6 (sign-off)
+     - sign-off's worst setup path ``m_axi_rvalid`` to ``u_axi.r_data[117]``
+
+Sign-off on G1 (``--only slack,clocks,electrical,sdc,constrained,exceptions`` and ``--only
+power,ir``): slack, electrical, constrained, exceptions and sdc passed, power 82.5 mW (leakage 1.63
+mW), drop 2.51% on VDD and 2.56% on VSS. The clocks check failed:
+
+.. code-block:: text
+
+   FAIL  clocks       24 of 27 items passed, 1362 s
+     fail slew/func_full/TT: 60.134 ps (at most 60), u_slot0.u_link_phy.rx_in_code[0]$_DFF_P_/CLK; 3 of 11664 pins over
+
+The own checks read the core tree at 303.1 ps mean and 348.5 ps max insertion at SS with 78.3 ps
+of skew, the latest sink slot 1's ``u_bank1_hi`` SRAM clock (release 1.2: 322.4 ps and 52.1 ps, the
+latest a register). SLVT 6.8%, floorplan check passed.
+
+Both come from the M7 straps. The failing link leaf net is as long as release 1.2's (88 um) but
+runs 38.7 um on M4 against 15.2 um, and 13.9 um on M6 against 36.4 um, because the signals that
+lost M7 moved to M5 and M6. The SRAM clock leaves rise 40 um beside their macros, where M7 is now
+mostly supply. The drop experiments show where the M7 straps earn their keep: over the SRAMs
+alone, from their halo to the north edge, they give VSS 2.80% against 2.72% for the whole core, on
+release 1.2's power.
+
+G2: M7 straps every 1.8 um over the SRAMs alone
+-----------------------------------------------
+
+Reason, written before the run: the clock slew and insertion of G1 follow from the M7 straps in the
+link zone, the channels and the band, which hold clock nets and no SRAM current. G2 copies the M7
+straps every 1.8 um only over the nine SRAMs, from 2 um below each to the north edge of the core,
+and keeps 5.4 um elsewhere. Expected: the link leaf nets and the SRAM clock rises back on M6 and M7,
+clock slew at TT near release 1.2's 55 ps, the core insertion near 320 ps, and the drop about 0.1
+points above G1's 2.56%. Setup and hold as G1.
