@@ -401,3 +401,67 @@ The SRAM macros have typical-only Liberty views (218 ps clock to output, 50 ps s
 serve every corner, with a 10% derate on paths through them. Every timing figure of a path through
 an SRAM, the models' arcs into and out of those paths, and the SRAMs' share of the power (57 mW of
 73.6 mW at SS, the specification's 3.5 and 2 mW per macro included) are therefore estimates.
+
+Fast grade
+----------
+
+The fast grade (release 1.3) is release 1.2's block with ``core_clk`` at 1.2 GHz (0.833 ns), laid
+out afresh in the same outline with the same pins, supplies and feed sites. Everything above holds
+for it except what this section gives. Its views are built by ``make fast-views`` into
+``build/fast/views/`` with the same names, and its GDS is ``build/fast/pnr/final.gds``.
+
+Clock insertion from each pin, on the grade's final layout with its extracted wires (run G2,
+clock tree check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS mean / max (ps)
+     - TT mean / max (ps)
+     - FF mean / max (ps)
+   * - ``core_clk``
+     - 308.5 / 337.2
+     - 230.6 / 256.9
+     - 188.4 / 214.0
+   * - ``phy0_clk_full``
+     - 258.5 / 264.2
+     - 185.2 / 193.5
+     - 145.6 / 154.5
+   * - ``phy1_clk_full``
+     - 263.0 / 270.1
+     - 187.3 / 196.2
+     - 146.3 / 155.1
+   * - ``phy0_clk_half``
+     - 261.1 / 266.9
+     - 186.3 / 194.6
+     - 145.7 / 154.6
+   * - ``phy1_clk_half``
+     - 259.9 / 267.0
+     - 185.3 / 194.1
+     - 144.7 / 153.6
+
+The port budgets are the specification's absolute figures (AXI 450 ps, configuration 375 ps, PHY
+2.6 ns at the pin), so the block keeps 105 ps less inside it on every core port path than at
+1.066 GHz. Its worst core port path has +22.0 ps of setup slack at SS, from ``m_axi_awready``.
+
+These rules follow the core period:
+
+- A core reset must last at least one ``core_clk`` period, 0.833 ns.
+- A core reset in the middle of a rate switch must last at least 72 core clocks (60 ns). At 64
+  clocks the reset pipeline and the mux's handshake would leave 1.4 ns, which a source running 3%
+  slow takes.
+- The register file refuses a second change of RATE_FULL for 64 core clocks, 53.3 ns, and longer
+  while the mux's legs do not match RATE_FULL. With sources more than about 1% slower than nominal
+  the legs, not the count, end the window.
+- A command's response time-out is 65,536 core clocks, 54.6 us.
+
+The grade draws 82.9 mW at SS with the workload's activity and the SRAMs at 3.95 and 2.26 mW each
+(the specification's figures scaled to the faster clock). The static drop from the same feed sites,
+with each bump across its bundle, is 2.65% on VDD and 2.69% on VSS (run G2). The grade's grid has
+M7 straps every 1.8 um over the SRAMs, where the other releases have them every 5.4 um. The
+abstract's supply pins are the same M9 straps.
+
+The models of the fast grade read at most 40.5 ps worse than the block (``scan_out[5]``,
+``scan_shift`` at SS) and never more than 0.5 ps better, in every mode and corner (run G2, model
+check).

@@ -401,6 +401,36 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - n/a
      - 24,830
      - 48,968
+   * - G0
+     - 6f935be
+     - fast grade: release 1.2's routed layout timed at 0.833 ns by sign-off (``--only slack,clocks`` and ``power,ir``): setup fails, 291 endpoints in five classes; drop 2.85% and 2.96% at 82.6 mW
+     - -58.1
+     - -5,748
+     - +8.7 (FF)
+     - n/a
+     - n/a
+     - 24,830
+     - 48,968
+   * - G1
+     - e001286
+     - fast grade, synthesis at 0.833 ns and M7 straps every 1.8 um, to GDS; sign-off's timing, power and drop: clock slew 60.134 ps at TT against 60 (failed), core insertion 348.5 ps at SS
+     - +11.3
+     - 0
+     - +10.6 (FF)
+     - 108
+     - 0 (router)
+     - 24,830
+     - 48,723
+   * - G2
+     - a1c9010
+     - fast grade, M7 straps every 1.8 um over the SRAMs alone, to GDS; sign-off's timing, clocks, power and drop pass (2.69%), every own check passes
+     - +22.0
+     - 0
+     - +9.9 (FF)
+     - 150
+     - 0 (router)
+     - 24,830
+     - 48,638
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -137,3 +137,63 @@ straps every 1.8 um only over the nine SRAMs, from 2 um below each to the north 
 and keeps 5.4 um elsewhere. Expected: the link leaf nets and the SRAM clock rises back on M6 and M7,
 clock slew at TT near release 1.2's 55 ps, the core insertion near 320 ps, and the drop about 0.1
 points above G1's 2.56%. Setup and hold as G1.
+
+G2 took 9 minutes to GDS. Placement was the same as G1's to the flow's own figures (+9.3 ps), since
+the placer does not see the M7 straps. Global route: +8.0 ps setup at SS and +8.7 ps hold at FF,
+overflow 150 tracks on 147 edges at 75% capacity and none short of tracks, M7 9.3% of 295,338
+tracks (G1: 2.4% of 118,669). The router ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 at 0.938 ns (R13c)
+     - G1
+     - G2
+   * - setup, SS / TT / FF (ps)
+     - +46.9 / +171.7 / +236.6
+     - +11.3 / +112.6 / +163.2
+     - +22.0 / +118.6 / +170.3
+   * - hold, SS / TT / FF (ps)
+     - +28.6 / +17.6 / +8.7
+     - +26.4 / +17.9 / +10.6
+     - +29.7 / +19.3 / +9.9
+   * - clock slew at TT (ps, bar 60)
+     - 55.2
+     - 60.134, failed
+     - passed
+   * - core insertion mean / max, skew, SS (ps)
+     - 299.1 / 322.4, 52.1
+     - 303.1 / 348.5, 78.3
+     - 308.5 / 337.2, 57.5
+   * - power, drop VDD / VSS at SS
+     - 73.6 mW, 2.54% / 2.63%
+     - 82.5 mW, 2.51% / 2.56%
+     - 82.9 mW, 2.65% / 2.69%
+   * - leakage at SS
+     - not read
+     - 1.63 mW
+     - 1.67 mW (release 1.2's layout at 0.833 ns: 1.57 mW)
+   * - SLVT share
+     - 5.4%
+     - 6.8%
+     - 7.5%
+   * - placed cells (no taps or fill)
+     - 48,968
+     - 48,723
+     - 48,638
+
+G2's worst setup path is ``m_axi_awready`` to ``u_axi.wq_valid[1]`` (+22.0 ps), its worst hold path a
+Gray pointer synchronizer of slot 0's TX FIFO at FF (+9.9 ps). The leakage is 0.10 mW over release
+1.2's at the same clock, against the budget of 1.5 mW. G2 is the fast grade's layout.
+
+Own checks on G2 (``make fast-signoff-checks``): floorplan and chains, clock trees at SS, TT and FF,
+mux isolation in each mode, SLVT share, feed points, scan shift through all eight chains, the switch
+test at 0.833 ns (3.2026 / 3.2039 / 3.2043 ns at SS / TT / FF, every run at 0.833 ns), the
+four-state check at 0.833 ns, the views, the abstract and its bad cases, the models and their bad
+cases, and the synchronizer resolution: the least first-to-second stage slack in the core is
+449.7 ps at SS (mean 665.3 ps), against 503.9 ps (mean 761.5 ps) for release 1.2 at 0.938 ns.
+
+Mutant draws on the fast grade's configuration (bench of commit 7e65f41, the same RTL and bench as
+release 1.2): default 96.7% and 90%, seed 1 90% and 85%, seed 2 90% and 90%, seed 3 96.7% and 90%,
+each PASS with the same survivors as release 1.2's draws (R13s, R13u). Coverage 99.0% of lines.
