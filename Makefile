@@ -641,6 +641,14 @@ readme-picture: $(ECO_DIR_$(ECO_NEWEST))/pnr/final.png
 	@mkdir -p $(dir $(README_PICTURE))
 	/usr/bin/convert $< -resize 1400x -colors 64 $(README_PICTURE)
 
+# The fast grade's picture, committed beside the README's, drawn the same way.
+FAST_PICTURE := doc/img/bergamot_sdhc_fast_routed.png
+.PHONY: fast-picture
+fast-picture: fast-gds
+	DEF_FILE=$(FAST_DIR)/pnr/final.def IMAGE_FILE=$(FAST_DIR)/pnr/final.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/layout_picture.tcl
+	/usr/bin/convert $(FAST_DIR)/pnr/final.png -resize 1400x -colors 64 $(FAST_PICTURE)
+
 clean:
 	rm -rf $(PNR_DIR)
 
