@@ -197,3 +197,10 @@ cases, and the synchronizer resolution: the least first-to-second stage slack in
 Mutant draws on the fast grade's configuration (bench of commit 7e65f41, the same RTL and bench as
 release 1.2): default 96.7% and 90%, seed 1 90% and 85%, seed 2 90% and 90%, seed 3 96.7% and 90%,
 each PASS with the same survivors as release 1.2's draws (R13s, R13u). Coverage 99.0% of lines.
+
+The sweeps on G2 at 0.833 ns, 16 phase steps at each corner: reversal sweep, 4,032 trials a corner,
+shortest pulse 3.2026 / 3.2039 / 3.2043 ns, every one of the 3,776 reversals inside the 64-clock
+window answered SLVERR and all 256 after it OKAY; its bad case (release 1.0's netlist) refused.
+Stopped half-rate source: every change back refused while the source was stopped, shortest pulse
+3.2026 / 3.2039 / 3.2043 ns; its bad case (release 1.1's netlist, pulses down to 0.3951 ns)
+refused. All own checks took 34 minutes with two sign-off runs sharing the machine.

@@ -1,7 +1,8 @@
 # Bergamot-SDHC
 
 Bergamot-SDHC is the dual-slot SD UHS-II host controller of a camera SoC, built
-as one flat block, `bergamot_sdhc`, on ASAP7 at 1.066 GHz. It takes register
+as one flat block, `bergamot_sdhc`, on ASAP7 at 1.066 GHz and, as a fast
+grade, at 1.2 GHz. It takes register
 packets from the configuration NoC, walks each slot's ADMA3 descriptor chains
 over a 128-bit AXI4 master, and moves data to and from two cards over two lanes
 of 8b/10b symbols per slot. Each slot's link runs on a 156 MHz or 78 MHz PHY
@@ -17,7 +18,23 @@ SRAM and NoC logic at the east end. The two ECOs' cells sit among the logic
 they join and are not told apart at this scale. Made by `make
 readme-picture`.*
 
-This is **release 1.2** of the block (commit 1fb7f52). It is release 1.1 with a
+This is **release 1.3** of the block (commit RELEASE_COMMIT). It adds a **fast grade**
+to release 1.2: the same design, cycle for cycle, with `core_clk` at 1.2 GHz
+(0.833 ns), laid out afresh in the same outline
+([signoff/bergamot_sdhc_fast.toml](signoff/bergamot_sdhc_fast.toml), locked
+limits `signoff/bergamot_sdhc_fast.limits.toml`). Its RTL and bench are release
+1.2's, its constraints are release 1.2's with
+[eco/fast_grade_constraints.patch](eco/fast_grade_constraints.patch), which
+sets the period and every one-period bound, and its layout runs release 1.0's
+stage scripts in `build/fast` with M7 supply straps every 1.8 um over the
+SRAMs. Its plan is in [doc/plan.rst](doc/plan.rst) (Fast grade), its review in
+[doc/design_review.rst](doc/design_review.rst), its figures for the SoC in
+[doc/integration.rst](doc/integration.rst) and its runs in
+[runs/g_fast_grade.rst](runs/g_fast_grade.rst), with a
+[picture of its routed layout](doc/img/bergamot_sdhc_fast_routed.png). The
+1.066 GHz grade is release 1.2 unchanged.
+
+Release 1.2 (commit 1fb7f52) is release 1.1 with a
 second functional ECO on release 1.1's routed layout, which closes three
 weaknesses that release 1.1 listed: a short core reset could let a port take a
 transfer that the reset then dropped (review item V5), a half-rate source
@@ -125,7 +142,8 @@ make ci
 ```
 
 It runs sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` checks,
-the bench on release 1.2's patched RTL (`make eco-bench`), synthesis and the
+the bench on release 1.2's patched RTL (`make eco-bench`) and on the fast
+grade's design description at 0.833 ns (`make fast-bench`), synthesis and the
 flow through detailed placement (stopping on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the floorplan, scan-timing, mux-isolation, SLVT and feed-point checks, the
@@ -134,7 +152,8 @@ on the placed design, and every check that the project writes on the bad case
 it must refuse.
 `.ci/run` installs what it needs and runs it. From a fresh clone of 1fb7f52
 with an empty HOME it passed in 20 min 12 s, with a layout build sharing the
-machine for its first 9 minutes.
+machine for its first 9 minutes; the fast grade's bench adds about two
+minutes.
 
 `make signoff` rebuilds release 1.0's layout to GDS, the layouts of releases
 1.1 and 1.2 on top of it, and the hand-off views of all three, from a clean
@@ -149,15 +168,20 @@ minimum at FF), the four-state check, the hand-off views, the abstract against
 the DEF and GDS, and each timing model against the routed block, with the bad
 cases of the last two. Each ECO layout adds the reversal sweep, with release
 1.0's netlist as its bad case, and release 1.2 adds the stopped half-rate
-source sweep, with release 1.1's netlist as its bad case. `make gds`, `make
-eco` and `make views` build the layouts and views alone (`make eco-1_2` one
-release), and `make sync-resolution` reports the synchronizers' resolution
-slack.
+source sweep, with release 1.1's netlist as its bad case. The fast grade's
+layout and views are built beside the releases', and it is signed off last
+(`signoff run --release` with `signoff/bergamot_sdhc_fast.toml`), with release
+1.2's own checks at its own period and its synchronizers' resolution slack;
+`make fast-signoff` runs that part alone. `make gds`, `make eco`, `make views`,
+`make fast-gds` and `make fast-views` build the layouts and views alone (`make
+eco-1_2` one release), and `make sync-resolution` reports the synchronizers'
+resolution slack.
 
 Other targets: `make sim` (all bench runs of release 1.0), `make sim-depth8`,
 `make sim-x`, `make model` (the Murphi models of the link protocol, outside
 CI), `make synth-depths`, `make picture`, `make unit`, `make eco-bench-1_1`,
-`make switch-reversal-probe` (release 1.0's reversal probe).
+`make switch-reversal-probe` (release 1.0's reversal probe), `make fast-synth`,
+`make fast-place`, `make fast-global-route`, `make fast-picture`.
 
 ## Tools
 
