@@ -1216,6 +1216,47 @@ placement and global route:
 - An RTL change, last, and only inside the block: a register cannot be added on a port path,
   because every port keeps its cycle behaviour.
 
+The classes, the means expected to close each, the slack expected before the first layout and the
+slack of the fast grade's layout (run G2, sign-off's SS extraction, ``func_full``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 16 22
+
+   * - class
+     - means
+     - expected (ps)
+     - G2 (ps)
+   * - configuration input
+     - synthesis at 0.833 ns, faster thresholds, registers at the east pins
+     - +5 to +20
+     - +34.1
+   * - AXI input
+     - the same
+     - +5 to +20
+     - +22.0, the worst of the block
+   * - AXI output
+     - synthesis sizes the port gate, placement at the pins
+     - +5 to +20
+     - +62.1
+   * - reset pin through the port gate
+     - unchanged logic, placement at the pins
+     - at least +20
+     - +78.1
+   * - ADMA
+     - synthesis builds the 64-bit increments for speed
+     - at least +10
+     - +73.4
+   * - register file
+     - synthesis at 0.833 ns
+     - at least +10
+     - +89.4
+   * - AXI master internal, link core, SRAM and descriptor paths, crossing bounds, clock gate
+       enables
+     - none beyond synthesis
+     - as G0 or better
+     - +89.0 and over
+
 Each attempt also reads hold at FF, the core and word trees' insertion and skew, the SLVT share
 and the drop, not only the setup slack. The attempts, their reasons and their results are
 recorded in runs/ (G1 onwards).
