@@ -29,6 +29,21 @@ bergamot_sdhc-eco_1_2,setup_slack_ns,0.046899
 bergamot_sdhc-eco_1_2,synth_cells,41987
 bergamot_sdhc-eco_1_2,timed_endpoints,73088
 bergamot_sdhc-eco_1_2,wire_length_um,430905
+bergamot_sdhc-fast,bench_grant_latency_clocks,6
+bergamot_sdhc-fast,bench_slot_mbps,312.01
+bergamot_sdhc-fast,cell_area_um2,7965
+bergamot_sdhc-fast,core_area_um2,24830.1
+bergamot_sdhc-fast,die_area_um2,25597
+bergamot_sdhc-fast,excepted_endpoints,1164
+bergamot_sdhc-fast,exceptions,32
+bergamot_sdhc-fast,hold_slack_ns,0.009854
+bergamot_sdhc-fast,max_delays_ns,0.833
+bergamot_sdhc-fast,period_ns,0.833
+bergamot_sdhc-fast,power_mw,82.853
+bergamot_sdhc-fast,setup_slack_ns,0.022005
+bergamot_sdhc-fast,synth_cells,40939
+bergamot_sdhc-fast,timed_endpoints,73088
+bergamot_sdhc-fast,wire_length_um,429268
 bergamot_sdhc-rate_eco,bench_grant_latency_clocks,6
 bergamot_sdhc-rate_eco,bench_slot_mbps,312.01
 bergamot_sdhc-rate_eco,cell_area_um2,7911.4
