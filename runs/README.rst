@@ -411,6 +411,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - n/a
      - 24,830
      - 48,968
+   * - G0m
+     - 7e65f41
+     - fast grade: ``mutants`` and ``coverage`` on its configuration, default draw and ``--seed 1, 2, 3``: 96.7/90%, 90/85%, 90/90%, 96.7/90%, every draw PASS, same survivors as R13s and R13u; coverage 99.0%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - G1
      - e001286
      - fast grade, synthesis at 0.833 ns and M7 straps every 1.8 um, to GDS; sign-off's timing, power and drop: clock slew 60.134 ps at TT against 60 (failed), core insertion 348.5 ps at SS
@@ -429,6 +439,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - +9.9 (FF)
      - 150
      - 0 (router)
+     - 24,830
+     - 48,638
+   * - G2r
+     - a1c9010
+     - fast grade: ``signoff run --record`` on G2's layout: SIGNOFF PASS, 28 checks, 15 figures written; clock slew 51.1 ps at TT, port registers within 4.8 ps of the mean arrival
+     - +22.0
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - 0
      - 24,830
      - 48,638
 

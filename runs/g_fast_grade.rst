@@ -194,8 +194,8 @@ four-state check at 0.833 ns, the views, the abstract and its bad cases, the mod
 cases, and the synchronizer resolution: the least first-to-second stage slack in the core is
 449.7 ps at SS (mean 665.3 ps), against 503.9 ps (mean 761.5 ps) for release 1.2 at 0.938 ns.
 
-Mutant draws on the fast grade's configuration (bench of commit 7e65f41, the same RTL and bench as
-release 1.2): default 96.7% and 90%, seed 1 90% and 85%, seed 2 90% and 90%, seed 3 96.7% and 90%,
+Mutant draws on the fast grade's configuration (run G0m, before the first layout, at commit 7e65f41,
+with release 1.2's RTL and bench): default 96.7% and 90%, seed 1 90% and 85%, seed 2 90% and 90%, seed 3 96.7% and 90%,
 each PASS with the same survivors as release 1.2's draws (R13s, R13u). Coverage 99.0% of lines.
 
 The sweeps on G2 at 0.833 ns, 16 phase steps at each corner: reversal sweep, 4,032 trials a corner,
@@ -204,3 +204,27 @@ window answered SLVERR and all 256 after it OKAY; its bad case (release 1.0's ne
 Stopped half-rate source: every change back refused while the source was stopped, shortest pulse
 3.2026 / 3.2039 / 3.2043 ns; its bad case (release 1.1's netlist, pulses down to 0.3951 ns)
 refused. All own checks took 34 minutes with two sign-off runs sharing the machine.
+
+G2r: the whole sign-off of G2
+-----------------------------
+
+``signoff run signoff/bergamot_sdhc_fast.toml --record -D layout=build/fast/pnr``, 28 minutes with
+the own checks sharing the machine:
+
+.. code-block:: text
+
+   PASS  bench        20 of 20 items passed, 311 s
+           note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+   PASS  slack        72 of 72 items passed, 333 s
+   PASS  lvs          7 of 7 items passed, 472 s
+   PASS  ir           2 of 2 items passed, 1379 s
+   PASS  drc          3 of 3 items passed, 1460 s
+   PASS  mutants      2 of 2 items passed, 1596 s
+   PASS  gatesim      24 of 24 items passed, 1642 s
+   PASS  clocks       27 of 27 items passed, 1650 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bergamot_sdhc-fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures beside those above: coverage 98.97% of lines and 96.94% of branches, clock slew 51.1 ps at
+TT, port registers within 4.8 ps of the mean arrival (bar 41.65 ps), 0 DRC violations and 0 router
+violations, wire 429,268 um (M7 10,965 um), 40,939 synthesized cells.

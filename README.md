@@ -88,38 +88,40 @@ Closed in release 1.2:
 
 Timing is sign-off's, on the routed layout with extracted wires, 5% derates
 and the specification's uncertainties, worst over the three modes. The
-measured column is release 1.2's ECO layout, built by run R13c and again by
-R13d, the release run of `make signoff` from a clean checkout of 1fb7f52,
-whose sign-off figures equal those that R13r recorded. Figures that rest on
-the SRAMs' typical-only views are estimates.
+release 1.2 column is its ECO layout, built by run R13c and again by R13d,
+the release run of `make signoff` from a clean checkout of 1fb7f52, whose
+sign-off figures equal those that R13r recorded. The fast grade column is run
+G2's layout, whose whole sign-off with `--record` is run G2r, built again from
+a clean checkout in run R14. Figures that rest on the SRAMs' typical-only views
+are estimates.
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| core clock | 0.938 ns (1.066 GHz), slack >= 0 | setup +46.9 ps at SS, +171.7 ps at TT, +236.6 ps at FF, TNS 0 | R13c, R13d |
-| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R13c |
-| hold, SS and FF | >= 0 | +28.6 ps at SS, +17.6 ps at TT, +8.7 ps at FF | R13c |
-| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 19.1 ps of the mean arrival | R13c |
-| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps) | bench workload, R13c |
-| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks) | bench latency, R13c |
-| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | insertion 299.1 / 224.5 / 184.1 ps mean, 322.4 / 243.8 / 202.5 ps max; skew 52.1 / 39.3 / 33.1 ps | R13c, own check |
-| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.9 / 197.3 / 156.9 ps, skew at most 10.3 / 12.9 / 13.7 ps | R13c, own check |
-| clock slew at TT (kit's bar) | <= 60 ps | 55.2 ps | R13c |
-| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2025 ns (SS), 3.2039 ns (TT), 3.2043 ns (FF, minimum delays), swept over 16 phases and every quarter of both legs' cycles | R13c, own check |
-| reversal writes inside a switch | no pulse under 3.2 ns | 3.2025 / 3.2039 / 3.2043 ns over 4,032 trials a corner; every reversal inside the window refused | R13c, own check |
-| half-rate source stopped in a switch to half rate | no pulse under 3.2 ns | 3.2025 / 3.2039 / 3.2043 ns over 16 phases a slot; every change back refused until the source runs (release 1.1: pulses down to 0.395 ns) | R13c, own check |
-| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R13c, own check |
-| placed cells | about 50,000 | 48,968 (no taps or fill); 97 of them placed by release 1.2's ECO and 77 by release 1.1's; 41,987 from the twice-patched synthesis (sign-off's synth_cells) | R13r |
-| lane FIFO depth | 8, 16 or 32 | 16 | S1 (7f62dcd) |
-| outline and starting utilization | 5:1, 53%, fixed at RTL freeze; die area 25,590 to 25,605 um2 | die 357.75 x 71.55 um (25,597 um2), core 352.35 x 70.47 um, 52.91% | R13c |
-| SLVT share | <= 25% of cells | 5.4% | R13c, own check |
-| static IR drop at SS | <= 3% per rail | 2.54% on VDD, 2.63% on VSS (73.6 mW, 56.9 mW of it in the SRAMs), each bump across its bundle | R13r |
-| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R13r |
-| scan | full scan, shift at 100 MHz | 8 chains, 11,648 flops, all shifted in the netlist simulation; 16 flops off with their reasons | R13c, own check |
-| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv (against the twice-patched synthesis), rtl and gatesim pass | R13r |
-| ECO bounds | start cells not moved, cells added at the patch's count | 0 moved, 97 added, 28 removed, 0 resized, 280 nets rerouted | R13r |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u |
-| hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases | R13d |
+| target | specification | release 1.2, 1.066 GHz | run | fast grade, 1.2 GHz | run |
+| --- | --- | --- | --- | --- | --- |
+| core clock | 0.938 ns (1.066 GHz), fast grade 0.833 ns (1.2 GHz), slack >= 0 | setup +46.9 ps at SS, +171.7 ps at TT, +236.6 ps at FF, TNS 0 | R13c, R13d | setup +22.0 ps at SS, +118.6 ps at TT, +170.3 ps at FF, TNS 0, at 0.833 ns | G2r, R14 |
+| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R13c | met in both rate modes at every corner | G2r |
+| hold, SS and FF | >= 0 | +28.6 ps at SS, +17.6 ps at TT, +8.7 ps at FF | R13c | +29.7 ps at SS, +19.3 ps at TT, +9.9 ps at FF | G2r |
+| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 19.1 ps of the mean arrival | R13c | met; port registers within 4.8 ps of the mean arrival | G2r |
+| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps) | bench workload, R13c | 312.01 MB/s | bench workload at 0.833 ns, G2r |
+| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks) | bench latency, R13c | 6 | bench latency at 0.833 ns, G2r |
+| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | insertion 299.1 / 224.5 / 184.1 ps mean, 322.4 / 243.8 / 202.5 ps max; skew 52.1 / 39.3 / 33.1 ps | R13c, own check | insertion 308.5 / 230.6 / 188.4 ps mean, 337.2 / 256.9 / 214.0 ps max; skew 57.5 / 46.2 / 40.3 ps | G2, own check |
+| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.9 / 197.3 / 156.9 ps, skew at most 10.3 / 12.9 / 13.7 ps | R13c, own check | at most 270.1 / 196.2 / 155.1 ps, skew at most 10.2 / 12.8 / 13.7 ps | G2, own check |
+| clock slew at TT (kit's bar) | <= 60 ps | 55.2 ps | R13c | 51.1 ps (G1: 60.134 ps, failed) | G2r |
+| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2025 ns (SS), 3.2039 ns (TT), 3.2043 ns (FF, minimum delays), swept over 16 phases and every quarter of both legs' cycles | R13c, own check | 3.2026 / 3.2039 / 3.2043 ns, core at 0.833 ns | G2, own check |
+| reversal writes inside a switch | no pulse under 3.2 ns | 3.2025 / 3.2039 / 3.2043 ns over 4,032 trials a corner; every reversal inside the window refused | R13c, own check | 3.2026 / 3.2039 / 3.2043 ns over 4,032 trials a corner; every reversal inside the 53.3 ns window refused | G2, own check |
+| half-rate source stopped in a switch to half rate | no pulse under 3.2 ns | 3.2025 / 3.2039 / 3.2043 ns over 16 phases a slot; every change back refused until the source runs (release 1.1: pulses down to 0.395 ns) | R13c, own check | 3.2026 / 3.2039 / 3.2043 ns; every change back refused until the source runs | G2, own check |
+| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R13c, own check | one setup path each way, into the select synchronizers, in every mode | G2, own check |
+| placed cells | about 50,000 | 48,968 (no taps or fill); 97 of them placed by release 1.2's ECO and 77 by release 1.1's; 41,987 from the twice-patched synthesis (sign-off's synth_cells) | R13r | 48,638 (no taps or fill); 40,939 from synthesis at 0.833 ns | G2r |
+| lane FIFO depth | 8, 16 or 32 | 16 | S1 (7f62dcd) | 16 | release 1.2's RTL |
+| outline and starting utilization | 5:1, 53%, fixed at RTL freeze; die area 25,590 to 25,605 um2 | die 357.75 x 71.55 um (25,597 um2), core 352.35 x 70.47 um, 52.91% | R13c | release 1.0's outline; 53.23% with the netlist at 0.833 ns | G2r, own check |
+| SLVT share | <= 25% of cells | 5.4% | R13c, own check | 7.5% | G2, own check |
+| static IR drop at SS | <= 3% per rail, SRAMs at 3.5 and 2 mW (fast grade 3.95 and 2.26 mW) | 2.54% on VDD, 2.63% on VSS (73.6 mW, 56.9 mW of it in the SRAMs), each bump across its bundle | R13r | 2.65% on VDD, 2.69% on VSS (82.9 mW, 64.0 mW of it in the SRAMs at 3.95 and 2.26 mW each); M7 straps every 1.8 um over the SRAMs | G2r |
+| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R13r | as specified; router and DRC clean | G2r |
+| scan | full scan, shift at 100 MHz | 8 chains, 11,648 flops, all shifted in the netlist simulation; 16 flops off with their reasons | R13c, own check | 8 chains, 11,648 flops, all shifted; 16 flops off | G2, own check |
+| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv (against the twice-patched synthesis), rtl and gatesim pass | R13r | sign-off equiv, rtl and gatesim pass | G2r |
+| ECO bounds | start cells not moved, cells added at the patch's count | 0 moved, 97 added, 28 removed, 0 resized, 280 nets rerouted | R13r | laid out afresh, no ECO |  |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u | 99.0% and 96.9%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | G2r; draws G0m |
+| hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check | no port more than 0.5 ps better, at most 40.5 ps worse | G2, own check |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases | R13d | SIGNOFF PASS | G2r; R14 |
 
 Release 1.1's figures (run R12b) are kept in
 [runs/r12_rate_switch_eco.rst](runs/r12_rate_switch_eco.rst) and release
@@ -206,8 +208,8 @@ rumur (Debian package, for `make model`) and ImageMagick (Debian package, for
 | `constraints/` | SDC by mode (`func_full`, `func_half`, `scan_shift`) and for the flow |
 | `flow/` | layout stage scripts, floorplan to final database, the ECO stage of every ECO release, and the hand-off views |
 | `scripts/` | own checks, GDS merge and picture scripts |
-| `signoff/` | sign-off configurations of release 1.0 and of the two ECO releases, the specification's locked limits |
-| `eco/` | the ECO releases' RTL and bench patches, applied in order, and the design descriptions of the patched copies |
+| `signoff/` | sign-off configurations of release 1.0, of the two ECO releases and of the fast grade, the specification's locked limits |
+| `eco/` | the ECO releases' RTL and bench patches, applied in order, the fast grade's constraints patch, and the design descriptions of the patched copies |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names the team's tools |
@@ -216,7 +218,24 @@ rumur (Debian package, for `make model`) and ImageMagick (Debian package, for
 
 Nothing is open against a target, and signoff/pending does not exist. These
 are the thin margins, the written deviations and the known weaknesses, each
-recorded in runs/ or doc/:
+recorded in runs/ or doc/. For the fast grade:
+
+- Its margins are thinner than release 1.2's: +22.0 ps of setup at SS on the
+  AXI inputs (480 endpoints within 100 ps), +9.9 ps of hold at FF, and a drop
+  of 2.69% on VSS. Its core tree reaches 337.2 ps of the 350 ps cap at SS.
+- A core reset in the middle of a rate switch must last 72 core clocks
+  (60 ns), and the 64-clock switch window covers the mux's handshake only for
+  word clocks within about 1% of nominal; slower sources end the window
+  through the legs (review items Y5, doc/integration.rst).
+- The synchronizers keep 105 ps less to resolve in the core (least 449.7 ps at
+  SS), and the kit gives no metastability data, so the change of MTBF is given
+  only as a formula (doc/plan.rst, Fast grade).
+- Its grid differs from the other releases' by M7 straps every 1.8 um over the
+  SRAMs; the supply pins and the abstract's straps are the same.
+- Its bench took 46 s in run G2r, with other runs sharing the machine, against
+  the plan's 40 s.
+
+For all releases:
 
 - A core reset returns RATE_FULL to 1 without waiting for the window, so a
   switch to half rate can be turned back in progress while the link domains
