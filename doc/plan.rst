@@ -1015,8 +1015,9 @@ Figures that follow the core period
      - 60.03 ns
      - 53.31 ns
      - worst handshake 49.52 ns at 0.938 and 49.41 ns at 0.833, because its crossing bound is one
-       core period. It covers sources up to 21% and 8% slower than nominal. The leg terms of
-       release 1.2 hold the window open beyond the count in any case
+       core period. It covers sources up to 21% and 8% slower than nominal. With the four clocks
+       in which the core sees a leg, the count alone ends a switch at 0.833 ns only for sources
+       within about 1% of nominal, and the leg terms of release 1.2 end it otherwise
    * - shortest core reset (integration notes)
      - 0.938 ns
      - 0.833 ns
