@@ -1183,12 +1183,17 @@ adding straps of the same total width.
      - 2.34%
 
 The kit's deck takes no M6 shape taller than 0.64 um (rule M6.W.2), so M6 keeps its 0.544 um
-straps. The fast grade puts the M7 straps of 0.544 um every 1.8 um in place of every 5.4 um, which
-the kit's deck already passes at that width. Each VDD and VSS pair then takes 1.248 um of every
-1.8 um of M7, or 69% of the layer where it took 23%, and leaves gaps of 0.552 um. M7 carried 10% of
-its tracks in signals in release 1.2, and the core trunk's rule (0.16 um wires at 0.144 um spacing)
-needs 0.448 um, so it fits in the gaps. Expected drop at release 1.2's power: 2.63% and 2.72%, 1.8 mV
-under the limit on VSS, or about 8 mW of further power.
+straps. The first layout (run G1) put M7 straps of 0.544 um every 1.8 um in place of every 5.4 um
+over the whole core, a width that the kit's deck already passes. Each VDD and VSS pair then takes
+1.248 um of every 1.8 um of M7, 69% of the layer where it took 23%. The drop came to 2.56%, but the
+clock nets that had run on M6 and M7 in the link zone and the SRAM channels moved to M4 and M5, and
+a link leaf missed the kit's clock slew bar of 60 ps at TT by 0.13 ps.
+
+The same reading with the M7 straps added only over the SRAMs, from 2 um below each to the north
+edge of the core, gives 2.72% on VDD and 2.80% on VSS, since that is where the current enters the
+SRAMs' pins. The fast grade takes that grid (``PDN_M7_SRAM_PITCH = 1.8``): every 1.8 um over the
+nine SRAMs, every 5.4 um elsewhere, so the channels, the band below the SRAMs and the other zones
+keep their M7 tracks. Its layout (run G2) reads 2.65% and 2.69%, 2.0 mV under the limit on VSS.
 
 The logic adds to that margin only slowly. An SLVT cell leaks about 78 nW at SS against 12 nW for
 LVT (NAND2x1), so 5,000 cells moved from LVT to SLVT, a tenth of the block, add about 0.3 mW, and
