@@ -1175,6 +1175,9 @@ adding straps of the same total width.
    * - M7 straps three times as many, 1.632 um of M7 in each 5.4 um
      - 2.63%
      - 2.72%
+   * - the same over the SRAMs alone, from 2 um below each to the north edge
+     - 2.72%
+     - 2.80%
    * - the same and M6 straps 0.8 um wide (not legal)
      - 2.49%
      - 2.60%
