@@ -429,7 +429,7 @@ signoff:
 	@mkdir -p $(FAST_DIR); \
 	  { $(MAKE) -k --no-print-directory fast-gds fast-views > $(FAST_DIR)/build.log 2>&1; \
 	    echo $$? > $(FAST_DIR)/build.status; } & \
-	  $(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views; status=$$?; \
+	  $(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views FAST_VIEWS=0; status=$$?; \
 	  wait; cat $(FAST_DIR)/build.log; test "$$(cat $(FAST_DIR)/build.status)" = 0 || status=1; \
 	  $(MAKE) --no-print-directory signoff-run || status=1; \
 	  $(MAKE) --no-print-directory signoff-checks || status=1; \
@@ -627,10 +627,15 @@ eco: $(addprefix eco-,$(ECO_RELEASES))
 eco-gds: $(addprefix eco-gds-,$(ECO_RELEASES))
 eco-bench: eco-bench-$(ECO_NEWEST)
 
-# make views builds every release's views, each in a folder of its own.
+# make views builds every release's views and the fast grade's, each in a
+# folder of its own.
 ECO_VIEWS ?= 1
+FAST_VIEWS ?= 1
 ifeq ($(ECO_VIEWS),1)
 views: $(addprefix eco-views-,$(ECO_RELEASES))
+ifeq ($(FAST_VIEWS),1)
+views: fast-views
+endif
 endif
 
 # The README's small picture is committed; this target makes it anew from the

@@ -407,8 +407,8 @@ Fast grade
 
 The fast grade (release 1.3) is release 1.2's block with ``core_clk`` at 1.2 GHz (0.833 ns), laid
 out afresh in the same outline with the same pins, supplies and feed sites. Everything above holds
-for it except what this section gives. Its views are built by ``make fast-views`` into
-``build/fast/views/`` with the same names, and its GDS is ``build/fast/pnr/final.gds``.
+for it except what this section gives. ``make views`` (or ``make fast-views`` alone) writes its
+views into ``build/fast/views/`` with the same names, and its GDS is ``build/fast/pnr/final.gds``.
 
 Clock insertion from each pin, on the grade's final layout with its extracted wires (run G2,
 clock tree check):
