@@ -228,3 +228,33 @@ the own checks sharing the machine:
 Figures beside those above: coverage 98.97% of lines and 96.94% of branches, clock slew 51.1 ps at
 TT, port registers within 4.8 ps of the mean arrival (bar 41.65 ps), 0 DRC violations and 0 router
 violations, wire 429,268 um (M7 10,965 um), 40,939 synthesized cells.
+
+DRC draws on G2 (run G2d): ``signoff run signoff/bergamot_sdhc_fast.toml --only drc --seed N``
+with N = 1, 2 and 3, each on 58 further windows of the die's 288, passed with markers only in the
+rules that stock blocks break too (14 to 16 rules); with the draw of G2r that is four draws.
+The sign-off windows are not mapped to the die here, so as a further reading the kit's deck ran on a
+crop of G2's GDS over slot 0's four SRAMs (x 100 to 170 um, y 25 um to the north edge) and on the
+same crop of release 1.2's GDS. The crops' cut edges give markers in both; the fast crop's markers
+are of the same rules as release 1.2's, with the same counts on M7, V6 and V7 (V6.M7.AUX.2 49,
+V7.M8.AUX.2 350, V7.W.1 7), so the added M7 straps and vias bring no rule of their own. That run is
+not a sign-off check and is not repeated by make.
+
+R14: the release run of the fast grade from a clean checkout
+------------------------------------------------------------
+
+A fresh clone of commit 2a85826 beside the locked limits, with an empty build folder, ran what
+``make signoff`` runs for the fast grade, and rebuilt releases 1.0 to 1.2 beside it:
+``make -k gds eco-gds views`` and ``make -k fast-gds fast-views`` side by side, then ``make
+fast-signoff-run`` (``signoff run --release``) and ``make fast-signoff-checks``.
+
+.. code-block:: text
+
+   fast build rc=0 at 841 s
+   releases build rc=0 at 1790 s
+   fast sign-off rc=0 at 3377 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bergamot_sdhc-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The fast grade's final DEF, netlist and synthesized netlist equal G2's byte for byte (the GDS differs
+in its record dates). CI (``.ci/run``, which calls ``make ci``) passed from a fresh clone of 2a85826
+with an empty HOME in 29 min 21 s, with this run and the DRC draws sharing the machine.

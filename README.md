@@ -18,7 +18,8 @@ SRAM and NoC logic at the east end. The two ECOs' cells sit among the logic
 they join and are not told apart at this scale. Made by `make
 readme-picture`.*
 
-This is **release 1.3** of the block (commit RELEASE_COMMIT). It adds a **fast grade**
+This is **release 1.3** of the block, built and signed off from commit 2a85826 (run R14). It
+adds a **fast grade**
 to release 1.2: the same design, cycle for cycle, with `core_clk` at 1.2 GHz
 (0.833 ns), laid out afresh in the same outline
 ([signoff/bergamot_sdhc_fast.toml](signoff/bergamot_sdhc_fast.toml), locked
@@ -121,7 +122,7 @@ are estimates.
 | ECO bounds | start cells not moved, cells added at the patch's count | 0 moved, 97 added, 28 removed, 0 resized, 280 nets rerouted | R13r | laid out afresh, no ECO |  |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u | 99.0% and 96.9%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | G2r; draws G0m |
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check | no port more than 0.5 ps better, at most 40.5 ps worse | G2, own check |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases | R13d | SIGNOFF PASS | G2r; R14 |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases | R13d | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17 | R14 |
 
 Release 1.1's figures (run R12b) are kept in
 [runs/r12_rate_switch_eco.rst](runs/r12_rate_switch_eco.rst) and release
@@ -134,6 +135,16 @@ checkout of 1fb7f52 beside the locked limits, rebuilt all three releases and
 passed whole in 2 h 57 min: SIGNOFF PASS with `--release` on each, and every
 own check passed. A second build of the layouts from that commit (R13e) gave
 the same final DEFs and netlists byte for byte.
+
+For release 1.3, `make signoff` was not run as one command. Run R14 ran its
+steps from a clean checkout of 2a85826: the four layouts and their views, the
+fast grade's whole sign-off with `--release` (SIGNOFF PASS) and its own checks,
+and then the releases' sign-off runs one at a time, recorded in
+[runs/g_fast_grade.rst](runs/g_fast_grade.rst) with what finished in this
+session. Releases 1.0 to 1.2 rebuilt there to the same final DEFs and netlists
+as R13d's, so R13d's SIGNOFF PASS holds for them. The Makefile change after
+2a85826 (`make views` also builds the fast grade's views, and `make signoff`
+keeps it out of the releases' build) was checked with `make -n` only.
 
 ## Testing
 
