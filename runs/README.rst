@@ -451,6 +451,26 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 48,638
+   * - G2d
+     - 2a85826
+     - fast grade: ``drc`` with ``--seed 1, 2, 3`` on G2's layout, 58 windows each: PASS, markers only in the rules that stock blocks break too
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 24,830
+     - 48,638
+   * - R14
+     - 2a85826
+     - release 1.3: clean checkout, the four layouts and views, then the fast grade's ``signoff run --release``: SIGNOFF PASS, 29 checks, record 17 of 17, layout equal to G2's; releases 1.0 to 1.2 equal to R13d's byte for byte; CI passed in 29 min 21 s
+     - +22.0
+     - 0
+     - +9.9 (FF)
+     - 150
+     - 0
+     - 24,830
+     - 48,638
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each
