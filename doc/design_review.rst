@@ -556,7 +556,7 @@ work, and five faults were found in it. Each was fixed as below before the first
      - The released constraints and patches stay as they are. ``eco/fast_grade_constraints.patch``
        applies last, adds ``core_period.sdc`` and takes the clock and all eleven bounds from it,
        and the grade's configuration sets ``timing.max_delay_ns = 0.833``.
-     - sign-off's sdc check on the fast grade
+     - sign-off's sdc check on the fast grade (runs G2r and R14, longest bound 0.833 ns)
    * - F2
      - Release 1.2 reads 2.63% of drop at 73.6 mW. At 1.2 GHz with the SRAM power scaled as well
        its layout reads 2.96% on VSS at 82.6 mW (run G0), before any added leakage or upsizing.
@@ -564,7 +564,7 @@ work, and five faults were found in it. Each was fixed as below before the first
      - The locked limits scale the SRAM power by 0.938/0.833 (3.95 and 2.26 mW). The plan
        estimates the drop from G0 and gives the grade M7 straps every 1.8 um (2.72% expected on
        VSS) and an SLVT leakage budget of 1.5 mW.
-     - sign-off's ir check on the fast grade
+     - sign-off's ir check on the fast grade (run G2r: 2.65% and 2.69%)
    * - F3
      - The switch benches and their make rules fixed the core period at 0.938 ns, so the grade's
        sweeps would try a 60.0 ns window where its own is 53.3 ns and report the result as the
@@ -572,7 +572,7 @@ work, and five faults were found in it. Each was fixed as below before the first
      - medium
      - The benches take the period from a plusarg and the make rules read it from the grade's
        design description (``SWITCH_DESIGN``).
-     - the three sweeps on the fast layout at 0.833 ns
+     - the three sweeps on the fast layout at 0.833 ns (run G2, every run reporting 0.833 ns)
    * - F4
      - The floorplan check holds the starting utilization to 53 +/- 1%, which leaves about 3.8%
        of cell area, and a faster synthesis adds sizing and buffering in a fixed outline.
@@ -580,7 +580,7 @@ work, and five faults were found in it. Each was fixed as below before the first
      - The outline stays release 1.0's (``DIE_AREA``, ``CORE_AREA``). The trial synthesis at
        0.833 ns starts at 53.23% against 53.22% for release 1.2's netlist in the same outline,
        because it meets the clock with faster thresholds rather than larger cells.
-     - the floorplan check's report on the fast grade
+     - the floorplan check's report on the fast grade (run G2: 53.23%)
    * - F5
      - A fallback that kept a missed layout "at its achieved period" would relax the locked
        0.833 ns, and an open row cannot give SIGNOFF PASS.
@@ -588,7 +588,7 @@ work, and five faults were found in it. Each was fixed as below before the first
      - The grade keeps 0.833 ns. After three well-founded missed attempts its failing timing items
        go into signoff/pending, sign-off reads SIGNOFF OPEN on that configuration alone, and the
        README says that it is not signed off.
-     - the release run's verdicts
+     - not needed: the fast grade met its target at its second layout (runs G2r, R14)
 
 One reader who had no part in the plan then read the plan, the new limits and the constraints
 patch, before the first layout. The reader ran the kit's DRC deck on two test bars, re-applied the
@@ -610,26 +610,28 @@ patches on a scratch copy, and read release 1.2's timing and drop at 0.833 ns. I
      - high
      - M6 keeps 0.544 um straps. The grade takes M7 straps every 1.8 um alone, read at 2.63% and
        2.72% on release 1.2's layout and power.
-     - sign-off's drc and ir checks on the fast layout
+     - sign-off's drc and ir checks on the fast layout (run G2r and the draws of G2d)
    * - Y2
      - The plan counted one rail's straps when it gave the tracks they take. A VDD and VSS pair of
        M7 straps takes 1.248 um of every 1.8 um, and the trunk's rule needs 0.448 um of the
        0.552 um gaps.
      - medium
      - Figures corrected in the plan. M7 congestion and the trunk are read at global route.
-     - the overflow of each fast global route (runs/)
+     - the global routes of G1 and G2 (runs/g_fast_grade.rst); G1's clock slew miss came from
+       this crowding and G2 answers it
    * - Y3
      - The synchronizer resolution report read release 1.0's constraints at 0.938 ns, so on the
        fast layout it would overstate the time left by 105 ps.
      - medium
      - The report takes the grade's constraints (``SYNC_SDC``), and the fast grade's checks run it.
-     - ``sync-resolution`` on release 1.2's layout with both periods; the fast grade's checks
+     - ``sync-resolution`` on release 1.2's layout with both periods (least 503.9 and 398.9 ps
+       at SS, 105 ps apart) and in the fast grade's checks (run G2)
    * - Y4
      - The four-state check of the fast grade ran the bench at 0.938 ns.
      - medium
      - The period comes from ``SIM_PERIOD_NS``, which the fast grade's checks read from its design
        description.
-     - the fast grade's ``sim-x`` log
+     - the fast grade's ``sim-x`` run with ``+period_ns=0.833`` (run G2)
    * - Y5
      - A core reset of 64 clocks in the middle of a rate switch leaves 1.4 ns at 0.833 ns: the
        reset pipeline takes 3 clocks (2.5 ns) and the mux 49.41 ns, against 53.31 ns. Sources
