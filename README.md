@@ -231,13 +231,14 @@ Nothing is open against a target, and signoff/pending does not exist. These
 are the thin margins, the written deviations and the known weaknesses, each
 recorded in runs/ or doc/. For the fast grade:
 
-- Its margins are thinner than release 1.2's: +22.0 ps of setup at SS on the
-  AXI inputs (480 endpoints within 100 ps), +9.9 ps of hold at FF, and a drop
-  of 2.69% on VSS. Its core tree reaches 337.2 ps of the 350 ps cap at SS.
+- Its setup margin is +22.0 ps at SS on the AXI inputs, with 480 endpoints
+  within 100 ps (release 1.2: +46.9 ps), its drop 2.69% on VSS (2.63%), and
+  its core tree reaches 337.2 ps of the 350 ps cap at SS (322.4 ps).
 - A core reset in the middle of a rate switch must last 72 core clocks
-  (60 ns), and the 64-clock switch window covers the mux's handshake only for
-  word clocks within about 1% of nominal; slower sources end the window
-  through the legs (review items Y5, doc/integration.rst).
+  (60 ns). The 64-clock count alone ends a switch only for word clocks within
+  about 1% of nominal, and the mux's legs end it for slower sources (review
+  item Y5, doc/integration.rst).
+- `make signoff` was not run as one command for release 1.3 (run R14 above).
 - The synchronizers keep 105 ps less to resolve in the core (least 449.7 ps at
   SS), and the kit gives no metastability data, so the change of MTBF is given
   only as a formula (doc/plan.rst, Fast grade).
