@@ -182,6 +182,10 @@ tracks (G1: 2.4% of 118,669). The router ended with no violation.
      - 48,968
      - 48,723
      - 48,638
+   * - cell area in the core, sign-off (um2)
+     - 7,920
+     - not read
+     - 7,965
 
 G2's worst setup path is ``m_axi_awready`` to ``u_axi.wq_valid[1]`` (+22.0 ps), its worst hold path a
 Gray pointer synchronizer of slot 0's TX FIFO at FF (+9.9 ps). The leakage is 0.10 mW over release
