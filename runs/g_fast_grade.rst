@@ -161,7 +161,7 @@ tracks (G1: 2.4% of 118,669). The router ended with no violation.
    * - clock slew at TT (ps, bar 60)
      - 55.2
      - 60.134, failed
-     - passed
+     - 51.1
    * - core insertion mean / max, skew, SS (ps)
      - 299.1 / 322.4, 52.1
      - 303.1 / 348.5, 78.3
