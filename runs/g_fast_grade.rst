@@ -259,6 +259,17 @@ fast-signoff-run`` (``signoff run --release``) and ``make fast-signoff-checks``.
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS bergamot_sdhc-fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+   fast checks rc=0 at 5667 s
+   same as R13d: pnr/final.def, pnr/final.v, eco/pnr/final.def, eco/pnr/final.v,
+     eco_1_2/pnr/final.def, eco_1_2/pnr/final.v
+
 The fast grade's final DEF, netlist and synthesized netlist equal G2's byte for byte (the GDS differs
-in its record dates). CI (``.ci/run``, which calls ``make ci``) passed from a fresh clone of 2a85826
+in its record dates), and every own check of the fast grade passed with its bad cases refused, in
+1 h 34 min from the start of the run. Releases 1.0 to 1.2 rebuilt from this commit equal R13d's
+layouts byte for byte, so their R13d sign-off stands for them. Their sign-off runs then started one
+at a time in the same clone, each release's own checks beside the next run:
+
+.. code-block:: text
+
+   release 1.0: signoff run --release, SIGNOFF PASS, 29 checks, record 17 of 17 (22 min) CI (``.ci/run``, which calls ``make ci``) passed from a fresh clone of 2a85826
 with an empty HOME in 29 min 21 s, with this run and the DRC draws sharing the machine.
