@@ -562,8 +562,8 @@ work, and five faults were found in it. Each was fixed as below before the first
        its layout reads 2.96% on VSS at 82.6 mW (run G0), before any added leakage or upsizing.
      - high
      - The locked limits scale the SRAM power by 0.938/0.833 (3.95 and 2.26 mW). The plan
-       estimates the drop from G0 and gives the grade M7 straps every 1.8 um (2.72% expected on
-       VSS) and an SLVT leakage budget of 1.5 mW.
+       estimates the drop from G0 and gives the grade M7 straps every 1.8 um over the SRAMs
+       (2.80% expected on VSS at release 1.2's power) and an SLVT leakage budget of 1.5 mW.
      - sign-off's ir check on the fast grade (run G2r: 2.65% and 2.69%)
    * - F3
      - The switch benches and their make rules fixed the core period at 0.938 ns, so the grade's
@@ -608,8 +608,8 @@ patches on a scratch copy, and read release 1.2's timing and drop at 0.833 ns. I
        than 0.64 um (M6.W.2), and sign-off does not set that rule aside: a 0.8 um test bar gave
        one M6.W.2 marker, a 0.544 um bar none.
      - high
-     - M6 keeps 0.544 um straps. The grade takes M7 straps every 1.8 um alone, read at 2.63% and
-       2.72% on release 1.2's layout and power.
+     - M6 keeps 0.544 um straps. The grade takes M7 straps every 1.8 um alone, first over the
+       whole core (run G1) and then over the SRAMs only (run G2, 2.65% and 2.69%).
      - sign-off's drc and ir checks on the fast layout (run G2r and the draws of G2d)
    * - Y2
      - The plan counted one rail's straps when it gave the tracks they take. A VDD and VSS pair of
