@@ -272,6 +272,9 @@ at a time in the same clone, each release's own checks beside the next run:
 .. code-block:: text
 
    release 1.0: signoff run --release, SIGNOFF PASS, 29 checks, record 17 of 17 (22 min)
+   release 1.0: own checks, rc=0
+   release 1.1: signoff run --release, SIGNOFF PASS, 30 checks, frozen and record 17 of 17 (27 min)
+   release 1.2: signoff run --release, SIGNOFF PASS, 30 checks, frozen and record 17 of 17 (30 min)
 
 CI (``.ci/run``, which calls ``make ci``) passed from a fresh clone of 2a85826 with an empty HOME in
 29 min 21 s, with this run and the DRC draws sharing the machine.
