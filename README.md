@@ -137,12 +137,13 @@ own check passed. A second build of the layouts from that commit (R13e) gave
 the same final DEFs and netlists byte for byte.
 
 For release 1.3, `make signoff` was not run as one command. Run R14 ran its
-steps from a clean checkout of 2a85826: the four layouts and their views, the
-fast grade's whole sign-off with `--release` (SIGNOFF PASS) and its own checks,
-and then the releases' sign-off runs one at a time, recorded in
+steps from a clean checkout of 2a85826, in the same clone and one sign-off at
+a time: the four layouts and their views, then `signoff run --release` on the
+fast grade and on releases 1.0, 1.1 and 1.2 (SIGNOFF PASS on each, every
+record check 17 of 17), and the own checks of each, recorded in
 [runs/g_fast_grade.rst](runs/g_fast_grade.rst) with what finished in this
 session. Releases 1.0 to 1.2 rebuilt there to the same final DEFs and netlists
-as R13d's, so R13d's SIGNOFF PASS holds for them. The Makefile change after
+as R13d's. The Makefile change after
 2a85826 (`make views` also builds the fast grade's views, and `make signoff`
 keeps it out of the releases' build) was checked with `make -n` only.
 
