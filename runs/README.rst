@@ -463,7 +463,7 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 48,638
    * - R14
      - 2a85826
-     - release 1.3: clean checkout, the four layouts and views, then the fast grade's ``signoff run --release``: SIGNOFF PASS, 29 checks, record 17 of 17, layout equal to G2's; releases 1.0 to 1.2 equal to R13d's byte for byte; CI passed in 29 min 21 s
+     - release 1.3: the steps of ``make signoff`` from a clean checkout, 2 h 49 min: the four layouts and views, ``signoff run --release`` on the fast grade (29 checks) and on releases 1.0, 1.1 and 1.2, each SIGNOFF PASS with its record check 17 of 17, and every own check of each; the fast layout equal to G2's and releases 1.0 to 1.2 equal to R13d's byte for byte; CI passed in 29 min 21 s
      - +22.0
      - 0
      - +9.9 (FF)

@@ -274,7 +274,15 @@ at a time in the same clone, each release's own checks beside the next run:
    release 1.0: signoff run --release, SIGNOFF PASS, 29 checks, record 17 of 17 (22 min)
    release 1.0: own checks, rc=0
    release 1.1: signoff run --release, SIGNOFF PASS, 30 checks, frozen and record 17 of 17 (27 min)
+   release 1.1: own checks, rc=0
    release 1.2: signoff run --release, SIGNOFF PASS, 30 checks, frozen and record 17 of 17 (30 min)
+   release 1.2: own checks, rc=0
+
+The run began at 19:31 and its last step ended at 22:20, 2 h 49 min in all, with the DRC draws of
+G2d and a CI run sharing the machine for its first hour. Every step that ``make signoff`` runs was
+run here, as the same make targets in the same clean clone, but not through the ``signoff`` target
+itself, whose recipe (the fast grade's build beside the releases', then the five sign-off steps in
+turn) was checked with ``make -n`` only.
 
 CI (``.ci/run``, which calls ``make ci``) passed from a fresh clone of 2a85826 with an empty HOME in
 29 min 21 s, with this run and the DRC draws sharing the machine.
