@@ -143,9 +143,9 @@ fast grade and on releases 1.0, 1.1 and 1.2 (SIGNOFF PASS on each, every
 record check 17 of 17), and every own check of each passed, in 2 h 49 min
 ([runs/g_fast_grade.rst](runs/g_fast_grade.rst)). Releases 1.0 to 1.2 rebuilt
 there to the same final DEFs and netlists as R13d's. The `signoff` target's own
-recipe, which runs these steps in one call, was checked with `make -n` only. The Makefile change after
+recipe, which runs these steps in one call, and the Makefile change after
 2a85826 (`make views` also builds the fast grade's views, and `make signoff`
-keeps it out of the releases' build) was checked with `make -n` only.
+keeps it out of the releases' build) were checked with `make -n` only.
 
 ## Testing
 
