@@ -599,7 +599,7 @@ fast-signoff-run: fast-gds
 # period in the switch benches. The bad cases of the sweeps are the netlists
 # of releases 1.0 and 1.1, as for release 1.2.
 FAST_SWITCH_VARS = $(call switch_vars,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR)) SWITCH_DESIGN=$(FAST_DESIGN)
-FAST_PERIOD_NS = $(shell python3 -c 'import json, sys; print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "core_clk"])' $(FAST_DESIGN))
+FAST_PERIOD_NS = $(call switch_read_period,$(FAST_DESIGN))
 FAST_CHECKS = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def ,\
   $(subst check-clock-tree ,check-clock-tree CLOCK_CONSTRAINTS=$(FAST_DIR)/src/constraints ,\
   $(subst sim-x ,sim-x SIM_PERIOD_NS=$(FAST_PERIOD_NS) ,\
@@ -650,8 +650,7 @@ readme-picture: $(ECO_DIR_$(ECO_NEWEST))/pnr/final.png
 FAST_PICTURE := doc/img/bergamot_sdhc_fast_routed.png
 .PHONY: fast-picture
 fast-picture: fast-gds
-	DEF_FILE=$(FAST_DIR)/pnr/final.def IMAGE_FILE=$(FAST_DIR)/pnr/final.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit scripts/layout_picture.tcl
+	@$(FAST_MAKE) $(FAST_DIR)/pnr/final.png
 	/usr/bin/convert $(FAST_DIR)/pnr/final.png -resize 1400x -colors 64 $(FAST_PICTURE)
 
 clean:
