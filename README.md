@@ -92,8 +92,8 @@ and the specification's uncertainties, worst over the three modes. The
 release 1.2 column is its ECO layout, built by run R13c and again by R13d,
 the release run of `make signoff` from a clean checkout of 1fb7f52, whose
 sign-off figures equal those that R13r recorded. The fast grade column is run
-G2's layout, whose whole sign-off with `--record` is run G2r, built again from
-a clean checkout in run R14. Figures that rest on the SRAMs' typical-only views
+G2's layout (inputs of commit a1c9010), whose whole sign-off with `--record` is
+run G2r, built again byte for byte from a clean checkout of 2a85826 in run R14. Figures that rest on the SRAMs' typical-only views
 are estimates.
 
 | target | specification | release 1.2, 1.066 GHz | run | fast grade, 1.2 GHz | run |
