@@ -669,3 +669,124 @@ pin to pin with 352.7 ps used); the switch window (53.31 ns against 49.41 ns, so
 the scaled SRAM power (3.941 and 2.252 mW, rounded up); the drop figures and their derivation; and
 the figures that improve at 1.2 GHz (FIFO refill, AXI bandwidth, bank sharing). It did not check a
 fast layout, clock gate enables gate by gate, scan shift or the switch benches.
+
+Review of the spare cells and metal-only ECO plan
+-------------------------------------------------
+
+Release 1.4 adds spare cells to both grades' routed layouts as an all-layer ECO, and release 1.5
+takes each link's asynchronous reset from the core reset synchronizer's output as a metal-only
+ECO on those spares (item W1). The work order was read for what breaks at reset, with stopped
+clocks and with the base layers frozen. The reset change itself was found sound, and five faults
+lay in how it is built and checked. Each was fixed as below before the first layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The general ECO stage updates the netlist from a resynthesis, which removes every cell
+       that netlist lacks, the spares among them, and it destroys and reroutes whole nets while
+       the router also moves neighbouring wires and the clock trunks. The frozen check on the
+       base layers and the named metal layers would then fail on nets that the change never
+       touched.
+     - high
+     - A metal stage of its own reconnects pins from a spare mapping, with no netlist update,
+       repair, legalization or fill, and routes only the changed nets with every other wire
+       held.
+     - sign-off's frozen check on both release 1.5 layouts
+   * - K2
+     - The general ECO stage would swap a spare flop to its scan twin and stop on it as feeding
+       no start register, and spares outside a link region would be kept out of the link zones.
+     - medium
+     - A spare stage of its own (``flow/spares.tcl``) that shares only the loading and checking
+       procs, link-zone islands inside their regions, and spare flops off the chains with their
+       reason. ``flow/eco.tcl`` is left unchanged, so releases 1.1 and 1.2 keep their inputs.
+     - the floorplan and chain checks on release 1.4; the rebuilt releases byte for byte
+   * - K3
+     - A netlist reset bench that asks for no dropped handshake at pulses shorter than one core
+       period fails on W4's known case, which the metal change does not touch.
+     - medium
+     - The no-drop and release-order bars apply from one core period. Shorter pulses are run and
+       their outcome recorded as W4's.
+     - the netlist reset bench on releases 1.2 and 1.5
+   * - K4
+     - Written as 938 ps, the new crossing's bound leaves 938 ps in the fast grade. Written from
+       the fast grade's period variable, it does not read in the 1.066 GHz grade. Added to the
+       fast grade's constraints patch, it changes release 1.3.
+     - medium
+     - Each grade's bound is its own period: the change's patch writes 938 ps, and a fast-only
+       patch applied after it takes ``$core_period``. The patch order of each grade is stated.
+     - sign-off's sdc check on both release 1.5 layouts; release 1.3 rebuilt byte for byte
+   * - K5
+     - A configuration with no recorded row fails ``--release`` on its record check, and the
+       twelve bench runs already take 39.8 s alone and 46 s under load.
+     - low
+     - ``--record`` once on each new configuration, and each new bench case budgeted in seconds
+       with time taken back from the reads run.
+     - the release run's record checks; the bench time in sign-off's report
+
+The reading found these sound: with ``core_clk`` stopped the core reset synchronizer still clears,
+so both links reset with the pin and stay in reset until two core edges after the clock returns;
+the core side of a slot then leaves reset ahead of its link by about 3.6 ns at 156 MHz and 10 ns
+at 78 MHz (3.9 and 10.3 ns in the fast grade); the ports keep their own synchronizer copy and
+open at the sixth or seventh edge as before; in test mode the link clear is the pins as before;
+the switch window, V2's case and PHY resets are unchanged; unloaded spares need no sign-off entry.
+
+A reader with no part in the plan then read it, the RTL patch as first written, the spare mix and
+both release 1.4 spare maps before the first release 1.5 layout, hunting what goes wrong at reset,
+with stopped clocks and with the base layers frozen. It used a copy of the bench whose core clock
+can be stopped, with the reset pin driven while the clock is stopped, and the timer on both
+routed layouts with the change edited in. It found two faults, and the plan was changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z1
+     - The first patch released the links with the core synchronizer, at the second core edge
+       after the pin's release, while the core registers take their reset only at the third and
+       fourth. With ``core_clk`` stopped across the reset and then giving exactly two edges and
+       pausing for 100 ns, slot 0's link left reset on its word clock while the core side still
+       held its old state, and the card model saw symbols outside a packet (57 errors in 12
+       trials). One, three and four edges passed.
+     - medium
+     - A third stage (``sdhc_reset_stage``), cleared by the pin and released one core clock after
+       the synchronizer, drives the links' clears. In metal it is a spare ``DFFASRHQNx1`` of the
+       reset island beside the synchronizer with an ``AO22x1`` as its test bypass.
+     - release 1.5's bench case with ``core_clk`` stopped and restarted for two edges; the netlist
+       reset bench
+   * - Z2
+     - The plan worked out release 1.2's cells and distances only. In the fast grade's layout the
+       synchronizer's test mux stands at x = 272.6 um and the links' buffer at x = 78.2 um, about
+       200 um apart, and one spare gate driving that wire (some 40 fF) breaks the kit's slew
+       limit of 320 ps at SS.
+     - medium
+     - The fast grade has its own mapping, with ``BUFx4`` repeaters from the band's islands, timed
+       before its trial route.
+     - sign-off's electrical and slack checks on the fast grade's release 1.5
+
+The reader found these sound: the netlist claims (the synchronizer's output exists only as the
+complement at its ``OA222x2`` test mux, and a ``BUFx8`` from the pin's tree feeds the two link
+``AND2x2`` gates alone, in both grades); W1 reproduced on release 1.2's RTL (96 and 41 errors
+with the clock restarted 40 and 200 ns after the release) and gone on the first patch at 40
+restart offsets from 0 to 1,000 ns with no pause; a late core clock at power-up over 16 random start states,
+with no port open before the sixth edge; the bench's core reset, PHY reset, rates and unknowns
+runs on the patched RTL; V2's case, which gains two core clocks of margin; ``test_mode`` at 1;
+the release order figures (3.60 and 10.01 ns, 3.91 and 10.32 ns at the fast grade's period, as
+a least lead); the patch applying to the fast grade's copy; the spare flops' count against the
+floorplan check's list and the tie scheme. It noted that the bench's edge counter reads one edge
+behind when the core clock starts late, which the planned late-clock case must allow for, and
+that the reset pin's bound to ``u_slot1.u_sync_link_down`` through the link test mux's bypass leg
+drops from +198 to +28 ps at SS with the change modelled, to be read again on the trial route. It
+did not cover gate-level simulation, timing in ``scan_shift`` or at FF, sign-off's checks, the
+fast grade's period patch and bench patch, which did not exist yet, or metastability.

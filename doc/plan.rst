@@ -1270,6 +1270,205 @@ Each attempt also reads hold at FF, the core and word trees' insertion and skew,
 and the drop, not only the setup slack. The attempts, their reasons and their results are
 recorded in runs/ (G1 onwards).
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Once masks are made, a fix that needs no new transistors should cost only the metal and via
+masks. Release 1.4 therefore adds islands of spare cells to release 1.2's routed layout and to the
+fast grade's, each by an ECO on that routed database, and release 1.5 makes the first change on
+them in metal alone: each link's asynchronous reset is taken from the core reset synchronizer's
+output instead of the pin (review item W1). Releases 1.0 to 1.3 stay buildable byte for byte.
+
+Spare mix
+~~~~~~~~~
+
+The mix follows the cells that the two functional ECOs of this block added. Release 1.1 added 77
+cells and release 1.2 added 97. Together they were 26% inverters, 18% buffers, 14% flops (two of
+them a reset synchronizer pair), 17% two- and three-input AND, OR, NAND and NOR gates, 20%
+AND-OR and OR-AND gates, and a few XORs and ties. Most of the buffers were timing repair, which a
+metal change cannot do by resizing, so buffers of one strength able to drive a long net are kept.
+Each island holds the following RVT cells, RVT being the block's main threshold and the lowest
+leakage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - cell
+     - per island
+     - use
+   * - ``INVx2``
+     - 4
+     - inversions, and pairs as small buffers
+   * - ``BUFx4``
+     - 3
+     - repeaters on a rewired net, and load isolation
+   * - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 2 each
+     - any small function, together with the inverters
+   * - ``AND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``OA21x2``, ``XOR2x2``
+     - 1 each
+     - enables, muxing, parity and count terms
+   * - ``DFFHQNx1``
+     - 2
+     - a new register, kept off the scan chains
+   * - ``DFFASRHQNx1``
+     - 2, in four islands
+     - a new reset synchronizer, in the island nearest each of today's four
+   * - ``TIELOx1``, ``TIEHIx1``
+     - one ``TIELOx1`` per 16 inputs, one ``TIEHIx1`` where reset flops are
+     - holding the spares' inputs
+
+Nineteen islands give 445 spare cells and 65 tie cells, 510 in all, which is 1.0% of release
+1.2's 50,891 placed cells and 54.1 um2 of area. The starting utilization of the frozen outline
+counts 53.44% with them, against 53.22% for release 1.2's netlist (52.91% at freeze), and 53.45%
+for the fast grade against 53.23%. That leaves 38 plain flops and 8 reset flops: release 1.1
+needed 14 flops at once, which would take most of the block's plain flops within reach, and a
+larger change than that would need new masks in any case.
+
+Islands
+~~~~~~~
+
+The islands stand in 12 columns at an even pitch of 29.4 um along the strip. Where the core is
+free of SRAMs each column has three islands, at a sixth, a half and five sixths of the core height.
+Under the SRAMs the only island of a column is in the middle of the band below them. In the link
+zone each column has one island in the middle of each half, so that each lies inside its slot's
+placement region, and its cells join that region, as the floorplan check expects of every cell in
+the link zone. The stage finds the keep-outs, the macros and the regions by query, and places each
+spare on the row spot nearest its island's centre that holds nothing but fill.
+
+The pitch is half the distance over which the flow's own repair buffers sit from their drivers in
+nine cases out of ten (57 um in release 1.2's layout), so a net across the block can be buffered
+from spares at every 30 um or less. In release 1.2's layout no cell lies farther than 36.4 um
+(Manhattan) from an island that holds every function, and no farther than 141 um from an island
+with reset flops. The fast grade's figures are 37.9 um and 161 um. The stage writes these into the
+spare map.
+
+How a spare is held
+~~~~~~~~~~~~~~~~~~~
+
+- Every input is tied low by a ``TIELOx1`` of its own island, except the set pin of a reset flop,
+  which is tied high, so that flop sits in reset. Outputs are left open.
+- Spares are marked do-not-touch, so no later repair removes or resizes them.
+- Flop clocks are tied low. A spare flop then draws no clock power, loads no leaf of the tree and
+  adds no skew, and release 1.4 leaves the clock tree as it was. An ECO that takes a spare flop
+  routes its clock pin from the nearest leaf buffer of its domain and is timed then.
+- The spare flops stay off the scan chains. They are listed with the flops kept off the chains
+  (``spare_``, 46 flops), because a metal change cannot restitch a chain without reordering it;
+  a register added on a spare loses its scan coverage, and that ECO says so.
+- Their leakage is counted in sign-off's power figure of each release 1.4 layout. Tied clocks draw
+  no clock power.
+
+The spare stage
+~~~~~~~~~~~~~~~
+
+``flow/spares.tcl`` shares the loading and checking procs of ``flow/load.tcl`` and
+``flow/checks.tcl`` with ``flow/eco.tcl``, and nothing else. It has no netlist step, no scan
+twins and no chain code, which would swap a spare flop to a scan twin or stop on a flop that feeds
+nothing, and ``flow/eco.tcl`` is not changed. It removes the fill under each island, places the
+islands with no start cell moved or resized, ties and routes the spares' inputs, fills the gaps
+again and writes the spare map (instance, cell, place, island, region and tie net) into the
+layout's reports. ``make spare-maps`` copies both maps into ``doc/spares/``, and each release's
+views take its map as ``bergamot_sdhc_spares.tsv``. Each grade has its own sign-off
+configuration (``signoff/bergamot_sdhc_spares.toml`` and ``signoff/bergamot_sdhc_fast_spares.toml``)
+with a ``[frozen]`` table that starts from the grade's final DEF and keeps its ports, pins, pin
+order, outline, placement and clock tree, and goals of 510 cells added and none moved.
+
+The metal stage
+~~~~~~~~~~~~~~~
+
+Release 1.5's change is made by a stage of its own on release 1.4's database. It does no netlist
+update from a resynthesis, which would remove every cell that the new netlist lacks and the spares
+with them, and no repair, legalization or fill step. It reads a mapping that binds each new gate of
+the patched RTL's netlist change to a free spare of its function near its loads, and each rewired
+pin to its new net, and reconnects only those pins. It then routes only the changed nets, with
+every other net held as a special net with its own shapes, because the router otherwise moves
+neighbouring wires and the clock trunks, and splices their wiring into the database. A gate that no
+spare can serve is a fault of this plan and is found before the layout; it is never made a
+base-layer change.
+
+In release 1.2's netlist each link's reset clear is an ``AND2x2`` of the PHY reset and a
+``BUFx8`` that the pin's reset tree feeds for the two links alone. W1's change takes two spares
+from the island with reset flops nearest the core reset synchronizer. Its ``DFFASRHQNx1`` becomes
+the new stage, cleared by the pin's net that clears the synchronizer, clocked from the nearest
+core clock leaf, and fed from the synchronizer's second stage. Because the kit's flop has only an
+inverted output, its D takes that stage's QN, so its own QN is the stage's value. Its ``AO22x1``
+is the test bypass, from the existing ``test_mode`` nets, the pin's net and that QN. The
+``BUFx8``'s input then moves from the pin's tree to the ``AO22x1``. No other cell changes.
+
+- In release 1.2's layout the synchronizer stands at x = 106 um, island 7 is 14 um from it, and
+  the ``BUFx8`` is at x = 72 um, about 45 um from the island. No repeater is needed.
+- In the fast grade's layout the synchronizer stands at x = 272 um and the links' buffer
+  (a ``BUFx12f``) at x = 78 um, about 200 um apart. An ``AO22x1`` alone would drive some 40 fF
+  through that wire, beyond the kit's slew limit, so the fast grade's mapping adds ``BUFx4``
+  repeaters from the band's islands at most 60 um apart, three of them. Its mapping is its own,
+  and is timed before the trial route.
+
+The change touches M1 to M5 with their vias: the spares' pins are reached from V1, and the new
+nets run on M2 to M5, while the flop's clock pin joins a leaf net. A trial route with sign-off's
+frozen check confirms the layers before the release run. M6, M7 and the base layers stay frozen.
+The flop's clock pin is a new sink of its leaf, which the configuration lists under ``except``
+with its reason.
+
+W1's change
+~~~~~~~~~~~
+
+Release 1.5's RTL is release 1.2's with ``eco/link_reset_from_core_sync.patch``. A third stage,
+``sdhc_reset_stage`` (``u_link_release``), follows the core reset synchronizer. It is cleared by
+the pin and takes the synchronizer's output one core clock later, and in test mode it passes the
+pin. Each slot's ``core_rst_n`` input is driven by it, so a link's reset synchronizer is cleared by
+``phyN_rst_n AND link_core_rst_n``. The stage is needed because the core registers take their
+reset only at the third and fourth edges after the pin's release: a link released at the second
+edge could leave reset while the core side has not yet been reset, if the core clock paused
+right after that edge (review item Z1).
+
+- Assertion. The stage and the synchronizer are cleared asynchronously by the pin, so the link
+  clears fall with the pin and need no clock. Each link is reset with the pin, as before, whether
+  ``core_clk`` runs or not.
+- Release. The synchronizer's output rises at the second core edge after the pin's release and
+  the stage's at the third, the edge at which the core registers take their reset. The link's own
+  synchronizer then takes two word-clock edges and its reset register one more. The core side of
+  the slot leaves reset when the link's ready flag has crossed back, two or three core edges after
+  the link's synchronizer releases, and the link leaves reset at the next word edge. The core side
+  is therefore ahead of its link by at least one word clock less three core clocks: 3.6 ns at
+  156 MHz and 10.0 ns at 78 MHz with the 0.938 ns core clock, 3.9 and 10.3 ns with the fast
+  grade's 0.833 ns.
+- ``core_clk`` stopped. The links stay in reset until the core clock has run three edges after the
+  release, so no link leaves reset before the core registers have taken theirs, which closes W1's
+  failing case. A clock that pauses after any number of edges leaves the links in reset or the
+  core side reset with them.
+- Power-up with ``core_clk`` starting late is the same case, with the pin held low from power-up.
+- A core reset in mid-switch (V2's case) is unchanged, because the mux and its synchronizers do
+  not see the change, and the integration rule of at least 64 core clocks stands. A PHY reset
+  takes the same path as before, so a PHY reset with ``core_clk`` stopped still needs the core
+  clock (W3 stays open).
+- In ``scan_shift`` and whenever ``test_mode`` is 1 the new stage passes the pin straight through,
+  so each link clear is the two pins, as before. The stage's flop stays off the scan chains with
+  the other reset synchronizer flops.
+- The flow SDC's 90 ps minimum delay from the reset pins to the clears, the stand-in for the
+  removal check in shift, applies to the new path from the pin through the stage's bypass
+  unchanged.
+
+The new crossing runs from the new stage to each link's reset synchronizer clears. It is a reset
+crossing, bounded to one core period with no hold relation: 938 ps in the 1.066 GHz grade and
+833 ps in the fast grade. Nothing orders the release by this bound (the link's ready flag does
+that), so it only keeps the path sane. ``eco/link_reset_from_core_sync.patch`` writes it with 938,
+and the fast grade's release 1.5 applies ``eco/fast_link_reset_period.patch`` after it, which
+takes the bound from ``$core_period``. The patch orders are:
+
+Each release 1.5 sign-off configuration adds a reset crossing entry from ``u_link_release`` to the
+link reset synchronizers, and the stage joins the flops that the core reset pin clears.
+
+Bench time
+~~~~~~~~~~
+
+The twelve runs take 39.8 s alone and 46 s under load, against the plan's 40 s, and sign-off's
+gate-level and mutant checks repeat them many times. Release 1.5's cases (``core_clk`` stopped
+across a core reset at several restart offsets, a late-starting core clock, and the B handshakes
+counted around a short reset) go into the existing core reset run, with a budget of 2 s, and the
+same time is taken back from the reads run, whose two 257-block transfers take 18 s. The bench
+time in sign-off's report is the measure.
+
 Targets
 -------
 
