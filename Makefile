@@ -58,8 +58,8 @@ FORCE:
 # rewritten only when they change, so stages rebuild on content, not dates.
 define write_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo "$(2)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
 
 SETTINGS = $(PLATFORM_DIR) $(VT_TAGS) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(PLACE_DENSITY)$(if $(CORE_AREA), $(DIE_AREA) $(CORE_AREA))$(if $(MACRO_POWER_MW), $(MACRO_POWER_MW))$(if $(PDN_M7_SRAM_PITCH), $(PDN_M7_SRAM_PITCH))
@@ -402,7 +402,7 @@ abstract_vars = $(call view_vars,$(1),$(2)) ABSTRACT_LEF=$(2)/$(DESIGN).lef ABST
 # sign-off configuration, $(5) the patched source folder, empty for release 1.0,
 # $(6) the flops that the release adds off the scan chains, as PATTERN=COUNT.
 final_checks = \
-  "check-floorplan-final FINAL_DEF=$(1)/final.def$(if $(6), FLOORPLAN_OFF_CHAIN=$(6))" \
+  "check-floorplan-final FINAL_DEF=$(1)/final.def$(if $(6), FLOORPLAN_OFF_CHAIN='$(6)')" \
   "check-clock-tree CLOCK_DEF=$(1)/final.def CLOCK_SPEF_SS=$(call view_spef,$(2),ss) CLOCK_SPEF_TT=$(call view_spef,$(2),tt) CLOCK_SPEF_FF=$(call view_spef,$(2),ff) CHECKS_DIR=$(3)/checks" \
   "check-mux-isolation MUX_DEF=$(1)/final.def CHECKS_DIR=$(3)/checks$(if $(5), MUX_CONSTRAINTS=$(5)/constraints)" \
   "check-shares SHARES_DEF=$(1)/final.def" \
@@ -422,24 +422,37 @@ define run_checks
 	done; exit $$status
 endef
 
-.PHONY: signoff signoff-run signoff-checks check-floorplan-final
+.PHONY: signoff signoff-all signoff-run signoff-checks check-floorplan-final
 # The fast grade's layout shares nothing with the releases' and is built
-# beside them. The sign-off runs then follow one at a time.
+# beside them, and the spare cells follow both. The earlier releases must then
+# equal what their release runs signed off. The sign-off runs go two at a time
+# in one lane, and the project's checks in two lanes beside it, one for the
+# 1.066 GHz releases and one for the fast grade and release 1.4.
+SIGNOFF_RUNS := signoff-run $(addprefix eco-signoff-run-,$(ECO_RELEASES)) fast-signoff-run \
+  $(addprefix spares-signoff-run-,$(SPARE_RELEASES))
+SIGNOFF_CHECKS_A := signoff-checks $(addprefix eco-signoff-checks-,$(ECO_RELEASES))
+SIGNOFF_CHECKS_B := fast-signoff-checks $(addprefix spares-signoff-checks-,$(SPARE_RELEASES))
+SIGNOFF_PARALLEL ?= 2
+
 signoff:
 	@mkdir -p $(FAST_DIR); \
 	  { $(MAKE) -k --no-print-directory fast-gds fast-views > $(FAST_DIR)/build.log 2>&1; \
 	    echo $$? > $(FAST_DIR)/build.status; } & \
 	  $(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views FAST_VIEWS=0; status=$$?; \
 	  wait; cat $(FAST_DIR)/build.log; test "$$(cat $(FAST_DIR)/build.status)" = 0 || status=1; \
-	  $(MAKE) --no-print-directory signoff-run || status=1; \
-	  $(MAKE) --no-print-directory signoff-checks || status=1; \
-	  for release in $(ECO_RELEASES); do \
-	    $(MAKE) --no-print-directory eco-signoff-run-$$release || status=1; \
-	    $(MAKE) --no-print-directory eco-signoff-checks-$$release || status=1; \
-	  done; \
-	  $(MAKE) --no-print-directory fast-signoff-run || status=1; \
-	  $(MAKE) --no-print-directory fast-signoff-checks || status=1; \
+	  $(MAKE) -k --no-print-directory $(foreach release,$(SPARE_RELEASES),spares-gds-$(release) spares-views-$(release)) || status=1; \
+	  $(MAKE) --no-print-directory check-released || status=1; \
+	  { $(MAKE) -k --no-print-directory signoff-all > $(SIGNOFF_OUT)/runs.log 2>&1; echo $$? > $(SIGNOFF_OUT)/runs.status; } & \
+	  { $(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_B) > $(SIGNOFF_OUT)/checks_b.log 2>&1; echo $$? > $(SIGNOFF_OUT)/checks_b.status; } & \
+	  $(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_A) || status=1; \
+	  wait; cat $(SIGNOFF_OUT)/checks_b.log $(SIGNOFF_OUT)/runs.log; \
+	  test "$$(cat $(SIGNOFF_OUT)/checks_b.status)" = 0 || status=1; \
+	  test "$$(cat $(SIGNOFF_OUT)/runs.status)" = 0 || status=1; \
 	  exit $$status
+
+signoff-all:
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) -k -j$(SIGNOFF_PARALLEL) --no-print-directory $(SIGNOFF_RUNS)
 
 # Nothing stands open, so every sign-off runs with the release bars.
 SIGNOFF_FLAGS ?= --release
@@ -481,6 +494,9 @@ ECO_OFF_CHAIN_1_2 := u_port_rst[.]=2
 # Checks of one release alone, added to the common ones. Release 1.0 accepts
 # every reversal, so the reversal sweep on its netlist is each ECO's bad case.
 REVERSAL_SWEEP_CASE = "switch-reversal-sweep-cases $(call switch_vars,$(PNR_DIR),$(BUILD)/views,$(BUILD))"
+# The same bad cases with their outputs in a folder of the caller's, $(1).
+reversal_sweep_case = "switch-reversal-sweep-cases $(call switch_vars,$(PNR_DIR),$(BUILD)/views,$(1))"
+stopped_source_case = "switch-stopped-source-cases $(call switch_vars,$(ECO_DIR_1_1)/pnr,$(ECO_DIR_1_1)/views,$(1))"
 eco_sweep = "switch-reversal-sweep $(call switch_vars,$(ECO_DIR_$(1))/pnr,$(ECO_DIR_$(1))/views,$(ECO_DIR_$(1)))"
 ECO_CHECKS_1_1 = $(call eco_sweep,1_1) $(REVERSAL_SWEEP_CASE)
 
@@ -598,18 +614,20 @@ fast-signoff-run: fast-gds
 # The grade's own checks are release 1.2's, with its own floorplan and its
 # period in the switch benches. The bad cases of the sweeps are the netlists
 # of releases 1.0 and 1.1, as for release 1.2.
-FAST_SWITCH_VARS = $(call switch_vars,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR)) SWITCH_DESIGN=$(FAST_DESIGN)
+# $(1) layout folder, $(2) views folder, $(3) folder of the checks' outputs,
+# $(4) sign-off configuration, $(5) flops off the chains.
+fast_switch_vars = $(call switch_vars,$(1),$(2),$(3)) SWITCH_DESIGN=$(FAST_DESIGN)
 FAST_PERIOD_NS = $(call switch_read_period,$(FAST_DESIGN))
-FAST_CHECKS = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def ,\
+fast_checks = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def ,\
   $(subst check-clock-tree ,check-clock-tree CLOCK_CONSTRAINTS=$(FAST_DIR)/src/constraints ,\
   $(subst sim-x ,sim-x SIM_PERIOD_NS=$(FAST_PERIOD_NS) ,\
   $(subst switch-test ,switch-test SWITCH_DESIGN=$(FAST_DESIGN) ,\
-  $(call final_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(FAST_DIR)/src,$(ECO_OFF_CHAIN_1_2)))))) \
-  "sync-resolution FINAL_DEF=$(FAST_DIR)/pnr/final.def VIEWS_DIR=$(FAST_DIR)/views CHECKS_DIR=$(FAST_DIR)/checks \
+  $(call final_checks,$(1),$(2),$(3),$(4),$(FAST_DIR)/src,$(5)))))) \
+  "sync-resolution FINAL_DEF=$(1)/final.def VIEWS_DIR=$(2) CHECKS_DIR=$(3)/checks \
     SYNC_SDC=$(FAST_DIR)/src/constraints/func_full.sdc" \
-  "switch-reversal-sweep $(FAST_SWITCH_VARS)" $(REVERSAL_SWEEP_CASE) \
-  "switch-stopped-source $(FAST_SWITCH_VARS)" \
-  "switch-stopped-source-cases $(call switch_vars,$(ECO_DIR_1_1)/pnr,$(ECO_DIR_1_1)/views,$(ECO_DIR_1_1))"
+  "switch-reversal-sweep $(call fast_switch_vars,$(1),$(2),$(3))" $(call reversal_sweep_case,$(3)/cases) \
+  "switch-stopped-source $(call fast_switch_vars,$(1),$(2),$(3))" $(call stopped_source_case,$(3)/cases)
+FAST_CHECKS = $(call fast_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(ECO_OFF_CHAIN_1_2))
 
 fast-signoff-checks: fast-src
 	$(call run_checks,$(FAST_CHECKS))
@@ -619,6 +637,125 @@ fast-signoff:
 	  $(MAKE) --no-print-directory fast-signoff-run || status=1; \
 	  $(MAKE) --no-print-directory fast-signoff-checks || status=1; \
 	  exit $$status
+
+# RELEASED LAYOUTS
+# The files that each signed-off release's configuration reads, with its final
+# DEF and netlist, as the recorded release run built them. make signoff fails
+# if a rebuild differs from them in one byte. make released-sums writes the
+# list anew, only when a release is added.
+RELEASED_SUMS := signoff/released.sha256
+released_files = $(1)/synth/$(DESIGN).synth.v $(1)/pnr/final.def $(1)/pnr/final.v \
+  $(if $(2),$(sort $(wildcard $(2)/rtl/* $(2)/tb/* $(2)/constraints/*)))
+RELEASED_FILES = signoff/bergamot_sdhc.toml signoff/bergamot_sdhc_rate_eco.toml signoff/bergamot_sdhc_eco_1_2.toml \
+  signoff/bergamot_sdhc_fast.toml signoff/bergamot_sdhc.limits.toml signoff/bergamot_sdhc_fast.limits.toml \
+  design.json eco/design.json eco/design_1_2.json eco/design_fast.json $(sort $(wildcard models/*.sv)) \
+  $(sort $(wildcard rtl/* tb/* constraints/*.sdc)) \
+  $(call released_files,$(BUILD)) $(call released_files,$(ECO_DIR_1_1),$(ECO_DIR_1_1)/src) \
+  $(call released_files,$(ECO_DIR_1_2),$(ECO_DIR_1_2)/src) $(call released_files,$(FAST_DIR),$(FAST_DIR)/src)
+
+.PHONY: released-sums check-released
+released-sums:
+	@{ echo "# written by make released-sums: releases 1.0 to 1.3 as run R14 signed them off"; \
+	  sha256sum $(RELEASED_FILES); } > $(RELEASED_SUMS)
+	@grep -c " " $(RELEASED_SUMS)
+
+check-released:
+	@sha256sum --check --strict --quiet $(RELEASED_SUMS) && echo "releases 1.0 to 1.3: every file as signed off"
+
+# SPARE CELLS
+# Release 1.4 places islands of spare cells in the routed layouts of release
+# 1.2 and of the fast grade, with no start cell moved. Each takes the
+# constraints and synthesis of its start, whose copies it reads in place.
+SPARE_RELEASES := 1_4 fast_1_4
+
+SPARE_DIR_1_4 := $(BUILD)/spares
+SPARE_START_1_4 := $(ECO_DIR_1_2)/pnr
+SPARE_START_STAMP_1_4 := $(ECO_DIR_1_2)/pnr/stamp
+SPARE_SRC_1_4 := $(ECO_DIR_1_2)/src
+SPARE_CONFIG_1_4 := signoff/bergamot_sdhc_spares.toml
+SPARE_CHECKS_1_4 = $(call final_checks,$(SPARE_DIR_1_4)/pnr,$(SPARE_DIR_1_4)/views,$(SPARE_DIR_1_4),$(SPARE_CONFIG_1_4),$(SPARE_SRC_1_4),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN)) \
+  "switch-reversal-sweep $(call switch_vars,$(SPARE_DIR_1_4)/pnr,$(SPARE_DIR_1_4)/views,$(SPARE_DIR_1_4))" \
+  $(call reversal_sweep_case,$(SPARE_DIR_1_4)/cases) \
+  "switch-stopped-source $(call switch_vars,$(SPARE_DIR_1_4)/pnr,$(SPARE_DIR_1_4)/views,$(SPARE_DIR_1_4))" \
+  $(call stopped_source_case,$(SPARE_DIR_1_4)/cases)
+
+SPARE_DIR_fast_1_4 := $(BUILD)/fast_spares
+SPARE_START_fast_1_4 := $(FAST_DIR)/pnr
+SPARE_START_STAMP_fast_1_4 := $(FAST_DIR)/pnr/stamps/gds
+SPARE_SRC_fast_1_4 := $(FAST_DIR)/src
+SPARE_CONFIG_fast_1_4 := signoff/bergamot_sdhc_fast_spares.toml
+SPARE_CHECKS_fast_1_4 = $(call fast_checks,$(SPARE_DIR_fast_1_4)/pnr,$(SPARE_DIR_fast_1_4)/views,$(SPARE_DIR_fast_1_4),\
+  $(SPARE_CONFIG_fast_1_4),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN))
+
+# The spare flops stay off the scan chains: each island's two plain flops and
+# the reset synchronizer pairs beside today's synchronizers.
+SPARE_OFF_CHAIN := spare_=46
+
+# $(1) release
+define spare_release
+.PHONY: spares-$(1) spares-gds-$(1) spares-views-$(1) spares-signoff-run-$(1) spares-signoff-checks-$(1) spares-signoff-$(1)
+spares-$(1): $(SPARE_DIR_$(1))/pnr/final.odb
+spares-gds-$(1): $(SPARE_DIR_$(1))/pnr/final.gds
+
+$(SPARE_DIR_$(1))/pnr/stamp: $(SPARE_START_STAMP_$(1)) $(COMMON_TCL) flow/checks.tcl flow/spares.tcl FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $$(sort $$(wildcard $(SPARE_SRC_$(1))/constraints/*.sdc)),$$(SETTINGS) $$(SPARE_COLUMNS))
+
+$(SPARE_DIR_$(1))/pnr/final.odb: $(SPARE_DIR_$(1))/pnr/stamp | $(SPARE_START_$(1))/final.odb
+	@mkdir -p $(SPARE_DIR_$(1))/pnr/reports $(SPARE_DIR_$(1))/pnr/logs
+	RESULTS_DIR=$(SPARE_DIR_$(1))/pnr REPORTS_DIR=$(SPARE_DIR_$(1))/pnr/reports LOG_DIR=$(SPARE_DIR_$(1))/pnr/logs \
+	  SDC_FILE=$(SPARE_SRC_$(1))/$(FLOW_SDC) SPARE_START=$(SPARE_START_$(1))/final.odb SPARE_COLUMNS=$$(SPARE_COLUMNS) \
+	  $$(PNR_RUN) -log $(SPARE_DIR_$(1))/pnr/logs/spares.log flow/spares.tcl
+	@cp $(SPARE_START_$(1))/reports/scan_chains.rpt $(SPARE_DIR_$(1))/pnr/reports/scan_chains.rpt
+
+$(SPARE_DIR_$(1))/pnr/final.def $(SPARE_DIR_$(1))/pnr/final.v: $(SPARE_DIR_$(1))/pnr/final.odb
+
+$(SPARE_DIR_$(1))/pnr/gds.stamp: $(SPARE_DIR_$(1))/pnr/stamp scripts/merge_gds.py FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^),$$(SETTINGS))
+
+$(SPARE_DIR_$(1))/pnr/final.gds: $(SPARE_DIR_$(1))/pnr/gds.stamp | $(SPARE_DIR_$(1))/pnr/final.odb
+	$$(MERGE_GDS) --def $(SPARE_DIR_$(1))/pnr/final.def --output $$@
+
+$(SPARE_DIR_$(1))/pnr/final.png: $(SPARE_DIR_$(1))/pnr/final.def scripts/layout_picture.tcl
+	DEF_FILE=$$< IMAGE_FILE=$$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+# The spare map goes with the hand-off views.
+spares-views-$(1): $(SPARE_DIR_$(1))/pnr/final.odb
+	@$$(MAKE) --no-print-directory views $$(call view_vars,$(SPARE_DIR_$(1))/pnr,$(SPARE_DIR_$(1))/views,$(SPARE_SRC_$(1)))
+	@cp $(SPARE_DIR_$(1))/pnr/reports/spare_map.tsv $(SPARE_DIR_$(1))/views/$(DESIGN)_spares.tsv
+
+spares-signoff-run-$(1): $(SPARE_DIR_$(1))/pnr/final.gds
+	signoff run $(SPARE_CONFIG_$(1)) $$(SIGNOFF_FLAGS) -D layout=$(SPARE_DIR_$(1))/pnr --out $$(SIGNOFF_OUT)/spares_full_$(1)
+
+spares-signoff-checks-$(1):
+	$$(call run_checks,$$(SPARE_CHECKS_$(1)))
+
+spares-signoff-$(1):
+	@$$(MAKE) --no-print-directory spares-gds-$(1) spares-views-$(1); status=$$$$?; \
+	  $$(MAKE) --no-print-directory spares-signoff-run-$(1) || status=1; \
+	  $$(MAKE) --no-print-directory spares-signoff-checks-$(1) || status=1; \
+	  exit $$$$status
+endef
+
+SPARE_COLUMNS ?= 12
+$(foreach release,$(SPARE_RELEASES),$(eval $(call spare_release,$(release))))
+
+# The committed spare maps, written from each release 1.4 layout.
+SPARE_MAPS := doc/spares/bergamot_sdhc_1_4.tsv doc/spares/bergamot_sdhc_fast_1_4.tsv
+.PHONY: spare-maps
+spare-maps: $(SPARE_DIR_1_4)/pnr/final.odb $(SPARE_DIR_fast_1_4)/pnr/final.odb
+	@mkdir -p doc/spares
+	@{ echo "# written by flow/spares.tcl (make spare-maps) from release 1.4's layout"; \
+	  cat $(SPARE_DIR_1_4)/pnr/reports/spare_map.tsv; } > doc/spares/bergamot_sdhc_1_4.tsv
+	@{ echo "# written by flow/spares.tcl (make spare-maps) from the fast grade's release 1.4 layout"; \
+	  cat $(SPARE_DIR_fast_1_4)/pnr/reports/spare_map.tsv; } > doc/spares/bergamot_sdhc_fast_1_4.tsv
+
+# The picture of release 1.4's layout with every spare and tie cell marked,
+# committed beside the README's picture.
+SPARE_PICTURE := doc/img/bergamot_sdhc_spares.png
+.PHONY: spare-picture
+spare-picture: $(SPARE_DIR_1_4)/pnr/final.png
+	$(PYTHON) scripts/mark_spares.py --picture $< --map $(SPARE_DIR_1_4)/pnr/reports/spare_map.tsv \
+	  --die 357.75 71.55 --output $(SPARE_PICTURE)
 
 # All releases' layouts, and the newest release's bench, which CI runs.
 ECO_NEWEST := $(lastword $(ECO_RELEASES))
