@@ -425,17 +425,19 @@ endef
 .PHONY: signoff signoff-all signoff-run signoff-checks check-floorplan-final
 # The fast grade's layout shares nothing with the releases' and is built
 # beside them, and the spare cells follow both. The earlier releases must then
-# equal what their release runs signed off. The sign-off runs go two at a time
-# in one lane, and the project's checks in two lanes beside it, one for the
-# 1.066 GHz releases and one for the fast grade and release 1.4.
-SIGNOFF_RUNS := signoff-run $(addprefix eco-signoff-run-,$(ECO_RELEASES)) fast-signoff-run \
+# equal what their release runs signed off. The sign-off runs go in one lane,
+# and the project's checks in two lanes beside it, one for the 1.066 GHz
+# releases and one for the fast grade and release 1.4. Two sign-offs at once
+# beside the checks ran out of memory and timed out (run E0), so the lane runs
+# one at a time unless SIGNOFF_PARALLEL says otherwise.
+SIGNOFF_RUNS = signoff-run $(addprefix eco-signoff-run-,$(ECO_RELEASES)) fast-signoff-run \
   $(addprefix spares-signoff-run-,$(SPARE_RELEASES))
-SIGNOFF_CHECKS_A := signoff-checks $(addprefix eco-signoff-checks-,$(ECO_RELEASES))
-SIGNOFF_CHECKS_B := fast-signoff-checks $(addprefix spares-signoff-checks-,$(SPARE_RELEASES))
-SIGNOFF_PARALLEL ?= 2
+SIGNOFF_CHECKS_A = signoff-checks $(addprefix eco-signoff-checks-,$(ECO_RELEASES))
+SIGNOFF_CHECKS_B = fast-signoff-checks $(addprefix spares-signoff-checks-,$(SPARE_RELEASES))
+SIGNOFF_PARALLEL ?= 1
 
 signoff:
-	@mkdir -p $(FAST_DIR); \
+	@mkdir -p $(FAST_DIR) $(SIGNOFF_OUT); \
 	  { $(MAKE) -k --no-print-directory fast-gds fast-views > $(FAST_DIR)/build.log 2>&1; \
 	    echo $$? > $(FAST_DIR)/build.status; } & \
 	  $(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views FAST_VIEWS=0; status=$$?; \
@@ -684,8 +686,8 @@ SPARE_START_fast_1_4 := $(FAST_DIR)/pnr
 SPARE_START_STAMP_fast_1_4 := $(FAST_DIR)/pnr/stamps/gds
 SPARE_SRC_fast_1_4 := $(FAST_DIR)/src
 SPARE_CONFIG_fast_1_4 := signoff/bergamot_sdhc_fast_spares.toml
-SPARE_CHECKS_fast_1_4 = $(call fast_checks,$(SPARE_DIR_fast_1_4)/pnr,$(SPARE_DIR_fast_1_4)/views,$(SPARE_DIR_fast_1_4),\
-  $(SPARE_CONFIG_fast_1_4),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN))
+SPARE_FAST_OUT := $(SPARE_DIR_fast_1_4)
+SPARE_CHECKS_fast_1_4 = $(call fast_checks,$(SPARE_FAST_OUT)/pnr,$(SPARE_FAST_OUT)/views,$(SPARE_FAST_OUT),$(SPARE_CONFIG_fast_1_4),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN))
 
 # The spare flops stay off the scan chains: each island's two plain flops and
 # the reset synchronizer pairs beside today's synchronizers.

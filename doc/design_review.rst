@@ -790,3 +790,7 @@ that the reset pin's bound to ``u_slot1.u_sync_link_down`` through the link test
 drops from +198 to +28 ps at SS with the change modelled, to be read again on the trial route. It
 did not cover gate-level simulation, timing in ``scan_shift`` or at FF, sign-off's checks, the
 fast grade's period patch and bench patch, which did not exist yet, or metastability.
+
+The patch with the third stage was then run in the reader's harness: a two-edge burst, and
+bursts of one, three and four edges, after a 40 ns stop, and restarts 0.5, 7, 13.1 and 200 ns
+after the release, each passed with no error.

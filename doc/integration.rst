@@ -465,3 +465,21 @@ abstract's supply pins are the same M9 straps.
 The models of the fast grade read at most 40.5 ps worse than the block (``scan_out[5]``,
 ``scan_shift`` at SS) and never more than 0.5 ps better, in every mode and corner (run G2, model
 check).
+
+Spare cells
+-----------
+
+From release 1.4 both grades carry 445 spare cells in 19 islands, with 65 tie cells holding their
+inputs, so that a later fix that needs no new transistors can be made in the metal and via layers
+alone. Release 1.4 is release 1.2's layout, and the fast grade's, with the islands added and
+nothing else changed: ports, pins, outline, placement, clock tree, timing arcs and views are those
+of the release below it, within the noise that the routing of the tie nets brings (``runs/e1_spare_cells.rst``).
+``make spares-views-1_4`` and ``make spares-views-fast_1_4`` write the views into
+``build/spares/views/`` and ``build/fast_spares/views/``, and the GDS is ``final.gds`` in
+``build/spares/pnr/`` and ``build/fast_spares/pnr/``.
+
+Each views folder also holds ``bergamot_sdhc_spares.tsv``, the spare map: every spare and tie
+cell with its kind, place, island and tie net. The maps of both grades are committed in
+``doc/spares/``. Every spare's inputs are tied low (a reset flop's set pin high), its outputs are
+open, and its clock pin, for a flop, is tied low, so the spares draw leakage only. The spare flops
+are not on the scan chains.

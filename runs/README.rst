@@ -471,6 +471,36 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 48,638
+   * - E0
+     - 56dddcd
+     - release 1.4: the two ``--record`` runs side by side with views and own checks: out of memory (one run stopped by the kernel), the other's routing check timed out; both stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,830
+     - n/a
+   * - E1
+     - 56dddcd
+     - release 1.4 on release 1.2's layout: 445 spares and 65 ties in 19 islands, no start cell moved; ``signoff run --record`` SIGNOFF PASS (29 checks), every own check passes
+     - +46.9
+     - 0
+     - +8.7 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,478
+   * - E2
+     - 56dddcd, configuration goal corrected after
+     - release 1.4 on the fast grade's layout, as E1; first run failed its ``cells_added`` goal (506 written for 510), then ``signoff run --record`` SIGNOFF PASS (29 checks); every own check passes
+     - +22.0
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,148
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -44,6 +44,21 @@ bergamot_sdhc-fast,setup_slack_ns,0.022005
 bergamot_sdhc-fast,synth_cells,40939
 bergamot_sdhc-fast,timed_endpoints,73088
 bergamot_sdhc-fast,wire_length_um,429268
+bergamot_sdhc-fast_spares,bench_grant_latency_clocks,6
+bergamot_sdhc-fast_spares,bench_slot_mbps,312.01
+bergamot_sdhc-fast_spares,cell_area_um2,8019.07
+bergamot_sdhc-fast_spares,core_area_um2,24830.1
+bergamot_sdhc-fast_spares,die_area_um2,25597
+bergamot_sdhc-fast_spares,excepted_endpoints,1164
+bergamot_sdhc-fast_spares,exceptions,32
+bergamot_sdhc-fast_spares,hold_slack_ns,0.009854
+bergamot_sdhc-fast_spares,max_delays_ns,0.833
+bergamot_sdhc-fast_spares,period_ns,0.833
+bergamot_sdhc-fast_spares,power_mw,82.8543
+bergamot_sdhc-fast_spares,setup_slack_ns,0.021995
+bergamot_sdhc-fast_spares,synth_cells,40939
+bergamot_sdhc-fast_spares,timed_endpoints,73088
+bergamot_sdhc-fast_spares,wire_length_um,429653
 bergamot_sdhc-rate_eco,bench_grant_latency_clocks,6
 bergamot_sdhc-rate_eco,bench_slot_mbps,312.01
 bergamot_sdhc-rate_eco,cell_area_um2,7911.4
@@ -59,3 +74,18 @@ bergamot_sdhc-rate_eco,setup_slack_ns,0.047333
 bergamot_sdhc-rate_eco,synth_cells,41550
 bergamot_sdhc-rate_eco,timed_endpoints,73041
 bergamot_sdhc-rate_eco,wire_length_um,428746
+bergamot_sdhc-spares,bench_grant_latency_clocks,6
+bergamot_sdhc-spares,bench_slot_mbps,312.01
+bergamot_sdhc-spares,cell_area_um2,7974.34
+bergamot_sdhc-spares,core_area_um2,24830.1
+bergamot_sdhc-spares,die_area_um2,25597
+bergamot_sdhc-spares,excepted_endpoints,1164
+bergamot_sdhc-spares,exceptions,32
+bergamot_sdhc-spares,hold_slack_ns,0.008716
+bergamot_sdhc-spares,max_delays_ns,0.938
+bergamot_sdhc-spares,period_ns,0.938
+bergamot_sdhc-spares,power_mw,73.6009
+bergamot_sdhc-spares,setup_slack_ns,0.046945
+bergamot_sdhc-spares,synth_cells,41987
+bergamot_sdhc-spares,timed_endpoints,73088
+bergamot_sdhc-spares,wire_length_um,431306

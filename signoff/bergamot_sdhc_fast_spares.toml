@@ -166,8 +166,8 @@ reason = "the 46 spare flops (two plain flops in each of the 19 islands and a re
 
 [[goal]]
 figure = "cells_added"
-min = 506
-max = 506
+min = 510
+max = 510
 
 [[goal]]
 figure = "cells_moved"

@@ -18,8 +18,26 @@ SRAM and NoC logic at the east end. The two ECOs' cells sit among the logic
 they join and are not told apart at this scale. Made by `make
 readme-picture`.*
 
-This is **release 1.3** of the block, built and signed off from commit 2a85826 (run R14). It
-adds a **fast grade**
+This is **release 1.4** of the block. It adds **spare cells** to both grades,
+so that a later fix that needs no new transistors can be made in the metal
+and via layers alone: 445 spares in 19 islands, with 65 tie cells holding
+their inputs, placed by [flow/spares.tcl](flow/spares.tcl) in release 1.2's
+routed layout and in the fast grade's, with no start cell moved or resized
+([picture of the islands](doc/img/bergamot_sdhc_spares.png), spare maps in
+[doc/spares/](doc/spares/)). Each grade has its own sign-off configuration
+([signoff/bergamot_sdhc_spares.toml](signoff/bergamot_sdhc_spares.toml),
+[signoff/bergamot_sdhc_fast_spares.toml](signoff/bergamot_sdhc_fast_spares.toml))
+with the grade's locked limits and a `[frozen]` table on its start, and both
+passed the whole sign-off with `--record` (runs E1 and E2,
+[runs/e1_spare_cells.rst](runs/e1_spare_cells.rst)). Every timing, clock,
+power and drop figure of both grades stayed within 0.2 ps and 0.002 mW of
+the release below. The plan and its review are in
+[doc/plan.rst](doc/plan.rst) and [doc/design_review.rst](doc/design_review.rst)
+(Spare cells and metal-only ECOs), which also plan release 1.5, a metal-only
+change on these spares that takes each link's reset from the core reset's
+synchronizer (review item W1); release 1.5 is not built yet.
+
+Release 1.3 (commit 2a85826, run R14) adds a **fast grade**
 to release 1.2: the same design, cycle for cycle, with `core_clk` at 1.2 GHz
 (0.833 ns), laid out afresh in the same outline
 ([signoff/bergamot_sdhc_fast.toml](signoff/bergamot_sdhc_fast.toml), locked
@@ -32,8 +50,7 @@ SRAMs. Its plan is in [doc/plan.rst](doc/plan.rst) (Fast grade), its review in
 [doc/design_review.rst](doc/design_review.rst), its figures for the SoC in
 [doc/integration.rst](doc/integration.rst) and its runs in
 [runs/g_fast_grade.rst](runs/g_fast_grade.rst), with a
-[picture of its routed layout](doc/img/bergamot_sdhc_fast_routed.png). The
-1.066 GHz grade is release 1.2 unchanged.
+[picture of its routed layout](doc/img/bergamot_sdhc_fast_routed.png).
 
 Release 1.2 (commit 1fb7f52) is release 1.1 with a
 second functional ECO on release 1.1's routed layout, which closes three
@@ -122,7 +139,8 @@ are estimates.
 | ECO bounds | start cells not moved, cells added at the patch's count | 0 moved, 97 added, 28 removed, 0 resized, 280 nets rerouted | R13r | laid out afresh, no ECO |  |
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u | 99.0% and 96.9%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | G2r; draws G0m |
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check | no port more than 0.5 ps better, at most 40.5 ps worse | G2, own check |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases | R13d | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17 | R14 |
+| spare cells (release 1.4) | a metal-only fix possible; start cells not moved | 445 spares and 65 ties in 19 islands, 1.0% of the cells, 54.1 um2, 0.83 uW of leakage; 0 cells moved; no cell over 36.4 um from an island; every other figure of this column within 0.2 ps | E1 | the same islands, 510 cells, 0 moved; no cell over 37.9 um from an island; every other figure of this column within 0.2 ps | E2 |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases; release 1.4 SIGNOFF PASS with `--record`, 29 checks | R13d, E1 | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17; release 1.4 SIGNOFF PASS with `--record`, 29 checks | R14, E2 |
 
 Release 1.1's figures (run R12b) are kept in
 [runs/r12_rate_switch_eco.rst](runs/r12_rate_switch_eco.rst) and release
@@ -170,8 +188,11 @@ machine for its first 9 minutes; the fast grade's bench adds about two
 minutes.
 
 `make signoff` rebuilds release 1.0's layout to GDS, the layouts of releases
-1.1 and 1.2 on top of it, and the hand-off views of all three, from a clean
-checkout. It runs the whole sign-off with the release bars on each
+1.1 and 1.2 on top of it, the fast grade's beside them, release 1.4's spare
+layouts of both grades on top of those, and the hand-off views of all, from a
+clean checkout. It fails if a file that releases 1.0 to 1.3 were signed off
+with, their final DEFs and netlists among them, differs in one byte from
+[signoff/released.sha256](signoff/released.sha256) (`make check-released`). It runs the whole sign-off with the release bars on each
 (`signoff run --release` with `signoff/bergamot_sdhc.toml`,
 `signoff/bergamot_sdhc_rate_eco.toml` and `signoff/bergamot_sdhc_eco_1_2.toml`),
 and then the project's own checks on each final layout: floorplan and scan
@@ -186,7 +207,14 @@ source sweep, with release 1.1's netlist as its bad case. The fast grade's
 layout and views are built beside the releases', and it is signed off last
 (`signoff run --release` with `signoff/bergamot_sdhc_fast.toml`), with release
 1.2's own checks at its own period and its synchronizers' resolution slack;
-`make fast-signoff` runs that part alone. `make gds`, `make eco`, `make views`,
+`make fast-signoff` runs that part alone. Release 1.4's layouts take the own
+checks of the release below, with the spare flops listed off the chains
+(`make spares-signoff-1_4`, `make spares-signoff-fast_1_4`). The sign-off runs
+go one at a time in one lane (`make signoff-all` runs every configuration),
+and the own checks in two lanes beside it. For release 1.4, `make signoff` has
+not yet been run as one call: its new recipe was checked with `make -n`, and
+the two release 1.4 layouts were signed off and checked by their own targets
+(E1, E2). `make gds`, `make eco`, `make views`,
 `make fast-gds` and `make fast-views` build the layouts and views alone (`make
 eco-1_2` one release), and `make sync-resolution` reports the synchronizers'
 resolution slack.
@@ -218,11 +246,11 @@ rumur (Debian package, for `make model`) and ImageMagick (Debian package, for
 | `tests/unit/`, `tests/netlist/`, `tests/cases/` | unit benches; netlist benches (scan shift, switch test); inputs that the checks must refuse |
 | `model/` | Murphi models of the link protocol and the grant pipeline |
 | `constraints/` | SDC by mode (`func_full`, `func_half`, `scan_shift`) and for the flow |
-| `flow/` | layout stage scripts, floorplan to final database, the ECO stage of every ECO release, and the hand-off views |
+| `flow/` | layout stage scripts, floorplan to final database, the ECO stage of every ECO release, the spare stage, and the hand-off views |
 | `scripts/` | own checks, GDS merge and picture scripts |
-| `signoff/` | sign-off configurations of release 1.0, of the two ECO releases and of the fast grade, the specification's locked limits |
+| `signoff/` | sign-off configurations of release 1.0, of the two ECO releases, of the fast grade and of release 1.4 in both grades, the specification's locked limits, and the checksums of the signed-off releases |
 | `eco/` | the ECO releases' RTL and bench patches, applied in order, the fast grade's constraints patch, and the design descriptions of the patched copies |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release 1.4's spare maps (`doc/spares/`) |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names the team's tools |
 
@@ -248,6 +276,19 @@ recorded in runs/ or doc/. For the fast grade:
   SRAMs; the supply pins and the abstract's straps are the same.
 - Its bench took 46 s in run G2r, with other runs sharing the machine, against
   the plan's 40 s.
+
+For release 1.4:
+
+- A spare flop's clock pin is tied low, so a change that takes one must
+  route that pin to a leaf of its domain, which changes the clock tree by one
+  sink and is timed then.
+- The spare stage's routing moved 23 neighbouring nets besides the 65 tie
+  nets (E1); the timing figures moved by at most 0.2 ps.
+- Two sign-offs at once, with views and own checks beside them, ran out of
+  memory (E0), so `make signoff` runs them one at a time.
+- Release 1.5, the metal-only change of W1 on these spares, is planned and
+  reviewed (doc/plan.rst, doc/design_review.rst items Z1 and Z2) but not
+  built; W1 below stays open.
 
 For all releases:
 
