@@ -398,6 +398,9 @@ switch_vars = SWITCH_DIR=$(3)/switch SWITCH_DEF=$(1)/final.def SWITCH_NETLIST=$(
 abstract_vars = $(call view_vars,$(1),$(2)) ABSTRACT_LEF=$(2)/$(DESIGN).lef ABSTRACT_DEF=$(1)/final.def \
   ABSTRACT_GDS=$(1)/final.gds ABSTRACT_CHECK_DIR=$(3)/abstract_check
 
+# The RTL of a patched copy in $(1), in the order of its own file list.
+copy_rtl = $(addprefix $(1)/,$(shell sed -e 's/[#].*//' -e 's://.*::' $(1)/rtl/files.f))
+
 # The checks of every release, as make calls: $(1) to $(3) as above, $(4) the
 # sign-off configuration, $(5) the patched source folder, empty for release 1.0,
 # $(6) the flops that the release adds off the scan chains, as PATTERN=COUNT.
@@ -409,7 +412,7 @@ final_checks = \
   "check-feed-points FEED_DEF=$(1)/final.def SIGNOFF_CONFIG=$(4)" \
   "scan-sim SCAN_NETLIST=$(1)/final.v SCAN_CHAINS=$(1)/reports/scan_chains.rpt SCAN_SIM_DIR=$(3)/scan_sim" \
   "switch-test $(call switch_vars,$(1),$(2),$(3))" \
-  "sim-x SIM_DIR=$(3)/sim$(if $(5), SIM_RTL='$(addprefix $(5)/,$(SIM_RTL))' SIM_BENCH='$(addprefix $(5)/,$(SIM_BENCH))')" \
+  "sim-x SIM_DIR=$(3)/sim$(if $(5), SIM_RTL='$(call copy_rtl,$(5))' SIM_BENCH='$(addprefix $(5)/,$(SIM_BENCH))')" \
   "check-views $(call view_vars,$(1),$(2),$(5))" \
   "check-abstract $(call abstract_vars,$(1),$(2),$(3))" \
   "check-abstract-cases $(call abstract_vars,$(1),$(2),$(3))" \
@@ -758,6 +761,99 @@ SPARE_PICTURE := doc/img/bergamot_sdhc_spares.png
 spare-picture: $(SPARE_DIR_1_4)/pnr/final.png
 	$(PYTHON) scripts/mark_spares.py --picture $< --map $(SPARE_DIR_1_4)/pnr/reports/spare_map.tsv \
 	  --die 357.75 71.55 --output $(SPARE_PICTURE)
+
+# METAL-ONLY ECO
+# Release 1.5 takes each link's reset from a third core reset stage, built from
+# release 1.4's spares by reconnecting pins in metal (eco/metal_*.map). Its
+# patched copy is synthesized for the equivalence check alone: the layout is
+# release 1.4's with the reconnected nets routed again and every other wire
+# held.
+METAL_RELEASES := 1_5 fast_1_5
+METAL_LINK_PATCHES := eco/link_reset_from_core_sync.patch eco/bench_1_5.patch
+
+METAL_DIR_1_5 := $(BUILD)/eco_1_5
+METAL_PATCHES_1_5 := $(ECO_PATCHES_1_2) $(METAL_LINK_PATCHES)
+METAL_START_1_5 := $(SPARE_DIR_1_4)/pnr
+METAL_MAP_1_5 := eco/metal_1_5.map
+METAL_CONFIG_1_5 := signoff/bergamot_sdhc_eco_1_5.toml
+
+# The fast grade's bound of one core period comes last, from its own patch.
+METAL_DIR_fast_1_5 := $(BUILD)/fast_eco_1_5
+METAL_PATCHES_fast_1_5 := $(FAST_PATCHES) $(METAL_LINK_PATCHES) eco/fast_link_reset_period.patch
+METAL_START_fast_1_5 := $(SPARE_DIR_fast_1_4)/pnr
+METAL_MAP_fast_1_5 := eco/metal_fast_1_5.map
+METAL_CONFIG_fast_1_5 := signoff/bergamot_sdhc_fast_eco_1_5.toml
+
+# The layers that the reconnected nets may use; the rest stay as they are.
+METAL_LAYERS := M2 M6
+
+# $(1) release
+define metal_release
+.PHONY: metal-src-$(1) metal-synth-$(1) metal-$(1) metal-gds-$(1) metal-views-$(1) metal-signoff-run-$(1) \
+  metal-signoff-checks-$(1) metal-bench-$(1)
+metal-src-$(1): $(METAL_DIR_$(1))/src/patched
+metal-synth-$(1): metal-src-$(1)
+	@$$(MAKE) --no-print-directory synth BUILD=$(METAL_DIR_$(1)) SYNTH_SRC=$(METAL_DIR_$(1))/src
+metal-$(1): $(METAL_DIR_$(1))/pnr/final.odb
+metal-gds-$(1): $(METAL_DIR_$(1))/pnr/final.gds
+
+$(METAL_DIR_$(1))/pnr/stamp: $(SPARE_DIR_$(subst 1_5,1_4,$(1)))/pnr/stamp $(COMMON_TCL) flow/checks.tcl flow/metal.tcl \
+  flow/metal_final.tcl scripts/splice_def.py $(METAL_MAP_$(1)) $(METAL_DIR_$(1))/src/patched FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $$(sort $$(wildcard $(METAL_DIR_$(1))/src/constraints/*.sdc)),$$(SETTINGS) $$(METAL_LAYERS))
+
+# A scratch session routes the reconnected nets around the others, held as
+# special wires; their wiring is then spliced into the start's DEF, and a
+# second session checks the result and writes the database.
+$(METAL_DIR_$(1))/pnr/final.odb: $(METAL_DIR_$(1))/pnr/stamp | $(METAL_START_$(1))/final.def
+	@mkdir -p $(METAL_DIR_$(1))/pnr/scratch $(METAL_DIR_$(1))/pnr/reports $(METAL_DIR_$(1))/pnr/logs
+	RESULTS_DIR=$(METAL_DIR_$(1))/pnr/scratch REPORTS_DIR=$(METAL_DIR_$(1))/pnr/reports \
+	  METAL_START_DEF=$(METAL_START_$(1))/final.def METAL_MAP=$(METAL_MAP_$(1)) \
+	  METAL_MIN_LAYER=$$(firstword $$(METAL_LAYERS)) METAL_MAX_LAYER=$$(lastword $$(METAL_LAYERS)) \
+	  $$(PNR_RUN) -log $(METAL_DIR_$(1))/pnr/logs/metal.log flow/metal.tcl
+	$$(PYTHON) scripts/splice_def.py --base $(METAL_START_$(1))/final.def \
+	  --routed $(METAL_DIR_$(1))/pnr/scratch/metal_routed.def --nets $(METAL_DIR_$(1))/pnr/reports/metal_nets.txt \
+	  --removed $(METAL_DIR_$(1))/pnr/reports/metal_removed.txt \
+	  --output $(METAL_DIR_$(1))/pnr/spliced.def
+	RESULTS_DIR=$(METAL_DIR_$(1))/pnr REPORTS_DIR=$(METAL_DIR_$(1))/pnr/reports \
+	  SDC_FILE=$(METAL_DIR_$(1))/src/$(FLOW_SDC) METAL_DEF=$(METAL_DIR_$(1))/pnr/spliced.def \
+	  METAL_NETS=$(METAL_DIR_$(1))/pnr/reports/metal_nets.txt \
+	  $$(PNR_RUN) -log $(METAL_DIR_$(1))/pnr/logs/metal_final.log flow/metal_final.tcl
+	@cp $(METAL_START_$(1))/reports/scan_chains.rpt $(METAL_DIR_$(1))/pnr/reports/scan_chains.rpt
+
+$(METAL_DIR_$(1))/pnr/final.def $(METAL_DIR_$(1))/pnr/final.v: $(METAL_DIR_$(1))/pnr/final.odb
+
+$(METAL_DIR_$(1))/pnr/gds.stamp: $(METAL_DIR_$(1))/pnr/stamp scripts/merge_gds.py FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^),$$(SETTINGS))
+
+$(METAL_DIR_$(1))/pnr/final.gds: $(METAL_DIR_$(1))/pnr/gds.stamp | $(METAL_DIR_$(1))/pnr/final.odb
+	$$(MERGE_GDS) --def $(METAL_DIR_$(1))/pnr/final.def --output $$@
+
+metal-views-$(1): $(METAL_DIR_$(1))/pnr/final.odb
+	@$$(MAKE) --no-print-directory views $$(call view_vars,$(METAL_DIR_$(1))/pnr,$(METAL_DIR_$(1))/views,$(METAL_DIR_$(1))/src)
+
+metal-signoff-run-$(1): $(METAL_DIR_$(1))/pnr/final.gds
+	signoff run $(METAL_CONFIG_$(1)) $$(SIGNOFF_FLAGS) -D layout=$(METAL_DIR_$(1))/pnr --out $$(SIGNOFF_OUT)/metal_full_$(1)
+
+metal-signoff-checks-$(1): $(METAL_DIR_$(1))/src/patched
+	$$(call run_checks,$$(METAL_CHECKS_$(1)))
+
+# The bench on the patched RTL.
+metal-bench-$(1): $(METAL_DIR_$(1))/src/patched
+	signoff run $(METAL_CONFIG_$(1)) --only design,bench --out $$(SIGNOFF_OUT)/ci_metal_bench_$(1)
+endef
+
+# The own checks of release 1.4 on each layout, with the patched copy's
+# constraints and bench.
+METAL_CHECKS_1_5 = $(call final_checks,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/views,$(METAL_DIR_1_5),$(METAL_CONFIG_1_5),$(METAL_DIR_1_5)/src,$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN)) \
+  "switch-reversal-sweep $(call switch_vars,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/views,$(METAL_DIR_1_5))" \
+  $(call reversal_sweep_case,$(METAL_DIR_1_5)/cases) \
+  "switch-stopped-source $(call switch_vars,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/views,$(METAL_DIR_1_5))" \
+  $(call stopped_source_case,$(METAL_DIR_1_5)/cases)
+METAL_FAST_OUT := $(METAL_DIR_fast_1_5)
+METAL_CHECKS_fast_1_5 = $(subst $(FAST_DIR)/src,$(METAL_FAST_OUT)/src,$(call fast_checks,$(METAL_FAST_OUT)/pnr,$(METAL_FAST_OUT)/views,$(METAL_FAST_OUT),$(METAL_CONFIG_fast_1_5),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN)))
+
+$(foreach release,$(METAL_RELEASES),$(eval $(call patched_source,$(METAL_DIR_$(release)),$(METAL_PATCHES_$(release)))))
+$(foreach release,$(METAL_RELEASES),$(eval $(call metal_release,$(release))))
 
 # All releases' layouts, and the newest release's bench, which CI runs.
 ECO_NEWEST := $(lastword $(ECO_RELEASES))

@@ -1388,27 +1388,39 @@ spare can serve is a fault of this plan and is found before the layout; it is ne
 base-layer change.
 
 In release 1.2's netlist each link's reset clear is an ``AND2x2`` of the PHY reset and a
-``BUFx8`` that the pin's reset tree feeds for the two links alone. W1's change takes two spares
+``BUFx8`` that the pin's reset tree feeds for the two links alone. W1's change takes four spares
 from the island with reset flops nearest the core reset synchronizer. Its ``DFFASRHQNx1`` becomes
-the new stage, cleared by the pin's net that clears the synchronizer, clocked from the nearest
-core clock leaf, and fed from the synchronizer's second stage. Because the kit's flop has only an
-inverted output, its D takes that stage's QN, so its own QN is the stage's value. Its ``AO22x1``
-is the test bypass, from the existing ``test_mode`` nets, the pin's net and that QN. The
-``BUFx8``'s input then moves from the pin's tree to the ``AO22x1``. No other cell changes.
+the new stage, cleared by the pin's net that clears the synchronizer and clocked from the nearest
+core clock leaf. The kit's flop has only an inverted output, and the synthesized synchronizer
+offers only its second stage's QN, so two ``INVx2`` keep the stage's polarity as synthesis maps
+it: one from that QN to the stage's D, one from the stage's QN to its test bypass. The bypass is
+the island's ``AO22x1``, from the existing ``test_mode`` nets, the pin's net and the stage. The
+``BUFx8``'s input then moves from the pin's tree to the ``AO22x1``. No other cell changes. The
+mapping is committed for each grade as ``eco/metal_1_5.map`` and ``eco/metal_fast_1_5.map``.
 
 - In release 1.2's layout the synchronizer stands at x = 106 um, island 7 is 14 um from it, and
   the ``BUFx8`` is at x = 72 um, about 45 um from the island. No repeater is needed.
-- In the fast grade's layout the synchronizer stands at x = 272 um and the links' buffer
-  (a ``BUFx12f``) at x = 78 um, about 200 um apart. An ``AO22x1`` alone would drive some 40 fF
-  through that wire, beyond the kit's slew limit, so the fast grade's mapping adds ``BUFx4``
-  repeaters from the band's islands at most 60 um apart, three of them. Its mapping is its own,
-  and is timed before the trial route.
+- In the fast grade's layout the synchronizer stands at x = 232 um, beside island 11, and the
+  links' buffer (a ``BUFx12f``) at x = 78 um, about 150 um west. An ``AO22x1`` alone would drive
+  some 40 fF through that wire, beyond the kit's slew limit, so the fast grade's mapping adds two
+  ``BUFx4`` repeaters, of islands 9 and 7, at most 60 um apart. The only ``test_mode`` net beside
+  the synchronizer that runs below M7 is the inverted one, so a fifth spare, an ``INVx2``, gives
+  the other sense. The stage's clear and the bypass take the pin from the net that clears the
+  synchronizer's first stage, which runs on M2 and M3 behind the hold buffers that the 90 ps
+  removal stand-in needs. A first mapping that took the pin through an inverter of the island
+  missed that stand-in by 0.9 ps at FF in the flow's timing, and the net that clears the second
+  stage runs on M7.
+- The buffer that fed the links from the pin's tree in the fast grade is then left unloaded, and
+  its net is removed. In the 1.066 GHz grade the pin's tree net keeps its other loads.
 
-The change touches M1 to M5 with their vias: the spares' pins are reached from V1, and the new
-nets run on M2 to M5, while the flop's clock pin joins a leaf net. A trial route with sign-off's
-frozen check confirms the layers before the release run. M6, M7 and the base layers stay frozen.
-The flop's clock pin is a new sink of its leaf, which the configuration lists under ``except``
-with its reason.
+The nets that the change reconnects are routed again, and the ``test_mode`` nets near the
+synchronizer already run on M6, so the change touches M2 to M6 and the vias V1 to V5: the spares'
+pins are reached from V1, and the new nets run on M2 to M6. M1, M7 to M9, their vias and the base
+layers stay frozen, which a trial route confirms with sign-off's frozen check before the release
+run. The flop's clock pin is a new sink of its leaf, which the configuration lists under
+``except`` with its reason. The constraints find the new stage by its clock, not its name,
+because it keeps the spare's instance name, and each grade's configuration names that instance
+in its crossing entries.
 
 W1's change
 ~~~~~~~~~~~
@@ -1456,8 +1468,9 @@ that), so it only keeps the path sane. ``eco/link_reset_from_core_sync.patch`` w
 and the fast grade's release 1.5 applies ``eco/fast_link_reset_period.patch`` after it, which
 takes the bound from ``$core_period``. The patch orders are:
 
-Each release 1.5 sign-off configuration adds a reset crossing entry from ``u_link_release`` to the
-link reset synchronizers, and the stage joins the flops that the core reset pin clears.
+Each release 1.5 sign-off configuration adds a reset crossing entry from the spare that holds the
+new stage to the link reset synchronizers, and the stage joins the flops that the core reset pin
+clears.
 
 Bench time
 ~~~~~~~~~~

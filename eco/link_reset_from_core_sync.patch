@@ -1,17 +1,25 @@
 --- a/constraints/crossings_link.sdc
 +++ b/constraints/crossings_link.sdc
-@@ -62,3 +62,11 @@
+@@ -62,3 +62,19 @@
  
  # The word has been still for two core clocks when it is read: no hold relation.
  set_false_path -hold -from $link_words -to $core_clock
 +
 +# LINK RESETS
 +# The core reset's last stage clears each link's reset synchronizer
-+# asynchronously, and the link releases on its own clock two edges later.
-+set link_release [get_pins u_link_release.stage_q*/CLK]
++# asynchronously, and the link releases on its own clock two edges later. The
++# stage is the only core register before the clears; it is found by its clock,
++# not its name, because a metal-only change builds it from a spare cell.
 +set link_reset_clears [get_pins u_slot*.u_link_rst.sync_q*/RESETN]
-+set_max_delay 938 -ignore_clock_latency -from $link_release -to $link_reset_clears
-+set_false_path -hold -from $link_release -to $link_reset_clears
++set_max_delay 938 -ignore_clock_latency -from $core_clock -to $link_reset_clears
++set_false_path -hold -from $core_clock -to $link_reset_clears
++
++# The stage also reaches each link's reset register through the link
++# synchronizer's test bypass, which the timer does not cut at test_mode 0, so
++# that path gets the same bound.
++set link_reset_registers [get_pins u_slot*.link_rst*/D]
++set_max_delay 938 -ignore_clock_latency -from $core_clock -to $link_reset_registers
++set_false_path -hold -from $core_clock -to $link_reset_registers
 --- a/rtl/bergamot_sdhc.sv
 +++ b/rtl/bergamot_sdhc.sv
 @@ -111,6 +111,20 @@
