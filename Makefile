@@ -427,16 +427,17 @@ endef
 
 .PHONY: signoff signoff-all signoff-run signoff-checks check-floorplan-final
 # The fast grade's layout shares nothing with the releases' and is built
-# beside them, and the spare cells follow both. The earlier releases must then
-# equal what their release runs signed off. The sign-off runs go in one lane,
-# and the project's checks in two lanes beside it, one for the 1.066 GHz
-# releases and one for the fast grade and release 1.4. Two sign-offs at once
-# beside the checks ran out of memory and timed out (run E0), so the lane runs
-# one at a time unless SIGNOFF_PARALLEL says otherwise.
+# beside them, the spare cells follow both and the metal-only change follows
+# the spare cells. The earlier releases must then equal what their release
+# runs signed off. The sign-off runs go in one lane, and the project's checks
+# in two lanes beside it, one for each grade. Two sign-offs at once beside the
+# checks ran out of memory and timed out (run E0), so the lane runs one at a
+# time unless SIGNOFF_PARALLEL says otherwise.
 SIGNOFF_RUNS = signoff-run $(addprefix eco-signoff-run-,$(ECO_RELEASES)) fast-signoff-run \
-  $(addprefix spares-signoff-run-,$(SPARE_RELEASES))
-SIGNOFF_CHECKS_A = signoff-checks $(addprefix eco-signoff-checks-,$(ECO_RELEASES))
-SIGNOFF_CHECKS_B = fast-signoff-checks $(addprefix spares-signoff-checks-,$(SPARE_RELEASES))
+  $(addprefix spares-signoff-run-,$(SPARE_RELEASES)) $(addprefix metal-signoff-run-,$(METAL_RELEASES))
+SIGNOFF_CHECKS_A = signoff-checks $(addprefix eco-signoff-checks-,$(ECO_RELEASES)) spares-signoff-checks-1_4 \
+  metal-signoff-checks-1_5
+SIGNOFF_CHECKS_B = fast-signoff-checks spares-signoff-checks-fast_1_4 metal-signoff-checks-fast_1_5
 SIGNOFF_PARALLEL ?= 1
 
 signoff:
@@ -446,6 +447,8 @@ signoff:
 	  $(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views FAST_VIEWS=0; status=$$?; \
 	  wait; cat $(FAST_DIR)/build.log; test "$$(cat $(FAST_DIR)/build.status)" = 0 || status=1; \
 	  $(MAKE) -k --no-print-directory $(foreach release,$(SPARE_RELEASES),spares-gds-$(release) spares-views-$(release)) || status=1; \
+	  $(MAKE) -k --no-print-directory $(foreach release,$(METAL_RELEASES),metal-synth-$(release) metal-gds-$(release) \
+	    metal-views-$(release)) || status=1; \
 	  $(MAKE) --no-print-directory check-released || status=1; \
 	  { $(MAKE) -k --no-print-directory signoff-all > $(SIGNOFF_OUT)/runs.log 2>&1; echo $$? > $(SIGNOFF_OUT)/runs.status; } & \
 	  { $(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_B) > $(SIGNOFF_OUT)/checks_b.log 2>&1; echo $$? > $(SIGNOFF_OUT)/checks_b.status; } & \
@@ -784,8 +787,9 @@ METAL_START_fast_1_5 := $(SPARE_DIR_fast_1_4)/pnr
 METAL_MAP_fast_1_5 := eco/metal_fast_1_5.map
 METAL_CONFIG_fast_1_5 := signoff/bergamot_sdhc_fast_eco_1_5.toml
 
-# The layers that the reconnected nets may use; the rest stay as they are.
-METAL_LAYERS := M2 M6
+# The highest layer that the reconnected nets may use; those above stay as
+# they are.
+METAL_MAX_LAYER := M6
 
 # $(1) release
 define metal_release
@@ -799,7 +803,7 @@ metal-gds-$(1): $(METAL_DIR_$(1))/pnr/final.gds
 
 $(METAL_DIR_$(1))/pnr/stamp: $(SPARE_DIR_$(subst 1_5,1_4,$(1)))/pnr/stamp $(COMMON_TCL) flow/checks.tcl flow/metal.tcl \
   flow/metal_final.tcl scripts/splice_def.py $(METAL_MAP_$(1)) $(METAL_DIR_$(1))/src/patched FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^) $$(sort $$(wildcard $(METAL_DIR_$(1))/src/constraints/*.sdc)),$$(SETTINGS) $$(METAL_LAYERS))
+	$$(call write_stamp,$$(filter-out FORCE,$$^) $$(sort $$(wildcard $(METAL_DIR_$(1))/src/constraints/*.sdc)),$$(SETTINGS) $$(METAL_MAX_LAYER))
 
 # A scratch session routes the reconnected nets around the others, held as
 # special wires; their wiring is then spliced into the start's DEF, and a
@@ -807,8 +811,7 @@ $(METAL_DIR_$(1))/pnr/stamp: $(SPARE_DIR_$(subst 1_5,1_4,$(1)))/pnr/stamp $(COMM
 $(METAL_DIR_$(1))/pnr/final.odb: $(METAL_DIR_$(1))/pnr/stamp | $(METAL_START_$(1))/final.def
 	@mkdir -p $(METAL_DIR_$(1))/pnr/scratch $(METAL_DIR_$(1))/pnr/reports $(METAL_DIR_$(1))/pnr/logs
 	RESULTS_DIR=$(METAL_DIR_$(1))/pnr/scratch REPORTS_DIR=$(METAL_DIR_$(1))/pnr/reports \
-	  METAL_START_DEF=$(METAL_START_$(1))/final.def METAL_MAP=$(METAL_MAP_$(1)) \
-	  METAL_MIN_LAYER=$$(firstword $$(METAL_LAYERS)) METAL_MAX_LAYER=$$(lastword $$(METAL_LAYERS)) \
+	  METAL_START_DEF=$(METAL_START_$(1))/final.def METAL_MAP=$(METAL_MAP_$(1)) METAL_MAX_LAYER=$$(METAL_MAX_LAYER) \
 	  $$(PNR_RUN) -log $(METAL_DIR_$(1))/pnr/logs/metal.log flow/metal.tcl
 	$$(PYTHON) scripts/splice_def.py --base $(METAL_START_$(1))/final.def \
 	  --routed $(METAL_DIR_$(1))/pnr/scratch/metal_routed.def --nets $(METAL_DIR_$(1))/pnr/reports/metal_nets.txt \

@@ -124,11 +124,18 @@ foreach net [$block getNets] {
 puts "nets held as special wires: $held"
 
 # ROUTING
-set min_layer $::env(METAL_MIN_LAYER)
+# The changed nets keep below METAL_MAX_LAYER, so the masks above it stay as
+# they are: global routing gets no capacity there.
+set_routing_layers -signal M2-M7 -clock M2-M7
 set max_layer $::env(METAL_MAX_LAYER)
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+set max_level [[$tech findLayer $max_layer] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $max_level && [$layer getRoutingLevel] <= 7} {
+    set_global_routing_layer_adjustment [$layer getName] 1.0
+  }
+}
 global_route -verbose
-detailed_route -output_drc $::env(REPORTS_DIR)/metal_route_drc.rpt -bottom_routing_layer $min_layer \
+detailed_route -output_drc $::env(REPORTS_DIR)/metal_route_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer $max_layer -verbose 1
 
 set fh [open $::env(REPORTS_DIR)/metal_nets.txt w]
