@@ -139,7 +139,7 @@ SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT := $(BUILD)/signoff
 
-ci: ci-function eco-bench fast-bench ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
+ci: ci-function eco-bench fast-bench metal-bench-1_5 ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
   check-mux-isolation check-shares check-feed-points ci-cases
 
 # Every check that the project writes is run on its bad case.
@@ -851,9 +851,12 @@ METAL_CHECKS_1_5 = $(call final_checks,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/vie
   "switch-reversal-sweep $(call switch_vars,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/views,$(METAL_DIR_1_5))" \
   $(call reversal_sweep_case,$(METAL_DIR_1_5)/cases) \
   "switch-stopped-source $(call switch_vars,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/views,$(METAL_DIR_1_5))" \
-  $(call stopped_source_case,$(METAL_DIR_1_5)/cases)
+  $(call stopped_source_case,$(METAL_DIR_1_5)/cases) \
+  "reset-test RESET_DIR=$(METAL_DIR_1_5)/reset_test" "reset-test-cases RESET_DIR=$(METAL_DIR_1_5)/cases/reset_test"
 METAL_FAST_OUT := $(METAL_DIR_fast_1_5)
-METAL_CHECKS_fast_1_5 = $(subst $(FAST_DIR)/src,$(METAL_FAST_OUT)/src,$(call fast_checks,$(METAL_FAST_OUT)/pnr,$(METAL_FAST_OUT)/views,$(METAL_FAST_OUT),$(METAL_CONFIG_fast_1_5),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN)))
+METAL_CHECKS_fast_1_5 = $(subst $(FAST_DIR)/src,$(METAL_FAST_OUT)/src,$(call fast_checks,$(METAL_FAST_OUT)/pnr,$(METAL_FAST_OUT)/views,$(METAL_FAST_OUT),$(METAL_CONFIG_fast_1_5),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN))) \
+  "reset-test RESET_GRADE=fast RESET_DIR=$(METAL_FAST_OUT)/reset_test" \
+  "reset-test-cases RESET_GRADE=fast RESET_DIR=$(METAL_FAST_OUT)/cases/reset_test"
 
 $(foreach release,$(METAL_RELEASES),$(eval $(call patched_source,$(METAL_DIR_$(release)),$(METAL_PATCHES_$(release)))))
 $(foreach release,$(METAL_RELEASES),$(eval $(call metal_release,$(release))))
