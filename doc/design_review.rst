@@ -793,4 +793,7 @@ fast grade's period patch and bench patch, which did not exist yet, or metastabi
 
 The patch with the third stage was then run in the reader's harness: a two-edge burst, and
 bursts of one, three and four edges, after a 40 ns stop, and restarts 0.5, 7, 13.1 and 200 ns
-after the release, each passed with no error.
+after the release, each passed with no error. Release 1.5's bench patch, written from the
+specification by another reader, carries the two-edge case and the stopped and late clocks into
+the core reset run, and the netlist reset bench runs them with the layout's delays (runs M2 and
+M3, ``runs/m1_metal_eco.rst``).

@@ -96,9 +96,13 @@ sequence is needed. Each may be asserted alone.
   finished (reads drained and dropped, writes completed with ``m_axi_wstrb`` zero), and the other
   slot and the configuration port keep working.
 
-``core_clk`` must run from every assertion of ``core_rst_n`` until at least 4 clocks after its
-release. The link domains leave reset on their own word clocks, so with ``core_clk`` stopped a link
-can run before the core side of its slot has been reset, and resend or lose commands. From release
+Up to release 1.4, ``core_clk`` must run from every assertion of ``core_rst_n`` until at least 4
+clocks after its release. The link domains leave reset on their own word clocks, so with
+``core_clk`` stopped a link can run before the core side of its slot has been reset, and resend or
+lose commands. From release 1.5 the links are cleared with the pin and released only one core
+clock after the core's synchronizer, at the edge at which the core registers take their reset, so
+``core_clk`` may be stopped across a core reset and may start late after power-up. A PHY reset
+still needs ``core_clk`` running, as below. From release
 1.2 every assertion must last at least one ``core_clk`` period (0.938 ns), and the ports stay
 closed until the reset has reached every register behind them. The ports and the core take the
 reset through two copies of the synchronizer at the two ends of the strip, and a narrower pulse can
@@ -483,3 +487,23 @@ cell with its kind, place, island and tie net. The maps of both grades are commi
 ``doc/spares/``. Every spare's inputs are tied low (a reset flop's set pin high), its outputs are
 open, and its clock pin, for a flop, is tied low, so the spares draw leakage only. The spare flops
 are not on the scan chains.
+
+Metal-only changes
+------------------
+
+Release 1.5 is the first change made on the spares in metal alone: each link's reset is taken from
+a third core reset stage built from four spares beside the core reset synchronizer (and two
+repeaters in the fast grade), with every cell in its place and the masks of M7 to M9, their vias
+and the base layers unchanged. Its views are written as for the other releases
+(``make metal-views-1_5`` and ``make metal-views-fast_1_5``, into ``build/eco_1_5/views/`` and
+``build/fast_eco_1_5/views/``), and the spare maps of release 1.4 show which spares it used. The
+fast grade's release 1.5 is not signed off yet (one gate-level bench case is open).
+
+A later fix of this kind is asked for with a map of the same form as ``eco/metal_1_5.map``: one line
+for each pin that moves, naming the instance, the pin and the net it joins, with new nets created
+by name. Spares are chosen from the spare map near the loads, and flop clocks are joined to the
+nearest leaf of their domain. The flow's metal stage (``flow/metal.tcl``, run by
+``make metal-gds-1_5`` and its fast-grade twin) routes only the nets whose pins change, holds every
+other wire, and writes the layout. The sign-off configuration of such a release keeps the base
+layers and lists the frozen metal layers under ``[frozen]``, so a change that needs a new cell or
+moves one is refused before any mask is made.

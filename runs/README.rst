@@ -501,6 +501,46 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 49,148
+   * - M0
+     - 8d884b3
+     - release 1.5 trial on the 1.066 GHz layout: 12 nets rerouted, frozen layers unchanged; trial sign-off -0.614 ns through the link synchronizers' test bypass and two crossing entries refused, both mended
+     - -614
+     - n/a
+     - +8.7 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,478
+   * - M1
+     - 8d884b3
+     - release 1.5 trial on the fast grade's layout: the pin through an inverter missed the 90 ps removal stand-in by 0.9 ps at FF in the flow's timing; mapping changed
+     - n/a
+     - n/a
+     - -0.9 (flow, FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,148
+   * - M2
+     - 8d884b3 and 9aacf08 (same layout)
+     - release 1.5 on the 1.066 GHz layout: ``signoff run --record`` SIGNOFF PASS (29 checks), base layers and M7 to M9 unchanged; own checks and the netlist reset bench pass
+     - +46.7
+     - 0
+     - +8.7 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,478
+   * - M3
+     - 9aacf08
+     - release 1.5 on the fast grade's layout: ``signoff run --record`` SIGNOFF FAIL, gatesim core reset run from one random start (pending); every other check passes
+     - +21.4
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,148
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -29,6 +29,21 @@ bergamot_sdhc-eco_1_2,setup_slack_ns,0.046899
 bergamot_sdhc-eco_1_2,synth_cells,41987
 bergamot_sdhc-eco_1_2,timed_endpoints,73088
 bergamot_sdhc-eco_1_2,wire_length_um,430905
+bergamot_sdhc-eco_1_5,bench_grant_latency_clocks,6
+bergamot_sdhc-eco_1_5,bench_slot_mbps,312.01
+bergamot_sdhc-eco_1_5,cell_area_um2,7974.34
+bergamot_sdhc-eco_1_5,core_area_um2,24830.1
+bergamot_sdhc-eco_1_5,die_area_um2,25597
+bergamot_sdhc-eco_1_5,excepted_endpoints,1196
+bergamot_sdhc-eco_1_5,exceptions,36
+bergamot_sdhc-eco_1_5,hold_slack_ns,0.008716
+bergamot_sdhc-eco_1_5,max_delays_ns,0.938
+bergamot_sdhc-eco_1_5,period_ns,0.938
+bergamot_sdhc-eco_1_5,power_mw,73.604
+bergamot_sdhc-eco_1_5,setup_slack_ns,0.046682
+bergamot_sdhc-eco_1_5,synth_cells,41140
+bergamot_sdhc-eco_1_5,timed_endpoints,73096
+bergamot_sdhc-eco_1_5,wire_length_um,431385
 bergamot_sdhc-fast,bench_grant_latency_clocks,6
 bergamot_sdhc-fast,bench_slot_mbps,312.01
 bergamot_sdhc-fast,cell_area_um2,7965
@@ -44,6 +59,21 @@ bergamot_sdhc-fast,setup_slack_ns,0.022005
 bergamot_sdhc-fast,synth_cells,40939
 bergamot_sdhc-fast,timed_endpoints,73088
 bergamot_sdhc-fast,wire_length_um,429268
+bergamot_sdhc-fast_eco_1_5,bench_grant_latency_clocks,6
+bergamot_sdhc-fast_eco_1_5,bench_slot_mbps,312.01
+bergamot_sdhc-fast_eco_1_5,cell_area_um2,8019.07
+bergamot_sdhc-fast_eco_1_5,core_area_um2,24830.1
+bergamot_sdhc-fast_eco_1_5,die_area_um2,25597
+bergamot_sdhc-fast_eco_1_5,excepted_endpoints,1200
+bergamot_sdhc-fast_eco_1_5,exceptions,36
+bergamot_sdhc-fast_eco_1_5,hold_slack_ns,0.009854
+bergamot_sdhc-fast_eco_1_5,max_delays_ns,0.833
+bergamot_sdhc-fast_eco_1_5,period_ns,0.833
+bergamot_sdhc-fast_eco_1_5,power_mw,82.8588
+bergamot_sdhc-fast_eco_1_5,setup_slack_ns,0.021405
+bergamot_sdhc-fast_eco_1_5,synth_cells,41015
+bergamot_sdhc-fast_eco_1_5,timed_endpoints,73098
+bergamot_sdhc-fast_eco_1_5,wire_length_um,429907
 bergamot_sdhc-fast_spares,bench_grant_latency_clocks,6
 bergamot_sdhc-fast_spares,bench_slot_mbps,312.01
 bergamot_sdhc-fast_spares,cell_area_um2,8019.07

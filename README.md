@@ -18,7 +18,37 @@ SRAM and NoC logic at the east end. The two ECOs' cells sit among the logic
 they join and are not told apart at this scale. Made by `make
 readme-picture`.*
 
-This is **release 1.4** of the block. It adds **spare cells** to both grades,
+This is **release 1.5** of the block. It closes the first case
+of review item W1 by a **metal-only change** on the spare cells of release
+1.4: each link's reset is now cleared with the core reset pin and released
+one core clock after the core's reset synchronizer, from a new third stage
+(`sdhc_reset_stage`, [eco/link_reset_from_core_sync.patch](eco/link_reset_from_core_sync.patch)),
+so a core reset with `core_clk` stopped, or a core clock that starts late
+after power-up, no longer lets a link leave reset before the core side of its
+slot and resend or lose a command. The change is built from four spares
+beside the core reset synchronizer (and two repeaters in the fast grade) by
+[flow/metal.tcl](flow/metal.tcl), which reconnects the pins that
+[eco/metal_1_5.map](eco/metal_1_5.map) and
+[eco/metal_fast_1_5.map](eco/metal_fast_1_5.map) name and routes only those
+nets, every other wire held. Sign-off's frozen check finds every cell and fill
+in its place and M7 to M9 with their vias unchanged, so the change needs the
+masks of M1 to M6 and V1 to V5 only. The 1.066 GHz layout passed the whole
+sign-off with `--record` ([signoff/bergamot_sdhc_eco_1_5.toml](signoff/bergamot_sdhc_eco_1_5.toml),
+run M2, [runs/m1_metal_eco.rst](runs/m1_metal_eco.rst)). **The fast grade's
+release 1.5 is not signed off**: its sign-off
+([signoff/bergamot_sdhc_fast_eco_1_5.toml](signoff/bergamot_sdhc_fast_eco_1_5.toml),
+run M3) failed one gate-level bench case from one random start state (a
+RATE_SWITCHING read of 0 followed by a refused change after a 3-clock core
+reset in the middle of a rate switch at 1.2 GHz), which stands in
+[signoff/pending](signoff/pending) with what is known of it; every other
+check passed. Both grades carry the bench's new stopped-clock, late power-up
+and B handshake cases
+([eco/bench_1_5.patch](eco/bench_1_5.patch)), which fail on release 1.2's
+RTL, and a netlist reset bench with the layout's delays
+([tests/netlist/reset_test_tb.sv](tests/netlist/reset_test_tb.sv)), which
+fails on release 1.2's netlist.
+
+Release 1.4 adds **spare cells** to both grades,
 so that a later fix that needs no new transistors can be made in the metal
 and via layers alone: 445 spares in 19 islands, with 65 tie cells holding
 their inputs, placed by [flow/spares.tcl](flow/spares.tcl) in release 1.2's
@@ -28,14 +58,12 @@ routed layout and in the fast grade's, with no start cell moved or resized
 ([signoff/bergamot_sdhc_spares.toml](signoff/bergamot_sdhc_spares.toml),
 [signoff/bergamot_sdhc_fast_spares.toml](signoff/bergamot_sdhc_fast_spares.toml))
 with the grade's locked limits and a `[frozen]` table on its start, and both
-passed the whole sign-off with `--record` (runs E1 and E2,
+passed the whole sign-off with `--record` (runs E1 and E2 at commit 56dddcd,
 [runs/e1_spare_cells.rst](runs/e1_spare_cells.rst)). Every timing, clock,
 power and drop figure of both grades stayed within 0.2 ps and 0.002 mW of
-the release below. The plan and its review are in
+the release below. The plan of both releases and its review are in
 [doc/plan.rst](doc/plan.rst) and [doc/design_review.rst](doc/design_review.rst)
-(Spare cells and metal-only ECOs), which also plan release 1.5, a metal-only
-change on these spares that takes each link's reset from the core reset's
-synchronizer (review item W1); release 1.5 is not built yet.
+(Spare cells and metal-only ECOs).
 
 Release 1.3 (commit 2a85826, run R14) adds a **fast grade**
 to release 1.2: the same design, cycle for cycle, with `core_clk` at 1.2 GHz
@@ -140,7 +168,8 @@ are estimates.
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u | 99.0% and 96.9%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | G2r; draws G0m |
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check | no port more than 0.5 ps better, at most 40.5 ps worse | G2, own check |
 | spare cells (release 1.4) | a metal-only fix possible; start cells not moved | 445 spares and 65 ties in 19 islands, 1.0% of the cells, 54.1 um2, 0.83 uW of leakage; 0 cells moved; no cell over 36.4 um from an island; every other figure of this column within 0.2 ps | E1 | the same islands, 510 cells, 0 moved; no cell over 37.9 um from an island; every other figure of this column within 0.2 ps | E2 |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases; release 1.4 SIGNOFF PASS with `--record`, 29 checks | R13d, E1 | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17; release 1.4 SIGNOFF PASS with `--record`, 29 checks | R14, E2 |
+| metal-only change (release 1.5) | W1 closed in metal, base layers frozen | 4 spares used, 14 pins reconnected, 12 nets rerouted; 0 cells added or moved; base layers, M7 to M9 and V6 to V9 unchanged; reset bench 504 of 504 full pulses at SS, TT, FF; setup +46.7 ps at SS | M2 | 6 spares used, 15 nets rerouted and 1 removed, the same layers frozen; reset bench 504 of 504 at SS; setup +21.4 ps at SS; gate-level core reset run fails from one random start (pending) | M3 |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases; release 1.4 and 1.5 SIGNOFF PASS with `--record`, 29 checks each | R13d, E1, M2 | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17; release 1.4 SIGNOFF PASS with `--record`, 29 checks; release 1.5 SIGNOFF FAIL on one gatesim item, listed in signoff/pending | R14, E2, M3 |
 
 Release 1.1's figures (run R12b) are kept in
 [runs/r12_rate_switch_eco.rst](runs/r12_rate_switch_eco.rst) and release
@@ -209,12 +238,15 @@ layout and views are built beside the releases', and it is signed off last
 1.2's own checks at its own period and its synchronizers' resolution slack;
 `make fast-signoff` runs that part alone. Release 1.4's layouts take the own
 checks of the release below, with the spare flops listed off the chains
-(`make spares-signoff-1_4`, `make spares-signoff-fast_1_4`). The sign-off runs
-go one at a time in one lane (`make signoff-all` runs every configuration),
-and the own checks in two lanes beside it. For release 1.4, `make signoff` has
-not yet been run as one call: its new recipe was checked with `make -n`, and
-the two release 1.4 layouts were signed off and checked by their own targets
-(E1, E2). `make gds`, `make eco`, `make views`,
+(`make spares-signoff-1_4`, `make spares-signoff-fast_1_4`), and release
+1.5's add the netlist reset bench (`make reset-test`, with release 1.2's
+netlist as its bad case in `make reset-test-cases`;
+`make metal-signoff-checks-1_5` and its fast twin run them all). The sign-off
+runs go one at a time in one lane (`make signoff-all` runs every
+configuration), and the own checks in one lane for each grade beside it.
+`make signoff` has not yet been run as one call with releases 1.4 and 1.5:
+its recipe was checked with `make -n`, and the four new layouts were signed
+off with `--record` and checked by their own targets (E1, E2, M2, M3). `make gds`, `make eco`, `make views`,
 `make fast-gds` and `make fast-views` build the layouts and views alone (`make
 eco-1_2` one release), and `make sync-resolution` reports the synchronizers'
 resolution slack.
@@ -256,9 +288,11 @@ rumur (Debian package, for `make model`) and ImageMagick (Debian package, for
 
 ## Open items
 
-Nothing is open against a target, and signoff/pending does not exist. These
-are the thin margins, the written deviations and the known weaknesses, each
-recorded in runs/ or doc/. For the fast grade:
+One item is open: the fast grade's release 1.5 fails sign-off's gate-level
+bench from one random start state (signoff/pending, run M3), so that layout
+is not signed off; every other release is. These are the thin margins, the
+written deviations and the known weaknesses, each recorded in runs/ or doc/.
+For the fast grade:
 
 - Its setup margin is +22.0 ps at SS on the AXI inputs, with 480 endpoints
   within 100 ps (release 1.2: +46.9 ps), its drop 2.69% on VSS (2.63%), and
@@ -286,9 +320,26 @@ For release 1.4:
   nets (E1); the timing figures moved by at most 0.2 ps.
 - Two sign-offs at once, with views and own checks beside them, ran out of
   memory (E0), so `make signoff` runs them one at a time.
-- Release 1.5, the metal-only change of W1 on these spares, is planned and
-  reviewed (doc/plan.rst, doc/design_review.rst items Z1 and Z2) but not
-  built; W1 below stays open.
+
+For release 1.5:
+
+- The change needs new masks for M1 to M6 and V1 to V5: the `test_mode`
+  nets beside the core reset synchronizer already run on M6, so rerouting
+  them changes M6 (doc/plan.rst, W1's change).
+- In the fast grade the buffer that fed the links from the reset pin's tree
+  is left unloaded by the change, and its net removed.
+- The bench's twelve runs grew from 36.65 s to 37.09 s on a shared machine
+  (the plan's bar is 40 s): the reads run gave back 0.4 s of the 1.5 s that
+  the new cases cost, and the rest could not be taken back without dropping
+  one of its transfers past block 255.
+- Pulses of `core_rst_n` shorter than a core period still let the ports take
+  handshakes while the links stay out of reset at SS (W4, netlist reset
+  bench); the specification asks for a period or more.
+- The netlist reset bench offers configuration requests only, so the AXI
+  handshakes are checked for their gating, not for transfers; it ran seed 1
+  only, and release 1.2's netlist at SS only.
+- Two minutes into run M2 the layout was rebuilt under the running sign-off,
+  to identical bytes, by the own checks' make beside it (runs/m1_metal_eco.rst).
 
 For all releases:
 
@@ -305,12 +356,11 @@ For all releases:
   reset. The mux has no reset and its cells are kept, so the integration notes
   ask for both word clocks to run through a core reset (plan, Rate switch
   window).
-- `core_clk` must run from every assertion of `core_rst_n` until 4 clocks
-  after its release, and while a PHY reset is asserted until LINK_READY is 1
-  again (review W1, W3). With it stopped, a link leaves reset before the core
-  side of its slot and resends or loses a command. Taking the links' reset
-  from the synchronized core reset would close the first case in the RTL, at
-  the price of a new reset crossing into each link domain; it is not done.
+- Up to release 1.4, `core_clk` must run from every assertion of
+  `core_rst_n` until 4 clocks after its release (review W1); release 1.5
+  closes that case. In every release `core_clk` must run while a PHY reset is
+  asserted until LINK_READY is 1 again (review W3), since a link then leaves
+  reset on its own word clock and the core side of its slot cannot follow.
 - `core_rst_n` must stay low for at least one core clock period (review W4).
   The ports and the core take the reset through two copies of the
   synchronizer at the two ends of the strip, and a narrower pulse can clear
