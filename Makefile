@@ -623,16 +623,18 @@ fast-signoff-run: fast-gds
 # period in the switch benches. The bad cases of the sweeps are the netlists
 # of releases 1.0 and 1.1, as for release 1.2.
 # $(1) layout folder, $(2) views folder, $(3) folder of the checks' outputs,
-# $(4) sign-off configuration, $(5) flops off the chains.
+# $(4) sign-off configuration, $(5) flops off the chains, $(6) the patched
+# copy, the grade's own when empty.
 fast_switch_vars = $(call switch_vars,$(1),$(2),$(3)) SWITCH_DESIGN=$(FAST_DESIGN)
 FAST_PERIOD_NS = $(call switch_read_period,$(FAST_DESIGN))
+fast_src = $(or $(1),$(FAST_DIR)/src)
 fast_checks = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def ,\
-  $(subst check-clock-tree ,check-clock-tree CLOCK_CONSTRAINTS=$(FAST_DIR)/src/constraints ,\
+  $(subst check-clock-tree ,check-clock-tree CLOCK_CONSTRAINTS=$(call fast_src,$(6))/constraints ,\
   $(subst sim-x ,sim-x SIM_PERIOD_NS=$(FAST_PERIOD_NS) ,\
   $(subst switch-test ,switch-test SWITCH_DESIGN=$(FAST_DESIGN) ,\
-  $(call final_checks,$(1),$(2),$(3),$(4),$(FAST_DIR)/src,$(5)))))) \
+  $(call final_checks,$(1),$(2),$(3),$(4),$(call fast_src,$(6)),$(5)))))) \
   "sync-resolution FINAL_DEF=$(1)/final.def VIEWS_DIR=$(2) CHECKS_DIR=$(3)/checks \
-    SYNC_SDC=$(FAST_DIR)/src/constraints/func_full.sdc" \
+    SYNC_SDC=$(call fast_src,$(6))/constraints/func_full.sdc" \
   "switch-reversal-sweep $(call fast_switch_vars,$(1),$(2),$(3))" $(call reversal_sweep_case,$(3)/cases) \
   "switch-stopped-source $(call fast_switch_vars,$(1),$(2),$(3))" $(call stopped_source_case,$(3)/cases)
 FAST_CHECKS = $(call fast_checks,$(FAST_DIR)/pnr,$(FAST_DIR)/views,$(FAST_DIR),$(FAST_CONFIG),$(ECO_OFF_CHAIN_1_2))
@@ -854,7 +856,7 @@ METAL_CHECKS_1_5 = $(call final_checks,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/vie
   $(call stopped_source_case,$(METAL_DIR_1_5)/cases) \
   "reset-test RESET_DIR=$(METAL_DIR_1_5)/reset_test" "reset-test-cases RESET_DIR=$(METAL_DIR_1_5)/cases/reset_test"
 METAL_FAST_OUT := $(METAL_DIR_fast_1_5)
-METAL_CHECKS_fast_1_5 = $(subst $(FAST_DIR)/src,$(METAL_FAST_OUT)/src,$(call fast_checks,$(METAL_FAST_OUT)/pnr,$(METAL_FAST_OUT)/views,$(METAL_FAST_OUT),$(METAL_CONFIG_fast_1_5),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN))) \
+METAL_CHECKS_fast_1_5 = $(call fast_checks,$(METAL_FAST_OUT)/pnr,$(METAL_FAST_OUT)/views,$(METAL_FAST_OUT),$(METAL_CONFIG_fast_1_5),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN),$(METAL_FAST_OUT)/src) \
   "reset-test RESET_GRADE=fast RESET_DIR=$(METAL_FAST_OUT)/reset_test" \
   "reset-test-cases RESET_GRADE=fast RESET_DIR=$(METAL_FAST_OUT)/cases/reset_test"
 

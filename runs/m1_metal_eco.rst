@@ -151,9 +151,10 @@ synthesized and the final netlist fail alike, so the layout is not the cause. On
 Verilator at 0.833 ns, with random start states, release 1.5's RTL and bench fail from 3 of 10
 starts (5, 8 and 10) and pass from all 12 at 0.938 ns; release 1.5's RTL with release 1.3's bench
 passes from all 10; release 1.2's RTL with release 1.5's bench, its error limit raised in a
-scratch copy, reaches the trial at another time and passes from starts 1, 2, 3, 5, 8 and 10. The
-new bench shifts the trial by about 130 us of simulated time and so meets other phases of the word
-clocks, and a reset of three clocks in the middle of a switch is shorter than the 72 core clocks
+scratch copy, reaches the trial at another time and passes from starts 1, 2, 3, 5, 8 and 10. With the
+stopped-clock trials left out of scratch copies of the new bench, both RTLs reach the trial at
+about 106 us and pass from all 12 starts. The new bench shifts the trial by about 54 us of
+simulated time and so meets other phases of the word clocks, and a reset of three clocks in the middle of a switch is shorter than the 72 core clocks
 that the fast grade's integration notes ask for. Neither shows whether the change or the new
 phases cause it, and the cause was not found in this work. The two gate-level items stand in
 ``signoff/pending``, and the fast grade's release 1.5 is not signed off.
@@ -180,9 +181,13 @@ Release 1.4 of the fast grade (E2) against its release 1.5 (M3):
      - 429,653, 529,743
      - 429,907, 529,908
 
-The netlist reset bench on the fast grade's release 1.5 netlist at SS (0.833 ns) passed 504 of 504
-trials with pulses of a period or longer, with a least lead of 4.612 ns, and its release 1.2
-equivalent (release 1.3's layout) failed 79 of 504.
+The fast grade's own checks passed on this layout (``make metal-signoff-checks-fast_1_5``, 2,018 s
+beside the sign-off), with one fault of the Makefile found on the way: the four-state run took the
+fast grade's release 1.3 file list, which lacks the new reset stage, and did not compile. The list
+now comes from the release's own copy, and the run passed on its own afterwards. The netlist reset
+bench passed at SS, TT and FF, 504 of 504 trials with pulses of a period or longer at each corner
+(least lead 4.612 ns at SS), and release 1.3's layout, its bad case, failed 79 of 504 at SS, 68 of
+them a link released before its core side.
 
 Not run
 -------
