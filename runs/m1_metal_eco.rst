@@ -156,7 +156,12 @@ stopped-clock trials left out of scratch copies of the new bench, both RTLs reac
 about 106 us and pass from all 12 starts. The new bench shifts the trial by about 54 us of
 simulated time and so meets other phases of the word clocks, and a reset of three clocks in the middle of a switch is shorter than the 72 core clocks
 that the fast grade's integration notes ask for. Neither shows whether the change or the new
-phases cause it, and the cause was not found in this work. The two gate-level items stand in
+phases cause it, and the cause was not found in this work. By our reading, not yet shown in a
+waveform, the full-rate leg can still drop after the first STATUS read: twelve core clocks into
+the switch are 10.0 ns at 0.833 ns against 11.3 ns at 0.938 ns, so at 1.2 GHz the leg may take the
+half-rate request just before the reset and turn off after the register file has first seen it
+on, which the interface's account of a core reset in mid-switch does not allow for. The change
+does not touch the mux, its synchronizers or the register file. The two gate-level items stand in
 ``signoff/pending``, and the fast grade's release 1.5 is not signed off.
 
 Release 1.4 of the fast grade (E2) against its release 1.5 (M3):

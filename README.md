@@ -203,8 +203,9 @@ make ci
 ```
 
 It runs sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` checks,
-the bench on release 1.2's patched RTL (`make eco-bench`) and on the fast
-grade's design description at 0.833 ns (`make fast-bench`), synthesis and the
+the bench on release 1.2's patched RTL (`make eco-bench`), on the fast
+grade's design description at 0.833 ns (`make fast-bench`) and on release
+1.5's patched RTL (`make metal-bench-1_5`), synthesis and the
 flow through detailed placement (stopping on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply),
 the floorplan, scan-timing, mux-isolation, SLVT and feed-point checks, the
