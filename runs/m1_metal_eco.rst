@@ -144,25 +144,32 @@ M3: release 1.5 on the fast grade's layout
 Every other check passed: frozen with the same layers held as in M2 (0 changes on each, 16 nets
 rerouted, one of them removed), equiv, rtl, crossings, the bench on the RTL at 0.833 ns, slack
 (+21.4 ps of setup at SS against E2's +22.0 ps), electrical, power and drop (2.686%). The failing
-trial is a core reset of three clocks twelve clocks into a switch from full rate, which the
-bench's core reset run makes in both grades. After the release a STATUS read gives RATE_SWITCHING
-0, and the next change of RATE_FULL is refused, so RATE_IS_FULL fell after the read. The
-synthesized and the final netlist fail alike, so the layout is not the cause. On the RTL in
-Verilator at 0.833 ns, with random start states, release 1.5's RTL and bench fail from 3 of 10
-starts (5, 8 and 10) and pass from all 12 at 0.938 ns; release 1.5's RTL with release 1.3's bench
-passes from all 10; release 1.2's RTL with release 1.5's bench, its error limit raised in a
-scratch copy, reaches the trial at another time and passes from starts 1, 2, 3, 5, 8 and 10. With the
-stopped-clock trials left out of scratch copies of the new bench, both RTLs reach the trial at
-about 106 us and pass from all 12 starts. The new bench shifts the trial by about 54 us of
-simulated time and so meets other phases of the word clocks, and a reset of three clocks in the middle of a switch is shorter than the 72 core clocks
-that the fast grade's integration notes ask for. Neither shows whether the change or the new
-phases cause it, and the cause was not found in this work. By our reading, not yet shown in a
-waveform, the full-rate leg can still drop after the first STATUS read: twelve core clocks into
-the switch are 10.0 ns at 0.833 ns against 11.3 ns at 0.938 ns, so at 1.2 GHz the leg may take the
-half-rate request just before the reset and turn off after the register file has first seen it
-on, which the interface's account of a core reset in mid-switch does not allow for. The change
-does not touch the mux, its synchronizers or the register file. The two gate-level items stand in
-``signoff/pending``, and the fast grade's release 1.5 is not signed off.
+trial is a core reset of three clocks twelve clocks into a switch from full rate, which the bench's
+core reset run makes in both grades. After the release a STATUS read gives RATE_SWITCHING 0, and
+the next change of RATE_FULL is refused, so RATE_IS_FULL fell after the read. The synthesized and
+the final netlist fail alike, so the layout is not the cause. On the RTL in Verilator at 0.833 ns,
+with random start states, release 1.5's RTL and bench fail from 3 of 10 starts (5, 8 and 10) and
+pass from all 12 at 0.938 ns; release 1.5's RTL with release 1.3's bench passes from all 10;
+release 1.2's RTL with release 1.5's bench, its error limit raised in a scratch copy, reaches the
+trial at another time and passes from starts 1, 2, 3, 5, 8 and 10. With the stopped-clock trials
+left out of scratch copies of the new bench, both RTLs reach the trial at about 106 us and pass
+from all 12 starts. The new bench shifts the trial by about 54 us of simulated time and so meets
+other phases of the word clocks, and a reset of three clocks in the middle of a switch is shorter
+than the 72 core clocks that the fast grade's integration notes ask for.
+
+A monitor added to a scratch copy of the bench, on the RTL at 0.833 ns from start 5, shows the
+sequence. The switch to half rate starts 10.8 ns before the assertion, and the full-rate leg has
+turned off by the assertion. After the release RATE_FULL is 1 again and the full-rate leg comes
+back on, but the half-rate leg, which had already taken its request, comes on 1.5 ns later, so both
+legs are on for 4.9 ns. The first STATUS read is taken while the half-rate leg's enable is still in
+its synchronizer, so it reads RATE_SWITCHING 0 with RATE_IS_FULL 1; then the half-rate enable
+arrives, the full-rate leg turns off and RATE_IS_FULL falls, and the next change is refused. The
+legs settle 24 ns after the release. This is the mux and register file of release 1.2, which the
+change does not touch: the interface's account of a core reset in mid-switch allows both clocks for
+up to one cycle, but not a STATUS read of 0 before the legs have settled. The fast grade's
+integration notes ask for at least 72 core clocks of reset in mid-switch, which this trial's three
+clocks do not meet. The two gate-level items stand in ``signoff/pending``, and the fast grade's
+release 1.5 is not signed off.
 
 Release 1.4 of the fast grade (E2) against its release 1.5 (M3):
 
