@@ -344,6 +344,16 @@ For release 1.5:
 
 For all releases:
 
+- A core reset of a few clocks in the middle of a switch to half rate can let
+  the mux turn back with both legs on for a few nanoseconds, and the first
+  STATUS read after it can show RATE_SWITCHING 0 before the half-rate leg's
+  enable has reached the register file, so that the next change of RATE_FULL
+  is refused (run M3, seen at 1.2 GHz from 3 of 10 random starts). The
+  integration notes ask for at least 64 core clocks of reset in mid-switch (72
+  in the fast grade); by our reading, not simulated, that avoids it, since the
+  legs settled within 25 ns of the release in that trial. The interface's
+  account of such a reset does not yet say so.
+
 - A core reset returns RATE_FULL to 1 without waiting for the window, so a
   switch to half rate can be turned back in progress while the link domains
   are in reset. A core reset of fewer than 64 core clocks then releases them on
