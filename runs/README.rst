@@ -531,6 +531,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 49,478
+   * - M2r
+     - 0585a8d
+     - release 1.5 on the 1.066 GHz layout: ``signoff run --release`` SIGNOFF PASS (30 checks), record 17 of 17; CI from a fresh clone of 0585a8d with an empty HOME passed in 23 min 22 s
+     - +46.7
+     - 0
+     - +8.7 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,478
    * - M3
      - 9aacf08
      - release 1.5 on the fast grade's layout: ``signoff run --record`` SIGNOFF FAIL, gatesim core reset run from one random start (pending); every other check passes

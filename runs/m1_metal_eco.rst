@@ -90,6 +90,14 @@ rebuilt the layout, because the stage script had just changed (9aacf08). The reb
 netlist are byte for byte the ones that the run began with, as a second rebuild since confirms,
 and every check passed.
 
+The same layout then passed ``signoff run signoff/bergamot_sdhc_eco_1_5.toml --release`` in 1,799 s
+(run M2r), with its record check against M2's figures:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bergamot_sdhc-eco_1_5: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.4 (E1) against release 1.5 (M2):
 
 .. list-table::
@@ -204,7 +212,7 @@ them a link released before its core side.
 Not run
 -------
 
-``make signoff`` was not run as one call with releases 1.4 and 1.5, so no release run with
-``--release`` exists for the four new layouts, and no byte-for-byte rebuild of releases 1.0 to 1.3
+``make signoff`` was not run as one call with releases 1.4 and 1.5, so the only release run with
+``--release`` among the four new layouts is M2r, and no byte-for-byte rebuild of releases 1.0 to 1.3
 was made in this work beyond ``make check-released`` on the existing builds. The netlist reset bench
 ran seed 1 only, release 1.2's netlist at SS only and the fast grade at SS only.

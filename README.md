@@ -169,7 +169,7 @@ are estimates.
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check | no port more than 0.5 ps better, at most 40.5 ps worse | G2, own check |
 | spare cells (release 1.4) | a metal-only fix possible; start cells not moved | 445 spares and 65 ties in 19 islands, 1.0% of the cells, 54.1 um2, 0.83 uW of leakage; 0 cells moved; no cell over 36.4 um from an island; every other figure of this column within 0.2 ps | E1 | the same islands, 510 cells, 0 moved; no cell over 37.9 um from an island; every other figure of this column within 0.2 ps | E2 |
 | metal-only change (release 1.5) | W1 closed in metal, base layers frozen | 4 spares used, 14 pins reconnected, 12 nets rerouted; 0 cells added or moved; base layers, M7 to M9 and V6 to V9 unchanged; reset bench 504 of 504 full pulses at SS, TT, FF; setup +46.7 ps at SS | M2 | 6 spares used, 15 nets rerouted and 1 removed, the same layers frozen; reset bench 504 of 504 at SS; setup +21.4 ps at SS; gate-level core reset run fails from one random start (pending) | M3 |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases; release 1.4 and 1.5 SIGNOFF PASS with `--record`, 29 checks each | R13d, E1, M2 | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17; release 1.4 SIGNOFF PASS with `--record`, 29 checks; release 1.5 SIGNOFF FAIL on one gatesim item, listed in signoff/pending | R14, E2, M3 |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases; release 1.4 and 1.5 SIGNOFF PASS with `--record`, 29 checks each; release 1.5 SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 | R13d, E1, M2, M2r | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17; release 1.4 SIGNOFF PASS with `--record`, 29 checks; release 1.5 SIGNOFF FAIL on one gatesim item, listed in signoff/pending | R14, E2, M3 |
 
 Release 1.1's figures (run R12b) are kept in
 [runs/r12_rate_switch_eco.rst](runs/r12_rate_switch_eco.rst) and release
@@ -212,10 +212,9 @@ the floorplan, scan-timing, mux-isolation, SLVT and feed-point checks, the
 equivalence proof of the placed netlist against the RTL, sign-off's early run
 on the placed design, and every check that the project writes on the bad case
 it must refuse.
-`.ci/run` installs what it needs and runs it. From a fresh clone of 1fb7f52
-with an empty HOME it passed in 20 min 12 s, with a layout build sharing the
-machine for its first 9 minutes; the fast grade's bench adds about two
-minutes.
+`.ci/run` installs what it needs and runs it. From a fresh clone of 0585a8d
+with an empty HOME it passed in 23 min 22 s, with sign-off and check runs
+sharing the machine (run M2r).
 
 `make signoff` rebuilds release 1.0's layout to GDS, the layouts of releases
 1.1 and 1.2 on top of it, the fast grade's beside them, release 1.4's spare
