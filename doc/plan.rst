@@ -1480,7 +1480,9 @@ gate-level and mutant checks repeat them many times. Release 1.5's cases (``core
 across a core reset at several restart offsets, a late-starting core clock, and the B handshakes
 counted around a short reset) go into the existing core reset run, with a budget of 2 s, and the
 same time is taken back from the reads run, whose two 257-block transfers take 18 s. The bench
-time in sign-off's report is the measure.
+time in sign-off's report is the measure. In the event the cases cost about 1.5 s and the reads
+run gave back 0.4 s: its four transfers past block 255 set a floor under it, and none was dropped
+(``runs/m1_metal_eco.rst``).
 
 Targets
 -------
