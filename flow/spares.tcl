@@ -24,9 +24,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ISLAND MIX
-# Counts per island, reasoned in doc/plan.rst from the cells that the two
-# functional ECOs added. Reset synchronizer flops go only where a reset
-# synchronizer stands today.
+# Counts per island, after the cells that the two functional ECOs added.
+# Reset synchronizer flops go only where a reset synchronizer stands today.
 set vt R
 set island_mix {
   INVx2 4 BUFx4 3 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AND3x1 1
