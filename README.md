@@ -26,15 +26,17 @@ one core clock after the core's reset synchronizer, from a new third stage
 so a core reset with `core_clk` stopped, or a core clock that starts late
 after power-up, no longer lets a link leave reset before the core side of its
 slot and resend or lose a command. The change is built from four spares
-beside the core reset synchronizer (and two repeaters in the fast grade) by
+beside the core reset synchronizer (five, and two repeaters, in the fast
+grade) by
 [flow/metal.tcl](flow/metal.tcl), which reconnects the pins that
 [eco/metal_1_5.map](eco/metal_1_5.map) and
 [eco/metal_fast_1_5.map](eco/metal_fast_1_5.map) name and routes only those
 nets, every other wire held. Sign-off's frozen check finds every cell and fill
 in its place and M7 to M9 with their vias unchanged, so the change needs the
 masks of M1 to M6 and V1 to V5 only. The 1.066 GHz layout passed the whole
-sign-off with `--record` ([signoff/bergamot_sdhc_eco_1_5.toml](signoff/bergamot_sdhc_eco_1_5.toml),
-run M2, [runs/m1_metal_eco.rst](runs/m1_metal_eco.rst)). **The fast grade's
+sign-off with `--record` and then with `--release`
+([signoff/bergamot_sdhc_eco_1_5.toml](signoff/bergamot_sdhc_eco_1_5.toml),
+runs M2 and M2r on the layout of 9aacf08, [runs/m1_metal_eco.rst](runs/m1_metal_eco.rst)). **The fast grade's
 release 1.5 is not signed off**: its sign-off
 ([signoff/bergamot_sdhc_fast_eco_1_5.toml](signoff/bergamot_sdhc_fast_eco_1_5.toml),
 run M3) failed one gate-level bench case from one random start state (a
@@ -168,7 +170,7 @@ are estimates.
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u | 99.0% and 96.9%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | G2r; draws G0m |
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check | no port more than 0.5 ps better, at most 40.5 ps worse | G2, own check |
 | spare cells (release 1.4) | a metal-only fix possible; start cells not moved | 445 spares and 65 ties in 19 islands, 1.0% of the cells, 54.1 um2, 0.83 uW of leakage; 0 cells moved; no cell over 36.4 um from an island; every other figure of this column within 0.2 ps | E1 | the same islands, 510 cells, 0 moved; no cell over 37.9 um from an island; every other figure of this column within 0.2 ps | E2 |
-| metal-only change (release 1.5) | W1 closed in metal, base layers frozen | 4 spares used, 14 pins reconnected, 12 nets rerouted; 0 cells added or moved; base layers, M7 to M9 and V6 to V9 unchanged; reset bench 504 of 504 full pulses at SS, TT, FF; setup +46.7 ps at SS | M2 | 6 spares used, 15 nets rerouted and 1 removed, the same layers frozen; reset bench 504 of 504 at SS; setup +21.4 ps at SS; gate-level core reset run fails from one random start (pending) | M3 |
+| metal-only change (release 1.5) | W1 closed in metal, base layers frozen | 4 spares used, 14 pins reconnected, 12 nets rerouted; 0 cells added or moved; base layers, M7 to M9 and V6 to V9 unchanged; reset bench 504 of 504 full pulses at SS, TT, FF; setup +46.7 ps at SS | M2 | 7 spares used (5 beside the synchronizer, 2 repeaters), 15 nets rerouted and 1 removed, the same layers frozen; reset bench 504 of 504 at SS; setup +21.4 ps at SS; gate-level core reset run fails from one random start (pending) | M3 |
 | sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases; release 1.4 and 1.5 SIGNOFF PASS with `--record`, 29 checks each; release 1.5 SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 | R13d, E1, M2, M2r | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17; release 1.4 SIGNOFF PASS with `--record`, 29 checks; release 1.5 SIGNOFF FAIL on one gatesim item, listed in signoff/pending | R14, E2, M3 |
 
 Release 1.1's figures (run R12b) are kept in
