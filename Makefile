@@ -774,7 +774,7 @@ spare-picture: $(SPARE_DIR_1_4)/pnr/final.png
 # release 1.4's with the reconnected nets routed again and every other wire
 # held.
 METAL_RELEASES := 1_5 fast_1_5
-METAL_LINK_PATCHES := eco/link_reset_from_core_sync.patch eco/bench_1_5.patch
+METAL_LINK_PATCHES := eco/link_reset_from_core_sync.patch eco/rate_window_after_reset.patch eco/bench_1_5.patch
 
 METAL_DIR_1_5 := $(BUILD)/eco_1_5
 METAL_PATCHES_1_5 := $(ECO_PATCHES_1_2) $(METAL_LINK_PATCHES)

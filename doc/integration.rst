@@ -80,7 +80,11 @@ RATE_FULL with SLVERR while STATUS.RATE_SWITCHING reads 1, which is 64 core cloc
 the first change, and longer while the mux's legs do not match RATE_FULL (``interface.rst``, Rate
 switch). Release 1.2 watches both legs, where release 1.1 watched only the full-rate leg and could
 end the window while a stopped half-rate source held the half-rate leg off. Release 1.0 refuses
-nothing, and an early change there can put short pulses on the link clock.
+nothing, and an early change there can put short pulses on the link clock. From release 1.5 the
+window also opens for 63 core clocks after the core leaves every core reset, about 50 clocks longer
+than LINK_READY takes to rise, so a change of RATE_FULL written in that time is refused. A CTRL
+write that keeps RATE_FULL at 1 (0x3 or 0x7, say) is accepted at once. This is a change that
+software can see: on release 1.4 and earlier a rate change could follow LINK_READY at once.
 
 Resets
 ------
@@ -131,7 +135,9 @@ Start a transfer
 ~~~~~~~~~~~~~~~~
 
 1. After a core reset, wait until STATUS.LINK_READY is 1. Write CTRL with ENABLE, RATE_FULL and
-   FULL_DUPLEX, and INT_ENABLE with the interrupts wanted.
+   FULL_DUPLEX, and INT_ENABLE with the interrupts wanted. From release 1.5 a first write that
+   clears RATE_FULL waits until STATUS.RATE_SWITCHING reads 0, or is tried again after an
+   SLVERR.
 2. Build the chain in memory: INTEGRATED descriptors, each pointing at a command descriptor set.
    The ADMA may read ahead past a set's last descriptor up to the end of its 4 KB page, so that
    memory must answer reads without an error.

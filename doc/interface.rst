@@ -454,7 +454,8 @@ Fields
 - RATE_FULL selects the 156 MHz word clock when 1 and the 78 MHz one when 0. RATE_IS_FULL is 1
   while the full-rate leg of the glitch-free mux is on. A 0 does not show that the half-rate leg is
   on yet. ``phyN_rate_full`` follows the select once it has crossed into the link domain.
-- RATE_SWITCHING is 1 while a rate switch is in progress (see Rate switch) and 0 otherwise.
+- RATE_SWITCHING is 1 while a rate switch is in progress and for 63 core clocks after the core
+  leaves reset (see Rate switch), and 0 otherwise.
 - FULL_DUPLEX selects full duplex when 1 and half duplex when 0.
 - ABORT is written 1 to stop a busy slot and reads 1 until the abort has completed, when
   INT_STATUS.ABORTED is set. Written while the slot is not busy it has no effect and reads 0. The
@@ -512,7 +513,7 @@ A write to CTRL that changes RATE_FULL starts a rate switch in the slot's glitch
 is in progress, and RATE_SWITCHING reads 1, while either of the following holds:
 
 - RATE_FULL changed by a write in this clock or in one of the 63 clocks before it (64 clocks, 60.0 ns
-  at 1.066 GHz).
+  at 1.066 GHz), or the core has left reset less than 63 clocks ago.
 - The mux's legs do not match RATE_FULL, that is, the leg that RATE_FULL selects is not yet on or
   the other leg is not yet off. Each leg's enable is brought into the core domain through a
   two-flop synchronizer and one register. RATE_IS_FULL is the full-rate leg's.
@@ -540,9 +541,13 @@ clock is stopped and the mux cannot finish, whichever leg the stopped source bel
      - accepted, and a new switch starts
    * - ``core_rst_n`` asserted
      - every core register returns to its reset value and RATE_FULL to 1, without waiting for the
-       switch. The count of the first condition restarts at 0, so after the release RATE_SWITCHING
-       reads 1 only until the full-rate leg is on and the half-rate leg off, and a change of
-       RATE_FULL is refused until then. A
+       switch. The count of the first condition restarts at its full length, so RATE_SWITCHING
+       reads 1 from the assertion until 63 core clocks after the core has left reset (the 67th
+       rising edge of ``core_clk`` after the edge that takes the release, see Resets), and then
+       until the full-rate leg is on and the half-rate leg off. A change of RATE_FULL is refused
+       until then. With both word clocks running, a request that the half-rate leg's first stage
+       took before the release can still turn that leg on, within one half-rate cycle, before the
+       mux turns back, and the count covers that time. A
        switch to half rate is turned back while it is in progress, and the mux can pass both clocks
        for up to one cycle of each source. Both link domains are in reset from the assertion, so
        no state survives from those cycles. A core reset held for at least 64 core clocks keeps
@@ -555,8 +560,9 @@ clock is stopped and the mux cannot finish, whichever leg the stopped source bel
      - the mux keeps the old leg, now without a clock. The old leg stays on, so the switch stays in
        progress and RATE_FULL changes are refused until the source runs again and the switch
        completes. A core reset ends the refusal in a switch from full rate, where the full-rate leg
-       is still on and RATE_FULL returns to 1. In a switch from half rate the half-rate leg stays
-       on, and the refusal goes on after a core reset until the half-rate source runs.
+       is still on and RATE_FULL returns to 1, 63 core clocks after the core has left reset. In a
+       switch from half rate the half-rate leg stays on, and the refusal goes on after a core reset
+       until the half-rate source runs.
    * - the new source stops before its leg has turned on
      - the mux gives no clock, the new leg stays off, and the switch stays in progress until the
        source runs again and the switch completes. A change back is refused until then, so a
@@ -566,9 +572,10 @@ clock is stopped and the mux cannot finish, whichever leg the stopped source bel
        asserted
      - RATE_FULL returns to 1. In a switch to half rate the full-rate leg comes on again while the
        half-rate leg's first stage still holds the request, and the switch ends once the full-rate
-       leg is on. When the half-rate source restarts, its leg can be on beside the full-rate leg
-       for up to one half-rate cycle, after the link domain has left its reset. The integration
-       notes ask for both word clocks to run through a core reset.
+       leg is on and the count has run out. When the half-rate source restarts, its leg can be on
+       beside the full-rate leg for up to one half-rate cycle, after the link domain has left its
+       reset, and RATE_SWITCHING reads 1 again while it is on, with no write. The integration notes
+       ask for both word clocks to run through a core reset.
 
 The mux has no reset, so a core reset leaves its legs as they were, and the register file follows
 them again from the third core clock after the core has left reset, before a response can carry
@@ -579,7 +586,9 @@ The two slots switch independently, and a write to one slot's CTRL never refuses
 other's. Release 1.0 of the block does not have RATE_SWITCHING, and does not refuse a second change
 inside a switch. In release 1.1 the second condition is only RATE_IS_FULL differing from RATE_FULL,
 so a switch to half rate whose half-rate source stops before its leg is on ends after 64 clocks,
-and a change back is then accepted.
+and a change back is then accepted. Before release 1.5 a core reset clears the count, so after a
+reset in the middle of a switch to half rate RATE_SWITCHING can read 0 while a request waits in the
+half-rate leg's first stage, and a change of RATE_FULL after that read can still be refused.
 
 Link framing
 ------------

@@ -1425,7 +1425,8 @@ in its crossing entries.
 W1's change
 ~~~~~~~~~~~
 
-Release 1.5's RTL is release 1.2's with ``eco/link_reset_from_core_sync.patch``. A third stage,
+Release 1.5's RTL is release 1.2's with ``eco/link_reset_from_core_sync.patch`` and the rate
+window change below (``eco/rate_window_after_reset.patch``). A third stage,
 ``sdhc_reset_stage`` (``u_link_release``), follows the core reset synchronizer. It is cleared by
 the pin and takes the synchronizer's output one core clock later, and in test mode it passes the
 pin. Each slot's ``core_rst_n`` input is driven by it, so a link's reset synchronizer is cleared by
@@ -1468,9 +1469,61 @@ that), so it only keeps the path sane. ``eco/link_reset_from_core_sync.patch`` w
 and the fast grade's release 1.5 applies ``eco/fast_link_reset_period.patch`` after it, which
 takes the bound from ``$core_period``. The patch orders are:
 
+- 1.066 GHz grade: ``rate_switch_guard``, ``bench``, ``port_reset_leg_guard``, ``bench_1_2``,
+  ``link_reset_from_core_sync``, ``rate_window_after_reset``, ``bench_1_5``.
+- Fast grade: ``rate_switch_guard``, ``bench``, ``port_reset_leg_guard``, ``bench_1_2``,
+  ``fast_grade_constraints``, ``link_reset_from_core_sync``, ``rate_window_after_reset``,
+  ``bench_1_5``, ``fast_link_reset_period``.
+
 Each release 1.5 sign-off configuration adds a reset crossing entry from the spare that holds the
 new stage to the link reset synchronizers, and the stage joins the flops that the core reset pin
 clears.
+
+The rate window after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fast grade's first release 1.5 sign-off (run M3) failed one bench case that the change above
+does not touch: a core reset of three clocks twelve clocks into a switch from full rate. The
+half-rate leg's first stage had taken its request before the reset. After the release the full-rate
+leg came back on, a STATUS read gave RATE_SWITCHING 0, and then the stale request turned the
+half-rate leg on and the next change of RATE_FULL was refused. The legs settled 24 ns after the
+release. Neither leg term can see a request that waits in a first stage, and the reset cleared the
+count, so nothing held the window open. The case is timing-dependent and was seen at 0.833 ns only,
+but nothing in the 1.066 GHz grade rules it out.
+
+Release 1.5 therefore also restarts the count at its full length on a core reset
+(``eco/rate_window_after_reset.patch``, in both grades), so RATE_SWITCHING reads 1 for 63 core
+clocks after the core leaves reset. With both word clocks running, a stale request turns its leg
+on within one half-rate cycle of the release, 12.8 ns, and the register file sees the leg three or
+four core clocks later, well inside the 52.5 ns that the count gives in the fast grade (59.1 ns at
+1.066 GHz). From then the leg terms hold the window until the mux has turned back. The cost is
+that a change of RATE_FULL in those 63 clocks is refused. LINK_READY rises about 50 clocks before
+the count runs out, so software that clears RATE_FULL right after LINK_READY now gets SLVERR and
+must wait for RATE_SWITCHING 0, which the integration notes say. A reload only on a reset that
+interrupts a switch would avoid this, but it needs state that is unknown at power-up, and the
+four-state simulation would then see RATE_SWITCHING unknown after the first reset.
+
+In the netlist each of the twelve count flops takes its reset inside the gate that drives its D, as
+an AND with a copy of the core reset. A reset value of 63 makes every bit's D the OR of that old D
+and the reset. Each slot's six bits take the six OR functions of one island next to the register
+file: the two ``OR2x2``, the ``AO22x1`` with its inputs paired, two ``NOR2x1`` with an ``INVx2``
+each, and the ``XOR2x2``, which serves as an OR because the old D is 0 whenever the reset is 1.
+One more ``INVx2`` of the island makes the reset's true sense from the nearest copy of the reset
+tree, so each tree net takes one load more. Two cells could not be reached by the router with
+every other wire held: in the 1.066 GHz grade island 11's ``XOR2x2`` has no free access to its
+output, so that bit takes the ``AOI21x1`` with its A inputs paired, a NOR2, and the fourth
+``INVx2``. In the fast grade the router left a short between the input and output nets of one
+NOR2's inverter, and island 12's fourth ``INVx2`` serves instead.
+
+- 1.066 GHz grade: the flops stand at x = 235 to 241 um. Slot 0 takes island 12 (252 um), slot 1
+  island 11 (223 um), both about 23 um from the flops.
+- Fast grade: the flops stand at x = 270 um, slot 0 near the bottom edge and slot 1 at y = 20 um.
+  Slot 0 takes island 13 (282 um, 20 um away) and slot 1 island 12 (252 um, 26 um away).
+
+The new nets run on M2 to M6 like those of the link reset change, so the frozen layers stay as
+above. Each D path gains one or two gates and about 45 um of wire, and the reset path an inverter,
+which the count's short paths and the reset pipeline's stage are expected to carry. The flow's
+report on the touched endpoints and sign-off's slack check are the measure.
 
 Bench time
 ~~~~~~~~~~

@@ -160,7 +160,8 @@ max = 70.48
 
 # METAL-ONLY ECO
 # Release 1.5 is release 1.4's routed layout with the core reset's third stage
-# built from spares of island 7 and the links' clear taken from it, by
+# built from spares of island 7 and the links' clear taken from it, and the
+# rate switch counts' reset value made 63 by spares of islands 11 and 12, by
 # flow/metal.tcl from eco/metal_1_5.map. Only the reconnected nets were routed again.
 [frozen]
 start = "build/spares/pnr/final.def"

@@ -167,7 +167,8 @@ max = 70.48
 # METAL-ONLY ECO
 # Release 1.5 of the fast grade is its release 1.4 layout with the core reset's
 # third stage built from spares of island 11, two repeaters of islands 9 and 7,
-# and the links' clear taken from it, by flow/metal.tcl from
+# and the links' clear taken from it, and the rate switch counts' reset value
+# made 63 by spares of islands 12 and 13, by flow/metal.tcl from
 # eco/metal_fast_1_5.map. Only the reconnected nets were routed again.
 [frozen]
 start = "build/fast_spares/pnr/final.def"
