@@ -1508,8 +1508,10 @@ an AND with a copy of the core reset. A reset value of 63 makes every bit's D th
 and the reset. Each slot's six bits take the six OR functions of one island next to the register
 file: the two ``OR2x2``, the ``AO22x1`` with its inputs paired, two ``NOR2x1`` with an ``INVx2``
 each, and the ``XOR2x2``, which serves as an OR because the old D is 0 whenever the reset is 1.
-One more ``INVx2`` of the island makes the reset's true sense from the nearest copy of the reset
-tree, so each tree net takes one load more. Two cells could not be reached by the router with
+One more ``INVx2`` of the island makes the reset's true sense from a nearby copy of the reset
+tree, so each tree net takes one load more. A reconnected net is routed again in full below M7,
+so the copy must have no wire on M7: in the 1.066 GHz grade the copy nearest island 12 has one,
+and a first trial route changed M7 and V6 there, which the frozen check refused. Two cells could not be reached by the router with
 every other wire held: in the 1.066 GHz grade island 11's ``XOR2x2`` has no free access to its
 output, so that bit takes the ``AOI21x1`` with its A inputs paired, a NOR2, and the fourth
 ``INVx2``. In the fast grade the router left a short between the input and output nets of one

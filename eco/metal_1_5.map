@@ -23,13 +23,14 @@ load_slew6326 A link_core_rst_n
 
 # RATE WINDOW AFTER A CORE RESET
 # Each switch_count flop's D becomes the OR of its old D and the core reset, so
-# the count restarts at 63. An inverter of the island takes the reset from the
-# nearest copy of its tree. The XOR2 serves as an OR because the old D is 0
+# the count restarts at 63. An inverter of the island takes the reset from a
+# nearby copy of its tree whose wires stay below M7, since a reconnected net is
+# routed again in full. The XOR2 serves as an OR because the old D is 0
 # whenever the reset is 1, and an AOI21 with its A inputs paired serves as a
 # NOR2.
 
 # SLOT 0 COUNT (island 12)
-spare_12_INVx2_0 A net5456
+spare_12_INVx2_0 A net5118
 spare_12_INVx2_0 Y rate_window_rst_0
 spare_12_OR2x2_0 A eco_net10167
 spare_12_OR2x2_0 B rate_window_rst_0

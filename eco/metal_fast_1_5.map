@@ -35,8 +35,9 @@ rebuffer5 A link_core_rst_n_105
 
 # RATE WINDOW AFTER A CORE RESET
 # Each switch_count flop's D becomes the OR of its old D and the core reset, so
-# the count restarts at 63. An inverter of the island takes the reset from the
-# nearest copy of its tree. The XOR2 serves as an OR because the old D is 0
+# the count restarts at 63. An inverter of the island takes the reset from a
+# nearby copy of its tree whose wires stay below M7, since a reconnected net is
+# routed again in full. The XOR2 serves as an OR because the old D is 0
 # whenever the reset is 1.
 
 # SLOT 0 COUNT (island 13)
