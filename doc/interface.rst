@@ -541,14 +541,16 @@ clock is stopped and the mux cannot finish, whichever leg the stopped source bel
      - accepted, and a new switch starts
    * - ``core_rst_n`` asserted
      - every core register returns to its reset value and RATE_FULL to 1, without waiting for the
-       switch. The count of the first condition restarts at its full length, so RATE_SWITCHING
-       reads 1 from the assertion until 63 core clocks after the core has left reset (the 67th
-       rising edge of ``core_clk`` after the edge that takes the release, see Resets), and then
-       until the full-rate leg is on and the half-rate leg off. A change of RATE_FULL is refused
-       until then. With both word clocks running, a request that the half-rate leg's first stage
-       took before the release can still turn that leg on, within one half-rate cycle, before the
-       mux turns back, and the count covers that time. A
-       switch to half rate is turned back while it is in progress, and the mux can pass both clocks
+       switch. The count of the first condition restarts at its full length and runs out 63 core
+       clocks after the core has left reset. A STATUS read or CTRL write whose request the
+       configuration port takes up to the 64th rising edge of ``core_clk`` after the pin rises
+       sees RATE_SWITCHING 1, and a change of RATE_FULL in it is refused. One taken from the 71st
+       edge on sees the legs alone, so RATE_SWITCHING then reads 1 only until the full-rate leg is
+       on and the half-rate leg off. Between the two edges the outcome depends on the edge that
+       takes the release (see Resets). With both word clocks running, a request that the
+       half-rate leg's first stage took before the release can still turn that leg on, within one
+       half-rate cycle, before the mux turns back, and the count covers that time. A switch to half
+       rate is turned back while it is in progress, and the mux can pass both clocks
        for up to one cycle of each source. Both link domains are in reset from the assertion, so
        no state survives from those cycles. A core reset held for at least 64 core clocks keeps
        them in reset until the mux has settled. A shorter one can release them on a clock that the

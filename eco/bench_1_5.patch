@@ -91,7 +91,15 @@
      cfg_req_last_drive = tif.cfg_req_last;
 --- a/tb/bergamot_sdhc_tb_bench.sv
 +++ b/tb/bergamot_sdhc_tb_bench.sv
-@@ -43,7 +43,7 @@
+@@ -18,6 +18,7 @@
+     string    test_name = "workload";
+     realtime  watchdog_ns = 500000.0;
+     longint   core_cycle = 0;
++    longint   release_cycle = 0;   // cycle in which core_rst_n last rose at the pin
+ 
+     // CONFIGURATION PORT MONITOR
+     int          rsp_ready_percent = 85;
+@@ -43,7 +44,7 @@
  
      // The handshake outputs stay low from the assertion of core_rst_n through the fifth rising edge after its
      // release. An open port after the release is reported once per reset, with every edge on which it was open.
@@ -100,7 +108,7 @@
      string       open_edges = "";
      bit          pulse_running = 0;     // a short core reset makes its own report, with the findings below
      string       pulse_faults = "";
-@@ -65,10 +65,13 @@
+@@ -65,10 +66,13 @@
          tb_error($sformatf("port handshake open %s: %s", when, port_state()));
      endfunction
  
@@ -116,7 +124,336 @@
        if (port_open()) begin
          if (open_edges == "" && !pulse_running)
            tb_error($sformatf("port handshake open on rising edge %0d after core_rst_n rose: %s", released_edges,
-@@ -1786,14 +1789,6 @@
+@@ -89,6 +93,8 @@
+         @(negedge vif.core_clk);
+         core_cycle++;
+         negedge_time = $realtime;
++        if (vif.core_rises - vif.core_release_rises == 1)
++          reset_released(core_cycle - 1);
+         if (vif.core_rst_n !== 1'b1) begin
+           vif.cfg_rsp_ready = 0;
+           rsp_flits = {};
+@@ -416,9 +422,38 @@
+         tb_error($sformatf("%s: register %h reads %h, expected %h under mask %h", what, address, data, expected, mask));
+     endtask
+ 
++    // STATUS with the legs settled at full rate after a core reset, so that RATE_SWITCHING follows the window.
++    // The read is a routine one, and the cycle of its return bounds the edge on which it sampled.
++    task reset_status_expect(int slot, logic [31:0] expected, logic [31:0] mask, string what);
++      cfg_job_t job;
++      logic [31:0] data;
++      logic [1:0] status;
++      int ticket = cfg_issued;
++      int window;
++
++      job.kind = 0;
++      job.address = slot_reg(slot, REG_STATUS);
++      job.value = 0;
++      access_job(job, data, status);
++      window = reset_window_expect(cfg_result_accept[ticket], core_cycle + 1);
++      expected[ST_SWITCHING] = window == 1;
++      if (window < 0)
++        mask[ST_SWITCHING] = 0;
++      if (status !== RSP_OKAY || (data & mask) !== (expected & mask))
++        tb_error($sformatf("%s: register %h reads %s %h on edge %0d after the core reset, expected %h under mask %h", what,
++                           job.address, status_name(status), data, cfg_result_accept[ticket] - release_cycle, expected,
++                           mask));
++    endtask
++
+     // SLOT CONTROL
+     logic [31:0] ctrl_value [2];
+ 
++    // Called on the first falling edge after core_rst_n rose, when CTRL is back at its reset value
++    function void reset_released(longint cycle);
++      release_cycle = cycle;
++      ctrl_value = '{32'h2, 32'h2};
++    endfunction
++
+     function logic [31:0] ctrl_word(bit enable, bit rate_full, bit full_duplex);
+       return {29'd0, full_duplex, rate_full, enable};
+     endfunction
+@@ -494,6 +529,11 @@
+     // Only while the slot is idle
+     task configure_slot(int slot, bit full_duplex, bit rate_full);
+       bit ok;
++
++      // As after a core reset, a change of RATE_FULL waits until RATE_SWITCHING reads 0
++      if (rate_full != ctrl_value[slot][CTRL_RATE_FULL])
++        poll_status(slot, ST_SWITCHING, 0, 2000.0, "RATE_SWITCHING before a change of RATE_FULL", ok);
++
+       cards[slot].check_dir = 0;
+       cards[slot].host_enabled = 0;
+       ctrl_value[slot] = ctrl_word(1, rate_full, full_duplex);
+@@ -994,6 +1034,24 @@
+     switch_t     switch_state [2];
+     logic [31:0] ctrl_model [2];
+ 
++    // Edges after a core reset are counted from the rise of the pin. RATE_SWITCHING reads 1 for the first 64
++    // clocks after the release, and the count behind it runs for 64 clocks from the edge on which the core
++    // leaves reset, the fifth or the sixth. A sample up to edge 64 must meet the window. One from edge 71 on,
++    // 65 clocks after the later of those edges, must not, which leaves clock 64 open as for a change of
++    // RATE_FULL.
++    localparam int RESET_WINDOW_IN = 64;
++    localparam int RESET_WINDOW_OUT = 71;
++
++    // 1: the access met the window after the last core reset, 0: it did not, -1: either. A read samples, and
++    // a write takes effect, between first and the edge before last.
++    function int reset_window_expect(longint first, longint last);
++      if (last - 1 - release_cycle <= RESET_WINDOW_IN)
++        return 1;
++      if (first - release_cycle >= RESET_WINDOW_OUT)
++        return 0;
++      return -1;
++    endfunction
++
+     // 1: must see the switch, 0: must not, -1: either. Offsets up to 63 clocks after RATE_FULL changed
+     // are inside the switch and 65 on are past it with both PHY clocks running. The window's wording
+     // leaves clock 64 open.
+@@ -1265,11 +1323,28 @@
+       switch_ctrl_check(1, "after both switches");
+     endtask
+ 
++    // A STATUS read after a core reset and before any accepted change, with RATE_FULL back at 1. RATE_SWITCHING
++    // must read 1 inside the window and while the full-rate leg is off, and 0 past the window with it on.
++    function string reset_status_fault(timed_t result);
++      int   window = reset_window_expect(result.header, result.answered);
++      logic switching = result.data[ST_SWITCHING];
++      logic full = result.data[ST_RATE_FULL];
++      string read = $sformatf("%s %h on edge %0d after the release", status_name(result.status), result.data,
++                              result.header - release_cycle);
++      if (result.status != RSP_OKAY)
++        return {read, ", expected OKAY"};
++      if (window == 1 && switching !== 1'b1)
++        return {read, ", RATE_SWITCHING expected 1 inside the 64 clocks after a core reset"};
++      if (switching !== !full && (window == 0 || full !== 1'b1))
++        return $sformatf("%s, RATE_SWITCHING expected %b with RATE_IS_FULL %b and RATE_FULL 1", read, !full, full);
++      return "";
++    endfunction
++
+     // Pulses core_rst_n from the end of cycle launch. A STATUS read of the slot waits at the pins through the
+-    // pulse and goes in on the first cycle that cfg_req_ready allows. RATE_FULL is 1 and the count 0 from the
+-    // release, so RATE_SWITCHING must follow RATE_IS_FULL alone.
++    // pulse and goes in on the first cycle that cfg_req_ready allows, inside the window after the reset.
+     task switch_reset_pulse(int slot, longint launch, int pulse_cycles, string what, output bit open);
+       timed_t result;
++      string fault;
+ 
+       lock_cfg();
+       fork
+@@ -1284,26 +1359,26 @@
+       switch_state[0].state = SWITCH_UNKNOWN;
+       switch_state[1].state = SWITCH_UNKNOWN;
+       open = result.data[ST_SWITCHING];
+-      if (result.status != RSP_OKAY || result.data[ST_SWITCHING] !== !result.data[ST_RATE_FULL])
+-        tb_error($sformatf("%s: first STATUS read %s %h, RATE_SWITCHING expected %b with RATE_IS_FULL %b and RATE_FULL 1",
+-                           what, status_name(result.status), result.data, !result.data[ST_RATE_FULL],
+-                           result.data[ST_RATE_FULL]));
++      fault = reset_status_fault(result);
++      if (fault != "")
++        tb_error($sformatf("%s: first STATUS read %s", what, fault));
+       switch_ctrl_check(slot, {what, ", first CTRL read"});
+     endtask
+ 
+     // Checks one STATUS read taken after a core reset and before any accepted change of RATE_FULL
+     task switch_reset_status(int slot, string what, output bit open);
+       timed_t result;
++      string fault;
+       timed_access(0, slot_reg(slot, REG_STATUS), 0, 0, result);
+       open = result.data[ST_SWITCHING];
+-      if (result.status != RSP_OKAY || result.data[ST_SWITCHING] !== !result.data[ST_RATE_FULL])
+-        tb_error($sformatf("slot %0d %s: STATUS reads %s %h, RATE_SWITCHING expected %b with RATE_IS_FULL %b and RATE_FULL 1",
+-                           slot, what, status_name(result.status), result.data, !result.data[ST_RATE_FULL],
+-                           result.data[ST_RATE_FULL]));
++      fault = reset_status_fault(result);
++      if (fault != "")
++        tb_error($sformatf("slot %0d %s: STATUS reads %s", slot, what, fault));
+     endtask
+ 
+-    // Changes of RATE_FULL between STATUS reads, until one is accepted. A change that follows a read of 0 must be
+-    // accepted. One accepted right after a read of 1 may have met the fall of RATE_SWITCHING, so it is only noted.
++    // Changes of RATE_FULL between STATUS reads, until one is accepted. A change inside the window after the reset
++    // must be refused, and one that follows a read of 0 must be accepted. One accepted right after a read of 1 may
++    // have met the fall of RATE_SWITCHING, so it is only noted.
+     // The count is a member cleared by a function call, because the two-state simulator would carry a local
+     // initial value past the loop as a constant.
+     int reset_refused;
+@@ -1319,8 +1394,12 @@
+       reset_refused_clear();
+       forever begin
+         timed_access(1, slot_reg(slot, REG_CTRL), 32'h4, 0, change);
+-        if (change.status == RSP_OKAY)
++        if (change.status == RSP_OKAY) begin
++          if (reset_window_expect(change.taken, change.answered) == 1)
++            tb_error($sformatf("slot %0d %s: change of RATE_FULL on edge %0d after the release accepted inside the 64 clocks after a core reset",
++                               slot, what, change.taken - release_cycle));
+           break;
++        end
+         if (change.status != RSP_SLVERR) begin
+           tb_error($sformatf("slot %0d %s: CTRL write answered %s", slot, what, status_name(change.status)));
+           break;
+@@ -1368,6 +1447,128 @@
+       poll_status(1, ST_LINK_READY, 1, 5000.0, "link 1 after a core reset in a switch", ok);
+     endtask
+ 
++    // WINDOW AFTER A CORE RESET
++    // Core resets of 3 clocks with the legs of both slots settled at full rate, each followed by one timed
++    // access that lands on the next edge: a STATUS read, or a change of RATE_FULL with a CTRL read-back and,
++    // once refused, a write that sets ENABLE alone. The sweep starts before the port opens and ends once two
++    // accesses have landed past the window. Its members are cleared by a function call, as the reversal
++    // sweep's are.
++    bit     window_covered [longint];
++    longint window_lowest;
++    longint window_highest;
++    longint window_last_met;    // last edge on which the access met the window
++    longint window_first_past;  // first edge on which it did not
++    int     window_past;
++    string  window_misses;
++
++    function void window_clear();
++      window_covered.delete();
++      window_lowest = -1;
++      window_highest = -1;
++      window_last_met = -1;
++      window_first_past = -1;
++      window_past = 0;
++      window_misses = "";
++    endfunction
++
++    task reset_window_sweep(int slot, bit write);
++      string kind = "STATUS read";
++      string what;
++      bit ok;
++
++      if (write)
++        kind = "change of RATE_FULL";
++      what = $sformatf("slot %0d %s after a core reset", slot, kind);
++      window_clear();
++      for (int target = 5; target < 120 && window_past < 2; target++) begin
++        logic [31:0] value;
++        timed_t result;
++        timed_t enable;
++        longint landed;
++        int expected;
++        bit met;
++
++        switch_prepare(0, 32'h2);
++        switch_prepare(1, 32'h2);
++        lock_cfg();
++        pulse_pin(core_cycle + 1, 3);
++        wait_edge(core_cycle + 1);
++        unlock_cfg();
++        ctrl_model = '{32'h2, 32'h2};
++        switch_state[0].state = SWITCH_UNKNOWN;
++        switch_state[1].state = SWITCH_UNKNOWN;
++
++        // Refused with CTRL unchanged, or accepted and a switch to half rate started
++        value = {28'd0, target[1], target[0], 2'b00};
++        if (write) begin
++          timed_access(1, slot_reg(slot, REG_CTRL), value, release_cycle + target - 1, result);
++          landed = result.taken - release_cycle;
++          expected = reset_window_expect(result.taken, result.answered);
++          met = result.status == RSP_SLVERR;
++          if (result.status != RSP_OKAY && result.status != RSP_SLVERR)
++            tb_error($sformatf("%s: CTRL write %h on edge %0d answered %s", what, value, landed, status_name(result.status)));
++          if (result.status == RSP_OKAY) begin
++            ctrl_model[slot] = value & 32'h7;
++            switch_state[slot].state = SWITCH_OPEN;
++            switch_state[slot].taken = result.taken;
++            switch_state[slot].answered = result.answered;
++            switch_state[slot].reported = 0;
++          end
++          switch_ctrl_check(slot, $sformatf("%s after a core reset on edge %0d", kind, landed));
++
++          // A write that sets ENABLE alone is accepted inside the window
++          if (result.status == RSP_SLVERR) begin
++            timed_access(1, slot_reg(slot, REG_CTRL), 32'h3, 0, enable);
++            if (enable.status != RSP_OKAY)
++              tb_error($sformatf("%s: CTRL write 00000003 on edge %0d answered %s, expected OKAY", what,
++                                 enable.taken - release_cycle, status_name(enable.status)));
++            else
++              ctrl_model[slot] = 32'h3;
++            switch_ctrl_check(slot, $sformatf("ENABLE set after a core reset on edge %0d", enable.taken - release_cycle));
++          end
++        end else begin
++          timed_access(0, slot_reg(slot, REG_STATUS), 0, release_cycle + target - 1, result);
++          landed = result.header - release_cycle;
++          expected = reset_window_expect(result.header, result.answered);
++          met = result.data[ST_SWITCHING] === 1'b1;
++          if (result.status != RSP_OKAY || result.data[ST_RATE_FULL] !== 1'b1)
++            tb_error($sformatf("%s: STATUS read on edge %0d answered %s %h, expected OKAY and RATE_IS_FULL 1", what, landed,
++                               status_name(result.status), result.data));
++        end
++
++        if (expected >= 0 && met != expected[0] && !window_covered.exists(landed))
++          window_misses = {window_misses, $sformatf(" %0d", landed)};
++        window_covered[landed] = 1;
++        if (window_lowest < 0 || landed < window_lowest)
++          window_lowest = landed;
++        if (landed > window_highest)
++          window_highest = landed;
++        if (met && landed > window_last_met)
++          window_last_met = landed;
++        if (!met && (window_first_past < 0 || landed < window_first_past))
++          window_first_past = landed;
++        if (expected == 0)
++          window_past++;
++      end
++
++      for (longint landed = window_lowest; landed <= window_highest; landed++)
++        if (!window_covered.exists(landed))
++          tb_error($sformatf("%s: no access landed on edge %0d after the release", what, landed));
++      if (window_past < 2)
++        tb_error($sformatf("%s: accesses never reached past the window", what));
++      if (window_misses != "" && write)
++        tb_error($sformatf("%s: wrong answer on edges%s after the release, expected SLVERR up to edge %0d and OKAY from edge %0d",
++                           what, window_misses, RESET_WINDOW_IN, RESET_WINDOW_OUT));
++      else if (window_misses != "")
++        tb_error($sformatf("%s: RATE_SWITCHING wrong on edges%s after the release, expected 1 up to edge %0d and 0 from edge %0d",
++                           what, window_misses, RESET_WINDOW_IN, RESET_WINDOW_OUT));
++      tb_note($sformatf("%s: edges %0d to %0d, met the window up to edge %0d, past it from edge %0d", what,
++                        window_lowest, window_highest, window_last_met, window_first_past));
++      switch_prepare(slot, 32'h2);
++      poll_status(0, ST_LINK_READY, 1, 5000.0, "link 0 after the window sweep", ok);
++      poll_status(1, ST_LINK_READY, 1, 5000.0, "link 1 after the window sweep", ok);
++    endtask
++
+     // STOPPED SOURCE
+     function int unsigned phy1_rises(bit full);
+       return full ? vif.phy1_full_rises : vif.phy1_half_rises;
+@@ -1446,9 +1647,10 @@
+       switch_settle(1);
+     endtask
+ 
+-    // Core reset while a PHY 1 source is stopped in a switch. With the full-rate source stopped in a switch to
+-    // full rate, RATE_IS_FULL holds at 0, so every change is refused until the source runs again. With the old
+-    // full-rate source stopped in a switch to half rate, RATE_IS_FULL holds at 1 and the reset ends the switch.
++    // Core reset while a PHY 1 source is stopped in a switch. A change inside the window after the reset is
++    // refused either way. With the full-rate source stopped in a switch to full rate, RATE_IS_FULL holds at 0,
++    // so every change is refused until the source runs again. With the old full-rate source stopped in a switch
++    // to half rate, RATE_IS_FULL holds at 1 and the switch ends with the window.
+     task switch_stopped_core_reset(bit from_full);
+       string what = $sformatf("core reset with the full-rate source stopped in a switch from %s rate",
+                               from_full ? "full" : "half");
+@@ -1460,8 +1662,17 @@
+       tb_note({"slot 1: ", what});
+       switch_stop_source(from_full, 1, change);
+       switch_reset_pulse(1, change.taken + 100, 3, what, open);
++      timed_access(1, slot_reg(1, REG_CTRL), 32'h4, 0, result);
++      if (result.status != RSP_SLVERR && (!from_full || reset_window_expect(result.taken, result.answered) == 1))
++        tb_error($sformatf("slot 1 %s: change of RATE_FULL on edge %0d after the release answered %s, expected SLVERR",
++                           what, result.taken - release_cycle, status_name(result.status)));
++      switch_ctrl_check(1, {what, ", after a change inside the window"});
++
++      // Past the window only the legs hold the switch
++      wait_edge(release_cycle + RESET_WINDOW_OUT);
++      switch_reset_status(1, {what, ", source stopped past the window"}, open);
+       if (open === from_full)
+-        tb_error($sformatf("slot 1 %s: RATE_SWITCHING reads %b after the release", what, open));
++        tb_error($sformatf("slot 1 %s: RATE_SWITCHING reads %b past the window after the release", what, open));
+       if (open) begin
+         timed_access(1, slot_reg(1, REG_CTRL), 32'h4, 0, result);
+         if (result.status != RSP_SLVERR)
+@@ -1786,14 +1997,6 @@
        direct_command(slot, 6'd13, 32'h0000_AD13, 1);
      endtask
  
@@ -131,7 +468,7 @@
      // TESTS
      task test_workload();
        transfer sets [$];
-@@ -2135,6 +2130,41 @@
+@@ -2135,6 +2338,41 @@
        wait_ready_after_reset();
      endtask
  
@@ -173,7 +510,7 @@
      function void check_no_packets(int slot, string what, string limit);
        int starts = cards[slot].pin_starts - reset_starts[slot];
        if (starts != 0)
-@@ -2143,10 +2173,8 @@
+@@ -2143,10 +2381,8 @@
                             cards[slot].pin_start_time - reset_asserted));
      endfunction
  
@@ -186,7 +523,7 @@
        logic [31:0] data;
        int starts;
        int command_packets;
-@@ -2154,21 +2182,6 @@
+@@ -2154,21 +2390,6 @@
        int responses;
        bit ok;
  
@@ -208,7 +545,7 @@
        enable_interrupts(slot);
        configure_slot(slot, full_duplex, 1);
        wait_ns(1000.0);
-@@ -2181,14 +2194,14 @@
+@@ -2181,14 +2402,14 @@
        command_packets = cards[slot].pin_commands;
        commands = cards[slot].commands.size();
        responses = cards[slot].responses_out;
@@ -225,7 +562,7 @@
        wait_ns(1000.0);
        if (cards[slot].pin_starts != starts + 1 || cards[slot].pin_commands != command_packets + 1)
          tb_error($sformatf("%s: the next CMD write put %0d packets (%0d of them commands) on the pins", what,
-@@ -2196,16 +2209,59 @@
+@@ -2196,16 +2417,59 @@
        if (cards[slot].commands.size() != commands + 1)
          tb_error($sformatf("%s: the card took %0d commands after the next CMD write", what,
                             cards[slot].commands.size() - commands));
@@ -287,7 +624,7 @@
      task commands_across_core_reset();
        for (int slot = 0; slot < 2; slot++)
          for (int duplex = 1; duplex >= 0; duplex--)
-@@ -2213,6 +2269,46 @@
+@@ -2213,6 +2477,46 @@
              command_across_core_reset(slot, duplex[0], stage);
      endtask
  
@@ -334,7 +671,7 @@
      // Clocks into the switch and length of the pulse
      int switch_resets [5][2] = '{'{2, 3}, '{12, 3}, '{24, 3}, '{40, 3}, '{12, 64}};
  
-@@ -2225,7 +2321,8 @@
+@@ -2225,7 +2529,8 @@
        int ready_cycles;
        bit ok;
  
@@ -344,7 +681,16 @@
        configure_slot(0, 0, 1);
        configure_slot(1, 1, 1);
        card_timing(0, 1, 0);
-@@ -2298,6 +2395,7 @@
+@@ -2268,7 +2573,7 @@
+         reg_expect(slot_reg(slot, REG_RESP_INDEX), 0, 32'h3F, "RESP_INDEX after core reset");
+         reg_expect(slot_reg(slot, REG_XFER_BLOCKS), 0, 32'hFFFF, "XFER_BLOCKS after core reset");
+         poll_status(slot, ST_LINK_READY, 1, 5000.0, "link after core reset", ok);
+-        reg_expect(slot_reg(slot, REG_STATUS), 32'h0D, 32'h7F, "STATUS after core reset");
++        reset_status_expect(slot, 32'h0D, 32'h7F, "STATUS after core reset");
+       end
+       if (vif.cfg_irq !== 2'b00)
+         tb_error("core reset: cfg_irq high after reset");
+@@ -2298,6 +2603,7 @@
        join
  
        commands_across_core_reset();
@@ -352,7 +698,18 @@
        unused_slot_core_reset(0, ready_cycles);
        unused_slot_core_reset(1, ready_cycles);
  
-@@ -3036,37 +3134,30 @@
+@@ -2309,6 +2615,10 @@
+         switch_core_reset(1, switch_resets[i][0], switch_resets[i][1]);
+         switch_core_reset(0, switch_resets[i][0], switch_resets[i][1]);
+       end
++      reset_window_sweep(0, 0);
++      reset_window_sweep(0, 1);
++      reset_window_sweep(1, 0);
++      reset_window_sweep(1, 1);
+       switch_stopped_core_reset(0);
+       switch_stopped_core_reset(1);
+       core_reset_pulses();
+@@ -3036,37 +3346,30 @@
        configure_slot(1, 1, 1);
        card_timing(0, 1, 0);
        card_timing(1, 1, 0);
@@ -407,7 +764,16 @@
      endtask
  
      task test_abort();
-@@ -4071,6 +4162,100 @@
+@@ -3267,7 +3570,7 @@
+       reg_expect(REG_IRQ, 0, 32'h3, "IRQ");
+       for (int slot = 0; slot < 2; slot++) begin
+         reg_expect(slot_reg(slot, REG_CTRL), 32'h2, 32'hF, "CTRL reset");
+-        reg_expect(slot_reg(slot, REG_STATUS), 32'h0D, 32'hF7F, "STATUS reset");
++        reset_status_expect(slot, 32'h0D, 32'hF7F, "STATUS reset");
+         reg_expect(slot_reg(slot, REG_INT_STATUS), 0, 32'h1F, "INT_STATUS reset");
+         reg_expect(slot_reg(slot, REG_INT_ENABLE), 32'h0D, 32'h1F, "INT_ENABLE as set");
+         reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS reset");
+@@ -4071,6 +4374,100 @@
                             offer, faults));
      endtask
  
@@ -508,7 +874,7 @@
      task core_reset_pulses();
        int ready_percent [4] = '{memory.ar_ready_percent, memory.aw_ready_percent, memory.w_ready_percent,
                                  memory.r_valid_percent};
-@@ -4112,6 +4297,8 @@
+@@ -4112,6 +4509,8 @@
          pulse_summary.push_back($sformatf("core reset of %0d clocks with AXI offered on edges -3 to %0d, port opened on edges %0d to %0d after the release%s",
                                            length, length + 7, pulse_opened[0], pulse_opened[$], results));
        end
@@ -517,7 +883,7 @@
        pulse_running = 0;
        foreach (pulse_summary[i])
          tb_note(pulse_summary[i]);
-@@ -4533,24 +4720,20 @@
+@@ -4533,24 +4932,20 @@
        finish_chain(slot, {item}, first, int_status);
      endtask
  
