@@ -797,3 +797,85 @@ after the release, each passed with no error. Release 1.5's bench patch, written
 specification by another reader, carries the two-edge case and the stopped and late clocks into
 the core reset run, and the netlist reset bench runs them with the layout's delays (runs M2 and
 M3, ``runs/m1_metal_eco.rst``).
+
+Rate window after a core reset
+------------------------------
+
+The fast grade's first release 1.5 sign-off (run M3 in ``runs/m1_metal_eco.rst``)
+failed one gate-level case, and release 1.5 then took a second change: the rate switch count
+restarts at 63 on a core reset (``eco/rate_window_after_reset.patch``), built from six OR
+functions of spare cells per slot. A reader with no part in it read the requirements, the plan's
+new section, the specification's rate switch text, the patch and both metal maps before the first
+sign-off of the change, and ran two short RTL simulations of its own (the register file alone and
+the top level). It found six faults, and the change was fixed as below before any sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Z3
+     - The new RTL patch was named in the Makefile but not yet under version control, so a
+       clean checkout stopped with no rule for it.
+     - high
+     - The patch was committed with the Makefile change.
+     - the release run from a clean checkout
+   * - Z4
+     - Release 1.5's bench still expected the old reset behaviour: the half-rate run's first
+       CTRL write, 50 clocks after the reset, was refused, and the core reset run's first STATUS
+       read expected RATE_SWITCHING to follow RATE_IS_FULL.
+     - high
+     - The bench was changed from the specification by a writer who did not write the RTL: a
+       window check on every STATUS read after a reset, a sweep of one read or one change across
+       edges 6 to 72, and a wait for RATE_SWITCHING 0 before a rate change, as the integration
+       notes ask.
+     - release 1.5's bench in both grades; the RTL without the patch fails it
+   * - Z5
+     - The plan said software meets the window only if it writes CTRL before LINK_READY. In the
+       reader's simulation LINK_READY read 1 at the 17th edge after the release and the window
+       fell at the 67th, so CTRL writes of 0x1 and 0x5 at edges 22 and 28 were refused. The
+       integration note that a write setting ENABLE alone is accepted pointed at 0x1, which
+       clears RATE_FULL.
+     - medium
+     - The plan and the integration notes say that a rate change after a reset waits for
+       RATE_SWITCHING 0 or is retried after SLVERR, and that a write keeping RATE_FULL at 1 is
+       accepted. The change is named as one that software can see. A reload only on a reset that
+       interrupts a switch was considered and not taken, because its state is unknown at power-up
+       and the four-state simulation would then see RATE_SWITCHING unknown.
+     - the half-rate run's wait; the sweep's write that keeps RATE_FULL
+   * - Z6
+     - The window after a reset is 63 clocks in the RTL, where the specification said 64, and
+       the specification never said from which edge it counts.
+     - low
+     - The specification gives the two edges at the port: a request taken up to the 64th edge
+       after the pin rises sees the window, one taken from the 71st sees the legs alone.
+     - the sweep, which checks both edges in each slot
+   * - Z7
+     - A half-rate source stopped with a request in its first stage and then a core reset: the
+       count runs out, and when the source restarts the half-rate leg comes on and
+       RATE_SWITCHING reads 1 again with no write. The specification's row did not say so.
+     - low
+     - The row says it, and the count's cover is stated for running word clocks. The integration
+       rule that both word clocks run through a core reset stays.
+     - the bench's stopped-source run (unchanged)
+   * - Z8
+     - The plan's new section miscounted the inverters, gave three core clocks where the leg
+       takes three or four, and the W1 section and both release 1.5 sign-off configurations
+       still named only the link reset change.
+     - low
+     - Text corrected.
+     - none needed
+
+The reader found these sound: every OR function in both maps, the reset value of 63 in each bit,
+the XOR as an OR (the old D is 0 in reset in any netlist equal to release 1.4's), every named spare
+present and unused by the link reset change, tie nets keeping loads, no cell added or moved and no
+clock changed; the window against a stale turn-on at both grades (52.5 and 59.1 ns against about
+16 ns); long, short and back-to-back resets, a switch from half rate, ``core_clk`` stopped across
+the reset and power-up with late clocks; scan shift and ``test_mode``; and the netlist switch
+test, whose first switch comes after the window. It read no netlist or DEF, so the net names and
+their polarity were taken from the brief, and it read no timing report. The sign-off's equiv and
+frozen checks on both layouts stand for the netlist side.

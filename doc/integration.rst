@@ -499,8 +499,9 @@ Metal-only changes
 
 Release 1.5 is the first change made on the spares in metal alone: each link's reset is taken from
 a third core reset stage built from four spares beside the core reset synchronizer (five, and
-two repeaters, in the fast grade), with every cell in its place and the masks of M7 to M9, their vias
-and the base layers unchanged. Its views are written as for the other releases
+two repeaters, in the fast grade), and the rate switch counts restart at 63 on a core reset through
+19 spares of two islands beside the register file (18 in the fast grade), with every cell in its
+place and the masks of M7 to M9, their vias and the base layers unchanged. Its views are written as for the other releases
 (``make metal-views-1_5`` and ``make metal-views-fast_1_5``, into ``build/eco_1_5/views/`` and
 ``build/fast_eco_1_5/views/``), and the spare maps of release 1.4 show which spares it used. The
 fast grade's release 1.5 is not signed off yet (one gate-level bench case is open).

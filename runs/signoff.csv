@@ -69,11 +69,11 @@ bergamot_sdhc-fast_eco_1_5,exceptions,36
 bergamot_sdhc-fast_eco_1_5,hold_slack_ns,0.009854
 bergamot_sdhc-fast_eco_1_5,max_delays_ns,0.833
 bergamot_sdhc-fast_eco_1_5,period_ns,0.833
-bergamot_sdhc-fast_eco_1_5,power_mw,82.8588
-bergamot_sdhc-fast_eco_1_5,setup_slack_ns,0.021405
-bergamot_sdhc-fast_eco_1_5,synth_cells,41015
+bergamot_sdhc-fast_eco_1_5,power_mw,82.8599
+bergamot_sdhc-fast_eco_1_5,setup_slack_ns,0.021777
+bergamot_sdhc-fast_eco_1_5,synth_cells,41090
 bergamot_sdhc-fast_eco_1_5,timed_endpoints,73098
-bergamot_sdhc-fast_eco_1_5,wire_length_um,429907
+bergamot_sdhc-fast_eco_1_5,wire_length_um,430494
 bergamot_sdhc-fast_spares,bench_grant_latency_clocks,6
 bergamot_sdhc-fast_spares,bench_slot_mbps,312.01
 bergamot_sdhc-fast_spares,cell_area_um2,8019.07
