@@ -551,6 +551,36 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 49,148
+   * - R15
+     - 9ebd637
+     - ``make signoff`` from a clean clone: every layout and view rebuilt in 19 min, ``make check-released`` passed (releases 1.0 to 1.3 byte for byte), release 1.0 SIGNOFF PASS with ``--release``; stopped on purpose during release 1.1's sign-off once release 1.5 was to change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,830
+     - n/a
+   * - M4t
+     - c00c497, f61e1e7
+     - trial routes of the rate window change: no pin access to one XOR2 (1.066 GHz), one short (fast), M7 changed on a rerouted reset net (frozen check); then ``equiv``, ``rtl`` and ``frozen`` pass on both grades
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 24,830
+     - 49,478 / 49,148
+   * - M4
+     - c5d6114
+     - release 1.5 with the rate window change on the fast grade's layout: ``signoff run --record``, every check passes; gatesim fails only on its two pending rows, which nothing fails under any more
+     - +21.8
+     - 0
+     - +9.9 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,148
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each
