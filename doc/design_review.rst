@@ -801,10 +801,10 @@ M3, ``runs/m1_metal_eco.rst``).
 Rate window after a core reset
 ------------------------------
 
-The fast grade's first release 1.5 sign-off (run M3 in ``runs/m1_metal_eco.rst``)
-failed one gate-level case, and release 1.5 then took a second change: the rate switch count
-restarts at 63 on a core reset (``eco/rate_window_after_reset.patch``), built from six OR
-functions of spare cells per slot. A reader with no part in it read the requirements, the plan's
+The fast grade's first release 1.5 sign-off (run M3 in ``runs/m1_metal_eco.rst``) failed one
+gate-level case, and release 1.5 then took a second change: the rate switch count restarts at 63
+on a core reset (``eco/rate_window_after_reset.patch``), built from six OR functions of spare cells
+per slot. A reader with no part in it read the requirements, the plan's
 new section, the specification's rate switch text, the patch and both metal maps before the first
 sign-off of the change, and ran two short RTL simulations of its own (the register file alone and
 the top level). It found six faults, and the change was fixed as below before any sign-off.

@@ -1537,7 +1537,9 @@ counted around a short reset) go into the existing core reset run, with a budget
 same time is taken back from the reads run, whose two 257-block transfers take 18 s. The bench
 time in sign-off's report is the measure. In the event the cases cost about 1.5 s and the reads
 run gave back 0.4 s: its four transfers past block 255 set a floor under it, and none was dropped
-(``runs/m1_metal_eco.rst``).
+(``runs/m1_metal_eco.rst``). The rate window's checks add a sweep of one access across 67 edges
+after a short reset in each slot, 22 to 26 us of simulated time in the core reset run, and
+sign-off's bench check then reported 28.2 s of simulation (``runs/m4_rate_window.rst``).
 
 Targets
 -------
