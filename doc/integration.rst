@@ -503,8 +503,8 @@ two repeaters, in the fast grade), and the rate switch counts restart at 63 on a
 19 spares of two islands beside the register file (18 in the fast grade), with every cell in its
 place and the masks of M7 to M9, their vias and the base layers unchanged. Its views are written as for the other releases
 (``make metal-views-1_5`` and ``make metal-views-fast_1_5``, into ``build/eco_1_5/views/`` and
-``build/fast_eco_1_5/views/``), and the spare maps of release 1.4 show which spares it used. The
-fast grade's release 1.5 is not signed off yet (one gate-level bench case is open).
+``build/fast_eco_1_5/views/``), and the spare maps of release 1.4 show which spares it used. Both
+grades' release 1.5 layouts are signed off (run R16).
 
 A later fix of this kind is asked for with a map of the same form as ``eco/metal_1_5.map``: one line
 for each pin that moves, naming the instance, the pin and the net it joins, with new nets created

@@ -581,6 +581,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 49,148
+   * - R16
+     - 5305b32
+     - ``make signoff`` as one call from a clean clone: every release rebuilt, releases 1.0 to 1.3 byte for byte, SIGNOFF PASS with ``--release`` on all eight configurations (record 17 of 17 each), every own check passed; 2 h 35 min
+     - +35.5 (1.5), +21.8 (fast 1.5)
+     - 0
+     - +8.7 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,478 / 49,148
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

@@ -212,7 +212,8 @@ them a link released before its core side.
 Not run
 -------
 
-``make signoff`` was not run as one call with releases 1.4 and 1.5, so the only release run with
+Run R16 has since run ``make signoff`` as one call, on release 1.5 with the later rate window
+change (``runs/r16_release_1_5.rst``). At the time of these runs it was not, so the only release run with
 ``--release`` among the four new layouts is M2r, and no byte-for-byte rebuild of releases 1.0 to 1.3
 was made in this work beyond ``make check-released`` on the existing builds. The netlist reset bench
 ran seed 1 only, release 1.2's netlist at SS only and the fast grade at SS only.

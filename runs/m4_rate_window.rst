@@ -60,9 +60,11 @@ routes were needed:
   again in full below M7, and the reset tree net chosen for island 12 had a via to M7. ``net5118``,
   which runs on M2 to M6 only, now feeds that inverter, and the frozen check passes 16 of 16.
 
-Both grades then routed with no violation. The flow's own slack through the reconnected nets is
-unchanged from M2 and M3 (+328.7 ps setup at SS and +8.8 ps hold at FF in the 1.066 GHz grade,
-+71.8 and +12.3 ps in the fast grade), because the worst paths through them are the link reset's.
+Both grades then routed with no violation. The metal stage's own report of slack through the
+reconnected nets read the same as in M2 and M3 (+328.7 ps setup at SS and +8.8 ps hold at FF in the
+1.066 GHz grade, +71.8 and +12.3 ps in the fast grade). Sign-off later found a new worst path
+through island 11's cells in the 1.066 GHz grade, +35.5 ps at SS (run R16), which that report does
+not show.
 ``equiv``, ``rtl`` and ``frozen`` passed on both layouts before the whole sign-off.
 
 M4: whole sign-off of the fast grade
@@ -121,7 +123,7 @@ as the first change did, so the masks stay M1 to M6 and V1 to V5.
 Not run
 -------
 
-The 1.066 GHz grade's layout with this change had no whole sign-off of its own before the release
-run: it passed ``equiv`` and ``frozen`` in a trial, and R16's ``--release`` run compares its figures
-with those that M2 recorded. The bench's random start states were run in Verilator only, and the
+The 1.066 GHz grade's layout with this change had no ``--record`` run of its own: it passed
+``equiv`` and ``frozen`` in a trial, and R16's ``--release`` run passed with its figures within 2% of
+those that M2 recorded (``runs/r16_release_1_5.rst``). The bench's random start states were run in Verilator only, and the
 netlist reset bench runs seed 1 only.

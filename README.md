@@ -18,35 +18,40 @@ SRAM and NoC logic at the east end. The two ECOs' cells sit among the logic
 they join and are not told apart at this scale. Made by `make
 readme-picture`.*
 
-This is **release 1.5** of the block. It closes the first case
-of review item W1 by a **metal-only change** on the spare cells of release
-1.4: each link's reset is now cleared with the core reset pin and released
-one core clock after the core's reset synchronizer, from a new third stage
-(`sdhc_reset_stage`, [eco/link_reset_from_core_sync.patch](eco/link_reset_from_core_sync.patch)),
+This is **release 1.5** of the block, made on the spare cells of release 1.4
+by **metal-only changes**, with every cell in its place. It closes the first
+case of review item W1: each link's reset is now cleared with the core reset
+pin and released one core clock after the core's reset synchronizer, from a
+new third stage (`sdhc_reset_stage`,
+[eco/link_reset_from_core_sync.patch](eco/link_reset_from_core_sync.patch)),
 so a core reset with `core_clk` stopped, or a core clock that starts late
 after power-up, no longer lets a link leave reset before the core side of its
-slot and resend or lose a command. The change is built from four spares
-beside the core reset synchronizer (five, and two repeaters, in the fast
-grade) by
+slot and resend or lose a command. It also restarts each slot's rate switch
+count at its full length on a core reset
+([eco/rate_window_after_reset.patch](eco/rate_window_after_reset.patch)), so
+a short core reset in the middle of a switch to half rate can no longer give
+a STATUS read of RATE_SWITCHING 0 while the half-rate leg is still to turn on
+(the fast grade's failure in run M3, [runs/m4_rate_window.rst](runs/m4_rate_window.rst)).
+Software sees one change from it: a change of RATE_FULL in the 63 core clocks
+after a core reset is refused, so a driver waits for RATE_SWITCHING 0 first
+([doc/integration.rst](doc/integration.rst)). The changes take 23 spares in
+the 1.066 GHz grade and 25 in the fast grade, placed by
 [flow/metal.tcl](flow/metal.tcl), which reconnects the pins that
 [eco/metal_1_5.map](eco/metal_1_5.map) and
 [eco/metal_fast_1_5.map](eco/metal_fast_1_5.map) name and routes only those
 nets, every other wire held. Sign-off's frozen check finds every cell and fill
 in its place and M7 to M9 with their vias unchanged, so the change needs the
-masks of M1 to M6 and V1 to V5 only. The 1.066 GHz layout passed the whole
-sign-off with `--record` and then with `--release`
+masks of M1 to M6 and V1 to V5 only. Run R16, `make signoff` as one call from a clean checkout of 5305b32,
+rebuilt every release in 2 h 35 min, found releases 1.0 to 1.3 unchanged
+byte for byte, and gave SIGNOFF PASS with `--release` on all eight
+configurations, release 1.4 and 1.5 of both grades included
 ([signoff/bergamot_sdhc_eco_1_5.toml](signoff/bergamot_sdhc_eco_1_5.toml),
-runs M2 and M2r on the layout of 9aacf08, [runs/m1_metal_eco.rst](runs/m1_metal_eco.rst)). **The fast grade's
-release 1.5 is not signed off**: its sign-off
-([signoff/bergamot_sdhc_fast_eco_1_5.toml](signoff/bergamot_sdhc_fast_eco_1_5.toml),
-run M3) failed one gate-level bench case from one random start state (a
-RATE_SWITCHING read of 0 followed by a refused change after a 3-clock core
-reset in the middle of a rate switch at 1.2 GHz), which stands in
-[signoff/pending](signoff/pending) with what is known of it; every other
-check passed. Both grades carry the bench's new stopped-clock, late power-up
-and B handshake cases
-([eco/bench_1_5.patch](eco/bench_1_5.patch)), which fail on release 1.2's
-RTL, and a netlist reset bench with the layout's delays
+[signoff/bergamot_sdhc_fast_eco_1_5.toml](signoff/bergamot_sdhc_fast_eco_1_5.toml),
+[runs/r16_release_1_5.rst](runs/r16_release_1_5.rst)), and every own check
+passed on each layout. Both grades carry
+the bench's stopped-clock, late power-up, B handshake and rate window cases
+([eco/bench_1_5.patch](eco/bench_1_5.patch)), which fail on the RTL without
+the changes, and a netlist reset bench with the layout's delays
 ([tests/netlist/reset_test_tb.sv](tests/netlist/reset_test_tb.sv)), which
 fails on release 1.2's netlist.
 
@@ -170,8 +175,8 @@ are estimates.
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u | 99.0% and 96.9%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | G2r; draws G0m |
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check | no port more than 0.5 ps better, at most 40.5 ps worse | G2, own check |
 | spare cells (release 1.4) | a metal-only fix possible; start cells not moved | 445 spares and 65 ties in 19 islands, 1.0% of the cells, 54.1 um2, 0.83 uW of leakage; 0 cells moved; no cell over 36.4 um from an island; every other figure of this column within 0.2 ps | E1 | the same islands, 510 cells, 0 moved; no cell over 37.9 um from an island; every other figure of this column within 0.2 ps | E2 |
-| metal-only change (release 1.5) | W1 closed in metal, base layers frozen | 4 spares used, 14 pins reconnected, 12 nets rerouted; 0 cells added or moved; base layers, M7 to M9 and V6 to V9 unchanged; reset bench 504 of 504 full pulses at SS, TT, FF; setup +46.7 ps at SS | M2 | 7 spares used (5 beside the synchronizer, 2 repeaters), 15 nets rerouted and 1 removed, the same layers frozen; reset bench 504 of 504 at SS; setup +21.4 ps at SS; gate-level core reset run fails from one random start (pending) | M3 |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on all three releases; release 1.4 and 1.5 SIGNOFF PASS with `--record`, 29 checks each; release 1.5 SIGNOFF PASS with `--release`, 30 checks, record 17 of 17 | R13d, E1, M2, M2r | SIGNOFF PASS with `--release` from a clean checkout, 29 checks, record 17 of 17; release 1.4 SIGNOFF PASS with `--record`, 29 checks; release 1.5 SIGNOFF FAIL on one gatesim item, listed in signoff/pending | R14, E2, M3 |
+| metal-only change (release 1.5) | W1 closed in metal, base layers frozen | 23 spares used (4 for the link reset, 19 for the rate window), 51 nets rerouted; 0 cells added or moved; base layers, M7 to M9 and V6 to V9 unchanged; reset bench 504 of 504 full pulses at SS, TT, FF; setup +35.5 ps at SS (new worst path through the rate window's cells) | R16 | 25 spares used (7 for the link reset, 18 for the rate window), 54 nets rerouted and 1 removed, the same layers frozen; reset bench 504 of 504 at SS, TT, FF; setup +21.8 ps at SS | M4, R16 |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on releases 1.0, 1.1, 1.2, 1.4 and 1.5 in one `make signoff` call from a clean checkout, 29 or 30 checks, record 17 of 17 each | R16 | SIGNOFF PASS with `--release` on the fast grade and its releases 1.4 and 1.5 in the same call, record 17 of 17 each | R16 |
 
 Release 1.1's figures (run R12b) are kept in
 [runs/r12_rate_switch_eco.rst](runs/r12_rate_switch_eco.rst) and release
@@ -214,9 +219,9 @@ the floorplan, scan-timing, mux-isolation, SLVT and feed-point checks, the
 equivalence proof of the placed netlist against the RTL, sign-off's early run
 on the placed design, and every check that the project writes on the bad case
 it must refuse.
-`.ci/run` installs what it needs and runs it. From a fresh clone of 0585a8d
-with an empty HOME it passed in 23 min 22 s, with sign-off and check runs
-sharing the machine (run M2r).
+`.ci/run` installs what it needs and runs it. From a fresh clone of 5305b32
+with an empty HOME it passed in 11 min 47 s, at low priority beside the
+builds of run R16.
 
 `make signoff` rebuilds release 1.0's layout to GDS, the layouts of releases
 1.1 and 1.2 on top of it, the fast grade's beside them, release 1.4's spare
@@ -246,9 +251,8 @@ netlist as its bad case in `make reset-test-cases`;
 `make metal-signoff-checks-1_5` and its fast twin run them all). The sign-off
 runs go one at a time in one lane (`make signoff-all` runs every
 configuration), and the own checks in one lane for each grade beside it.
-`make signoff` has not yet been run as one call with releases 1.4 and 1.5:
-its recipe was checked with `make -n`, and the four new layouts were signed
-off with `--record` and checked by their own targets (E1, E2, M2, M3). `make gds`, `make eco`, `make views`,
+Run R16 ran `make signoff` as one call from a clean checkout of 5305b32 and passed whole in 2 h 35 min.
+`make gds`, `make eco`, `make views`,
 `make fast-gds` and `make fast-views` build the layouts and views alone (`make
 eco-1_2` one release), and `make sync-resolution` reports the synchronizers'
 resolution slack.
@@ -290,9 +294,8 @@ rumur (Debian package, for `make model`) and ImageMagick (Debian package, for
 
 ## Open items
 
-One item is open: the fast grade's release 1.5 fails sign-off's gate-level
-bench from one random start state (signoff/pending, run M3), so that layout
-is not signed off; every other release is. These are the thin margins, the
+Nothing stands in signoff/pending: every release of both grades is signed
+off (run R16). These are the thin margins, the
 written deviations and the known weaknesses, each recorded in runs/ or doc/.
 For the fast grade:
 
@@ -303,8 +306,9 @@ For the fast grade:
   (60 ns). The 64-clock count alone ends a switch only for word clocks within
   about 1% of nominal, and the mux's legs end it for slower sources (review
   item Y5, doc/integration.rst).
-- `make signoff` was not run as one command for release 1.3: run R14 ran its
-  steps as separate targets in one clean clone.
+- `make signoff` was not run as one command for release 1.3 (run R14 ran its
+  steps as separate targets); run R16 has since run it as one call for every
+  release.
 - The synchronizers keep 105 ps less to resolve in the core (least 449.7 ps at
   SS), and the kit gives no metastability data, so the change of MTBF is given
   only as a formula (doc/plan.rst, Fast grade).
@@ -331,9 +335,22 @@ For release 1.5:
 - In the fast grade the buffer that fed the links from the reset pin's tree
   is left unloaded by the change, and its net removed.
 - The bench's twelve runs grew from 36.65 s to 37.09 s on a shared machine
-  (the plan's bar is 40 s): the reads run gave back 0.4 s of the 1.5 s that
-  the new cases cost, and the rest could not be taken back without dropping
-  one of its transfers past block 255.
+  with the link reset cases, and the rate window's sweep adds 22 to 26 us of
+  simulated time; sign-off reported 19.1 and 20.1 s of simulation in R16
+  (the plan's bar is 40 s). The reads run gave back only 0.4 s, since the
+  rest could not be taken back without dropping one of its transfers past
+  block 255.
+- Software sees one change in release 1.5: a change of RATE_FULL in the 63
+  core clocks after a core reset is refused, about 50 clocks after
+  LINK_READY has risen, so a driver written for release 1.4 that clears
+  RATE_FULL at once gets SLVERR and must wait for RATE_SWITCHING 0 (review
+  item Z5).
+- In the 1.066 GHz grade the rate window's cells make a new worst setup path,
+  from the core reset pipeline through the reset tree and island 11 into the
+  rate switch count, +35.5 ps at SS against +46.7 ps before (R16). The metal
+  stage's own report of slack through the reconnected nets did not show it
+  (+328.7 ps); why was not looked into, so that report is not to be trusted
+  on its own.
 - Pulses of `core_rst_n` shorter than a core period still let the ports take
   handshakes while the links stay out of reset at SS (W4, netlist reset
   bench); the specification asks for a period or more.
@@ -345,15 +362,13 @@ For release 1.5:
 
 For all releases:
 
-- A core reset of a few clocks in the middle of a switch to half rate can let
-  the mux turn back with both legs on for a few nanoseconds, and the first
-  STATUS read after it can show RATE_SWITCHING 0 before the half-rate leg's
-  enable has reached the register file, so that the next change of RATE_FULL
-  is refused (run M3, seen at 1.2 GHz from 3 of 10 random starts). The
-  integration notes ask for at least 64 core clocks of reset in mid-switch (72
-  in the fast grade); by our reading, not simulated, that avoids it, since the
-  legs settled within 25 ns of the release in that trial. The interface's
-  account of such a reset does not yet say so.
+- Up to release 1.4, a core reset of a few clocks in the middle of a switch
+  to half rate can give a STATUS read of RATE_SWITCHING 0 before the
+  half-rate leg's stale request has turned that leg on, so that the next
+  change of RATE_FULL is refused (run M3). Release 1.5 closes it with running
+  word clocks; with a stopped half-rate source RATE_SWITCHING can still rise
+  again when the source restarts, which the integration rule on running word
+  clocks covers (review item Z7).
 
 - A core reset returns RATE_FULL to 1 without waiting for the window, so a
   switch to half rate can be turned back in progress while the link domains
