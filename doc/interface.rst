@@ -232,8 +232,9 @@ Every PHY port is timed to the word clock that the slot's rate selects, at the p
 While link N is in reset, both transmit ports show K28.5 in its RD- form (``10'h17C``),
 ``phyN_lane_dir`` is 2'b11 and ``phyN_rate_full`` is 1. In the first word clock after the release
 both lanes show K28.5 in its RD+ form (``10'h283``), and the encoder then continues from RD-, so
-the running disparity on the line is unbroken. ``phyN_lane_dir`` then follows CTRL.FULL_DUPLEX
-and ``phyN_rate_full`` the synchronized CTRL.RATE_FULL.
+the running disparity on the line is unbroken. ``phyN_rate_full`` follows the synchronized
+CTRL.RATE_FULL from the third word clock after the release and ``phyN_lane_dir`` follows
+CTRL.FULL_DUPLEX from the fourth, and until then both keep their reset values.
 
 Test
 ~~~~
@@ -466,8 +467,10 @@ Fields
 - CMD_OPEN is 1 when a write to CMD would be accepted now. That is the case while the slot is
   enabled, ready, not busy and not aborting, and while the ADMA is in the data phase of a set with
   no other command or response outstanding. The data phase runs from the set's response (or from
-  the command, without RESP_EXPECTED) until the link has moved the set's last block. After an
-  accepted CMD write CMD_OPEN is 0 until the direct command has ended.
+  the command, without RESP_EXPECTED) until the link has moved the set's last block. For a write,
+  the last block counts as moved once the link has read its EOP from the TX lane FIFO. The EOP is
+  at ``phyN_tx_sym0`` at most two word clocks after XFER_DONE is set. After an accepted CMD write
+  CMD_OPEN is 0 until the direct command has ended.
 - TX_WINDOWS counts, modulo 16 and in binary, the windows that the link has started sending since
   the link reset.
 - RESP_STATUS and RESP_INDEX are loaded with every response that sets CMD_DONE.
@@ -668,7 +671,8 @@ The host sends IDL on lane 1's transmitter.
 In half duplex both lanes carry one direction. Byte k of a packet (header, payload and CRC counted
 from 0) goes on lane k mod 2, and SOP, EOP, FCREQ, FCRDY and DIRSW go on both lanes in the same
 word clock. Every packet has an even length. The host owns the lanes after a link reset
-(``phyN_lane_dir`` 2'b11).
+(``phyN_lane_dir`` 2'b11). In half duplex the host ignores its receive pins whenever it owns the
+lanes, after a link reset as after the card's DIRSW.
 
 - The host hands the lanes over by sending DIRSW as the last symbol it drives. ``phyN_lane_dir`` is
   2'b00 from the next word clock. The host ignores its receive pins until the lanes have been
@@ -919,8 +923,11 @@ AXI behaviour
 - A read burst is issued only when its destination can take every beat, so ``m_axi_rready`` stays
   high out of reset and ``m_axi_bready`` likewise. A data read (toward the card) is issued only
   when the slot's buffer has room for the whole burst, and a data write (toward memory) only when
-  the buffer holds the whole burst. A slot's next data burst waits 7 clocks after the previous one
-  has completed.
+  the buffer holds the whole burst. A slot's next data burst is requested no sooner than 7 clocks
+  after the previous one has completed (its last R beat or its B handshake). This does not hold
+  after a burst that was open when the slot's link went into reset. The next burst in its direction
+  then waits only until that burst has completed, and a burst in the other direction does not wait
+  for it.
 - A response of SLVERR or DECERR on any of a slot's bursts sets ERR_STATUS.AXI_RESP and
   INT_STATUS.ERROR, and the slot aborts.
 - When a slot's link goes into reset, the master cancels that slot's requests that have not yet
@@ -976,8 +983,11 @@ Errors
 
 A received packet is checked at its EOP. A packet that held a bad symbol raises BAD_SYMBOL only.
 Otherwise the checks for UNEXPECTED come first, then the CRC-16, then for a response the CRC7
-together with the end bit. A DATA packet with a CRC-16 error is not counted in XFER_BLOCKS. During
-an abort a received packet raises no UNEXPECTED, CRC16 or CRC7 error. Any RES packet ends the wait
+together with the end bit. A DATA packet with a CRC-16 error is not counted in XFER_BLOCKS.
+Received data can be written to memory before its packet's EOP is checked, and data still in the
+slot's buffer when the slot aborts is discarded. A read that ends in an error therefore leaves the
+whole range of its transfer undefined, the blocks counted in XFER_BLOCKS included. During an abort
+a received packet raises no UNEXPECTED, CRC16 or CRC7 error. Any RES packet ends the wait
 for an outstanding response, also one that fails its checks, and only a response that passes them
 sets CMD_DONE.
 
