@@ -879,3 +879,66 @@ the reset and power-up with late clocks; scan shift and ``test_mode``; and the n
 test, whose first switch comes after the window. It read no netlist or DEF, so the net names and
 their polarity were taken from the brief, and it read no timing report. The sign-off's equiv and
 frozen checks on both layouts stand for the netlist side.
+
+Release 1.6: link and command fixes
+-----------------------------------
+
+Release 1.6 mends four faults of release 1.5: two mixed K.x.7 codes taken for SOP or EOP, a
+half-duplex link that hung when ENABLE was cleared with the card's DIRSW on its way, a response
+timeout that counted the line's legal occupancy, and a command without response that ended before
+it was on the line (``eco/link_and_command_fixes.patch``). A reader with no part in the first
+version of the patch read it with release 1.5's RTL and the specification's changed text, checked
+the decoder against an independent 8b/10b table, and ran probe tests of its own on the patched RTL.
+It found four faults, and the change was fixed as below before the release's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The timer stood still while a granted read window was outstanding. A card that was granted
+       a window and never sent it, or whose response was lost, left the stop command with no
+       CMD_DONE and no TIMEOUT after three timeout lengths, and a driver that waits for one of
+       them, as the integration notes ask, waited forever.
+     - high
+     - The timer now measures the card's silence: it starts again at the grant and at every block
+       of the window that passes its checks, and runs otherwise, so a window never sent times out
+       65,536 clocks after the grant.
+     - the bench's error run (a granted window that is never sent)
+   * - A2
+     - In half duplex, a command written while the card keeps the lanes never left the command
+       FIFO, and the timer, which waited for it to leave, never ran. Release 1.5 reported TIMEOUT
+       there.
+     - medium
+     - The timer is held at 0 only while the command waits and the host owns the lanes (behind the
+       host's own window). The integration notes say that such a command stays in the FIFO after
+       its timeout and that an abort then waits for the lanes.
+     - the bench's error run
+   * - A3
+     - The specification gave no point at the pins from which the timer counts, and the bench's
+       timeout checks, which count from the CMD write, failed by 80 to 165 clocks.
+     - medium
+     - The specification bounds the start: at most one word clock before the command's EOP is at
+       ``phyN_tx_sym0``. The bench's checks count from there.
+     - the bench's error run in both grades
+   * - A4
+     - After ENABLE was cleared in half duplex, the gate closed in the word clock after the card's
+       DIRSW, before ``phyN_lane_dir`` had turned, and left it at 2'b00 while HOST_OWNS_LANES read 1.
+     - low
+     - The gate stays open until the lane direction at the pins has followed the ownership. The
+       specification says that a disabled link keeps its clock until then and follows RATE_FULL and
+       FULL_DUPLEX meanwhile.
+     - the bench's disable case, which reads ``phyN_lane_dir``
+
+The reader found these sound: the decoder against all 2,048 codes at both running disparities
+(release 1.5 accepted 16 invalid ones, release 1.6 none); ``cmd_sent`` from the clock after a
+command is taken, also with two commands in the FIFO; a link or core reset and an abort during each
+new wait; the gate with a switch from half to full duplex while the card holds the lanes; the
+original cases of the link gate and of the command end at both rates; and the regression runs at
+both periods, with the four-state run. It did not run the depth-8 build, other seeds, synthesis,
+timing or gate-level simulation, and did not probe a change of FULL_DUPLEX right after a command.

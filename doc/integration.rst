@@ -155,7 +155,8 @@ Send a stop command during a data phase
    answered SLVERR, CMD_OPEN has dropped in between, so read STATUS and start again.
 3. Wait for CMD_DONE and read RESP_STATUS and RESP_INDEX. The data phase goes on meanwhile. If
    ERR_STATUS.TIMEOUT and ERROR are set instead, the card did not answer, CMD_OPEN is 1 again and
-   the command may be sent once more.
+   the command may be sent once more. In half duplex, first read STATUS: while HOST_OWNS_LANES is
+   0 the card has kept the lanes and the first command is still waiting to go out.
 4. Abort the transfer as below. The card has answered the stop command, so no further command is
    needed before the next START.
 
@@ -173,7 +174,9 @@ Abort a transfer
 
 If the card does not answer the command that the abort waits for, the response timeout ends the
 wait after about 61 us with ERR_STATUS.TIMEOUT and ERROR, and ABORTED follows. No link reset is
-needed.
+needed. The exception is a half-duplex card that keeps the lanes: a command that waits for them is
+timed while it waits but stays in the command FIFO after its timeout, and the abort then waits
+until the card hands the lanes back. A PHY reset clears it sooner.
 
 Change rate or duplex
 ~~~~~~~~~~~~~~~~~~~~~

@@ -450,8 +450,11 @@ a write-only register returns 0 and OKAY. Any address not listed is answered DEC
 Fields
 ~~~~~~
 
-- ENABLE turns the slot on. While it is 0 the slot's link logic and data buffer are clock-gated,
-  and START and CMD are refused.
+- ENABLE turns the slot on. While it is 0, START and CMD are refused and the slot's data buffer
+  is clock-gated. The link logic is clock-gated once the host owns the lanes and
+  ``phyN_lane_dir`` has followed. In half duplex the link therefore keeps its clock after ENABLE
+  is cleared until the card's DIRSW has handed the lanes back, and until then it still follows
+  RATE_FULL and FULL_DUPLEX.
 - RATE_FULL selects the 156 MHz word clock when 1 and the 78 MHz one when 0. RATE_IS_FULL is 1
   while the full-rate leg of the glitch-free mux is on. A 0 does not show that the half-rate leg is
   on yet. ``phyN_rate_full`` follows the select once it has crossed into the link domain.
@@ -500,8 +503,10 @@ Access rules
   RATE_FULL is treated as at any other time.
 - A direct command sends CMD_ARG with the index and RESP_EXPECTED given. With RESP_EXPECTED it
   ends when the response arrives, which sets CMD_DONE, or when the response timeout expires (see
-  Errors). Without it, it ends when the link core has taken it for sending, and CMD_DONE is not
-  set. BUSY falls when the command ends.
+  Errors). Without it, it ends when the link has read its last symbol from the command FIFO, at
+  most one word clock before the command's EOP is at ``phyN_tx_sym0``, and CMD_DONE is not set.
+  BUSY falls when the command ends. A change of CTRL takes at least two word clocks to reach the
+  link, so the command goes out whole, at the rate and in the duplex mode in which it was written.
 - A direct command written during a data phase (normally a stop command) goes out through the
   command FIFO, ahead of a window that waits for its grant, and its response sets RESP_STATUS,
   RESP_INDEX and CMD_DONE as usual. The data phase is not changed by it, so software then writes
@@ -634,7 +639,10 @@ and the ten bits are sent in the usual order a b c d e i f g h j, so ``tx_sym[9:
 
 The receiver keeps a running disparity per lane and takes it from every symbol it decodes, so a
 lane that was turned around resynchronizes on its first symbol. Control symbols are recognized at
-either running disparity, and a wrong disparity counts only on a data symbol inside a packet.
+either running disparity, and a wrong disparity counts only on a data symbol inside a packet. A
+K.x.7 code is valid only with its 4b block of the opposite disparity to its 6b block, so mixed
+forms such as 001001 1000 (``10'h064`` at the receive port) and 110110 0111 (``10'h39B``) are
+invalid codes at either running disparity.
 
 .. list-table:: Receive rules
    :header-rows: 1
@@ -894,8 +902,9 @@ A descriptor is 16 bytes, little-endian, word 0 in bytes 0 to 7 and word 1 in by
 DESC_ADDR points at the first INTEGRATED descriptor. A command descriptor set is one CMD
 descriptor followed by its TRAN descriptors, and its last descriptor has END set. The TRAN lengths
 of a set add up to 512 times the block count. For each set the ADMA sends the command, waits for
-its response when RESP_EXPECTED is set, and then moves the data. INT_STATUS.CMD_DONE is set for
-every response received, and INT_STATUS.XFER_DONE after the last set of the chain.
+its response when RESP_EXPECTED is set, and then moves the data. A set ends only once the link has
+read its command's last symbol from the command FIFO. INT_STATUS.CMD_DONE is set for every response
+received, and INT_STATUS.XFER_DONE after the last set of the chain.
 
 These are descriptor errors. Each sets ERR_STATUS.DESC and INT_STATUS.ERROR, and the slot aborts.
 
@@ -991,10 +1000,14 @@ a received packet raises no UNEXPECTED, CRC16 or CRC7 error. Any RES packet ends
 for an outstanding response, also one that fails its checks, and only a response that passes them
 sets CMD_DONE.
 
-The response timeout starts when the link core takes a command with RESP_EXPECTED, from the chain
-or from CMD, and the timer counts only while that response is awaited. If no RES packet has ended
-the wait 65,536 core clocks later (61.4 us at 1.066 GHz), the wait ends and ERR_STATUS.TIMEOUT and
-INT_STATUS.ERROR are set. CMD_DONE is not set, and RESP_STATUS and RESP_INDEX keep their values.
+The response timer of a command with RESP_EXPECTED, from the chain or from CMD, counts core clocks
+while the response is awaited and measures the card's silence. It starts again from 0 in every
+clock in which the command waits in the command FIFO while the host owns the lanes, when a read
+window is granted, and when a block of a granted read window has passed its checks. A command that
+waits behind the host's own window is therefore timed from when it goes out, at most one word clock
+before its EOP is at ``phyN_tx_sym0``, and a card that sends its window first is timed from the
+window's last block. If no RES packet has ended the wait after 65,536 clocks of count (61.4 us at
+1.066 GHz), the wait ends and ERR_STATUS.TIMEOUT and INT_STATUS.ERROR are set. CMD_DONE is not set, and RESP_STATUS and RESP_INDEX keep their values.
 What follows depends on the command.
 
 - A chain command's timeout is an error like a CRC error. The ADMA stops and aborts the slot, and

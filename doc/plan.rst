@@ -1541,6 +1541,45 @@ run gave back 0.4 s: its four transfers past block 255 set a floor under it, and
 after a short reset in each slot, 22 to 26 us of simulated time in the core reset run, and
 sign-off's bench check then reported 28.2 s of simulation (``runs/m4_rate_window.rst``).
 
+Release 1.6
+-----------
+
+Release 1.6 mends four faults of release 1.5 in the link and command paths, in both grades. The
+changes touch gates in the link and core domains and add one register per slot, which the spare
+cells cannot build in metal, so both grades are laid out afresh from release 1.5's RTL with
+``eco/link_and_command_fixes.patch``, by release 1.0's stage scripts in the frozen outline. The
+core reset's third stage and the rate window, which release 1.5 built from spares, are then
+synthesized cells, and the spare stage adds release 1.4's islands to each new layout. The metal
+stage and maps of release 1.5 are not used.
+
+- Decoder. A K.x.7 code is taken only when its 4b block has the opposite disparity of its 6b
+  block (1000 after a 6b block of four ones, 0111 after one of two), for K23, K27, K29 and K30.
+  K28's blocks were already checked, so no valid code changes meaning.
+- Link clock gate. The gate stays open while the card owns the lanes and until the lane direction
+  at the pins has followed the ownership (``keep_clock`` from the link), so a DIRSW that hands the
+  lanes back after ENABLE is cleared is still decoded. Both come from registers of the link
+  domain, as ``link_enable`` does, so the gate's enable stays a timed path of the word clock.
+- Command end. A command without response ends, and a set ends, only once ``cmd_sent`` from the
+  link core shows that the link has read the command's last entry, seen through the command
+  FIFO's pointers. ``cmd_sent`` is registered and falls in the clock after a command is taken, so
+  the ADMA, which moves on in that clock, never reads it high for a command still in the FIFO.
+  The pointer crossing puts the end at most one word clock before the EOP is at the pins, and a
+  CTRL change needs two word clocks to cross, so the command is sent in the mode it was written in.
+- Response timer. The count restarts while the command waits in its FIFO with the host owning
+  the lanes, at a window grant and at every good block of a read window, and runs otherwise. A
+  block of a full-duplex window at 78 MHz takes 6.7 us, far below the 61.4 us count (54.6 us in
+  the fast grade), so a card that answers after its window is never timed out, and a card that
+  stops sending still is.
+
+The handshake outputs are gated by ``core_rst_n`` itself, and the hand-off timing models carry no
+arc from a reset pin (``flow/views.tcl``). In release 1.2 the ECO stage placed the gates at the
+east ports. A fresh placement puts them beside the ports' reset synchronizer, 110 um inside the
+edge, behind the reset tree that now also reaches the third stage mid-strip. On the first release
+1.6 layout the pin's path to seven handshake outputs was 417 ps, up to 37 ps later than the gates'
+register paths that the models carry, so the models read optimistic there. The flow now holds
+that path to 330 ps (``eco/port_gate_reset_path.patch``, flow constraints only). Sign-off's
+bound on it is unchanged.
+
 Targets
 -------
 
