@@ -139,7 +139,7 @@ SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT := $(BUILD)/signoff
 
-ci: ci-function eco-bench fast-bench metal-bench-1_5 ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
+ci: ci-function $(addprefix release-bench-,$(RELEASES_1_6)) ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
   check-mux-isolation check-shares check-feed-points ci-cases
 
 # Every check that the project writes is run on its bad case.
@@ -426,29 +426,25 @@ define run_checks
 endef
 
 .PHONY: signoff signoff-all signoff-run signoff-checks check-floorplan-final
-# The fast grade's layout shares nothing with the releases' and is built
-# beside them, the spare cells follow both and the metal-only change follows
-# the spare cells. The earlier releases must then equal what their release
-# runs signed off. The sign-off runs go in one lane, and the project's checks
-# in two lanes beside it, one for each grade. Two sign-offs at once beside the
-# checks ran out of memory and timed out (run E0), so the lane runs one at a
-# time unless SIGNOFF_PARALLEL says otherwise.
-SIGNOFF_RUNS = signoff-run $(addprefix eco-signoff-run-,$(ECO_RELEASES)) fast-signoff-run \
-  $(addprefix spares-signoff-run-,$(SPARE_RELEASES)) $(addprefix metal-signoff-run-,$(METAL_RELEASES))
-SIGNOFF_CHECKS_A = signoff-checks $(addprefix eco-signoff-checks-,$(ECO_RELEASES)) spares-signoff-checks-1_4 \
-  metal-signoff-checks-1_5
-SIGNOFF_CHECKS_B = fast-signoff-checks spares-signoff-checks-fast_1_4 metal-signoff-checks-fast_1_5
+# Both grades' release 1.6 layouts are built beside releases 1.0 to 1.3, whose
+# layouts are the own checks' bad cases and must still equal what their
+# release runs signed off. The spare cells follow each release 1.6 layout.
+# The sign-off runs go in one lane, and the project's checks in two lanes
+# beside it, one for each grade. Two sign-offs at once beside the checks ran
+# out of memory and timed out (run E0), so the lane runs one at a time unless
+# SIGNOFF_PARALLEL says otherwise.
+SIGNOFF_RUNS = $(addprefix spares-signoff-run-,$(SPARE_RELEASES))
+SIGNOFF_CHECKS_A = spares-signoff-checks-1_6
+SIGNOFF_CHECKS_B = spares-signoff-checks-fast_1_6
 SIGNOFF_PARALLEL ?= 1
 
 signoff:
 	@mkdir -p $(FAST_DIR) $(SIGNOFF_OUT); \
-	  { $(MAKE) -k --no-print-directory fast-gds fast-views > $(FAST_DIR)/build.log 2>&1; \
+	  { $(MAKE) -k --no-print-directory fast-gds fast-views release-gds-fast_1_6 > $(FAST_DIR)/build.log 2>&1; \
 	    echo $$? > $(FAST_DIR)/build.status; } & \
-	  $(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views FAST_VIEWS=0; status=$$?; \
+	  $(MAKE) -k --no-print-directory gds $(addprefix eco-gds-,$(ECO_RELEASES)) views FAST_VIEWS=0 release-gds-1_6; status=$$?; \
 	  wait; cat $(FAST_DIR)/build.log; test "$$(cat $(FAST_DIR)/build.status)" = 0 || status=1; \
 	  $(MAKE) -k --no-print-directory $(foreach release,$(SPARE_RELEASES),spares-gds-$(release) spares-views-$(release)) || status=1; \
-	  $(MAKE) -k --no-print-directory $(foreach release,$(METAL_RELEASES),metal-synth-$(release) metal-gds-$(release) \
-	    metal-views-$(release)) || status=1; \
 	  $(MAKE) --no-print-directory check-released || status=1; \
 	  { $(MAKE) -k --no-print-directory signoff-all > $(SIGNOFF_OUT)/runs.log 2>&1; echo $$? > $(SIGNOFF_OUT)/runs.status; } & \
 	  { $(MAKE) -k --no-print-directory $(SIGNOFF_CHECKS_B) > $(SIGNOFF_OUT)/checks_b.log 2>&1; echo $$? > $(SIGNOFF_OUT)/checks_b.status; } & \
@@ -648,6 +644,49 @@ fast-signoff:
 	  $(MAKE) --no-print-directory fast-signoff-checks || status=1; \
 	  exit $$status
 
+# RELEASE 1.6
+# Release 1.5's design with four fixes of the link and command paths, laid out
+# afresh in both grades by release 1.0's stage scripts in the frozen outline,
+# each in a folder of its own. The spare stage then adds release 1.4's islands.
+RELEASES_1_6 := 1_6 fast_1_6
+LINK_PATCHES_1_6 := eco/link_reset_from_core_sync.patch eco/rate_window_after_reset.patch eco/bench_1_5.patch
+
+RELEASE_DIR_1_6 := $(BUILD)/r1_6
+RELEASE_CONFIG_1_6 := signoff/bergamot_sdhc_1_6.toml
+RELEASE_PATCHES_1_6 := $(ECO_PATCHES_1_2) $(LINK_PATCHES_1_6) eco/link_and_command_fixes.patch \
+  eco/port_gate_reset_path.patch
+RELEASE_VARS_1_6 :=
+
+# The fast grade's bound of one core period comes from its own patches.
+RELEASE_DIR_fast_1_6 := $(BUILD)/fast_1_6
+RELEASE_CONFIG_fast_1_6 := signoff/bergamot_sdhc_fast_1_6.toml
+RELEASE_PATCHES_fast_1_6 := $(FAST_PATCHES) $(LINK_PATCHES_1_6) eco/fast_link_reset_period.patch \
+  eco/link_and_command_fixes.patch eco/port_gate_reset_path.patch
+RELEASE_VARS_fast_1_6 := MACRO_POWER_MW="$(FAST_MACRO_POWER_MW)" $(FAST_PDN)
+
+release_make = $(MAKE) --no-print-directory BUILD=$(RELEASE_DIR_$(1)) SYNTH_SRC=$(RELEASE_DIR_$(1))/src \
+  FLOW_SDC=$(RELEASE_DIR_$(1))/src/constraints/flow.sdc DIE_AREA="$(FAST_DIE_AREA)" CORE_AREA="$(FAST_CORE_AREA)" \
+  ECO_VIEWS=0 $(RELEASE_VARS_$(1))
+
+# $(1) release
+define fresh_release
+.PHONY: release-src-$(1) release-synth-$(1) release-place-$(1) release-global-route-$(1) release-gds-$(1) \
+  release-views-$(1) release-bench-$(1)
+release-src-$(1): $(RELEASE_DIR_$(1))/src/patched
+release-synth-$(1) release-place-$(1) release-global-route-$(1) release-gds-$(1): release-%-$(1): release-src-$(1)
+	@$$(call release_make,$(1)) $$(subst -,_,$$*)
+# The bench on the patched RTL, which CI runs.
+release-bench-$(1): release-src-$(1)
+	signoff run $(RELEASE_CONFIG_$(1)) --only design,bench --out $$(SIGNOFF_OUT)/ci_release_bench_$(1)
+
+release-views-$(1): release-gds-$(1)
+	@$$(call release_make,$(1)) views VIEWS_DB=$(RELEASE_DIR_$(1))/pnr/final.odb VIEWS_DIR=$(RELEASE_DIR_$(1))/views \
+	  CONSTRAINTS_DIR=$(RELEASE_DIR_$(1))/src/constraints
+endef
+
+$(foreach release,$(RELEASES_1_6),$(eval $(call patched_source,$(RELEASE_DIR_$(release)),$(RELEASE_PATCHES_$(release)))))
+$(foreach release,$(RELEASES_1_6),$(eval $(call fresh_release,$(release))))
+
 # RELEASED LAYOUTS
 # The files that each signed-off release's configuration reads, with its final
 # DEF and netlist, as the recorded release run built them. make signoff fails
@@ -673,29 +712,44 @@ check-released:
 	@sha256sum --check --strict --quiet $(RELEASED_SUMS) && echo "releases 1.0 to 1.3: every file as signed off"
 
 # SPARE CELLS
-# Release 1.4 places islands of spare cells in the routed layouts of release
-# 1.2 and of the fast grade, with no start cell moved. Each takes the
-# constraints and synthesis of its start, whose copies it reads in place.
-SPARE_RELEASES := 1_4 fast_1_4
+# The islands of spare cells of release 1.4, placed in each release 1.6 layout
+# with no start cell moved. Each takes the constraints and synthesis of its
+# start, whose copies it reads in place.
+SPARE_RELEASES := 1_6 fast_1_6
 
-SPARE_DIR_1_4 := $(BUILD)/spares
-SPARE_START_1_4 := $(ECO_DIR_1_2)/pnr
-SPARE_START_STAMP_1_4 := $(ECO_DIR_1_2)/pnr/stamp
-SPARE_SRC_1_4 := $(ECO_DIR_1_2)/src
-SPARE_CONFIG_1_4 := signoff/bergamot_sdhc_spares.toml
-SPARE_CHECKS_1_4 = $(call final_checks,$(SPARE_DIR_1_4)/pnr,$(SPARE_DIR_1_4)/views,$(SPARE_DIR_1_4),$(SPARE_CONFIG_1_4),$(SPARE_SRC_1_4),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN)) \
-  "switch-reversal-sweep $(call switch_vars,$(SPARE_DIR_1_4)/pnr,$(SPARE_DIR_1_4)/views,$(SPARE_DIR_1_4))" \
-  $(call reversal_sweep_case,$(SPARE_DIR_1_4)/cases) \
-  "switch-stopped-source $(call switch_vars,$(SPARE_DIR_1_4)/pnr,$(SPARE_DIR_1_4)/views,$(SPARE_DIR_1_4))" \
-  $(call stopped_source_case,$(SPARE_DIR_1_4)/cases)
+# Release 1.6 adds the core reset's third stage, off the chains like the ports'
+# synchronizer copy.
+OFF_CHAIN_1_6 = $(ECO_OFF_CHAIN_1_2) u_link_release[.]=1 $(SPARE_OFF_CHAIN)
 
-SPARE_DIR_fast_1_4 := $(BUILD)/fast_spares
-SPARE_START_fast_1_4 := $(FAST_DIR)/pnr
-SPARE_START_STAMP_fast_1_4 := $(FAST_DIR)/pnr/stamps/gds
-SPARE_SRC_fast_1_4 := $(FAST_DIR)/src
-SPARE_CONFIG_fast_1_4 := signoff/bergamot_sdhc_fast_spares.toml
-SPARE_FAST_OUT := $(SPARE_DIR_fast_1_4)
-SPARE_CHECKS_fast_1_4 = $(call fast_checks,$(SPARE_FAST_OUT)/pnr,$(SPARE_FAST_OUT)/views,$(SPARE_FAST_OUT),$(SPARE_CONFIG_fast_1_4),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN))
+SPARE_DIR_1_6 := $(BUILD)/r1_6_spares
+SPARE_START_1_6 := $(RELEASE_DIR_1_6)/pnr
+SPARE_START_STAMP_1_6 := $(RELEASE_DIR_1_6)/pnr/stamps/gds
+SPARE_SRC_1_6 := $(RELEASE_DIR_1_6)/src
+SPARE_CONFIG_1_6 := $(RELEASE_CONFIG_1_6)
+SPARE_CHECKS_1_6 = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(RELEASE_DIR_1_6)/pnr/4_scan_swap.def ,\
+  $(subst check-clock-tree ,check-clock-tree CLOCK_CONSTRAINTS=$(SPARE_SRC_1_6)/constraints ,\
+  $(call final_checks,$(SPARE_DIR_1_6)/pnr,$(SPARE_DIR_1_6)/views,$(SPARE_DIR_1_6),$(SPARE_CONFIG_1_6),$(SPARE_SRC_1_6),$(OFF_CHAIN_1_6)))) \
+  "switch-reversal-sweep $(call switch_vars,$(SPARE_DIR_1_6)/pnr,$(SPARE_DIR_1_6)/views,$(SPARE_DIR_1_6))" \
+  $(call reversal_sweep_case,$(SPARE_DIR_1_6)/cases) \
+  "switch-stopped-source $(call switch_vars,$(SPARE_DIR_1_6)/pnr,$(SPARE_DIR_1_6)/views,$(SPARE_DIR_1_6))" \
+  $(call stopped_source_case,$(SPARE_DIR_1_6)/cases) \
+  "reset-test $(call reset_vars,1_6) RESET_DIR=$(SPARE_DIR_1_6)/reset_test" \
+  "reset-test-cases $(call reset_vars,1_6) RESET_DIR=$(SPARE_DIR_1_6)/cases/reset_test"
+
+SPARE_DIR_fast_1_6 := $(BUILD)/fast_1_6_spares
+SPARE_START_fast_1_6 := $(RELEASE_DIR_fast_1_6)/pnr
+SPARE_START_STAMP_fast_1_6 := $(RELEASE_DIR_fast_1_6)/pnr/stamps/gds
+SPARE_SRC_fast_1_6 := $(RELEASE_DIR_fast_1_6)/src
+SPARE_CONFIG_fast_1_6 := $(RELEASE_CONFIG_fast_1_6)
+SPARE_FAST_OUT := $(SPARE_DIR_fast_1_6)
+SPARE_CHECKS_fast_1_6 = $(subst FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def,FLOORPLAN_DEF=$(RELEASE_DIR_fast_1_6)/pnr/4_scan_swap.def,\
+  $(call fast_checks,$(SPARE_FAST_OUT)/pnr,$(SPARE_FAST_OUT)/views,$(SPARE_FAST_OUT),$(SPARE_CONFIG_fast_1_6),$(OFF_CHAIN_1_6),$(SPARE_SRC_fast_1_6))) \
+  "reset-test RESET_GRADE=fast $(call reset_vars,fast_1_6) RESET_DIR=$(SPARE_FAST_OUT)/reset_test" \
+  "reset-test-cases RESET_GRADE=fast $(call reset_vars,fast_1_6) RESET_DIR=$(SPARE_FAST_OUT)/cases/reset_test"
+
+# The netlist reset bench on a release 1.6 layout, with its third stage.
+reset_vars = RESET_LAYOUT=$(SPARE_DIR_$(1))/pnr RESET_VIEWS=$(SPARE_DIR_$(1))/views RESET_SWITCH_DIR=$(SPARE_DIR_$(1))/switch \
+  RESET_STAGE='.u_link_release.stage_q._DFF_PN0_ ' RESET_DESIGN=eco/design_$(subst 1_6,,$(1))1_6.json
 
 # The spare flops stay off the scan chains: each island's two plain flops and
 # the reset synchronizer pairs beside today's synchronizers.
@@ -749,121 +803,25 @@ endef
 SPARE_COLUMNS ?= 12
 $(foreach release,$(SPARE_RELEASES),$(eval $(call spare_release,$(release))))
 
-# The committed spare maps, written from each release 1.4 layout.
-SPARE_MAPS := doc/spares/bergamot_sdhc_1_4.tsv doc/spares/bergamot_sdhc_fast_1_4.tsv
+# The committed spare maps, written from each release 1.6 layout.
+SPARE_MAPS := doc/spares/bergamot_sdhc_1_6.tsv doc/spares/bergamot_sdhc_fast_1_6.tsv
 .PHONY: spare-maps
-spare-maps: $(SPARE_DIR_1_4)/pnr/final.odb $(SPARE_DIR_fast_1_4)/pnr/final.odb
+spare-maps: $(SPARE_DIR_1_6)/pnr/final.odb $(SPARE_DIR_fast_1_6)/pnr/final.odb
 	@mkdir -p doc/spares
-	@{ echo "# written by flow/spares.tcl (make spare-maps) from release 1.4's layout"; \
-	  cat $(SPARE_DIR_1_4)/pnr/reports/spare_map.tsv; } > doc/spares/bergamot_sdhc_1_4.tsv
-	@{ echo "# written by flow/spares.tcl (make spare-maps) from the fast grade's release 1.4 layout"; \
-	  cat $(SPARE_DIR_fast_1_4)/pnr/reports/spare_map.tsv; } > doc/spares/bergamot_sdhc_fast_1_4.tsv
+	@{ echo "# written by flow/spares.tcl (make spare-maps) from release 1.6's layout"; \
+	  cat $(SPARE_DIR_1_6)/pnr/reports/spare_map.tsv; } > doc/spares/bergamot_sdhc_1_6.tsv
+	@{ echo "# written by flow/spares.tcl (make spare-maps) from the fast grade's release 1.6 layout"; \
+	  cat $(SPARE_DIR_fast_1_6)/pnr/reports/spare_map.tsv; } > doc/spares/bergamot_sdhc_fast_1_6.tsv
 
 # The picture of release 1.4's layout with every spare and tie cell marked,
 # committed beside the README's picture.
 SPARE_PICTURE := doc/img/bergamot_sdhc_spares.png
 .PHONY: spare-picture
-spare-picture: $(SPARE_DIR_1_4)/pnr/final.png
-	$(PYTHON) scripts/mark_spares.py --picture $< --map $(SPARE_DIR_1_4)/pnr/reports/spare_map.tsv \
+spare-picture: $(SPARE_DIR_1_6)/pnr/final.png
+	$(PYTHON) scripts/mark_spares.py --picture $< --map $(SPARE_DIR_1_6)/pnr/reports/spare_map.tsv \
 	  --die 357.75 71.55 --output $(SPARE_PICTURE)
 
-# METAL-ONLY ECO
-# Release 1.5 takes each link's reset from a third core reset stage, built from
-# release 1.4's spares by reconnecting pins in metal (eco/metal_*.map). Its
-# patched copy is synthesized for the equivalence check alone: the layout is
-# release 1.4's with the reconnected nets routed again and every other wire
-# held.
-METAL_RELEASES := 1_5 fast_1_5
-METAL_LINK_PATCHES := eco/link_reset_from_core_sync.patch eco/rate_window_after_reset.patch eco/bench_1_5.patch
-
-METAL_DIR_1_5 := $(BUILD)/eco_1_5
-METAL_PATCHES_1_5 := $(ECO_PATCHES_1_2) $(METAL_LINK_PATCHES)
-METAL_START_1_5 := $(SPARE_DIR_1_4)/pnr
-METAL_MAP_1_5 := eco/metal_1_5.map
-METAL_CONFIG_1_5 := signoff/bergamot_sdhc_eco_1_5.toml
-
-# The fast grade's bound of one core period comes last, from its own patch.
-METAL_DIR_fast_1_5 := $(BUILD)/fast_eco_1_5
-METAL_PATCHES_fast_1_5 := $(FAST_PATCHES) $(METAL_LINK_PATCHES) eco/fast_link_reset_period.patch
-METAL_START_fast_1_5 := $(SPARE_DIR_fast_1_4)/pnr
-METAL_MAP_fast_1_5 := eco/metal_fast_1_5.map
-METAL_CONFIG_fast_1_5 := signoff/bergamot_sdhc_fast_eco_1_5.toml
-
-# The highest layer that the reconnected nets may use; those above stay as
-# they are.
-METAL_MAX_LAYER := M6
-
-# $(1) release
-define metal_release
-.PHONY: metal-src-$(1) metal-synth-$(1) metal-$(1) metal-gds-$(1) metal-views-$(1) metal-signoff-run-$(1) \
-  metal-signoff-checks-$(1) metal-bench-$(1)
-metal-src-$(1): $(METAL_DIR_$(1))/src/patched
-metal-synth-$(1): metal-src-$(1)
-	@$$(MAKE) --no-print-directory synth BUILD=$(METAL_DIR_$(1)) SYNTH_SRC=$(METAL_DIR_$(1))/src
-metal-$(1): $(METAL_DIR_$(1))/pnr/final.odb
-metal-gds-$(1): $(METAL_DIR_$(1))/pnr/final.gds
-
-$(METAL_DIR_$(1))/pnr/stamp: $(SPARE_DIR_$(subst 1_5,1_4,$(1)))/pnr/stamp $(COMMON_TCL) flow/checks.tcl flow/metal.tcl \
-  flow/metal_final.tcl scripts/splice_def.py $(METAL_MAP_$(1)) $(METAL_DIR_$(1))/src/patched FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^) $$(sort $$(wildcard $(METAL_DIR_$(1))/src/constraints/*.sdc)),$$(SETTINGS) $$(METAL_MAX_LAYER))
-
-# A scratch session routes the reconnected nets around the others, held as
-# special wires; their wiring is then spliced into the start's DEF, and a
-# second session checks the result and writes the database.
-$(METAL_DIR_$(1))/pnr/final.odb: $(METAL_DIR_$(1))/pnr/stamp | $(METAL_START_$(1))/final.def
-	@mkdir -p $(METAL_DIR_$(1))/pnr/scratch $(METAL_DIR_$(1))/pnr/reports $(METAL_DIR_$(1))/pnr/logs
-	RESULTS_DIR=$(METAL_DIR_$(1))/pnr/scratch REPORTS_DIR=$(METAL_DIR_$(1))/pnr/reports \
-	  METAL_START_DEF=$(METAL_START_$(1))/final.def METAL_MAP=$(METAL_MAP_$(1)) METAL_MAX_LAYER=$$(METAL_MAX_LAYER) \
-	  $$(PNR_RUN) -log $(METAL_DIR_$(1))/pnr/logs/metal.log flow/metal.tcl
-	$$(PYTHON) scripts/splice_def.py --base $(METAL_START_$(1))/final.def \
-	  --routed $(METAL_DIR_$(1))/pnr/scratch/metal_routed.def --nets $(METAL_DIR_$(1))/pnr/reports/metal_nets.txt \
-	  --removed $(METAL_DIR_$(1))/pnr/reports/metal_removed.txt \
-	  --output $(METAL_DIR_$(1))/pnr/spliced.def
-	RESULTS_DIR=$(METAL_DIR_$(1))/pnr REPORTS_DIR=$(METAL_DIR_$(1))/pnr/reports \
-	  SDC_FILE=$(METAL_DIR_$(1))/src/$(FLOW_SDC) METAL_DEF=$(METAL_DIR_$(1))/pnr/spliced.def \
-	  METAL_NETS=$(METAL_DIR_$(1))/pnr/reports/metal_nets.txt \
-	  $$(PNR_RUN) -log $(METAL_DIR_$(1))/pnr/logs/metal_final.log flow/metal_final.tcl
-	@cp $(METAL_START_$(1))/reports/scan_chains.rpt $(METAL_DIR_$(1))/pnr/reports/scan_chains.rpt
-
-$(METAL_DIR_$(1))/pnr/final.def $(METAL_DIR_$(1))/pnr/final.v: $(METAL_DIR_$(1))/pnr/final.odb
-
-$(METAL_DIR_$(1))/pnr/gds.stamp: $(METAL_DIR_$(1))/pnr/stamp scripts/merge_gds.py FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^),$$(SETTINGS))
-
-$(METAL_DIR_$(1))/pnr/final.gds: $(METAL_DIR_$(1))/pnr/gds.stamp | $(METAL_DIR_$(1))/pnr/final.odb
-	$$(MERGE_GDS) --def $(METAL_DIR_$(1))/pnr/final.def --output $$@
-
-metal-views-$(1): $(METAL_DIR_$(1))/pnr/final.odb
-	@$$(MAKE) --no-print-directory views $$(call view_vars,$(METAL_DIR_$(1))/pnr,$(METAL_DIR_$(1))/views,$(METAL_DIR_$(1))/src)
-
-metal-signoff-run-$(1): $(METAL_DIR_$(1))/pnr/final.gds
-	signoff run $(METAL_CONFIG_$(1)) $$(SIGNOFF_FLAGS) -D layout=$(METAL_DIR_$(1))/pnr --out $$(SIGNOFF_OUT)/metal_full_$(1)
-
-metal-signoff-checks-$(1): $(METAL_DIR_$(1))/src/patched
-	$$(call run_checks,$$(METAL_CHECKS_$(1)))
-
-# The bench on the patched RTL.
-metal-bench-$(1): $(METAL_DIR_$(1))/src/patched
-	signoff run $(METAL_CONFIG_$(1)) --only design,bench --out $$(SIGNOFF_OUT)/ci_metal_bench_$(1)
-endef
-
-# The own checks of release 1.4 on each layout, with the patched copy's
-# constraints and bench.
-METAL_CHECKS_1_5 = $(call final_checks,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/views,$(METAL_DIR_1_5),$(METAL_CONFIG_1_5),$(METAL_DIR_1_5)/src,$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN)) \
-  "switch-reversal-sweep $(call switch_vars,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/views,$(METAL_DIR_1_5))" \
-  $(call reversal_sweep_case,$(METAL_DIR_1_5)/cases) \
-  "switch-stopped-source $(call switch_vars,$(METAL_DIR_1_5)/pnr,$(METAL_DIR_1_5)/views,$(METAL_DIR_1_5))" \
-  $(call stopped_source_case,$(METAL_DIR_1_5)/cases) \
-  "reset-test RESET_DIR=$(METAL_DIR_1_5)/reset_test" "reset-test-cases RESET_DIR=$(METAL_DIR_1_5)/cases/reset_test"
-METAL_FAST_OUT := $(METAL_DIR_fast_1_5)
-METAL_CHECKS_fast_1_5 = $(call fast_checks,$(METAL_FAST_OUT)/pnr,$(METAL_FAST_OUT)/views,$(METAL_FAST_OUT),$(METAL_CONFIG_fast_1_5),$(ECO_OFF_CHAIN_1_2) $(SPARE_OFF_CHAIN),$(METAL_FAST_OUT)/src) \
-  "reset-test RESET_GRADE=fast RESET_DIR=$(METAL_FAST_OUT)/reset_test" \
-  "reset-test-cases RESET_GRADE=fast RESET_DIR=$(METAL_FAST_OUT)/cases/reset_test"
-
-$(foreach release,$(METAL_RELEASES),$(eval $(call patched_source,$(METAL_DIR_$(release)),$(METAL_PATCHES_$(release)))))
-$(foreach release,$(METAL_RELEASES),$(eval $(call metal_release,$(release))))
-
-# All releases' layouts, and the newest release's bench, which CI runs.
+# The layouts of releases 1.1 and 1.2, and release 1.2's bench.
 ECO_NEWEST := $(lastword $(ECO_RELEASES))
 .PHONY: eco eco-gds eco-bench
 eco: $(addprefix eco-,$(ECO_RELEASES))
@@ -885,16 +843,15 @@ endif
 # routed layout of the newest release. It is the full picture scaled down by
 # ImageMagick (Debian package imagemagick).
 README_PICTURE := doc/img/bergamot_sdhc_routed.png
-readme-picture: $(ECO_DIR_$(ECO_NEWEST))/pnr/final.png
+readme-picture: $(SPARE_DIR_1_6)/pnr/final.png
 	@mkdir -p $(dir $(README_PICTURE))
 	/usr/bin/convert $< -resize 1400x -colors 64 $(README_PICTURE)
 
 # The fast grade's picture, committed beside the README's, drawn the same way.
 FAST_PICTURE := doc/img/bergamot_sdhc_fast_routed.png
 .PHONY: fast-picture
-fast-picture: fast-gds
-	@$(FAST_MAKE) $(FAST_DIR)/pnr/final.png
-	/usr/bin/convert $(FAST_DIR)/pnr/final.png -resize 1400x -colors 64 $(FAST_PICTURE)
+fast-picture: $(SPARE_DIR_fast_1_6)/pnr/final.png
+	/usr/bin/convert $< -resize 1400x -colors 64 $(FAST_PICTURE)
 
 clean:
 	rm -rf $(PNR_DIR)
