@@ -3,16 +3,16 @@ POPPY ?= poppy
 .PHONY: reset-test reset-test-cases
 
 # LAYOUTS
-# The bench runs a routed netlist of release 1.5 and, as its bad case, one of
+# The bench runs a routed netlist of release 1.6 and, as its bad case, one of
 # release 1.2. RESET_GRADE=fast takes the fast grade's layouts, stage and
 # design description instead. Each layout's delays are written by the switch
 # rules into its own switch folder, and are reused from there.
 RESET_GRADE ?=
 reset_fast = $(filter fast,$(RESET_GRADE))
-RESET_LAYOUT ?= $(BUILD)/$(if $(reset_fast),fast_)eco_1_5/pnr
-RESET_VIEWS ?= $(BUILD)/$(if $(reset_fast),fast_)eco_1_5/views
-RESET_SWITCH_DIR ?= $(BUILD)/$(if $(reset_fast),fast_)eco_1_5/switch
-RESET_STAGE ?= $(if $(reset_fast),spare_11_DFFASRHQNx1_0,spare_7_DFFASRHQNx1_0)
+RESET_LAYOUT ?= $(BUILD)/$(if $(reset_fast),fast_1_6,r1_6)_spares/pnr
+RESET_VIEWS ?= $(BUILD)/$(if $(reset_fast),fast_1_6,r1_6)_spares/views
+RESET_SWITCH_DIR ?= $(BUILD)/$(if $(reset_fast),fast_1_6,r1_6)_spares/switch
+RESET_STAGE ?= .u_link_release.stage_q._DFF_PN0_ *
 RESET_CASE_LAYOUT ?= $(BUILD)/$(if $(reset_fast),fast,eco_1_2)/pnr
 RESET_CASE_VIEWS ?= $(BUILD)/$(if $(reset_fast),fast,eco_1_2)/views
 RESET_CASE_SWITCH_DIR ?= $(BUILD)/$(if $(reset_fast),fast,eco_1_2)/switch
