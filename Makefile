@@ -654,14 +654,14 @@ LINK_PATCHES_1_6 := eco/link_reset_from_core_sync.patch eco/rate_window_after_re
 RELEASE_DIR_1_6 := $(BUILD)/r1_6
 RELEASE_CONFIG_1_6 := signoff/bergamot_sdhc_1_6.toml
 RELEASE_PATCHES_1_6 := $(ECO_PATCHES_1_2) $(LINK_PATCHES_1_6) eco/link_and_command_fixes.patch \
-  eco/port_gate_reset_path.patch
+  eco/reset_pin_paths.patch eco/bench_1_6.patch
 RELEASE_VARS_1_6 :=
 
 # The fast grade's bound of one core period comes from its own patches.
 RELEASE_DIR_fast_1_6 := $(BUILD)/fast_1_6
 RELEASE_CONFIG_fast_1_6 := signoff/bergamot_sdhc_fast_1_6.toml
 RELEASE_PATCHES_fast_1_6 := $(FAST_PATCHES) $(LINK_PATCHES_1_6) eco/fast_link_reset_period.patch \
-  eco/link_and_command_fixes.patch eco/port_gate_reset_path.patch
+  eco/link_and_command_fixes.patch eco/reset_pin_paths.patch eco/bench_1_6.patch
 RELEASE_VARS_fast_1_6 := MACRO_POWER_MW="$(FAST_MACRO_POWER_MW)" $(FAST_PDN)
 
 release_make = $(MAKE) --no-print-directory BUILD=$(RELEASE_DIR_$(1)) SYNTH_SRC=$(RELEASE_DIR_$(1))/src \
@@ -749,7 +749,7 @@ SPARE_CHECKS_fast_1_6 = $(subst FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def,FL
 
 # The netlist reset bench on a release 1.6 layout, with its third stage.
 reset_vars = RESET_LAYOUT=$(SPARE_DIR_$(1))/pnr RESET_VIEWS=$(SPARE_DIR_$(1))/views RESET_SWITCH_DIR=$(SPARE_DIR_$(1))/switch \
-  RESET_STAGE='.u_link_release.stage_q._DFF_PN0_ ' RESET_DESIGN=eco/design_$(subst 1_6,,$(1))1_6.json
+  RESET_STAGE='.u_link_release.stage_q._DFF_PN0_ *' RESET_DESIGN=eco/design_$(subst 1_6,,$(1))1_6.json
 
 # The spare flops stay off the scan chains: each island's two plain flops and
 # the reset synchronizer pairs beside today's synchronizers.

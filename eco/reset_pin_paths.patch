@@ -1,9 +1,13 @@
 --- a/constraints/flow.sdc
 +++ b/constraints/flow.sdc
-@@ -57,6 +57,14 @@
+@@ -57,6 +57,18 @@
  set_false_path -hold -from $reset_pins -to [concat [all_outputs] [get_pins [all_registers -data_pins] -filter "name != RESETN"]]
  set_min_delay 90 -ignore_clock_latency -from $reset_pins -to $reset_clears
  
++# The core reset's third stage is cleared by the pin like the synchronizers
++# above, and sign-off times its removal in shift the same way.
++set_min_delay 90 -ignore_clock_latency -from $reset_pins -to [get_pins u_link_release.stage_q*/RESETN]
++
 +# The handshake outputs are gated by core_rst_n itself. The hand-off timing
 +# models carry no arc from a reset pin, so the pin's path through the gates
 +# is held here to 330 ps, inside the gates' paths from the ports' reset
