@@ -909,7 +909,8 @@ It found four faults, and the change was fixed as below before the release's sig
      - The timer now measures the card's silence: it starts again at the grant and at every block
        of the window that passes its checks, and runs otherwise, so a window never sent times out
        65,536 clocks after the grant.
-     - the bench's error run (a granted window that is never sent)
+     - the error run's granted windows that are never sent (a 2-block read, and the second window
+       of an 18-block read)
    * - A2
      - In half duplex, a command written while the card keeps the lanes never left the command
        FIFO, and the timer, which waited for it to leave, never ran. Release 1.5 reported TIMEOUT
@@ -918,7 +919,7 @@ It found four faults, and the change was fixed as below before the release's sig
      - The timer is held at 0 only while the command waits and the host owns the lanes (behind the
        host's own window). The integration notes say that such a command stays in the FIFO after
        its timeout and that an abort then waits for the lanes.
-     - the bench's error run
+     - the error run's half-duplex card that keeps the lanes
    * - A3
      - The specification gave no point at the pins from which the timer counts, and the bench's
        timeout checks, which count from the CMD write, failed by 80 to 165 clocks.
@@ -933,7 +934,7 @@ It found four faults, and the change was fixed as below before the release's sig
      - The gate stays open until the lane direction at the pins has followed the ownership. The
        specification says that a disabled link keeps its clock until then and follows RATE_FULL and
        FULL_DUPLEX meanwhile.
-     - the bench's disable case, which reads ``phyN_lane_dir``
+     - the half-rate run's disable cases, which read ``phyN_lane_dir`` while ENABLE is 0
 
 The reader found these sound: the decoder against all 2,048 codes at both running disparities
 (release 1.5 accepted 16 invalid ones, release 1.6 none); ``cmd_sent`` from the clock after a

@@ -1006,8 +1006,11 @@ clock in which the command waits in the command FIFO while the host owns the lan
 window is granted, and when a block of a granted read window has passed its checks. A command that
 waits behind the host's own window is therefore timed from when it goes out, at most one word clock
 before its EOP is at ``phyN_tx_sym0``, and a card that sends its window first is timed from the
-window's last block. If no RES packet has ended the wait after 65,536 clocks of count (61.4 us at
-1.066 GHz), the wait ends and ERR_STATUS.TIMEOUT and INT_STATUS.ERROR are set. CMD_DONE is not set, and RESP_STATUS and RESP_INDEX keep their values.
+window's last block. If no RES packet has ended the wait after 65,536 clocks of count (61.5 us at
+1.066 GHz), the wait ends and ERR_STATUS.TIMEOUT and INT_STATUS.ERROR are set. CMD_DONE is not set,
+and RESP_STATUS and RESP_INDEX keep their values. A command that timed out while waiting for lanes
+that the card keeps in half duplex stays in the command FIFO and goes out when the card hands the
+lanes back, so software writes no new command while HOST_OWNS_LANES is 0 after such a timeout.
 What follows depends on the command.
 
 - A chain command's timeout is an error like a CRC error. The ADMA stops and aborts the slot, and

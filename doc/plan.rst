@@ -1029,7 +1029,7 @@ Figures that follow the core period
        64 clocks the fast grade would keep 1.4 ns, or sources 2.9% slow, so the rule is kept as a
        time
    * - response time-out, 65,536 core clocks
-     - 61.4 us
+     - 61.5 us
      - 54.6 us
      - the testbench counts clocks, and its late response comes after 77 us either way
    * - reset pins to the reset synchronizers' clears, minimum (the flow's stand-in for sign-off's
@@ -1567,7 +1567,7 @@ stage and maps of release 1.5 are not used.
   CTRL change needs two word clocks to cross, so the command is sent in the mode it was written in.
 - Response timer. The count restarts while the command waits in its FIFO with the host owning
   the lanes, at a window grant and at every good block of a read window, and runs otherwise. A
-  block of a full-duplex window at 78 MHz takes 6.7 us, far below the 61.4 us count (54.6 us in
+  block of a full-duplex window at 78 MHz takes 6.7 us, far below the 61.5 us count (54.6 us in
   the fast grade), so a card that answers after its window is never timed out, and a card that
   stops sending still is.
 

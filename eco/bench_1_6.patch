@@ -1,24 +1,28 @@
 --- a/tb/bergamot_sdhc_tb_bench.sv
 +++ b/tb/bergamot_sdhc_tb_bench.sv
-@@ -41,6 +41,7 @@
+@@ -41,6 +41,8 @@
      bit          in_request = 0;
      int          requests_done = 0;
      int          responses_done = 0;
 +    longint      command_cycles [2][$];  // cycle in which each card took a command packet, at its EOP
++    longint      grant_cycles [2][$];    // cycle in which each card took an FCRDY from the host
  
      // The handshake outputs stay low from the assertion of core_rst_n through the fifth rising edge after its
      // release. An open port after the release is reported once per reset, with every edge on which it was open.
-@@ -93,6 +94,9 @@
+@@ -93,6 +95,12 @@
          @(negedge vif.core_clk);
          core_cycle++;
          negedge_time = $realtime;
-+        for (int slot = 0; slot < 2; slot++)
++        for (int slot = 0; slot < 2; slot++) begin
 +          while (command_cycles[slot].size() < cards[slot].commands.size())
 +            command_cycles[slot].push_back(core_cycle);
++          while (grant_cycles[slot].size() < cards[slot].host_grant_count)
++            grant_cycles[slot].push_back(core_cycle);
++        end
          if (vif.core_rises - vif.core_release_rises == 1)
            reset_released(core_cycle - 1);
          if (vif.core_rst_n !== 1'b1) begin
-@@ -1997,6 +2001,63 @@
+@@ -1997,6 +2005,63 @@
        direct_command(slot, 6'd13, 32'h0000_AD13, 1);
      endtask
  
@@ -82,7 +86,7 @@
      // TESTS
      task test_workload();
        transfer sets [$];
-@@ -2107,6 +2168,12 @@
+@@ -2107,6 +2172,12 @@
            run_chain(1, sets);
          end
        join
@@ -95,7 +99,7 @@
      endtask
  
      task test_rates();
-@@ -2827,6 +2894,19 @@
+@@ -2827,6 +2898,19 @@
            expect_failure(0, ERR_BAD_SYMBOL, "bad symbol");
            recover(0);
  
@@ -115,7 +119,22 @@
            tb_note("unexpected data packet during a write");
            cards[0].abort_expected = 1;
            cards[0].grant_policy = 2;
-@@ -2947,8 +3027,8 @@
+@@ -2935,11 +3019,14 @@
+         begin
+           silent_card_timeout(0);
+           stop_command_timeout(0);
++          window_never_sent(0, 0);
++          window_never_sent(0, 1);
+         end
+         begin
+           stray_grants(1);
+           late_response_timeout(1);
+           chain_command_timeout(1);
++          command_behind_kept_lanes(1);
+         end
+       join
+       set_at_page_end(0);
+@@ -2947,8 +3034,8 @@
      endtask
  
      // RESPONSE TIMEOUT
@@ -126,50 +145,53 @@
      task check_before_timeout(int slot, longint written, logic [31:0] status, string what);
        wait_until_cycle(written + RESPONSE_TIMEOUT_CLOCKS - 256);
        reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, $sformatf("%s, before the timeout", what));
-@@ -2956,22 +3036,33 @@
+@@ -2956,22 +3043,35 @@
        reg_expect(slot_reg(slot, REG_STATUS), status, 32'h33, $sformatf("%s, before the timeout", what));
      endtask
  
 -    // ERROR is enabled and nothing else is pending, so the interrupt line times the timeout to the clock
 -    task await_timeout(int slot, longint written, string what);
 +    // ERROR is enabled and nothing else is pending, so the interrupt line times the timeout to the clock.
-+    // Command counts the card's commands before the awaited one.
-+    task await_timeout(int slot, int command, string what);
++    // The timer may start up to lead clocks ahead of the cycle given.
++    task await_timeout_from(int slot, longint from, int lead, string start, string what);
        logic [31:0] errors;
-+      longint sent;
        longint late;
 -      while (sampled_irq[slot] !== 1'b1 && core_cycle < written + RESPONSE_TIMEOUT_CLOCKS + 1500)
-+      while (command_cycles[slot].size() <= command && sampled_irq[slot] !== 1'b1)
++      while (sampled_irq[slot] !== 1'b1 && core_cycle < from + RESPONSE_TIMEOUT_CLOCKS + 1500)
          @(negedge vif.core_clk);
 -      late = core_cycle - written - RESPONSE_TIMEOUT_CLOCKS;
-+      if (command_cycles[slot].size() <= command) begin
-+        tb_error($sformatf("slot %0d %s: interrupt before the command reached the card", slot, what));
-+        return;
-+      end
-+      sent = command_cycles[slot][command];
-+      while (sampled_irq[slot] !== 1'b1 && core_cycle < sent + RESPONSE_TIMEOUT_CLOCKS + 1500)
-+        @(negedge vif.core_clk);
-+      late = core_cycle - sent - RESPONSE_TIMEOUT_CLOCKS;
++      late = core_cycle - from - RESPONSE_TIMEOUT_CLOCKS;
        reg_read(slot_reg(slot, REG_ERR_STATUS), errors);
        if (sampled_irq[slot] !== 1'b1 || !errors[ERR_TIMEOUT])
 -        tb_error($sformatf("slot %0d %s: no TIMEOUT within %0d clocks of the command (ERR_STATUS %h)", slot, what,
-+        tb_error($sformatf("slot %0d %s: no TIMEOUT within %0d clocks of the command's EOP (ERR_STATUS %h)", slot, what,
-                            RESPONSE_TIMEOUT_CLOCKS + 1500, errors));
+-                           RESPONSE_TIMEOUT_CLOCKS + 1500, errors));
 -      else if (late < 0 || late > TIMEOUT_TAKE_CLOCKS)
 -        tb_error($sformatf("slot %0d %s: interrupt %0d clocks after the command, expected %0d to %0d", slot, what,
 -                           core_cycle - written, RESPONSE_TIMEOUT_CLOCKS, RESPONSE_TIMEOUT_CLOCKS + TIMEOUT_TAKE_CLOCKS));
-+      else if (late < -COMMAND_LEAD_CLOCKS || late > TIMEOUT_TAKE_CLOCKS)
-+        tb_error($sformatf("slot %0d %s: interrupt %0d clocks after the command's EOP at the card, expected %0d to %0d",
-+                           slot, what, core_cycle - sent, RESPONSE_TIMEOUT_CLOCKS - COMMAND_LEAD_CLOCKS,
++        tb_error($sformatf("slot %0d %s: no TIMEOUT within %0d clocks of %s (ERR_STATUS %h)", slot, what,
++                           RESPONSE_TIMEOUT_CLOCKS + 1500, start, errors));
++      else if (late < -lead || late > TIMEOUT_TAKE_CLOCKS)
++        tb_error($sformatf("slot %0d %s: interrupt %0d clocks after %s, expected %0d to %0d", slot, what,
++                           core_cycle - from, start, RESPONSE_TIMEOUT_CLOCKS - lead,
 +                           RESPONSE_TIMEOUT_CLOCKS + TIMEOUT_TAKE_CLOCKS));
        else
 -        tb_note($sformatf("slot %0d %s: interrupt %0d clocks after the command", slot, what, core_cycle - written));
-+        tb_note($sformatf("slot %0d %s: interrupt %0d clocks after the command's EOP at the card", slot, what,
-+                          core_cycle - sent));
++        tb_note($sformatf("slot %0d %s: interrupt %0d clocks after %s", slot, what, core_cycle - from, start));
++    endtask
++
++    // Command counts the card's commands before the awaited one
++    task await_timeout(int slot, int command, string what);
++      while (command_cycles[slot].size() <= command && sampled_irq[slot] !== 1'b1)
++        @(negedge vif.core_clk);
++      if (command_cycles[slot].size() <= command)
++        tb_error($sformatf("slot %0d %s: interrupt before the command reached the card", slot, what));
++      else
++        await_timeout_from(slot, command_cycles[slot][command], COMMAND_LEAD_CLOCKS, "the command's EOP at the card",
++                           what);
      endtask
  
      task silent_card_timeout(int slot);
-@@ -2990,7 +3081,7 @@
+@@ -2990,7 +3090,7 @@
        reg_write_timed(slot_reg(slot, REG_CMD), {25'd0, 1'b1, 6'd8}, written);
        reg_expect(slot_reg(slot, REG_STATUS), 32'h03, 32'h33, $sformatf("%s, waiting", what));
        check_before_timeout(slot, written, 32'h03, what);
@@ -178,7 +200,7 @@
        poll_status(slot, ST_BUSY, 0, 2000.0, what, ok);
        reg_expect(slot_reg(slot, REG_STATUS), 32'h21, 32'h33, $sformatf("%s, after the timeout", what));
        reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h04, 32'h1F, $sformatf("%s, after the timeout", what));
-@@ -3044,7 +3135,7 @@
+@@ -3044,7 +3144,7 @@
        reg_expect(slot_reg(slot, REG_STATUS), 32'h13, 32'h33, $sformatf("%s, waiting", what));
        check_before_timeout(slot, written, 32'h13, what);
        reg_expect(slot_reg(slot, REG_CTRL), ctrl_value[slot] | 32'h8, 32'hF, $sformatf("%s, ABORT before the timeout", what));
@@ -187,7 +209,7 @@
        poll_int(slot, INT_ABORTED, 5000.0, what);
        poll_status(slot, ST_BUSY, 0, 5000.0, what, ok);
        reg_expect(slot_reg(slot, REG_STATUS), 32'h21, 32'h33, $sformatf("%s, after the abort", what));
-@@ -3148,7 +3239,7 @@
+@@ -3148,7 +3248,7 @@
        reg_write_timed(slot_reg(slot, REG_CMD), {25'd0, 1'b1, 6'd13}, written);
        reg_expect(slot_reg(slot, REG_STATUS), 32'h03, 32'h33, $sformatf("%s, waiting", what));
        check_before_timeout(slot, written, 32'h03, what);
@@ -196,10 +218,147 @@
        reg_expect(slot_reg(slot, REG_STATUS), 32'h23, 32'h33, $sformatf("%s, data phase after the timeout", what));
        reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h04, 32'h1F, $sformatf("%s, after the timeout", what));
        reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, after the timeout", what));
-@@ -3178,6 +3269,88 @@
+@@ -3178,6 +3278,225 @@
        run_one(slot, 1, 2);
      endtask
  
++    // STOP COMMAND AND A WINDOW THAT NEVER COMES
++    // The card takes the host's FCRDY and sends nothing, and it leaves the stop command unanswered. The
++    // timer runs on in the granted window and counts from the later of the grant and the command. With a
++    // second window the command goes out during the first, so the second grant comes after it.
++    task window_never_sent(int slot, bit second_window);
++      string what = second_window ? "stop command, then a second window that never comes" :
++                                    "stop command after a grant whose window never comes";
++      transfer item;
++      longint written;
++      longint from;
++      int first = cards[slot].commands.size();
++      int grant = cards[slot].host_grant_count + second_window;
++      int waited = 0;
++      bit ok;
++
++      tb_note($sformatf("slot %0d: %s", slot, what));
++      item = make_transfer(slot, 0, second_window ? WINDOW_BLOCKS + 2 : 2);
++      arm_card(item);
++      cards[slot].withhold_window = !second_window;
++      cards[slot].keep_window = second_window;
++      start_chain(slot, write_chain(slot, {item}));
++      while ((second_window ? !cards[slot].sending_read : cards[slot].host_grant_count < grant + 1) &&
++             waited < 40000) begin
++        @(negedge vif.core_clk);
++        waited++;
++      end
++      if (waited == 40000)
++        tb_error($sformatf("slot %0d %s: no grant reached the card", slot, what));
++      if (!second_window)
++        wait_cycles(rng.range(0, 400));
++
++      reg_expect(slot_reg(slot, REG_STATUS), 32'h23, 32'h33, $sformatf("%s, data phase", what));
++      reg_write(slot_reg(slot, REG_INT_STATUS), 32'h1 << INT_CMD_DONE);
++      cards[slot].respond[6'd12] = 0;
++      cards[slot].abort_expected = 1;
++      reg_write(slot_reg(slot, REG_CMD_ARG), 32'h0000_9C12 + second_window);
++      reg_write_timed(slot_reg(slot, REG_CMD), {25'd0, 1'b1, 6'd12}, written);
++      reg_expect(slot_reg(slot, REG_STATUS), 32'h03, 32'h33, $sformatf("%s, waiting", what));
++      check_before_timeout(slot, written, 32'h03, what);
++
++      while ((command_cycles[slot].size() <= first + 1 || grant_cycles[slot].size() <= grant) &&
++             sampled_irq[slot] !== 1'b1)
++        @(negedge vif.core_clk);
++      if (command_cycles[slot].size() <= first + 1 || grant_cycles[slot].size() <= grant) begin
++        tb_error($sformatf("slot %0d %s: interrupt before the command and the grant reached the card", slot, what));
++      end else begin
++        from = command_cycles[slot][first + 1];
++        if (grant_cycles[slot][grant] > from)
++          await_timeout_from(slot, grant_cycles[slot][grant], GRANT_LEAD_CLOCKS, "the FCRDY at the card", what);
++        else
++          await_timeout_from(slot, from, COMMAND_LEAD_CLOCKS, "the command's EOP at the card", what);
++      end
++      reg_expect(slot_reg(slot, REG_STATUS), 32'h23, 32'h33, $sformatf("%s, data phase after the timeout", what));
++      reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h04, 32'h1F, $sformatf("%s, after the timeout", what));
++      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, after the timeout", what));
++      reg_expect(slot_reg(slot, REG_RESP_INDEX), {26'd0, item.index}, 32'h3F, $sformatf("%s, RESP_INDEX kept", what));
++      if (cards[slot].commands.size() != first + 2 || cards[slot].commands[first + 1].index != 6'd12)
++        tb_error($sformatf("slot %0d %s: %0d commands reached the card, expected CMD%0d and CMD12", slot, what,
++                           cards[slot].commands.size() - first, item.index));
++
++      // The slot aborts, and the next stop command and read go through
++      reg_write(slot_reg(slot, REG_CTRL), ctrl_value[slot] | 32'h8);
++      poll_int(slot, INT_ABORTED, 10000.0, what);
++      poll_status(slot, ST_BUSY, 0, 10000.0, what, ok);
++      reg_expect(slot_reg(slot, REG_STATUS), 32'h21, 32'h33, $sformatf("%s, after the abort", what));
++      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, after the abort", what));
++      cards[slot].withhold_window = 0;
++      cards[slot].keep_window = 0;
++      cards[slot].respond[6'd12] = 1;
++      recover(slot);
++      direct_command(slot, 6'd12, 32'h0000_AC12, 1);
++      run_one(slot, 0, 2);
++    endtask
++
++    // COMMAND BEHIND LANES THE CARD KEEPS
++    // Half duplex: the card answers a command and keeps the lanes, so the next command cannot go out. The
++    // host does not own the lanes, so the timer runs from the CMD write. The command stays in the command
++    // FIFO after its timeout and goes out once the card hands the lanes back, unanswered so that no late
++    // response follows.
++    task command_behind_kept_lanes(int slot);
++      string what = "command while the card keeps the lanes";
++      longint written;
++      realtime stop;
++      int first;
++      bit ok;
++
++      tb_note($sformatf("slot %0d: %s", slot, what));
++      cards[slot].return_hold_extra = 1000000;
++      direct_command(slot, 6'd13, 32'h0000_4E13, 1);
++      cards[slot].return_hold_extra = 0;
++      if (cards[slot].owner != card_model::OWN_CARD)
++        tb_error($sformatf("slot %0d %s: the card gave the lanes back", slot, what));
++      reg_expect(slot_reg(slot, REG_STATUS), 32'h01, 32'h1B, $sformatf("%s, lanes kept", what));
++
++      first = cards[slot].commands.size();
++      cards[slot].respond[6'd13] = 0;
++      reg_write(slot_reg(slot, REG_CMD_ARG), 32'h0000_5E13);
++      reg_write_timed(slot_reg(slot, REG_CMD), {25'd0, 1'b1, 6'd13}, written);
++      reg_expect(slot_reg(slot, REG_STATUS), 32'h03, 32'h3B, $sformatf("%s, waiting", what));
++      check_before_timeout(slot, written, 32'h03, what);
++      await_timeout_from(slot, written, 0, "the CMD write", what);
++      poll_status(slot, ST_BUSY, 0, 2000.0, what, ok);
++      reg_expect(slot_reg(slot, REG_STATUS), 32'h01, 32'h1B, $sformatf("%s, after the timeout", what));
++      reg_expect(slot_reg(slot, REG_INT_STATUS), 32'h04, 32'h1F, $sformatf("%s, after the timeout", what));
++      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, after the timeout", what));
++      reg_expect(slot_reg(slot, REG_RESP_INDEX), 32'd13, 32'h3F, $sformatf("%s, RESP_INDEX kept", what));
++      reg_expect(slot_reg(slot, REG_RESP_STATUS), card_status(6'd13, 32'h0000_4E13), '1,
++                 $sformatf("%s, RESP_STATUS kept", what));
++      if (cards[slot].commands.size() != first)
++        tb_error($sformatf("slot %0d %s: the command went out while the card kept the lanes", slot, what));
++
++      // Lanes handed back
++      cards[slot].hold_until = cards[slot].cycle;
++      stop = $realtime + 5000.0;
++      while (cards[slot].owner != card_model::OWN_HOST && $realtime < stop)
++        wait_cycles(4);
++      poll_status(slot, ST_HOST_OWNS, 1, 2000.0, what, ok);
++      wait_ns(2000.0);
++      if (cards[slot].commands.size() > first + 1)
++        tb_error($sformatf("slot %0d %s: the command went out %0d times", slot, what,
++                           cards[slot].commands.size() - first));
++      else if (cards[slot].commands.size() == first + 1 &&
++               (cards[slot].commands[first].index != 6'd13 || cards[slot].commands[first].argument != 32'h0000_5E13))
++        tb_error($sformatf("slot %0d %s: CMD%0d arg %h went out", slot, what, cards[slot].commands[first].index,
++                           cards[slot].commands[first].argument));
++      else
++        tb_note($sformatf("slot %0d %s: the command %s once the lanes were back", slot, what,
++                          cards[slot].commands.size() == first ? "never went out" : "went out"));
++      reg_expect(slot_reg(slot, REG_STATUS), 32'h29, 32'h3B, $sformatf("%s, lanes back", what));
++      reg_expect(slot_reg(slot, REG_ERR_STATUS), 32'h80, 32'hFF, $sformatf("%s, lanes back", what));
++
++      cards[slot].respond[6'd13] = 1;
++      clear_interrupts(slot);
++      direct_command(slot, 6'd13, 32'h0000_6E13, 1);
++      reg_expect(slot_reg(slot, REG_ERR_STATUS), 0, 32'hFF, $sformatf("%s, then an answered command", what));
++    endtask
++
 +    // STOP COMMAND BEHIND A WINDOW
 +    // At 78 MHz a window of 16 blocks takes 107 us in full duplex and 54 us in half duplex. In a read the
 +    // card sends its whole window before it answers, and in a write the command waits behind the host's
@@ -285,7 +444,7 @@
      // W1C against a hardware set: a clear that lands with or after the set must leave an edge on vif.cfg_irq.
      task w1c_sweep(int slot);
        logic [11:0] int_status_address = slot_reg(slot, REG_INT_STATUS);
-@@ -3364,7 +3537,11 @@
+@@ -3364,7 +3683,11 @@
            run_one(1, 0, 3);
            run_one(1, 1, 2);
            run_one(1, 0, 2);
@@ -297,7 +456,7 @@
            stalled_lane(1);
            symbols_while_host_owns(1);
            blocks_past_255(1, 0);
-@@ -3499,6 +3676,11 @@
+@@ -3499,6 +3822,11 @@
            check_partial_read(item);
            run_one(0, 0, 2);
            read_across_window(0);
@@ -309,7 +468,7 @@
          end
  
          // Long memory stalls while slot 1 builds its windows
-@@ -3548,6 +3730,12 @@
+@@ -3548,6 +3876,12 @@
            reg_expect(slot_reg(1, REG_ERR_STATUS), 0, 32'hFF, "ERR_STATUS after the dropped FCRDY");
            run_one(1, 0, 2);
            data_after_abort_response(1);
@@ -322,7 +481,7 @@
          end
        join
      endtask
-@@ -3742,6 +3930,7 @@
+@@ -3742,6 +4076,7 @@
          int responses_before = cards[0].responses_out;
          int fcreq_before = cards[0].fcreq_count;
          int waited = 0;
@@ -330,7 +489,7 @@
  
          card_timing(0, 2, 0);
          cards[0].response_delay_min = 400;
-@@ -3785,7 +3974,8 @@
+@@ -3785,7 +4120,8 @@
                               cards[0].commands.size() - commands_before));
          reg_expect(slot_reg(0, REG_STATUS), 32'h22, 32'h32, "STATUS after the direct response");
  
@@ -340,7 +499,7 @@
          reg_write(slot_reg(0, REG_INT_STATUS), 32'h1 << INT_CMD_DONE);
          reg_write(slot_reg(0, REG_CMD_ARG), 32'h5A5A_1013);
          reg_write(slot_reg(0, REG_CMD), {25'd0, 1'b0, 6'd0});
-@@ -3793,11 +3983,19 @@
+@@ -3793,11 +4129,19 @@
          waited = 0;
          status = RSP_SLVERR;
          while (status != RSP_OKAY && waited < 400) begin
@@ -360,7 +519,7 @@
          poll_int(0, INT_CMD_DONE, 20000.0, "CMD13 right after CMD0");
          reg_expect(slot_reg(0, REG_RESP_INDEX), 32'd13, 32'h3F, "RESP_INDEX after CMD0 and CMD13");
          reg_expect(slot_reg(0, REG_RESP_STATUS), card_status(6'd13, 32'h5A5A_1013), '1, "RESP_STATUS after CMD0 and CMD13");
-@@ -3824,6 +4022,11 @@
+@@ -3824,6 +4168,11 @@
        reg_read(slot_reg(0, REG_STATUS), data);
        run_one(0, 1, 2);
        reg_expect(slot_reg(0, REG_STATUS), {20'd0, data[11:8] + 4'd1, 8'd0}, 32'hF00, "TX_WINDOWS");
@@ -372,7 +531,7 @@
        scan_clock_links();
      endtask
  
-@@ -4948,6 +5151,185 @@
+@@ -4948,6 +5297,192 @@
        end
      endtask
  
@@ -415,6 +574,13 @@
 +      if (data[ST_BUSY])
 +        tb_error($sformatf("slot %0d %s: BUSY stays 1", slot, what));
 +      wait_ns(off);
++
++      // Lanes driven again before the link clock stops
++      if (cards[slot].owner == card_model::OWN_CARD || cards[slot].card_dirsw_cycle < cards[slot].host_dirsw_cycle)
++        tb_error($sformatf("slot %0d %s: the card still holds the lanes", slot, what));
++      else if ((slot ? vif.phy1_lane_dir : vif.phy0_lane_dir) !== 2'b11)
++        tb_error($sformatf("slot %0d %s: lane_dir %b with ENABLE 0 after the card's DIRSW", slot, what,
++                           slot ? vif.phy1_lane_dir : vif.phy0_lane_dir));
 +
 +      ctrl_value[slot][CTRL_ENABLE] = 1;
 +      reg_write(slot_reg(slot, REG_CTRL), ctrl_value[slot]);
@@ -560,15 +726,16 @@
        $display("checks: %0d errors; AXI reads %0d writes %0d descriptor fetches %0d RREADY gaps %0d",
 --- a/tb/bergamot_sdhc_tb_models.sv
 +++ b/tb/bergamot_sdhc_tb_models.sv
-@@ -81,6 +81,7 @@
+@@ -81,6 +81,8 @@
      bit     abort_expected = 0;
      bit     respond [64];
      bit     mute = 0;              // answers no command, data commands included
 +    bit     keep_window = 0;       // a command lets the read window on the wire run to its last EOP
++    bit     withhold_window = 0;   // takes the host's FCRDY and sends no window
  
      // Injection requests, each used once
      bit     inject_res_crc7 = 0;
-@@ -88,6 +89,8 @@
+@@ -88,6 +90,8 @@
      bit     inject_res_bad_symbol = 0;
      int     inject_data_crc16_block = -1;
      int     inject_data_bad_symbol_block = -1;
@@ -577,7 +744,7 @@
      bit     inject_double_grant = 0;
      bit     grant_at_turn = 0;     // FCRDY on the first word of the next turn, as early as the host allows
      word_t  stray_words [$];       // sent in the words right after the card's next DIRSW
-@@ -399,6 +402,19 @@
+@@ -399,6 +403,19 @@
            inject_data_bad_symbol_block = -1;
          end
          queue_packet(body, bad_index, MARK_READ);
@@ -597,7 +764,7 @@
        end
        read_queued += blocks;
        read_windows_sent++;
-@@ -487,7 +503,8 @@
+@@ -487,7 +504,8 @@
        // Every command ends the card's transfer, with its grants and the rest of a read window
        if (data_follows && (write_active || read_active) && !abort_expected)
          fail("data command while a transfer is open");
@@ -607,7 +774,16 @@
        clear_transfer();
  
        if (data_follows && write) begin
-@@ -755,11 +772,21 @@
+@@ -684,7 +702,7 @@
+           if (!read_active || read_pending) begin
+             if (!abort_expected)
+               fail("FCRDY from the host with no read window owed");
+-          end else begin
++          end else if (!withhold_window) begin
+             read_pending = 1;
+             read_due = cycle + rng.range(read_delay_min, read_delay_max);
+           end
+@@ -755,11 +773,21 @@
        int status0;
        int status1;
  
@@ -631,17 +807,18 @@
  
 --- a/tb/bergamot_sdhc_tb_pkg.sv
 +++ b/tb/bergamot_sdhc_tb_pkg.sv
-@@ -67,7 +67,8 @@
+@@ -67,7 +67,9 @@
    localparam int ERR_TIMEOUT     = 7;
  
    localparam int RESPONSE_TIMEOUT_CLOCKS = 65536;
 -  localparam int TIMEOUT_TAKE_CLOCKS = 64;      // CMD write to the core side's timer start, and the interrupt
 +  localparam int TIMEOUT_TAKE_CLOCKS = 64;      // EOP of the command at the card to the interrupt
 +  localparam int COMMAND_LEAD_CLOCKS = 48;      // command's last entry read up to three half-rate word clocks before that EOP
++  localparam int GRANT_LEAD_CLOCKS = 64;        // window grant to its FCRDY at the card, at full rate
  
    localparam logic [1:0] RSP_OKAY   = 2'b00;
    localparam logic [1:0] RSP_SLVERR = 2'b10;
-@@ -243,6 +244,20 @@
+@@ -243,6 +245,20 @@
      return {four[0], four[1], four[2], four[3], six[0], six[1], six[2], six[3], six[4], six[5]};
    endfunction
  
@@ -662,7 +839,7 @@
    // Decode table: per code, whether it is legal at each disparity, its value and the disparity after it.
    typedef struct packed {
      logic       valid_negative;
-@@ -443,6 +458,8 @@
+@@ -443,6 +459,8 @@
      code = encode_8b10b(K_IDL, 1, positive);
      if (code != 10'h283 || positive)
        tb_error($sformatf("model: K28.5 at RD+ is %03x", code));
@@ -671,7 +848,7 @@
      positive = 0;
      code = encode_8b10b(8'hB5, 0, positive);
      if (code != 10'h155 || positive)
-@@ -466,6 +483,12 @@
+@@ -466,6 +484,12 @@
          end
        end
      end
