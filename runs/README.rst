@@ -591,6 +591,46 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 49,478 / 49,148
+   * - N1
+     - 501be29 and the first fixes, not committed
+     - release 1.6 laid out afresh in both grades with the spare stage; 1.066 GHz sign-off fails bench (old timeout rule), crossings (third stage's clear, mux handshake behind a repair buffer) and record; own timing models optimistic by 37 ps on the port gates
+     - +64.3
+     - 0
+     - +8.2 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,565
+   * - N2
+     - d938a18
+     - the fixes after review, the port gates' bound in the flow: models pass; removal in shift misses by 1.3 ps on the third stage's clear, core insertion 353.1 ps at SS (cap 350); sign-off stopped after lvs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 24,830
+     - 49,565
+   * - N3r
+     - 2db0152
+     - release 1.6 at 1.066 GHz with the third stage's clear in the flow: ``signoff run --record``, SIGNOFF PASS; every own check passed
+     - +34.1
+     - 0
+     - +5.8 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,565
+   * - N3f
+     - 2db0152
+     - the fast grade's release 1.6: ``signoff run --record``, SIGNOFF PASS; every own check passed
+     - +30.4
+     - 0
+     - +3.6 (FF)
+     - n/a
+     - 0
+     - 24,830
+     - 49,314
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

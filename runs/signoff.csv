@@ -14,6 +14,21 @@ bergamot_sdhc,setup_slack_ns,0.04729
 bergamot_sdhc,synth_cells,41009
 bergamot_sdhc,timed_endpoints,72957
 bergamot_sdhc,wire_length_um,427795
+bergamot_sdhc-1_6,bench_grant_latency_clocks,6
+bergamot_sdhc-1_6,bench_slot_mbps,312.01
+bergamot_sdhc-1_6,cell_area_um2,7907
+bergamot_sdhc-1_6,core_area_um2,24830.1
+bergamot_sdhc-1_6,die_area_um2,25597
+bergamot_sdhc-1_6,excepted_endpoints,1200
+bergamot_sdhc-1_6,exceptions,36
+bergamot_sdhc-1_6,hold_slack_ns,0.005814
+bergamot_sdhc-1_6,max_delays_ns,0.938
+bergamot_sdhc-1_6,period_ns,0.938
+bergamot_sdhc-1_6,power_mw,73.4138
+bergamot_sdhc-1_6,setup_slack_ns,0.034054
+bergamot_sdhc-1_6,synth_cells,42045
+bergamot_sdhc-1_6,timed_endpoints,73108
+bergamot_sdhc-1_6,wire_length_um,415797
 bergamot_sdhc-eco_1_2,bench_grant_latency_clocks,6
 bergamot_sdhc-eco_1_2,bench_slot_mbps,312.01
 bergamot_sdhc-eco_1_2,cell_area_um2,7920.26
@@ -59,6 +74,21 @@ bergamot_sdhc-fast,setup_slack_ns,0.022005
 bergamot_sdhc-fast,synth_cells,40939
 bergamot_sdhc-fast,timed_endpoints,73088
 bergamot_sdhc-fast,wire_length_um,429268
+bergamot_sdhc-fast_1_6,bench_grant_latency_clocks,6
+bergamot_sdhc-fast_1_6,bench_slot_mbps,312.01
+bergamot_sdhc-fast_1_6,cell_area_um2,7955.14
+bergamot_sdhc-fast_1_6,core_area_um2,24830.1
+bergamot_sdhc-fast_1_6,die_area_um2,25597
+bergamot_sdhc-fast_1_6,excepted_endpoints,1200
+bergamot_sdhc-fast_1_6,exceptions,36
+bergamot_sdhc-fast_1_6,hold_slack_ns,0.003622
+bergamot_sdhc-fast_1_6,max_delays_ns,0.833
+bergamot_sdhc-fast_1_6,period_ns,0.833
+bergamot_sdhc-fast_1_6,power_mw,82.7466
+bergamot_sdhc-fast_1_6,setup_slack_ns,0.030389
+bergamot_sdhc-fast_1_6,synth_cells,41658
+bergamot_sdhc-fast_1_6,timed_endpoints,73108
+bergamot_sdhc-fast_1_6,wire_length_um,416271
 bergamot_sdhc-fast_eco_1_5,bench_grant_latency_clocks,6
 bergamot_sdhc-fast_eco_1_5,bench_slot_mbps,312.01
 bergamot_sdhc-fast_eco_1_5,cell_area_um2,8019.07
