@@ -9,51 +9,53 @@ of 8b/10b symbols per slot. Each slot's link runs on a 156 MHz or 78 MHz PHY
 word clock chosen by a glitch-free clock mux. The block holds nine SRAM macros:
 an 8 KB buffer per slot and a shared descriptor store.
 
-![Routed layout of release 1.2, run R13c](doc/img/bergamot_sdhc_routed.png)
+![Routed layout of release 1.6, run N3](doc/img/bergamot_sdhc_routed.png)
 
-*The routed layout of release 1.2 (run R13c): link domains at the west end,
-the eight buffer SRAMs as four face-to-face pairs flush with the north edge,
-the core clock trunk and the buses in the band below them, and the descriptor
-SRAM and NoC logic at the east end. The two ECOs' cells sit among the logic
-they join and are not told apart at this scale. Made by `make
-readme-picture`.*
+*The routed layout of release 1.6 at 1.066 GHz (run N3): link domains at the
+west end, the eight buffer SRAMs as four face-to-face pairs flush with the
+north edge, the core clock trunk and the buses in the band below them, and the
+descriptor SRAM and NoC logic at the east end. The 19 islands of spare cells
+are not told apart at this scale. Made by `make readme-picture`.*
 
-This is **release 1.5** of the block, made on the spare cells of release 1.4
-by **metal-only changes**, with every cell in its place. It closes the first
-case of review item W1: each link's reset is now cleared with the core reset
-pin and released one core clock after the core's reset synchronizer, from a
-new third stage (`sdhc_reset_stage`,
-[eco/link_reset_from_core_sync.patch](eco/link_reset_from_core_sync.patch)),
-so a core reset with `core_clk` stopped, or a core clock that starts late
-after power-up, no longer lets a link leave reset before the core side of its
-slot and resend or lose a command. It also restarts each slot's rate switch
-count at its full length on a core reset
-([eco/rate_window_after_reset.patch](eco/rate_window_after_reset.patch)), so
-a short core reset in the middle of a switch to half rate can no longer give
-a STATUS read of RATE_SWITCHING 0 while the half-rate leg is still to turn on
-(the fast grade's failure in run M3, [runs/m4_rate_window.rst](runs/m4_rate_window.rst)).
-Software sees one change from it: a change of RATE_FULL in the 63 core clocks
-after a core reset is refused, so a driver waits for RATE_SWITCHING 0 first
-([doc/integration.rst](doc/integration.rst)). The changes take 23 spares in
-the 1.066 GHz grade and 25 in the fast grade, placed by
-[flow/metal.tcl](flow/metal.tcl), which reconnects the pins that
-[eco/metal_1_5.map](eco/metal_1_5.map) and
-[eco/metal_fast_1_5.map](eco/metal_fast_1_5.map) name and routes only those
-nets, every other wire held. Sign-off's frozen check finds every cell and fill
-in its place and M7 to M9 with their vias unchanged, so the change needs the
-masks of M1 to M6 and V1 to V5 only. Run R16, `make signoff` as one call from a clean checkout of 5305b32,
-rebuilt every release in 2 h 35 min, found releases 1.0 to 1.3 unchanged
-byte for byte, and gave SIGNOFF PASS with `--release` on all eight
-configurations, release 1.4 and 1.5 of both grades included
-([signoff/bergamot_sdhc_eco_1_5.toml](signoff/bergamot_sdhc_eco_1_5.toml),
-[signoff/bergamot_sdhc_fast_eco_1_5.toml](signoff/bergamot_sdhc_fast_eco_1_5.toml),
-[runs/r16_release_1_5.rst](runs/r16_release_1_5.rst)), and every own check
-passed on each layout. Both grades carry
-the bench's stopped-clock, late power-up, B handshake and rate window cases
-([eco/bench_1_5.patch](eco/bench_1_5.patch)), which fail on the RTL without
-the changes, and a netlist reset bench with the layout's delays
-([tests/netlist/reset_test_tb.sv](tests/netlist/reset_test_tb.sv)), which
-fails on release 1.2's netlist.
+This is **release 1.6** of the block. It mends four faults of release 1.5
+that software or a card could meet with legal input: two mixed K.x.7 codes
+that the receiver took for SOP or EOP, a half-duplex slot whose link hung when
+ENABLE was cleared as soon as it was idle, a response timeout that expired
+before a card could answer a stop command sent during a 16-block window, and
+a command without response that ended before it was on the line, so that a
+CTRL change written at once overtook it
+([eco/link_and_command_fixes.patch](eco/link_and_command_fixes.patch)). The
+specification says what software and the pins now see
+([doc/interface.rst](doc/interface.rst): Link framing, Fields, Access rules,
+Errors; [doc/integration.rst](doc/integration.rst)). The changes need new
+gates and a register per slot, so both grades are **laid out afresh** from
+release 1.5's RTL by release 1.0's stage scripts in the frozen outline, with
+the flow's bounds on the reset pin's paths in
+[eco/reset_pin_paths.patch](eco/reset_pin_paths.patch), and the spare stage
+then adds release 1.4's 19 islands to each layout. The core reset's third
+stage and the rate window, which release 1.5 built from spares in metal, are
+synthesized cells here. Both layouts passed the whole sign-off with
+`--record` (runs N3r and N3f,
+[signoff/bergamot_sdhc_1_6.toml](signoff/bergamot_sdhc_1_6.toml),
+[signoff/bergamot_sdhc_fast_1_6.toml](signoff/bergamot_sdhc_fast_1_6.toml))
+and every own check ([runs/n1_release_1_6.rst](runs/n1_release_1_6.rst)).
+The bench's new cases ([eco/bench_1_6.patch](eco/bench_1_6.patch)) were
+written from the specification by writers who did not write the RTL, and fail
+on release 1.5's RTL. A reader with no part in the fixes found four faults in
+their first version, all mended (doc/design_review.rst, A1 to A4).
+
+Releases 1.4 and 1.5 are no longer built: release 1.6 replaces them in both
+grades. Their spare and metal stages, maps, patches and sign-off
+configurations stay in the tree, and `make signoff` at commit 501be29 builds
+and signs them off as run R16 did. Release 1.5 (run R16) took each link's
+reset from a third core reset stage and restarted the rate switch count on a
+core reset, in metal on release 1.4's spares, so a core reset with
+`core_clk` stopped or a late core clock no longer lets a link leave reset
+before the core side of its slot, and a short core reset in a switch no
+longer gives RATE_SWITCHING 0 too early. A change of RATE_FULL in the 63
+core clocks after a core reset is refused, so a driver waits for
+RATE_SWITCHING 0 first ([doc/integration.rst](doc/integration.rst)).
+Release 1.6 keeps both changes.
 
 Release 1.4 adds **spare cells** to both grades,
 so that a later fix that needs no new transistors can be made in the metal
@@ -140,43 +142,44 @@ Closed in release 1.2:
 ## Targets and results
 
 Timing is sign-off's, on the routed layout with extracted wires, 5% derates
-and the specification's uncertainties, worst over the three modes. The
-release 1.2 column is its ECO layout, built by run R13c and again by R13d,
-the release run of `make signoff` from a clean checkout of 1fb7f52, whose
-sign-off figures equal those that R13r recorded. The fast grade column is run
-G2's layout (inputs of commit a1c9010), whose whole sign-off with `--record` is
-run G2r, built again byte for byte from a clean checkout of 2a85826 in run R14. Figures that rest on the SRAMs' typical-only views
-are estimates.
+and the specification's uncertainties, worst over the three modes. Both
+columns are release 1.6's spare layouts, built by run N3 at commit 2db0152,
+whose whole sign-off with `--record` is run N3r (1.066 GHz) and N3f (fast
+grade); the own checks ran on the same layouts. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
-| target | specification | release 1.2, 1.066 GHz | run | fast grade, 1.2 GHz | run |
-| --- | --- | --- | --- | --- | --- |
-| core clock | 0.938 ns (1.066 GHz), fast grade 0.833 ns (1.2 GHz), slack >= 0 | setup +46.9 ps at SS, +171.7 ps at TT, +236.6 ps at FF, TNS 0 | R13c, R13d | setup +22.0 ps at SS, +118.6 ps at TT, +170.3 ps at FF, TNS 0, at 0.833 ns | G2r, R14 |
-| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | R13c | met in both rate modes at every corner | G2r |
-| hold, SS and FF | >= 0 | +28.6 ps at SS, +17.6 ps at TT, +8.7 ps at FF | R13c | +29.7 ps at SS, +19.3 ps at TT, +9.9 ps at FF | G2r |
-| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 19.1 ps of the mean arrival | R13c | met; port registers within 4.8 ps of the mean arrival | G2r |
-| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps) | bench workload, R13c | 312.01 MB/s | bench workload at 0.833 ns, G2r |
-| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks) | bench latency, R13c | 6 | bench latency at 0.833 ns, G2r |
-| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | insertion 299.1 / 224.5 / 184.1 ps mean, 322.4 / 243.8 / 202.5 ps max; skew 52.1 / 39.3 / 33.1 ps | R13c, own check | insertion 308.5 / 230.6 / 188.4 ps mean, 337.2 / 256.9 / 214.0 ps max; skew 57.5 / 46.2 / 40.3 ps | G2, own check |
-| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 269.9 / 197.3 / 156.9 ps, skew at most 10.3 / 12.9 / 13.7 ps | R13c, own check | at most 270.1 / 196.2 / 155.1 ps, skew at most 10.2 / 12.8 / 13.7 ps | G2, own check |
-| clock slew at TT (kit's bar) | <= 60 ps | 55.2 ps | R13c | 51.1 ps (G1: 60.134 ps, failed) | G2r |
-| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2025 ns (SS), 3.2039 ns (TT), 3.2043 ns (FF, minimum delays), swept over 16 phases and every quarter of both legs' cycles | R13c, own check | 3.2026 / 3.2039 / 3.2043 ns, core at 0.833 ns | G2, own check |
-| reversal writes inside a switch | no pulse under 3.2 ns | 3.2025 / 3.2039 / 3.2043 ns over 4,032 trials a corner; every reversal inside the window refused | R13c, own check | 3.2026 / 3.2039 / 3.2043 ns over 4,032 trials a corner; every reversal inside the 53.3 ns window refused | G2, own check |
-| half-rate source stopped in a switch to half rate | no pulse under 3.2 ns | 3.2025 / 3.2039 / 3.2043 ns over 16 phases a slot; every change back refused until the source runs (release 1.1: pulses down to 0.395 ns) | R13c, own check | 3.2026 / 3.2039 / 3.2043 ns; every change back refused until the source runs | G2, own check |
-| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | R13c, own check | one setup path each way, into the select synchronizers, in every mode | G2, own check |
-| placed cells | about 50,000 | 48,968 (no taps or fill); 97 of them placed by release 1.2's ECO and 77 by release 1.1's; 41,987 from the twice-patched synthesis (sign-off's synth_cells) | R13r | 48,638 (no taps or fill); 40,939 from synthesis at 0.833 ns | G2r |
-| lane FIFO depth | 8, 16 or 32 | 16 | S1 (7f62dcd) | 16 | release 1.2's RTL |
-| outline and starting utilization | 5:1, 53%, fixed at RTL freeze; die area 25,590 to 25,605 um2 | die 357.75 x 71.55 um (25,597 um2), core 352.35 x 70.47 um, 52.91% | R13c | release 1.0's outline; 53.23% with the netlist at 0.833 ns | G2r, own check |
-| SLVT share | <= 25% of cells | 5.4% | R13c, own check | 7.5% | G2, own check |
-| static IR drop at SS | <= 3% per rail, SRAMs at 3.5 and 2 mW (fast grade 3.95 and 2.26 mW) | 2.54% on VDD, 2.63% on VSS (73.6 mW, 56.9 mW of it in the SRAMs), each bump across its bundle | R13r | 2.65% on VDD, 2.69% on VSS (82.9 mW, 64.0 mW of it in the SRAMs at 3.95 and 2.26 mW each); M7 straps every 1.8 um over the SRAMs | G2r |
-| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | R13r | as specified; router and DRC clean | G2r |
-| scan | full scan, shift at 100 MHz | 8 chains, 11,648 flops, all shifted in the netlist simulation; 16 flops off with their reasons | R13c, own check | 8 chains, 11,648 flops, all shifted; 16 flops off | G2, own check |
-| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv (against the twice-patched synthesis), rtl and gatesim pass | R13r | sign-off equiv, rtl and gatesim pass | G2r |
-| ECO bounds | start cells not moved, cells added at the patch's count | 0 moved, 97 added, 28 removed, 0 resized, 280 nets rerouted | R13r | laid out afresh, no ECO |  |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.0% and 97.1%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | R13r, R13d; draws R13s, R13u | 99.0% and 96.9%; 96.7% and 90% on the default draw; 90/85%, 90/90% and 96.7/90% on draws 1, 2 and 3 | G2r; draws G0m |
-| hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 48.8 ps worse | R13c, own check | no port more than 0.5 ps better, at most 40.5 ps worse | G2, own check |
-| spare cells (release 1.4) | a metal-only fix possible; start cells not moved | 445 spares and 65 ties in 19 islands, 1.0% of the cells, 54.1 um2, 0.83 uW of leakage; 0 cells moved; no cell over 36.4 um from an island; every other figure of this column within 0.2 ps | E1 | the same islands, 510 cells, 0 moved; no cell over 37.9 um from an island; every other figure of this column within 0.2 ps | E2 |
-| metal-only change (release 1.5) | W1 closed in metal, base layers frozen | 23 spares used (4 for the link reset, 19 for the rate window), 51 nets rerouted; 0 cells added or moved; base layers, M7 to M9 and V6 to V9 unchanged; reset bench 504 of 504 full pulses at SS, TT, FF; setup +35.5 ps at SS (new worst path through the rate window's cells) | R16 | 25 spares used (7 for the link reset, 18 for the rate window), 54 nets rerouted and 1 removed, the same layers frozen; reset bench 504 of 504 at SS, TT, FF; setup +21.8 ps at SS | M4, R16 |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--release` on releases 1.0, 1.1, 1.2, 1.4 and 1.5 in one `make signoff` call from a clean checkout, 29 or 30 checks, record 17 of 17 each | R16 | SIGNOFF PASS with `--release` on the fast grade and its releases 1.4 and 1.5 in the same call, record 17 of 17 each | R16 |
+| target | specification | release 1.6, 1.066 GHz | fast grade release 1.6, 1.2 GHz |
+| --- | --- | --- | --- |
+| core clock | 0.938 ns (1.066 GHz), fast grade 0.833 ns (1.2 GHz), slack >= 0 | setup +34.1 ps at SS, +166.3 ps at TT, +228.5 ps at FF, TNS 0 | setup +30.4 ps at SS, +124.3 ps at TT, +164.8 ps at FF, TNS 0 |
+| word clocks | 6.41 ns and 12.82 ns through the muxes | met in both rate modes at every corner | met in both rate modes at every corner |
+| hold, SS and FF | >= 0 | +32.4 ps at SS, +18.6 ps at TT, +5.8 ps at FF | +29.2 ps at SS, +13.6 ps at TT, +3.6 ps at FF |
+| port budgets (AXI 450 ps, configuration 375 ps, PHY 2.6 ns at the pin) | met, registers near the mean clock arrival | met; port registers within 5.0 ps of the mean arrival | met; port registers within 6.3 ps of the mean arrival |
+| slot line rate, half duplex, 156 MHz | >= 312 MB/s | 312.01 MB/s (FIGURE slot_mbps) | 312.01 MB/s |
+| grant to first data symbol, full duplex | <= 8 word clocks | 6 (FIGURE grant_latency_clocks) | 6 |
+| core clock insertion and skew, SS / TT / FF | < 350 ps, < 80 ps | insertion 308.7 / 231.5 / 189.7 ps mean, 347.5 / 265.1 / 221.5 ps max; skew 68.3 / 53.9 / 47.2 ps (own check) | insertion 299.4 / 223.8 / 182.9 ps mean, 336.6 / 254.0 / 210.1 ps max; skew 63.6 / 49.1 / 41.9 ps |
+| word clock insertion and skew, SS / TT / FF | < 420 ps, < 80 ps | at most 261.0 / 182.8 / 144.5 ps, skew at most 15.9 / 14.9 / 16.9 ps | at most 272.8 / 198.0 / 157.1 ps, skew at most 17.0 / 11.7 / 13.6 ps |
+| clock slew at TT (kit's bar) | <= 60 ps | 46.2 ps | 38.7 ps |
+| mux switch test, both ways, both sources running | no pulse under 3.2 ns | shortest 3.2025 ns (SS), 3.2039 ns (TT), 3.2043 ns (FF, minimum delays), swept over 16 phases and every quarter of both legs' cycles | 3.2024 / 3.2039 / 3.2043 ns, core at 0.833 ns |
+| reversal writes inside a switch | no pulse under 3.2 ns | 3.2025 / 3.2039 / 3.2043 ns; every reversal inside the window refused (release 1.0: pulses down to 0.395 ns) | 3.2024 / 3.2039 / 3.2043 ns; every reversal refused |
+| half-rate source stopped in a switch to half rate | no pulse under 3.2 ns | every change back refused until the source runs, no short pulse | the same |
+| timing between a mux's two sources | select synchronizers only | one setup path each way, into the select synchronizers, in every mode | the same |
+| placed cells | about 50,000 | 49,565 (no taps or fill), 510 of them spares and ties; 42,045 from synthesis | 49,314; 41,658 from synthesis at 0.833 ns |
+| lane FIFO depth | 8, 16 or 32 | 16 | 16 |
+| outline and starting utilization | 5:1, 53%, fixed at RTL freeze; die area 25,590 to 25,605 um2 | die 357.75 x 71.55 um (25,597 um2), core 352.35 x 70.47 um, 53.08% | the same outline, 53.09% |
+| SLVT share | <= 25% of cells | 4.2% | 6.8% |
+| static IR drop at SS | <= 3% per rail, SRAMs at 3.5 and 2 mW (fast grade 3.95 and 2.26 mW) | 2.54% on VDD, 2.63% on VSS (73.4 mW) | 2.64% on VDD, 2.68% on VSS (82.7 mW); M7 straps every 1.8 um over the SRAMs |
+| layers | M1 to M7 signals, M8 and M9 power | as specified; router and DRC clean | as specified; router and DRC clean |
+| scan | full scan, shift at 100 MHz | 8 chains of 11,650 flops, all shifted in the netlist simulation; 63 flops off them with their reasons, 46 of them spares | the same |
+| equivalence and netlist function | final netlist equal to the RTL | sign-off equiv, rtl and gatesim pass | sign-off equiv, rtl and gatesim pass |
+| spare cells | a metal-only fix possible; the spare stage moves no cell | 445 spares and 65 ties in 19 islands, 0 cells moved, no cell over 36.3 um from an island | the same islands, 0 moved |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% and 97.2%; 90% and 90% on the default draw | 99.1% and 97.1%; 90% and 90% |
+| hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 49.7 ps worse | at most 48.6 ps worse |
+| netlist reset bench | no port handshake lost or doubled, links after the core | 504 of 504 full pulses pass at SS, TT and FF | 504 of 504 at SS, TT and FF |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--record` (N3r), 29 checks | SIGNOFF PASS with `--record` (N3f), 29 checks |
+
+Releases 1.2 to 1.5 are recorded in runs/ with their figures (run R16 for
+releases 1.4 and 1.5, R13c and R13r for release 1.2, G2r for the fast grade's
+release 1.3).
 
 Release 1.1's figures (run R12b) are kept in
 [runs/r12_rate_switch_eco.rst](runs/r12_rate_switch_eco.rst) and release
@@ -184,7 +187,7 @@ Release 1.1's figures (run R12b) are kept in
 
 The runs are recorded in [runs/](runs/README.rst), with sign-off's figures in
 [runs/signoff.csv](runs/signoff.csv), written by `--record` (R9c for release
-1.0, R12b for 1.1 and R13r for 1.2). Run R13d, `make signoff` from a clean
+1.0, R12b for 1.1, R13r for 1.2, N3r and N3f for release 1.6). Run R13d, `make signoff` from a clean
 checkout of 1fb7f52 beside the locked limits, rebuilt all three releases and
 passed whole in 2 h 57 min: SIGNOFF PASS with `--release` on each, and every
 own check passed. A second build of the layouts from that commit (R13e) gave
@@ -209,53 +212,40 @@ The test command, which CI runs, is:
 make ci
 ```
 
-It runs sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` checks,
-the bench on release 1.2's patched RTL (`make eco-bench`), on the fast
-grade's design description at 0.833 ns (`make fast-bench`) and on release
-1.5's patched RTL (`make metal-bench-1_5`), synthesis and the
-flow through detailed placement (stopping on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply),
-the floorplan, scan-timing, mux-isolation, SLVT and feed-point checks, the
-equivalence proof of the placed netlist against the RTL, sign-off's early run
-on the placed design, and every check that the project writes on the bad case
-it must refuse.
-`.ci/run` installs what it needs and runs it. From a fresh clone of 5305b32
-with an empty HOME it passed in 11 min 47 s, at low priority beside the
-builds of run R16.
+It runs sign-off's `lock`, `design`, `bench`, `mutants` and `coverage` checks
+on release 1.0's configuration, the bench on release 1.6's patched RTL in
+both grades (`make release-bench-1_6`, `make release-bench-fast_1_6`),
+synthesis and the flow through detailed placement (stopping on an
+unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+an unconnected supply), the floorplan, scan-timing, mux-isolation, SLVT and
+feed-point checks, the equivalence proof of the placed netlist against the
+RTL, sign-off's early run on the placed design, and every check that the
+project writes on the bad case it must refuse. `.ci/run` installs what it
+needs and runs it.
 
-`make signoff` rebuilds release 1.0's layout to GDS, the layouts of releases
-1.1 and 1.2 on top of it, the fast grade's beside them, release 1.4's spare
-layouts of both grades on top of those, and the hand-off views of all, from a
-clean checkout. It fails if a file that releases 1.0 to 1.3 were signed off
-with, their final DEFs and netlists among them, differs in one byte from
-[signoff/released.sha256](signoff/released.sha256) (`make check-released`). It runs the whole sign-off with the release bars on each
-(`signoff run --release` with `signoff/bergamot_sdhc.toml`,
-`signoff/bergamot_sdhc_rate_eco.toml` and `signoff/bergamot_sdhc_eco_1_2.toml`),
-and then the project's own checks on each final layout: floorplan and scan
-chains, clock insertion and skew at each corner, paths between each mux's
-sources in each mode, SLVT share, feed points, scan shift through every chain,
-the swept netlist switch test at each corner (maximum delays at SS and TT,
-minimum at FF), the four-state check, the hand-off views, the abstract against
-the DEF and GDS, and each timing model against the routed block, with the bad
-cases of the last two. Each ECO layout adds the reversal sweep, with release
-1.0's netlist as its bad case, and release 1.2 adds the stopped half-rate
-source sweep, with release 1.1's netlist as its bad case. The fast grade's
-layout and views are built beside the releases', and it is signed off last
-(`signoff run --release` with `signoff/bergamot_sdhc_fast.toml`), with release
-1.2's own checks at its own period and its synchronizers' resolution slack;
-`make fast-signoff` runs that part alone. Release 1.4's layouts take the own
-checks of the release below, with the spare flops listed off the chains
-(`make spares-signoff-1_4`, `make spares-signoff-fast_1_4`), and release
-1.5's add the netlist reset bench (`make reset-test`, with release 1.2's
-netlist as its bad case in `make reset-test-cases`;
-`make metal-signoff-checks-1_5` and its fast twin run them all). The sign-off
-runs go one at a time in one lane (`make signoff-all` runs every
-configuration), and the own checks in one lane for each grade beside it.
-Run R16 ran `make signoff` as one call from a clean checkout of 5305b32 and passed whole in 2 h 35 min.
-`make gds`, `make eco`, `make views`,
-`make fast-gds` and `make fast-views` build the layouts and views alone (`make
-eco-1_2` one release), and `make sync-resolution` reports the synchronizers'
-resolution slack.
+`make signoff` builds, from a clean checkout, release 1.6's layout in both
+grades to GDS (`make release-gds-1_6`, `make release-gds-fast_1_6`), the
+spare stage on each (`make spares-gds-1_6`, `make spares-gds-fast_1_6`) and
+their hand-off views, and beside them the layouts and views of releases 1.0
+to 1.3, which are the own checks' bad cases. It fails if a file that releases
+1.0 to 1.3 were signed off with, their final DEFs and netlists among them,
+differs in one byte from [signoff/released.sha256](signoff/released.sha256)
+(`make check-released`). It then runs the whole sign-off with the release
+bars on release 1.6 in both grades (`signoff run --release` with
+`signoff/bergamot_sdhc_1_6.toml` and `signoff/bergamot_sdhc_fast_1_6.toml`)
+and the project's own checks on each layout: floorplan and scan chains, clock
+insertion and skew at each corner, paths between each mux's sources in each
+mode, SLVT share, feed points, scan shift through every chain, the swept
+netlist switch test at each corner (maximum delays at SS and TT, minimum at
+FF), the four-state check, the hand-off views, the abstract against the DEF
+and GDS, each timing model against the routed block, the reversal sweep (with
+release 1.0's netlist as its bad case), the stopped half-rate source sweep
+(release 1.1's) and the netlist reset bench (release 1.2's, and the fast
+grade's release 1.3 netlist); the fast grade adds its synchronizers'
+resolution slack. `make spares-signoff-1_6` and `make
+spares-signoff-fast_1_6` run one grade's part alone. The sign-off runs go one
+at a time in one lane (`make signoff-all`), and the own checks in one lane for
+each grade beside it.
 
 Other targets: `make sim` (all bench runs of release 1.0), `make sim-depth8`,
 `make sim-x`, `make model` (the Murphi models of the link protocol, outside
@@ -284,33 +274,52 @@ rumur (Debian package, for `make model`) and ImageMagick (Debian package, for
 | `tests/unit/`, `tests/netlist/`, `tests/cases/` | unit benches; netlist benches (scan shift, switch test); inputs that the checks must refuse |
 | `model/` | Murphi models of the link protocol and the grant pipeline |
 | `constraints/` | SDC by mode (`func_full`, `func_half`, `scan_shift`) and for the flow |
-| `flow/` | layout stage scripts, floorplan to final database, the ECO stage of every ECO release, the spare stage, and the hand-off views |
+| `flow/` | layout stage scripts, floorplan to final database, the ECO stage of releases 1.1 and 1.2, the spare stage, release 1.5's metal stage (not built since release 1.6), and the hand-off views |
 | `scripts/` | own checks, GDS merge and picture scripts |
-| `signoff/` | sign-off configurations of release 1.0, of the two ECO releases, of the fast grade and of release 1.4 in both grades, the specification's locked limits, and the checksums of the signed-off releases |
-| `eco/` | the ECO releases' RTL and bench patches, applied in order, the fast grade's constraints patch, and the design descriptions of the patched copies |
-| `doc/` | specification, interface, design review, integration notes, release 1.4's spare maps (`doc/spares/`) |
+| `signoff/` | sign-off configurations of every release, release 1.6's in both grades among them, the specification's locked limits, and the checksums of releases 1.0 to 1.3 |
+| `eco/` | the RTL, bench and constraint patches of every release after 1.0, applied in order, release 1.5's metal maps, and the design descriptions of the patched copies |
+| `doc/` | specification, interface, design review, integration notes, the spare maps of releases 1.4 and 1.6 (`doc/spares/`) |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names the team's tools |
 
 ## Open items
 
-Nothing stands in signoff/pending: every release of both grades is signed
-off (run R16). These are the thin margins, the
-written deviations and the known weaknesses, each recorded in runs/ or doc/.
+Nothing stands in signoff/pending: release 1.6 is signed off in both grades
+(runs N3r and N3f). These are the thin margins, the written deviations and the
+known weaknesses, each recorded in runs/ or doc/. For release 1.6:
+
+- The core clock's insertion at SS is 347.5 ps of the 350 ps cap in the
+  1.066 GHz grade, at slot 1's bank 1 SRAM clock pin behind its buffer clock
+  gate. The second trial layout read 353.1 ps there and failed (N2), so the
+  figure moves by some 18 ps with the placement, and a later layout may need a
+  change to the SRAM leaves to meet it.
+- Hold at FF is +5.8 ps in the 1.066 GHz grade (scan_shift, `core_rst_n` to
+  the east reset pipeline's first stage).
+- In half duplex a disabled link keeps its clock until the card hands the
+  lanes back; a card that never does keeps it running. A command that timed
+  out behind lanes that the card keeps stays in the command FIFO, goes out
+  when the lanes come back, and holds an abort until then; a PHY reset clears
+  it (doc/interface.rst, Errors; doc/integration.rst).
+- The bench checks the timer's restart at a grant at full rate only, and the
+  invalid K29.7 forms inside a packet in full duplex only.
+- Five mutants of the default draw survive: three invert reset values that
+  the RTL overwrites before any use, one is reachable only past block 16,384,
+  and one only delays a write burst that the specification bounds from below
+  (runs/n1_release_1_6.rst). They were read in the RTL, not proved equivalent.
+- The own checks' bad cases and the byte-for-byte check keep releases 1.0 to
+  1.3 in the build, so `make signoff` still builds four older layouts.
+
 For the fast grade:
 
-- Its setup margin is +22.0 ps at SS on the AXI inputs, with 480 endpoints
-  within 100 ps (release 1.2: +46.9 ps), its drop 2.69% on VSS (2.63%), and
-  its core tree reaches 337.2 ps of the 350 ps cap at SS (322.4 ps).
+- In release 1.6 its setup margin is +30.4 ps at SS on the AXI inputs (the
+  1.066 GHz grade: +34.1 ps), its hold margin +3.6 ps at FF, its drop 2.68% on
+  VSS (2.63%), and its core tree reaches 336.6 ps of the 350 ps cap at SS.
 - A core reset in the middle of a rate switch must last 72 core clocks
   (60 ns). The 64-clock count alone ends a switch only for word clocks within
   about 1% of nominal, and the mux's legs end it for slower sources (review
   item Y5, doc/integration.rst).
-- `make signoff` was not run as one command for release 1.3 (run R14 ran its
-  steps as separate targets); run R16 has since run it as one call for every
-  release.
-- The synchronizers keep 105 ps less to resolve in the core (least 449.7 ps at
-  SS), and the kit gives no metastability data, so the change of MTBF is given
+- The synchronizers keep 105 ps less to resolve in the core (least 436.4 ps at
+  SS in release 1.6), and the kit gives no metastability data, so the change of MTBF is given
   only as a formula (doc/plan.rst, Fast grade).
 - Its grid differs from the other releases' by M7 straps every 1.8 um over the
   SRAMs; the supply pins and the abstract's straps are the same.
