@@ -1577,8 +1577,13 @@ east ports. A fresh placement puts them beside the ports' reset synchronizer, 11
 edge, behind the reset tree that now also reaches the third stage mid-strip. On the first release
 1.6 layout the pin's path to seven handshake outputs was 417 ps, up to 37 ps later than the gates'
 register paths that the models carry, so the models read optimistic there. The flow now holds
-that path to 330 ps (``eco/port_gate_reset_path.patch``, flow constraints only). Sign-off's
-bound on it is unchanged.
+that path to 330 ps (``eco/reset_pin_paths.patch``, flow constraints only). Sign-off's
+bound on it is unchanged. The same patch adds the third stage's clear to the flow's 90 ps minimum
+delay from the reset pins, which stands in for sign-off's removal check in shift.
+
+The bench's new cases (``eco/bench_1_6.patch``) go into the existing twelve runs. They take the
+runs from 24.9 s to 28.8 s in Verilator on a shared machine, within the plan's 40 s, and most of
+the added time is the 78 MHz windows of the stop command cases, which must outlast the timeout.
 
 Targets
 -------
