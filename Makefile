@@ -813,7 +813,7 @@ spare-maps: $(SPARE_DIR_1_6)/pnr/final.odb $(SPARE_DIR_fast_1_6)/pnr/final.odb
 	@{ echo "# written by flow/spares.tcl (make spare-maps) from the fast grade's release 1.6 layout"; \
 	  cat $(SPARE_DIR_fast_1_6)/pnr/reports/spare_map.tsv; } > doc/spares/bergamot_sdhc_fast_1_6.tsv
 
-# The picture of release 1.4's layout with every spare and tie cell marked,
+# The picture of release 1.6's layout with every spare and tie cell marked,
 # committed beside the README's picture.
 SPARE_PICTURE := doc/img/bergamot_sdhc_spares.png
 .PHONY: spare-picture
