@@ -37,8 +37,8 @@ Both PHY clocks of a slot must run whenever the slot's rate is changed. The PHY 
 whichever of the two clocks the slot's rate selects, as seen at the block's pins. The PHY's
 parallel interface must be timed to the same clock.
 
-The clock insertion from each pin to the registers and SRAM clock pins, measured on the final
-layout with its extracted wires (run R9c, clock tree check), is below. The NoC's leaf latency should
+The clock insertion from each pin to the registers and SRAM clock pins, measured on release 1.6's
+final layout with its extracted wires (run N3, clock tree check), is below. The NoC's leaf latency should
 be matched to the core clock's mean. A link clock's figure runs from the PHY pin through both muxes.
 
 .. list-table::
@@ -49,25 +49,25 @@ be matched to the core clock's mean. A link clock's figure runs from the PHY pin
      - TT mean / max (ps)
      - FF mean / max (ps)
    * - ``core_clk``
-     - 298.7 / 319.0
-     - 224.1 / 241.5
-     - 183.8 / 200.5
+     - 308.7 / 347.5
+     - 231.5 / 265.1
+     - 189.7 / 221.5
    * - ``phy0_clk_full``
-     - 262.9 / 269.9
-     - 188.0 / 197.3
-     - 147.3 / 156.9
+     - 243.9 / 250.5
+     - 171.6 / 181.8
+     - 132.6 / 144.4
    * - ``phy1_clk_full``
-     - 254.8 / 261.1
-     - 182.5 / 191.5
-     - 143.5 / 152.9
+     - 255.2 / 261.0
+     - 177.8 / 182.4
+     - 136.1 / 142.0
    * - ``phy0_clk_half``
-     - 259.2 / 266.2
-     - 185.4 / 194.7
-     - 145.3 / 154.9
+     - 246.0 / 252.5
+     - 172.6 / 182.8
+     - 132.6 / 144.5
    * - ``phy1_clk_half``
-     - 258.9 / 265.1
-     - 184.4 / 193.4
-     - 144.3 / 153.7
+     - 252.4 / 258.2
+     - 175.8 / 180.4
+     - 134.6 / 140.5
 
 A slot's rate select (CTRL.RATE_FULL) reaches its glitch-free mux through two flops in each source
 domain. A switch takes at most 29 ns from the CTRL write until the new clock alone is on (the old
@@ -257,7 +257,7 @@ and y = 36.045 um from the die's lower left corner, starting with VDD. Each site
 bundle of three 2 um M9 straps of its rail, from x - 4.33 um to x + 4.33 um, and the bump's
 landing must cover the whole bundle: fed on its middle strap alone, the block's drop is 3.47% on
 VSS at SS instead of 2.63%. The grid step writes the sources of the drop check, one on each strap of
-each site. The block's static drop is held to 3% per rail at SS from those sites, at 73.5 mW with
+each site. The block's static drop is held to 3% per rail at SS from those sites, at 73.4 mW with
 the workload's activity and the SRAMs at their Liberty power plus the specification's 3.5 and 2 mW.
 That is the block's own share, and the SoC's drop down to the bumps comes on top of it.
 
@@ -277,15 +277,12 @@ Test
      * - chains
        - domain
        - flops
-     * - 0 and 3
+     * - 0, 1, 3 and 4
        - core
-       - 1,744 each
-     * - 1, 4 and 5
+       - 1,748 each
+     * - 2 and 5
        - core
-       - 1,745 each
-     * - 2
-       - core
-       - 1,745 in release 1.0, 1,759 in release 1.1 (the ECO's 14 flops at its end)
+       - 1,749 each
      * - 6
        - slot 0 link
        - 580
@@ -293,9 +290,9 @@ Test
        - slot 1 link
        - 580
 
-- 11,628 flops are on the chains in release 1.0 and 11,642 in release 1.1, the 264 synchronizer
-  flops included. Only the six reset
-  synchronizer flops and the eight glitch-free mux leg flops are off them.
+- 11,650 flops are on the chains in release 1.6, the synchronizer flops included. Off them are the
+  eight reset synchronizer flops (the core's, the ports' copy and each link's), the core reset's
+  third stage, the eight glitch-free mux leg flops and the 46 spare flops.
 - In a capture cycle a synchronizer's first stage (``sync_q1``) samples the other domain through
   clock trees that are not balanced against each other, so its captured value is not repeatable.
   Test patterns must mask the first stages as unknown on capture. The block is signed off for
@@ -308,12 +305,12 @@ Test
 Hand-off views
 --------------
 
-Release 1.1 hands off the ECO layout. ``make views`` writes every view of release 1.0 from its final
-database into ``build/views/`` and every view of release 1.1 from the ECO database into
-``build/eco/views/``, and ``make gds`` and ``make eco-gds`` write the GDS of each
-(``build/pnr/final.gds``, ``build/eco/pnr/final.gds``). The two releases have the same outline,
-pins, constraints and timing arcs, and the table below holds for both. None of the views is
-committed.
+Release 1.6 hands off the spare layout of each grade. ``make spares-views-1_6`` writes every view
+of the 1.066 GHz grade into ``build/r1_6_spares/views/``, and ``make spares-views-fast_1_6`` those
+of the fast grade into ``build/fast_1_6_spares/views/``. The GDS is ``final.gds`` in
+``build/r1_6_spares/pnr/`` and ``build/fast_1_6_spares/pnr/`` (``make spares-gds-1_6``,
+``make spares-gds-fast_1_6``). The grades have the same outline, pins and timing arcs, and the
+table below holds for both. None of the views is committed.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +319,7 @@ committed.
      - files
      - notes
    * - GDS
-     - ``build/pnr/final.gds``
+     - ``final.gds`` in the layout folder
      - the nine SRAMs (``fakeram_256x64`` and ``fakeram7_128x64``) are empty cells with their names,
        because the kit has no layout for them. The SoC's GDS merge must place the macros' own
        layout in them.
@@ -379,30 +376,32 @@ model is timed with the same constraints at its ports, the same ``BUFx4`` driver
 and budgets that count from the instants at which the block's reference registers see the clock,
 with the model's delays derated as above. For every port the worst setup and hold slack are
 compared, and the model may never read a port more than 0.5 ps better than the block, which covers
-the rounding of its tables. On the views of release 1.0 (run R9c) and release 1.1 (run R12b) the
-models read at most the figures below worse than the block, mostly on the core outputs, because
-the block credits the clock path that a launching register shares with its reference register and
-a model cannot carry that credit.
+the rounding of its tables. On the views of release 1.6 (run N3) the models read at most the figures
+below worse than the block, mostly on the core outputs, because the block credits the clock path
+that a launching register shares with its reference register and a model cannot carry that
+credit. The block's paths from ``core_rst_n`` through the port gates to the seven handshake outputs
+have no arc in the models, and the flow keeps them shorter than the gates' register paths, which
+the models carry (doc/plan.rst, Release 1.6).
 
 .. list-table::
    :header-rows: 1
 
    * - mode
-     - largest pessimism at SS / TT / FF, release 1.0 (ps)
-     - largest pessimism at SS / TT / FF, release 1.1 (ps)
-     - largest optimism, release 1.0 / 1.1, within the 0.5 ps of rounding (ps)
+     - largest pessimism at SS / TT / FF, 1.066 GHz (ps)
+     - largest pessimism at SS / TT / FF, fast grade (ps)
+     - largest optimism, 1.066 GHz / fast grade, within the 0.5 ps of rounding (ps)
    * - ``func_full``
-     - 44.8 / 22.8 / 21.2
-     - 45.0 / 31.9 / 21.7
-     - +0.13 / +0.13
+     - 38.7 / 32.7 / 19.3
+     - 45.0 / 27.2 / 12.9
+     - +0.15 / +0.13
    * - ``func_half``
-     - 44.8 / 22.8 / 21.2
-     - 45.0 / 31.9 / 21.7
-     - +0.15 / +0.15
+     - 38.7 / 32.7 / 19.3
+     - 45.0 / 27.2 / 12.9
+     - +0.15 / +0.16
    * - ``scan_shift``
-     - 56.2 / 35.8 / 26.6
-     - 48.8 / 35.9 / 28.6
-     - +0.13 / +0.12
+     - 49.7 / 40.4 / 23.0
+     - 48.6 / 35.3 / 28.3
+     - +0.11 / +0.10
 
 The Liberty models and the SDC of ``func_half`` also cover slots running at different rates, since
 the slots share no timed paths.
@@ -423,7 +422,7 @@ out afresh in the same outline with the same pins, supplies and feed sites. Ever
 for it except what this section gives. ``make views`` (or ``make fast-views`` alone) writes its
 views into ``build/fast/views/`` with the same names, and its GDS is ``build/fast/pnr/final.gds``.
 
-Clock insertion from each pin, on the grade's final layout with its extracted wires (run G2,
+Clock insertion from each pin, on the grade's release 1.6 layout with its extracted wires (run N3,
 clock tree check):
 
 .. list-table::
@@ -434,29 +433,30 @@ clock tree check):
      - TT mean / max (ps)
      - FF mean / max (ps)
    * - ``core_clk``
-     - 308.5 / 337.2
-     - 230.6 / 256.9
-     - 188.4 / 214.0
+     - 299.4 / 336.6
+     - 223.8 / 254.0
+     - 182.9 / 210.1
    * - ``phy0_clk_full``
-     - 258.5 / 264.2
-     - 185.2 / 193.5
-     - 145.6 / 154.5
+     - 267.8 / 272.8
+     - 189.8 / 198.0
+     - 146.9 / 157.1
    * - ``phy1_clk_full``
-     - 263.0 / 270.1
-     - 187.3 / 196.2
-     - 146.3 / 155.1
+     - 261.1 / 267.0
+     - 182.6 / 187.4
+     - 140.4 / 144.6
    * - ``phy0_clk_half``
-     - 261.1 / 266.9
-     - 186.3 / 194.6
-     - 145.7 / 154.6
+     - 264.5 / 269.5
+     - 187.4 / 195.6
+     - 145.1 / 155.3
    * - ``phy1_clk_half``
-     - 259.9 / 267.0
-     - 185.3 / 194.1
-     - 144.7 / 153.6
+     - 251.4 / 257.3
+     - 176.7 / 181.4
+     - 136.6 / 140.8
 
 The port budgets are the specification's absolute figures (AXI 450 ps, configuration 375 ps, PHY
 2.6 ns at the pin), so the block keeps 105 ps less inside it on every core port path than at
-1.066 GHz. Its worst core port path has +22.0 ps of setup slack at SS, from ``m_axi_awready``.
+1.066 GHz. In release 1.6 its worst core port path has +30.4 ps of setup slack at SS, from
+``m_axi_arready`` (run N3f).
 
 These rules follow the core period:
 
@@ -469,27 +469,24 @@ These rules follow the core period:
   the legs, not the count, end the window.
 - A command's response time-out is 65,536 core clocks, 54.6 us.
 
-The grade draws 82.9 mW at SS with the workload's activity and the SRAMs at 3.95 and 2.26 mW each
+The grade draws 82.7 mW at SS with the workload's activity and the SRAMs at 3.95 and 2.26 mW each
 (the specification's figures scaled to the faster clock). The static drop from the same feed sites,
-with each bump across its bundle, is 2.65% on VDD and 2.69% on VSS (run G2). The grade's grid has
+with each bump across its bundle, is 2.64% on VDD and 2.68% on VSS (release 1.6, run N3f). The grade's grid has
 M7 straps every 1.8 um over the SRAMs, where the other releases have them every 5.4 um. The
 abstract's supply pins are the same M9 straps.
 
-The models of the fast grade read at most 40.5 ps worse than the block (``scan_out[5]``,
-``scan_shift`` at SS) and never more than 0.5 ps better, in every mode and corner (run G2, model
-check).
+The models of the fast grade's release 1.6 read at most 48.6 ps worse than the block
+(``m_axi_awaddr[4]``, ``scan_shift`` at SS) and never more than 0.5 ps better, in every mode and
+corner (run N3, model check).
 
 Spare cells
 -----------
 
 From release 1.4 both grades carry 445 spare cells in 19 islands, with 65 tie cells holding their
 inputs, so that a later fix that needs no new transistors can be made in the metal and via layers
-alone. Release 1.4 is release 1.2's layout, and the fast grade's, with the islands added and
-nothing else changed: ports, pins, outline, placement, clock tree, timing arcs and views are those
-of the release below it, within the noise that the routing of the tie nets brings (``runs/e1_spare_cells.rst``).
-``make spares-views-1_4`` and ``make spares-views-fast_1_4`` write the views into
-``build/spares/views/`` and ``build/fast_spares/views/``, and the GDS is ``final.gds`` in
-``build/spares/pnr/`` and ``build/fast_spares/pnr/``.
+alone. In release 1.6 the spare stage adds the same islands to each grade's new layout and changes
+nothing else: ports, pins, outline, placement and clock tree are those of the layout below it, as
+sign-off's frozen check finds (runs N3r and N3f). The views are those of the hand-off above.
 
 Each views folder also holds ``bergamot_sdhc_spares.tsv``, the spare map: every spare and tie
 cell with its kind, place, island and tie net. The maps of both grades are committed in
@@ -500,20 +497,21 @@ are not on the scan chains.
 Metal-only changes
 ------------------
 
-Release 1.5 is the first change made on the spares in metal alone: each link's reset is taken from
+Release 1.5 was the first change made on the spares in metal alone, on release 1.4's layouts: each link's reset is taken from
 a third core reset stage built from four spares beside the core reset synchronizer (five, and
 two repeaters, in the fast grade), and the rate switch counts restart at 63 on a core reset through
 19 spares of two islands beside the register file (18 in the fast grade), with every cell in its
-place and the masks of M7 to M9, their vias and the base layers unchanged. Its views are written as for the other releases
-(``make metal-views-1_5`` and ``make metal-views-fast_1_5``, into ``build/eco_1_5/views/`` and
-``build/fast_eco_1_5/views/``), and the spare maps of release 1.4 show which spares it used. Both
-grades' release 1.5 layouts are signed off (run R16).
+place and the masks of M7 to M9, their vias and the base layers unchanged. Both grades' release
+1.5 layouts were signed off (run R16). Release 1.6 builds both changes as synthesized cells, and
+release 1.5 builds only at commit 501be29 (``make metal-gds-1_5`` and ``make metal-views-1_5``
+there).
 
 A later fix of this kind is asked for with a map of the same form as ``eco/metal_1_5.map``: one line
 for each pin that moves, naming the instance, the pin and the net it joins, with new nets created
 by name. Spares are chosen from the spare map near the loads, and flop clocks are joined to the
 nearest leaf of their domain. The flow's metal stage (``flow/metal.tcl``, run by
-``make metal-gds-1_5`` and its fast-grade twin) routes only the nets whose pins change, holds every
-other wire, and writes the layout. The sign-off configuration of such a release keeps the base
+``make metal-gds-1_5`` at commit 501be29) routes only the nets whose pins change, holds every other
+wire, and writes the layout. On release 1.6 it takes a make rule of the same form, with release
+1.6's spare layout as its start. The sign-off configuration of such a release keeps the base
 layers and lists the frozen metal layers under ``[frozen]``, so a change that needs a new cell or
 moves one is refused before any mask is made.
