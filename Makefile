@@ -139,7 +139,7 @@ SIGNOFF_CONFIG := signoff/bergamot_sdhc.toml
 SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT := $(BUILD)/signoff
 
-ci: ci-function $(addprefix release-bench-,$(RELEASES_1_6)) ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
+ci: ci-function release-bench-1_6 release-bench-fast_1_6 ci-flow check-floorplan check-scan-timing check-scan-timing-cases equiv-placed ci-early \
   check-mux-isolation check-shares check-feed-points ci-cases
 
 # Every check that the project writes is run on its bad case.
