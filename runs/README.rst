@@ -631,6 +631,16 @@ figures are estimates. The SRAM timing rests on typical-only views.
      - 0
      - 24,830
      - 49,314
+   * - R17
+     - d4c1edf
+     - ``make signoff`` as one call from a clean clone: releases 1.0 to 1.3 rebuilt byte for byte, release 1.6 of both grades rebuilt equal to N3's, SIGNOFF PASS with ``--release`` on both (record 17 of 17 each), every own check passed; 50 min 34 s
+     - +34.1 (1.6), +30.4 (fast 1.6)
+     - 0
+     - +3.6 (FF, fast)
+     - n/a
+     - 0
+     - 24,830
+     - 49,565 / 49,314
 
 From R1 on, slack is sign-off's, on extracted wires with propagated clocks, worst over the three
 modes. Overflow is the global route stage's last count of tracks over capacity, where each

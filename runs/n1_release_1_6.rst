@@ -132,6 +132,27 @@ release 1.3 netlist, abstract and model cases).
      - 7.4%
      - 6.8%
 
+Release run (R17) and CI
+------------------------
+
+``make signoff`` as one call from a clean clone of d4c1edf took 50 min 34 s and exited 0. It
+rebuilt releases 1.0 to 1.3, which ``make check-released`` found equal to their signed-off files
+byte for byte, and release 1.6 of both grades, whose synthesis, final DEFs and netlists before and
+after the spare stage equal N3's byte for byte (``cmp``). ``signoff run --release`` passed on both
+with the final bench (record 17 of 17 each), and every own check passed in both lanes with its bad
+cases refused::
+
+   SIGNOFF PASS bergamot_sdhc-1_6: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bergamot_sdhc-fast_1_6: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The clone lies outside the work folder, so sign-off found no locked limits beside it to compare,
+as in CI; ``signoff lock`` passed in the work folder, and N3r and N3f ran there with lock passing.
+
+CI (``.ci/run``) from a fresh clone of d4c1edf with an empty HOME passed in 607 s, but its ``ci``
+rule expanded the list of release 1.6's bench targets before the Makefile defined it, so it ran
+neither release 1.6 bench. With the targets named by hand (d992f43), a fresh clone passed in 1,412 s
+with both benches, at low priority beside R17's sign-offs, over the 20 minutes that CI aims at.
+
 Mutants
 -------
 
@@ -153,5 +174,4 @@ Not checked
   grant is checked at full rate only. At half rate the core-side grant leads the FCRDY at the card
   by about twice as many clocks.
 - The netlist reset bench and the sweeps ran seed 1 only.
-- N3r and N3f ran the bench before its last three cases were added. The release run of
-  ``make signoff`` runs the final bench.
+- N3r and N3f ran the bench before its last three cases were added; R17 ran the final bench.

@@ -39,6 +39,10 @@ synthesized cells here. Both layouts passed the whole sign-off with
 [signoff/bergamot_sdhc_1_6.toml](signoff/bergamot_sdhc_1_6.toml),
 [signoff/bergamot_sdhc_fast_1_6.toml](signoff/bergamot_sdhc_fast_1_6.toml))
 and every own check ([runs/n1_release_1_6.rst](runs/n1_release_1_6.rst)).
+Run R17, `make signoff` as one call from a clean checkout of d4c1edf, rebuilt
+every layout in 51 min, found releases 1.0 to 1.3 unchanged byte for byte and
+release 1.6 equal to N3's, and gave SIGNOFF PASS with `--release` on both
+grades, with every own check passing.
 The bench's new cases ([eco/bench_1_6.patch](eco/bench_1_6.patch)) were
 written from the specification by writers who did not write the RTL, and fail
 on release 1.5's RTL. A reader with no part in the fixes found four faults in
@@ -175,7 +179,7 @@ SRAMs' typical-only views are estimates.
 | coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.1% and 97.2%; 90% and 90% on the default draw | 99.1% and 97.1%; 90% and 90% |
 | hand-off timing models | never optimistic against the block | no port more than 0.5 ps better than the block in any mode or corner, at most 49.7 ps worse | at most 48.6 ps worse |
 | netlist reset bench | no port handshake lost or doubled, links after the core | 504 of 504 full pulses pass at SS, TT and FF | 504 of 504 at SS, TT and FF |
-| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--record` (N3r), 29 checks | SIGNOFF PASS with `--record` (N3f), 29 checks |
+| sign-off | SIGNOFF PASS in all modes at both corners | SIGNOFF PASS with `--record` (N3r), 29 checks, and with `--release` in `make signoff` from a clean checkout (R17, record 17 of 17) | SIGNOFF PASS with `--record` (N3f) and `--release` (R17) |
 
 Releases 1.2 to 1.5 are recorded in runs/ with their figures (run R16 for
 releases 1.4 and 1.5, R13c and R13r for release 1.2, G2r for the fast grade's
@@ -221,7 +225,8 @@ an unconnected supply), the floorplan, scan-timing, mux-isolation, SLVT and
 feed-point checks, the equivalence proof of the placed netlist against the
 RTL, sign-off's early run on the placed design, and every check that the
 project writes on the bad case it must refuse. `.ci/run` installs what it
-needs and runs it.
+needs and runs it. From a fresh clone of d992f43 with an empty HOME it passed
+in 23 min 32 s, at low priority beside the sign-offs of run R17.
 
 `make signoff` builds, from a clean checkout, release 1.6's layout in both
 grades to GDS (`make release-gds-1_6`, `make release-gds-fast_1_6`), the
