@@ -50,8 +50,9 @@ their first version, all mended (doc/design_review.rst, A1 to A4).
 
 Releases 1.4 and 1.5 are no longer built: release 1.6 replaces them in both
 grades. Their spare and metal stages, maps, patches and sign-off
-configurations stay in the tree, and `make signoff` at commit 501be29 builds
-and signs them off as run R16 did. Release 1.5 (run R16) took each link's
+configurations stay in the tree, and they build at commit 501be29, whose
+Makefile and build inputs are those of 5305b32, where run R16 built and
+signed them off (501be29 itself was not built again). Release 1.5 (run R16) took each link's
 reset from a third core reset stage and restarted the rate switch count on a
 core reset, in metal on release 1.4's spares, so a core reset with
 `core_clk` stopped or a late core clock no longer lets a link leave reset
