@@ -173,5 +173,7 @@ Not checked
 - The bench's inside-packet K29.7 check runs in full duplex only, and the timer's restart at a
   grant is checked at full rate only. At half rate the core-side grant leads the FCRDY at the card
   by about twice as many clocks.
-- The netlist reset bench and the sweeps ran seed 1 only.
+- The netlist reset bench also ran seeds 2 and 3 on both layouts after R17 and passed, with
+  summaries equal to seed 1's line for line, so its seed does not move these trials. The switch
+  sweeps ran seed 1 only.
 - N3r and N3f ran the bench before its last three cases were added; R17 ran the final bench.
