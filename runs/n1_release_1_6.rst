@@ -152,6 +152,7 @@ CI (``.ci/run``) from a fresh clone of d4c1edf with an empty HOME passed in 607 
 rule expanded the list of release 1.6's bench targets before the Makefile defined it, so it ran
 neither release 1.6 bench. With the targets named by hand (d992f43), a fresh clone passed in 1,412 s
 with both benches, at low priority beside R17's sign-offs, over the 20 minutes that CI aims at.
+A fresh clone of 639dd3b then passed in 591 s alone on the machine, both benches included.
 
 Mutants
 -------

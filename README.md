@@ -226,8 +226,9 @@ an unconnected supply), the floorplan, scan-timing, mux-isolation, SLVT and
 feed-point checks, the equivalence proof of the placed netlist against the
 RTL, sign-off's early run on the placed design, and every check that the
 project writes on the bad case it must refuse. `.ci/run` installs what it
-needs and runs it. From a fresh clone of d992f43 with an empty HOME it passed
-in 23 min 32 s, at low priority beside the sign-offs of run R17.
+needs and runs it. From a fresh clone of 639dd3b with an empty HOME it passed
+in 9 min 51 s alone on the machine (23 min 32 s from d992f43, at low priority
+beside the sign-offs of run R17).
 
 `make signoff` builds, from a clean checkout, release 1.6's layout in both
 grades to GDS (`make release-gds-1_6`, `make release-gds-fast_1_6`), the
