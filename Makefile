@@ -620,11 +620,12 @@ fast-signoff-run: fast-gds
 # of releases 1.0 and 1.1, as for release 1.2.
 # $(1) layout folder, $(2) views folder, $(3) folder of the checks' outputs,
 # $(4) sign-off configuration, $(5) flops off the chains, $(6) the patched
-# copy, the grade's own when empty.
+# copy, the grade's own when empty, $(7) the floorplan DEF, the grade's own
+# when empty.
 fast_switch_vars = $(call switch_vars,$(1),$(2),$(3)) SWITCH_DESIGN=$(FAST_DESIGN)
 FAST_PERIOD_NS = $(call switch_read_period,$(FAST_DESIGN))
 fast_src = $(or $(1),$(FAST_DIR)/src)
-fast_checks = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def ,\
+fast_checks = $(subst check-floorplan-final ,check-floorplan-final FLOORPLAN_DEF=$(or $(7),$(FAST_DIR)/pnr/4_scan_swap.def) ,\
   $(subst check-clock-tree ,check-clock-tree CLOCK_CONSTRAINTS=$(call fast_src,$(6))/constraints ,\
   $(subst sim-x ,sim-x SIM_PERIOD_NS=$(FAST_PERIOD_NS) ,\
   $(subst switch-test ,switch-test SWITCH_DESIGN=$(FAST_DESIGN) ,\
@@ -671,17 +672,13 @@ release_make = $(MAKE) --no-print-directory BUILD=$(RELEASE_DIR_$(1)) SYNTH_SRC=
 # $(1) release
 define fresh_release
 .PHONY: release-src-$(1) release-synth-$(1) release-place-$(1) release-global-route-$(1) release-gds-$(1) \
-  release-views-$(1) release-bench-$(1)
+  release-bench-$(1)
 release-src-$(1): $(RELEASE_DIR_$(1))/src/patched
 release-synth-$(1) release-place-$(1) release-global-route-$(1) release-gds-$(1): release-%-$(1): release-src-$(1)
 	@$$(call release_make,$(1)) $$(subst -,_,$$*)
 # The bench on the patched RTL, which CI runs.
 release-bench-$(1): release-src-$(1)
 	signoff run $(RELEASE_CONFIG_$(1)) --only design,bench --out $$(SIGNOFF_OUT)/ci_release_bench_$(1)
-
-release-views-$(1): release-gds-$(1)
-	@$$(call release_make,$(1)) views VIEWS_DB=$(RELEASE_DIR_$(1))/pnr/final.odb VIEWS_DIR=$(RELEASE_DIR_$(1))/views \
-	  CONSTRAINTS_DIR=$(RELEASE_DIR_$(1))/src/constraints
 endef
 
 $(foreach release,$(RELEASES_1_6),$(eval $(call patched_source,$(RELEASE_DIR_$(release)),$(RELEASE_PATCHES_$(release)))))
@@ -733,8 +730,8 @@ SPARE_CHECKS_1_6 = $(subst check-floorplan-final ,check-floorplan-final FLOORPLA
   $(call reversal_sweep_case,$(SPARE_DIR_1_6)/cases) \
   "switch-stopped-source $(call switch_vars,$(SPARE_DIR_1_6)/pnr,$(SPARE_DIR_1_6)/views,$(SPARE_DIR_1_6))" \
   $(call stopped_source_case,$(SPARE_DIR_1_6)/cases) \
-  "reset-test $(call reset_vars,1_6) RESET_DIR=$(SPARE_DIR_1_6)/reset_test" \
-  "reset-test-cases $(call reset_vars,1_6) RESET_DIR=$(SPARE_DIR_1_6)/cases/reset_test"
+  "reset-test RESET_DIR=$(SPARE_DIR_1_6)/reset_test" \
+  "reset-test-cases RESET_DIR=$(SPARE_DIR_1_6)/cases/reset_test"
 
 SPARE_DIR_fast_1_6 := $(BUILD)/fast_1_6_spares
 SPARE_START_fast_1_6 := $(RELEASE_DIR_fast_1_6)/pnr
@@ -742,14 +739,10 @@ SPARE_START_STAMP_fast_1_6 := $(RELEASE_DIR_fast_1_6)/pnr/stamps/gds
 SPARE_SRC_fast_1_6 := $(RELEASE_DIR_fast_1_6)/src
 SPARE_CONFIG_fast_1_6 := $(RELEASE_CONFIG_fast_1_6)
 SPARE_FAST_OUT := $(SPARE_DIR_fast_1_6)
-SPARE_CHECKS_fast_1_6 = $(subst FLOORPLAN_DEF=$(FAST_DIR)/pnr/4_scan_swap.def,FLOORPLAN_DEF=$(RELEASE_DIR_fast_1_6)/pnr/4_scan_swap.def,\
-  $(call fast_checks,$(SPARE_FAST_OUT)/pnr,$(SPARE_FAST_OUT)/views,$(SPARE_FAST_OUT),$(SPARE_CONFIG_fast_1_6),$(OFF_CHAIN_1_6),$(SPARE_SRC_fast_1_6))) \
-  "reset-test RESET_GRADE=fast $(call reset_vars,fast_1_6) RESET_DIR=$(SPARE_FAST_OUT)/reset_test" \
-  "reset-test-cases RESET_GRADE=fast $(call reset_vars,fast_1_6) RESET_DIR=$(SPARE_FAST_OUT)/cases/reset_test"
-
-# The netlist reset bench on a release 1.6 layout, with its third stage.
-reset_vars = RESET_LAYOUT=$(SPARE_DIR_$(1))/pnr RESET_VIEWS=$(SPARE_DIR_$(1))/views RESET_SWITCH_DIR=$(SPARE_DIR_$(1))/switch \
-  RESET_STAGE='.u_link_release.stage_q._DFF_PN0_ *' RESET_DESIGN=eco/design_$(subst 1_6,,$(1))1_6.json
+SPARE_FLOORPLAN_fast_1_6 := $(RELEASE_DIR_fast_1_6)/pnr/4_scan_swap.def
+SPARE_CHECKS_fast_1_6 = $(call fast_checks,$(SPARE_FAST_OUT)/pnr,$(SPARE_FAST_OUT)/views,$(SPARE_FAST_OUT),$(SPARE_CONFIG_fast_1_6),$(OFF_CHAIN_1_6),$(SPARE_SRC_fast_1_6),$(SPARE_FLOORPLAN_fast_1_6)) \
+  "reset-test RESET_GRADE=fast RESET_DIR=$(SPARE_FAST_OUT)/reset_test" \
+  "reset-test-cases RESET_GRADE=fast RESET_DIR=$(SPARE_FAST_OUT)/cases/reset_test"
 
 # The spare flops stay off the scan chains: each island's two plain flops and
 # the reset synchronizer pairs beside today's synchronizers.
